@@ -7,7 +7,7 @@
 #   make slice-check          floorplan and scan checks on the placed slice
 #   make chip-check           the same on the placed top, and the pad order
 #   make slice-image          picture of the placed slice (chip-image for the top)
-#   make chip-sealed          the top's final GDS with seal ring and metal fill
+#   make chip-sealed          the top's final GDS with seal ring and density fill
 #
 # Any ORFS target may follow the prefix (synth, floorplan, place, cts, grt, route, finish,
 # or a do- step such as do-3_5_place_dp). The RTL lists come from designs/NAME.json when
@@ -44,17 +44,26 @@ CHIP_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 # The views are written from a copy of its SDC without set_driving_cell: write_timing_model
 # counts the clock port's driver into every arc (0.21 ns of clk to code_out at slow), and the
 # top adds its own.
+# A routed stage is extracted again at sign-off's RC corners (scripts/slice_extract.tcl), and
+# each view reads its own SPEF: max RC for slow, min RC for fast, nominal for typ.
 ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_VIEWS = $(firstword $(subst _, ,$(ABSTRACT_SOURCE)))_views
+SLICE_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 slice-abstract:
 	test -f $(SLICE_RESULTS)/$(ABSTRACT_SOURCE).odb
 	ln -sf $(ABSTRACT_SOURCE).odb $(SLICE_RESULTS)/$(ABSTRACT_VIEWS).odb
-	if [ -f $(SLICE_RESULTS)/$(ABSTRACT_SOURCE).spef ]; then \
-	  ln -sf $(ABSTRACT_SOURCE).spef $(SLICE_RESULTS)/$(ABSTRACT_VIEWS).spef; \
-	else rm -f $(SLICE_RESULTS)/$(ABSTRACT_VIEWS).spef; fi
 	grep -v '^set_driving_cell' $(SLICE_RESULTS)/$(ABSTRACT_SOURCE).sdc > $(SLICE_RESULTS)/$(ABSTRACT_VIEWS).sdc
+	rm -f $(SLICE_RESULTS)/$(ABSTRACT_VIEWS).spef $(SLICE_RESULTS)/$(ABSTRACT_VIEWS)_*.spef
+	if [ -f $(SLICE_RESULTS)/$(ABSTRACT_SOURCE).spef ]; then \
+	  EXTRACT_DB=$(SLICE_RESULTS)/$(ABSTRACT_SOURCE).odb EXTRACT_OUT=$(SLICE_RESULTS)/$(ABSTRACT_VIEWS) \
+	  EXTRACT_RULES=$(SLICE_RCX_RULES) openroad -no_splash -threads $(FLOW_THREADS) -exit \
+	  $(PEAFOWL_ROOT)/scripts/slice_extract.tcl > $(subst /results/,/logs/,$(SLICE_RESULTS))/$(ABSTRACT_VIEWS)_extract.log 2>&1 \
+	  || { tail $(subst /results/,/logs/,$(SLICE_RESULTS))/$(ABSTRACT_VIEWS)_extract.log; exit 1; }; \
+	fi
 	for corner in fast typ slow; do \
+	  if [ -f $(SLICE_RESULTS)/$(ABSTRACT_VIEWS)_$$corner.spef ]; then \
+	    ln -sf $(ABSTRACT_VIEWS)_$$corner.spef $(SLICE_RESULTS)/$(ABSTRACT_VIEWS).spef; fi; \
 	  $(slice_flow) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_VIEWS) CORNERS=$$corner || exit 1; \
 	done
 
@@ -84,22 +93,41 @@ chip-image:
 	  -rd lefs="$(CHIP_LEFS)" -rd png=$(realpath $(PEAFOWL_ROOT)/build)/flow/peafowl_chip/images/$(CHECK_STAGE).png
 
 # Seal ring and fill, added to the top cell of the final GDS
-# The kit's filler.py fills only inside a seal ring, so the ring goes in first. Its Activ and
-# GatPoly step runs for hours on this die, so we fill metal only (no_activ).
+# The ring goes in first, since the fill is drawn inside it. Fill keeps off the outline of
+# every macro and pad on the layers that it draws, so a hardened slice must bring its own
+# metal fill. Until it does, CHIP_FILL_OVER = search_slice lets the top's metal fill into the
+# slices: the density rules then pass, but sign-off's check of the slice's wiring against that
+# fill finds cut pieces under the minimum area (M2.d to M5.d).
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CHIP_DIE = 2694
+CHIP_FILL_OVER ?=
 kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
 
 chip-sealed: $(CHIP_RESULTS)/6_final_sealed.gds
 
-$(CHIP_RESULTS)/6_final_sealed.gds: $(CHIP_RESULTS)/6_final.gds
+$(CHIP_RESULTS)/6_final_sealed.gds: $(CHIP_RESULTS)/6_final.gds $(PEAFOWL_ROOT)/scripts/chip_fill.py
 	$(kit_klayout) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$(CHIP_DIE) -rd height=$(CHIP_DIE) \
 	  -rd input=$< -rd output=$(CHIP_RESULTS)/6_final_ring.gds
-	$(kit_klayout) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$(CHIP_RESULTS)/6_final_filled.gds \
-	  -rd no_activ $(CHIP_RESULTS)/6_final_ring.gds
+	python3 $(PEAFOWL_ROOT)/scripts/chip_fill.py $(foreach cell,$(CHIP_FILL_OVER),--fill-over $(cell)) \
+	  $(CHIP_RESULTS)/6_final_ring.gds $(CHIP_RESULTS)/6_final_filled.gds
 	python3 $(PEAFOWL_ROOT)/scripts/check_sealed_gds.py $< $(CHIP_RESULTS)/6_final_filled.gds $(CHIP_DIE)
 	mv $(CHIP_RESULTS)/6_final_filled.gds $@
 	rm -f $(CHIP_RESULTS)/6_final_ring.gds
+
+# Timing ECO on the routed top, a variant of its own (eco) read by sign-off
+CHIP_ECO_RESULTS = $(PEAFOWL_ROOT)/build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco
+.PHONY: chip-eco
+chip-eco: $(CHIP_ECO_RESULTS)/6_final.gds
+
+$(CHIP_ECO_RESULTS)/6_final.gds: $(CHIP_RESULTS)/6_final.odb $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_timing.tcl
+	rm -f $(CHIP_ECO_RESULTS)/6_1_fill.odb
+	mkdir -p $(CHIP_ECO_RESULTS)
+	EXTRACT_DB=$(CHIP_RESULTS)/6_final.odb EXTRACT_OUT=$(CHIP_ECO_RESULTS)/5_eco_in \
+	  EXTRACT_RULES=$(SLICE_RCX_RULES) openroad -no_splash -threads $(FLOW_THREADS) -exit \
+	  $(PEAFOWL_ROOT)/scripts/slice_extract.tcl
+	$(chip_flow) run RUN_SCRIPT=$(PEAFOWL_ROOT)/flow/peafowl_chip/eco_timing.tcl FLOW_VARIANT=eco
+	test -f $(CHIP_ECO_RESULTS)/6_1_fill.odb
+	$(chip_flow) do-6_report do-gds FLOW_VARIANT=eco
 
 slice-clean:
 	rm -rf $(PEAFOWL_ROOT)/build/flow/search_slice
