@@ -24,6 +24,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
+# transition
+# A tenth of the period. The cells' own limit of about 2.5 ns let repair leave a gate driving
+# 750 um of wire, which lost 2 ns once routed, so long nets are buffered before routing.
+set_max_transition 1.0 [current_design]
+
 # sample bus, against the smp_clk pin
 set samples [get_ports {smp_i[*] smp_q[*] smp_valid}]
 set_input_delay -clock smp_clk -max 110.0 $samples
@@ -53,9 +58,14 @@ set_output_delay -clock core_clk -max -2.0 [get_ports {irq pkt_det}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {irq pkt_det}]
 
 # GPIO outputs
-# Our own budget: GPIO_OUT and GPIO_OE reach the pads within one period of the core_clk pad edge.
+# Our own budget: a GPIO pad is valid within two periods of the core_clk pad edge that loads
+# GPIO_OUT or GPIO_OE. Those registers change only when the host writes them, at most once
+# per SPI frame, and the testbench asserts that neither changes on two edges in a row, so the
+# path to the pads gets two cycles and keeps its hold check at the launching edge.
 set_output_delay -clock core_clk -max 0.0 [get_ports {gpio[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {gpio[*]}]
+set_multicycle_path -setup 2 -to [get_ports {gpio[*]}]
+set_multicycle_path -hold 1 -to [get_ports {gpio[*]}]
 
 # GPIO inputs
 # Asynchronous to every clock and taken by two-flop synchronizers. Our own budget keeps the

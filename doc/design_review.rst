@@ -2,11 +2,12 @@ Design review
 =============
 
 The plan was reviewed against the requirements before the RTL was written,
-and a second set of cases was worked through later. Each row gives the case
-that fails, its severity, the fix now in the specification and the test or run
-that covers it. Bench runs are named by their plusargs (``test=NAME``) and are
-described in ``doc/verification.rst``. A cover marked *open* has no passing
-test or run yet, and stands in ``signoff/pending``.
+and a second set of cases was worked through later. A third set came from the
+first routed top and its sign-off. Each row gives the case that fails, its
+severity, the fix now in the specification and the test or run that covers it.
+Bench runs are named by their plusargs (``test=NAME``) and are described in
+the verification plan, Runs. A cover marked *open* has no passing test or run
+yet, and stands in ``signoff/pending``.
 
 First review
 ------------
@@ -177,3 +178,57 @@ Second review
        bin's frequency and pass 3 15,625 Hz higher, keeps the stronger and
        reports the choice.
      - ``test=bins``
+
+Layout closure
+--------------
+
+The figures in this table come from the top's routed base run (run record Top
+clock tree and routing) and its first sign-off (run record First sign-off of
+the top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 21
+     - The ``gpio`` pads had one core period from the ``core_clk`` pad, which
+       the 2.4 ns clock tree and a pad at 10 pF missed by 0.29 ns. Clocking
+       the output registers 0.45 ns early closed them but broke the port skew
+       limit (0.534 ns against 0.5).
+     - medium
+     - ``GPIO_OUT`` and ``GPIO_OE`` change only on a register write, so the
+       pads get two periods (valid within 20 ns). A testbench check guards the
+       multicycle path.
+     - the ``gpio`` pad check in every bench run; sign-off timing of the
+       ``gpio`` ports *open*
+   * - 22
+     - With the tester's minimum input delay taken as 0 against the
+       ``core_clk`` pin, scan-in hold and ``rst_n`` removal missed by up to
+       2.0 ns at the slow corner behind the 2.4 ns clock tree.
+     - medium
+     - The tester's timing is stated: every input changes 3 to 10 ns after
+       the edge (interface, Test mode).
+     - shift and capture hold at sign-off *open*
+   * - 23
+     - In shift mode ``gpio[4]`` reached every register as an asynchronous
+       crossing that no entry listed, and its one gate drove 3,368 flops.
+     - high
+     - Scan enable is timed as a tester input synchronous to ``core_clk`` in
+       shift and capture. A flow step with ``test_mode`` free buffers its
+       fanout.
+     - crossings, electrical and shift timing at sign-off *open*
+   * - 24
+     - A soft blockage lay over every gap up to 200 um between facing macros,
+       the north channel included, so the map's bank pipelines were placed
+       south of the slice row. A ``nand3_1`` drove 750 um of wire with a
+       2.65 ns slew, -1.73 ns of setup at sign-off.
+     - high
+     - Blockages only between the SRAMs of a row, the slices one channel
+       above the symbol store and 100 um apart, and a 1.0 ns maximum
+       transition in the SDC.
+     - top placement and sign-off setup *open*

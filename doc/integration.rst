@@ -1,32 +1,91 @@
 Integration notes
 =================
 
-Peafowl-RX is handed over as the chip GDS with its pad ring, seal ring and
-fill, the pad-order file ``flow/peafowl_chip.pads``, the I/O budget sheet
-written by ``scripts/io_budget.py`` and the flat timing summary written by
-``scripts/flat_timing.tcl``. The views of the slice (LEF, Liberty per corner,
-netlist) come from its own flow and are rebuilt with ``make slice-abstract``.
+On the board, Peafowl-RX sits between a radio and a host processor. The radio
+forwards its sample clock with the I/Q samples, the host sets the chip up and
+reads the results over SPI, and the board supplies the 100 MHz core clock. This
+page gives what the board, the package and a tester need, and the files that
+are handed over with the chip.
+
+Pins and pad cells
+------------------
+
+The pin table and the pad order are given in the interface specification,
+Pins. The signal pads are kit cells:
+
+===========================  =============================================
+cell                         pads
+===========================  =============================================
+``sg13g2_IOPadIn``           ``core_clk``, ``rst_n``, ``test_mode``,
+                             ``smp_clk``, ``smp_valid``, ``smp_i``,
+                             ``spi_cs_n``, ``spi_sclk``, ``spi_mosi``
+``sg13g2_IOPadOut16mA``      ``spi_miso``, ``irq``, ``pkt_det``
+``sg13g2_IOPadInOut16mA``    ``smp_q``, ``gpio``
+===========================  =============================================
+
+The supplies use the kit's ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``,
+``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. The file
+``flow/peafowl_chip.pads`` lists the order in which the floorplan places the
+pads, and ``scripts/check_pad_order.py`` checks every pad's side and place in
+a placed database against it.
+
+Supplies
+--------
+
+===============  =====  ===============================================  =======
+supply           pairs  pins                                             nominal
+===============  =====  ===============================================  =======
+VDD, VSS         10     1-2, 15-16, 23-24, 29-30, 33-34, 39-40, 47-48,   1.2 V
+                        50-51, 59-60, 63-64
+IOVDD, IOVSS     6      7 and 10, 17-18, 31-32, 41-42, 54-55, 61-62      3.3 V
+===============  =====  ===============================================  =======
+
+Sign-off times the chip at 1.08 to 1.32 V on VDD and 3.0 to 3.6 V on IOVDD, the
+kit's slow and fast pad corners. The core rings join all ten core pairs (the
+specification, Power grid), and every supply pad must be bonded.
 
 Board
 -----
 
 Every output drives at most 10 pF. ``spi_miso`` is driven at all times, low
 while ``spi_cs_n`` is high, so the host needs no pull resistor on it. The
-``smp_q`` and ``gpio`` pads are bidirectional: ``smp_q`` must be driven by the
-radio in operation and is driven by the chip only when ``test_mode`` is 1.
-``test_mode`` must be tied low on the board.
+``smp_q`` pads are driven by the radio in operation and by the chip only when
+``test_mode`` is 1. ``test_mode`` must be tied low on the board. The ``gpio``
+pads are inputs after reset, until the host sets their bits in ``GPIO_OE``.
+
+Note that the pads are not characterized at this load. At the slow corner the
+kit's pad Liberty gives the pad pin a ``max_capacitance`` of 2.10 pF for
+``Out16mA`` and 2.19 pF for ``InOut16mA`` (2.63 pF even for ``Out30mA``), so
+every timing figure through an output pad at 10 pF, the sign-off's included,
+is an extrapolation of the pad's tables.
 
 Power-up and reset
 ------------------
 
-Hold ``rst_n`` low for at least 500 ns with ``core_clk`` running. Before the
-first SPI frame after power-up, the host lowers and raises ``spi_cs_n`` once
-with ``spi_sclk`` idle, since the SPI logic leaves reset only on a falling
-``spi_cs_n`` after the core has seen it high. Frames may start 100 ns after
-``rst_n`` rises.
+Once both supplies are up, hold ``rst_n`` low for at least 500 ns with
+``core_clk`` running. Keep ``spi_cs_n`` high until the first frame, which may
+start 100 ns after ``rst_n`` rises. The SPI logic stays in reset until the
+core has seen ``spi_cs_n`` high, and leaves it on the falling edge that opens
+the frame. No port accepts a transfer while the logic behind it is in reset: a
+frame is ignored and samples are dropped.
 
-Start-up sequence
------------------
+===================  ==============================  ==========================
+reset                clears                          minimum length
+===================  ==============================  ==========================
+``rst_n`` low        everything                      500 ns, two ``smp_clk``
+                                                     periods
+``SOFT_SEARCH``      the search, map control and     self-timed, 16 core cycles
+                     despreader
+``SOFT_INGEST``      the ingest and fragment-buffer  self-timed, 128 core
+                     control                         cycles
+``spi_cs_n`` high    the SPI shift register and      50 ns
+                     frame state
+===================  ==============================  ==========================
+
+The soft resets are requested through ``CTRL`` and keep the configuration.
+What each one clears is given in the specification, Resets.
+
+A typical start-up sequence:
 
 #. Write ``SEED1``, ``SEED2``, ``CODE_OFFSET``, ``SEARCH_CFG`` and ``DET_CFG``.
 #. Write ``DSP_CTRL`` with ``AUTO`` and ``ARM`` for automatic despreading.
@@ -37,11 +96,96 @@ Start-up sequence
    ``IRQ_STATUS``.
 #. On ``SYMBOLS`` read the symbol window in bursts and write ``ARM`` again.
 
-Test
-----
+Clocks
+------
 
-With ``test_mode`` at 1, ``core_clk`` clocks every register at up to 25 MHz,
-``gpio[4]`` is scan enable and chain ``k`` runs from ``smp_i[k]`` to
-``smp_q[k]``. Each chain holds 874 flops (872 for chains 3 and 7) in the run
-recorded in ``runs/``, 421 in the top followed by those of one slice port.
-Every reset follows the ``rst_n`` pad in test mode.
+===============  ==================  ==========  ===================================
+clock            period              source      relation
+===============  ==================  ==========  ===================================
+``core_clk``     10 ns, 40 ns in     board       clocks every core register
+                 test mode
+``smp_clk``      250 ns              radio       asynchronous to ``core_clk``
+``spi_sclk``     50 ns or longer     host        asynchronous, runs only during a
+                                                 frame
+===============  ==================  ==========  ===================================
+
+The clocks need no phase relation, because every crossing goes through a
+synchronizer or a held word (the specification, Crossings). The search keeps
+up with a sample clock and a core clock up to 7,000 ppm apart (the
+specification, Rates and budgets). In test mode the clock muxes put every
+register on ``core_clk``, and ``smp_clk`` and ``spi_sclk`` are not used.
+
+SPI timing
+----------
+
+The frame, the burst rules and the ``spi_cs_n`` times are given in the
+interface specification, SPI. At the pins, in mode 0 and at up to 20 MHz, the
+chip is timed for these windows against the rising ``spi_sclk`` edge:
+
+==============================  ================================================
+pin                             window
+==============================  ================================================
+``spi_mosi``, ``spi_cs_n``      change 0 to 20 ns after a rising edge
+``spi_miso``                    valid within 25 ns of the rising edge that
+                                launches it, and held until the next one
+==============================  ================================================
+
+At 20 MHz the host thus samples ``spi_miso`` on the rising edge after the one
+that launched it, with 25 ns to spare. A ``gpio`` pad follows a write to
+``GPIO_OUT`` or ``GPIO_OE`` within 60 ns of the last ``spi_sclk`` edge of the
+word (the interface specification, GPIO).
+
+Scan access
+-----------
+
+With ``test_mode`` at 1, ``core_clk`` clocks every register, ``gpio[4]`` is
+scan enable and chain ``k`` runs from ``smp_i[k]`` to ``smp_q[k]``. Chains 0 to
+3 pass through ``u_slice0`` and 4 to 7 through ``u_slice1``, and every reset
+follows the ``rst_n`` pad. The tester's timing is given in the interface
+specification, Test mode, and sign-off times the shift and capture modes
+against it.
+
+The flow stitches the chains by location after placement, so their lengths
+come from the layout. The lengths in the last routed build, and the run of
+``make scan-sim`` that shifted a pattern through all eight chains of its
+netlists, are given in the README's table of targets.
+
+Hand-off files
+--------------
+
+The hand-off is collected in ``build/handoff`` by ``make handoff`` from the
+final databases and the sign-off runs of both levels. It builds nothing
+itself, and it fails when a view is missing, older than its database or not
+what sign-off read. Its ``MANIFEST`` gives the commit, the databases and the
+source and checksum of every file.
+
+==========================  ====================================================
+file or folder              contents
+==========================  ====================================================
+``gds/``                    the chip with pad ring, seal ring and fill, and the
+                            slice
+``lef/``                    abstracts of the chip and the slice
+``lib/``                    the slice's Liberty at the slow, typical and fast
+                            corners
+``verilog/``                netlists of both levels, with and without supply
+                            pins
+``spef/``                   parasitics of both levels at the max, nominal and
+                            min RC corners
+``sdc/``                    the constraints of each level in every mode
+``peafowl_chip.pads``       the pad order, checked against the chip's database
+``io_budget.rst``           the I/O budget sheet of ``make io-budget``
+``timing_summary.rst``      setup and hold of both levels and of the flat chip
+``MANIFEST``                where each file came from
+==========================  ====================================================
+
+To rebuild it, run ``make signoff`` and then ``make handoff``. The first
+builds both levels from the sources to the sealed GDS, the slice's views and
+the top's ECO included, and then runs the sign-off command and the project's
+own checks, which takes hours. The second collects the files above.
+
+Open items
+----------
+
+What is not met yet stands in ``signoff/pending``, one row per item, with the
+figure that misses. The README states the chip's status and gives each target
+against its latest measured figure and the run that measured it.

@@ -3,8 +3,7 @@ Peafowl-RX interface
 
 This page lists what a user of the chip sees: its pins, the SPI frame, the
 register map and the order of events wherever two requests can meet. The
-function behind the registers is given in the specification
-(``doc/specification.rst``).
+function behind the registers is given in the specification.
 
 Pins
 ----
@@ -63,15 +62,6 @@ lists the order that the floorplan places and checks.
 Every output drives a board load of up to 10 pF. ``spi_miso`` is driven at all
 times, low while ``spi_cs_n`` is high.
 
-Test mode
-~~~~~~~~~
-
-With ``test_mode`` at 1 the chip is a scan target. ``core_clk`` clocks every
-register, ``gpio[4]`` is scan enable and chain ``k`` (0 to 7) enters on
-``smp_i[k]`` and leaves on ``smp_q[k]``, whose pads then drive. Chains 0 to 3
-pass through ``u_slice0`` and 4 to 7 through ``u_slice1``. All ``gpio`` pads
-are inputs in test mode. ``test_mode`` must be 0 in operation.
-
 Sample bus
 ----------
 
@@ -117,58 +107,58 @@ Register map
 Registers are 32 bits wide at word addresses. Bits not listed read 0. "W1"
 bits act when written with 1 and read as stated.
 
-=======  ================  ======  =============================================
-address  register          access  fields
-=======  ================  ======  =============================================
-0x0000   ``ID``            RO      ``0x50460100``
-0x0001   ``CTRL``          RW      [0] ``SEARCH_EN``; [1] ``SOFT_SEARCH`` (W1,
-                                   reads 1 while applied); [2] ``SOFT_INGEST``
-                                   (W1, reads 1 while applied)
-0x0002   ``STATUS``        RO      [0] ``SEARCHING``; [1] ``FIFO_OVERFLOW``
-                                   (sticky); [2] ``DSP_DONE``; [3]
-                                   ``DSP_BUSY``; [4] ``DETECT`` of the latest
-                                   result
-0x0003   ``IRQ_STATUS``    W1C     [0] ``WINDOW``; [1] ``DETECT``; [2]
-                                   ``SYMBOLS``; [3] ``OVERRUN``
-0x0004   ``IRQ_ENABLE``    RW      [3:0], one bit per source
-0x0005   ``SEED1``         RW      [18:0], reset 1
-0x0006   ``SEED2``         RW      [18:0], reset 1
-0x0007   ``CODE_OFFSET``   RW      [18:0] ``c0``, reset 0
-0x0008   ``SEARCH_CFG``    RW      [3:0] ``WINDOW`` (``R - 1``); [12:8]
-                                   ``POWER_SHIFT``; [19:16] ``DC_SHIFT``, reset
-                                   8
-0x0009   ``DET_CFG``       RW      [7:0] ``DET_RATIO`` in sixteenths, reset 64
-0x000A   ``DSP_CTRL``      RW      [0] ``ARM`` (W1, reads 0); [1] ``AUTO``; [2]
-                                   ``TRIAL``; [7:4] ``SF_LOG2`` (1 to 9, reset
-                                   4); [11:8] ``SYM_SHIFT``; [15:12]
-                                   ``FRAGMENTS`` (``R_d - 1``)
-0x000B   ``DSP_PHASE``     RW      [10:0] phase in quarter chips
-0x000C   ``DSP_FREQ``      RW      [15:0] signed phase step, 2^-16 turn per
-                                   sample
-0x000D   ``DSP_STATUS``    RO      [12:0] tracked phase ``P`` (signed); [16]
-                                   ``SIGN`` (1: the higher trial frequency was
-                                   kept); [23:20] fragments combined; [24]
-                                   ``DONE``; [25] ``BUSY``
-0x000E   ``GPIO_OUT``      RW      [4:0]
-0x000F   ``GPIO_OE``       RW      [4:0], 1 drives the pad
-0x0010   ``GPIO_IN``       RO      [4:0], synchronized pad levels
-0x0011   ``OVERRUN_COUNT`` RO      [31:0] samples lost, saturating
-0x0012   ``TURNAROUND``    RO      [7:0] longest pass turnaround; [23:16]
-                                   longest swap-to-pass-0 latency (cycles)
-0x0013   ``PASSES``        RO      [4:0] fewest passes completed in a searched
-                                   fragment (31 before the first); [31:16]
-                                   fragments searched
-0x0014   ``FRAGMENT``      RO      [31:0] fragments filled, ``f`` of the next
-0x0018   ``RESULT``        RO      [15:0] window number; [16] ``DETECT``
-0x0019   ``NOISE_FLOOR``   RO      [15:0]
-0x001A   ``CAND0``         RO      [10:0] phase; [14:12] bin (signed); [15]
-                                   valid; [31:16] power
-0x001B   ``CAND1``         RO      as ``CAND0``
-0x001C   ``CAND2``         RO      as ``CAND0``
-0x001D   ``CAND3``         RO      as ``CAND0``
-0x0100   ``SYMBOLS``       RO      256 words to 0x01FF: slot ``k`` of the
-                                   combined symbols, [31:16] I, [15:0] Q
-=======  ================  ======  =============================================
+=======  =================  ======  =============================================
+address  register           access  fields
+=======  =================  ======  =============================================
+0x0000   ``ID``             RO      ``0x50460100``
+0x0001   ``CTRL``           RW      [0] ``SEARCH_EN``; [1] ``SOFT_SEARCH`` (W1,
+                                    reads 1 while applied); [2] ``SOFT_INGEST``
+                                    (W1, reads 1 while applied)
+0x0002   ``STATUS``         RO      [0] ``SEARCHING``; [1] ``FIFO_OVERFLOW``
+                                    (sticky); [2] ``DSP_DONE``; [3]
+                                    ``DSP_BUSY``; [4] ``DETECT`` of the latest
+                                    result
+0x0003   ``IRQ_STATUS``     W1C     [0] ``WINDOW``; [1] ``DETECT``; [2]
+                                    ``SYMBOLS``; [3] ``OVERRUN``
+0x0004   ``IRQ_ENABLE``     RW      [3:0], one bit per source
+0x0005   ``SEED1``          RW      [18:0], reset 1
+0x0006   ``SEED2``          RW      [18:0], reset 1
+0x0007   ``CODE_OFFSET``    RW      [18:0] ``c0``, reset 0
+0x0008   ``SEARCH_CFG``     RW      [3:0] ``WINDOW`` (``R - 1``); [12:8]
+                                    ``POWER_SHIFT``; [19:16] ``DC_SHIFT``, reset
+                                    8
+0x0009   ``DET_CFG``        RW      [7:0] ``DET_RATIO`` in sixteenths, reset 64
+0x000A   ``DSP_CTRL``       RW      [0] ``ARM`` (W1, reads 0); [1] ``AUTO``; [2]
+                                    ``TRIAL``; [7:4] ``SF_LOG2`` (1 to 9, reset
+                                    4); [11:8] ``SYM_SHIFT``; [15:12]
+                                    ``FRAGMENTS`` (``R_d - 1``)
+0x000B   ``DSP_PHASE``      RW      [10:0] phase in quarter chips
+0x000C   ``DSP_FREQ``       RW      [15:0] signed phase step, 2^-16 turn per
+                                    sample
+0x000D   ``DSP_STATUS``     RO      [12:0] tracked phase ``P`` (signed); [16]
+                                    ``SIGN`` (1: the higher trial frequency was
+                                    kept); [23:20] fragments combined; [24]
+                                    ``DONE``; [25] ``BUSY``
+0x000E   ``GPIO_OUT``       RW      [4:0]
+0x000F   ``GPIO_OE``        RW      [4:0], 1 drives the pad
+0x0010   ``GPIO_IN``        RO      [4:0], synchronized pad levels
+0x0011   ``OVERRUN_COUNT``  RO      [31:0] samples lost, saturating
+0x0012   ``TURNAROUND``     RO      [7:0] longest pass turnaround; [23:16]
+                                    longest swap-to-pass-0 latency (cycles)
+0x0013   ``PASSES``         RO      [4:0] fewest passes completed in a searched
+                                    fragment (31 before the first); [31:16]
+                                    fragments searched
+0x0014   ``FRAGMENT``       RO      [31:0] fragments filled, ``f`` of the next
+0x0018   ``RESULT``         RO      [15:0] window number; [16] ``DETECT``
+0x0019   ``NOISE_FLOOR``    RO      [15:0]
+0x001A   ``CAND0``          RO      [10:0] phase; [14:12] bin (signed); [15]
+                                    valid; [31:16] power
+0x001B   ``CAND1``          RO      as ``CAND0``
+0x001C   ``CAND2``          RO      as ``CAND0``
+0x001D   ``CAND3``          RO      as ``CAND0``
+0x0100   ``SYMBOLS``        RO      256 words to 0x01FF: slot ``k`` of the
+                                    combined symbols, [31:16] I, [15:0] Q
+=======  =================  ======  =============================================
 
 ``rst_n`` clears every register to its reset value (0 where none is given).
 ``SOFT_SEARCH`` clears ``TURNAROUND``, ``PASSES``, ``FRAGMENT`` and the
@@ -185,6 +175,22 @@ wraps at 16 bits. Candidates that are not valid read 0. ``DSP_STATUS`` bits
 while ``SOFT_INGEST`` drops the partial fragment and keeps ``f``. ``DSP_PHASE`` and
 ``DSP_FREQ`` are written by the despreader itself when ``AUTO`` takes a
 detection.
+
+GPIO
+----
+
+A ``gpio`` pad drives its ``GPIO_OUT`` bit while its ``GPIO_OE`` bit is 1 and
+is an input otherwise. ``GPIO_IN`` reads every pad through a two-flop
+synchronizer, whether the chip or the board drives it.
+
+``GPIO_OUT`` and ``GPIO_OE`` change only when the host writes them. A written
+word is loaded on the third or fourth ``core_clk`` edge after the ``spi_sclk``
+edge that samples its last bit, and a pad is valid within 20 ns of the
+``core_clk`` edge at the pin that loads its register, with 10 pF on the pin. A
+pad thus follows a write within 60 ns of the last ``spi_sclk`` edge of the
+word. Because ``GPIO_OUT`` comes first in the map, a two-word burst from
+``0x000E`` sets the level before it turns the driver on, and the second word is
+loaded 32 ``spi_sclk`` periods after the first.
 
 Where requests meet
 -------------------
@@ -209,3 +215,41 @@ a fragment                      is finished
 ``SOFT_SEARCH`` during a pass   the pass is abandoned; the next completed
                                 fragment after the reset starts a new window
 ==============================  ============================================
+
+Test mode
+---------
+
+With ``test_mode`` at 1 the chip is a scan target. ``core_clk`` clocks every
+register, ``gpio[4]`` is scan enable and chain ``k`` (0 to 7) enters on
+``smp_i[k]`` and leaves on ``smp_q[k]``, whose pads then drive. Chains 0 to 3
+pass through ``u_slice0`` and 4 to 7 through ``u_slice1``. All ``gpio`` pads
+are inputs in test mode, and every reset follows the ``rst_n`` pad without its
+synchronizer. ``test_mode`` must be 0 in operation.
+
+The tester runs ``core_clk`` at a 40 ns period and times every other pin
+against the rising edge at the ``core_clk`` pin.
+
+==================================  =========  ======================================
+pin                                 direction  timing
+==================================  =========  ======================================
+``test_mode``                       in         held at 1
+``smp_i[7:0]``                      in         chain inputs, change 3 to 10 ns after
+                                               a rising edge
+``gpio[4]``                         in         scan enable, changes as ``smp_i``
+``rst_n``                           in         changes as ``smp_i``
+``smp_valid``, ``spi_mosi``         in         change as ``smp_i``
+``spi_cs_n``, ``gpio[3:0]``         in         change as ``smp_i``
+``smp_clk``, ``spi_sclk``           in         not used, the clock muxes select
+                                               ``core_clk``
+``smp_q[7:0]``                      out        chain outputs, held until a rising
+                                               edge and strobed 10 ns before the next
+``spi_miso``, ``irq``, ``pkt_det``  out        strobed as ``smp_q``
+==================================  =========  ======================================
+
+With a rising edge at 0 ns, an input that the tester sets after it is stable
+from 10 ns to 43 ns, and the outputs are strobed at 30 ns. Scan enable is 1
+while the chains shift. For a capture the tester lowers it after the last shift
+edge and raises it after the capture edge, so it is 0 for one period around the
+capture edge. The chain lengths follow from the layout, because the chains are
+stitched by location, and are given with the hand-off (the integration notes,
+Scan access).

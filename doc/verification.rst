@@ -39,7 +39,8 @@ SPI           mode 0 at 20 MHz, ``spi_cs_n`` falls 25 ns before the first
               rising edge and rises 25 ns after the last one, and stays high
               for at least 50 ns
 ``rst_n``     500 ns low, with the first frame 100 ns after it rises
-``gpio``      driven low by the bench except while the chip drives them
+``gpio``      pulled low, and driven by the bench only where a run sets an
+              input level
 ============  ===========================================================
 
 MOSI changes on the falling edge of ``spi_sclk``. MISO is taken just before
@@ -97,8 +98,12 @@ windows seen           the number in ``params.hex``
 
 A monitor fails the run if ``irq`` or ``pkt_det`` falls less than 16 core
 cycles after it rose, other than by ``rst_n``, and every run fails if
-``spi_miso`` is high when a frame starts. A watchdog ends each run with
-``BENCH FAIL`` once it has run 1 ms longer than its fragments need.
+``spi_miso`` is high when a frame starts. Another guards the two-period budget
+of the ``gpio`` outputs: it fails the run if a pad that the bench leaves to the
+chip changes on two ``core_clk`` edges in a row, or more than four periods
+after the last bit of a word written to ``GPIO_OUT`` or ``GPIO_OE``, or twice
+for one word. A watchdog ends each run with ``BENCH FAIL`` once it has run 1 ms
+longer than its fragments need.
 
 Runs
 ----
@@ -232,3 +237,12 @@ The 16-cycle minimum of ``irq`` and ``pkt_det`` is checked on every pulse.
 Only the ``packet`` run ends a ``pkt_det`` pulse early enough to need it. No
 run can do so for ``irq``, because the host clears ``IRQ_STATUS`` microseconds
 after a source is set. Test mode is not exercised, and ``test_mode`` stays 0.
+The tester's timing is checked by the shift and capture timing at sign-off,
+and the chains by ``make scan-sim`` on the netlists.
+
+The ``gpio`` check sees the two registers only at the pads, since the bench
+stays outside the chip. A change of a ``GPIO_OUT`` bit whose pad is not driven
+reaches no pin and passes unseen. The ``resets`` and ``spi`` runs set
+``GPIO_OE`` so that the chip drives every pad, and the check follows the pads
+there through writes and through ``rst_n``, which may clear them at any time.
+In the other runs it sees pulled pads that must stay low.

@@ -63,12 +63,15 @@ module peafowl_tb;
   wire pkt_det;
   wire [4:0] gpio;
   logic [4:0] gpio_level = '0;
-  logic [4:0] gpio_drive = '1;
+  logic [4:0] gpio_drive = '0;
 
   assign smp_q = smp_q_radio;
 
+  // The gpio pads are pulled low, so that whatever the chip drives on them is seen in every
+  // run. The bench drives a pad only where a run sets an input level.
   for (genvar i = 0; i < 5; i++) begin : g_gpio
     assign gpio[i] = gpio_drive[i] ? gpio_level[i] : 1'bz;
+    pulldown (gpio[i]);
   end
 
   peafowl_chip dut (
@@ -139,6 +142,58 @@ module peafowl_tb;
   always @(negedge pkt_det)
     if (pins_judged && reset_time < pkt_det_rise_time && $realtime - pkt_det_rise_time < 16 * period_ns - 0.01)
       fail($sformatf("pkt_det fell %0.1f ns after it rose", $realtime - pkt_det_rise_time));
+
+  // gpio outputs
+  // The SDC gives GPIO_OUT and GPIO_OE two core periods to the pads, which holds only because
+  // they change on a host write alone. We decode the written words on the SPI pins and sample
+  // the pads left to the chip at every falling core_clk edge. A word loads its register on the
+  // third or fourth core edge after its last bit, so it allows one change within four periods
+  // of that bit, and no change may follow another on the next edge.
+  int frame_bits = 0;
+  logic [7:0] frame_command;
+  logic [15:0] frame_address;
+  logic [15:0] word_address;
+  realtime gpio_write_time = -1.0e9;
+  bit gpio_write_used = 1;
+  logic [4:0] gpio_seen = '0;
+  logic [4:0] gpio_watched = '0;
+  bit gpio_changed = 0;
+  bit gpio_changed_before = 0;
+
+  always @(negedge spi_cs_n) frame_bits = 0;
+
+  always @(posedge spi_sclk)
+    if (!spi_cs_n) begin
+      if (frame_bits < 8) frame_command = {frame_command[6:0], spi_mosi};
+      else if (frame_bits < 24) frame_address = {frame_address[14:0], spi_mosi};
+      frame_bits++;
+      word_address = frame_address + 16'((frame_bits - 56) / 32);
+      if (frame_command == 8'h02 && frame_bits >= 56 && frame_bits % 32 == 24 &&
+          (word_address == GPIO_OUT || word_address == GPIO_OE)) begin
+        gpio_write_time = $realtime;
+        gpio_write_used = 0;
+      end
+    end
+
+  // rst_n clears both registers at once, and a pad that the bench takes over or lets go of
+  // starts afresh
+  always @(negedge core_clk) begin
+    gpio_changed = 0;
+    for (int i = 0; i < 5; i++)
+      if (gpio_watched[i] && gpio[i] !== gpio_seen[i]) gpio_changed = 1;
+    if (!pins_judged || !rst_n || test_mode || gpio_watched !== ~gpio_drive) begin
+      gpio_changed = 0;
+    end else if (gpio_changed) begin
+      if (gpio_changed_before)
+        fail($sformatf("gpio pads changed on two core_clk edges in a row, %b after %b", gpio, gpio_seen));
+      if (gpio_write_used || $realtime - gpio_write_time > 4.5 * period_ns)
+        fail($sformatf("gpio pads changed from %b to %b with no write to GPIO_OUT or GPIO_OE", gpio_seen, gpio));
+      gpio_write_used = 1;
+    end
+    gpio_changed_before = gpio_changed;
+    gpio_seen = gpio;
+    gpio_watched = ~gpio_drive;
+  end
 
   // run state and reporting
   string test = "";
@@ -214,11 +269,11 @@ module peafowl_tb;
   bit last_detect;
   realtime window_time [MAX_WINDOWS];
 
-  // registers as the resets and spi runs set them (GPIO_OE stays 0)
+  // registers as the resets and spi runs set them, with every gpio pad driven
   localparam logic [31:0] CONFIG_VALUES [12] = '{
     32'h0000_000A, 32'h0002_AB5D, 32'h0005_3C71, 32'h0001_2345,
     32'h0005_0903, 32'h0000_0031, 32'h0000_5730, 32'h0000_02C5,
-    32'h0000_FF40, 32'h0000_0000, 32'h0000_0015, 32'h0000_0000
+    32'h0000_FF40, 32'h0000_0000, 32'h0000_0015, 32'h0000_001F
   };
 
   function automatic logic [31:0] reset_value(int address);
@@ -1044,18 +1099,22 @@ module peafowl_tb;
     if (gpio !== 5'h15) fail($sformatf("gpio pads are %b with GPIO_OUT 10101 driven", gpio));
     spi.read(GPIO_IN, value);
     expect_word("GPIO_IN with the pads driven by the chip", value, 32'h15);
+    spi.write(GPIO_OUT, 32'h1A);
+    #100;
+    if (gpio !== 5'h1A) fail($sformatf("gpio pads are %b with GPIO_OUT 11010 driven", gpio));
 
     spi.write(GPIO_OE, 32'h0F);
     gpio_drive = 5'b10000;
     gpio_level = 5'b10000;
     #100;
-    if (gpio !== 5'h15) fail($sformatf("gpio pads are %b with GPIO_OE 01111", gpio));
+    if (gpio !== 5'h1A) fail($sformatf("gpio pads are %b with GPIO_OE 01111", gpio));
     spi.write(GPIO_OE, 32'h0);
     #100;
     gpio_drive = 5'b11111;
     gpio_level = 5'b01010;
     spi.read(GPIO_IN, value);
     expect_word("GPIO_IN with the pads driven by the bench", value, 32'h0A);
+    gpio_drive = 5'b00000;
     gpio_level = 5'b00000;
     spi.write(GPIO_OUT, 32'h0);
     stop_on_errors();
