@@ -609,9 +609,34 @@ north channel     map control, sorter, SPI and registers near the SPI pads
 north row         ``u_map0`` and ``u_map1``, pins down (R0)
 ================  =======================================================
 
-SRAMs keep a 40 um halo, and the channels between them carry soft placement
-blockages. The samples enter each slice at its south edge with the code line,
-and the powers leave at its north edge toward the map.
+SRAMs keep a 40 um halo, and the 40 um gaps between SRAMs of one row carry
+soft placement blockages. The channels between the rows stay open, because
+they hold the logic at the SRAMs' pins. The samples enter each slice at its
+south edge with the code line, and the powers leave at its north edge toward
+the map.
+
+The channel widths follow from what each channel must hold. Along the core's
+1,993 um, the rows take 336 um each, the symbol store 191 um and the slices
+696 um, which leaves 433 um for the channels. Across, the slices take 1,720 um
+and stand 140 um apart, which leaves 60 um of rows between their keep-outs,
+enough for one TopMetal1 strap of each supply to cross them. The south channel below the
+symbol store keeps 100 um for the fragment buffers' pins, and the slices sit
+one more 100 um channel above the symbol store, so the north channel gets the
+other 233 um. In the placed top (run record of 2026-12-24, top closure) the
+south side holds 269,000 um2 of cells (ingest, fragment-buffer control,
+search sequencer and the despreader with its code generator), about 41% of
+its free area, and the north channel 122,000 um2 (the map's bank pipelines,
+sorter, noise floor, SPI and registers), about 21% of its 590,000 um2 with the
+free corner beside ``u_map1``. The north channel is kept that wide although
+its cells would fit in less, because every bank pipeline reads and writes
+both rows. A word of ``u_map2`` leaves the south row, passes the 140 um gap
+between the slices, is added in the north channel and goes back, so the gap
+and the channel carry about 400 wires and their repeaters. A first layout
+with 60 um between the slices and a soft blockage over every channel up to
+200 um wide pushed the bank pipelines south of the slice row, where a
+``nand3_1`` drove 750 um of wire with a 2.65 ns slew. The SDC now also caps
+every transition at 1.0 ns, a tenth of the period, so such nets are buffered
+before routing.
 
 The slice is 860 x 696 um. Its cells without buffers take 186,400 um2 and the
 store 96,267 um2, so the core starts at 50% density, which leaves room for the
@@ -645,10 +670,17 @@ sample bus         ``smp_clk`` pin             input 2 ns min, 110 ns max
 SPI in             ``spi_sclk`` pin            ``spi_mosi``, ``spi_cs_n`` 0 to 20 ns
 SPI out            ``spi_sclk`` pin            ``spi_miso`` 25 ns
 IRQ, detect        ``core_clk`` pin            valid within 12 ns (output -2 ns)
-GPIO out           ``core_clk`` pin            valid within 10 ns
+GPIO out           ``core_clk`` pin            valid within 20 ns (two periods)
 GPIO in            none                        10 ns to the synchronizer
-scan in and out    ``core_clk`` pin, 40 ns     10 ns either way
+tester in          ``core_clk`` pin, 40 ns     change 3 to 10 ns after the edge
+tester out         ``core_clk`` pin, 40 ns     strobed 10 ns before the next edge
 =================  ==========================  =====================================
+
+GPIO_OUT and GPIO_OE change only when the host writes them, at most once per
+SPI frame, so the GPIO pads get two core periods. The testbench asserts that
+those registers never change on two edges in a row. In test mode the tester
+drives every input, ``gpio[4]`` as scan enable included, 3 to 10 ns after the
+``core_clk`` edge at the pin.
 
 MISO is launched on the rising edge and sampled by the host one period later,
 so at 20 MHz the 25 ns output budget leaves 25 ns for the pad and the clock
@@ -661,5 +693,11 @@ Core supply rings on TopMetal1 and TopMetal2 join the 10 core VDD/VSS pad
 pairs. Straps run on TopMetal1 (vertical) and TopMetal2 (horizontal), with
 Metal5 stripes over the SRAMs, whose supply pins run vertically on Metal4. The
 slice has its own grid up to TopMetal1 with its supply pins there, and the top
-joins it from TopMetal2. The static IR-drop limit of 3% per core rail is shared
-as 2.0% at the top and 1.0% in a slice.
+joins it from TopMetal2. In the slice, TopMetal1 straps of 2.2 um repeat every
+75.6 um for each net, and the Metal1 rails reach them by via stacks where they
+cross. Metal5 stripes of 2.2 um lie in the middle of the rows, every 18.9 um
+with the nets alternating, and join every TopMetal1 strap they cross. Metal5 runs
+horizontally like the rails, so it can't take their vias, and a stripe on or
+next to a rail would block that rail's stack. The store gets its own Metal5
+stripes across its Metal4 supply pins. The static IR-drop limit of 3% per core
+rail is shared as 2.0% at the top and 1.0% in a slice.

@@ -51,15 +51,15 @@ lef = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/search_slice
 gds = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/6_final.gds"
 lib = { slow = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/search_slice_slow.lib", typical = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/search_slice_typ.lib", fast = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/search_slice_fast.lib" }
 
-# Test-mode budgets of the project's own: the tester drives and strobes every pad
-# a quarter of the 40 ns shift period from the core_clk pin.
+# The tester's timing from the interface specification: inputs change 3 to 10 ns after the
+# core_clk pin's rising edge, and outputs are strobed 10 ns before the next one.
 [[timing.port]]
 name = ["*"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 10.0]
+input_ns = [3.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# GPIO outputs settle within one core period of the core_clk pin.
+# GPIO outputs change only on a register write; the SDC gives their pads two periods.
 [[timing.port]]
 name = ["gpio"]
 modes = ["func"]
@@ -83,13 +83,15 @@ reason = "the flow swaps every flop for its scan twin and stitches eight chains 
 scheme = "synchroniser"
 from = ["spi_cs_n"]
 to = ["u_core.u_spi_slave.u_cs_sync.meta"]
-reason = "chip select seen by the core to set the SPI ready flag"
+modes = ["func"]
+reason = "chip select seen by the core to set the SPI ready flag; in test mode the tester drives it on core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["gpio"]
 to = ["u_core.u_reg_file.g_gpio_sync[*].u_sync.meta"]
-reason = "GPIO inputs are outside pins, read through two-flop synchronizers"
+modes = ["func"]
+reason = "GPIO inputs are outside pins, read through two-flop synchronizers; in test mode the tester drives them on core_clk, gpio[4] as scan enable"
 
 [[crossing]]
 scheme = "synchroniser"

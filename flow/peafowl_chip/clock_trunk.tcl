@@ -33,18 +33,18 @@ set trunk {
   clk_n2  1500 1916 clk_n1
   clk_n3  1100 1916 clk_n2
   clk_nw   746 1891 clk_n3
-  clk_t2  2300 1600 clk_t1
-  clk_t3  2300 1250 clk_t2
+  clk_t2  2325 1600 clk_t1
+  clk_t3  2325 1250 clk_t2
   clk_t4  2300 1000 clk_t3
   clk_se  1910  916 clk_t4
   clk_s1  1900 1040 clk_t4
   clk_s2  1500 1040 clk_s1
   clk_sw  1070  905 clk_s2
-  clk_k1  2300 1650 clk_t0
-  clk_k2  2300 1085 clk_k1
-  clk_k3  1700 1085 clk_k2
-  clk_k4  1100 1085 clk_k3
-  clk_k5   560 1085 clk_k4
+  clk_k1  2325 1650 clk_t0
+  clk_k2  2300 1030 clk_k1
+  clk_k3  1700 1030 clk_k2
+  clk_k4  1100 1030 clk_k3
+  clk_k5   560 1030 clk_k4
 }
 set master [[ord::get_db] findMaster sg13g2_buf_16]
 set site_width [expr {0.48 * $dbu}]

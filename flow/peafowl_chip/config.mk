@@ -64,10 +64,11 @@ export MACRO_PLACEMENT_TCL = $(CHIP_DIR)/macro_place.tcl
 export MACRO_KEEPOUT = 40
 export TAPCELL_TCL = $(FLOW_DIR)/common/cut_rows.tcl
 export PDN_TCL = $(CHIP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(CHIP_DIR)/pad_straps.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The pads place every port, so ORFS skips the placement without ports, and the chains are
 # stitched after the full global placement instead.
@@ -82,7 +83,7 @@ export SCAN_CHAIN_ENDS = u_core.u_slice0/scan_in[0] u_core.u_slice0/scan_in[1] \
 	u_core.u_slice1/scan_in[1] u_core.u_slice1/scan_in[2] u_core.u_slice1/scan_in[3]
 export SCAN_AVOID_END = *meta*
 export SCAN_HEAD_CLOCK = u_core.u_clock_reset.u_smp_clk_mux.u_mux/X
-export POST_RESIZE_TCL = $(FLOW_DIR)/common/post_resize.tcl
+export POST_RESIZE_TCL = $(CHIP_DIR)/post_resize.tcl
 # repair_design can drop a wire buffer over a north-row SRAM, just over 100 rows from the
 # nearest free row, so legalization may move cells twice the default distance.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 200}

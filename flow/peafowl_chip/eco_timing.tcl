@@ -1,7 +1,6 @@
 # Timing ECO on the routed top
 # Reads the base variant's 6_final and writes this variant's 6_1_fill, for do-6_report and
-# do-gds. Extraction showed single gates driving 750 um of wire, which repair at global
-# routing had left alone, so we repair slew and setup on the routed parasitics and then
+# do-gds (make chip-eco). We repair slew, setup and hold on the routed parasitics and then
 # reroute only the nets that changed.
 source $::env(SCRIPTS_DIR)/load.tcl
 set base [file dirname $::env(RESULTS_DIR)]/base
@@ -9,8 +8,9 @@ file copy -force $base/6_final.odb $::env(RESULTS_DIR)/5_eco_in.odb
 file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/5_eco_in.sdc
 load_design 5_eco_in.odb 5_eco_in.sdc
 set_propagated_clock [all_clocks]
+# parasitics at sign-off's RC corners, max at slow and min at fast
 foreach corner {slow fast} {
-  read_spef -corner $corner $base/6_final.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -56,9 +56,22 @@ dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# antennas
+# Rerouted long nets can break the antenna rule again, so the repair and an incremental
+# detailed route alternate until the check is clean, as in the flow's own routing step.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_placement
+  detailed_route {*}$route_args
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]} {
+  error "antenna violations left after $round rounds of repair"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_antennas
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -66,19 +66,25 @@ foreach inst [list $map0 $map1] {
 }
 
 # slices side by side, clear of the symbol store's pins
+# The gap between them carries u_map2's words across the slice row, and the north channel
+# holds the map's bank pipelines beside u_map0 and u_map1, so the slices sit one channel
+# above the symbol store and the rest goes to the north channel (see the specification,
+# Floorplan). The gap leaves 60 um of rows between the keep-outs, wide enough for one
+# TopMetal1 strap of each supply to cross them (pdn.tcl).
 lassign [size_of $slice0] slice_width slice_height
-set slice_gap 60.0
+set slice_gap 140.0
 set slice_left [expr {($core_left + $core_right - 2 * $slice_width - $slice_gap) / 2}]
-set slice_bottom [expr {$sym_top + 1.5 * $channel}]
+set slice_bottom [expr {$sym_top + $channel}]
 if {$slice_bottom + $slice_height > $north_bottom - $channel} {
   error "the slices don't fit between the symbol store and the north row"
 }
 put $slice0 $slice_left $slice_bottom R0
 put $slice1 [expr {$slice_left + $slice_width + $slice_gap}] $slice_bottom R0
 
-# soft blockages in the channels between facing macros
-# The placer would otherwise fill the narrow channels with logic, and global routing then
-# overflows at their mouths.
+# soft blockages between neighbouring SRAMs
+# The placer would otherwise fill the 40 um gaps inside a row with logic, and global routing
+# then overflows at their mouths. The channels between rows stay open, since they hold the
+# logic at the SRAMs' pins, and so does the gap between the slices.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -86,6 +92,7 @@ foreach inst [$block getInsts] {
 foreach one $macros {
   foreach two $macros {
     if {[$one getName] >= [$two getName]} continue
+    if {[[$one getMaster] getName] eq "search_slice" || [[$two getMaster] getName] eq "search_slice"} continue
     set a [$one getBBox]
     set b [$two getBBox]
     set left [expr {max([$a xMin], [$b xMin])}]
@@ -93,9 +100,7 @@ foreach one $macros {
     set low [expr {max([$a yMin], [$b yMin])}]
     set high [expr {min([$a yMax], [$b yMax])}]
     set limit [expr {int(2 * $channel * $dbu)}]
-    if {$right > $left && $low >= $high && $low - $high <= $limit} {
-      set blockage [odb::dbBlockage_create $block $left $high $right $low]
-    } elseif {$high > $low && $left >= $right && $left - $right <= $limit} {
+    if {$high > $low && $left >= $right && $left - $right <= $limit} {
       set blockage [odb::dbBlockage_create $block $right $low $left $high]
     } else {
       continue

@@ -128,6 +128,9 @@ proc clock_pick {candidates x y target} {
   return [lrange $best 1 end]
 }
 
+# An SRAM leads the registers that feed it, not the average register: those of u_map1 sit
+# on a tap whose delay line came out faster once extracted, and a lead over the mean of all
+# registers left it 0.09 ns. The slice leads by its own insertion.
 set sram_lead 0.3
 set macro_target {}
 foreach inst [$block getInsts] {
@@ -135,8 +138,21 @@ foreach inst [$block getInsts] {
   foreach pin_name {A_CLK clk} {
     set pin [$inst findITerm $pin_name]
     if {$pin eq "NULL"} continue
-    set lead [expr {[[$inst getMaster] getName] eq "search_slice" ? $slice_insertion : $sram_lead}]
-    dict set macro_target [$inst getName]/$pin_name [expr {$register_mean - $lead}]
+    if {[[$inst getMaster] getName] eq "search_slice"} {
+      dict set macro_target [$inst getName]/$pin_name [expr {$register_mean - $slice_insertion}]
+      continue
+    }
+    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"]
+    set feeding {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[get_property $start is_register_clock]} { lappend feeding $start }
+    }
+    if {[llength $feeding] == 0} {
+      error "[$inst getName]: no register feeds it"
+    }
+    set mean [clock_mean $feeding]
+    puts [format "%s: %d registers feed it, mean arrival %.3f ns" [$inst getName] [llength $feeding] $mean]
+    dict set macro_target [$inst getName]/$pin_name [expr {$mean - $sram_lead}]
   }
 }
 set candidates [clock_candidates]
@@ -174,65 +190,54 @@ dict for {name buffer} $hooked {
   puts [format "%s missed by %+.3f ns, now on %s" $name $miss [$net getName]]
 }
 
-# output registers ahead of the tree
-# gpio, irq and pkt_det are timed from the core_clk pad pin, so the full insertion counts
-# against them, and gpio misses its one-period budget by 0.3 ns behind a 3 ns tree. Their
-# registers get a buf_8 per cluster of eight on a net 0.45 ns earlier, placed as above. A
-# longer lead would break the 0.6 ns skew limit over all sinks. Their inputs have over 5 ns
-# of slack.
-set io_lead 0.45
-set io_pins {}
-foreach start [get_fanin -to [get_ports {gpio[*] irq pkt_det}] -startpoints_only -flat] {
-  if {[get_property $start is_register_clock]} {
-    lappend io_pins [list [get_property $start arrival_max_rise] $start]
+# clock nets over the fanout limit
+# The tree builder leaves the roots of the smp_clk and spi_sclk trees, under their test-mode
+# muxes, with 16 loads, past the Liberty limit of 8. Each such net gets one buf_8 per eight of
+# its loads, sorted by position and placed at their centre.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $x $y $iterm]
   }
-}
-set io_pins [lsort -index 0 -real $io_pins]
-set io_sorted {}
-foreach item $io_pins {
-  lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $item 1]]] getLocation] x y
-  lappend io_sorted [list $x $y [lindex $item 1]]
-}
-set io_sorted [lsort -index 0 -integer $io_sorted]
-for {set start 0} {$start < [llength $io_sorted]} {incr start 8} {
-  set group [lrange $io_sorted $start [expr {$start + 7}]]
-  set sum_x 0
-  set sum_y 0
-  foreach item $group {
-    set sum_x [expr {$sum_x + [lindex $item 0]}]
-    set sum_y [expr {$sum_y + [lindex $item 1]}]
+  if {[llength $loads] <= 8 || $driver eq ""} continue
+  set loads [lsort -index 0 -integer $loads]
+  for {set start 0} {$start < [llength $loads]} {incr start 8} {
+    set group [lrange $loads $start [expr {$start + 7}]]
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      set sum_x [expr {$sum_x + [lindex $item 0]}]
+      set sum_y [expr {$sum_y + [lindex $item 1]}]
+    }
+    set name clk_split$split
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block ${name}_clk]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    incr split
   }
-  set x [expr {$sum_x / [llength $group]}]
-  set y [expr {$sum_y / [llength $group]}]
-  lassign [clock_pick $candidates $x $y [expr {$register_mean - $io_lead}]] net guess x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_io$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set io_net [odb::dbNet_create $block clk_io${index}_clk]
-  $io_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $io_net
-  foreach item $group {
-    set pin [sta::sta_to_db_pin [lindex $item 2]]
-    $pin disconnect
-    $pin connect $io_net
-  }
-  puts [format "%d output registers on %s, guess %.3f ns" [llength $group] [$net getName] $guess]
-  incr index
+  puts "[$net getName]: [llength $loads] loads split under [expr {([llength $loads] + 7) / 8}] buffers"
 }
 global_connect
 estimate_parasitics -placement
-foreach item $io_sorted {
-  puts [format "output register %s: %.3f ns" [get_full_name [lindex $item 2]] \
-    [get_property [lindex $item 2] arrival_max_rise]]
-}
 
 # report
 set spread_low 1e9
 set spread_high -1e9
-set io_names [lmap item $io_sorted { get_full_name [lindex $item 2] }]
 foreach pin $registers {
-  if {[get_full_name $pin] in $io_names} continue
   set arrival [get_property $pin arrival_max_rise]
   set spread_low [expr {min($spread_low, $arrival)}]
   set spread_high [expr {max($spread_high, $arrival)}]
@@ -247,5 +252,5 @@ dict for {name target} $macro_target {
   set spread_high [expr {max($spread_high, $sink)}]
   puts [format "macro clock %s: pin %.3f ns (target %.3f), sinks %.3f ns" $name $arrival $target $sink]
 }
-puts [format "core_clk flat, output registers aside: register mean %.3f ns, insertion %.3f ns, skew %.3f ns" \
+puts [format "core_clk flat: register mean %.3f ns, insertion %.3f ns, skew %.3f ns" \
   $register_mean $spread_high [expr {$spread_high - $spread_low}]]

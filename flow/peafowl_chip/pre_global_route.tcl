@@ -1,5 +1,20 @@
 source $::env(PEAFOWL_ROOT)/flow/common/pre_global_route.tcl
 
+# Wire estimates for the repair
+# The platform's layer values put about 1.55 times the extracted capacitance on the slice's
+# routed nets, so repair at global routing would see slow, soft edges that the routed layout
+# doesn't have, and the SRAMs' input hold grows as those edges sharpen. The top uses the same
+# layers, so we take the slice's scale (0.64) here too, with sign-off's spread of 12% at the
+# slow and fast corners.
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $rc_file] "\n"] {
+  if {![regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} continue
+  set_layer_rc -corner slow -layer $layer -resistance $r -capacitance [expr {$c * 0.64 * 1.12}]
+  set_layer_rc -corner fast -layer $layer -resistance $r -capacitance [expr {$c * 0.64 * 0.88}]
+}
+close $rc_file
+set ::env(HOLD_SLACK_MARGIN) 0.1
+
 # Antenna diodes at the slices' edges
 # The slice's abstract has no antenna values, so check_antennas sees neither the gates behind
 # its inputs nor the drivers behind its outputs, and such nets can break the rule in the GDS
