@@ -39,6 +39,12 @@ chip-early: chip-synth
 floorplan-check: slice-place
 	python3 scripts/check_floorplan.py search_slice $(SLICE_RESULTS)/3_place.odb
 
+# Both levels rebuilt to the sealed GDS, the ECO included, then the sign-off command and the
+# project's own checks. It takes hours, so CI leaves it out.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh
+
 # project checks that the sign-off command does not make
 .PHONY: scan-sim reset-x irq-hold
 scan-sim:
@@ -55,13 +61,30 @@ flat-timing:
 	scripts/flat_run.sh scripts/flat_timing.tcl
 
 clock-tree:
-	FLAT_KEEP_VIEWS=1 scripts/flat_run.sh scripts/clock_tree_report.tcl
+	FLAT_KEEP_VIEWS=1 scripts/flat_run.sh scripts/clock_tree_report.tcl --corners "slow fast typ"
 
 io-budget:
 	FLAT_KEEP_VIEWS=1 python3 scripts/io_budget.py
 
 strap-em:
-	python3 scripts/strap_em.py
+	python3 scripts/strap_em.py --top build/signoff/peafowl_chip --slice build/signoff/search_slice
+
+.PHONY: flat-compare ir-sum
+flat-compare:
+	python3 scripts/flat_compare.py --signoff build/signoff/peafowl_chip
+
+ir-sum:
+	python3 scripts/ir_sum.py --top build/signoff/peafowl_chip --slice build/signoff/search_slice
 
 flat-utilization:
 	python3 scripts/flat_utilization.py
+
+# Hand-off views of both levels in build/handoff, from the final databases and sign-off runs.
+# It builds nothing upstream: a view that is missing or older than its database fails it.
+HANDOFF_SLICE_RUN ?= build/signoff/search_slice
+HANDOFF_CHIP_RUN ?= build/signoff/peafowl_chip
+
+.PHONY: handoff
+handoff:
+	python3 scripts/handoff.py --slice-results $(SLICE_RESULTS) --chip-results $(CHIP_RESULTS) \
+	  --slice-run $(HANDOFF_SLICE_RUN) --chip-run $(HANDOFF_CHIP_RUN) --rules $(SLICE_RCX_RULES) --threads $(FLOW_THREADS)

@@ -8,7 +8,7 @@ Exit 1 on a miss, 2 when an input can't be read.
 import collections
 import sys
 
-FILL_LAYERS = [(8, 22), (10, 22), (30, 22), (50, 22), (67, 22), (126, 22), (134, 22)]
+FILL_LAYERS = [(1, 22), (5, 22), (8, 22), (10, 22), (30, 22), (50, 22), (67, 22), (126, 22), (134, 22)]
 EDGE_SEAL = (39, 0)
 
 

@@ -1,7 +1,8 @@
 # Flat chip in one sta session: both levels' netlists, the slices by instance path
-# Reads env(FLAT_VIEWS) (written by scripts/level_views.tcl), env(FLAT_CORNER) and env(FLAT_MODE).
+# Reads env(FLAT_VIEWS) (written by scripts/flat_run.sh), env(FLAT_CORNER) and env(FLAT_MODE).
 # env(FLAT_CONSTRAINTS) may name another folder of peafowl_chip_MODE.sdc files.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set io $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set views $::env(FLAT_VIEWS)
 set corner $::env(FLAT_CORNER)
@@ -12,10 +13,11 @@ set mode $::env(FLAT_MODE)
 set views_of {
   slow {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
   fast {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
+  typ {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C}
 }
 set view [dict get $views_of $corner]
 read_liberty $platform/sg13g2_stdcell_[dict get $view stdcell].lib
-read_liberty $platform/sg13g2_io_[dict get $view io].lib
+read_liberty $io/sg13g2_io_[dict get $view io].lib
 foreach macro {1P_1024x32 1P_1024x64 1P_512x32 2P_256x32} {
   read_liberty $sram/RM_IHPSG13_${macro}_c2_bm_bist_[dict get $view sram].lib
 }
@@ -30,15 +32,25 @@ link_design peafowl_chip
 set slices [lsort [lmap cell [get_cells -filter "ref_name == search_slice" *] { get_full_name $cell }]]
 if {[llength $slices] != 2} { error "expected two search_slice instances at the top, found [llength $slices]" }
 
+# analysis
+# As at sign-off: on-chip variation, recovery and removal, and clock gating checks.
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
 # constraints before parasitics
 # A load set after the SPEF is timed without it until the SPEF is read again, so the SDC
 # with its board loads comes first.
 set constraints [file normalize [file dirname [info script]]/../constraints]
-if {[info exists ::env(FLAT_CONSTRAINTS)]} { set constraints $::env(FLAT_CONSTRAINTS) }
+if {[info exists ::env(FLAT_CONSTRAINTS)]} { set constraints [file normalize $::env(FLAT_CONSTRAINTS)] }
 set sdc $constraints/peafowl_chip_$mode.sdc
 if {![file exists $sdc]} { error "no constraints $sdc" }
 read_sdc $sdc
-if {$::env(FLAT_PROPAGATED)} { set_propagated_clock [all_clocks] }
+if {$::env(FLAT_PROPAGATED)} {
+  foreach clock [all_clocks] {
+    if {[llength [get_property $clock sources]]} { set_propagated_clock $clock }
+  }
+}
 
 # parasitics
 read_spef $views/peafowl_chip_$corner.spef
@@ -53,3 +65,4 @@ foreach level {peafowl_chip search_slice} {
   }
   close $handle
 }
+if {[llength $parasitics] != 2} { error "no $corner parasitics noted in $views" }

@@ -1,24 +1,29 @@
 #!/usr/bin/env bash
 # Flat sta runs of both levels in every mode and corner, four at a time
 #
-#   scripts/flat_run.sh SCRIPT.tcl [--slice DB] [--chip DB] [--modes "func shift capture"] [--corners "slow fast"]
+#   scripts/flat_run.sh SCRIPT.tcl [--slice DB] [--chip DB] [--modes "func shift capture"]
+#                       [--corners "slow fast"] [--out DIR] [--constraints DIR]
 #
+# The databases default to FLAT_SLICE_DB and FLAT_CHIP_DB, else to each level's latest stage.
 # Exit 1 when a run closes with RESULT MISS, 2 when a run or its inputs fail.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-script=${1:?usage: scripts/flat_run.sh SCRIPT.tcl [--slice DB] [--chip DB] [--modes M] [--corners C]}
+script=${1:?usage: scripts/flat_run.sh SCRIPT.tcl [--slice DB] [--chip DB] [--modes M] [--corners C] [--out DIR]}
 shift
-slice_db=
-chip_db=
+slice_db=${FLAT_SLICE_DB:-}
+chip_db=${FLAT_CHIP_DB:-}
 modes="func shift capture"
 corners="slow fast"
+out=${FLAT_OUT:-build/checks_c/flat}
 while [ $# -gt 0 ]; do
   case $1 in
     --slice) slice_db=$2; shift 2 ;;
     --chip) chip_db=$2; shift 2 ;;
     --modes) modes=$2; shift 2 ;;
     --corners) corners=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
+    --constraints) export FLAT_CONSTRAINTS=$2; shift 2 ;;
     *) echo "flat_run: unknown option $1" >&2; exit 2 ;;
   esac
 done
@@ -26,8 +31,10 @@ for tool in sta openroad; do
   command -v $tool >/dev/null || { echo "flat_run: $tool is not installed" >&2; exit 2; }
 done
 [ -f "$script" ] || { echo "flat_run: no script $script" >&2; exit 2; }
+for corner in $corners; do
+  case $corner in slow|fast|typ) ;; *) echo "flat_run: unknown corner $corner" >&2; exit 2 ;; esac
+done
 
-out=${FLAT_OUT:-build/checks_b/flat}
 export FLAT_VIEWS=$out/views
 mkdir -p "$FLAT_VIEWS"
 
@@ -39,6 +46,17 @@ latest() {
   done
   echo "flat_run: $1 has no placed database under $results" >&2
   return 1
+}
+
+# RC corners
+# Sign-off extracts IHP once with the flow's rules and takes the capacitance 12% up for max RC
+# (slow) and down for min RC (fast), resistance unchanged. The routed SPEF from the flow is
+# that same nominal extraction, so we scale its capacitance unit the same way.
+declare -A c_unit=([slow]=1.12 [fast]=0.88 [typ]=1)
+scale_spef() {
+  local from=$1 to=$2 unit=$3
+  grep -qx '\*C_UNIT 1 PF' "$from" || { echo "flat_run: $from has no '*C_UNIT 1 PF' line" >&2; return 1; }
+  sed "0,/^\*C_UNIT 1 PF\$/s//*C_UNIT $unit PF/" "$from" > "$to"
 }
 
 # views
@@ -55,19 +73,24 @@ if [ "${FLAT_KEEP_VIEWS:-0}" != 1 ]; then
     db=$([ $level = search_slice ] && echo "$slice_db" || echo "$chip_db")
     stage=$(basename "$db" .odb)
     cp "$db" "$FLAT_VIEWS/$level.odb"
+    spef=$(dirname "$db")/6_final.spef
+    [ "$stage" = 6_final ] && [ -f "$spef" ] && cp "$spef" "$FLAT_VIEWS/$level.spef"
     sdc=$(dirname "$db")/$stage.sdc
     [ -f "$sdc" ] && cp "$sdc" "$FLAT_VIEWS/$level.sdc"
+    sha256sum "$FLAT_VIEWS/$level.odb" | cut -d' ' -f1 > "$FLAT_VIEWS/$level.sha256"
     echo "$stage" > "$FLAT_VIEWS/$level.stage"
     echo "$db" > "$FLAT_VIEWS/$level.source"
-    spef=$(dirname "$db")/6_final.spef
-    if [ "$stage" = 6_final ] && [ -f "$spef" ]; then
-      # The flow's routed SPEF stands for both corners, and the netlist comes from the same stage.
+    if [ -f "$FLAT_VIEWS/$level.spef" ]; then
       VIEW_DB=$FLAT_VIEWS/$level.odb VIEW_SOURCE=$db VIEW_SDC=$FLAT_VIEWS/$level.sdc VIEW_OUT=$FLAT_VIEWS VIEW_SKIP_PARASITICS=1 \
         openroad -no_init -exit scripts/level_views.tcl > "$FLAT_VIEWS/$level.log" 2>&1 || { cat "$FLAT_VIEWS/$level.log" >&2; exit 2; }
-      cp "$spef" "$FLAT_VIEWS/${level}_slow.spef"
-      cp "$spef" "$FLAT_VIEWS/${level}_fast.spef"
-      echo "all: routed SPEF from the flow, $spef" > "$FLAT_VIEWS/$level.parasitics"
+      : > "$FLAT_VIEWS/$level.parasitics"
+      for corner in slow fast typ; do
+        scale_spef "$FLAT_VIEWS/$level.spef" "$FLAT_VIEWS/${level}_$corner.spef" ${c_unit[$corner]} || exit 2
+        echo "$corner: routed SPEF from the flow, $spef, capacitance x ${c_unit[$corner]}" >> "$FLAT_VIEWS/$level.parasitics"
+      done
+      rm "$FLAT_VIEWS/$level.spef"
     else
+      # Without a routed SPEF the views come from placement estimates, slow and fast only.
       VIEW_DB=$FLAT_VIEWS/$level.odb VIEW_SOURCE=$db VIEW_SDC=$FLAT_VIEWS/$level.sdc VIEW_OUT=$FLAT_VIEWS \
         openroad -no_init -exit scripts/level_views.tcl > "$FLAT_VIEWS/$level.log" 2>&1 || { cat "$FLAT_VIEWS/$level.log" >&2; exit 2; }
     fi
@@ -75,10 +98,13 @@ if [ "${FLAT_KEEP_VIEWS:-0}" != 1 ]; then
   done
 fi
 for level in search_slice peafowl_chip; do
-  for file in $level.v $level.stage $level.source $level.parasitics; do
+  for file in $level.v $level.stage $level.source $level.sha256 $level.parasitics; do
     [ -s "$FLAT_VIEWS/$file" ] || { echo "flat_run: no $FLAT_VIEWS/$file" >&2; exit 2; }
   done
-  echo "DATABASE $level $(cat "$FLAT_VIEWS/$level.source")"
+  for corner in $corners; do
+    [ -s "$FLAT_VIEWS/${level}_$corner.spef" ] || { echo "flat_run: no $corner parasitics for $level in $FLAT_VIEWS" >&2; exit 2; }
+  done
+  echo "DATABASE $level $(cat "$FLAT_VIEWS/$level.source") sha256 $(cat "$FLAT_VIEWS/$level.sha256")"
 done
 
 # Clocks propagate once both levels have their trees.
@@ -90,6 +116,7 @@ for level in search_slice peafowl_chip; do
   esac
 done
 echo "CLOCKS $([ $FLAT_PROPAGATED = 1 ] && echo propagated || echo ideal, a level has no clock tree yet)"
+echo "CONSTRAINTS ${FLAT_CONSTRAINTS:-constraints}"
 
 # runs
 name=$(basename "$script" .tcl)
@@ -97,6 +124,7 @@ runs=()
 for mode in $modes; do
   for corner in $corners; do runs+=("$mode $corner"); done
 done
+rm -f "$out/${name}"_*.log "$out/${name}"_*.rc
 printf '%s\n' "${runs[@]}" | xargs -P 4 -L 1 bash -c '
   FLAT_MODE=$0 FLAT_CORNER=$1 sta -no_init -no_splash -exit "'"$script"'" > "'"$out/$name"'_$0_$1.log" 2>&1
   echo $? > "'"$out/$name"'_$0_$1.rc"'

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Both levels from the sources to the sealed GDS, then the sign-off command and the project's
+# own checks. Goes on after a failure and closes with one line per step and a count.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${FLOW_THREADS:-4}
+passed=0
+failed=0
+summary=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    summary+=("pass  $name  $((SECONDS - start)) s")
+  else
+    failed=$((failed + 1))
+    summary+=("FAIL  $name  $((SECONDS - start)) s")
+  fi
+}
+
+# the slice, its views, the top and its ECO
+step slice-finish make slice-finish FLOW_THREADS=$threads
+step slice-abstract make slice-abstract FLOW_THREADS=$threads
+step chip-finish make chip-finish FLOW_THREADS=$threads
+step chip-eco make chip-eco FLOW_THREADS=$threads
+step chip-sealed make chip-sealed
+
+# sign-off of both levels
+# The command exits 0 on an open verdict too, so the step reads its last line.
+verdict() {
+  local level=$1
+  signoff run signoff/$level.toml -j $threads --out build/signoff/$level | tee build/signoff/$level.log
+  tail -n 1 build/signoff/$level.log | grep -q '^SIGNOFF PASS'
+}
+mkdir -p build/signoff
+step signoff-slice verdict search_slice
+step signoff-chip verdict peafowl_chip
+
+# the project's own checks on the final databases
+step pad-order make chip-check CHECK_STAGE=6_final
+step flat-utilization make flat-utilization
+step flat-timing make flat-timing
+step flat-compare make flat-compare
+step clock-tree make clock-tree
+step io-budget make io-budget
+step strap-em make strap-em
+step ir-sum make ir-sum
+step scan-sim make scan-sim
+step reset-x make reset-x
+step irq-hold make irq-hold
+
+printf '%s\n' "${summary[@]}"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
