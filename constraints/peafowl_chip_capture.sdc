@@ -42,7 +42,7 @@ set_output_delay -clock core_clk -min 0.0 [get_ports {smp_q[*]}]
 set tester_inputs [get_ports {smp_q[*] smp_valid spi_cs_n spi_mosi gpio[0] gpio[1] gpio[2] gpio[3]}]
 set_input_delay -clock core_clk -max 10.0 $tester_inputs
 set_input_delay -clock core_clk -min 3.0 $tester_inputs
-set tester_outputs [get_ports {spi_miso irq pkt_det gpio[0] gpio[1] gpio[2] gpio[3]}]
+set tester_outputs [get_ports {spi_miso irq pkt_det gpio[*]}]
 set_output_delay -clock core_clk -max 10.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs
 
