@@ -45,10 +45,22 @@ proc scan_snake {flops band up} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
-proc scan_bad_end {inst} {
+proc scan_bad_end {inst {check_clock 1}} {
   if {[string match $::env(SCAN_AVOID_END) [$inst getName]]} { return 1 }
+  if {$check_clock && [[$inst findITerm CLK] getNet] in $::scan_end_clocks} { return 1 }
   set net [[$inst findITerm Q] getNet]
   return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+# Clock nets whose flops may not end a chain: a chain that ends in a slice must leave from a
+# core_clk flop, or its last hop is a crossing in operation.
+proc scan_clock_net {block spec} {
+  set slash [string last / $spec]
+  set driver [$block findInst [string range $spec 0 [expr {$slash - 1}]]]
+  if {$driver eq "NULL" || [$driver findITerm [string range $spec [expr {$slash + 1}] end]] eq "NULL"} {
+    error "scan clock $spec is not an instance pin"
+  }
+  return [[$driver findITerm [string range $spec [expr {$slash + 1}] end]] getNet]
 }
 
 set block [ord::get_db_block]
@@ -61,6 +73,12 @@ if {[llength $inputs] != $chains || [llength $outputs] != $chains} {
 }
 if {![info exists ::env(SCAN_AVOID_END)]} {
   set ::env(SCAN_AVOID_END) "*meta*"
+}
+set ::scan_end_clocks {}
+if {[info exists ::env(SCAN_END_AVOID_CLOCKS)]} {
+  foreach spec $::env(SCAN_END_AVOID_CLOCKS) {
+    lappend ::scan_end_clocks [scan_clock_net $block $spec]
+  }
 }
 
 # scan flops
@@ -95,7 +113,7 @@ if {[info exists ::env(SCAN_HEAD_CLOCK)] && $::env(SCAN_HEAD_CLOCK) ne ""} {
   set clock_net [[$driver findITerm [string range $spec [expr {$slash + 1}] end]] getNet]
   set candidates {}
   foreach inst $flops {
-    if {[[$inst findITerm CLK] getNet] eq $clock_net && ![scan_bad_end $inst]} {
+    if {[[$inst findITerm CLK] getNet] eq $clock_net && ![scan_bad_end $inst 0]} {
       lappend candidates [list [scan_center $inst x] $inst]
     }
   }

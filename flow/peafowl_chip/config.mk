@@ -82,6 +82,8 @@ export SCAN_CHAIN_ENDS = u_core.u_slice0/scan_in[0] u_core.u_slice0/scan_in[1] \
 	u_core.u_slice0/scan_in[2] u_core.u_slice0/scan_in[3] u_core.u_slice1/scan_in[0] \
 	u_core.u_slice1/scan_in[1] u_core.u_slice1/scan_in[2] u_core.u_slice1/scan_in[3]
 export SCAN_AVOID_END = *meta*
+export SCAN_END_AVOID_CLOCKS = u_core.u_clock_reset.u_smp_clk_mux.u_mux/X \
+	u_core.u_clock_reset.u_spi_sclk_mux.u_mux/X
 export SCAN_HEAD_CLOCK = u_core.u_clock_reset.u_smp_clk_mux.u_mux/X
 export POST_RESIZE_TCL = $(CHIP_DIR)/post_resize.tcl
 # repair_design can drop a wire buffer over a north-row SRAM, just over 100 rows from the

@@ -32,6 +32,13 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design_helper
+
+# The scan enable tree is a constant with test_mode at 0, so the repair above leaves it
+# alone, although its nets grew in placement and routing. It gets one more repair with
+# test_mode free.
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper -setup -sequence "sizeup,buffer"
 repair_timing_helper -hold
 detailed_placement
