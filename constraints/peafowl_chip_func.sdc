@@ -21,9 +21,9 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports test_mode]
 
 # pads
-# The board's drivers are taken to give 0.8 ns edges at the pads, inside the transition limit
-# below.
-set_input_transition 0.8 [all_inputs]
+# The board's drivers are taken to give 0.7 ns edges at the pads. The pad Liberty's slew
+# derate reads that as 0.93 ns at the pad pin, inside the transition limit below.
+set_input_transition 0.7 [all_inputs]
 set_load 10.0 [all_outputs]
 
 # transition

@@ -229,6 +229,6 @@ the top).
        2.65 ns slew, -1.73 ns of setup at sign-off.
      - high
      - Blockages only between the SRAMs of a row, the slices one channel
-       above the symbol store and 100 um apart, and a 1.0 ns maximum
+       above the symbol store and 140 um apart, and a 1.0 ns maximum
        transition in the SDC.
      - top placement and sign-off setup *open*

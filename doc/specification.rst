@@ -677,8 +677,9 @@ tester out         ``core_clk`` pin, 40 ns     strobed 10 ns before the next edg
 =================  ==========================  =====================================
 
 GPIO_OUT and GPIO_OE change only when the host writes them, at most once per
-SPI frame, so the GPIO pads get two core periods. The testbench asserts that
-those registers never change on two edges in a row. In test mode the tester
+SPI frame, so the GPIO pads get two core periods. The testbench asserts at the
+pads that they never change on two edges in a row, nor without a write to one
+of those registers. In test mode the tester
 drives every input, ``gpio[4]`` as scan enable included, 3 to 10 ns after the
 ``core_clk`` edge at the pin.
 

@@ -26,6 +26,7 @@ chip_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREAD
 
 SLICE_RESULTS = $(PEAFOWL_ROOT)/build/flow/search_slice/results/ihp-sg13g2/search_slice/base
 CHIP_RESULTS = $(PEAFOWL_ROOT)/build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/base
+CHIP_ECO_RESULTS = $(PEAFOWL_ROOT)/build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco
 CHECK_STAGE ?= 3_place
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -103,19 +104,19 @@ CHIP_DIE = 2694
 CHIP_FILL_OVER ?=
 kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
 
-chip-sealed: $(CHIP_RESULTS)/6_final_sealed.gds
+# The sealed GDS is made from the ECO's result, which sign-off reads.
+chip-sealed: $(CHIP_ECO_RESULTS)/6_final_sealed.gds
 
-$(CHIP_RESULTS)/6_final_sealed.gds: $(CHIP_RESULTS)/6_final.gds $(PEAFOWL_ROOT)/scripts/chip_fill.py
+$(CHIP_ECO_RESULTS)/6_final_sealed.gds: $(CHIP_ECO_RESULTS)/6_final.gds $(PEAFOWL_ROOT)/scripts/chip_fill.py
 	$(kit_klayout) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$(CHIP_DIE) -rd height=$(CHIP_DIE) \
-	  -rd input=$< -rd output=$(CHIP_RESULTS)/6_final_ring.gds
+	  -rd input=$< -rd output=$(CHIP_ECO_RESULTS)/6_final_ring.gds
 	python3 $(PEAFOWL_ROOT)/scripts/chip_fill.py $(foreach cell,$(CHIP_FILL_OVER),--fill-over $(cell)) \
-	  $(CHIP_RESULTS)/6_final_ring.gds $(CHIP_RESULTS)/6_final_filled.gds
-	python3 $(PEAFOWL_ROOT)/scripts/check_sealed_gds.py $< $(CHIP_RESULTS)/6_final_filled.gds $(CHIP_DIE)
-	mv $(CHIP_RESULTS)/6_final_filled.gds $@
-	rm -f $(CHIP_RESULTS)/6_final_ring.gds
+	  $(CHIP_ECO_RESULTS)/6_final_ring.gds $(CHIP_ECO_RESULTS)/6_final_filled.gds
+	python3 $(PEAFOWL_ROOT)/scripts/check_sealed_gds.py $< $(CHIP_ECO_RESULTS)/6_final_filled.gds $(CHIP_DIE)
+	mv $(CHIP_ECO_RESULTS)/6_final_filled.gds $@
+	rm -f $(CHIP_ECO_RESULTS)/6_final_ring.gds
 
 # Timing ECO on the routed top, a variant of its own (eco) read by sign-off
-CHIP_ECO_RESULTS = $(PEAFOWL_ROOT)/build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco
 .PHONY: chip-eco
 chip-eco: $(CHIP_ECO_RESULTS)/6_final.gds
 

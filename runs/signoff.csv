@@ -9,10 +9,10 @@ search_slice,core_area_um2,564863
 search_slice,die_area_um2,598560
 search_slice,excepted_endpoints,0
 search_slice,exceptions,5
-search_slice,hold_slack_ns,0.070963
+search_slice,hold_slack_ns,0.07567
 search_slice,period_ns,10
-search_slice,power_mw,20.8634
-search_slice,setup_slack_ns,1.39827
+search_slice,power_mw,20.8779
+search_slice,setup_slack_ns,1.33718
 search_slice,synth_cells,12619
 search_slice,timed_endpoints,18346
-search_slice,wire_length_um,520957
+search_slice,wire_length_um,520834

@@ -20,6 +20,11 @@ report_worst_slack -min
 # place or net.
 remove_fillers
 set block [ord::get_db_block]
+
+# Repair estimates wires with the platform's values, not the extraction at maximum RC, and
+# left 30 nets up to 0.18 ns over the 1.0 ns transition limit, so it aims 20% under it.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
 proc eco_signature {inst} {
   set nets [lmap iterm [$inst getITerms] {
     expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}
