@@ -7,6 +7,7 @@
 #   make slice-check          floorplan and scan checks on the placed slice
 #   make chip-check           the same on the placed top, and the pad order
 #   make slice-image          picture of the placed slice (chip-image for the top)
+#   make slice-filled         the slice's final GDS with its own density fill
 #   make chip-sealed          the top's final GDS with seal ring and density fill
 #
 # Any ORFS target may follow the prefix (synth, floorplan, place, cts, grt, route, finish,
@@ -93,12 +94,23 @@ chip-image:
 	klayout -zz -r $(PEAFOWL_ROOT)/scripts/layout_image.py -rd def_file=$(CHIP_RESULTS)/$(CHECK_STAGE).def \
 	  -rd lefs="$(CHIP_LEFS)" -rd png=$(realpath $(PEAFOWL_ROOT)/build)/flow/peafowl_chip/images/$(CHECK_STAGE).png
 
+# The slice brings its own density fill, drawn in its top cell 5 um inside its outline, on
+# every layer but TopMetal2, which the top's grid and fill cross. Its sign-off and the top's
+# GDS read this filled GDS.
+.PHONY: slice-filled
+slice-filled: $(SLICE_RESULTS)/6_final_filled.gds
+
+$(SLICE_RESULTS)/6_final_filled.gds: $(SLICE_RESULTS)/6_final.gds $(PEAFOWL_ROOT)/scripts/chip_fill.py
+	python3 $(PEAFOWL_ROOT)/scripts/chip_fill.py --block --skip TopMetal2 --prefix SLICE_FILL_ \
+	  $< $(SLICE_RESULTS)/6_final_filling.gds
+	mv $(SLICE_RESULTS)/6_final_filling.gds $@
+
 # Seal ring and fill, added to the top cell of the final GDS
 # The ring goes in first, since the fill is drawn inside it. Fill keeps off the outline of
-# every macro and pad on the layers that it draws, so a hardened slice must bring its own
-# metal fill. Until it does, CHIP_FILL_OVER = search_slice lets the top's metal fill into the
-# slices: the density rules then pass, but sign-off's check of the slice's wiring against that
-# fill finds cut pieces under the minimum area (M2.d to M5.d).
+# every macro and pad on the layers that it draws, so the slices bring their own fill
+# (slice-filled). CHIP_FILL_OVER = search_slice would let the top's metal fill into the
+# slices: sign-off's check of the slice's wiring against that fill then finds cut pieces
+# under the minimum area (M2.d to M5.d).
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CHIP_DIE = 2694
 CHIP_FILL_OVER ?=
@@ -154,3 +166,5 @@ chip-%: $(PEAFOWL_ROOT)/flow/peafowl_chip/flow.sdc slice-abstract-views
 slice-abstract-views:
 	@test -n "$(CHIP_SKIP_SLICE)" || test -f $(PEAFOWL_ROOT)/build/flow/search_slice/results/ihp-sg13g2/search_slice/base/search_slice.lef || \
 	  { echo "flow.mk: run 'make slice-abstract' first, or set CHIP_SKIP_SLICE=1"; exit 1; }
+	@test -n "$(CHIP_SKIP_SLICE)" || test -f $(SLICE_RESULTS)/6_final_filled.gds || \
+	  { echo "flow.mk: run 'make slice-filled' first, or set CHIP_SKIP_SLICE=1"; exit 1; }

@@ -29,7 +29,7 @@ TARGETS = {
         sides=None,
         chains=8, chain_in=["smp_i[%d]"], chain_out=["smp_q[%d]"],
         max_routing_layer="TopMetal2", max_supply_layer="TopMetal2",
-        settings={"GPL_TIMING_DRIVEN": "0", "CORNERS": "slow fast", "NUM_CORES": "4",
+        settings={"GPL_TIMING_DRIVEN": "1", "CORNERS": "slow fast", "NUM_CORES": "4",
                   "SKIP_CTS_REPAIR_TIMING": "1", "ABC_AREA": "1"}),
 }
 ORIENTATIONS = {"R0", "MX"}

@@ -39,7 +39,10 @@ export FLAT_VIEWS=$out/views
 mkdir -p "$FLAT_VIEWS"
 
 # latest database of a level
+# The top's timing ECO, where it exists, is the final database.
 latest() {
+  local eco=build/flow/$1/results/ihp-sg13g2/$1/eco/6_final.odb
+  if [ -f "$eco" ]; then echo "$eco"; return; fi
   local results=build/flow/$1/results/ihp-sg13g2/$1/base
   for stage in 6_final 5_route 5_1_grt 4_cts 3_place; do
     if [ -f "$results/$stage.odb" ]; then echo "$results/$stage.odb"; return; fi

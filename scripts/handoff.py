@@ -88,7 +88,7 @@ class Handoff:
         chip = self.args.chip_results
         self.newer(os.path.join(chip, "6_final_sealed.gds"), os.path.join(chip, "6_final.gds"))
         self.copy(os.path.join(chip, "6_final_sealed.gds"), "gds/peafowl_chip.gds", self.databases["peafowl_chip"])
-        self.copy(os.path.join(self.args.slice_results, "6_final.gds"), "gds/search_slice.gds", self.databases["search_slice"])
+        self.copy(os.path.join(self.args.slice_results, "6_final_filled.gds"), "gds/search_slice.gds", self.databases["search_slice"])
 
     def slice_abstract(self):
         results = self.args.slice_results

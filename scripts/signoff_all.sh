@@ -26,6 +26,7 @@ step() {
 # the slice, its views, the top and its ECO
 step slice-finish make slice-finish FLOW_THREADS=$threads
 step slice-abstract make slice-abstract FLOW_THREADS=$threads
+step slice-filled make slice-filled
 step chip-finish make chip-finish FLOW_THREADS=$threads
 step chip-eco make chip-eco FLOW_THREADS=$threads
 step chip-sealed make chip-sealed
@@ -42,7 +43,9 @@ step signoff-slice verdict search_slice
 step signoff-chip verdict peafowl_chip
 
 # the project's own checks on the final databases
-step pad-order make chip-check CHECK_STAGE=6_final
+step floorplan make chip-check CHECK_STAGE=3_place
+step pad-order python3 scripts/check_pad_order.py flow/peafowl_chip.pads \
+  build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco/6_final.odb
 step flat-utilization make flat-utilization
 step flat-timing make flat-timing
 step flat-compare make flat-compare

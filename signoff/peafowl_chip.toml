@@ -48,7 +48,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "search_slice"
 lef = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/search_slice.lef"
-gds = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/6_final.gds"
+gds = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/6_final_filled.gds"
 lib = { slow = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/search_slice_slow.lib", typical = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/search_slice_typ.lib", fast = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/search_slice_fast.lib" }
 
 # The tester's timing from the interface specification: inputs change 3 to 10 ns after the

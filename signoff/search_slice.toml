@@ -4,7 +4,7 @@ design = "designs/search_slice.json"
 [files]
 synth = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/1_2_yosys.v"
 odb = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/6_final.odb"
-gds = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/6_final.gds"
+gds = "build/flow/search_slice/results/ihp-sg13g2/search_slice/base/6_final_filled.gds"
 
 [[mode]]
 name = "func"

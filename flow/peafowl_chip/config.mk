@@ -24,7 +24,7 @@ export ADDITIONAL_LEFS += $(SLICE_RESULTS)/search_slice.lef
 export ADDITIONAL_TYP_LIBS += $(SLICE_RESULTS)/search_slice_typ.lib
 export ADDITIONAL_SLOW_LIBS += $(SLICE_RESULTS)/search_slice_slow.lib
 export ADDITIONAL_FAST_LIBS += $(SLICE_RESULTS)/search_slice_fast.lib
-export ADDITIONAL_GDS += $(SLICE_RESULTS)/6_final.gds
+export ADDITIONAL_GDS += $(SLICE_RESULTS)/6_final_filled.gds
 
 # SRAMs
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -25,6 +25,10 @@ set block [ord::get_db_block]
 # left 30 nets up to 0.18 ns over the 1.0 ns transition limit, so it aims 20% under it.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
+
+# Setup is repaired to a 0.2 ns margin: the flow's own view of the map's bank paths read
+# 0.4 ns better than sign-off's at maximum RC, and rerouting the changed nets costs more.
+set ::env(SETUP_SLACK_MARGIN) 0.2
 proc eco_signature {inst} {
   set nets [lmap iterm [$inst getITerms] {
     expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}

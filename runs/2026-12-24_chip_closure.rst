@@ -1,0 +1,141 @@
+Top closure: supplies, test mode, map channels and clock
+========================================================
+
+The first whole sign-off of the top (run record of 2026-12-24, first sign-off of the
+top) was open on slack, clocks, electrical, grid, ir, rtl, equiv, crossings and the decks.
+This record takes the classes in turn. Every run here is ``peafowl_chip`` through
+OpenROAD-flow-scripts at four threads, against the slice views that ``make
+slice-abstract`` wrote from the re-signed slice (run record of 2026-12-24, slice power
+grid), unless a line says otherwise. Three top runs decided something:
+
+- ``fp2``, a trial variant on the earlier slice views, with the new floorplan, constraints
+  and scan enable tree but without the pad straps;
+- ``r1``, the first base run with everything below except the scan chain end rule, and
+  its ECO (``eco_r1``), signed off without the decks in ``build/signoff/lead_eco1``;
+- ``r2``, now ``base``, with the scan chain end rule and 0.8 ns pad edges, and its ECO
+  (``eco``), which sign-off reads.
+
+Supplies
+--------
+
+``connect_by_abutment`` leaves the pad ring on nets of its own, and the supply pads with
+it::
+
+    u_pad_01_vdd.u_pad sg13g2_IOPadVdd: iovdd=IO_CORNER_NORTH_WEST_INST.iovdd_RING ... vdd=IO_CORNER_NORTH_WEST_INST.vdd_RING
+
+``pdn.tcl`` now moves every pin on those nets (pads, corners, fillers and the supply
+pads' bond pads, 1,600 pins) to ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` and removes the
+abutment nets. That alone did not feed the grid. The kit's pads carry their core supply
+bars 2 to 40 um inside their core edge, and pdngen's ``-connect_to_pads`` reached only five
+of them. ``pad_straps.tcl`` (after the grid) gives each of the 20 core supply pads a strap
+from its bar to its ring: TopMetal2 for a VDD pad on the south and north sides, TopMetal1
+for a VSS pad there (it crosses the VDD ring), TopMetal2 on the west and east sides, with
+TopVia2 arrays where the strap changes layer, each strap in the widest gap between the
+other supply's straps. One ring segment stopped short of ``u_pad_33_vdd`` and is extended.
+Each strap ends in a block pin over its pad, and each I/O supply pad gets a block pin on
+its TopMetal1 bar. On the trial database with straps the grid check went from four
+``fed`` failures to 11 of 11 items.
+
+Metal5 joins the core grid as in the slice, mid-row stripes tied to TopMetal1. In the top
+this broke channel repair once more::
+
+    [WARNING PDN-0178] Remaining channel (1336.8000, 1035.5000) - (1356.4800, 1822.1800) on Metal1 for nets: VDD
+    [ERROR PDN-0179] Unable to repair all channels.
+
+That channel is the 20 um of rows between the two slices' keep-outs, where no VDD
+TopMetal1 strap crossed. Without Metal5 pdngen had repaired it with a TopMetal1 strap; with
+Metal5 it reaches for the next layer up, which runs the wrong way. The slices now stand
+140 um apart, which leaves 60 um of rows, and the TopMetal1 offset (67.4 um) puts one strap
+of each supply across them.
+
+The static drop on the workload at the top reads 0.70% (8.3 mV) on ``r1`` with the ECO,
+against 2.0% for this level. With the slice's 0.09% the sum per rail stays far under 3%.
+
+Test mode
+---------
+
+The scan enable from ``gpio[4]`` had 3,368 loads on one gate. ``post_resize.tcl`` now frees
+``test_mode`` for one ``repair_design`` after the flow's own and holds it at 0 again::
+
+    scan enable loads before: 3370
+    [INFO RSZ-0038] Inserted 607 buffers in 3 nets.
+    scan enable loads after: 2
+
+The flow's later repairs see that tree as a constant, and routing stretched some of its
+nets past the 1.0 ns transition limit (``fanout10840/A`` at 2.05 ns on ``r1``), so the ECO
+repairs it once more with ``test_mode`` free.
+
+The tester's timing is now stated (interface specification, Test mode): every input changes
+3 to 10 ns after the ``core_clk`` edge at the pin, and outputs are strobed 10 ns before the
+next edge. The scan-in hold miss of 1.9 ns and the ``rst_n`` removal miss of 1.28 ns came
+from a minimum input delay of 0 against a 2.4 ns tree, and both meet now without hold
+buffers. ``gpio[4]`` is a timed tester input in shift and capture, and the crossing entries
+for the GPIO and chip select synchronizers apply in functional mode only, so the 3,365
+unlisted shift-mode crossings are gone. The roots of the ``smp_clk`` and ``spi_sclk`` trees
+had 16 loads; ``post_cts_clock.tcl`` splits every clock net over eight loads::
+
+    clknet_0_u_core.smp_clk_mux: 16 loads split under 2 buffers
+    clknet_0_u_core.spi_sclk_mux: 16 loads split under 2 buffers
+
+On ``r1`` one chain ended on a sample-domain flop before ``u_slice0``, a crossing in
+operation::
+
+    fail unlisted/func: 1 crossings with no [[crossing]] entry: u_core.u_ingest.capture_sample[11] (smp_clk) to u_core.u_slice0.scan_in[2] (core_clk)
+
+The stitching now never ends a chain on a flop of the muxed clocks (``r2``).
+
+Map channels and functional timing
+-----------------------------------
+
+The route record put the setup miss on the map's bank pipelines placed south of the
+slice row. The cause was the floorplan script: it laid a soft blockage over every gap
+of up to 200 um between facing macros, and the north channel (182 um) was one of them. The
+blockages now stand only in the 40 um gaps inside the SRAM rows. The slices sit one 100 um
+channel above the symbol store, which leaves 233 um to the north channel, and the gap
+between the slices grows to 140 um for ``u_map2``'s words and their repeaters. The
+specification's Floorplan gives the derivation. The SDC caps every transition at 1.0 ns,
+a tenth of the period, so that a gate no longer drives 750 um unbuffered, and placement is
+timing driven.
+
+SRAM clock pins now lead the mean of their own fan-in registers by 0.3 ns, and the global
+route repair uses the slice's correlation of the estimated capacitance to extraction
+(0.64), with a 0.1 ns hold margin.
+
+Clock tree
+----------
+
+The twelve output registers are no longer clocked early. GPIO outputs change only on a
+register write, so their pads get two periods under a testbench assertion, and ``irq`` and
+``pkt_det`` keep the 12 ns budget with the ordinary tree. Port skew went from 0.534 ns to
+0.146 ns and the clock skew over sign-off's sinks to 0.29 ns on ``r1``.
+
+ECO
+---
+
+``make chip-eco`` extracts the base run at sign-off's RC corners, repairs slew, setup and
+hold on those parasitics, reroutes the changed nets and repeats antenna repair with an
+incremental detailed route until the check is clean. On ``r1``::
+
+    worst slack max -0.42            (max RC, before the repair)
+    rerouting 104 nets
+    [INFO ANT-0002] Found 3 net violations.
+    [INFO ANT-0002] Found 0 net violations.
+
+Results
+-------
+
+Slow corner (1.08 V, 125 C, maximum RC) unless marked. The first row is the first sign-off
+of the top; ``fp2`` and ``r1`` rows are sign-off runs without the decks.
+
+==================  ========  ========  =========  ========  ==========  =========  =======
+run                 WNS (ns)  hold      clock      port      IR drop     grid       router
+                              (ns)      skew (ns)  skew (ns)             fed        DRC
+==================  ========  ========  =========  ========  ==========  =========  =======
+first sign-off      -1.726    -0.094    0.73       0.534     not fed     no         0
+fp2 (flow final)    +1.077    +0.096    n/a        n/a       n/a         no         0
+r1 with ECO         +0.109    +0.018    0.29       0.146     0.70%       yes        0
+==================  ========  ========  =========  ========  ==========  =========  =======
+
+What is still open on ``r1``: the electrical check at the output pad pins (10 pF against
+the pad Liberty's 2.1 to 2.6 pF, with slews of 3.9 ns), the scan enable tree's slew (fixed
+in the ECO of ``r2``), equiv and rtl at the slices' scan inputs, and the crossing above.
