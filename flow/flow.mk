@@ -96,7 +96,7 @@ chip-image:
 
 # The slice brings its own density fill, drawn in its top cell 5 um inside its outline, on
 # every layer but TopMetal2, which the top's grid and fill cross. Its sign-off and the top's
-# GDS read this filled GDS.
+# GDS read this filled GDS (the top's GDS step stops without it).
 .PHONY: slice-filled
 slice-filled: $(SLICE_RESULTS)/6_final_filled.gds
 
@@ -166,5 +166,3 @@ chip-%: $(PEAFOWL_ROOT)/flow/peafowl_chip/flow.sdc slice-abstract-views
 slice-abstract-views:
 	@test -n "$(CHIP_SKIP_SLICE)" || test -f $(PEAFOWL_ROOT)/build/flow/search_slice/results/ihp-sg13g2/search_slice/base/search_slice.lef || \
 	  { echo "flow.mk: run 'make slice-abstract' first, or set CHIP_SKIP_SLICE=1"; exit 1; }
-	@test -n "$(CHIP_SKIP_SLICE)" || test -f $(SLICE_RESULTS)/6_final_filled.gds || \
-	  { echo "flow.mk: run 'make slice-filled' first, or set CHIP_SKIP_SLICE=1"; exit 1; }
