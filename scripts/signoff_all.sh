@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${FLOW_THREADS:-4}
+signoff_threads=${SIGNOFF_THREADS:-8}
 passed=0
 failed=0
 summary=()
@@ -23,23 +24,41 @@ step() {
   fi
 }
 
-# the slice, its views, the top and its ECO
+# The command exits 0 on an open verdict too, so the step reads its last line.
+verdict() {
+  local level=$1
+  signoff run signoff/$level.toml -j $signoff_threads --out build/signoff/$level > build/signoff/$level.log 2>&1
+  local rc=$?
+  tail -n 3 build/signoff/$level.log
+  [ $rc -eq 0 ] && tail -n 1 build/signoff/$level.log | grep -q '^SIGNOFF PASS'
+}
+
+# the slice, its views and its filled GDS
 step slice-finish make slice-finish FLOW_THREADS=$threads
 step slice-abstract make slice-abstract FLOW_THREADS=$threads
 step slice-filled make slice-filled
+
+# The slice's sign-off runs beside the top's flow, which reads only the slice's views and
+# GDS; the top's sign-off waits for it, since it takes the slice's drc and lvs from that run.
+mkdir -p build/signoff
+slice_start=$SECONDS
+verdict search_slice > build/signoff/search_slice.step 2>&1 &
+slice_pid=$!
+
+# the top and its ECO
 step chip-finish make chip-finish FLOW_THREADS=$threads
 step chip-eco make chip-eco FLOW_THREADS=$threads
 step chip-sealed make chip-sealed
 
-# sign-off of both levels
-# The command exits 0 on an open verdict too, so the step reads its last line.
-verdict() {
-  local level=$1
-  signoff run signoff/$level.toml -j $threads --out build/signoff/$level | tee build/signoff/$level.log
-  tail -n 1 build/signoff/$level.log | grep -q '^SIGNOFF PASS'
-}
-mkdir -p build/signoff
-step signoff-slice verdict search_slice
+echo "=== signoff-slice: verdict search_slice (started beside the top's flow)"
+if wait $slice_pid; then
+  passed=$((passed + 1))
+  summary+=("pass  signoff-slice  $((SECONDS - slice_start)) s")
+else
+  failed=$((failed + 1))
+  summary+=("FAIL  signoff-slice  $((SECONDS - slice_start)) s")
+fi
+cat build/signoff/search_slice.step
 step signoff-chip verdict peafowl_chip
 
 # the project's own checks on the final databases
