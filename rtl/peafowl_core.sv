@@ -55,6 +55,22 @@ module peafowl_core
   assign scan_en = test_mode & gpio_in[4];
   assign gpio_oe = test_mode ? 5'd0 : gpio_oe_reg;
 
+  // The slices' scan inputs pass a kit AND gate with the scan enable, so that they stay at 0
+  // in operation. The flow stitches each chain through the top's own flops after synthesis
+  // and ends it on the gate's A pin (named in the flow's SCAN_CHAIN_ENDS): the slices' inputs
+  // then read the same in the RTL and the final netlist whenever scan_en is low, and their
+  // wires across the die don't toggle with the chain's last flop in operation.
+  logic [7:0] slice_scan_in;
+
+  sg13g2_and2_1 u_scan_gate0 (.A(smp_i[0]), .B(scan_en), .X(slice_scan_in[0]));
+  sg13g2_and2_1 u_scan_gate1 (.A(smp_i[1]), .B(scan_en), .X(slice_scan_in[1]));
+  sg13g2_and2_1 u_scan_gate2 (.A(smp_i[2]), .B(scan_en), .X(slice_scan_in[2]));
+  sg13g2_and2_1 u_scan_gate3 (.A(smp_i[3]), .B(scan_en), .X(slice_scan_in[3]));
+  sg13g2_and2_1 u_scan_gate4 (.A(smp_i[4]), .B(scan_en), .X(slice_scan_in[4]));
+  sg13g2_and2_1 u_scan_gate5 (.A(smp_i[5]), .B(scan_en), .X(slice_scan_in[5]));
+  sg13g2_and2_1 u_scan_gate6 (.A(smp_i[6]), .B(scan_en), .X(slice_scan_in[6]));
+  sg13g2_and2_1 u_scan_gate7 (.A(smp_i[7]), .B(scan_en), .X(slice_scan_in[7]));
+
   // host interface
   logic [15:0] host_addr;
   logic [31:0] host_wr_data;
@@ -358,7 +374,7 @@ module peafowl_core
     .pwr_bin          (pwr0_bin),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (smp_i[3:0]),
+    .scan_in          (slice_scan_in[3:0]),
     .scan_out         (scan_out[3:0])
   );
 
@@ -380,7 +396,7 @@ module peafowl_core
     .pwr_bin          (pwr1_bin),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (smp_i[7:4]),
+    .scan_in          (slice_scan_in[7:4]),
     .scan_out         (scan_out[7:4])
   );
 

@@ -52,7 +52,7 @@ def build(rtl, work):
     mux = os.path.join(work, "sg13g2_mux2_2.v")
     run([sys.executable, os.path.join(ROOT, "scripts", "liberty_models.py"),
          os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib"), mux,
-         "--cells", "sg13g2_mux2_2"], os.path.join(work, "models.log"))
+         "--cells", "sg13g2_mux2_2", "sg13g2_and2_1"], os.path.join(work, "models.log"))
     copy = os.path.join(work, "rtl")
     run([sys.executable, os.path.join(ROOT, "scripts", "icarus_rtl.py"), rtl, copy], os.path.join(work, "rtl.log"))
     package = os.path.join(copy, "peafowl_pkg.sv")

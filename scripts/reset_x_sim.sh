@@ -16,9 +16,9 @@ sram=$kit/sg13g2_sram/verilog
 mkdir -p "$work"
 rm -f "$work"/*.vvp "$work"/*.log
 
-# clock mux cell
+# kit cells in the RTL: the clock mux and the scan input gates
 python3 "$root/scripts/liberty_models.py" "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
-  "$work/sg13g2_mux2_2.v" --cells sg13g2_mux2_2 > "$work/models.log" || { cat "$work/models.log"; exit 2; }
+  "$work/sg13g2_mux2_2.v" --cells sg13g2_mux2_2 sg13g2_and2_1 > "$work/models.log" || { cat "$work/models.log"; exit 2; }
 
 # RTL in a form that Icarus builds
 python3 "$root/scripts/icarus_rtl.py" "$rtl" "$work/rtl" || exit 2

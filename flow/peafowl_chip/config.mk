@@ -74,13 +74,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # stitched after the full global placement instead.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export SCAN_CHAINS = 8
-# Chain k enters on smp_i[k], runs through the top's own flops and then through its slice,
+# Chain k enters on smp_i[k], runs through the top's own flops, ends on the A pin of the AND
+# gate (u_scan_gate k) ahead of its slice's scan input, and then runs through the slice,
 # whose scan output the RTL already takes to the smp_q[k] pad.
 export SCAN_ENABLE = u_core.scan_en
 export SCAN_CHAIN_STARTS = smp_i[0] smp_i[1] smp_i[2] smp_i[3] smp_i[4] smp_i[5] smp_i[6] smp_i[7]
-export SCAN_CHAIN_ENDS = u_core.u_slice0/scan_in[0] u_core.u_slice0/scan_in[1] \
-	u_core.u_slice0/scan_in[2] u_core.u_slice0/scan_in[3] u_core.u_slice1/scan_in[0] \
-	u_core.u_slice1/scan_in[1] u_core.u_slice1/scan_in[2] u_core.u_slice1/scan_in[3]
+export SCAN_CHAIN_ENDS = u_core.u_scan_gate0/A u_core.u_scan_gate1/A u_core.u_scan_gate2/A \
+	u_core.u_scan_gate3/A u_core.u_scan_gate4/A u_core.u_scan_gate5/A u_core.u_scan_gate6/A \
+	u_core.u_scan_gate7/A
 export SCAN_AVOID_END = *meta*
 export SCAN_END_AVOID_CLOCKS = u_core.u_clock_reset.u_smp_clk_mux.u_mux/X \
 	u_core.u_clock_reset.u_spi_sclk_mux.u_mux/X
