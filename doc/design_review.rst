@@ -232,3 +232,14 @@ the top).
        above the symbol store and 140 um apart, and a 1.0 ns maximum
        transition in the SDC.
      - top placement and sign-off setup *open*
+   * - 25
+     - The flow stitches each chain through the top's flops into a slice's
+       ``scan_in`` after synthesis, so the final netlist drives the slices'
+       scan inputs from top flops where the RTL drives them from ``smp_i``:
+       equivalence and the RTL comparison differ at those eight macro inputs,
+       and in operation the chain's last flop toggles a wire across the die.
+     - low
+     - Each slice scan input passes a kit AND gate with ``scan_en`` in the
+       RTL, and the chain ends on the gate's A pin, so both read 0 with
+       ``scan_en`` low.
+     - equiv and rtl at sign-off *open* until the top's next sign-off run

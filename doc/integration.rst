@@ -141,7 +141,8 @@ Scan access
 With ``test_mode`` at 1, ``core_clk`` clocks every register, ``gpio[4]`` is
 scan enable and chain ``k`` runs from ``smp_i[k]`` to ``smp_q[k]``. Chains 0 to
 3 pass through ``u_slice0`` and 4 to 7 through ``u_slice1``, and every reset
-follows the ``rst_n`` pad. The tester's timing is given in the interface
+follows the ``rst_n`` pad. Each slice scan input passes an AND gate with scan
+enable, so it stays at 0 in operation. The tester's timing is given in the interface
 specification, Test mode, and sign-off times the shift and capture modes
 against it.
 

@@ -466,7 +466,9 @@ clock          source      period               notes
 In shift and capture mode ``test_mode`` is 1 and clock muxes put every
 ``smp_clk`` and ``spi_sclk`` register on ``core_clk``, so every register is on
 a scan chain. Scan enable comes from the ``gpio[4]`` pad while ``test_mode`` is
-1.
+1. Each chain passes the top's own flops and then a slice; the slice's scan
+input is gated by scan enable (a kit AND gate in ``peafowl_core``), so that in
+operation it stays at 0 and its wire across the die does not toggle.
 
 Crossings
 ~~~~~~~~~
