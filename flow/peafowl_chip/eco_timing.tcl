@@ -40,6 +40,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_signature $inst]
 }
 global_route -start_incremental
+
+# clock balance of the SRAM and slice clock pins, on the routed parasitics
+source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_clock.tcl
+
 repair_design_helper
 
 # The scan enable tree is a constant with test_mode at 0, so the repair above leaves it
@@ -66,6 +70,9 @@ foreach inst [$block getInsts] {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
     }
   }
+}
+foreach net $::eco_clock_nets {
+  dict set touched [$net getName] $net
 }
 puts "rerouting [dict size $touched] nets"
 dict for {name net} $touched {

@@ -1,0 +1,201 @@
+# Clock balance of the macro clock pins on the routed top, sourced by eco_timing.tcl
+# The requirements hold the core clock's skew to 0.6 ns over every sink, SRAM clock pins and
+# the slices' registers included. The tree step aims each SRAM 0.3 ns ahead of the registers
+# that feed it and each slice by its own insertion, on placement parasitics; after routing,
+# at maximum RC, a slice's registers can come out later than the top's and an SRAM earlier,
+# which together broke the limit. Here, on the routed parasitics (slow corner, late
+# arrivals), each slice is moved to centre its registers on the top's, and an SRAM is moved
+# only where it falls outside the window that the other sinks leave, to the edge of that
+# window nearest its aim. The hold repair that follows covers the SRAM inputs again.
+# Reads: the design, loaded with its parasitics. Sets ::eco_clock_nets, the nets whose
+# wires must go.
+
+set eco_skew_limit 0.6
+# Part of the limit kept back for what this estimate doesn't see: the new wires, and the
+# difference between late arrivals here and the midpoint of early and late in the flat check.
+set eco_skew_margin 0.12
+set eco_sram_lead 0.3
+# A pin within this of its target stays where it is.
+set eco_clock_tolerance 0.06
+set ::eco_clock_nets {}
+
+proc eco_clock_late {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "eco_clock: no core_clk arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+proc eco_clock_names {pin} {
+  return [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
+}
+
+# the slice's register latency range from its slow view
+set eco_slice_min ""
+set eco_slice_max ""
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+  if {![string match *search_slice* [file tail $lib]]} continue
+  set text [read [set handle [open $lib]]]
+  close $handle
+  regexp {min_clock_tree_path;.*?values\s*\(\s*"([0-9.]+)"} $text -> eco_slice_min
+  regexp {max_clock_tree_path;.*?values\s*\(\s*"([0-9.]+)"} $text -> eco_slice_max
+}
+if {$eco_slice_min eq "" || $eco_slice_max eq ""} {
+  error "eco_clock: no min_clock_tree_path and max_clock_tree_path in the slice's slow view"
+}
+
+# sinks
+set eco_block [ord::get_db_block]
+set eco_top {}
+set eco_srams {}
+set eco_slices {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[eco_clock_names $pin] ne "core_clk"} continue
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match RM_IHPSG13_* $ref] || $ref eq "search_slice"} continue
+  lappend eco_top [eco_clock_late $pin]
+}
+foreach inst [$eco_block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set master [[$inst getMaster] getName]
+  foreach pin_name {A_CLK B_CLK clk} {
+    if {[$inst findITerm $pin_name] eq "NULL"} continue
+    set name [$inst getName]/$pin_name
+    if {$master eq "search_slice"} {
+      dict set eco_slices $name [eco_clock_late [get_pins $name]]
+    } elseif {[string match RM_IHPSG13_* $master]} {
+      dict set eco_srams $name [eco_clock_late [get_pins $name]]
+    }
+  }
+}
+if {[llength $eco_top] == 0 || [dict size $eco_slices] != 2 || [dict size $eco_srams] != 6} {
+  error "eco_clock: found [llength $eco_top] registers, [dict size $eco_slices] slice and [dict size $eco_srams] SRAM clock pins"
+}
+set top_min [tcl::mathfunc::min {*}$eco_top]
+set top_max [tcl::mathfunc::max {*}$eco_top]
+puts [format "eco_clock: %d top registers %.3f to %.3f ns; slice registers %.3f to %.3f ns after its pin" \
+  [llength $eco_top] $top_min $top_max $eco_slice_min $eco_slice_max]
+
+# targets
+set eco_target {}
+set lo $top_min
+set hi $top_max
+dict for {name arrival} $eco_slices {
+  set aim [expr {($top_min + $top_max) / 2 - ($eco_slice_min + $eco_slice_max) / 2}]
+  set at $arrival
+  if {abs($arrival - $aim) > $eco_clock_tolerance} {
+    dict set eco_target $name $aim
+    set at $aim
+  }
+  puts [format "eco_clock: %s at %.3f ns, registers %.3f to %.3f ns, aim %.3f ns" $name $arrival \
+    [expr {$arrival + $eco_slice_min}] [expr {$arrival + $eco_slice_max}] $aim]
+  set lo [expr {min($lo, $at + $eco_slice_min)}]
+  set hi [expr {max($hi, $at + $eco_slice_max)}]
+}
+set window_lo [expr {$hi - $eco_skew_limit + $eco_skew_margin}]
+set window_hi [expr {$lo + $eco_skew_limit - $eco_skew_margin}]
+puts [format "eco_clock: other sinks %.3f to %.3f ns, SRAM window %.3f to %.3f ns" $lo $hi $window_lo $window_hi]
+dict for {name arrival} $eco_srams {
+  set inputs [get_pins -of_objects [get_cells [lindex [split $name /] 0]] -filter "direction==input"]
+  set feeding {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $start is_register_clock]} { lappend feeding [eco_clock_late $start] }
+  }
+  if {[llength $feeding] == 0} { error "eco_clock: no register feeds $name" }
+  set sum 0.0
+  foreach value $feeding { set sum [expr {$sum + $value}] }
+  set mean [expr {$sum / [llength $feeding]}]
+  set aim [expr {min(max($mean - $eco_sram_lead, $window_lo), $window_hi)}]
+  set state kept
+  if {$arrival < $window_lo - 0.02 || $arrival > $window_hi + 0.02} {
+    dict set eco_target $name $aim
+    set state moved
+  }
+  puts [format "eco_clock: %s at %.3f ns, its registers' mean %.3f ns, aim %.3f ns, %s" $name $arrival $mean $aim $state]
+}
+
+# buffered core_clk nets that can take one more load
+proc eco_clock_candidates {skip} {
+  set found {}
+  foreach net [get_nets -hierarchical *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "CLOCK" || [$db_net getName] in $skip} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1 || [llength [get_pins -of_objects $net -filter "direction==input"]] >= 8} continue
+    set cell [get_cells -of_objects $driver]
+    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} continue
+    if {[eco_clock_names $driver] ne "core_clk"} continue
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set room [expr {8 - [llength [get_pins -of_objects $net -filter "direction==input"]]}]
+    lappend found [list [eco_clock_late $driver] $x $y $db_net $room]
+  }
+  return $found
+}
+
+# A buf_8 beside the candidate's driver takes the long wire to the pin: its input arrives
+# with the candidate, plus about 0.1 ns in the buffer and 0.25 ns a millimetre of wire.
+proc eco_clock_pick {candidates x y target} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate arrival cx cy net room
+    if {[dict exists $::eco_clock_used [$net getName]] && [dict get $::eco_clock_used [$net getName]] >= $room} continue
+    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+    set guess [expr {$arrival + 0.1 + 0.00025 * $distance}]
+    set cost [expr {abs($guess - $target) + 0.0001 * $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $guess $cx $cy] }
+  }
+  return [lrange $best 1 end]
+}
+
+# moves
+# A pin's own buffer (one load) is moved and fed from the chosen net; a pin without one
+# gets a new buf_8.
+set skip {}
+dict for {name target} $eco_target {
+  set pin [[$eco_block findInst [lindex [split $name /] 0]] findITerm [lindex [split $name /] 1]]
+  lappend skip [[$pin getNet] getName]
+}
+set candidates [eco_clock_candidates $skip]
+set ::eco_clock_used {}
+set index 0
+dict for {name target} $eco_target {
+  lassign [split $name /] inst_name pin_name
+  set pin [[$eco_block findInst $inst_name] findITerm $pin_name]
+  set pin_net [$pin getNet]
+  set box [$pin getBBox]
+  lassign [eco_clock_pick $candidates [$box xCenter] [$box yCenter] $target] net guess x y
+  dict incr ::eco_clock_used [$net getName]
+  set buffer ""
+  set loads 0
+  foreach iterm [$pin_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$buffer ne "" && $loads == 1 && [string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    set input [$buffer findITerm A]
+    lappend ::eco_clock_nets [$input getNet] $pin_net
+    $input disconnect
+    $input connect $net
+  } else {
+    set buffer [odb::dbInst_create $eco_block [[ord::get_db] findMaster sg13g2_buf_8] clk_eco$index]
+    set new_net [odb::dbNet_create $eco_block clk_eco${index}_clk]
+    $new_net setSigType CLOCK
+    lappend ::eco_clock_nets $pin_net
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    $pin connect $new_net
+    incr index
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_clock_nets $net
+  puts [format "eco_clock: %s from %s through %s, target %.3f ns, guess %.3f ns" $name [$net getName] \
+    [$buffer getName] $target $guess]
+}
+puts "eco_clock: [dict size $eco_target] clock pins moved"
