@@ -659,6 +659,17 @@ pin is tapped earlier by its own insertion. SRAM clock pins hang on the
 register tree 0.3 to 0.5 ns ahead of the registers that feed them, which helps
 the read path and the SRAM input hold (about 1.0 ns at slow slews).
 
+The lead and the skew limit share one window. With the top's registers spread
+over about 0.37 ns and a slice's registers over 0.15 ns after its pin, an SRAM
+may lead the latest register by at most 0.6 ns less that spread. A 0.3 ns lead
+from the SRAM's own fan-in, aimed on placement parasitics, came out up to
+0.81 ns below the latest slice register once routed and extracted at maximum
+RC. The timing ECO therefore takes the routed arrivals at the slow corner,
+centres each slice's registers on the top's, and moves any SRAM clock pin that
+falls outside the window the other sinks leave (0.6 ns less 0.12 ns kept back
+for the new wires and the derate) to the window's edge nearest its aim. Its
+hold repair then covers the SRAM inputs.
+
 I/O budgets
 -----------
 
@@ -704,3 +715,15 @@ horizontally like the rails, so it can't take their vias, and a stripe on or
 next to a rail would block that rail's stack. The store gets its own Metal5
 stripes across its Metal4 supply pins. The static IR-drop limit of 3% per core
 rail is shared as 2.0% at the top and 1.0% in a slice.
+
+At the top, Metal5 stripes lie in the middle of the rows every 37.8 um, and
+the TopMetal1 straps are offset by 67.4 um so that one strap of each supply
+crosses the 60 um of rows between the slices' keep-outs. The pad ring's cells
+abut on nets of their own; the flow joins those to VDD, VSS, IOVDD and IOVSS,
+and gives each of the 20 core supply pads a strap from its supply bar to the
+core ring (TopMetal2, or TopMetal1 where it must cross the other ring), so the
+grid is fed at the pads, which are also its sources for the IR-drop analysis.
+
+Density fill is drawn by the project's own script at both levels: the slice
+fills its own outline (every layer but TopMetal2, which the top crosses), and
+the top fills the die inside the seal ring around the blocks.
