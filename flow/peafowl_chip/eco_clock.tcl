@@ -24,11 +24,85 @@ proc eco_clock_late {pin} {
   if {![string is double -strict $value] || abs($value) > 1e6} {
     error "eco_clock: no core_clk arrival at [get_full_name $pin]"
   }
-  return $value
+  return [expr {$value - [eco_clock_excess_at $pin]}]
 }
 
 proc eco_clock_names {pin} {
   return [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
+}
+
+# Detoured clock nets
+# A clock net can be routed far around a blocked channel: one leaf net of 400 um between its
+# pins took 3.3 mm around a slice into the gap between the slices, 0.46 ns late with a
+# 0.88 ns slew. Such a net loses its wires and its non-default rule, to be routed again
+# with the changed nets. The SRAMs and slices below it are read as they would be with the
+# estimated wire (0.25 ns a millimetre between its pins).
+set eco_detour_limit 0.1
+set ::eco_clock_excess {}
+set eco_block [ord::get_db_block]
+set eco_dbu [$eco_block getDbUnitsPerMicron]
+foreach db_net [$eco_block getNets] {
+  if {[$db_net getSigType] ne "CLOCK" || [$db_net getWire] eq "NULL"} continue
+  set driver ""
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  # the long wires to the macro clock pins are placed on purpose and moved below
+  set to_block 0
+  foreach iterm [$db_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set to_block 1 }
+  }
+  if {$to_block} continue
+  set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set start [get_property $driver_pin arrival_max_rise]
+  if {![string is double -strict $start] || abs($start) > 1e6} continue
+  set box [[$driver getInst] getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set excess 0.0
+  set detoured 0
+  foreach iterm [$db_net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set end [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $end] || abs($end) > 1e6} continue
+    set box [[$iterm getInst] getBBox]
+    set lx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set ly [expr {([$box yMin] + [$box yMax]) / 2}]
+    set estimate [expr {0.02 + 0.00025 * (abs($lx - $dx) + abs($ly - $dy)) / double($eco_dbu)}]
+    if {$end - $start - $estimate > $eco_detour_limit} {
+      dict set ::eco_clock_excess $name [expr {$end - $start - $estimate}]
+      set excess [expr {max($excess, $end - $start - $estimate)}]
+      set detoured 1
+    }
+  }
+  if {$detoured} {
+    puts [format "eco_clock: %s detoured, loads up to %.3f ns late" [$db_net getName] $excess]
+    $db_net setNonDefaultRule NULL
+    lappend ::eco_clock_nets $db_net
+  }
+}
+
+# the excess of the detoured nets on a pin's clock path
+set ::eco_clock_upstream {}
+proc eco_clock_excess_at {pin} {
+  set key [get_full_name $pin]
+  if {[dict exists $::eco_clock_upstream $key]} { return [dict get $::eco_clock_upstream $key] }
+  set total 0.0
+  if {[dict exists $::eco_clock_excess $key]} { set total [dict get $::eco_clock_excess $key] }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net]} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1} {
+      set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+      if {[llength $inputs] == 1} {
+        set total [expr {$total + [eco_clock_excess_at $inputs]}]
+      }
+    }
+  }
+  dict set ::eco_clock_upstream $key $total
+  return $total
 }
 
 # the slice's register latency range from its slow view
@@ -46,14 +120,20 @@ if {$eco_slice_min eq "" || $eco_slice_max eq ""} {
 }
 
 # sinks
-set eco_block [ord::get_db_block]
 set eco_top {}
+set eco_rerouted_sinks 0
 set eco_srams {}
 set eco_slices {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   if {[eco_clock_names $pin] ne "core_clk"} continue
   set ref [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match RM_IHPSG13_* $ref] || $ref eq "search_slice"} continue
+  # Below a detoured net the input slew slows the next buffers too, so those registers are
+  # left out of the bounds: the tree step had them balanced, and their net is routed again.
+  if {[eco_clock_excess_at $pin] > 0.0} {
+    incr eco_rerouted_sinks
+    continue
+  }
   lappend eco_top [eco_clock_late $pin]
 }
 foreach inst [$eco_block getInsts] {
@@ -74,8 +154,8 @@ if {[llength $eco_top] == 0 || [dict size $eco_slices] != 2 || [dict size $eco_s
 }
 set top_min [tcl::mathfunc::min {*}$eco_top]
 set top_max [tcl::mathfunc::max {*}$eco_top]
-puts [format "eco_clock: %d top registers %.3f to %.3f ns; slice registers %.3f to %.3f ns after its pin" \
-  [llength $eco_top] $top_min $top_max $eco_slice_min $eco_slice_max]
+puts [format "eco_clock: %d top registers %.3f to %.3f ns (%d below detoured nets left out); slice registers %.3f to %.3f ns after its pin" \
+  [llength $eco_top] $top_min $top_max $eco_rerouted_sinks $eco_slice_min $eco_slice_max]
 
 # targets
 set eco_target {}
@@ -128,7 +208,10 @@ proc eco_clock_candidates {skip} {
     if {[eco_clock_names $driver] ne "core_clk"} continue
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
     set room [expr {8 - [llength [get_pins -of_objects $net -filter "direction==input"]]}]
-    lappend found [list [eco_clock_late $driver] $x $y $db_net $room]
+    set late [get_property $driver arrival_max_rise]
+    set inputs [get_pins -of_objects $cell -filter "direction==input"]
+    if {[llength $inputs] == 1} { set late [expr {$late - [eco_clock_excess_at $inputs]}] }
+    lappend found [list $late $x $y $db_net $room]
   }
   return $found
 }
@@ -165,7 +248,8 @@ dict for {name target} $eco_target {
   set pin [[$eco_block findInst $inst_name] findITerm $pin_name]
   set pin_net [$pin getNet]
   set box [$pin getBBox]
-  lassign [eco_clock_pick $candidates [$box xCenter] [$box yCenter] $target] net guess x y
+  lassign [eco_clock_pick $candidates [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] $target] net guess x y
   dict incr ::eco_clock_used [$net getName]
   set buffer ""
   set loads 0
