@@ -109,3 +109,14 @@ foreach one $macros {
     puts "soft blockage between [$one getName] and [$two getName]"
   }
 }
+
+# soft blockage between the slices
+# The gap's vertical tracks carry u_map2's words across the slice row, so logic that the
+# placer put there could be reached only around a slice: a clock leaf net of 400 um between
+# its pins was routed 3.3 mm through the north end, 0.46 ns late. The placer keeps out of
+# the gap; repair buffers on the words may still stand in it.
+set a [$slice0 getBBox]
+set b [$slice1 getBBox]
+set blockage [odb::dbBlockage_create $block [$a xMax] [$a yMin] [$b xMin] [$a yMax]]
+$blockage setSoft
+puts "soft blockage between [$slice0 getName] and [$slice1 getName]"
