@@ -27,7 +27,9 @@ chip_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREAD
 
 SLICE_RESULTS = $(PEAFOWL_ROOT)/build/flow/search_slice/results/ihp-sg13g2/search_slice/base
 CHIP_RESULTS = $(PEAFOWL_ROOT)/build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/base
-CHIP_ECO_RESULTS = $(PEAFOWL_ROOT)/build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco
+# The ECO is a variant of its own; CHIP_ECO_VARIANT names another, to run one beside it.
+CHIP_ECO_VARIANT ?= eco
+CHIP_ECO_RESULTS = $(PEAFOWL_ROOT)/build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/$(CHIP_ECO_VARIANT)
 CHECK_STAGE ?= 3_place
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -139,9 +141,9 @@ $(CHIP_ECO_RESULTS)/6_final.gds: $(CHIP_RESULTS)/6_final.odb $(PEAFOWL_ROOT)/flo
 	EXTRACT_DB=$(CHIP_RESULTS)/6_final.odb EXTRACT_OUT=$(CHIP_ECO_RESULTS)/5_eco_in \
 	  EXTRACT_RULES=$(SLICE_RCX_RULES) openroad -no_splash -threads $(FLOW_THREADS) -exit \
 	  $(PEAFOWL_ROOT)/scripts/slice_extract.tcl
-	$(chip_flow) run RUN_SCRIPT=$(PEAFOWL_ROOT)/flow/peafowl_chip/eco_timing.tcl FLOW_VARIANT=eco
+	$(chip_flow) run RUN_SCRIPT=$(PEAFOWL_ROOT)/flow/peafowl_chip/eco_timing.tcl FLOW_VARIANT=$(CHIP_ECO_VARIANT)
 	test -f $(CHIP_ECO_RESULTS)/6_1_fill.odb
-	$(chip_flow) do-6_report do-gds FLOW_VARIANT=eco
+	$(chip_flow) do-6_report do-gds FLOW_VARIANT=$(CHIP_ECO_VARIANT)
 
 slice-clean:
 	rm -rf $(PEAFOWL_ROOT)/build/flow/search_slice

@@ -136,6 +136,70 @@ fp2 (flow final)    +1.077    +0.096    n/a        n/a       n/a         no     
 r1 with ECO         +0.109    +0.018    0.29       0.146     0.70%       yes        0
 ==================  ========  ========  =========  ========  ==========  =========  =======
 
-What is still open on ``r1``: the electrical check at the output pad pins (10 pF against
+What was still open on ``r1``: the electrical check at the output pad pins (10 pF against
 the pad Liberty's 2.1 to 2.6 pF, with slews of 3.9 ns), the scan enable tree's slew (fixed
 in the ECO of ``r2``), equiv and rtl at the slices' scan inputs, and the crossing above.
+
+``r3``
+------
+
+``r3`` was the base run from the committed files with 0.7 ns pad input edges, and its ECO
+was signed off with the decks. Sign-off was open on the pad pins and the two 'tool:' rows,
+and failed on functional setup at the slow corner by 0.042 ns (``u_slice_map1.add_bin[0]``
+to ``wr_data[4]``, 2 endpoints). The project's flat clock check read 0.814 ns of skew at
+the slow corner: top SRAM clock pins at 1.745 to 2.086 ns, top registers at 2.056 to
+2.428 ns and ``u_slice1``'s registers up to 2.559 ns. The SRAMs' 0.3 ns lead was aimed on
+placement parasitics, and after routing the leads and the slice's lag together broke the
+0.6 ns limit. That machine was replaced before the next step; none of its databases
+survived, and every run below rebuilt from the committed files.
+
+Equivalence at the slices' scan inputs
+--------------------------------------
+
+``[[inserted]]`` takes only ports of the final netlist, and the stitching rewired the
+slices' ``scan_in`` pins, which are macro inputs, so equiv and rtl differed there at every
+run. The RTL now takes each slice scan input through a kit AND gate with ``scan_en``
+(``u_core.u_scan_gate0`` to ``7``), and the flow ends each chain on the gate's A pin. With
+``test_mode`` held at 0 the slices' scan inputs are 0 in the RTL and in the final netlist
+alike. On the next sign-off (``s1`` below)::
+
+    PASS  equiv        6 of 6 items passed, 28 s
+    PASS  rtl          6 of 6 items passed, 1155 s
+
+Clean rebuild (``s1``)
+----------------------
+
+``make signoff`` ran from an empty ``build/`` on this machine. The slice's flow started by
+hand at 14:36 (``make slice-finish``, 18 minutes), then ``make signoff`` took it from
+there: slice views, the slice's own fill, the slice's sign-off beside the top's flow, and
+the top through routing (45 minutes). The slice signed off again on its filled GDS::
+
+    SIGNOFF PASS search_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's routed base read +0.68 ns (flow) and +0.16 ns at maximum RC before the ECO. The
+first ECO's clock step read the top's registers from 2.253 to 3.134 ns (late arrivals at
+the slow corner), so it pushed every SRAM 0.2 ns behind its own registers. We stopped it
+and traced the late ones::
+
+    clkbuf_leaf_8_clk_sw_clk_regs   sg13g2_buf_16  in 2.783  out 3.131  loads 8 at (1339.7, 1224.7)
+    clkbuf_5_31__f_clk_sw_clk_regs  sg13g2_buf_16  in 2.177  out 2.324  sink slew 0.878 ns
+    clknet_5_31__leaf_clk_sw_clk_regs  Metal2 453 um, Metal3 974 um, Metal4 879 um, Metal5 962 um,
+                                       bounding box (417, 1030) to (1412, 1779)
+
+Three clock leaves and their 22 registers (``reg_file`` GPIO, IRQ enable, detection ratio,
+``search_seq`` counters) stood in the 60 um of rows between the slices. The gap's vertical
+tracks carry ``u_map2``'s words, so their 400 um leaf net was routed 3.3 mm around
+``u_slice0`` and down from the north end. The ECO's clock step now finds such nets,
+drops their wires and their non-default rule, and leaves their registers out of the skew
+window; rerouted, the net came back on the same path. Sign-off of that ECO::
+
+    fail hold/shift/fast_1p32V_m40C: -0.092 ns, u_spi_slave.wr_data[6] to u_reg_file.det_ratio[6]; 11 endpoints
+    fail port_skew/func/slow_1p08V_125C/core_clk: 0.601 ns (at most 0.5), u_reg_file.gpio_oe[3] at 2.952, mean 2.351
+
+and the flat clock check read 1.054 ns of skew at the slow corner, 0.639 ns at the fast one,
+both from those registers (2.954 ns) and an SRAM at 1.901 ns. Everything else passed,
+equiv, rtl, grid, ir, crossings and lvs included.
+
+The fix is in the floorplan: a soft placement blockage over the gap between the slices,
+so the placer keeps logic out of it while repair buffers on the words may still stand in
+it. The top ran again from the floorplan on the same synthesis (variant ``gap``).
