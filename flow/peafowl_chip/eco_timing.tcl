@@ -15,6 +15,9 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
+# pad straps: wide shapes split and TopVia2 arrays cleared, before anything is rerouted
+source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_straps.tcl
+
 # repair
 # Sizing, pin swaps and new buffers only. Every change then shows on a cell as a new master,
 # place or net.
