@@ -86,5 +86,5 @@ HANDOFF_CHIP_RUN ?= build/signoff/peafowl_chip
 
 .PHONY: handoff
 handoff:
-	python3 scripts/handoff.py --slice-results $(SLICE_RESULTS) --chip-results $(CHIP_RESULTS) \
+	python3 scripts/handoff.py --slice-results $(SLICE_RESULTS) --chip-results $(CHIP_ECO_RESULTS) \
 	  --slice-run $(HANDOFF_SLICE_RUN) --chip-run $(HANDOFF_CHIP_RUN) --rules $(SLICE_RCX_RULES) --threads $(FLOW_THREADS)

@@ -203,3 +203,33 @@ equiv, rtl, grid, ir, crossings and lvs included.
 The fix is in the floorplan: a soft placement blockage over the gap between the slices,
 so the placer keeps logic out of it while repair buffers on the words may still stand in
 it. The top ran again from the floorplan on the same synthesis (variant ``gap``).
+
+The variant ``gap`` ran from the floorplan in 37 minutes. Its routed base read +0.66 ns
+(flow) and +0.19 ns at maximum RC before the ECO, and its ECO's clock step found no
+detoured net::
+
+    eco_clock: 3195 top registers 2.274 to 2.526 ns (0 below detoured nets left out)
+    eco_clock: other sinks 2.274 to 2.526 ns, SRAM window 2.046 to 2.754 ns
+    eco_clock: 2 clock pins moved
+
+Pad straps and the decks
+------------------------
+
+The deck run of ``s1`` (density with the slices' own fill, front end, wells and the extra
+rules finished) had no density marker. It found the supply straps of ``pad_straps.tcl``::
+
+    TV2.b  920 markers, TV2.a 145    at the strap ends, e.g. (2355.87, 2329.11) on the east side
+    Slt.c.TM1  5, Slt.c.TM2  14      e.g. (1248, 300) to (1282.2, 345.54): a 34 um TopMetal1 strap
+
+A strap takes the widest free gap between the other supply's straps, up to 70 um, past the
+30 um that the kit allows without a slit, and its TopVia2 arrays lie on a grid of their own,
+so where two arrays meet their cuts overlap. Slits are drawn on a layer that the database
+does not hold, so the ECO instead splits every supply shape outside the core that is wider
+than 30 um into an odd number of stripes of at most 28 um, 3 um apart, and removes the
+TopVia2 arrays that straddle a split or overlap another (``eco_straps.tcl``)::
+
+    eco_straps: 19 shapes split, 188 TopVia2 arrays removed
+
+The 19 shapes are the 19 Slt.c places. At the next rebuild the strap script itself should
+draw straps of at most 28 um and keep its arrays clear of the grid's; it was left as it is,
+so that the signed-off database rebuilds from the committed files.
