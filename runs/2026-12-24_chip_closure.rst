@@ -215,11 +215,18 @@ detoured net::
 Pad straps and the decks
 ------------------------
 
-The deck run of ``s1`` (density with the slices' own fill, front end, wells and the extra
-rules finished) had no density marker. It found the supply straps of ``pad_straps.tcl``::
+The decks of ``s1`` took 70 minutes and had no density marker: the slices' own fill and
+the top's fill together meet every density rule. Their other markers are all at the supply
+straps of ``pad_straps.tcl``::
 
-    TV2.b  920 markers, TV2.a 145    at the strap ends, e.g. (2355.87, 2329.11) on the east side
-    Slt.c.TM1  5, Slt.c.TM2  14      e.g. (1248, 300) to (1282.2, 345.54): a 34 um TopMetal1 strap
+    fail rule/Slt.c.TM1: 5 of 'Max. TopMetal1 width without requiring a slit = 30.00' at (1265.10, 322.77) ...
+    fail rule/Slt.c.TM2: 14 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (1154.00, 306.52) ...
+    fail rule/TV2.a: 120 of '5.24. TV2.a : Min. and max. TopVia2 width: 0.9 um' at (2350.44, 2330.19) ...
+    fail rule/TV2.b: 920 of '5.24. TV2.b : Min. TopVia2 space: 1.06 um' at (2356.32, 2329.21) ...
+
+The whole sign-off of ``s1`` closed with::
+
+    SIGNOFF FAIL peafowl_chip (not signed off): 26 passed; failed: slack, clocks, record; open: drc, electrical
 
 A strap takes the widest free gap between the other supply's straps, up to 70 um, past the
 30 um that the kit allows without a slit, and its TopVia2 arrays lie on a grid of their own,

@@ -5,7 +5,10 @@ Every run that decided something has a record beside this table. Slack is at
 the slow corner (1.08 V, 125 C, maximum RC) with 5% OCV, 0.3 ns setup and
 0.05 ns hold uncertainty and the scan flops in. Hold before the clock tree is
 with ideal clocks and is not judged there. Rows of the final stage give sign-off's
-figures, and their records give hold at the fast corner too.
+figures, and their records give hold at the fast corner too. Flow rows of the top
+read nominal RC; sign-off rows read maximum RC at the slow corner. Hold in a final row
+is the worst over every mode and corner. ``(f)`` marks the final run that the README
+quotes.
 
 =================================  ==========  =========  ========  ========= =========  ======  =============== =================================
 run                                stage       WNS (ns)   TNS (ns)  hold (ns) overflow   DRC     area (um2)      record
@@ -31,4 +34,23 @@ peafowl_chip, trunk and taps       routed      -1.10      -9.31     -0.14     n/
 peafowl_chip, timing ECO           routed      -0.65      -1.32     +0.045    n/a        0       cells 449,518   2026-12-24_chip_route.rst
                                    (flow)
 peafowl_chip, base, sign-off      final       -1.726     n/a       -0.094    n/a        open    cells 449,150   2026-12-24_chip_signoff.rst
+peafowl_chip, fp2 (trial)          routed      +1.077     n/a       +0.096    0          0       n/a             2026-12-24_chip_closure.rst
+                                   (flow)
+peafowl_chip, r1 with ECO          final       +0.109     n/a       +0.018    n/a        not run n/a             2026-12-24_chip_closure.rst
+search_slice, Metal5 grid, filled  final       +1.337     0         +0.076    n/a        0       cells 249,140   2026-12-24_slice_grid.rst
+peafowl_chip, r3 with ECO          final       -0.042     n/a       n/a       n/a        n/a     n/a             2026-12-24_chip_closure.rst
+peafowl_chip, s1 (clean rebuild)   placement   +1.683     n/a       -0.421    n/a        n/a     n/a             2026-12-24_chip_closure.rst
+peafowl_chip, s1                   clock tree  +1.112     n/a       -0.249    n/a        n/a     n/a             2026-12-24_chip_closure.rst
+peafowl_chip, s1                   global      +1.597     n/a       +0.100    0          n/a     n/a             2026-12-24_chip_closure.rst
+                                   route
+peafowl_chip, s1                   routed      +0.679     0         +0.107    n/a        0       n/a             2026-12-24_chip_closure.rst
+                                   (flow)
+peafowl_chip, s1 with ECO          final       +1.491     n/a       -0.092    n/a        1,059   cells 453,810           2026-12-24_chip_closure.rst
+peafowl_chip, gap                  placement   +0.975     n/a       -0.411    n/a        n/a     n/a             2026-12-24_chip_closure.rst
+peafowl_chip, gap                  clock tree  +0.808     n/a       -0.526    n/a        n/a     n/a             2026-12-24_chip_closure.rst
+peafowl_chip, gap                  global      +1.487     n/a       +0.096    0          n/a     n/a             2026-12-24_chip_closure.rst
+                                   route
+peafowl_chip, gap                  routed      +0.659     0         +0.071    n/a        0       n/a             2026-12-24_chip_closure.rst
+                                   (flow)
+peafowl_chip, gap with ECO (f)     final       @@FSETUP@@     n/a       @@FHOLD@@    n/a        @@FDRC@@ @@FAREA@@ 2026-12-24_chip_closure.rst
 =================================  ==========  =========  ========  ========= =========  ======  =============== =================================

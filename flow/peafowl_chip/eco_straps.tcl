@@ -4,10 +4,10 @@
 # found TopMetal1 and TopMetal2 wider than 30 um without a slit (Slt.c.TM1, Slt.c.TM2, 19
 # places) and TopVia2 cuts of two arrays on top of each other or too close (TV2.a, TV2.b).
 # Here every supply shape outside the core that is over 30 um wide is split along its length
-# into an odd number of stripes of at most 28 um with 3 um between them, a TopVia2 array that
-# no longer lies inside one TopMetal1 and one TopMetal2 shape is removed, and of two arrays
-# closer than the cut space the later one goes. A stripe left with no array is listed: it
-# joins its ring and its pad on its own layer.
+# into stripes of at most 28 um with 3 um between them, a TopVia2 array across a split is
+# removed, and of two arrays closer than the cut space the later one goes. A stripe that
+# nothing joins any more is removed, and a block pin on a split shape moves onto its largest
+# stripe.
 
 set strap_block [ord::get_db_block]
 set strap_dbu [$strap_block getDbUnitsPerMicron]
@@ -34,7 +34,10 @@ proc strap_is_tv2 {box} {
 
 set split 0
 set removed 0
-set added 0
+set dropped 0
+set moved_pins 0
+# per net: the split shapes' outlines and their stripes
+set strap_splits {}
 foreach net_name {VDD VSS} {
   set net [$strap_block findNet $net_name]
   # split the wide shapes
@@ -49,21 +52,21 @@ foreach net_name {VDD VSS} {
       set h [expr {$y1 - $y0}]
       if {min($w, $h) <= $strap_max} continue
       set across [expr {$w >= $h ? $h : $w}]
-      # An odd count keeps the shape's centre, where a block pin has its label, on metal.
       set count [expr {int(ceil(double($across + $strap_gap) / ($strap_stripe + $strap_gap)))}]
-      if {$count % 2 == 0} { incr count }
       set width [expr {($across - ($count - 1) * $strap_gap) / $count}]
       set type [$box getWireShapeType]
       odb::dbSBox_destroy $box
+      set stripes {}
       for {set k 0} {$k < $count} {incr k} {
         set a [expr {$k * ($width + $strap_gap)}]
         set b [expr {$k == $count - 1 ? $across : $a + $width}]
         if {$w >= $h} {
-          odb::dbSBox_create $swire $layer $x0 [expr {$y0 + $a}] $x1 [expr {$y0 + $b}] $type
+          lappend stripes [odb::dbSBox_create $swire $layer $x0 [expr {$y0 + $a}] $x1 [expr {$y0 + $b}] $type]
         } else {
-          odb::dbSBox_create $swire $layer [expr {$x0 + $a}] $y0 [expr {$x0 + $b}] $y1 $type
+          lappend stripes [odb::dbSBox_create $swire $layer [expr {$x0 + $a}] $y0 [expr {$x0 + $b}] $y1 $type]
         }
       }
+      dict lappend strap_splits $net_name [list $layer [list $x0 $y0 $x1 $y1] $stripes]
       puts [format "eco_straps: %s %s %.2f x %.2f um at (%.2f, %.2f) split into %d" $net_name [$layer getName] \
         [expr {$w / double($strap_dbu)}] [expr {$h / double($strap_dbu)}] \
         [expr {$x0 / double($strap_dbu)}] [expr {$y0 / double($strap_dbu)}] $count]
@@ -71,26 +74,8 @@ foreach net_name {VDD VSS} {
     }
   }
 
-  # metal shapes of the net on both layers
-  set metal [dict create $strap_tm1 {} $strap_tm2 {}]
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      set layer [$box getTechLayer]
-      if {[dict exists $metal $layer]} {
-        dict lappend metal $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  proc strap_inside {box shapes} {
-    foreach shape $shapes {
-      lassign $shape x0 y0 x1 y1
-      if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} { return 1 }
-    }
-    return 0
-  }
-
-  # TopVia2 arrays: enclosed on both layers, and clear of the arrays kept before them
+  # TopVia2 arrays: inside a stripe where they meet a split shape, and clear of the arrays
+  # kept before them
   set kept {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -101,9 +86,23 @@ foreach net_name {VDD VSS} {
         continue
       }
       set reason ""
-      if {![strap_inside $box [dict get $metal $strap_tm1]] || ![strap_inside $box [dict get $metal $strap_tm2]]} {
-        set reason "not enclosed"
-      } else {
+      # An array on a split shape stays only inside one of its stripes. Arrays elsewhere may
+      # join a pad's own bar, which the database doesn't hold, and stay.
+      set vx0 [$box xMin]; set vy0 [$box yMin]; set vx1 [$box xMax]; set vy1 [$box yMax]
+      if {[dict exists $strap_splits $net_name]} {
+        foreach split_entry [dict get $strap_splits $net_name] {
+          lassign [lindex $split_entry 1] ox0 oy0 ox1 oy1
+          if {!($vx0 < $ox1 && $ox0 < $vx1 && $vy0 < $oy1 && $oy0 < $vy1)} continue
+          set inside 0
+          foreach stripe [lindex $split_entry 2] {
+            if {$vx0 >= [$stripe xMin] && $vy0 >= [$stripe yMin] && $vx1 <= [$stripe xMax] && $vy1 <= [$stripe yMax]} {
+              set inside 1
+            }
+          }
+          if {!$inside} { set reason "across a split" }
+        }
+      }
+      if {$reason eq ""} {
         foreach other $kept {
           lassign $other x0 y0 x1 y1
           if {[$box xMin] < $x1 + $strap_via_space && $x0 < [$box xMax] + $strap_via_space &&
@@ -122,6 +121,85 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+# Stripes that no array and no other shape of the net reaches are left floating in the
+# database (the pad cell's own bar under them is not part of it), so they go. A block pin
+# that lay on a split shape moves onto its largest stripe that stays.
+proc strap_touch {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+proc strap_rect {box} { return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+dict for {net_name splits} $strap_splits {
+  set net [$strap_block findNet $net_name]
+  set others {}
+  set vias {}
+  set stripe_ids {}
+  foreach split_entry $splits {
+    foreach stripe [lindex $split_entry 2] { dict set stripe_ids [$stripe getId] 1 }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[strap_is_tv2 $box]} {
+        lappend vias [strap_rect $box]
+      } elseif {![$box isVia] && ![dict exists $stripe_ids [$box getId]]} {
+        lappend others [list [$box getTechLayer] [strap_rect $box]]
+      }
+    }
+  }
+  foreach split_entry $splits {
+    lassign $split_entry layer outline stripes
+    set kept_stripes {}
+    foreach stripe $stripes {
+      set rect [strap_rect $stripe]
+      set joined 0
+      foreach via $vias {
+        if {[strap_touch $via $rect]} { set joined 1; break }
+      }
+      if {!$joined} {
+        foreach other $others {
+          if {[lindex $other 0] eq $layer && [strap_touch [lindex $other 1] $rect]} { set joined 1; break }
+        }
+      }
+      if {$joined} {
+        lappend kept_stripes $rect
+      } else {
+        odb::dbSBox_destroy $stripe
+        incr dropped
+      }
+    }
+    if {[llength $kept_stripes] == 0} {
+      error "eco_straps: every stripe of the $net_name shape at $outline is floating"
+    }
+    # block pins on the split shape
+    set bterm [$strap_block findBTerm $net_name]
+    if {$bterm eq "NULL"} continue
+    foreach bpin [$bterm getBPins] {
+      set boxes [$bpin getBoxes]
+      if {[llength $boxes] != 1} continue
+      set pin_box [lindex $boxes 0]
+      if {[$pin_box getTechLayer] ne $layer || ![strap_touch [strap_rect $pin_box] $outline]} continue
+      set pin_rect [strap_rect $pin_box]
+      lassign $outline ox0 oy0 ox1 oy1
+      lassign $pin_rect px0 py0 px1 py1
+      if {$px0 < $ox0 || $py0 < $oy0 || $px1 > $ox1 || $py1 > $oy1} continue
+      set best ""
+      set best_area 0
+      foreach rect $kept_stripes {
+        lassign $rect x0 y0 x1 y1
+        set area [expr {($x1 - $x0) * double($y1 - $y0)}]
+        if {$area > $best_area} { set best $rect; set best_area $area }
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set new_pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $new_pin $layer {*}$best
+      $new_pin setPlacementStatus $status
+      incr moved_pins
+    }
+  }
+}
+
 # arrays left on each shape outside the core
 foreach net_name {VDD VSS} {
   set net [$strap_block findNet $net_name]
@@ -149,4 +227,4 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "eco_straps: $split shapes split, $removed TopVia2 arrays removed"
+puts "eco_straps: $split shapes split, $removed TopVia2 arrays removed, $dropped floating stripes removed, $moved_pins block pins moved"
