@@ -47,16 +47,23 @@ global_route -start_incremental
 # clock balance of the SRAM and slice clock pins, on the routed parasitics
 source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_clock.tcl
 
+repair_timing_helper -setup -sequence "sizeup,buffer"
+repair_timing_helper -hold
+
+# slew and capacitance
+# The resizer reads its own estimate of the wires, not the SPEF, and with none it fell back on
+# wire load models (EST-0027), which left 125 long core nets over the 1.0 ns transition limit
+# at sign-off (maximum RC). It repairs them after the timing repair, on placement estimates,
+# so that the timing repair above still reads the extraction.
+estimate_parasitics -placement
 repair_design_helper
 
-# The scan enable tree is a constant with test_mode at 0, so the repair above leaves it
-# alone, although its nets grew in placement and routing. It gets one more repair with
-# test_mode free.
+# The scan enable tree and the test_mode net are constants with test_mode at 0, so the repair
+# above leaves them alone, although their nets grew in placement and routing. They get one
+# more repair with test_mode free.
 unset_case_analysis [get_ports test_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports test_mode]
-repair_timing_helper -setup -sequence "sizeup,buffer"
-repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 
