@@ -41,7 +41,9 @@ foreach inst [$block getInsts] {
   if {[$master findMTerm SCE] ne "NULL"} {
     puts $out [join [list flop [$inst getName] [net_name [[$inst findITerm SCD] getNet]] \
       [net_name [[$inst findITerm Q] getNet]] [net_name [[$inst findITerm SCE] getNet]]] \t]
-  } elseif {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
+  } elseif {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name] ||
+            ([string match sg13g2_and2_* $name] && [string match *u_scan_gate* [$inst getName]])} {
+    # The AND gates ahead of the slices' scan inputs pass the chain like a buffer in shift mode.
     set in [net_name [[$inst findITerm A] getNet]]
     set output [net_name [[$inst findITerm X] getNet]]
     puts $out [join [list buffer [$inst getName] $in $output] \t]
