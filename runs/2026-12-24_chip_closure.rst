@@ -240,3 +240,42 @@ TopVia2 arrays that straddle a split or overlap another (``eco_straps.tcl``)::
 The 19 shapes are the 19 Slt.c places. At the next rebuild the strap script itself should
 draw straps of at most 28 um and keep its arrays clear of the grid's; it was left as it is,
 so that the signed-off database rebuilds from the committed files.
+
+ECO variants on ``gap``
+-----------------------
+
+Every variant below is ``make chip-eco CHIP_ECO_VARIANT=NAME`` on the same routed base
+(``gap``, now ``base``) and ``make chip-sealed`` on its result.
+
+- ``eco3``: the strap split, and the slew repair moved after the timing repair onto
+  placement estimates (the resizer had no wire estimate, EST-0027, and used wire load
+  models). Whole sign-off (``build/signoff/peafowl_chip`` of that run): hold missed by
+  0.074 ns at the fast corner in shift and capture on three chain hops
+  (``u_reg_file.rd_data[28]`` to ``u_spi_slave.shift[27]/SCD``), the drop on VDD rose to
+  2.10% at ``u_slice1`` (limit 2.0), clock pins of one ``spi_sclk`` leaf read 198 ps at the
+  typical corner (limit 150), and 198 pins stayed over the transition limit at the slow
+  corner, more than with the old order.
+- ``eco4``: ``eco3`` with hold repaired in test mode too. Sign-off's slack check passed
+  (``--only slack,clocks``: setup +0.350 ns, hold +0.056 ns); the clock slew stayed.
+- ``eco5``: the slew repair back in its old place, hold in test mode kept, and new TopVia2
+  arrays on the split straps where they cross their ring or where the cleared arrays joined a
+  pad's bar (9 added, against 38 cleared). Its sign-off found a VDD to VSS short on
+  TopMetal1 at (2367.36, 1277.66): an array added in the area of the cleared ones stood on
+  the other supply's ring. Setup also missed by 0.098 ns (``u_slice_map0.add_bin[0]`` to
+  ``wr_data[0]``, 4 endpoints). The array step and this variant were dropped; the committed
+  ECO scripts are those of ``eco4``.
+
+The whole sign-off of ``eco3`` (deck run included, 70 minutes) closed with::
+
+    SIGNOFF FAIL peafowl_chip (not signed off): 25 passed; failed: ir, drc, slack, clocks, record; open: electrical
+    fail rule/Slt.c.TM2: 2 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (323.20, 2191.50), (2370.68, 1288.90)
+    fail drop/VDD: 2.1033 % (at most 2), 25.2 mV at u_core.u_slice1 (1855.96, 1426.74)
+
+The strap split took the deck markers from 1,059 to 2: at those two places a stripe and
+the shapes it abuts still form TopMetal2 wider than 30 um. ``eco4`` has the same straps,
+so its decks were not run again; its sign-off without the decks is the final run ``f``.
+
+The ``spi_sclk`` leaf is in the routed base: its buffer stands at (1179, 1034), south of the
+slice row, and its five shift registers at y = 1,824 to 1,945 um, north of it, with 0.28 pF
+of wire between. The tree step placed the buffer without regard to the slices. Moving such
+a buffer to its loads belongs in the ECO's clock step; it was not done in this session.

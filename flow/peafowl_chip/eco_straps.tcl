@@ -113,7 +113,6 @@ foreach net_name {VDD VSS} {
         }
       }
       if {$reason ne ""} {
-        if {$reason eq "across a split"} { lappend strap_cleared($net_name) [list $vx0 $vy0 $vx1 $vy1] }
         odb::dbSBox_destroy $box
         incr removed
         continue
@@ -122,78 +121,6 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-# New arrays where a stripe crosses the other TopMetal layer of its net: a split drops the
-# arrays across it, and a strap left with one array of 25 cuts to its ring raised the drop at
-# the slices from 0.69% to 2.10%.
-set strap_via [$strap_block findVia via6_7_10000_10000_5_5_1960_1960]
-if {$strap_via eq "NULL"} { error "eco_straps: no 10 x 10 um TopVia2 array to copy" }
-set strap_via_size [expr {10 * $strap_dbu}]
-set strap_via_pitch [expr {12 * $strap_dbu}]
-set added 0
-dict for {net_name splits} $strap_splits {
-  set net [$strap_block findNet $net_name]
-  set vias {}
-  set crossing {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[strap_is_tv2 $box]} {
-        lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      } elseif {![$box isVia] && ([$box getTechLayer] eq $strap_tm1 || [$box getTechLayer] eq $strap_tm2)} {
-        lappend crossing [list [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-      }
-    }
-  }
-  foreach split_entry $splits {
-    lassign $split_entry layer outline stripes
-    foreach stripe $stripes {
-      set sx0 [$stripe xMin]; set sy0 [$stripe yMin]; set sx1 [$stripe xMax]; set sy1 [$stripe yMax]
-      set swire [$stripe getSWire]
-      # the other layer's shapes of the net, and the places of the arrays cleared across a
-      # split, which joined a pad's own bar under them
-      set targets {}
-      foreach other $crossing {
-        if {[lindex $other 0] ne $layer} { lappend targets [lindex $other 1] }
-      }
-      if {[info exists strap_cleared($net_name)]} {
-        lassign $outline ux0 uy0 ux1 uy1
-        set area {}
-        foreach rect $strap_cleared($net_name) {
-          lassign $rect cx0 cy0 cx1 cy1
-          if {!($cx0 < $ux1 && $ux0 < $cx1 && $cy0 < $uy1 && $uy0 < $cy1)} continue
-          if {$area eq ""} { set area $rect; continue }
-          lassign $area ax0 ay0 ax1 ay1
-          set area [list [expr {min($ax0, $cx0)}] [expr {min($ay0, $cy0)}] [expr {max($ax1, $cx1)}] [expr {max($ay1, $cy1)}]]
-        }
-        if {$area ne ""} { lappend targets $area }
-      }
-      foreach target $targets {
-        lassign $target ox0 oy0 ox1 oy1
-        set x0 [expr {max($sx0, $ox0)}]; set y0 [expr {max($sy0, $oy0)}]
-        set x1 [expr {min($sx1, $ox1)}]; set y1 [expr {min($sy1, $oy1)}]
-        for {set x [expr {$x0 + $strap_via_size / 2}]} {$x + $strap_via_size / 2 <= $x1} {incr x $strap_via_pitch} {
-          for {set y [expr {$y0 + $strap_via_size / 2}]} {$y + $strap_via_size / 2 <= $y1} {incr y $strap_via_pitch} {
-            set rect [list [expr {$x - $strap_via_size / 2}] [expr {$y - $strap_via_size / 2}] \
-              [expr {$x + $strap_via_size / 2}] [expr {$y + $strap_via_size / 2}]]
-            set clear 1
-            foreach via $vias {
-              lassign $via vx0 vy0 vx1 vy1
-              if {[lindex $rect 0] < $vx1 + $strap_via_space && $vx0 < [lindex $rect 2] + $strap_via_space &&
-                  [lindex $rect 1] < $vy1 + $strap_via_space && $vy0 < [lindex $rect 3] + $strap_via_space} {
-                set clear 0
-                break
-              }
-            }
-            if {!$clear} continue
-            odb::dbSBox_create $swire $strap_via $x $y STRIPE
-            lappend vias $rect
-            incr added
-          }
-        }
-      }
-    }
-  }
-}
-
 # Stripes that no array and no other shape of the net reaches are left floating in the
 # database (the pad cell's own bar under them is not part of it), so they go. A block pin
 # that lay on a split shape moves onto its largest stripe that stays.
@@ -300,4 +227,4 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "eco_straps: $split shapes split, $removed TopVia2 arrays removed, $added added, $dropped floating stripes removed, $moved_pins block pins moved"
+puts "eco_straps: $split shapes split, $removed TopVia2 arrays removed, $dropped floating stripes removed, $moved_pins block pins moved"
