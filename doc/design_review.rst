@@ -205,7 +205,7 @@ the top).
        pads get two periods (valid within 20 ns). A testbench check guards the
        multicycle path.
      - the ``gpio`` pad check in every bench run; sign-off timing of the
-       ``gpio`` ports *open*
+       ``gpio`` ports pass (run f)
    * - 22
      - With the tester's minimum input delay taken as 0 against the
        ``core_clk`` pin, scan-in hold and ``rst_n`` removal missed by up to
@@ -213,7 +213,8 @@ the top).
      - medium
      - The tester's timing is stated: every input changes 3 to 10 ns after
        the edge (interface, Test mode).
-     - shift and capture hold at sign-off *open*
+     - shift and capture hold at sign-off pass (run f, with hold also repaired
+       in test mode)
    * - 23
      - In shift mode ``gpio[4]`` reached every register as an asynchronous
        crossing that no entry listed, and its one gate drove 3,368 flops.
@@ -221,7 +222,8 @@ the top).
      - Scan enable is timed as a tester input synchronous to ``core_clk`` in
        shift and capture. A flow step with ``test_mode`` free buffers its
        fanout.
-     - crossings, electrical and shift timing at sign-off *open*
+     - crossings and shift timing pass at sign-off (run f); the scan enable
+       tree meets fanout, slew and capacitance
    * - 24
      - A soft blockage lay over every gap up to 200 um between facing macros,
        the north channel included, so the map's bank pipelines were placed
@@ -231,7 +233,7 @@ the top).
      - Blockages only between the SRAMs of a row, the slices one channel
        above the symbol store and 140 um apart, and a 1.0 ns maximum
        transition in the SDC.
-     - top placement and sign-off setup *open*
+     - top sign-off setup passes (run f, +0.350 ns at the slow corner)
    * - 25
      - The flow stitches each chain through the top's flops into a slice's
        ``scan_in`` after synthesis, so the final netlist drives the slices'
@@ -242,4 +244,23 @@ the top).
      - Each slice scan input passes a kit AND gate with ``scan_en`` in the
        RTL, and the chain ends on the gate's A pin, so both read 0 with
        ``scan_en`` low.
-     - equiv and rtl at sign-off *open* until the top's next sign-off run
+     - equiv and rtl pass at sign-off (runs s1 and f)
+   * - 26
+     - The placer put 22 registers and three clock leaves in the 60 um of
+       rows between the slices, whose vertical tracks carry ``u_map2``'s
+       words; their leaf net was routed 3.3 mm around a slice, 0.46 ns late,
+       which broke port skew, shift hold and the flat clock skew.
+     - high
+     - A soft placement blockage over the gap between the slices (floorplan
+       script); the ECO's clock step also finds detoured clock nets.
+     - flat clock skew 0.533 ns at slow (``make clock-tree``), port skew at
+       sign-off pass (run f)
+   * - 27
+     - The supply straps from the pads took gaps up to 70 um wide, past the
+       kit's 30 um without a slit, and their TopVia2 arrays overlapped (1,059
+       deck markers).
+     - medium
+     - The ECO splits supply shapes over 30 um into stripes and clears
+       overlapping arrays; the strap script itself should draw them narrow.
+     - deck markers 1,059 to 2 (run eco3); the drop on VDD rose to 2.10%
+       *open*
