@@ -127,14 +127,14 @@ Results
 Slow corner (1.08 V, 125 C, maximum RC) unless marked. The first row is the first sign-off
 of the top; ``fp2`` and ``r1`` rows are sign-off runs without the decks.
 
-==================  ========  ========  =========  ========  ==========  =========  =======
-run                 WNS (ns)  hold      clock      port      IR drop     grid       router
-                              (ns)      skew (ns)  skew (ns)             fed        DRC
-==================  ========  ========  =========  ========  ==========  =========  =======
-first sign-off      -1.726    -0.094    0.73       0.534     not fed     no         0
-fp2 (flow final)    +1.077    +0.096    n/a        n/a       n/a         no         0
-r1 with ECO         +0.109    +0.018    0.29       0.146     0.70%       yes        0
-==================  ========  ========  =========  ========  ==========  =========  =======
+==================  ========  ========  =========  =========  ==========  =========  =======
+run                 WNS (ns)  hold      clock      port       IR drop     grid       router
+                              (ns)      skew (ns)  skew (ns)              fed        DRC
+==================  ========  ========  =========  =========  ==========  =========  =======
+first sign-off      -1.726    -0.094    0.73       0.534      not fed     no         0
+fp2 (flow final)    +1.077    +0.096    n/a        n/a        n/a         no         0
+r1 with ECO         +0.109    +0.018    0.29       0.146      0.70%       yes        0
+==================  ========  ========  =========  =========  ==========  =========  =======
 
 What was still open on ``r1``: the electrical check at the output pad pins (10 pF against
 the pad Liberty's 2.1 to 2.6 pF, with slews of 3.9 ns), the scan enable tree's slew (fixed
@@ -279,3 +279,40 @@ The ``spi_sclk`` leaf is in the routed base: its buffer stands at (1179, 1034), 
 slice row, and its five shift registers at y = 1,824 to 1,945 um, north of it, with 0.28 pF
 of wire between. The tree step placed the buffer without regard to the slices. Moving such
 a buffer to its loads belongs in the ECO's clock step; it was not done in this session.
+
+Final run ``f``
+---------------
+
+``eco4`` became ``eco``, the variant that sign-off reads. Its sign-off ran without the
+decks (``--record``, so runs/signoff.csv holds the top's figures; placement and goals in a
+second short run)::
+
+    PASS  slack        63 of 63 items passed
+    PASS  lvs          26 of 26 items passed
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 2.1033 % (at most 2), 25.2 mV at u_core.u_slice1 (1855.96, 1426.74)
+    OPEN  clocks       18 of 21 items passed   (spi_sclk leaf, 198.49 ps at typical)
+    OPEN  electrical   10 of 28 items passed   (pad pins at 10 pF; core nets on test_mode and scan)
+
+The own checks on the same databases: flat timing passes in every mode and corner (func
+slow setup +0.350 ns, worst hold +0.056 ns at fast in shift and capture), the clock tree
+reads 2.515 ns of insertion and 0.533 ns of skew at slow in functional mode (0.578 ns in
+shift), the I/O sheet meets 76 of 76 budgets, scan shift, four-state reset, IRQ hold, pad
+order (0 mismatches) and flat utilization (52.02%) pass, strap EM passes (578,942
+segments), and the IR sum per rail is 2.18% on VDD and 0.76% on VSS against 3%. Flat
+timing and sign-off differ at the slice boundary by up to 349 ps (82 of 120 paths over
+50 ps, hold at fast in capture and shift), which stays open.
+
+==========================  ==============  ==============  =============  ==============
+class                       first sign-off  s1 (rebuild)    eco3           f (eco4)
+==========================  ==============  ==============  =============  ==============
+setup, func slow (ns)       -1.726          +1.491          +0.344         +0.350
+worst hold (ns)             -0.094          -0.092          -0.074         +0.056
+port skew (ns)              0.534           0.601           n/a            0.224
+flat clock skew, slow (ns)  0.73            1.054           0.533          0.533
+clock pin slew, typ (ps)    n/a             59.8            198            198
+IR drop, VDD                not fed         0.69%           2.10%          2.10%
+deck markers                782             1,059           2              not run
+equiv, rtl                  differ          pass            pass           pass
+lvs                         pass            pass            pass           pass
+==========================  ==============  ==============  =============  ==============

@@ -10,47 +10,47 @@ read nominal RC; sign-off rows read maximum RC at the slow corner. Hold in a fin
 is the worst over every mode and corner. ``(f)`` marks the final run that the README
 quotes.
 
-=================================  ==========  ==========  ========  =========  ========  ========  ===============  ==================================
-run                                stage       WNS (ns)    TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
-=================================  ==========  ==========  ========  =========  ========  ========  ===============  ==================================
-first synthesis, N_LANES 56        synthesis   n/a         n/a       n/a        n/a       n/a       709,000 cells    2026-12-24_first_synthesis.rst
-first synthesis, N_LANES 48        synthesis   n/a         n/a       n/a        n/a       n/a       665,000 cells    2026-12-24_first_synthesis.rst
-search_slice, 900 x 720 um         global      +0.004      0         n/a        0         n/a       die 648,000      2026-12-24_placement.rst
+=================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================
+run                                stage       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
+=================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================
+first synthesis, N_LANES 56        synthesis   n/a       n/a       n/a        n/a       n/a       709,000 cells    2026-12-24_first_synthesis.rst
+first synthesis, N_LANES 48        synthesis   n/a       n/a       n/a        n/a       n/a       665,000 cells    2026-12-24_first_synthesis.rst
+search_slice, 900 x 720 um         global      +0.004    0         n/a        0         n/a       die 648,000      2026-12-24_placement.rst
                                    route
-search_slice, 860 x 696 um         placement   +0.875      0         -0.54      n/a       n/a       cells 226,247    2026-12-24_placement.rst
-search_slice, 860 x 696 um         global      +0.43       0         +0.08      0         n/a       cells 226,247    2026-12-24_placement.rst
+search_slice, 860 x 696 um         placement   +0.875    0         -0.54      n/a       n/a       cells 226,247    2026-12-24_placement.rst
+search_slice, 860 x 696 um         global      +0.43     0         +0.08      0         n/a       cells 226,247    2026-12-24_placement.rst
                                    route
-search_slice, platform RC          final       +1.366      0         -0.046     n/a       0         cells 248,440    2026-12-24_slice_route_signoff.rst
-search_slice, RC scaled 0.64       global      +1.57       0         +0.23      0         n/a       cells 249,142    2026-12-24_slice_route_signoff.rst
+search_slice, platform RC          final       +1.366    0         -0.046     n/a       0         cells 248,440    2026-12-24_slice_route_signoff.rst
+search_slice, RC scaled 0.64       global      +1.57     0         +0.23      0         n/a       cells 249,142    2026-12-24_slice_route_signoff.rst
                                    route
-search_slice, RC scaled 0.64       final       +1.398      0         +0.235     n/a       0         cells 249,143    2026-12-24_slice_route_signoff.rst
-peafowl_chip, 2,694 um die         placement   +0.059      0         -0.34      n/a       n/a       flat util 55.5%  2026-12-24_placement.rst
-peafowl_chip, 2,694 um die         clock tree  -0.54       n/a       +0.05      n/a       n/a       n/a              2026-12-24_placement.rst
-peafowl_chip, trunk and taps       clock tree  -0.07       -0.28     +0.04      n/a       n/a       cells 443,791    2026-12-24_chip_route.rst
-peafowl_chip, trunk and taps       global      -0.40       -0.96     +0.05      0         n/a       cells 448,957    2026-12-24_chip_route.rst
+search_slice, RC scaled 0.64       final       +1.398    0         +0.235     n/a       0         cells 249,143    2026-12-24_slice_route_signoff.rst
+peafowl_chip, 2,694 um die         placement   +0.059    0         -0.34      n/a       n/a       flat util 55.5%  2026-12-24_placement.rst
+peafowl_chip, 2,694 um die         clock tree  -0.54     n/a       +0.05      n/a       n/a       n/a              2026-12-24_placement.rst
+peafowl_chip, trunk and taps       clock tree  -0.07     -0.28     +0.04      n/a       n/a       cells 443,791    2026-12-24_chip_route.rst
+peafowl_chip, trunk and taps       global      -0.40     -0.96     +0.05      0         n/a       cells 448,957    2026-12-24_chip_route.rst
                                    route
-peafowl_chip, trunk and taps       routed      -1.10       -9.31     -0.14      n/a       0         cells 449,153    2026-12-24_chip_route.rst
+peafowl_chip, trunk and taps       routed      -1.10     -9.31     -0.14      n/a       0         cells 449,153    2026-12-24_chip_route.rst
                                    (flow)
-peafowl_chip, timing ECO           routed      -0.65       -1.32     +0.045     n/a       0         cells 449,518    2026-12-24_chip_route.rst
+peafowl_chip, timing ECO           routed      -0.65     -1.32     +0.045     n/a       0         cells 449,518    2026-12-24_chip_route.rst
                                    (flow)
-peafowl_chip, base, sign-off       final       -1.726      n/a       -0.094     n/a       open      cells 449,150    2026-12-24_chip_signoff.rst
-peafowl_chip, fp2 (trial)          routed      +1.077      n/a       +0.096     0         0         n/a              2026-12-24_chip_closure.rst
+peafowl_chip, base, sign-off       final       -1.726    n/a       -0.094     n/a       open      cells 449,150    2026-12-24_chip_signoff.rst
+peafowl_chip, fp2 (trial)          routed      +1.077    n/a       +0.096     0         0         n/a              2026-12-24_chip_closure.rst
                                    (flow)
-peafowl_chip, r1 with ECO          final       +0.109      n/a       +0.018     n/a       n/a       n/a              2026-12-24_chip_closure.rst
-search_slice, Metal5 grid, filled  final       +1.337      0         +0.076     n/a       0         cells 249,140    2026-12-24_slice_grid.rst
-peafowl_chip, r3 with ECO          final       -0.042      n/a       n/a        n/a       n/a       n/a              2026-12-24_chip_closure.rst
-peafowl_chip, s1 (clean rebuild)   placement   +1.683      n/a       -0.421     n/a       n/a       n/a              2026-12-24_chip_closure.rst
-peafowl_chip, s1                   clock tree  +1.112      n/a       -0.249     n/a       n/a       n/a              2026-12-24_chip_closure.rst
-peafowl_chip, s1                   global      +1.597      n/a       +0.100     0         n/a       n/a              2026-12-24_chip_closure.rst
+peafowl_chip, r1 with ECO          final       +0.109    n/a       +0.018     n/a       n/a       n/a              2026-12-24_chip_closure.rst
+search_slice, Metal5 grid, filled  final       +1.337    0         +0.076     n/a       0         cells 249,140    2026-12-24_slice_grid.rst
+peafowl_chip, r3 with ECO          final       -0.042    n/a       n/a        n/a       n/a       n/a              2026-12-24_chip_closure.rst
+peafowl_chip, s1 (clean rebuild)   placement   +1.683    n/a       -0.421     n/a       n/a       n/a              2026-12-24_chip_closure.rst
+peafowl_chip, s1                   clock tree  +1.112    n/a       -0.249     n/a       n/a       n/a              2026-12-24_chip_closure.rst
+peafowl_chip, s1                   global      +1.597    n/a       +0.100     0         n/a       n/a              2026-12-24_chip_closure.rst
                                    route
-peafowl_chip, s1                   routed      +0.679      0         +0.107     n/a       0         n/a              2026-12-24_chip_closure.rst
+peafowl_chip, s1                   routed      +0.679    0         +0.107     n/a       0         n/a              2026-12-24_chip_closure.rst
                                    (flow)
-peafowl_chip, s1 with ECO          final       +1.491      n/a       -0.092     n/a       1,059     cells 453,810    2026-12-24_chip_closure.rst
-peafowl_chip, gap                  placement   +0.975      n/a       -0.411     n/a       n/a       n/a              2026-12-24_chip_closure.rst
-peafowl_chip, gap                  clock tree  +0.808      n/a       -0.526     n/a       n/a       n/a              2026-12-24_chip_closure.rst
-peafowl_chip, gap                  global      +1.487      n/a       +0.096     0         n/a       n/a              2026-12-24_chip_closure.rst
+peafowl_chip, s1 with ECO          final       +1.491    n/a       -0.092     n/a       1,059     cells 453,810    2026-12-24_chip_closure.rst
+peafowl_chip, gap                  placement   +0.975    n/a       -0.411     n/a       n/a       n/a              2026-12-24_chip_closure.rst
+peafowl_chip, gap                  clock tree  +0.808    n/a       -0.526     n/a       n/a       n/a              2026-12-24_chip_closure.rst
+peafowl_chip, gap                  global      +1.487    n/a       +0.096     0         n/a       n/a              2026-12-24_chip_closure.rst
                                    route
-peafowl_chip, gap                  routed      +0.659      0         +0.071     n/a       0         n/a              2026-12-24_chip_closure.rst
+peafowl_chip, gap                  routed      +0.659    0         +0.071     n/a       0         n/a              2026-12-24_chip_closure.rst
                                    (flow)
-peafowl_chip, gap with ECO (f)     final       @@FSETUP@@  n/a       @@FHOLD@@  n/a       @@FDRC@@  @@FAREA@@        2026-12-24_chip_closure.rst
-=================================  ==========  ==========  ========  =========  ========  ========  ===============  ==================================
+peafowl_chip, gap, eco4 (f)        final       +0.350    0         +0.056     n/a       2 (eco3)  cells 457,290    2026-12-24_chip_closure.rst
+=================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================

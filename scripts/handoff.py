@@ -182,7 +182,10 @@ class Handoff:
         """The path sign-off knows a source by: results files under their level's base folder."""
         for level, folder in self.results.items():
             if os.path.dirname(source) == folder:
-                return "%s/%s" % (RESULTS.format(level), os.path.basename(source))
+                # the results folder given for a level (the top's ECO variant, say), in the
+                # form sign-off's configuration names it
+                return "%s/%s/%s" % (os.path.dirname(RESULTS.format(level)), os.path.basename(folder.rstrip("/")),
+                                     os.path.basename(source))
         return relative(source)
 
     def compare(self):

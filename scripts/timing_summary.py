@@ -180,7 +180,8 @@ def signoff_run(level, folder):
                 result[name] = side(parsed, checks, mode, corner, float(figures[key]), rpt, path)
             rows.append((mode, corner, result))
 
-    odb = [name for name in inputs if name.endswith("/%s/base/6_final.odb" % level)]
+    # the top's sign-off reads its ECO's database, the slice's its base run
+    odb = [name for name in inputs if re.search(r"/%s/(base|eco)/6_final\.odb$" % level, name)]
     if len(odb) != 1:
         raise Missing("%s names no 6_final.odb of %s among its inputs" % (path, level))
     return dict(folder=folder, verdict=report.get("verdict"), rows=rows, odb=odb[0], odb_sha=inputs[odb[0]], inputs=inputs)
