@@ -131,7 +131,9 @@ Hand-off files) collects the sealed and filled chip GDS, the slice's filled
 GDS, both levels' LEF, the slice's Liberty at slow, typical and fast, the
 netlists with and without supply pins, SPEF at three RC corners, the SDC of
 every mode, the pad order, the I/O budget sheet and the timing summary, with a
-manifest of sources and checksums. @@HANDOFF@@ The timing summary
+manifest of sources and checksums. `make handoff` built it with 26 files from
+the final databases and sign-off runs at commit 57dfaff (its MANIFEST names
+each source and checksum). The timing summary
 (runs/2026-12-24_timing_summary.rst) and the I/O budget sheet
 (runs/2026-12-24_io_budget.rst) are generated from the final runs by their
 committed scripts. `signoff run --release` was not run, since the top does not
