@@ -135,7 +135,8 @@ $(CHIP_ECO_RESULTS)/6_final_sealed.gds: $(CHIP_ECO_RESULTS)/6_final.gds $(PEAFOW
 chip-eco: $(CHIP_ECO_RESULTS)/6_final.gds
 
 $(CHIP_ECO_RESULTS)/6_final.gds: $(CHIP_RESULTS)/6_final.odb $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_timing.tcl \
-  $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_clock.tcl $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_straps.tcl
+  $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_clock.tcl $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_straps.tcl \
+  $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_slew.tcl
 	rm -f $(CHIP_ECO_RESULTS)/6_1_fill.odb
 	mkdir -p $(CHIP_ECO_RESULTS)
 	EXTRACT_DB=$(CHIP_RESULTS)/6_final.odb EXTRACT_OUT=$(CHIP_ECO_RESULTS)/5_eco_in \

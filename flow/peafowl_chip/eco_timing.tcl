@@ -47,6 +47,9 @@ global_route -start_incremental
 # clock balance of the SRAM and slice clock pins, on the routed parasitics
 source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_clock.tcl
 
+# slew on the extraction, ahead of the timing repair, which then sees its changes
+source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_slew.tcl
+
 repair_timing_helper -setup -sequence "sizeup,buffer"
 repair_timing_helper -hold
 
@@ -62,7 +65,9 @@ set_case_analysis 0 [get_ports test_mode]
 # The resizer reads its own estimate of the wires, not the SPEF, and with none it fell back on
 # wire load models (EST-0027), which left 125 long core nets over the 1.0 ns transition limit
 # at sign-off (maximum RC). It repairs them after the timing repair, on placement estimates,
-# so that the timing repair above still reads the extraction.
+# so that the timing repair above still reads the extraction. Those estimates miss the
+# detours around the slices (about 150 pins stayed over the limit in run f), which
+# eco_slew.tcl above judges on the extraction; this pass covers the nets changed since.
 estimate_parasitics -placement
 repair_design_helper
 

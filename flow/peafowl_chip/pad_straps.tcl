@@ -2,10 +2,15 @@
 # The kit's pads carry their core supply bars 2 to 40 um inside their core edge (VSS on
 # TopMetal1 next to the edge, VDD on TopMetal1 behind it and, in a VDD pad, on TopMetal2),
 # and pdngen's -connect_to_pads reached only a few of them. Every core VDD and VSS pad gets
-# a strap of its own from its bar to its ring, with TopVia2 arrays where the strap changes
-# layer, and a block pin on the strap's end over the pad, so the grid is fed from the pads.
+# straps of its own from its bar to its ring, with TopVia2 arrays where a strap changes
+# layer, and a block pin on each strap's end over the pad, so the grid is fed from the pads.
+# The kit's decks want no TopMetal1 or TopMetal2 wider than 30 um without slits (Slt.c.TM1,
+# Slt.c.TM2), so a pad's strap is drawn as parallel stripes of at most 28 um, 2.5 um apart,
+# each with its own arrays, and kept 3 um from any supply stripe of the grid that runs
+# alongside it, which would otherwise merge with it into a wider shape.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ::pad_dbu $dbu
 set core [$block getCoreArea]
 set tm1 [[ord::get_db_tech] findLayer TopMetal1]
 set tm2 [[ord::get_db_tech] findLayer TopMetal2]
@@ -34,41 +39,82 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
-# the widest free interval of [low, high] along one axis, clear of the blocking boxes
-proc free_span {low high blocks axis margin} {
+# every free interval of [low, high] along one axis, clear of the blocking boxes
+proc free_spans {low high blocks axis margin} {
   set cuts {}
   foreach box $blocks {
     lassign $box x0 y0 x1 y1
     if {$axis eq "x"} { lappend cuts [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]] } \
     else { lappend cuts [list [expr {$y0 - $margin}] [expr {$y1 + $margin}]] }
   }
-  set best {0 0}
+  set spans {}
   set start $low
   foreach cut [lsort -integer -index 0 $cuts] {
     lassign $cut c0 c1
     if {$c1 <= $start} continue
     if {$c0 >= $high} break
-    if {$c0 - $start > [lindex $best 1] - [lindex $best 0]} { set best [list $start $c0] }
+    if {$c0 > $start} { lappend spans [list $start $c0] }
     set start [expr {max($start, $c1)}]
   }
-  if {$high - $start > [lindex $best 1] - [lindex $best 0]} { set best [list $start $high] }
-  return $best
+  if {$high > $start} { lappend spans [list $start $high] }
+  return $spans
 }
 
-# TopVia2 arrays inside a rectangle
-proc via_fill {swire via box size} {
+# Stripes across a free interval: 22 um wide (two 10 um arrays side by side) and 2.5 um apart,
+# the last one taking what is left up to 28 um; none narrower than 12 um.
+proc stripe_spans {a b} {
+  set dbu $::pad_dbu
+  set width [expr {22 * $dbu}]
+  set widest [expr {28 * $dbu}]
+  set narrowest [expr {12 * $dbu}]
+  set gap [expr {$dbu * 5 / 2}]
+  set stripes {}
+  while {$b - $a >= $narrowest} {
+    set rest [expr {$b - $a}]
+    if {$rest <= $widest} {
+      set w $rest
+    } elseif {$rest - $width - $gap < $narrowest} {
+      set w $widest
+    } else {
+      set w $width
+    }
+    lappend stripes [list $a [expr {$a + $w}]]
+    set a [expr {$a + $w + $gap}]
+  }
+  return $stripes
+}
+
+# Places for TopVia2 arrays inside a rectangle, on a 12 um grid, each clear by the cut
+# spacing of every array already drawn (pdngen's included)
+proc via_spots {box size} {
+  set dbu $::pad_dbu
   lassign $box x0 y0 x1 y1
-  set count 0
+  set spots {}
   set pitch [expr {$size + $size / 5}]
+  # TV2.b: 1.06 um between cuts; the arrays' cuts sit 0.5 um inside their outline
+  set space [expr {$dbu / 10}]
   for {set x [expr {$x0 + $size / 2}]} {$x + $size / 2 <= $x1} {incr x $pitch} {
     for {set y [expr {$y0 + $size / 2}]} {$y + $size / 2 <= $y1} {incr y $pitch} {
-      odb::dbSBox_create $swire $via $x $y STRIPE
-      incr count
+      set here [list [expr {$x - $size / 2}] [expr {$y - $size / 2}] [expr {$x + $size / 2}] [expr {$y + $size / 2}]]
+      set clear 1
+      foreach other $::pad_arrays_drawn {
+        lassign $other ox0 oy0 ox1 oy1
+        if {[lindex $here 0] < $ox1 + $space && $ox0 < [lindex $here 2] + $space &&
+            [lindex $here 1] < $oy1 + $space && $oy0 < [lindex $here 3] + $space} { set clear 0; break }
+      }
+      if {$clear} { lappend spots [list $x $y] }
     }
   }
-  if {$count == 0} {
-    error "pad straps: no room for a via in $box"
+  return $spots
+}
+
+proc via_draw {swire via spots size} {
+  foreach spot $spots {
+    lassign $spot x y
+    odb::dbSBox_create $swire $via $x $y STRIPE
+    lappend ::pad_arrays_drawn [list [expr {$x - $size / 2}] [expr {$y - $size / 2}] [expr {$x + $size / 2}] [expr {$y + $size / 2}]]
   }
+  return [llength $spots]
 }
 
 proc intersect {a b} {
@@ -79,7 +125,72 @@ proc intersect {a b} {
 
 set nets [dict create VDD [$block findNet VDD] VSS [$block findNet VSS]]
 set other [dict create VDD VSS VSS VDD]
+# pdngen's own pad connections (-connect_to_pads) reach only parts of the bars, 13 um wide
+# and up to 50 um long beside where the straps go, and would merge with a strap's stripes
+# into TopMetal2 wider than the decks allow (two Slt.c.TM2 markers). The straps replace
+# them: every shape of a pad's supply that lies wholly outside the core, between the pad and
+# the core, runs from the pad towards the core and is under 100 um long goes, and with it
+# the arrays inside it.
+set removed_connections 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_IOPadVdd"} { set supply VDD } elseif {$master eq "sg13g2_IOPadVss"} { set supply VSS } else continue
+  set net [dict get $nets $supply]
+  set pad [$inst getBBox]
+  if {[$pad yMax] <= [$core yMin]} {
+    set region [list [$pad xMin] [$pad yMin] [$pad xMax] [$core yMin]]; set vertical 1
+  } elseif {[$pad yMin] >= [$core yMax]} {
+    set region [list [$pad xMin] [$core yMax] [$pad xMax] [$pad yMax]]; set vertical 1
+  } elseif {[$pad xMax] <= [$core xMin]} {
+    set region [list [$pad xMin] [$pad yMin] [$core xMin] [$pad yMax]]; set vertical 0
+  } else {
+    set region [list [$core xMax] [$pad yMin] [$pad xMax] [$pad yMax]]; set vertical 0
+  }
+  lassign $region gx0 gy0 gx1 gy1
+  set gone {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      if {$layer ne $tm1 && $layer ne $tm2} continue
+      set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+      if {$x0 < $gx0 || $y0 < $gy0 || $x1 > $gx1 || $y1 > $gy1} continue
+      set along [expr {$vertical ? $y1 - $y0 : $x1 - $x0}]
+      set across [expr {$vertical ? $x1 - $x0 : $y1 - $y0}]
+      if {$along <= $across || $along >= 100 * $dbu} continue
+      lappend gone [list $x0 $y0 $x1 $y1]
+      odb::dbSBox_destroy $box
+      incr removed_connections
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      foreach shape $gone {
+        lassign $shape x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+  }
+}
+puts "pad straps: $removed_connections of pdngen's pad connections removed"
+# pdngen's TopVia2 arrays that stay, which ours keep clear of
+set ::pad_arrays_drawn {}
+foreach net [dict values $nets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set block_via [$box getBlockVia]
+      if {$block_via eq "NULL" || [[$block_via getTopLayer] getName] ne "TopMetal2"} continue
+      lappend ::pad_arrays_drawn [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
 set straps 0
+set stripe_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "sg13g2_IOPadVdd"} { set supply VDD } elseif {$master eq "sg13g2_IOPadVss"} { set supply VSS } else continue
@@ -145,42 +256,50 @@ foreach inst [$block getInsts] {
   # strap layer: TopMetal2 where it meets no ring of the other net on that layer
   set layer [expr {$vertical && $supply eq "VSS" ? $tm1 : $tm2}]
   lassign $ring rx0 ry0 rx1 ry1
+  # Blocks: the other net's shapes on the layer, and this net's shapes that run alongside
+  # the strap (the grid's stripes that end on the ring); the ring itself runs across it.
   if {$vertical} {
     set reach [expr {$side eq "south" ? $ry1 : $ry0}]
-    set span_low [expr {min($bar_low, $reach)}]
-    set span_high [expr {max($bar_high, $reach)}]
-    set blocks {}
-    foreach box [layer_boxes [dict get $nets [dict get $other $supply]] $layer] {
-      if {[overlaps $box [list [$pad xMin] $span_low [$pad xMax] $span_high]]} { lappend blocks $box }
-    }
-    lassign [free_span [expr {max([$pad xMin] + 5 * $dbu, $rx0)}] [expr {min([$pad xMax] - 5 * $dbu, $rx1)}] $blocks x $margin] a b
-    set strap [list $a $span_low $b $span_high]
   } else {
     set reach [expr {$side eq "west" ? $rx1 : $rx0}]
-    set span_low [expr {min($bar_low, $reach)}]
-    set span_high [expr {max($bar_high, $reach)}]
-    set blocks {}
-    foreach box [layer_boxes [dict get $nets [dict get $other $supply]] $layer] {
-      if {[overlaps $box [list $span_low [$pad yMin] $span_high [$pad yMax]]]} { lappend blocks $box }
-    }
-    lassign [free_span [expr {max([$pad yMin] + 5 * $dbu, $ry0)}] [expr {min([$pad yMax] - 5 * $dbu, $ry1)}] $blocks y $margin] a b
-    set strap [list $span_low $a $span_high $b]
   }
-  if {$b - $a < $via_size + 2 * $dbu} {
-    error "pad straps: only [expr {($b - $a) / double($dbu)}] um free at [$inst getName]"
+  set span_low [expr {min($bar_low, $reach)}]
+  set span_high [expr {max($bar_high, $reach)}]
+  set region [expr {$vertical ? [list [$pad xMin] $span_low [$pad xMax] $span_high] \
+                              : [list $span_low [$pad yMin] $span_high [$pad yMax]]}]
+  set blocks {}
+  foreach box [layer_boxes [dict get $nets [dict get $other $supply]] $layer] {
+    if {[overlaps $box $region]} { lappend blocks $box }
+  }
+  foreach box [layer_boxes $net $layer] {
+    if {![overlaps $box $region]} continue
+    lassign $box x0 y0 x1 y1
+    set along [expr {$vertical ? $y1 - $y0 : $x1 - $x0}]
+    set across [expr {$vertical ? $x1 - $x0 : $y1 - $y0}]
+    # A grid stripe that ends on the ring overlaps the strap only across the rings, 24 um at
+    # most: filling a gap between two stripes over that length leaves no 30 um square, which
+    # is what the decks' Slt.c test finds. Longer overlaps block.
+    set overlap [expr {$vertical ? min($y1, $span_high) - max($y0, $span_low) : min($x1, $span_high) - max($x0, $span_low)}]
+    if {$along > $across && $overlap >= 25 * $dbu} { lappend blocks $box }
+  }
+  if {$vertical} {
+    set low [expr {max([$pad xMin] + 5 * $dbu, $rx0)}]
+    set high [expr {min([$pad xMax] - 5 * $dbu, $rx1)}]
+    set spans [free_spans $low $high $blocks x $margin]
+  } else {
+    set low [expr {max([$pad yMin] + 5 * $dbu, $ry0)}]
+    set high [expr {min([$pad yMax] - 5 * $dbu, $ry1)}]
+    set spans [free_spans $low $high $blocks y $margin]
+  }
+  set stripes {}
+  foreach span $spans {
+    lassign $span a b
+    foreach stripe [stripe_spans $a $b] { lappend stripes $stripe }
+  }
+  if {[llength $stripes] == 0} {
+    error "pad straps: no room for a strap at [$inst getName]"
   }
 
-  set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire $layer {*}$strap STRIPE
-  if {$layer ne $ring_layer} {
-    via_fill $swire $via [intersect $strap $ring] $via_size
-  }
-  set bar [expr {$vertical ? [list [lindex $strap 0] $bar_low [lindex $strap 2] $bar_high] : [list $bar_low [lindex $strap 1] $bar_high [lindex $strap 3]]}]
-  if {$layer eq $tm2 && !($supply eq "VDD" && $vertical)} {
-    via_fill $swire $via $bar $via_size
-  }
-
-  # block pin over the pad, on TopMetal2
   set bterm [$block findBTerm $supply]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $net $supply]
@@ -188,20 +307,67 @@ foreach inst [$block getInsts] {
     $bterm setIoType INOUT
     $bterm setSpecial
   }
-  set bpin [odb::dbBPin_create $bterm]
-  if {$layer eq $tm2} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set pad_arrays 0
+  set drawn 0
+  foreach stripe $stripes {
+    lassign $stripe a b
+    set strap [expr {$vertical ? [list $a $span_low $b $span_high] : [list $span_low $a $span_high $b]}]
+    set bar [expr {$vertical ? [list $a $bar_low $b $bar_high] : [list $bar_low $a $bar_high $b]}]
+    # arrays to the ring where the stripe changes layer, and to the pad's TopMetal1 bar from
+    # TopMetal2 (a VDD pad's upright strap lands on its TopMetal2 bar); a stripe with no room
+    # for either is left out
+    set ring_spots {}
+    if {$layer ne $ring_layer} {
+      set ring_spots [via_spots [intersect $strap $ring] $via_size]
+      if {[llength $ring_spots] == 0} {
+        puts "pad straps: [$inst getName] stripe at $strap left out, no room for an array on the ring"
+        continue
+      }
+    }
+    set bar_spots {}
+    if {!($supply eq "VDD" && $vertical)} {
+      set bar_spots [via_spots $bar $via_size]
+      if {[llength $bar_spots] == 0} {
+        puts "pad straps: [$inst getName] stripe at $strap left out, no room for an array on the bar"
+        continue
+      }
+    }
+    odb::dbSBox_create $swire $layer {*}$strap STRIPE
+    incr pad_arrays [via_draw $swire $via $ring_spots $via_size]
+    # block pin over the pad, on TopMetal2
+    if {$layer ne $tm2} {
+      odb::dbSBox_create $swire $tm2 {*}$bar STRIPE
+    }
+    incr pad_arrays [via_draw $swire $via $bar_spots $via_size]
+    set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $tm2 {*}$bar
-  } else {
-    odb::dbSBox_create $swire $tm2 {*}$bar STRIPE
-    via_fill $swire $via $bar $via_size
-    odb::dbBox_create $bpin $tm2 {*}$bar
+    $bpin setPlacementStatus FIRM
+    incr stripe_count
+    incr drawn
   }
-  $bpin setPlacementStatus FIRM
+  if {$drawn == 0} {
+    error "pad straps: no strap drawn at [$inst getName]"
+  }
+  puts [format "pad straps: %s %s %s, %d stripes on %s, %d TopVia2 arrays" [$inst getName] $supply $side \
+    $drawn [$layer getName] $pad_arrays]
   incr straps
 }
-puts "pad straps: $straps"
+puts "pad straps: $straps pads, $stripe_count stripes"
 if {$straps != 20} {
   error "pad straps: $straps made, 20 core supply pads expected"
+}
+# no supply shape outside the core is wider than the decks' 30 um without slits
+foreach net [dict values $nets] {
+  foreach layer [list $tm1 $tm2] {
+    foreach box [layer_boxes $net $layer] {
+      lassign $box x0 y0 x1 y1
+      if {$x0 >= [$core xMin] && $x1 <= [$core xMax] && $y0 >= [$core yMin] && $y1 <= [$core yMax]} continue
+      if {min($x1 - $x0, $y1 - $y0) > 30 * $dbu} {
+        error "pad straps: [$net getName] [$layer getName] shape $box is wider than 30 um"
+      }
+    }
+  }
 }
 
 # I/O supplies

@@ -38,6 +38,51 @@ proc clock_buffer {name master x y input output} {
   return $inst
 }
 
+# leaf buffers far from their loads
+# The tree builder can leave a leaf buffer far from the registers that it drives: in run f
+# the buffer of one spi_sclk leaf stood 800 um south of its five registers, across the slice
+# row, and their clock pins saw 198 ps at the typical corner (limit 150 ps). A leaf buffer
+# that stands more than 150 um outside the box of its loads moves onto the load nearest their
+# centre, so that the long wire is on its input, driven by the stronger buffer above it; the
+# flow's detailed placement then legalizes it.
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} { set leaf 0; break }
+    lappend loads [$inst getLocation]
+  }
+  if {!$leaf || $driver eq "" || [llength $loads] == 0} continue
+  # the tree builder's own leaf buffers only
+  if {![string match clkbuf_* [$driver getName]] || [$driver isFixed]} continue
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set x0 [tcl::mathfunc::min {*}$xs]; set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]; set y1 [tcl::mathfunc::max {*}$ys]
+  lassign [$driver getLocation] bx by
+  set outside [expr {max(0, $x0 - $bx, $bx - $x1) + max(0, $y0 - $by, $by - $y1)}]
+  if {$outside <= 150 * [$block getDbUnitsPerMicron]} continue
+  set cx [expr {($x0 + $x1) / 2}]
+  set cy [expr {($y0 + $y1) / 2}]
+  set best ""
+  set best_distance ""
+  foreach load $loads {
+    lassign $load lx ly
+    set distance [expr {abs($lx - $cx) + abs($ly - $cy)}]
+    if {$best eq "" || $distance < $best_distance} { set best $load; set best_distance $distance }
+  }
+  $driver setLocation {*}$best
+  puts [format "leaf buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f), %d loads" [$driver getName] \
+    [expr {$bx / 1000.0}] [expr {$by / 1000.0}] [expr {[lindex $best 0] / 1000.0}] [expr {[lindex $best 1] / 1000.0}] [llength $loads]]
+  incr moved_leaves
+}
+puts "leaf buffers moved to their loads: $moved_leaves"
+
 # tap arrivals
 set taps {clk_ne clk_nw clk_se clk_sw}
 estimate_parasitics -placement

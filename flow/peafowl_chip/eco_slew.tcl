@@ -1,0 +1,118 @@
+# Slew repair on the extraction, sourced by eco_timing.tcl after the timing repair
+# The resizer's own wire estimates miss what the extraction at maximum RC sees on the top's
+# long nets: a net around the slice row read 0.18 pF on placement estimates and 0.40 pF in
+# sign-off's SPEF (net10558 of run f, 1.35 ns at its loads against the 1.0 ns limit), and
+# about 150 core pins stayed over the limit after repair_design on those estimates. Here the
+# design still carries the SPEF of the routed input, so every net is judged by it: the
+# driver of a net whose worst pin is over the aim moves up to a size of at least three times
+# its drive, or, where the library has none (the scan flops stop at _2), gets a buf_8 at its
+# output. The nets keep their wires' parasitics across a resize, so the check is repeated
+# until nothing is over the aim or a round changes nothing.
+# Reads: the design with its parasitics. Writes nothing; the changed cells show in the
+# caller's signature of each instance, and their nets are rerouted with the rest.
+
+# aim: 15% under sign-off's 1.0 ns, for the reroute and for what the buffer's own short net
+# adds
+set eco_slew_aim 0.85
+set eco_slew_rounds 4
+
+proc eco_slew_sizes {master_name} {
+  # larger sizes of the same cell in the library, smallest first
+  if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master_name -> base size]} { return {} }
+  set sizes {}
+  foreach master [get_lib_cells -quiet */${base}_*] {
+    set name [get_name $master]
+    if {![regexp "^${base}_(\[0-9\]+)$" $name -> other]} continue
+    if {$other > $size && ![get_property $master dont_use]} { lappend sizes [list $other $name] }
+  }
+  return [lsort -integer -index 0 -unique $sizes]
+}
+
+proc eco_slew_worst {} {
+  # nets whose worst pin is over the aim, with their driver pin
+  set over {}
+  foreach pin [get_pins -quiet -filter "direction==output" */*] {
+    # A buffered net's wire parasitics stay with the driver's side, so it is not judged again.
+    if {[dict exists $::eco_slew_buffered_pins [get_full_name $pin]]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    # the pad pins' nets carry the board's load, which no core cell changes
+    if {[llength [get_ports -quiet -of_objects $net]] > 0} continue
+    set worst 0.0
+    foreach other [get_pins -quiet -of_objects $net] {
+      set slew [get_property $other slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    if {$worst > $::eco_slew_aim} { lappend over [list $pin $net $worst] }
+  }
+  return $over
+}
+
+# The test_mode tree and the scan paths are constants with test_mode at 0; sign-off's shift
+# and capture modes time them, so they are judged with test_mode free.
+unset_case_analysis [get_ports test_mode]
+set eco_slew_block [ord::get_db_block]
+set eco_slew_resized 0
+set eco_slew_buffered 0
+set eco_slew_left {}
+set ::eco_slew_buffered_pins {}
+for {set round 0} {$round < $eco_slew_rounds} {incr round} {
+  set over [eco_slew_worst]
+  puts "eco_slew: round $round, [llength $over] nets over $eco_slew_aim ns"
+  if {[llength $over] == 0} break
+  set changed 0
+  set eco_slew_left {}
+  foreach item $over {
+    lassign $item pin net worst
+    set inst [get_cells -of_objects $pin]
+    set db_inst [sta::sta_to_db_inst $inst]
+    set dbu [$eco_slew_block getDbUnitsPerMicron]
+    if {$db_inst ne "NULL" && [[$db_inst getMaster] isBlock]} {
+      # a slice's output: a buf_8 at the pin takes the wire
+      set box [[$db_inst findITerm [get_property $pin lib_pin_name]] getBBox]
+      set name eco_slew_buf$eco_slew_buffered
+      insert_buffer -net $net -buffer_cell [get_lib_cells */sg13g2_buf_8] -buffer_name $name \
+        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+      dict set ::eco_slew_buffered_pins [get_full_name $pin] 1
+      puts [format "eco_slew: %s %.3f ns, %s gets %s" [get_full_name $net] $worst [get_full_name $pin] $name]
+      incr eco_slew_buffered
+      incr changed
+      continue
+    }
+    if {$db_inst eq "NULL" || [[$db_inst getMaster] getType] ne "CORE" || [$db_inst isFixed]} {
+      lappend eco_slew_left [format "%s %.3f ns (driver not a core cell)" [get_full_name $net] $worst]
+      continue
+    }
+    # clock nets are the tree's
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    set master [[$db_inst getMaster] getName]
+    regexp {_([0-9]+)$} $master -> size
+    set choice ""
+    foreach entry [eco_slew_sizes $master] {
+      lassign $entry other name
+      set choice $name
+      if {$other >= 3 * $size} break
+    }
+    if {$choice ne ""} {
+      replace_cell $inst $choice
+      puts [format "eco_slew: %s %.3f ns, %s from %s to %s" [get_full_name $net] $worst [get_full_name $inst] $master $choice]
+      incr eco_slew_resized
+      incr changed
+    } elseif {![string match eco_slew_buf* [get_full_name $inst]]} {
+      lassign [$db_inst getLocation] x y
+      set name eco_slew_buf$eco_slew_buffered
+      dict set ::eco_slew_buffered_pins [get_full_name $pin] 1
+      insert_buffer -net $net -buffer_cell [get_lib_cells */sg13g2_buf_8] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name
+      puts [format "eco_slew: %s %.3f ns, %s (%s) gets %s" [get_full_name $net] $worst [get_full_name $inst] $master $name]
+      incr eco_slew_buffered
+      incr changed
+    } else {
+      lappend eco_slew_left [format "%s %.3f ns (driver is already a repair buffer)" [get_full_name $net] $worst]
+    }
+  }
+  if {$changed == 0} break
+}
+set_case_analysis 0 [get_ports test_mode]
+foreach line $eco_slew_left { puts "eco_slew: left over $line" }
+puts "eco_slew: $eco_slew_resized drivers resized, $eco_slew_buffered buffers inserted, [llength $eco_slew_left] nets left over $eco_slew_aim ns"
