@@ -117,6 +117,13 @@ proc via_draw {swire via spots size} {
   return [llength $spots]
 }
 
+proc strap_is_tv2 {box} {
+  if {![$box isVia]} { return 0 }
+  set block_via [$box getBlockVia]
+  if {$block_via eq "NULL"} { return 0 }
+  return [expr {[[$block_via getTopLayer] getName] eq "TopMetal2" && [[$block_via getBottomLayer] getName] eq "TopMetal1"}]
+}
+
 proc intersect {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -130,7 +137,8 @@ set other [dict create VDD VSS VSS VDD]
 # into TopMetal2 wider than the decks allow (two Slt.c.TM2 markers). The straps replace
 # them: every shape of a pad's supply that lies wholly outside the core, between the pad and
 # the core, runs from the pad towards the core and is under 100 um long goes, and with it
-# the arrays inside it.
+# the TopVia2 arrays inside it (a first version also took every other via there, and the
+# Metal1 rails' via stacks onto the VSS ring in the east were left floating, PSM-0038).
 set removed_connections 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -165,7 +173,8 @@ foreach inst [$block getInsts] {
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} continue
+      # TopVia2 arrays only: a grid's via stack onto the ring below stays
+      if {![strap_is_tv2 $box]} continue
       foreach shape $gone {
         lassign $shape x0 y0 x1 y1
         if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
@@ -368,6 +377,11 @@ foreach net [dict values $nets] {
       }
     }
   }
+}
+
+# every shape of both supplies joined to the rest of its grid (PSM-0069 stops the step)
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name -floorplanning
 }
 
 # I/O supplies
