@@ -35,7 +35,7 @@ proc eco_slew_worst {} {
     # A buffered net's wire parasitics stay with the driver's side, so it is not judged again.
     if {[dict exists $::eco_slew_buffered_pins [get_full_name $pin]]} continue
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
+    if {$net eq "" || $net eq "NULL"} continue
     # the pad pins' nets carry the board's load, which no core cell changes
     if {[llength [get_ports -quiet -of_objects $net]] > 0} continue
     set worst 0.0
@@ -52,6 +52,8 @@ proc eco_slew_worst {} {
 # and capture modes time them, so they are judged with test_mode free.
 unset_case_analysis [get_ports test_mode]
 set eco_slew_block [ord::get_db_block]
+# one Liberty cell of the buffer, of whichever corner comes first
+set eco_slew_buffer [lindex [get_lib_cells */sg13g2_buf_8] 0]
 set eco_slew_resized 0
 set eco_slew_buffered 0
 set eco_slew_left {}
@@ -71,7 +73,7 @@ for {set round 0} {$round < $eco_slew_rounds} {incr round} {
       # a slice's output: a buf_8 at the pin takes the wire
       set box [[$db_inst findITerm [get_property $pin lib_pin_name]] getBBox]
       set name eco_slew_buf$eco_slew_buffered
-      insert_buffer -net $net -buffer_cell [get_lib_cells */sg13g2_buf_8] -buffer_name $name \
+      insert_buffer -net $net -buffer_cell $eco_slew_buffer -buffer_name $name \
         -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
       dict set ::eco_slew_buffered_pins [get_full_name $pin] 1
       puts [format "eco_slew: %s %.3f ns, %s gets %s" [get_full_name $net] $worst [get_full_name $pin] $name]
@@ -94,7 +96,7 @@ for {set round 0} {$round < $eco_slew_rounds} {incr round} {
       if {$other >= 3 * $size} break
     }
     if {$choice ne ""} {
-      replace_cell $inst $choice
+      replace_cell $inst [lindex [get_lib_cells */$choice] 0]
       puts [format "eco_slew: %s %.3f ns, %s from %s to %s" [get_full_name $net] $worst [get_full_name $inst] $master $choice]
       incr eco_slew_resized
       incr changed
@@ -102,7 +104,7 @@ for {set round 0} {$round < $eco_slew_rounds} {incr round} {
       lassign [$db_inst getLocation] x y
       set name eco_slew_buf$eco_slew_buffered
       dict set ::eco_slew_buffered_pins [get_full_name $pin] 1
-      insert_buffer -net $net -buffer_cell [get_lib_cells */sg13g2_buf_8] \
+      insert_buffer -net $net -buffer_cell $eco_slew_buffer \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name
       puts [format "eco_slew: %s %.3f ns, %s (%s) gets %s" [get_full_name $net] $worst [get_full_name $inst] $master $name]
       incr eco_slew_buffered
