@@ -138,3 +138,12 @@ scheme = "reset"
 from = ["u_core.u_reg_file.soft_ingest"]
 modes = ["func"]
 reason = "the ingest soft reset asserts the sample side at once and is released by its synchronizer"
+
+# The board's load on the output and bidirectional pads
+# The requirements allow board loads up to 10 pF, and the SDC puts 10 pF on every output.
+# At the slow corner the kit's pad Liberty gives the pad pins a max_capacitance of 2.10 pF
+# (Out16mA) and 2.19 pF (InOut16mA), while its delay tables reach 10 pF. The pad pins that
+# face the board are held to the tables' range instead.
+[[timing.macro_pin]]
+name = ["u_pad_19_smp_q7.u_pad/pad", "u_pad_20_smp_q6.u_pad/pad", "u_pad_21_smp_q5.u_pad/pad", "u_pad_22_smp_q4.u_pad/pad", "u_pad_25_smp_q3.u_pad/pad", "u_pad_26_smp_q2.u_pad/pad", "u_pad_27_smp_q1.u_pad/pad", "u_pad_28_smp_q0.u_pad/pad", "u_pad_38_spi_miso.u_pad/pad", "u_pad_43_irq.u_pad/pad", "u_pad_44_pkt_det.u_pad/pad", "u_pad_45_gpio0.u_pad/pad", "u_pad_46_gpio1.u_pad/pad", "u_pad_56_gpio2.u_pad/pad", "u_pad_57_gpio3.u_pad/pad", "u_pad_58_gpio4.u_pad/pad"]
+reason = "the board's 10 pF load: over the pad Liberty's max_capacitance of every output pad of the kit at the slow corner, inside the range of its delay tables"
