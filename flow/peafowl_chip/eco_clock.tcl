@@ -152,6 +152,23 @@ foreach inst [$eco_block getInsts] {
 if {[llength $eco_top] == 0 || [dict size $eco_slices] != 2 || [dict size $eco_srams] != 6} {
   error "eco_clock: found [llength $eco_top] registers, [dict size $eco_slices] slice and [dict size $eco_srams] SRAM clock pins"
 }
+# Test mode: the smp_clk and spi_sclk registers run on core_clk through the clock muxes, and
+# the requirement's window holds them there too (shift and capture in the flat check). After
+# the tree step moved a spi_sclk leaf buffer onto its registers (run g), those registers were
+# the latest sinks in test mode, 0.615 ns after an SRAM clock pin at slow, while this step
+# saw only the functional window. Their test-mode arrivals now bound the window as well.
+set_case_analysis 1 [get_ports test_mode]
+set eco_test_sinks 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[eco_clock_names $pin] ne "core_clk"} continue
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match RM_IHPSG13_* $ref] || $ref eq "search_slice"} continue
+  if {[eco_clock_excess_at $pin] > 0.0} continue
+  lappend eco_top [eco_clock_late $pin]
+  incr eco_test_sinks
+}
+set_case_analysis 0 [get_ports test_mode]
+puts "eco_clock: $eco_test_sinks registers on core_clk in test mode added to the window"
 set top_min [tcl::mathfunc::min {*}$eco_top]
 set top_max [tcl::mathfunc::max {*}$eco_top]
 puts [format "eco_clock: %d top registers %.3f to %.3f ns (%d below detoured nets left out); slice registers %.3f to %.3f ns after its pin" \

@@ -12,8 +12,10 @@
 # caller's signature of each instance, and their nets are rerouted with the rest.
 
 # aim: 15% under sign-off's 1.0 ns, for the reroute and for what the buffer's own short net
-# adds
+# adds; at a macro's pin 15% under the SRAMs' own Liberty limit (0.5952 ns at slow), the
+# lowest of the macros', which an SRAM address pin missed by 4 ps in run g
 set eco_slew_aim 0.85
+set eco_slew_macro_aim 0.5
 set eco_slew_rounds 4
 
 proc eco_slew_sizes {master_name} {
@@ -39,11 +41,17 @@ proc eco_slew_worst {} {
     # the pad pins' nets carry the board's load, which no core cell changes
     if {[llength [get_ports -quiet -of_objects $net]] > 0} continue
     set worst 0.0
+    set excess 0.0
     foreach other [get_pins -quiet -of_objects $net] {
       set slew [get_property $other slew_max]
-      if {$slew ne "" && $slew > $worst} { set worst $slew }
+      if {$slew eq ""} continue
+      set aim $::eco_slew_aim
+      if {[get_property $other direction] eq "input" && [[[sta::sta_to_db_inst [get_cells -of_objects $other]] getMaster] isBlock]} {
+        set aim $::eco_slew_macro_aim
+      }
+      if {$slew - $aim > $excess} { set excess [expr {$slew - $aim}]; set worst $slew }
     }
-    if {$worst > $::eco_slew_aim} { lappend over [list $pin $net $worst] }
+    if {$excess > 0} { lappend over [list $pin $net $worst] }
   }
   return $over
 }
@@ -54,13 +62,15 @@ unset_case_analysis [get_ports test_mode]
 set eco_slew_block [ord::get_db_block]
 # one Liberty cell of the buffer, of whichever corner comes first
 set eco_slew_buffer [lindex [get_lib_cells */sg13g2_buf_8] 0]
+# the first pass, ahead of the timing repair, is 0; the one after the reroute is 1
+if {[info exists ::eco_slew_pass]} { incr ::eco_slew_pass } else { set ::eco_slew_pass 0 }
 set eco_slew_resized 0
 set eco_slew_buffered 0
 set eco_slew_left {}
 set ::eco_slew_buffered_pins {}
 for {set round 0} {$round < $eco_slew_rounds} {incr round} {
   set over [eco_slew_worst]
-  puts "eco_slew: round $round, [llength $over] nets over $eco_slew_aim ns"
+  puts "eco_slew: round $round, [llength $over] nets over $eco_slew_aim ns ($eco_slew_macro_aim ns at macro pins)"
   if {[llength $over] == 0} break
   set changed 0
   set eco_slew_left {}
@@ -72,7 +82,7 @@ for {set round 0} {$round < $eco_slew_rounds} {incr round} {
     if {$db_inst ne "NULL" && [[$db_inst getMaster] isBlock]} {
       # a slice's output: a buf_8 at the pin takes the wire
       set box [[$db_inst findITerm [get_property $pin lib_pin_name]] getBBox]
-      set name eco_slew_buf$eco_slew_buffered
+      set name eco_slew_buf${::eco_slew_pass}_$eco_slew_buffered
       insert_buffer -net $net -buffer_cell $eco_slew_buffer -buffer_name $name \
         -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
       dict set ::eco_slew_buffered_pins [get_full_name $pin] 1
@@ -102,7 +112,7 @@ for {set round 0} {$round < $eco_slew_rounds} {incr round} {
       incr changed
     } elseif {![string match eco_slew_buf* [get_full_name $inst]]} {
       lassign [$db_inst getLocation] x y
-      set name eco_slew_buf$eco_slew_buffered
+      set name eco_slew_buf${::eco_slew_pass}_$eco_slew_buffered
       dict set ::eco_slew_buffered_pins [get_full_name $pin] 1
       insert_buffer -net $net -buffer_cell $eco_slew_buffer \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name
@@ -117,4 +127,4 @@ for {set round 0} {$round < $eco_slew_rounds} {incr round} {
 }
 set_case_analysis 0 [get_ports test_mode]
 foreach line $eco_slew_left { puts "eco_slew: left over $line" }
-puts "eco_slew: $eco_slew_resized drivers resized, $eco_slew_buffered buffers inserted, [llength $eco_slew_left] nets left over $eco_slew_aim ns"
+puts "eco_slew: pass $::eco_slew_pass, $eco_slew_resized drivers resized, $eco_slew_buffered buffers inserted, [llength $eco_slew_left] nets left over $eco_slew_aim ns"
