@@ -4,7 +4,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${FLOW_THREADS:-4}
+# The flow's results depend on its thread count (the detailed router's above all); the runs
+# that the README quotes used eight.
+threads=${FLOW_THREADS:-8}
 signoff_threads=${SIGNOFF_THREADS:-8}
 passed=0
 failed=0

@@ -1,13 +1,15 @@
-# Slew repair on the extraction, sourced by eco_timing.tcl after the timing repair
+# Slew repair on the extraction, sourced twice by eco_timing.tcl: ahead of the timing repair
+# on the SPEF of the routed input, and after the reroute on an extraction made in the session
 # The resizer's own wire estimates miss what the extraction at maximum RC sees on the top's
 # long nets: a net around the slice row read 0.18 pF on placement estimates and 0.40 pF in
 # sign-off's SPEF (net10558 of run f, 1.35 ns at its loads against the 1.0 ns limit), and
-# about 150 core pins stayed over the limit after repair_design on those estimates. Here the
-# design still carries the SPEF of the routed input, so every net is judged by it: the
-# driver of a net whose worst pin is over the aim moves up to a size of at least three times
-# its drive, or, where the library has none (the scan flops stop at _2), gets a buf_8 at its
-# output. The nets keep their wires' parasitics across a resize, so the check is repeated
-# until nothing is over the aim or a round changes nothing.
+# about 150 core pins stayed over the limit after repair_design on those estimates. Here
+# every net is judged by the parasitics loaded: the driver of a net whose worst pin is over
+# the aim moves up to a size of at least three times its drive, or, where the library has
+# none (the scan flops stop at _2) or the driver is a slice, gets a buf_8 at its output. The
+# nets keep their wires' parasitics across a resize, so the check is repeated until nothing
+# is over the aim or a round changes nothing; a buffered net is not judged again, since its
+# wire stays with the driver's side until it is rerouted.
 # Reads: the design with its parasitics. Writes nothing; the changed cells show in the
 # caller's signature of each instance, and their nets are rerouted with the rest.
 
