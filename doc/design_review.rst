@@ -258,9 +258,32 @@ the top).
    * - 27
      - The supply straps from the pads took gaps up to 70 um wide, past the
        kit's 30 um without a slit, and their TopVia2 arrays overlapped (1,059
-       deck markers).
+       deck markers). Splitting them in the ECO moved nine of the ten ``VDD``
+       block pins off the pads (2.10% drop), and pdngen's own pad connections
+       filled the gaps between stripes (2 markers).
      - medium
-     - The ECO splits supply shapes over 30 um into stripes and clears
-       overlapping arrays; the strap script itself should draw them narrow.
-     - deck markers 1,059 to 2 (run eco3); the drop on VDD rose to 2.10%
-       *open*
+     - The strap script draws stripes of 22 to 28 um with their own arrays and
+       a block pin over the pad each, removes pdngen's pad connections beside
+       them, and stops on any supply shape outside the core over 30 um and on
+       a broken grid.
+     - drop on VDD 0.67%, deck markers 0 (run h)
+   * - 28
+     - The tree builder left a ``spi_sclk`` leaf buffer 800 um from its five
+       registers, across the slice row (198 ps of clock slew at typical,
+       limit 150).
+     - low
+     - Leaf buffers more than 150 um outside their loads' box move onto the
+       load nearest their centre after the tree; the ECO's clock window takes
+       the test-mode arrivals of every ``core_clk`` register, since those five
+       registers became the latest sinks in shift.
+     - clocks pass; flat clock skew 0.586 ns (func) and 0.590 ns
+       (shift) at slow (run h)
+   * - 29
+     - The resizer's wire estimates read half the extracted load on nets
+       around the slice row (0.18 against 0.40 pF), so about 150 core pins
+       stayed over the 1.0 ns transition limit at maximum RC.
+     - medium
+     - The ECO resizes or buffers the drivers of nets over 0.85 ns (0.5 ns at
+       a macro pin) on the extraction, once before the timing repair and once
+       after the reroute on a fresh extraction, and repairs hold again there.
+     - no core pin over its transition limit at sign-off (run h)

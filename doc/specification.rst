@@ -723,6 +723,9 @@ abut on nets of their own; the flow joins those to VDD, VSS, IOVDD and IOVSS,
 and gives each of the 20 core supply pads a strap from its supply bar to the
 core ring (TopMetal2, or TopMetal1 where it must cross the other ring), so the
 grid is fed at the pads, which are also its sources for the IR-drop analysis.
+A strap is drawn as parallel stripes of 22 to 28 um, 2.5 um apart, under the
+kit's 30 um width without slits, each with its own TopVia2 arrays and a block
+pin over the pad.
 
 Density fill is drawn by the project's own script at both levels: the slice
 fills its own outline (every layer but TopMetal2, which the top crosses), and

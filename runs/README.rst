@@ -7,8 +7,9 @@ the slow corner (1.08 V, 125 C, maximum RC) with 5% OCV, 0.3 ns setup and
 with ideal clocks and is not judged there. Rows of the final stage give sign-off's
 figures, and their records give hold at the fast corner too. Flow rows of the top
 read nominal RC; sign-off rows read maximum RC at the slow corner. Hold in a final row
-is the worst over every mode and corner. ``(f)`` marks the final run that the README
-quotes.
+is the worst over every mode and corner. ``(h)`` marks the final run that the README
+quotes; ``(f)`` the final run of the first closure pass. The trial rows' final figures come
+from ``signoff run --only electrical,slack,clocks``.
 
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================
 run                                stage       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -53,4 +54,13 @@ peafowl_chip, gap                  global      +1.487    n/a       +0.096     0 
 peafowl_chip, gap                  routed      +0.659    0         +0.071     n/a       0         n/a              2026-12-24_chip_closure.rst
                                    (flow)
 peafowl_chip, gap, eco4 (f)        final       +0.350    0         +0.056     n/a       2 (eco3)  cells 457,290    2026-12-24_chip_closure.rst
+peafowl_chip, g (stripes, leaves)  placement   +0.975    n/a       -0.411     n/a       n/a       n/a              2026-12-24_chip_straps_slew.rst
+peafowl_chip, g                    clock tree  +0.808    n/a       -0.526     n/a       n/a       n/a              2026-12-24_chip_straps_slew.rst
+peafowl_chip, g                    global      +1.505    n/a       +0.100     0         n/a       n/a              2026-12-24_chip_straps_slew.rst
+                                   route
+peafowl_chip, g                    routed      +0.777    0         +0.070     n/a       0         n/a              2026-12-24_chip_straps_slew.rst
+                                   (flow)
+peafowl_chip, g, eco2 (trial)      final       +0.302    n/a       +0.043     n/a       n/a       n/a              2026-12-24_chip_straps_slew.rst
+peafowl_chip, g, eco6 (trial)      final       +0.310    n/a       -0.084     n/a       n/a       n/a              2026-12-24_chip_straps_slew.rst
+peafowl_chip, g, eco7 (h)          final       +0.310    0         +0.052     n/a       0         cells 459,736    2026-12-24_chip_straps_slew.rst
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================
