@@ -14,8 +14,8 @@ Pad straps
 Cause of the drop. Sign-off fed ``VDD`` of ``f`` from one pin shape ("VDD over its 1 pin
 shapes on TopMetal2, at pads"), against ten in ``s1``. The ECO's strap split had moved nine
 of the ten ``VDD`` block pins onto a whole stripe, which reaches past the pad, and sign-off
-counts only pin shapes on a pad. The drop of 2.10% at ``u_slice1`` came from that, not from
-the arrays.
+counts only pin shapes on a pad. The drop of 2.10% at ``u_slice1`` followed; the split also
+took arrays away, and this pass changed both at once, so it does not separate the two.
 
 Cause of the two Slt.c.TM2 markers. At (323.20, 2191.50) and (2370.68, 1288.90) pdngen's
 own pad connections (``-connect_to_pads``, 13.33 um wide and 44 um long on TopMetal2) lay in
@@ -137,8 +137,8 @@ eco7, final (``h``)         +0.310      +0.052     0.586 / 0.590         0
 was ready (slack, clocks, ir, lvs and the rest had passed; electrical was left with the pad
 pins and 9 core pins). In ``eco6`` the clock step moved all six SRAM clock pins to the new
 window's lower edge, 2.231 ns; ``u_sym``'s new clock net carried 189 fF, its clock pin saw
-0.29 ns of slew, the SRAM's hold time grew with it to 0.845 ns, and ``A_DIN[19]`` missed
-hold by 0.084 ns at slow. ``eco7`` repairs hold once more on the in-session extraction after
+0.29 ns of slew, the SRAM's library hold time at that slew read 0.845 ns, and ``A_DIN[19]``
+missed hold by 0.084 ns at slow. ``eco7`` repairs hold once more on the in-session extraction after
 the second slew pass, in functional and in test mode.
 
 Final run ``h``
@@ -166,8 +166,9 @@ Own checks on the same databases: flat timing meets every mode and corner (func 
 and capture, 0.307 ns at fast), the I/O sheet meets 76 of 76 budgets, scan shift (8 of 8
 chains), four-state reset, IRQ hold, pad order (0 mismatches), flat utilization (52.02%)
 and the floorplan check (89 checks) pass, strap EM passes (581,727 segments, none over),
-and the IR sum per rail is 0.75% on VDD and 0.56% on VSS against 3%. Flat timing and sign-off differ at the slice boundary by up to 358 ps (41 of 120 paths
-over 50 ps, against 82 of 120 in ``f``), which stays open.
+and the IR sum per rail is 0.75% on VDD and 0.56% on VSS against 3%. Flat timing and
+sign-off differ at the slice boundary by up to 358 ps (41 of 120 paths over 50 ps, against
+82 of 120 in ``f``), which stays open.
 
 ==========================  ==============  ==============  ==============
 class                       f (eco4)        g, eco          h (eco7)
