@@ -100,7 +100,8 @@ First review
      - medium
      - MISO, IRQ and detect use Out16mA (tables to 15 pF). The InOut pad nets'
        load is read in the first placed run.
-     - electrical check on every pad net *open*
+     - electrical check on every pad net: the Out16mA pads pass, the InOut
+       pad pins read 10.28 pF against their tables' 10 pF (run h) *open*
    * - 12
      - The locked cell ceilings would pass a design twice the planned size.
      - medium

@@ -160,6 +160,13 @@ Final run ``h``
                                                both in signoff/pending)
     figures: ... setup_slack_ns=0.30959 hold_slack_ns=0.051588 ... power_mw=73.112
 
+The electrical report of ``h`` also holds two core pins under the capacitance items at slow,
+hidden by the pad row: ``u_sym``'s ``A_DOUT[18]`` and ``A_DOUT[21]`` at 69.6 and 65.3 fF
+against the SRAM Liberty's 64 fF. They were over in ``f`` as well (74.2 fF on
+``A_DOUT[21]``), when the pending row named the pads only. The row now names them; the
+ECO judges slew on the extraction, and capacitance only on wire estimates, which is the next
+step there.
+
 Own checks on the same databases: flat timing meets every mode and corner (func slow setup
 +0.310 ns, worst hold +0.052 ns at fast in shift and capture), the flat clock tree reads
 2.594 ns of insertion and 0.586 ns of skew at slow in functional mode (0.590 ns in shift
@@ -178,6 +185,7 @@ worst hold (ns)             +0.056          pass            +0.052
 clock pin slew, typ (ps)    198 (5 pins)    pass            pass
 flat clock skew, slow (ns)  0.533 / 0.578   0.524 / 0.615   0.586 / 0.590
 core pins over slew limit   about 150       9               0
+SRAM outputs over max cap   2 (74.2 fF)     1 (65.5 fF)     2 (69.6 fF)
 IR drop, VDD / VSS          2.10% / 0.67%   pass            0.67% / 0.47%
 deck markers                2 (eco3)        not finished    0
 lvs                         pass            pass            pass

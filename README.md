@@ -28,7 +28,11 @@ that stays open stands in `signoff/pending` with its figure and cause:
   same nets (2.89 ns at slow against the SDC's 1.0 ns) and does not take them
   as pad pins: that row is marked `tool:`, and the I/O budget sheet
   (`make io-budget`) reads the output timing at the board load in its place.
-  No core pin is over its limit.
+  No core pin is over its transition limit, but two SRAM output pins
+  (`u_sym`'s `A_DOUT[18]` and `A_DOUT[21]`) drive 69.6 and 65.3 fF against
+  the SRAM Liberty's 64 fF at slow, under the same capacitance row: the ECO
+  judges slew on the extraction and capacitance only on estimates. They were
+  over in run `f` too (74.2 fF), unlisted there.
 - own checks: flat timing and the top's sign-off differ by up to 358 ps at the
   slice boundary (`make flat-compare`, 41 of 120 paths over 50 ps); the
   SDC's 5% derate on the slices' own cells, which flat timing applies and
@@ -87,7 +91,8 @@ and runs/2026-12-24_chip_closure.rst; table of runs: runs/README.rst.
 | clock skew, every sink | 0.6 ns | 0.586 ns (func, slow), 0.590 ns (shift and capture, slow), 0.307 ns (fast) | `make clock-tree` |
 | clock pin slew, typical | 150 ps | within (clocks 21 of 21) | h, clocks |
 | port skew at the core_clk ports | 0.5 ns | within (clocks 21 of 21) | h, clocks |
-| core pins' transition and capacitance | Liberty's and 1.0 ns | no core pin over | h, electrical |
+| core pins' transition | Liberty's and 1.0 ns | no core pin over | h, electrical |
+| core pins' capacitance | Liberty's | 2 SRAM output pins over (69.6 and 65.3 fF against 64 fF, slow; open) | h, electrical |
 | pad pins at the board load | pad tables' range (10 pF) | 10.28 pF (open) | h, electrical |
 | router DRC, antennas | 0 | 0 router violations, 0 antenna nets | h |
 | DRC of the sealed GDS (density included) | 0 | 0 (sign-off leaves out 960 Pad.fR markers inside black boxes, where a bond pad meets its I/O cell) | h |
