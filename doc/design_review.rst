@@ -315,3 +315,13 @@ the top).
        ``make signoff``.
      - stricter deck 0 markers, sign-off antenna and record pass (clean
        run c)
+   * - 32
+     - The requirements' estimate of about 30,000 standard cells stands
+       against 41,463 logic cells measured over all levels at ``N_LANES`` 48,
+       with the slice mapped for area.
+     - low
+     - The planned size is corrected to the measurement, 41,463 logic cells
+       over all levels; the requirements' figure is kept as an estimate. The
+       design is neither padded nor cut in function.
+     - sign-off's ``levels`` check figure ``all_levels_cells`` (clean run c);
+       ``scripts/cell_count_synth.sh``

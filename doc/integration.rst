@@ -188,6 +188,71 @@ builds both levels from the sources to the sealed GDS, the slice's views and
 the top's ECO included, and then runs the sign-off command and the project's
 own checks, which takes hours. The second collects the files above.
 
+Gold code pair
+--------------
+
+The code's two polynomials are this design's own preferred pair of degree 19
+(the specification, Gold code), since the standard's subclause on the Gold code
+generator was not available to compare. The table gives what a different pair
+of degree 19, or a different seed convention, would change in the sources.
+
+==================  ==================================  =================================
+item                where                               what changes
+==================  ==================================  =================================
+masks               ``rtl/peafowl_pkg.sv``:             a different pair: the two
+                    ``G1_TAPS``, ``G2_TAPS``            19-bit masks, now ``0x00027``
+                                                        and ``0x02139``
+running state       ``rtl/code_gen.sv``                 a different pair: nothing, it
+                                                        steps with the package's
+                                                        masks; a different seed
+                                                        convention: the Galois step
+                                                        and the chip taken from bit 18
+jump-ahead          ``rtl/code_jump.sv``                a different pair: nothing; no
+                                                        term is stored, each unit
+                                                        derives x^c mod p(x) from its
+                                                        ``TAPS`` at run time (19
+                                                        squaring rounds and a seed
+                                                        round, 380 cycles); a
+                                                        different seed convention:
+                                                        the seed round, which
+                                                        multiplies x^c by the seed as
+                                                        a Galois state
+seed registers      ``SEED1``, ``SEED2`` in             a different pair: nothing (19
+                    ``rtl/reg_file.sv`` and the         bits, reset 1); other default
+                    interface specification,            seeds: the reset values and
+                    Register map                        the bench's ``reset_value`` in
+                                                        ``tb/peafowl_tb.sv``
+reference model     ``model/peafowl/gold.py``:          a different pair: the two
+                    ``G1_TAPS``, ``G2_TAPS``,           masks, from which ``jump``
+                    ``step``, ``jump``,                 and the chip tables follow; a
+                    ``chip_table``                      different seed convention:
+                                                        ``step``, ``jump`` and the
+                                                        output bit in ``chip_table``
+unit references     ``tests/unit/code_gen_ref.py``,     their own copies of the masks
+                    ``tests/unit/despreader_ref.py``    (``G1_MASK``, ``G2_MASK``) and
+                                                        of the step;
+                                                        ``tests/unit/search_front_tb.sv``
+                                                        reads the package's masks and
+                                                        has its own step
+                                                        (``lfsr_step``)
+bench cases         ``tests/cases/``, written by        every case's samples and
+                    ``model/make_cases.py``             expected results
+slice               ``rtl/search_slice.sv``             nothing: it takes the chips at
+                                                        ``code_in`` and uses no mask
+specification       the specification, Gold code        the polynomials, the masks and
+                                                        the state convention
+==================  ==================================  =================================
+
+The model's self-test (``make model``) holds each generator to its full period
+and the jump-ahead to stepping; it does not test that the two polynomials form
+a preferred pair. The bench cases are then written again with ``make cases``
+and committed in ``tests/cases/`` with their generator (CI compares the two
+with ``model/make_cases.py --check``), and the unit benches
+(``tests/unit/run_code_gen.sh``, ``tests/unit/run_despreader.sh``,
+``tests/unit/run_search_front.sh``), the bench and the sign-off function groups
+of both levels (``make function``) run on the new sources. Since the top's
+netlist changes either way, a new run of ``make signoff`` follows.
+
 Open items
 ----------
 
