@@ -21,18 +21,22 @@ TARGETS = {
         sides={"south": ["clk", "rst_n", "test_mode", "scan_en", "scan_in*", "scan_out*", "seq_*", "code_in"],
                "east": ["code_out"], "north": ["pwr_*"]},
         chains=4, chain_in=["scan_in[%d]"], chain_out=["scan_out[%d]"],
-        max_routing_layer="Metal5", max_supply_layer="TopMetal1",
+        max_routing_layer="Metal5", max_supply_layer="TopMetal1", spare_reach_um=250.0,
         settings={"GPL_TIMING_DRIVEN": "0", "CORNERS": "slow fast", "NUM_CORES": "4",
                   "SKIP_CTS_REPAIR_TIMING": "1", "ABC_AREA": "1"}),
     "peafowl_chip": dict(
         utilization_pct=(52.0, 5.0),
         sides=None,
         chains=8, chain_in=["smp_i[%d]"], chain_out=["smp_q[%d]"],
-        max_routing_layer="TopMetal2", max_supply_layer="TopMetal2",
+        max_routing_layer="TopMetal2", max_supply_layer="TopMetal2", spare_reach_um=250.0,
         settings={"GPL_TIMING_DRIVEN": "1", "CORNERS": "slow fast", "NUM_CORES": "4",
                   "SKIP_CTS_REPAIR_TIMING": "1", "ABC_AREA": "1"}),
 }
 ORIENTATIONS = {"R0", "MX"}
+# what every spare cluster holds: a register bit with its decode or a small state machine
+SPARE_KINDS = {"scan flop": "sg13g2_sdf*", "NAND2": "sg13g2_nand2_*", "NOR2": "sg13g2_nor2_*",
+               "inverter": "sg13g2_inv_*", "MUX2": "sg13g2_mux2_*", "XOR2": "sg13g2_xor2_*",
+               "AND-OR": "sg13g2_a21o_*", "buffer": "sg13g2_buf_*"}
 HERE_DIR = os.path.dirname(os.path.abspath(__file__))
 PLACED = {"PLACED", "FIRM", "LOCKED", "COVER"}
 
@@ -253,11 +257,13 @@ def main(argv):
         check(problem is None and flops, "%s: %d flops%s%s" % (label, len(flops),
               (" through " + ", ".join(through)) if through else "", (": " + problem) if problem else ""))
         stitched.update(flops)
-    loose = sorted(set(facts.flops) - stitched)
+    loose = sorted(name for name in set(facts.flops) - stitched if not name.startswith("spare"))
     check(not loose, "%d of %d scan flops on a chain%s" % (len(stitched), len(facts.flops),
           (" (not: " + ", ".join(loose[:5]) + ")") if loose else ""))
     enable_nets = {}
     for name, flop in facts.flops.items():
+        if name.startswith("spare"):
+            continue
         enable_nets.setdefault(flop["sce"], 0)
         enable_nets[flop["sce"]] += 1
     enable = settings.get("SCAN_ENABLE", "")
@@ -266,6 +272,49 @@ def main(argv):
     stray = [net for net in enable_nets if net not in reached]
     check(source is not None and not stray, "scan enable reaches every scan flop from %s%s" %
           (enable or "(SCAN_ENABLE unset)", (" (not through: " + ", ".join(stray[:5]) + ")") if stray else ""))
+
+    # spare cells
+    clusters = {}
+    for name in facts.spares:
+        match = re.match(r"spare(\d+)_", name)
+        if not match:
+            misses.append("spare cell %s is not named after its cluster" % name)
+            continue
+        clusters.setdefault(int(match.group(1)), []).append(name)
+    wanted = int(settings.get("SPARE_CLUSTERS", "0"))
+    check(wanted > 0 and len(clusters) >= wanted, "%d spare clusters (SPARE_CLUSTERS %d)" % (len(clusters), wanted))
+    centres = []
+    for index, names in sorted(clusters.items()):
+        masters = [facts.insts[name]["master"] for name in names]
+        lacking = [kind for kind, pattern in SPARE_KINDS.items() if not any(fnmatch.fnmatchcase(m, pattern) for m in masters)]
+        if lacking:
+            misses.append("spare cluster %d lacks %s" % (index, ", ".join(lacking)))
+        loose_inputs = sum(facts.spares[name]["inputs"] - facts.spares[name]["tied"] for name in names)
+        loaded = sum(facts.spares[name]["loaded"] for name in names)
+        if loose_inputs or loaded:
+            misses.append("spare cluster %d: %d inputs not on a spare tie, %d outputs with loads" % (index, loose_inputs, loaded))
+        boxes = [facts.insts[name]["box"] for name in names]
+        centres.append((sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)), sum(b[1] + b[3] for b in boxes) / (2 * len(boxes))))
+        spread = max(max(b[2] for b in boxes) - min(b[0] for b in boxes), max(b[3] for b in boxes) - min(b[1] for b in boxes))
+        if spread > 60.0:
+            misses.append("spare cluster %d spreads over %.0f um" % (index, spread))
+    if centres:
+        # every point of the rows is within an ECO wire of a cluster
+        reach = target["spare_reach_um"]
+        worst = (0.0, None)
+        grown = [(b[0] - keepout, b[1] - keepout, b[2] + keepout, b[3] + keepout) for b in (i["box"] for i in macros.values())]
+        y = core[1] + 5.0
+        while y < core[3]:
+            x = core[0] + 5.0
+            while x < core[2]:
+                if not any(g[0] <= x <= g[2] and g[1] <= y <= g[3] for g in grown):
+                    distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+                    if distance > worst[0]:
+                        worst = (distance, (x, y))
+                x += 10.0
+            y += 10.0
+        check(worst[0] <= reach, "every free point of the core within %.0f um of a spare cluster (farthest %.0f um at %s)" %
+              (reach, worst[0], "%.0f, %.0f" % worst[1] if worst[1] else "-"))
 
     for line in notes:
         print("ok:   " + line)

@@ -55,6 +55,31 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare cells: how many inputs sit on a spare tie's output, and how many outputs have loads
+foreach inst [$block getInsts] {
+  if {![string match spare* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set inputs 0
+  set tied 0
+  set outputs 0
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      incr inputs
+      if {$net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match spare* [[$other getInst] getName]] &&
+            [[[$other getInst] getMaster] getName] eq "sg13g2_tielo"} { incr tied }
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr loaded }
+    }
+  }
+  puts $out [join [list spare [$inst getName] $inputs $tied $outputs $loaded] \t]
+}
+
 # ports
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

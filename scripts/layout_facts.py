@@ -36,6 +36,7 @@ class Facts:
     def __init__(self, rows):
         self.insts = {}
         self.flops = {}
+        self.spares = {}
         self.buffers = {}
         self.pins = defaultdict(dict)
         self.ports = {}
@@ -55,6 +56,8 @@ class Facts:
                 self.insts[name] = dict(master=master, kind=cls, orient=orient, status=status, box=box)
             elif kind == "flop":
                 self.flops[row[1]] = dict(scd=row[2], q=row[3], sce=row[4])
+            elif kind == "spare":
+                self.spares[row[1]] = dict(inputs=int(row[2]), tied=int(row[3]), outputs=int(row[4]), loaded=int(row[5]))
             elif kind == "buffer":
                 self.buffers[row[1]] = (row[2], row[3])
             elif kind == "pin":

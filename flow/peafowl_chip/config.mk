@@ -76,7 +76,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The pads place every port, so ORFS skips the placement without ports, and the chains are
 # stitched after the full global placement instead.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(CHIP_DIR)/post_global_place.tcl
 export SCAN_CHAINS = 8
 # Chain k enters on smp_i[k], runs through the top's own flops, ends on the A pin of the AND
 # gate (u_scan_gate k) ahead of its slice's scan input, and then runs through the slice,
@@ -90,6 +90,10 @@ export SCAN_AVOID_END = *meta*
 export SCAN_END_AVOID_CLOCKS = u_core.u_clock_reset.u_smp_clk_mux.u_mux/X \
 	u_core.u_clock_reset.u_spi_sclk_mux.u_mux/X
 export SCAN_HEAD_CLOCK = u_core.u_clock_reset.u_smp_clk_mux.u_mux/X
+# Spare-cell clusters after the chains, one for every 1,000 logic cells, 225 um apart at most
+# (specification, Spare cells)
+export SPARE_PITCH = 225
+export SPARE_CLUSTERS = 24
 export POST_RESIZE_TCL = $(CHIP_DIR)/post_resize.tcl
 # repair_design can drop a wire buffer over a north-row SRAM, just over 100 rows from the
 # nearest free row, so legalization may move cells twice the default distance.

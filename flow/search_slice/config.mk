@@ -64,6 +64,11 @@ export SCAN_CHAIN_STARTS = scan_in[0] scan_in[1] scan_in[2] scan_in[3]
 export SCAN_CHAIN_ENDS = scan_out[0] scan_out[1] scan_out[2] scan_out[3]
 export SCAN_ENABLE = scan_en
 export SCAN_AVOID_END = *meta*
+# Spare-cell clusters after global placement, one for every 1,000 logic cells, 225 um apart
+# at most (specification, Spare cells)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/spare_cells.tcl
+export SPARE_PITCH = 225
+export SPARE_CLUSTERS = 11
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/post_resize.tcl
 
 # clock tree and repair
