@@ -12,13 +12,18 @@ candidates and soft symbols over SPI.
 
 The chip is built in IHP SG13G2 with a 64-pad ring and a 100 MHz core clock.
 It holds 8 SRAM macros and a hardened partition, ``search_slice``, that is
-placed twice. The requirements ask for about 30,000 standard cells; the flow's
-synthesis gives 23,209 at the top (mapped for the 10 ns target) and 10,049 in each
-slice (mapped for area), and a plain synthesis of the whole chip about 36,500
-(README, Cell count). Ports, pins and registers
-are listed in the interface specification (``doc/interface.rst``). This page
-gives the function exactly enough to build a bit-accurate model from it, and
-the rates, memories, clocks, resets and floorplan that follow from it.
+placed twice. The requirements' figure of about 30,000 standard cells is a
+first estimate. The planned size of the chip is 41,463 logic cells over all
+levels, at ``N_LANES`` 48 with the slice mapped for area: sign-off's
+``all_levels_cells`` figure (buffers and ties left out, the slice counted
+twice, as it is placed), measured at commit 3bddd94 and again in clean run c of
+``make signoff`` at commit 50aa926. The flow's synthesis gives 23,209 cells at
+the top (mapped for the 10 ns target) and 10,049 in each slice (mapped for
+area), and a plain synthesis of the whole chip about 36,500 (README, Cell
+count). Ports, pins and registers are listed in the interface specification
+(``doc/interface.rst``). This page gives the function exactly enough to build
+a bit-accurate model from it, and the rates, memories, clocks, resets and
+floorplan that follow from it.
 
 Rates and budgets
 -----------------
@@ -76,7 +81,8 @@ of the first sequence decimated by 3, which for odd degree gives the three
 valued cross-correlation of a Gold family. The standard's text was not
 available when this page was written, so the pair and the seed convention are
 this design's own and are listed as an open item in ``signoff/pending``. A
-different pair changes only the XOR taps of ``code_gen``.
+different pair changes the two masks in ``peafowl_pkg`` and the model's own
+copies of them (integration notes, Gold code pair).
 
 ============  =================================================  =============
 generator     polynomial                                         seed register
@@ -657,6 +663,59 @@ store 96,267 um2, so the core starts at 50% density, which leaves room for the
 to Metal5. The store lies along the north edge in R0, its pins facing the
 combiner.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a change of function after
+release can be made in the metal layers alone. A cluster can build a register
+bit with its decode or a small state machine:
+
+====================  =====
+cell                  count
+====================  =====
+``sg13g2_sdfrbpq_1``  2
+``sg13g2_nand2_1``    2
+``sg13g2_nor2_1``     2
+``sg13g2_inv_1``      2
+``sg13g2_mux2_1``     1
+``sg13g2_xor2_1``     1
+``sg13g2_a21o_1``     1
+``sg13g2_buf_2``      1
+``sg13g2_tielo``      4
+====================  =====
+
+Every input is tied low, at most eight to a tie cell (the Liberty fanout
+limit), and every output is left open. The cells are named ``spareN_KIND``
+after their cluster and take about 250 um2 a cluster. They are not planned
+cells, although sign-off's cell count over all levels includes them.
+
+An ECO wires a spare cell to logic nearby without new buffers, so the longest
+wire that it may add is what the weakest spare output drives within the
+transition aim of repair, 0.8 ns at the slow corner (20% under the SDC's
+1.0 ns). ``sg13g2_xor2_1`` reaches that at 60 fF. Two loads of 5 fF leave
+50 fF of wire, about 250 um at the flow's 0.17 fF/um raised 12% for maximum
+RC. That wire adds under 20 ps of its own, and a path of a register and four
+spare gates at this load takes about 3 ns, so at 100 MHz the slew binds
+before the period does. A cluster at the centre of a square reaches every
+point of the square within one side (Manhattan), so the pitch is 225 um, which
+leaves 25 um for legalization to move the cluster's cells. The count
+follows the logic: one cluster for every 1,000 logic cells, or 12 spare gates
+per 1,000, which is 24 clusters at the top (23,209 cells) and 11 in the slice
+(10,049).
+
+The clusters are placed after global placement by a script that puts one at
+the free point nearest the centre of every 225 um square of the core that has
+room outside the macros' keep-outs and hard placement blockages (``flow/common/spare_cells.tcl``).
+The channels between the SRAM rows and the gap between the slices count as
+room, since their soft blockages only keep the placer's logic out. Where that
+gives fewer clusters than the count, the pitch shrinks in steps of 5% until it
+does not: the top gets 32 clusters at 225 um and the slice 13 at 213.8 um.
+Each cluster stands on three rows (flops, gates, ties), about 35 um wide. The
+floorplan check
+(``make slice-check``, ``make chip-check``) counts the clusters, checks each
+one's mix, ties and open outputs, and that every point of the core outside the
+keep-outs lies within 250 um of a cluster.
+
 Clock tree
 ----------
 
@@ -665,21 +724,33 @@ whole core. The insertion limit is 3.5 ns from the pad at the slow corner and
 the skew limit 0.6 ns over every sink, SRAM clock pins and slice registers
 included. The first budget is 0.4 ns in the pad, 1.4 ns in a placed trunk to
 the core centre and an H-tree to the quadrants, and 0.8 ns in the leaves,
-clusters of at most 8 because of the Liberty fanout limit. Each slice's clock
-pin is tapped earlier by its own insertion. SRAM clock pins hang on the
-register tree 0.3 to 0.5 ns ahead of the registers that feed them, which helps
-the read path and the SRAM input hold (about 1.0 ns at slow slews).
+clusters of at most 8 because of the Liberty fanout limit. The slices are
+tapped earlier by their own insertion, on a line of their own that ends in a
+buffer midway between their two clock pins. That buffer drives a ``buf_16``
+beside each pin over two equal wires of about 500 um, so both slices see one
+clock edge and one timing view serves both. Their pins must arrive within
+20 ps of each other at the slow and fast corners (``make clock-tree``). SRAM
+clock pins hang on the register tree 0.3 to 0.5 ns ahead of the registers that
+feed them, which helps the read path and the SRAM input hold (about 1.0 ns at
+slow slews). Each is driven by a ``buf_8`` beside it, just outside its keep-out,
+and that buffer is fed by another ``buf_8`` beside the driver of the tree net
+whose arrival suits the pin, so the long wire lies between two buffers and
+never on the pin or on the tree net. The slice's clock pin carries 0.12 pF of
+its own tree's root wire, which is why its buffer is the larger one.
 
 The lead and the skew limit share one window. With the top's registers spread
 over about 0.37 ns and a slice's registers over 0.15 ns after its pin, an SRAM
 may lead the latest register by at most 0.6 ns less that spread. A 0.3 ns lead
 from the SRAM's own fan-in, aimed on placement parasitics, came out up to
 0.81 ns below the latest slice register once routed and extracted at maximum
-RC. The timing ECO therefore takes the routed arrivals at the slow corner,
-centres each slice's registers on the top's, and moves any SRAM clock pin that
-falls outside the window the other sinks leave (0.6 ns less 0.12 ns kept back
-for the new wires and the derate) to the window's edge nearest its aim. Its
-hold repair then covers the SRAM inputs.
+RC. The timing ECO therefore takes the routed arrivals at the slow corner and
+trims the buffers that drive the macro clock pins. It may only change their
+size (``buf_2`` to ``buf_16``), so no clock wire gets longer. The slices'
+common feed centres their registers on the top's while their own buffers keep
+the two pins together, and an SRAM clock pin that falls outside the window the
+other sinks leave (0.6 ns less 0.12 ns kept back for the derate) gets the
+sizes that bring it nearest its aim. Its hold repair then covers the SRAM
+inputs.
 
 I/O budgets
 -----------

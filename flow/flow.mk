@@ -50,14 +50,22 @@ CHIP_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 # top adds its own.
 # A routed stage is extracted again at sign-off's RC corners (scripts/slice_extract.tcl), and
 # each view reads its own SPEF: max RC for slow, min RC for fast, nominal for typ.
+# Each view is written at the edge that the top's clock buffer gives the slice's clk pin at
+# that corner (SLICE_CLOCK_SLEW_CORNER, ns), since that edge moves every clock-to-output arc.
+# The values are the top's routed edges, the same at both slices (make clock-tree).
+# write_timing_model drops the SDC's derate. Sign-off derates the view's arcs but not its
+# setup and hold values, so scripts/view_derate.tcl measures what the derate takes from each
+# input's slack and scripts/view_derate.py adds it to the view (search_slice_CORNER.derate.tsv).
 ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_VIEWS = $(firstword $(subst _, ,$(ABSTRACT_SOURCE)))_views
 SLICE_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+SLICE_CLOCK_SLEW_slow ?= 0.069
+SLICE_CLOCK_SLEW_typ ?= 0.039
+SLICE_CLOCK_SLEW_fast ?= 0.023
 
 slice-abstract:
 	test -f $(SLICE_RESULTS)/$(ABSTRACT_SOURCE).odb
 	ln -sf $(ABSTRACT_SOURCE).odb $(SLICE_RESULTS)/$(ABSTRACT_VIEWS).odb
-	grep -v '^set_driving_cell' $(SLICE_RESULTS)/$(ABSTRACT_SOURCE).sdc > $(SLICE_RESULTS)/$(ABSTRACT_VIEWS).sdc
 	rm -f $(SLICE_RESULTS)/$(ABSTRACT_VIEWS).spef $(SLICE_RESULTS)/$(ABSTRACT_VIEWS)_*.spef
 	if [ -f $(SLICE_RESULTS)/$(ABSTRACT_SOURCE).spef ]; then \
 	  EXTRACT_DB=$(SLICE_RESULTS)/$(ABSTRACT_SOURCE).odb EXTRACT_OUT=$(SLICE_RESULTS)/$(ABSTRACT_VIEWS) \
@@ -65,10 +73,21 @@ slice-abstract:
 	  $(PEAFOWL_ROOT)/scripts/slice_extract.tcl > $(subst /results/,/logs/,$(SLICE_RESULTS))/$(ABSTRACT_VIEWS)_extract.log 2>&1 \
 	  || { tail $(subst /results/,/logs/,$(SLICE_RESULTS))/$(ABSTRACT_VIEWS)_extract.log; exit 1; }; \
 	fi
-	for corner in fast typ slow; do \
+	for view in fast:$(SLICE_CLOCK_SLEW_fast) typ:$(SLICE_CLOCK_SLEW_typ) slow:$(SLICE_CLOCK_SLEW_slow); do \
+	  corner=$${view%%:*}; spef=; \
+	  { grep -v '^set_driving_cell' $(SLICE_RESULTS)/$(ABSTRACT_SOURCE).sdc; \
+	    echo "set_input_transition $${view#*:} [get_ports clk]"; } > $(SLICE_RESULTS)/$(ABSTRACT_VIEWS).sdc; \
 	  if [ -f $(SLICE_RESULTS)/$(ABSTRACT_VIEWS)_$$corner.spef ]; then \
+	    spef=$(SLICE_RESULTS)/$(ABSTRACT_VIEWS)_$$corner.spef; \
 	    ln -sf $(ABSTRACT_VIEWS)_$$corner.spef $(SLICE_RESULTS)/$(ABSTRACT_VIEWS).spef; fi; \
 	  $(slice_flow) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_VIEWS) CORNERS=$$corner || exit 1; \
+	  VIEW_DB=$(SLICE_RESULTS)/$(ABSTRACT_VIEWS).odb VIEW_SDC=$(SLICE_RESULTS)/$(ABSTRACT_VIEWS).sdc VIEW_SPEF=$$spef \
+	  VIEW_CORNER=$$corner VIEW_TABLE=$(SLICE_RESULTS)/search_slice_$$corner.derate.tsv FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -threads $(FLOW_THREADS) -exit $(PEAFOWL_ROOT)/scripts/view_derate.tcl \
+	  > $(subst /results/,/logs/,$(SLICE_RESULTS))/$(ABSTRACT_VIEWS)_derate_$$corner.log 2>&1 \
+	  || { tail $(subst /results/,/logs/,$(SLICE_RESULTS))/$(ABSTRACT_VIEWS)_derate_$$corner.log; exit 1; }; \
+	  python3 $(PEAFOWL_ROOT)/scripts/view_derate.py $(SLICE_RESULTS)/search_slice_$$corner.lib \
+	    $(SLICE_RESULTS)/search_slice_$$corner.derate.tsv || exit 1; \
 	done
 
 slice-check:

@@ -29,12 +29,14 @@ step chip-function make chip-function
 step slice-place make slice-place
 step slice-early make slice-early
 step floorplan-check make floorplan-check
+step spare-check-cases bash tests/floorplan/run.sh
 step slice-abstract make slice-abstract ABSTRACT_SOURCE=3_place
 step chip-synth make chip-synth
 step chip-early make chip-early
 step reset-x make reset-x
 step irq-hold make irq-hold
 step antenna-reader bash tests/antenna/run.sh
+step view-derate-cases bash tests/views/run.sh
 
 if [ ${#missed[@]} -gt 0 ]; then
   echo "missed: ${missed[*]}"

@@ -92,4 +92,52 @@ foreach group [lsort [dict keys $slews]] {
   puts [format "SLEW %s %s %-20s worst %.3f ns at %s" $mode $corner $group {*}$worst]
 }
 
+# macro clock pins
+# Each macro clock pin has a buffer beside it. Both slices must see one edge, since one timing
+# view serves both: their clock pins may arrive at most 20 ps apart. A slice is linked from
+# its netlist here, so its clock pin is a hierarchical pin without arrivals of its own; the
+# first cells inside stand for it.
+set max_slice_spread 0.020
+proc pin_report {pin leaf} {
+  upvar mode mode corner corner
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  set cell [get_cells -of_objects $driver]
+  set arrival [expr {([get_property $leaf arrival_max_rise] + [get_property $leaf arrival_min_rise]) / 2}]
+  puts [format "MACRO %s %s %-45s arrival %.3f ns, slew %.3f ns, driver %s (%s)" $mode $corner \
+    [get_full_name $pin] $arrival [get_property $leaf slew_max_rise] [get_full_name $cell] [get_property $cell ref_name]]
+  return $arrival
+}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]] {
+  if {[regexp {^[AB]_CLK$} [get_property $pin lib_pin_name]]} { pin_report $pin $pin }
+}
+set slice_arrivals {}
+foreach slice $slices {
+  set inside [get_pins -of_objects [get_nets $slice/clk] -filter "direction==input && is_hierarchical==0"]
+  if {[llength $inside] == 0} { error "no cell inside $slice on its clock pin" }
+  set first [lindex [lsort -real -index 0 [lmap leaf $inside { list [get_property $leaf arrival_max_rise] $leaf }]] 0 1]
+  lappend slice_arrivals [pin_report [get_pins $slice/clk] $first]
+}
+# The views are written at one clock edge per corner (SLICE_CLOCK_SLEW_CORNER in
+# flow/flow.mk); each slice's pin must see that edge within 10 ps. The edge is read at the
+# output of the buffer beside the pin, which stands for the boundary: the wire beyond it
+# belongs to the slice's own tree and is in its view.
+if {![info exists ::env(SLICE_VIEW_SLEW_$corner)]} { error "SLICE_VIEW_SLEW_$corner is not set (make clock-tree sets it)" }
+set view_slew $::env(SLICE_VIEW_SLEW_$corner)
+foreach slice $slices {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $slice/clk]] -filter "direction==output"]
+  set slew [get_property $driver slew_max_rise]
+  puts [format "EDGE %s %s %s slew %.3f ns, view written at %.3f ns" $mode $corner $slice $slew $view_slew]
+  if {abs($slew - $view_slew) > 0.010} {
+    puts [format "OVER %s %s %s clock edge %.3f ns against the view's %.3f ns" $mode $corner $slice $slew $view_slew]
+    set missed 1
+  }
+}
+set slice_spread [expr {abs([lindex $slice_arrivals 0] - [lindex $slice_arrivals 1])}]
+puts [format "SLICES %s %s clock pins at %.3f and %.3f ns, %.0f ps apart" $mode $corner {*}$slice_arrivals [expr {1000 * $slice_spread}]]
+if {$slice_spread > $max_slice_spread} {
+  puts [format "OVER %s %s slice clock pins %.0f ps apart against %.0f" $mode $corner [expr {1000 * $slice_spread}] [expr {1000 * $max_slice_spread}]]
+  set missed 1
+}
+
 puts "RESULT [expr {$missed ? {MISS} : {PASS}}]"

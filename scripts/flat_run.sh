@@ -52,15 +52,11 @@ latest() {
 }
 
 # RC corners
-# Sign-off extracts IHP once with the flow's rules and takes the capacitance 12% up for max RC
-# (slow) and down for min RC (fast), resistance unchanged. The routed SPEF from the flow is
-# that same nominal extraction, so we scale its capacitance unit the same way.
-declare -A c_unit=([slow]=1.12 [fast]=0.88 [typ]=1)
-scale_spef() {
-  local from=$1 to=$2 unit=$3
-  grep -qx '\*C_UNIT 1 PF' "$from" || { echo "flat_run: $from has no '*C_UNIT 1 PF' line" >&2; return 1; }
-  sed "0,/^\*C_UNIT 1 PF\$/s//*C_UNIT $unit PF/" "$from" > "$to"
-}
+# Each routed level is extracted again as sign-off extracts it (scripts/slice_extract.tcl: the
+# flow's rules, the kit's cut resistances, capacitance 12% up for max RC at slow and down for
+# min RC at fast), so that flat timing and sign-off read the same parasitics.
+rules=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/rcx_patterns.rules
+[ -f "$rules" ] || { echo "flat_run: no extraction rules $rules" >&2; exit 2; }
 
 # views
 # The databases are copied first, since the flow may rewrite them while we read.
@@ -86,10 +82,13 @@ if [ "${FLAT_KEEP_VIEWS:-0}" != 1 ]; then
     if [ -f "$FLAT_VIEWS/$level.spef" ]; then
       VIEW_DB=$FLAT_VIEWS/$level.odb VIEW_SOURCE=$db VIEW_SDC=$FLAT_VIEWS/$level.sdc VIEW_OUT=$FLAT_VIEWS VIEW_SKIP_PARASITICS=1 \
         openroad -no_init -exit scripts/level_views.tcl > "$FLAT_VIEWS/$level.log" 2>&1 || { cat "$FLAT_VIEWS/$level.log" >&2; exit 2; }
+      EXTRACT_DB=$FLAT_VIEWS/$level.odb EXTRACT_OUT=$FLAT_VIEWS/$level EXTRACT_RULES=$rules \
+        openroad -no_splash -threads 4 -exit scripts/slice_extract.tcl > "$FLAT_VIEWS/$level.extract.log" 2>&1 \
+        || { tail "$FLAT_VIEWS/$level.extract.log" >&2; exit 2; }
       : > "$FLAT_VIEWS/$level.parasitics"
       for corner in slow fast typ; do
-        scale_spef "$FLAT_VIEWS/$level.spef" "$FLAT_VIEWS/${level}_$corner.spef" ${c_unit[$corner]} || exit 2
-        echo "$corner: routed SPEF from the flow, $spef, capacitance x ${c_unit[$corner]}" >> "$FLAT_VIEWS/$level.parasitics"
+        [ -s "$FLAT_VIEWS/${level}_$corner.spef" ] || { echo "flat_run: extraction wrote no $corner SPEF for $level" >&2; exit 2; }
+        echo "$corner: extracted from $db as at sign-off, $(grep -m1 '^\*C_UNIT' "$FLAT_VIEWS/${level}_$corner.spef")" >> "$FLAT_VIEWS/$level.parasitics"
       done
       rm "$FLAT_VIEWS/$level.spef"
     else

@@ -1,6 +1,13 @@
 # SPEF of a routed level at the three RC corners: env(EXTRACT_DB) to env(EXTRACT_OUT)_CORNER.spef
 read_db $::env(EXTRACT_DB)
 
+# cut resistances
+# Sign-off's extraction sets every cut layer's resistance (ohm a cut) before it extracts. The
+# technology LEF gives Via3 and TopVia1 none, so without these their vias count as shorts.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
 # nominal
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(EXTRACT_RULES)

@@ -5,10 +5,13 @@
 # names the tap nets), and post_cts_clock.tcl balances the taps.
 #
 # The SRAM and slice clock pins come off the tree here. The tree builder would put them on
-# a macro tree of their own, 2 ns ahead of the registers, and post_cts_clock.tcl hangs them
-# back on the register tree at the arrival they need. u_slice0's pin is 3 mm from the pad
-# and must lead the registers by the slice's own insertion, so it gets a line of its own
-# with wide spacing, and its arrival sets the registers' target.
+# a macro tree of their own, 2 ns ahead of the registers, and post_cts_clock.tcl hangs the
+# SRAMs back on the register tree at the arrival they need. The slices must lead the
+# registers by their own insertion, so they get a line of their own with wide spacing, and
+# its arrival sets the registers' target. The line ends in one buffer midway between the
+# two slice clock pins, which feeds a buffer beside each pin over equal wires, so that both
+# slices see one clock edge and one timing view serves both. A buffer more on the line
+# delays every register by as much (0.1 ns at slow), so the line has no other.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_root [[$block findInst u_pad_49_core_clk.u_pad] findITerm p2c]
@@ -43,8 +46,6 @@ set trunk {
   clk_k1  2325 1650 clk_t0
   clk_k2  2300 1030 clk_k1
   clk_k3  1700 1030 clk_k2
-  clk_k4  1100 1030 clk_k3
-  clk_k5   560 1030 clk_k4
 }
 set master [[ord::get_db] findMaster sg13g2_buf_16]
 set site_width [expr {0.48 * $dbu}]
@@ -62,7 +63,23 @@ foreach {name x y driver} $trunk {
   [$inst findITerm A] connect [expr {$driver eq "root" ? $root_net : [$block findNet ${driver}_clk]}]
 }
 
-[[$block findInst u_core.u_slice0] findITerm clk] connect [$block findNet clk_k5_clk]
+# slice pair
+source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/clock_beside.tcl
+set slice_pins [lmap name {u_core.u_slice0 u_core.u_slice1} { [$block findInst $name] findITerm clk }]
+set places [lmap pin $slice_pins { clock_beside $pin }]
+lassign [lindex $places 0] x0 y0
+lassign [lindex $places 1] x1 y1
+if {$y0 != $y1} { error "the slice clock pins are not level: $y0 and $y1" }
+set feed [odb::dbInst_create $block $master clk_slices]
+$feed setLocation [expr {(($x0 + $x1) / 2 / int($site_width)) * int($site_width)}] $y0
+$feed setPlacementStatus PLACED
+set feed_net [odb::dbNet_create $block clk_slices_clk]
+$feed_net setSigType CLOCK
+[$feed findITerm X] connect $feed_net
+[$feed findITerm A] connect [$block findNet clk_k3_clk]
+foreach pin $slice_pins index {0 1} {
+  clock_pin_buffer clk_slice$index sg13g2_buf_16 $pin $feed_net
+}
 
 # registers and clock muxes to the nearest quadrant tap
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]

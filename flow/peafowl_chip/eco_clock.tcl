@@ -212,91 +212,83 @@ dict for {name arrival} $eco_srams {
   puts [format "eco_clock: %s at %.3f ns, its registers' mean %.3f ns, aim %.3f ns, %s" $name $arrival $mean $aim $state]
 }
 
-# buffered core_clk nets that can take one more load
-proc eco_clock_candidates {skip} {
-  set found {}
-  foreach net [get_nets -hierarchical *] {
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] ne "CLOCK" || [$db_net getName] in $skip} continue
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1 || [llength [get_pins -of_objects $net -filter "direction==input"]] >= 8} continue
-    set cell [get_cells -of_objects $driver]
-    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} continue
-    if {[eco_clock_names $driver] ne "core_clk"} continue
-    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-    set room [expr {8 - [llength [get_pins -of_objects $net -filter "direction==input"]]}]
-    set late [get_property $driver arrival_max_rise]
-    set inputs [get_pins -of_objects $cell -filter "direction==input"]
-    if {[llength $inputs] == 1} { set late [expr {$late - [eco_clock_excess_at $inputs]}] }
-    lappend found [list $late $x $y $db_net $room]
-  }
-  return $found
-}
+# trims
+# The clock-tree step drives every macro clock pin from a buffer beside it, fed by a buffer
+# beside a tree net's driver (the slices share one feed midway between them). Here those
+# buffers may only change size, so that no clock wire gets longer: each size is tried in
+# place on the routed parasitics and the one nearest the aim is kept.
+set eco_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# A buf_8 beside the candidate's driver takes the long wire to the pin: its input arrives
-# with the candidate, plus about 0.1 ns in the buffer and 0.25 ns a millimetre of wire.
-proc eco_clock_pick {candidates x y target} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate arrival cx cy net room
-    if {[dict exists $::eco_clock_used [$net getName]] && [dict get $::eco_clock_used [$net getName]] >= $room} continue
-    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-    set guess [expr {$arrival + 0.1 + 0.00025 * $distance}]
-    set cost [expr {abs($guess - $target) + 0.0001 * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $guess $cx $cy] }
-  }
-  return [lrange $best 1 end]
-}
-
-# moves
-# A pin's own buffer (one load) is moved and fed from the chosen net; a pin without one
-# gets a new buf_8.
-set skip {}
-dict for {name target} $eco_target {
-  set pin [[$eco_block findInst [lindex [split $name /] 0]] findITerm [lindex [split $name /] 1]]
-  lappend skip [[$pin getNet] getName]
-}
-set candidates [eco_clock_candidates $skip]
-set ::eco_clock_used {}
-set index 0
-dict for {name target} $eco_target {
+proc eco_clock_driver {name} {
   lassign [split $name /] inst_name pin_name
-  set pin [[$eco_block findInst $inst_name] findITerm $pin_name]
-  set pin_net [$pin getNet]
-  set box [$pin getBBox]
-  lassign [eco_clock_pick $candidates [expr {([$box xMin] + [$box xMax]) / 2}] \
-    [expr {([$box yMin] + [$box yMax]) / 2}] $target] net guess x y
-  dict incr ::eco_clock_used [$net getName]
-  set buffer ""
-  set loads 0
-  foreach iterm [$pin_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-    } else {
-      incr loads
+  set net [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "eco_clock: $name has no driver"
+}
+
+proc eco_clock_feed {buffer} {
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "eco_clock: [$buffer getName] has no feed"
+}
+
+# Tries every size of each buffer in turn and keeps the combination with the least cost, a
+# Tcl expression of the arrivals at the pins (a list, in pin order).
+proc eco_clock_trim {buffers pins cost} {
+  set masters [lmap buffer $buffers { [$buffer getMaster] getName }]
+  set combinations {{}}
+  foreach buffer $buffers {
+    set grown {}
+    foreach combination $combinations {
+      foreach size $::eco_sizes { lappend grown [concat $combination [list $size]] }
+    }
+    set combinations $grown
+  }
+  set best ""
+  foreach combination $combinations {
+    foreach buffer $buffers size $combination { $buffer swapMaster [[ord::get_db] findMaster $size] }
+    set arrivals [lmap pin $pins { eco_clock_late [get_pins $pin] }]
+    set value [apply [list arrivals [list expr $cost]] $arrivals]
+    if {$best eq "" || $value < [lindex $best 0]} { set best [list $value $combination $arrivals] }
+  }
+  lassign $best value combination arrivals
+  foreach buffer $buffers size $combination master $masters {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    if {$size ne $master} {
+      puts "eco_clock: [$buffer getName] $master to $size"
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { lappend ::eco_clock_nets [$iterm getNet] }
+      }
     }
   }
-  if {$buffer ne "" && $loads == 1 && [string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-    set input [$buffer findITerm A]
-    lappend ::eco_clock_nets [$input getNet] $pin_net
-    $input disconnect
-    $input connect $net
-  } else {
-    set buffer [odb::dbInst_create $eco_block [[ord::get_db] findMaster sg13g2_buf_8] clk_eco$index]
-    set new_net [odb::dbNet_create $eco_block clk_eco${index}_clk]
-    $new_net setSigType CLOCK
-    lappend ::eco_clock_nets $pin_net
-    $pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    $pin connect $new_net
-    incr index
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend ::eco_clock_nets $net
-  puts [format "eco_clock: %s from %s through %s, target %.3f ns, guess %.3f ns" $name [$net getName] \
-    [$buffer getName] $target $guess]
+  return $arrivals
 }
-puts "eco_clock: [dict size $eco_target] clock pins moved"
+
+# The slices: the shared feed takes their mean to the aim, and their own buffers keep the
+# two pins within 20 ps of each other, as one timing view serves both.
+set slice_pins [lsort [dict keys $eco_slices]]
+set slice_buffers [lmap name $slice_pins { eco_clock_driver $name }]
+set slice_feed [eco_clock_feed [lindex $slice_buffers 0]]
+if {$slice_feed ne [eco_clock_feed [lindex $slice_buffers 1]]} {
+  error "eco_clock: the slices have no common feed"
+}
+set slice_aim [expr {($top_min + $top_max) / 2 - ($eco_slice_min + $eco_slice_max) / 2}]
+set cost [string map [list AIM $slice_aim] \
+  {abs(([lindex $arrivals 0] + [lindex $arrivals 1]) / 2 - AIM) + 4 * abs([lindex $arrivals 0] - [lindex $arrivals 1])}]
+set arrivals [eco_clock_trim [list $slice_feed {*}$slice_buffers] $slice_pins $cost]
+puts [format "eco_clock: slices at %.3f and %.3f ns, aim %.3f ns" {*}$arrivals $slice_aim]
+
+# the SRAMs outside their window
+set trimmed 0
+dict for {name target} $eco_target {
+  if {[dict exists $eco_slices $name]} continue
+  set buffer [eco_clock_driver $name]
+  set cost [string map [list AIM $target] {abs([lindex $arrivals 0] - AIM)}]
+  set arrivals [eco_clock_trim [list $buffer [eco_clock_feed $buffer]] [list $name] $cost]
+  puts [format "eco_clock: %s at %.3f ns, aim %.3f ns" $name [lindex $arrivals 0] $target]
+  incr trimmed
+}
+puts "eco_clock: $trimmed SRAM clock pins trimmed"

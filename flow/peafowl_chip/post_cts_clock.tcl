@@ -2,6 +2,7 @@
 # Arrivals here are late ones at the slow corner with propagated clocks and placement
 # parasitics. The slice's own insertion comes from its slow Liberty view.
 set block [ord::get_db_block]
+source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/clock_beside.tcl
 
 proc clock_sinks {net} {
   set sinks {}
@@ -192,9 +193,10 @@ foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
 if {$slice_insertion eq ""} {
   error "no max_clock_tree_path in the slice's slow view"
 }
-set line_arrival [get_property [get_pins u_core.u_slice0/clk] arrival_max_rise]
+set line_arrival [tcl::mathfunc::max {*}[lmap pin {u_core.u_slice0/clk u_core.u_slice1/clk} {
+  get_property [get_pins $pin] arrival_max_rise }]]
 set target [expr {max([tcl::mathfunc::max {*}[dict values $tap_mean]], $line_arrival + $slice_insertion)}]
-puts [format "u_slice0 clock %.3f ns, slice insertion %.3f ns, register target %.3f ns" \
+puts [format "slice clocks %.3f ns, slice insertion %.3f ns, register target %.3f ns" \
   $line_arrival $slice_insertion $target]
 
 # delay ahead of the taps
@@ -226,12 +228,13 @@ foreach tap $taps {
 }
 set register_mean [clock_mean $registers]
 
-# macro clock pins on the register tree
-# Each pin left open gets a buf_8 of its own, fed from the buffered clock net whose arrival
-# comes closest to the pin's target. The buf_8 stands beside that net's driver and takes the
-# long wire itself, so the tree net it taps stays as fast as it was. A second pass corrects
-# the guess by what the first one missed. Nets with eight loads are skipped (the fanout
-# limit).
+# SRAM clock pins on the register tree
+# Each pin left open gets two buf_8 cells: one beside the pin, which drives it over the
+# keep-out alone, and one that feeds it from the buffered clock net whose arrival comes
+# closest to the pin's target. The feed stands beside that net's driver and takes the long
+# wire itself, so the tree net it taps stays as fast as it was, and the pin sees the edge of
+# a buffer beside it. A second pass corrects the guess by what the first one missed. Nets
+# with eight loads are skipped (the fanout limit).
 proc clock_candidates {} {
   set found {}
   foreach net [get_nets -hierarchical *] {
@@ -253,7 +256,7 @@ proc clock_pick {candidates x y target} {
   foreach candidate $candidates {
     lassign $candidate arrival cx cy net
     set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-    set guess [expr {$arrival + 0.1 + 0.00025 * $distance}]
+    set guess [expr {$arrival + 0.2 + 0.00025 * $distance}]
     set cost [expr {abs($guess - $target) + 0.0001 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $guess $cx $cy] }
   }
@@ -299,11 +302,11 @@ dict for {name target} $macro_target {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_macro$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set pin_net [odb::dbNet_create $block clk_macro${index}_clk]
-  $pin_net setSigType CLOCK
+  set feed_net [odb::dbNet_create $block clk_macro${index}_clk]
+  $feed_net setSigType CLOCK
   [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $pin_net
-  $pin connect $pin_net
+  [$buffer findITerm X] connect $feed_net
+  clock_pin_buffer clk_pin$index sg13g2_buf_8 $pin $feed_net
   dict set hooked $name $buffer
   puts [format "%s on %s, target %.3f ns, guess %.3f" $name [$net getName] $target $guess]
   incr index
