@@ -97,3 +97,8 @@ HANDOFF_CHIP_RUN ?= build/signoff/peafowl_chip
 handoff:
 	python3 scripts/handoff.py --slice-results $(SLICE_RESULTS) --chip-results $(CHIP_ECO_RESULTS) \
 	  --slice-run $(HANDOFF_SLICE_RUN) --chip-run $(HANDOFF_CHIP_RUN) --rules $(SLICE_RCX_RULES) --threads $(FLOW_THREADS)
+
+# driver of every macro clock pin on the final top, and how far it stands from the pin
+.PHONY: macro-clock-drivers
+macro-clock-drivers:
+	DRIVERS_DB=$(CHIP_ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/macro_clock_drivers.tcl | grep '^DRIVER'

@@ -325,3 +325,42 @@ the top).
        design is neither padded nor cut in function.
      - sign-off's ``levels`` check figure ``all_levels_cells`` (clean run c);
        ``scripts/cell_count_synth.sh``
+   * - 33
+     - Macro clock pins hung on long wires: ``u_slice1``'s clock pin on a
+       ``buf_8`` 502 um away (0.206 ns of slew at slow), ``u_frag0``'s on one
+       639 um away, and the two slices on different drivers arrived 63 ps
+       apart at fast, so one timing view could not stand for both.
+     - medium
+     - The clock-tree stage drives every macro clock pin from a buffer just
+       outside its keep-out (45 to 55 um): the slices from a ``buf_16`` each,
+       fed over equal wires from one buffer midway between them, and each SRAM
+       from a ``buf_8`` fed by a ``buf_8`` at its tree net. The ECO only
+       resizes these buffers.
+     - ``make clock-tree`` (slices within 20 ps and on the views' edge) and
+       ``make macro-clock-drivers``; run records Macro clock drivers and
+       Clean run d
+   * - 34
+     - The slice's views were written at a sharp clock edge and without the
+       SDC's 5% derate, which flat timing applies inside the slice, and flat
+       timing read the flow's SPEF while sign-off extracts with the kit's cut
+       resistances: the two disagreed by up to 349 ps at the slice boundary.
+     - medium
+     - Views at the measured edge of the clock buffers, each input's setup
+       and hold raised by what the derate takes inside the slice
+       (``scripts/view_derate.tcl``, ``scripts/view_derate.py``), and the
+       same extraction for views, ECO and flat timing. The data inputs' own
+       edges (0.10 to 0.50 ns at slow) still move the scalar constraints; the
+       remainder stands in ``signoff/pending``.
+     - ``make flat-compare``; ``tests/views/run.sh``; run records Slice
+       views against flat timing and Clean run d
+   * - 35
+     - A change after release would need new cells placed and a full
+       re-route, since the layout held no spare cells.
+     - low
+     - Spare-cell clusters at both levels at a 225 um pitch, derived from the
+       250 um wire that the weakest spare output drives within the slew aim
+       at slow, one cluster per 1,000 logic cells at least
+       (specification, Spare cells).
+     - ``make slice-check`` and ``make chip-check`` (count, mix, ties, open
+       outputs, every free point within 250 um), ``tests/floorplan/run.sh``;
+       run records Spare cells and Clean run d

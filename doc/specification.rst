@@ -700,8 +700,8 @@ before the period does. A cluster at the centre of a square reaches every
 point of the square within one side (Manhattan), so the pitch is 225 um, which
 leaves 25 um for legalization to move the cluster's cells. The count
 follows the logic: one cluster for every 1,000 logic cells, or 12 spare gates
-per 1,000, which is 24 clusters at the top (23,209 cells) and 11 in the slice
-(10,049).
+per 1,000, which is at least 24 clusters at the top (23,209 cells) and 11 in
+the slice (10,049).
 
 The clusters are placed after global placement by a script that puts one at
 the free point nearest the centre of every 225 um square of the core that has
@@ -709,8 +709,11 @@ room outside the macros' keep-outs and hard placement blockages (``flow/common/s
 The channels between the SRAM rows and the gap between the slices count as
 room, since their soft blockages only keep the placer's logic out. Where that
 gives fewer clusters than the count, the pitch shrinks in steps of 5% until it
-does not: the top gets 32 clusters at 225 um and the slice 13 at 213.8 um.
-Each cluster stands on three rows (flops, gates, ties), about 35 um wide. The
+does not. A site needs 8 um of room on every side, so clusters also go into
+the 20 um channel below the symbol store and the 26 um strips between the
+slices and the core's edge, where legalization stacks their cells in more
+rows. The top gets 53 clusters and the slice 12, both at 225 um. A cluster is
+laid out on three rows (flops, gates, ties), about 35 um wide. The
 floorplan check
 (``make slice-check``, ``make chip-check``) counts the clusters, checks each
 one's mix, ties and open outputs, and that every point of the core outside the

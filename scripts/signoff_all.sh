@@ -77,6 +77,7 @@ fi
 tail -n 20 build/strict_antenna.step
 
 # the project's own checks on the final databases
+step slice-floorplan make slice-check CHECK_STAGE=3_place
 step floorplan make chip-check CHECK_STAGE=3_place
 step pad-order python3 scripts/check_pad_order.py flow/peafowl_chip.pads \
   build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco/6_final.odb
@@ -84,6 +85,7 @@ step flat-utilization make flat-utilization
 step flat-timing make flat-timing
 step flat-compare make flat-compare
 step clock-tree make clock-tree
+step macro-clock-drivers make macro-clock-drivers
 step io-budget make io-budget
 step strap-em make strap-em
 step ir-sum make ir-sum

@@ -43,8 +43,9 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-# a cluster needs about 30 x 30 um
-set clearance [expr {int(15 * $dbu)}]
+# A cluster needs about 16 um of free room: stacked in rows, it fits the 20 um channel below
+# the symbol store and the 26 um strips between the slices and the core's edge.
+set clearance [expr {int(8 * $dbu)}]
 proc spare_free {x y} {
   upvar core core obstacles obstacles clearance clearance
   if {$x - $clearance < [$core xMin] || $x + $clearance > [$core xMax] ||
@@ -57,8 +58,8 @@ proc spare_free {x y} {
 }
 
 # sites
-set step [expr {int(10 * $dbu)}]
-set pitch [expr {$::env(SPARE_PITCH) * $dbu}]
+set step [expr {int(5 * $dbu)}]
+set pitch [expr {double($::env(SPARE_PITCH)) * $dbu}]
 while 1 {
   set sites {}
   set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / $pitch))}]
