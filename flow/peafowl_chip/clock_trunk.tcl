@@ -10,8 +10,8 @@
 # registers by their own insertion, so they get a line of their own with wide spacing, and
 # its arrival sets the registers' target. The line ends in one buffer midway between the
 # two slice clock pins, which feeds a buffer beside each pin over equal wires, so that both
-# slices see one clock edge and one timing view serves both. A buffer more on the line
-# delays every register by as much (0.1 ns at slow), so the line has no other.
+# slices see one clock edge and one timing view serves both. Every buffer on the line delays
+# every register by as much (0.1 ns at slow), so it has none but these.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_root [[$block findInst u_pad_49_core_clk.u_pad] findITerm p2c]
@@ -77,8 +77,20 @@ set feed_net [odb::dbNet_create $block clk_slices_clk]
 $feed_net setSigType CLOCK
 [$feed findITerm X] connect $feed_net
 [$feed findITerm A] connect [$block findNet clk_k3_clk]
-foreach pin $slice_pins index {0 1} {
-  clock_pin_buffer clk_slice$index sg13g2_buf_16 $pin $feed_net
+
+# Each branch has a buffer halfway, which the ECO may resize to even out the two routed
+# branches; the buffers beside the pins keep their size, so the slices keep the edge that
+# their views are written at.
+foreach pin $slice_pins index {0 1} place $places {
+  set branch [odb::dbInst_create $block $master clk_half$index]
+  set x [expr {([lindex [$feed getLocation] 0] + [lindex $place 0]) / 2}]
+  $branch setLocation [expr {($x / int($site_width)) * int($site_width)}] $y0
+  $branch setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block clk_half${index}_clk]
+  $branch_net setSigType CLOCK
+  [$branch findITerm X] connect $branch_net
+  [$branch findITerm A] connect $feed_net
+  clock_pin_buffer clk_slice$index sg13g2_buf_16 $pin $branch_net
 }
 
 # registers and clock muxes to the nearest quadrant tap

@@ -267,10 +267,13 @@ proc eco_clock_trim {buffers pins cost} {
   return $arrivals
 }
 
-# The slices: the shared feed takes their mean to the aim, and their own buffers keep the
-# two pins within 20 ps of each other, as one timing view serves both.
+# The slices: the shared feed takes their mean to the aim, and the buffers halfway along
+# the two branches keep the pins within 20 ps of each other, as one timing view serves both.
+# The buffers beside the pins keep their size: resizing one there in clean run d gave its
+# slice a 0.126 ns edge at slow against the 0.069 ns that the views are written at, and the
+# pins drifted 28 ps apart at fast.
 set slice_pins [lsort [dict keys $eco_slices]]
-set slice_buffers [lmap name $slice_pins { eco_clock_driver $name }]
+set slice_buffers [lmap name $slice_pins { eco_clock_feed [eco_clock_driver $name] }]
 set slice_feed [eco_clock_feed [lindex $slice_buffers 0]]
 if {$slice_feed ne [eco_clock_feed [lindex $slice_buffers 1]]} {
   error "eco_clock: the slices have no common feed"
