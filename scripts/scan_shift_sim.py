@@ -93,6 +93,15 @@ def scan_flops(instances, label, sequential, scan):
     def tied(net):
         return not net or net in tie_nets or "'b" in net
 
+    # Spare flops stay off the chains with every input tied low; one on a chain is a fault.
+    spares = [(name, pins) for name, pins in flops if name.lstrip("\\").startswith("spare")]
+    joined = [name for name, pins in spares if not (tied(pins.get("SCD")) and tied(pins.get("SCE")))]
+    if joined:
+        return len(flops), "%s: %d spare flops are joined to a chain (%s)" % (label, len(joined), ", ".join(joined[:3]))
+    flops = [(name, pins) for name, pins in flops if (name, pins) not in spares]
+    if spares:
+        print("scan_shift_sim: %s: %d spare flops left off the chains" % (label, len(spares)))
+
     open_data = [name for name, pins in flops if tied(pins.get("SCD"))]
     open_enable = [name for name, pins in flops if tied(pins.get("SCE"))]
     if open_data or open_enable:
