@@ -171,7 +171,9 @@ file or folder              contents
                             slice
 ``lef/``                    abstracts of the chip and the slice
 ``lib/``                    the slice's Liberty at the slow, typical and fast
-                            corners
+                            corners, written at the clock edge that the top's
+                            buffers give its ``clk`` pin, with each input's setup
+                            and hold raised by what the 5% derate takes inside
 ``verilog/``                netlists of both levels, with and without supply
                             pins
 ``spef/``                   parasitics of both levels at the max, nominal and
@@ -187,6 +189,34 @@ To rebuild it, run ``make signoff`` and then ``make handoff``. The first
 builds both levels from the sources to the sealed GDS, the slice's views and
 the top's ECO included, and then runs the sign-off command and the project's
 own checks, which takes hours. The second collects the files above.
+
+Slice views
+-----------
+
+A slice's views are written for the place it has in this top. Their clock-to-output arcs
+and setup and hold values hold for a ``clk`` edge of 0.069 ns at the slow corner (0.039 ns
+typical, 0.023 ns fast), the edge of the ``buf_16`` that stands beside each slice's clock
+pin, and both slices' pins arrive within 20 ps of each other (``make clock-tree``). Another
+top must drive the pin with the same edge, or write the views again with
+``make slice-abstract`` at its own. The setup and hold values already carry the 5% derate
+inside the slice, so a top applies its own derate only to its own cells and wires. They
+are taken from a sharp edge at every data input, and the top's drivers deliver edges of
+0.10 to 0.50 ns there at slow, which flat timing reads up to about 150 ps apart from the
+views (``signoff/pending``, ``flat_compare``).
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for a change in the metal layers alone
+(specification, Spare cells): 53 at the top and 12 in each slice, each with two
+``sg13g2_sdfrbpq_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``,
+a ``sg13g2_mux2_1``, a ``sg13g2_xor2_1``, a ``sg13g2_a21o_1`` and a ``sg13g2_buf_2``,
+inputs tied low through the cluster's ``sg13g2_tielo`` cells and outputs open. They are
+named ``spareN_KIND``, and every point of either core lies within 250 um of a cluster,
+the longest wire that the weakest spare output drives within the slew aim at slow. To
+use one, cut its input from the tie, wire it to the logic and route the changed nets
+again, as the flow's ECO does. The spare flops' clock pins are tied low too, so a
+spare flop must be joined to the nearest clock leaf, and the clock report run again.
 
 Gold code pair
 --------------

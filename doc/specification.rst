@@ -730,7 +730,8 @@ the core centre and an H-tree to the quadrants, and 0.8 ns in the leaves,
 clusters of at most 8 because of the Liberty fanout limit. The slices are
 tapped earlier by their own insertion, on a line of their own that ends in a
 buffer midway between their two clock pins. That buffer drives a ``buf_16``
-beside each pin over two equal wires of about 500 um, so both slices see one
+beside each pin over two equal wires of about 500 um, each with a ``buf_16``
+halfway, so both slices see one
 clock edge and one timing view serves both. Their pins must arrive within
 20 ps of each other at the slow and fast corners (``make clock-tree``). SRAM
 clock pins hang on the register tree 0.3 to 0.5 ns ahead of the registers that
@@ -749,8 +750,9 @@ from the SRAM's own fan-in, aimed on placement parasitics, came out up to
 RC. The timing ECO therefore takes the routed arrivals at the slow corner and
 trims the buffers that drive the macro clock pins. It may only change their
 size (``buf_2`` to ``buf_16``), so no clock wire gets longer. The slices'
-common feed centres their registers on the top's while their own buffers keep
-the two pins together, and an SRAM clock pin that falls outside the window the
+common feed centres their registers on the top's while the halfway buffers
+keep the two pins together. The buffers beside the slices' pins keep their
+size, since the views are written at their edge. An SRAM clock pin that falls outside the window the
 other sinks leave (0.6 ns less 0.12 ns kept back for the derate) gets the
 sizes that bring it nearest its aim. Its hold repair then covers the SRAM
 inputs.

@@ -53,18 +53,43 @@ Before and after
 
 Flat clock report on the routed top, func mode, arrival as the midpoint of early and late.
 
-=======================================  ==============================  ==============================
-figure                                   run c (50aa926)                 run s (3143bfa, working tree)
-=======================================  ==============================  ==============================
-driver distance, SRAM clock pins         260 to 639 um                   45 to 50 um
-driver distance, slice clock pins        179 and 502 um                  52 and 55 um
-SRAM pin slew, slow                      0.063 to 0.124 ns               0.041 to 0.068 ns
-slice pin slew (first cell inside), slow 0.090 and 0.206 ns              0.071 and 0.070 ns
-slice pins apart, slow / typ / fast      11 / 59 / 63 ps                 11 / 11 / 9 ps
-flat skew over every sink, slow          0.576 ns (func, shift)          0.449 ns (func), 0.468 ns (shift)
-flat skew, fast                          0.338 ns                        0.259 ns
-insertion, slow                          2.631 ns (func)                 2.595 ns (func), 2.619 ns (shift)
-=======================================  ==============================  ==============================
+========================================  ======================  =================================
+figure                                    run c (50aa926)         run s (3143bfa, working tree)
+========================================  ======================  =================================
+driver distance, SRAM clock pins          260 to 639 um           45 to 50 um
+driver distance, slice clock pins         179 and 502 um          52 and 55 um
+SRAM pin slew, slow                       0.063 to 0.124 ns       0.041 to 0.068 ns
+slice pin slew (first cell inside), slow  0.090 and 0.206 ns      0.071 and 0.070 ns
+slice pins apart, slow / typ / fast       11 / 59 / 63 ps         11 / 11 / 9 ps
+flat skew over every sink, slow           0.576 ns (func, shift)  0.449 ns (func), 0.468 ns (shift)
+flat skew, fast                           0.338 ns                0.259 ns
+insertion, slow                           2.631 ns (func)         2.595 ns (func), 2.619 ns (shift)
+========================================  ======================  =================================
 
-Run ``s`` is a working-tree build. The clean run of the release commit gives the figures
-that the README quotes (run record Clean run d).
+Run ``s`` is a working-tree build.
+
+Clean run d and trial t
+-----------------------
+
+In clean run ``d`` (commit 2fa4e2d) the two routed branches from ``clk_slices`` came out
+40 ps apart at slow, and the ECO evened them out by resizing ``clk_slice0`` to ``buf_8``,
+which changed that slice's edge. Commit 5a3bf2d puts a ``buf_16`` halfway along each branch
+for the ECO to resize and keeps the pin buffers at ``buf_16``; trial ``t`` rebuilt run
+``d``'s placement from the clock tree on with it (working tree, six threads).
+
+======================================  ================================  ==================
+figure                                  run d (2fa4e2d)                   trial t (5a3bf2d)
+======================================  ================================  ==================
+driver distance, every macro clock pin  45 to 56 um                       45 to 56 um
+SRAM pin slew, slow                     0.042 to 0.061 ns                 not read
+slice edge at the pin buffer, slow      0.126 and 0.072 ns (views 0.069)  0.068 and 0.066 ns
+slice edge, fast                        0.044 and 0.025 ns (views 0.023)  0.020 and 0.019 ns
+slice pins apart, slow / typ / fast     3 / 18 / 28 ps                    7 / 6 / 4 ps
+flat skew over every sink, slow         0.488 ns (every mode)             0.480 ns
+flat skew, fast                         0.298 ns                          0.297 ns
+insertion, slow                         2.723 ns (func)                   2.696 ns (func)
+======================================  ================================  ==================
+
+Run ``d``'s clock check fails on the slices (pending row ``clock_tree``); trial ``t``
+passes it in every mode and corner, with sign-off's slack and clocks passing, but it is
+not a clean run.

@@ -73,14 +73,21 @@ step is the one taken for the clock: a buffer beside each slice input in the top
 every input arrives with a sharp edge that the views can state, and then views written at
 that edge.
 
-=========================================  =================  =================  =================
-figure                                     run c              run c, sign-off's  run s
+=========================================  =================  =================  =================  =================
+figure                                     run c              run c, sign-off's  run s              run d
                                                               extraction
-=========================================  =================  =================  =================
-largest difference                         349 ps             349 ps             182 ps
-paths over 50 ps (of 120)                  71                 71                 33
-rst_n setup, func, slow (flat - sign-off)  -349 ps            -349 ps            -137 ps
-=========================================  =================  =================  =================
+=========================================  =================  =================  =================  =================
+largest difference                         349 ps             349 ps             182 ps             207 ps
+paths over 50 ps (of 120)                  71                 71                 33                 28
+rst_n setup, func, slow (flat - sign-off)  -349 ps            -349 ps            -137 ps            -95 ps
+=========================================  =================  =================  =================  =================
 
-The clean run of the release commit gives the figure that the pending list keeps (run
-record Clean run d).
+Clean run ``d`` (commit 2fa4e2d, the top built on the final views) reads 207 ps, 28 of
+120 paths over 50 ps, the figure that the pending row ``flat_compare`` keeps as the fourth
+attempt. Its largest differences are setup at slow on the sequencer's sample and pass
+inputs and on ``rst_n``, flat timing the tighter:
+
+::
+
+    OVER setup u_core.u_slice1/seq_sample_i[2] in func at slow: flat 6.456 ns, sign-off 6.663 ns, -207 ps against 50
+    OVER setup u_core.u_slice0/seq_pass_start in func at slow: flat 5.863 ns, sign-off 6.052 ns, -189 ps against 50

@@ -60,4 +60,10 @@ cells a cluster                    12 and 4 ties       12 and 4 ties
 area a cluster                     about 250 um2       about 250 um2
 =================================  ==================  ====================
 
-The figures of the final layouts are in the run record Clean run d.
+In clean run ``d`` the floorplan checks pass at both levels: 53 clusters at the top,
+every free point within 222 um of one, the placed design at 55.9% flat utilization
+(band 47 to 57%), and 12 in the slice, within 229 um. Sign-off's cell count over all
+levels stays 41,463, since it counts the synthesized netlists. The scan shift step
+failed on the spare flops (106 at the top, 24 in each slice), which it took for flops
+missing from the chains; commit b689bb3 leaves them off and fails when one is joined
+to a chain (run record Clean run d).

@@ -8,7 +8,10 @@ with ideal clocks and is not judged there. Rows of the final stage give sign-off
 figures, and their records give hold at the fast corner too. Flow rows of the top
 read nominal RC; sign-off rows read maximum RC at the slow corner. Hold in a final row
 is the worst over every mode and corner. ``(r)`` marks the clean run of ``make signoff``
-of release 1.0; ``(c)`` the clean run at commit 50aa926, which the README quotes; ``(b)`` the clean run at commit 3bddd94 and ``(w)`` the sign-off of the same
+of release 1.0; ``(c)`` the clean run at commit 50aa926; ``(s)`` the working-tree build of
+the macro clock drivers and spare cells (commit 3143bfa for the top, 8b67988 for the slice);
+``(d)`` the clean run of release 1.1 at commit 2fa4e2d, which the README quotes; ``(t)`` the
+working-tree trial of commit 5a3bf2d on run ``d``'s placement; ``(b)`` the clean run at commit 3bddd94 and ``(w)`` the sign-off of the same
 databases in the working tree, whose rows runs/signoff.csv holds; ``(a)`` the clean run at commit
 22419d7; ``(h)`` the final run of the second closure pass and ``(f)`` that of the first. The trial rows' final figures come
 from ``signoff run --only electrical,slack,clocks``.
@@ -87,4 +90,14 @@ peafowl_chip, clean run (b)        final       +0.861    0         +0.071     n/
 peafowl_chip, SRAM diodes (trial)  final       +0.863    n/a       +0.073     n/a       n/a       n/a              2026-12-25_strict_antenna.rst
 search_slice, clean run (c)        final       +0.431    0         +0.054     n/a       0         cells 247,433    2026-12-25_clean_run_c.rst
 peafowl_chip, clean run (c)        final       +0.863    0         +0.073     n/a       0         cells 456,561    2026-12-25_clean_run_c.rst
+search_slice, spares (s)           final       +0.309    0         +0.069     n/a       0         cells 250,581    2026-12-25_spare_cells.rst
+peafowl_chip, macro clocks (s)     clock tree  +0.85     0         +0.05      n/a       n/a       n/a              2026-12-25_macro_clock_drivers.rst
+peafowl_chip, macro clocks (s)     global      +1.64     0         n/a        0         n/a       n/a              2026-12-25_macro_clock_drivers.rst
+                                   route
+peafowl_chip, macro clocks (s)     routed      +1.02     0         n/a        n/a       0         n/a              2026-12-25_macro_clock_drivers.rst
+                                   (flow)
+peafowl_chip, macro clocks (s)     final       +0.742    n/a       +0.054     n/a       n/a       cells 464,071    2026-12-25_macro_clock_drivers.rst
+search_slice, clean run (d)        final       +0.309    0         +0.069     n/a       0         cells 250,581    2026-12-25_clean_run_d.rst
+peafowl_chip, clean run (d)        final       +1.151    0         +0.054     n/a       0         cells 471,849    2026-12-25_clean_run_d.rst
+peafowl_chip, halfway buffers (t)  final       +1.241    n/a       +0.046     n/a       n/a       n/a              2026-12-25_macro_clock_drivers.rst
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================

@@ -15,21 +15,47 @@ placed twice.
 
 ## Status
 
-**Not signed off.** Main is commit 50aa926 for the design and its flow (later
-commits change records and documents only). The clean run `c` of
-`make signoff` at that commit (a fresh clone with an empty `build/`, 152 min;
-run record Clean run c) rebuilt both levels to the sealed, filled GDS, the
-ECO included, and ran the sign-off command and the own checks:
+**Not signed off.** The design and flow of release 1.1 are commit 2fa4e2d, on which
+the clean run `d` of `make signoff` was made (a fresh clone with an empty `build/`,
+153 min 14 s at eight flow threads; run record Clean run d). It rebuilt both levels to
+the sealed, filled GDS, the ECO included, and ran the sign-off command and the own
+checks:
 
-- `search_slice`: **SIGNOFF PASS** (29 checks pass, `record` 19 of 19).
-- `peafowl_chip`: **SIGNOFF OPEN: 29 checks pass, `record` 21 of 21,
-  electrical is open** on the two rows of `signoff/pending` at the pads and
-  on nothing else.
-- Own checks: 12 of 13 pass, the stricter antenna deck among them (0
-  markers); the flat comparison fails (a target missed after three attempts).
+- `search_slice`: **SIGNOFF PASS** (29 checks pass, `record` 19 of 19): setup
+  +0.309 ns, hold +0.069 ns.
+- `peafowl_chip`: **SIGNOFF FAIL on `record` only**, with 28 checks passing and
+  electrical open on the two pad rows of `signoff/pending`. The recorded figures
+  came from the working-tree build `s`, whose top was built on an earlier slice view:
+  setup read +1.151 ns against +0.742 ns recorded, and 1,008 excepted endpoints
+  against 976. Commit b689bb3 records run `d`'s figures.
+- Own checks: 19 of 23 steps pass. Besides the sign-off step, three fail:
+  - `flat-compare`: 207 ps, 28 of 120 paths over 50 ps (was 349 ps, 71 of 120), a
+    target missed after four attempts, in `signoff/pending`.
+  - `clock-tree`: the ECO evened out the slices' two routed clock branches (40 ps
+    apart at slow) by resizing the buffer beside `u_slice0`'s pin, which gave that
+    slice a 0.126 ns edge at slow against the 0.069 ns its views are written at, and
+    left the pins 28 ps apart at fast. Commit 5a3bf2d puts a buffer halfway along
+    each branch for the ECO to resize instead; trial `t` on run `d`'s placement
+    passes (7, 6 and 4 ps apart, edges within 4 ps), but no clean run has been made
+    of it yet. In `signoff/pending`.
+  - `scan-sim`: the script took the spare flops for flops missing from the chains.
+    Commit b689bb3 leaves them off and fails on a spare joined to a chain; on run
+    `d`'s netlists it then shifts 8 of 8 chains.
 
-Every item that stays open stands in `signoff/pending` with its figure and
-cause:
+What run `d` measured for this release's changes (run records Macro clock drivers,
+Slice views against flat timing, Spare cells):
+
+- Every macro clock pin is driven by a buffer 45 to 56 um away (was 179 to 639 um),
+  placed in the clock-tree stage by query. SRAM pin slew at slow 0.042 to 0.061 ns
+  (was 0.063 to 0.124 ns). Flat skew over every sink 0.488 ns at slow in every mode
+  (was 0.576 ns), 0.298 ns at fast, insertion 2.723 ns (func) and 2.727 ns (shift).
+- The slice's views are written at the clock buffers' edge, each input's setup and
+  hold carry the 5% derate inside the slice, and flat timing reads the same
+  extraction as sign-off.
+- Spare-cell clusters: 53 at the top and 12 in each slice, every free point of the
+  cores within 222 um (top) and 229 um (slice) of one.
+
+Every item that stays open stands in `signoff/pending` with its figure and cause:
 
 - **electrical** (open), at the pads only:
   - The 13 bidirectional pad pins (`sg13g2_IOPadInOut16mA`: `smp_q[7:0]` and
@@ -46,15 +72,19 @@ cause:
     in: it times every interface through the pads at the board load (76 of 76
     met).
   - No core or SRAM pin is over a limit.
-- own checks: the flat comparison, a target missed after three attempts:
-  - flat timing and the top's sign-off differ by up to 349 ps at the slice
-    boundary (`make flat-compare`, 71 of 120 paths over 50 ps; run record Top
-    closure, third pass): the slice's views give each check as one number at
-    one edge per port for both instances, and OpenROAD's `write_timing_model`
-    leaves out the SDC's 5% derate, which flat timing applies inside the slices.
-- The Gold code pair is this design's own; the standard's subclause was not
-  available to compare. This row is neither a pad item nor a target with
-  three attempts, so the top's closure is not complete while it stands.
+- `flat_compare`: the slices' data inputs arrive with edges of 0.10 to 0.50 ns
+  at slow, while the views' setup and hold values are single numbers from a
+  sharp edge. The next step is a buffer beside each slice input, as for the
+  clock.
+- `clock_tree`: the slices' clock branches, above.
+- `gold_polynomials`: the Gold code pair is this design's own; the standard's
+  subclause was not available to compare. The integration notes say what a
+  different pair would change and how it would be checked.
+
+Closed in the sixth pass: the macro clock pins, the spare cells, the cell count
+(the planned size is the measured 41,463 logic cells, the requirements' 30,000 an
+estimate), the extraction that flat timing reads, and the derate and clock edge of
+the slice's views.
 
 Closed in the fifth pass (run record Antenna rules of the sealed top, read
 strictly): the kit's antenna deck, with a diode counted only from the layer
@@ -99,54 +129,53 @@ the density rules pass with the slices' own fill.
 
 ## Targets
 
-Each target against its measured figure, with the run and commit that measured
-it. `c` is the clean run of `make signoff` at commit 50aa926: a fresh clone
-with an empty `build/`, both levels rebuilt from the sources to the sealed GDS
-(the slice, its views and fill, the top and its ECO), the sign-off command on
-both levels and the own checks (run record runs/2026-12-25_clean_run_c.rst).
-runs/signoff.csv holds the rows that the working tree's whole sign-off of
-commit 3bddd94 wrote with `--record`; run `c`'s figures lie within 2% of them
-(`record` passes at both levels). Table of runs: runs/README.rst.
+Each target against its measured figure, with the run that measured it. `d` is the
+clean run of `make signoff` at commit 2fa4e2d (run record Clean run d); `t` is the
+working-tree trial of commit 5a3bf2d on run `d`'s placement, from the clock tree on
+(run record Macro clock drivers). Table of runs: runs/README.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| passes per fragment (bench) | 24 | 24 | c, bench |
-| sample overruns (bench) | 0 | 0 | c, bench |
-| pass turnaround (bench) | 80 cycles | 70 | c, bench |
-| swap to pass 0 (bench) | 80 cycles | 69 | c, bench |
-| bench on RTL and netlists | all pass | 16 of 16 items, gate simulation 22 of 22 | c |
-| RTL coverage, top | 90% lines and branches | 99.17% lines, 96.62% branches | c |
-| RTL coverage, slice | 90% lines and branches | 100% lines, 100% branches | c |
-| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | c |
-| mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | c |
-| top's own cells (flow synthesis) | 24,000 planned | 23,209 (21,377 without buffers and ties) | c, size |
-| slice cells (flow synthesis, area mapping) | 22,000 planned | 10,049 (10,043 without buffers and ties) | c, size |
-| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 41,463 without buffers and ties | c, `all_levels_cells` |
-| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | c |
-| flat starting utilization | 52% | 51.52% | c, `make flat-utilization` |
-| pad order against the pinout | 0 mismatches | 0 of 64 | c, `scripts/check_pad_order.py` on the final database |
-| slice sign-off | SIGNOFF PASS | PASS: setup +0.431 ns, hold +0.054 ns, IR 0.09% | c |
-| top setup, slow corner | 0 ns | +0.863 ns (func) | c |
-| top hold, all modes and corners | 0 ns | +0.073 ns (fast) | c |
-| top static IR drop | 2.0% (3% with the slice) | VDD 0.69%, VSS 0.48% (sum with the slice 0.78% on VDD, 0.56% on VSS) | c, `make ir-sum` |
-| clock insertion, slow | 3.5 ns | 2.631 ns (func), 2.635 ns (shift) | c, `make clock-tree`, flat over every sink |
-| clock skew, every sink | 0.6 ns | 0.576 ns (func, shift and capture, slow), 0.338 ns (fast) | c, `make clock-tree` |
-| clock pin slew, typical | 150 ps | 57.5 ps (clocks 21 of 21) | c, clocks |
-| port skew at the core_clk ports | 0.5 ns in func (1.2 ns in shift and capture, 40 ns period) | 0.029 ns (func, slow), 0.155 ns (shift and capture, slow); clocks 21 of 21 | c, clocks |
-| core pins' transition | Liberty's and 1.0 ns | no core pin over | c, electrical |
-| core and SRAM pins' capacitance | Liberty's | no pin over | c, electrical |
-| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | c, electrical |
-| router DRC, antennas | 0 | 0 router violations, 0 antenna nets | c |
-| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 0 | c, `make strict-antenna` |
-| DRC of the sealed GDS (density included) | 0 | 0 | c |
-| LVS of the sealed GDS | clean | 26 of 26 items pass | c |
-| scan chains through the final netlists | 8 | 8 of 8 shift | c, `make scan-sim` |
-| IRQ and detect hold | 16 cycles | 16 cycles shortest | c, `make irq-hold` |
-| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | c, `make reset-x` |
-| I/O budgets, slow and fast | all met | 76 of 76 met; pad figures at 10 pF | c, `make io-budget` |
-| strap electromigration | DC limits of the technology LEF | 577,937 segments, none over | c, `make strap-em` |
-| flat timing against sign-off at the slice boundary | a few tens of ps | up to 349 ps, 71 of 120 paths over 50 ps (open) | c, `make flat-compare` |
-| top sign-off | SIGNOFF PASS | OPEN (electrical); 29 checks pass | c |
+| passes per fragment (bench) | 24 | 24 | d, bench |
+| sample overruns (bench) | 0 | 0 | d, bench |
+| pass turnaround (bench) | 80 cycles | 70 | d, bench |
+| swap to pass 0 (bench) | 80 cycles | 69 | d, bench |
+| bench on RTL and netlists | all pass | 16 of 16 items, gate simulation 22 of 22 | d |
+| RTL coverage, top | 90% lines and branches | 99.17% lines, branches pass | d |
+| RTL coverage, slice | 90% lines and branches | 100% lines, 100% branches | d |
+| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | d |
+| mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | d |
+| top's own cells (flow synthesis) | 24,000 planned | 23,209 (21,377 without buffers and ties) | d, size |
+| slice cells (flow synthesis, area mapping) | 22,000 planned | 10,049 (10,043 without buffers and ties) | d, size |
+| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 41,463 without buffers and ties, spare cells not counted | d, `all_levels_cells` |
+| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53 (24 needed), farthest point 222 um; slice 12 (11), 229 um | d, floorplan checks |
+| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | d |
+| flat starting utilization | 52% | 51.52% (placed, spare cells included: 55.9%, band 47 to 57%) | d, `make flat-utilization`, `make chip-check` |
+| pad order against the pinout | 0 mismatches | 0 of 64 | d, `scripts/check_pad_order.py` on the final database |
+| slice sign-off | SIGNOFF PASS | PASS: setup +0.309 ns, hold +0.069 ns, IR 0.08% | d |
+| top setup, slow corner | 0 ns | +1.151 ns (func) | d |
+| top hold, all modes and corners | 0 ns | +0.054 ns (fast) | d |
+| top static IR drop | 2.0% (3% with the slice) | VDD 0.69%, VSS 0.48% (sum with the slice 0.77% on VDD, 0.56% on VSS) | d, `make ir-sum` |
+| clock insertion, slow | 3.5 ns | 2.723 ns (func), 2.727 ns (shift) | d, `make clock-tree`, flat over every sink |
+| clock skew, every sink | 0.6 ns | 0.488 ns (func, shift and capture, slow), 0.298 ns (fast) | d, `make clock-tree` |
+| macro clock drivers | a buffer beside every macro clock pin | 45 to 56 um from the pin | d, `make macro-clock-drivers` |
+| slice clock pins | within 20 ps at slow and fast, at the views' edge | 3 ps (slow), 28 ps (fast), `u_slice0` edge 0.126 ns against 0.069 ns (open); 7 and 4 ps, edges within 4 ps | d; t |
+| clock pin slew, typical | 150 ps | 55.5 ps (clocks 21 of 21) | d, clocks |
+| port skew at the core_clk ports | 0.5 ns in func (1.2 ns in shift and capture, 40 ns period) | 0.164 ns, the largest over the modes; clocks 21 of 21 | d, clocks |
+| core pins' transition | Liberty's and 1.0 ns | no core pin over | d, electrical |
+| core and SRAM pins' capacitance | Liberty's | no pin over | d, electrical |
+| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | d, electrical |
+| router DRC, antennas | 0 | 0 router violations, 0 antenna nets | d |
+| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 0 | d, `make strict-antenna` |
+| DRC of the sealed GDS (density included) | 0 | 0 | d |
+| LVS of the sealed GDS | clean | 26 of 26 items pass | d |
+| scan chains through the final netlists | 8 | 8 of 8 shift (the script of commit b689bb3 on run `d`'s netlists; the step in run `d` failed on the spare flops) | d |
+| IRQ and detect hold | 16 cycles | 16 cycles shortest | d, `make irq-hold` |
+| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | d, `make reset-x` |
+| I/O budgets, slow and fast | all met | 76 of 76 met; pad figures at 10 pF | d, `make io-budget` |
+| strap electromigration | DC limits of the technology LEF | 586,878 segments, none over | d, `make strap-em` |
+| flat timing against sign-off at the slice boundary | a few tens of ps | up to 207 ps, 28 of 120 paths over 50 ps (open) | d, `make flat-compare` |
+| top sign-off | SIGNOFF PASS | FAIL on `record` (figures renewed since), electrical open; 28 checks pass | d |
 
 Every timing figure through an output pad is taken at the 10 pF board load,
 which lies outside the pad Liberty's max_capacitance (2.10 pF for `Out16mA`,
@@ -181,6 +210,20 @@ mapping would take the flat utilization to 50.90% against the requirements'
 plain flat synthesis; they were measured, not built (each gate's scan enable,
 its clock tree and its checks).
 
+### Spare cells
+
+The top holds 53 spare-cell clusters and each slice 12 (specification, Spare cells).
+A cluster has two `sg13g2_sdfrbpq_1`, two `sg13g2_nand2_1`, two `sg13g2_nor2_1`, two
+`sg13g2_inv_1`, one each of `sg13g2_mux2_1`, `sg13g2_xor2_1`, `sg13g2_a21o_1` and
+`sg13g2_buf_2`, and four `sg13g2_tielo` that tie every input low; outputs are open and
+names are `spareN_KIND`. One cluster stands at the free point nearest the centre of
+every 225 um square of the core: in the channels between the SRAM rows and beside the
+control logic in the north and south channels, in the 20 um channel below the symbol
+store, in the strips and the gap beside the slices, and over the slice's rows around
+its store. No point of either core outside the keep-outs is more than 222 um (top) or
+229 um (slice) from one (run `d`). They are not planned cells: sign-off's cell count
+over all levels leaves them out.
+
 ## RTL freeze
 
 The RTL was frozen at commit 3b86fba (N_LANES 48). Two changes came after it,
@@ -205,31 +248,66 @@ Commit 50aa926 adds the ECO's diodes at the SRAM inputs and the stricter
 antenna check. Its clean run `c`: 152 min 16 s; slice SIGNOFF PASS; top
 SIGNOFF OPEN (electrical at the pads, both rows in `signoff/pending`), `record`
 passing; own checks 12 of 13, with the flat comparison open (run record Clean
-run c). It is the newest candidate and is **not signed off**:
+run c). It is **not signed off**.
+
+### Release 1.1
+
+Release 1.1 is commit 2fa4e2d, on which the clean run `d` of `make signoff` was made
+(153 min 14 s; run record Clean run d). It is **not signed off**, and
 `signoff run --release` was not run, since the top does not pass.
 
-Hand-off: `make handoff` builds 26 files in `build/handoff` from the final
-databases and sign-off runs with a clean tree: the sealed and filled chip GDS,
-the slice's filled GDS, both levels' LEF, the slice's Liberty at slow, typical
-and fast (each written in a session of its own from sign-off's RC corner), the
-netlists with and without supply pins, SPEF of both levels at three RC corners,
-the SDC of every mode, the pad order (checked, 0 mismatches), the I/O budget
-sheet and the timing summary, with a MANIFEST of sources and checksums
-(doc/integration.rst, Hand-off files). In
-clean run `c`'s clone it built 26 files from commit 50aa926 in 37 s. The I/O
-budget sheet (runs/2026-12-25_io_budget.rst) and the timing summary
-(runs/2026-12-25_timing_summary.rst) committed here are generated from run `c` by
-their committed scripts; the summary gives that run's verdict of the top, OPEN.
+What changed since 1.0 (29c1207), and why:
 
-Closed: function, bench, coverage and mutants at both levels; the slice's
-sign-off; at the top, timing in every mode and corner, clocks, IR drop, the
-grid, DRC and LVS of the sealed GDS, equivalence, crossings, antennas (the
-stricter deck included) and routing; every own check but the flat comparison. Open: the top's electrical
-item at the pads (the kit's characterization range, and a `tool:` row), the
-flat comparison at the slice boundary (missed after three attempts), and the
-Gold code pair, each in `signoff/pending` with its figure and cause. The cell
-count stands at its planned size, 41,463 logic cells over all levels (Cell
-count above).
+- The slice maps for area and aims its slew repair 20% under each limit (run record
+  Cell count), and the ECO puts antenna diodes at the SRAM inputs for the stricter
+  reading of the kit's deck (run record Antenna rules of the sealed top, read
+  strictly).
+- Every macro clock pin is driven by a buffer beside it, built in the clock-tree
+  stage, so that both slices see one clock edge and one view serves both; the ECO
+  only resizes these drivers (run record Macro clock drivers).
+- The slice's views are written at that edge and carry the 5% derate at their
+  setup and hold values, and flat timing reads the same extraction as sign-off,
+  so that the top's sign-off sees the slice as flat timing does (run record Slice
+  views against flat timing).
+- Spare-cell clusters at both levels, for changes in the metal layers alone (run
+  record Spare cells).
+- The planned size of the chip is the measured 41,463 logic cells over all levels;
+  the requirements' 30,000 is an estimate.
+
+Hand-off: in run `d`'s clone, with a clean tree, `make handoff` built 26 files from
+commit 2fa4e2d in `build/handoff`: the sealed and filled chip GDS, the slice's filled
+GDS, both levels' LEF, the slice's Liberty at slow, typical and fast (each written in
+a session of its own from sign-off's RC corner, at the clock buffers' edge and with
+the derate), the netlists with and without supply pins, SPEF of both levels at three
+RC corners, the SDC of every mode, the pad order (checked, 0 mismatches), the I/O
+budget sheet and the timing summary, with a MANIFEST of sources and checksums
+(doc/integration.rst, Hand-off files). The I/O budget sheet
+(runs/2026-12-25_io_budget.rst), the timing summary
+(runs/2026-12-25_timing_summary.rst) and both layout pictures
+(runs/images/peafowl_chip_final.png, search_slice_final.png) are taken from run `d`
+by their committed scripts.
+
+Closed in 1.1: function, bench, coverage and mutants at both levels; the slice's
+sign-off; at the top, timing in every mode and corner, clocks, IR drop, the grid, DRC
+and LVS of the sealed GDS, equivalence, crossings, antennas (the stricter deck
+included) and routing; the macro clock drivers, the spare cells and the cell count.
+
+Open in 1.1:
+
+- the top's `record` (run `d` against figures recorded from a working-tree build;
+  renewed from run `d` in commit b689bb3);
+- the top's electrical item at the pads: the 13 `InOut16mA` pad pins at 10.29 pF,
+  past the kit's tables at 10 pF, and the bond pad cells' slew at the board load
+  (2.89 ns at slow), a `tool:` row with the I/O budget sheet standing in;
+- `flat_compare`: 207 ps, 28 of 120 paths over 50 ps, missed after four attempts,
+  limited by the data inputs' edges at the slices;
+- `clock_tree`: the slices' clock pins 28 ps apart at fast and `u_slice0`'s edge off
+  its views' in run `d`, with the fix of commit 5a3bf2d shown only by trial `t`;
+- `gold_polynomials`: the standard's subclause is not available.
+
+Commits after 2fa4e2d: 5a3bf2d changes the slices' clock branches (above), b689bb3
+the scan shift script and the recorded figures; later ones change records and
+documents only. A clean run of `make signoff` at the newest commit is the next step.
 
 ## Layout of the repository
 
@@ -265,8 +343,9 @@ through detailed placement, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
 `signoff run --early` on each level; the floorplan and scan target check; the
 four-state reset and IRQ hold checks; and the cases of the stricter antenna
-check's report reader and deck writer (`tests/antenna/run.sh`). The closing line counts the steps
-that passed and failed.
+check's report reader and deck writer (`tests/antenna/run.sh`), of the floorplan
+check's spare-cell items (`tests/floorplan/run.sh`) and of the views' derate
+(`tests/views/run.sh`). The closing line counts the steps that passed and failed.
 
     make signoff
 
@@ -274,8 +353,9 @@ rebuilds both levels from the sources to the sealed, filled GDS (the slice, its
 views and fill, the top and its ECO), runs the sign-off command on both levels
 and then the project's own checks, and closes with one line per step. On the
 machine of the clean runs (15 cores, 48 GiB), at the flow's eight threads, it
-took 128 to 152 minutes (clean runs `r` at commit 29c1207: 134 min, `b` at
-3bddd94: 128 min 31 s, `c` at 50aa926: 152 min 16 s). From a clean checkout
+took 128 to 153 minutes (clean runs `r` at commit 29c1207: 134 min, `b` at
+3bddd94: 128 min 31 s, `c` at 50aa926: 152 min 16 s, `d` at 2fa4e2d: 153 min 14 s,
+with CI running beside it for 18 minutes). From a clean checkout
 of commit 78af951 on another 15-core machine it took 274 minutes, most of the
 difference in the top's DRC and sign-off (8,163 s) and the ECO (2,705 s).
 `make handoff` then collects the hand-off views
