@@ -196,13 +196,14 @@ Slice views
 A slice's views are written for the place it has in this top. Their clock-to-output arcs
 and setup and hold values hold for a ``clk`` edge of 0.069 ns at the slow corner (0.039 ns
 typical, 0.023 ns fast), the edge of the ``buf_16`` that stands beside each slice's clock
-pin, and both slices' pins arrive within 20 ps of each other (``make clock-tree``). Another
+pin, and both slices' pins must arrive within 20 ps of each other (``make clock-tree``;
+clean run d missed this at the fast corner, ``signoff/pending``, ``clock_tree``). Another
 top must drive the pin with the same edge, or write the views again with
 ``make slice-abstract`` at its own. The setup and hold values already carry the 5% derate
 inside the slice, so a top applies its own derate only to its own cells and wires. They
 are taken from a sharp edge at every data input, and the top's drivers deliver edges of
-0.10 to 0.50 ns there at slow, which flat timing reads up to about 150 ps apart from the
-views (``signoff/pending``, ``flat_compare``).
+0.10 to 0.50 ns there at slow, which flat timing reads up to 207 ps apart from the
+views in clean run d (``signoff/pending``, ``flat_compare``).
 
 Spare cells
 -----------

@@ -81,10 +81,11 @@ Every item that stays open stands in `signoff/pending` with its figure and cause
   subclause was not available to compare. The integration notes say what a
   different pair would change and how it would be checked.
 
-Closed in the sixth pass: the macro clock pins, the spare cells, the cell count
-(the planned size is the measured 41,463 logic cells, the requirements' 30,000 an
-estimate), the extraction that flat timing reads, and the derate and clock edge of
-the slice's views.
+Closed in the sixth pass: a buffer beside every macro clock pin (the slices' two
+branches stay open as `clock_tree`), the spare cells, the cell count (the planned size
+is the measured 41,463 logic cells, the requirements' 30,000 an estimate), the
+extraction that flat timing reads, and the derate and clock edge of the slice's
+views.
 
 Closed in the fifth pass (run record Antenna rules of the sealed top, read
 strictly): the kit's antenna deck, with a diode counted only from the layer
