@@ -62,7 +62,9 @@ flat-timing:
 
 clock-tree:
 	FLAT_KEEP_VIEWS=1 SLICE_VIEW_SLEW_slow=$(SLICE_CLOCK_SLEW_slow) SLICE_VIEW_SLEW_typ=$(SLICE_CLOCK_SLEW_typ) \
-	  SLICE_VIEW_SLEW_fast=$(SLICE_CLOCK_SLEW_fast) scripts/flat_run.sh scripts/clock_tree_report.tcl --corners "slow fast typ"
+	  SLICE_VIEW_SLEW_fast=$(SLICE_CLOCK_SLEW_fast) SLICE_INPUT_VIEW_SLEW_slow=$(SLICE_INPUT_SLEW_slow) \
+	  SLICE_INPUT_VIEW_SLEW_typ=$(SLICE_INPUT_SLEW_typ) SLICE_INPUT_VIEW_SLEW_fast=$(SLICE_INPUT_SLEW_fast) \
+	  scripts/flat_run.sh scripts/clock_tree_report.tcl --corners "slow fast typ"
 
 io-budget:
 	FLAT_KEEP_VIEWS=1 python3 scripts/io_budget.py

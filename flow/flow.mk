@@ -53,6 +53,9 @@ CHIP_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 # Each view is written at the edge that the top's clock buffer gives the slice's clk pin at
 # that corner (SLICE_CLOCK_SLEW_CORNER, ns), since that edge moves every clock-to-output arc.
 # The values are the top's routed edges, the same at both slices (make clock-tree).
+# Each data input is written at the edge of the buf_4 that the top places beside that pin
+# (flow/peafowl_chip/input_beside.tcl), SLICE_INPUT_SLEW_CORNER (ns), since that edge moves
+# the input's setup and hold inside the slice.
 # write_timing_model drops the SDC's derate. Sign-off derates the view's arcs but not its
 # setup and hold values, so scripts/view_derate.tcl measures what the derate takes from each
 # input's slack and scripts/view_derate.py adds it to the view (search_slice_CORNER.derate.tsv).
@@ -62,6 +65,9 @@ SLICE_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 SLICE_CLOCK_SLEW_slow ?= 0.069
 SLICE_CLOCK_SLEW_typ ?= 0.039
 SLICE_CLOCK_SLEW_fast ?= 0.023
+SLICE_INPUT_SLEW_slow ?= 0.060
+SLICE_INPUT_SLEW_typ ?= 0.035
+SLICE_INPUT_SLEW_fast ?= 0.025
 
 slice-abstract:
 	test -f $(SLICE_RESULTS)/$(ABSTRACT_SOURCE).odb
@@ -73,10 +79,12 @@ slice-abstract:
 	  $(PEAFOWL_ROOT)/scripts/slice_extract.tcl > $(subst /results/,/logs/,$(SLICE_RESULTS))/$(ABSTRACT_VIEWS)_extract.log 2>&1 \
 	  || { tail $(subst /results/,/logs/,$(SLICE_RESULTS))/$(ABSTRACT_VIEWS)_extract.log; exit 1; }; \
 	fi
-	for view in fast:$(SLICE_CLOCK_SLEW_fast) typ:$(SLICE_CLOCK_SLEW_typ) slow:$(SLICE_CLOCK_SLEW_slow); do \
-	  corner=$${view%%:*}; spef=; \
+	for view in fast:$(SLICE_CLOCK_SLEW_fast):$(SLICE_INPUT_SLEW_fast) typ:$(SLICE_CLOCK_SLEW_typ):$(SLICE_INPUT_SLEW_typ) \
+	    slow:$(SLICE_CLOCK_SLEW_slow):$(SLICE_INPUT_SLEW_slow); do \
+	  corner=$${view%%:*}; slews=$${view#*:}; spef=; \
 	  { grep -v '^set_driving_cell' $(SLICE_RESULTS)/$(ABSTRACT_SOURCE).sdc; \
-	    echo "set_input_transition $${view#*:} [get_ports clk]"; } > $(SLICE_RESULTS)/$(ABSTRACT_VIEWS).sdc; \
+	    echo "set_input_transition $${slews#*:} [all_inputs -no_clocks]"; \
+	    echo "set_input_transition $${slews%%:*} [get_ports clk]"; } > $(SLICE_RESULTS)/$(ABSTRACT_VIEWS).sdc; \
 	  if [ -f $(SLICE_RESULTS)/$(ABSTRACT_VIEWS)_$$corner.spef ]; then \
 	    spef=$(SLICE_RESULTS)/$(ABSTRACT_VIEWS)_$$corner.spef; \
 	    ln -sf $(ABSTRACT_VIEWS)_$$corner.spef $(SLICE_RESULTS)/$(ABSTRACT_VIEWS).spef; fi; \

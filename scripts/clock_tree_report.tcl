@@ -133,6 +133,55 @@ foreach slice $slices {
     set missed 1
   }
 }
+# Data inputs: each is written in the views at one edge per corner (SLICE_INPUT_SLEW_CORNER in
+# flow/flow.mk), the edge of the buf_4 that the top places beside the pin
+# (flow/peafowl_chip/input_beside.tcl). Each input must be driven by such a buffer and see
+# that edge within 20 ps: a slower edge adds delay inside the slice that the view's setup and
+# hold values leave out. Trial u (run record Slice input buffers) read edges of 0.045 to
+# 0.077 ns at slow against the views' 0.060 ns, and flat timing then agreed with sign-off
+# within 17 ps at every boundary path. An input held constant in this mode has no edge and
+# is counted apart.
+if {![info exists ::env(SLICE_INPUT_VIEW_SLEW_$corner)]} {
+  error "SLICE_INPUT_VIEW_SLEW_$corner is not set (make clock-tree sets it)"
+}
+set input_view_slew $::env(SLICE_INPUT_VIEW_SLEW_$corner)
+set input_tolerance 0.020
+foreach slice $slices {
+  set edges {}
+  set constant 0
+  set unbuffered 0
+  foreach pin [get_pins $slice/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    set port [get_name $pin]
+    if {$port eq "clk"} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} { error "$slice/$port has [llength $driver] drivers" }
+    set cell [get_cells -of_objects $driver]
+    if {![string match slice_in_* [get_full_name $cell]]} {
+      puts [format "OVER %s %s %s/%s driven by %s (%s), not by the buffer beside the pin" $mode $corner \
+        $slice $port [get_full_name $cell] [get_property $cell ref_name]]
+      set missed 1
+      incr unbuffered
+      continue
+    }
+    set slew [get_property $driver slew_max]
+    if {$slew eq "" || $slew == 0} { incr constant; continue }
+    lappend edges [list $slew $port]
+    if {abs($slew - $input_view_slew) > $input_tolerance} {
+      puts [format "OVER %s %s %s/%s data edge %.3f ns against the view's %.3f ns" $mode $corner $slice $port $slew $input_view_slew]
+      set missed 1
+    }
+  }
+  if {[llength $edges] == 0} {
+    if {$unbuffered == 0} { error "no data input of $slice has an edge in $mode at $corner" }
+    continue
+  }
+  set edges [lsort -real -index 0 $edges]
+  puts [format "INPUTS %s %s %s %d data edges %.3f to %.3f ns (%s to %s), view written at %.3f ns, %d constant" \
+    $mode $corner $slice [llength $edges] [lindex $edges 0 0] [lindex $edges end 0] [lindex $edges 0 1] \
+    [lindex $edges end 1] $input_view_slew $constant]
+}
+
 set slice_spread [expr {abs([lindex $slice_arrivals 0] - [lindex $slice_arrivals 1])}]
 puts [format "SLICES %s %s clock pins at %.3f and %.3f ns, %.0f ps apart" $mode $corner {*}$slice_arrivals [expr {1000 * $slice_spread}]]
 if {$slice_spread > $max_slice_spread} {

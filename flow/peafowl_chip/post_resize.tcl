@@ -12,3 +12,6 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 puts "scan enable loads after: [llength [get_pins -of_objects [get_nets u_core.scan_en] -filter direction==input]]"
+
+# a buffer beside each slice data input (after repair, so that it stays the last driver)
+source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/input_beside.tcl

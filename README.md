@@ -67,7 +67,7 @@ Every item that stays open stands in `signoff/pending` with its figure and cause
     reach 15 pF, pass.
   - Sign-off also judges the slew of the bond pad cells on the same nets
     (2.89 ns at slow against the SDC's 1.0 ns) and refuses them under
-    `[[timing.macro_pin]]` (tried again with signoff 1.6d on 2026-12-25). That
+    `[[timing.macro_pin]]` (tried again with signoff 1.6d on 2026-12-25 and 2026-12-26). That
     row is marked `tool:`, and the I/O budget sheet (`make io-budget`) stands
     in: it times every interface through the pads at the board load (76 of 76
     met).
