@@ -364,3 +364,15 @@ the top).
      - ``make slice-check`` and ``make chip-check`` (count, mix, ties, open
        outputs, every free point within 250 um), ``tests/floorplan/run.sh``;
        run records Spare cells and Clean run d
+   * - 36
+     - The top drove the slices' data inputs over long wires, so they reached
+       the slices' first cells with edges of 0.10 to 0.50 ns at slow, while
+       the views state each input's setup and hold at one sharp edge: flat
+       timing and the top's sign-off still disagreed by up to 207 ps.
+     - medium
+     - A ``buf_4`` beside each slice data input, placed by query after
+       placement repair (``flow/peafowl_chip/input_beside.tcl``), and the
+       views written at that buffer's edge (``SLICE_INPUT_SLEW_*``,
+       specification, Levels).
+     - ``make flat-compare``; ``make clock-tree`` (each input's driver, and
+       its edge within 20 ps of the views'); run record Slice input buffers

@@ -171,9 +171,10 @@ file or folder              contents
                             slice
 ``lef/``                    abstracts of the chip and the slice
 ``lib/``                    the slice's Liberty at the slow, typical and fast
-                            corners, written at the clock edge that the top's
-                            buffers give its ``clk`` pin, with each input's setup
-                            and hold raised by what the 5% derate takes inside
+                            corners, written at the edges that the top's
+                            buffers give its ``clk`` pin and its data inputs,
+                            with each input's setup and hold raised by what
+                            the 5% derate takes inside
 ``verilog/``                netlists of both levels, with and without supply
                             pins
 ``spef/``                   parasitics of both levels at the max, nominal and
@@ -196,14 +197,14 @@ Slice views
 A slice's views are written for the place it has in this top. Their clock-to-output arcs
 and setup and hold values hold for a ``clk`` edge of 0.069 ns at the slow corner (0.039 ns
 typical, 0.023 ns fast), the edge of the ``buf_16`` that stands beside each slice's clock
-pin, and both slices' pins must arrive within 20 ps of each other (``make clock-tree``;
-clean run d missed this at the fast corner, ``signoff/pending``, ``clock_tree``). Another
-top must drive the pin with the same edge, or write the views again with
-``make slice-abstract`` at its own. The setup and hold values already carry the 5% derate
-inside the slice, so a top applies its own derate only to its own cells and wires. They
-are taken from a sharp edge at every data input, and the top's drivers deliver edges of
-0.10 to 0.50 ns there at slow, which flat timing reads up to 207 ps apart from the
-views in clean run d (``signoff/pending``, ``flat_compare``).
+pin, and both slices' pins must arrive within 20 ps of each other. Each data input's setup
+and hold values are stated for an edge of 0.060 ns at slow (0.035 ns typical, 0.025 ns fast), the edge
+of the ``buf_4`` that stands beside that pin. ``make clock-tree`` checks both edges within
+10 and 20 ps of the views'. Another top must drive the pins with the same edges, or write
+the views again with ``make slice-abstract`` at its own (``SLICE_CLOCK_SLEW_*`` and
+``SLICE_INPUT_SLEW_*`` in ``flow/flow.mk``). The setup and hold values already carry the
+5% derate inside the slice, so a top applies its own derate only to its own cells and
+wires.
 
 Spare cells
 -----------

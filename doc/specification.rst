@@ -596,6 +596,14 @@ boundary, so a path across the edge runs from one flop to one flop. ``rst_n``,
 ``test_mode`` and ``scan_en`` are not registered: the slice takes the top's
 synchronized core reset, and ``scan_en`` is timed as a port in shift mode.
 
+The top reads the slice through timing views written at the edges its pins see.
+Each data input is driven by a ``buf_4`` placed beside the pin, just outside the
+slice's keep-out, so that it arrives with that buffer's edge over a short wire
+(about 0.06 ns at slow, 0.035 ns typical, 0.025 ns fast), and the views state each
+input's setup and hold at that edge. The clock pin has its own buffer (Clock
+tree). ``make clock-tree`` checks the driver and edge of every slice input against
+the views'.
+
 Floorplan
 ---------
 
