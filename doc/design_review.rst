@@ -349,8 +349,8 @@ the top).
        and hold raised by what the derate takes inside the slice
        (``scripts/view_derate.tcl``, ``scripts/view_derate.py``), and the
        same extraction for views, ECO and flat timing. The data inputs' own
-       edges (0.10 to 0.50 ns at slow) still move the scalar constraints; the
-       remainder stands in ``signoff/pending``.
+       edges (0.10 to 0.50 ns at slow) still moved the scalar constraints, up
+       to 207 ps in clean run d; row 36 closes that.
      - ``make flat-compare``; ``tests/views/run.sh``; run records Slice
        views against flat timing and Clean run d
    * - 35
@@ -375,4 +375,5 @@ the top).
        views written at that buffer's edge (``SLICE_INPUT_SLEW_*``,
        specification, Levels).
      - ``make flat-compare``; ``make clock-tree`` (each input's driver, and
-       its edge within 20 ps of the views'); run record Slice input buffers
+       its edge within 20 ps of the views'); run records Slice input
+       buffers and Clean run f

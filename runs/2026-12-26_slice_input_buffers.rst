@@ -92,5 +92,12 @@ slices' clock pins apart (slow / fast)     3 / 28 ps            16 / 1 ps
 =========================================  ===================  ===================
 
 Trial ``u`` also carries commit 5a3bf2d's halfway buffers on the slices' clock branches,
-which run ``d`` did not. Its figures are a trial's, from a working tree at six threads; the
-clean run below is the record.
+which run ``d`` did not.
+
+Clean run f
+-----------
+
+Clean run ``f`` at commit af8b426 (run record Clean run f) read the same figures as trial
+``u``: flat comparison 17 ps with 0 of 120 paths over 50 ps, setup +1.103 ns and hold
++0.073 ns at sign-off, the same edges at the slice inputs, and ``make clock-tree`` passing.
+``flat-compare`` passes there, and the pending row ``flat_compare`` is closed.

@@ -10,12 +10,14 @@ read nominal RC; sign-off rows read maximum RC at the slow corner. Hold in a fin
 is the worst over every mode and corner. ``(r)`` marks the clean run of ``make signoff``
 of release 1.0; ``(c)`` the clean run at commit 50aa926; ``(s)`` the working-tree build of
 the macro clock drivers and spare cells (commit 3143bfa for the top, 8b67988 for the slice);
-``(d)`` the clean run of release 1.1 at commit 2fa4e2d, which the README quotes; ``(t)`` the
+``(d)`` the clean run at commit 2fa4e2d; ``(f)`` the clean run of release 1.1 at commit
+af8b426, which the README quotes; ``(t)`` the
 working-tree trial of commit 5a3bf2d on run ``d``'s placement; ``(e)`` the clean run at commit
 60456d8; ``(u)`` the working-tree trial of the slice input buffers (commit af8b426) on run
 ``d``'s synthesis; ``(b)`` the clean run at commit 3bddd94 and ``(w)`` the sign-off of the same
 databases in the working tree, whose rows runs/signoff.csv holds; ``(a)`` the clean run at commit
-22419d7; ``(h)`` the final run of the second closure pass and ``(f)`` that of the first. The trial rows' final figures come
+22419d7; ``(h)`` the final run of the second closure pass and ``(f)`` in rows before run ``d``
+that of the first. The trial rows' final figures come
 from ``signoff run --only electrical,slack,clocks``.
 
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================
@@ -105,4 +107,6 @@ peafowl_chip, halfway buffers (t)  final       +1.241    n/a       +0.046     n/
 search_slice, clean run (e)        final       +0.309    0         +0.069     n/a       0         cells 250,581    2026-12-26_clean_run_e.rst
 peafowl_chip, clean run (e)        final       +1.241    0         +0.046     n/a       0         cells 471,936    2026-12-26_clean_run_e.rst
 peafowl_chip, input buffers (u)    final       +1.103    n/a       +0.073     n/a       n/a       n/a              2026-12-26_slice_input_buffers.rst
+search_slice, clean run (f)        final       +0.309    0         +0.069     n/a       0         cells 250,581    2026-12-26_clean_run_f.rst
+peafowl_chip, clean run (f)        final       +1.103    0         +0.073     n/a       0         cells 472,326    2026-12-26_clean_run_f.rst
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================

@@ -15,45 +15,43 @@ placed twice.
 
 ## Status
 
-**Not signed off.** The design and flow of release 1.1 are commit 2fa4e2d, on which
-the clean run `d` of `make signoff` was made (a fresh clone with an empty `build/`,
-153 min 14 s at eight flow threads; run record Clean run d). It rebuilt both levels to
+**Not signed off.** The design and flow of release 1.1 are commit af8b426, on which
+the clean run `f` of `make signoff` was made (a fresh clone with an empty `build/`,
+165 min 53 s at eight flow threads; run record Clean run f). It rebuilt both levels to
 the sealed, filled GDS, the ECO included, and ran the sign-off command and the own
 checks:
 
 - `search_slice`: **SIGNOFF PASS** (29 checks pass, `record` 19 of 19): setup
   +0.309 ns, hold +0.069 ns.
 - `peafowl_chip`: **SIGNOFF FAIL on `record` only**, with 28 checks passing and
-  electrical open on the two pad rows of `signoff/pending`. The recorded figures
-  came from the working-tree build `s`, whose top was built on an earlier slice view:
-  setup read +1.151 ns against +0.742 ns recorded, and 1,008 excepted endpoints
-  against 976. Commit b689bb3 records run `d`'s figures.
-- Own checks: 19 of 23 steps pass. Besides the sign-off step, three fail:
-  - `flat-compare`: 207 ps, 28 of 120 paths over 50 ps (was 349 ps, 71 of 120), a
-    target missed after four attempts, in `signoff/pending`.
-  - `clock-tree`: the ECO evened out the slices' two routed clock branches (40 ps
-    apart at slow) by resizing the buffer beside `u_slice0`'s pin, which gave that
-    slice a 0.126 ns edge at slow against the 0.069 ns its views are written at, and
-    left the pins 28 ps apart at fast. Commit 5a3bf2d puts a buffer halfway along
-    each branch for the ECO to resize instead; trial `t` on run `d`'s placement
-    passes (7, 6 and 4 ps apart, edges within 4 ps), but no clean run has been made
-    of it yet. In `signoff/pending`.
-  - `scan-sim`: the script took the spare flops for flops missing from the chains.
-    Commit b689bb3 leaves them off and fails on a spare joined to a chain; on run
-    `d`'s netlists it then shifts 8 of 8 chains.
+  electrical open on the two pad rows of `signoff/pending`: setup +1.103 ns, hold
+  +0.073 ns. The record check takes the count of endpoints that the exceptions
+  reach exactly: run `f` read 1,002 against the 1,008 of run `d` in the commit's
+  runs/signoff.csv (run `e` read 1,012). The figures of run `f` are recorded since
+  (runs/signoff.csv); every other figure lay within the check's bounds.
+- Own checks: 21 of 23 steps pass. `flat-compare` (17 ps, 0 of 120 paths over
+  50 ps) and `clock-tree` pass. Besides the sign-off step, `strict-antenna` fails:
+  12 markers, the input gates of one `buf_4` ahead of an SRAM address pin at a
+  cumulative ratio of 200.28 against 200 (`signoff/pending`, `strict_antenna`;
+  clean runs `c`, `d` and `e` read 0).
 
-What run `d` measured for this release's changes (run records Macro clock drivers,
-Slice views against flat timing, Spare cells):
+What run `f` measured for this release's changes (run records Macro clock drivers,
+Slice views against flat timing, Slice input buffers, Spare cells):
 
-- Every macro clock pin is driven by a buffer 45 to 56 um away (was 179 to 639 um),
-  placed in the clock-tree stage by query. SRAM pin slew at slow 0.042 to 0.061 ns
-  (was 0.063 to 0.124 ns). Flat skew over every sink 0.488 ns at slow in every mode
-  (was 0.576 ns), 0.298 ns at fast, insertion 2.723 ns (func) and 2.727 ns (shift).
-- The slice's views are written at the clock buffers' edge, each input's setup and
-  hold carry the 5% derate inside the slice, and flat timing reads the same
-  extraction as sign-off.
+- Every macro clock pin is driven by a buffer 44 to 55 um away (was 179 to 639 um
+  before release 1.1), placed in the clock-tree stage by query. Flat skew over every
+  sink 0.456 ns at slow and 0.267 ns at fast (was 0.576 ns at slow), insertion
+  2.695 ns (func).
+- Both slices' clock pins arrive 16, 5 and 1 ps apart at slow, typical and fast
+  (limit 20), on the views' clock edge within 1 ps; each branch has a `buf_16`
+  halfway, which the ECO may resize, and one beside the pin.
+- Each slice data input is driven by a `buf_4` beside its pin, and the views state
+  its setup and hold at that buffer's edge (0.060 ns at slow) with the 5% derate
+  inside the slice. Flat timing reads the same extraction as sign-off and agrees with
+  it within 17 ps at all 120 boundary paths (was 349 ps at release 1.0's clean
+  run `c`).
 - Spare-cell clusters: 53 at the top and 12 in each slice, every free point of the
-  cores within 222 um (top) and 229 um (slice) of one.
+  cores within 224 um (top) and 229 um (slice) of one.
 
 Every item that stays open stands in `signoff/pending` with its figure and cause:
 
@@ -72,20 +70,20 @@ Every item that stays open stands in `signoff/pending` with its figure and cause
     in: it times every interface through the pads at the board load (76 of 76
     met).
   - No core or SRAM pin is over a limit.
-- `flat_compare`: the slices' data inputs arrive with edges of 0.10 to 0.50 ns
-  at slow, while the views' setup and hold values are single numbers from a
-  sharp edge. The next step is a buffer beside each slice input, as for the
-  clock.
-- `clock_tree`: the slices' clock branches, above.
+- `strict_antenna`: above.
 - `gold_polynomials`: the Gold code pair is this design's own; the standard's
   subclause was not available to compare. The integration notes say what a
   different pair would change and how it would be checked.
 
-Closed in the sixth pass: a buffer beside every macro clock pin (the slices' two
-branches stay open as `clock_tree`), the spare cells, the cell count (the planned size
-is the measured 41,463 logic cells, the requirements' 30,000 an estimate), the
-extraction that flat timing reads, and the derate and clock edge of the slice's
-views.
+Closed in the seventh pass: the slices' clock branches (`clock_tree`: a `buf_16`
+halfway along each branch for the ECO to resize, clean runs `e` and `f`) and the
+slice views against flat timing (`flat_compare`: a buffer beside each slice data
+input and views written at its edge, the fifth attempt, clean run `f`).
+
+Closed in the sixth pass: a buffer beside every macro clock pin, the spare cells,
+the cell count (the planned size is the measured 41,463 logic cells, the
+requirements' 30,000 an estimate), the extraction that flat timing reads, and the
+derate and clock edge of the slice's views.
 
 Closed in the fifth pass (run record Antenna rules of the sealed top, read
 strictly): the kit's antenna deck, with a diode counted only from the layer
@@ -130,53 +128,54 @@ the density rules pass with the slices' own fill.
 
 ## Targets
 
-Each target against its measured figure, with the run that measured it. `d` is the
-clean run of `make signoff` at commit 2fa4e2d (run record Clean run d); `t` is the
-working-tree trial of commit 5a3bf2d on run `d`'s placement, from the clock tree on
-(run record Macro clock drivers). Table of runs: runs/README.rst.
+Each target against its measured figure, with the run that measured it. `f` is the
+clean run of `make signoff` at commit af8b426 (run record Clean run f); `d` the clean
+run at commit 2fa4e2d (run record Clean run d), whose bench, coverage and mutant
+figures run `f` repeats, the RTL being the same. Table of runs: runs/README.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| passes per fragment (bench) | 24 | 24 | d, bench |
-| sample overruns (bench) | 0 | 0 | d, bench |
-| pass turnaround (bench) | 80 cycles | 70 | d, bench |
-| swap to pass 0 (bench) | 80 cycles | 69 | d, bench |
-| bench on RTL and netlists | all pass | 16 of 16 items, gate simulation 22 of 22 | d |
-| RTL coverage, top | 90% lines and branches | 99.17% lines, branches pass | d |
-| RTL coverage, slice | 90% lines and branches | 100% lines, 100% branches | d |
-| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | d |
-| mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | d |
-| top's own cells (flow synthesis) | 24,000 planned | 23,209 (21,377 without buffers and ties) | d, size |
-| slice cells (flow synthesis, area mapping) | 22,000 planned | 10,049 (10,043 without buffers and ties) | d, size |
-| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 41,463 without buffers and ties, spare cells not counted | d, `all_levels_cells` |
-| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53 (24 needed), farthest point 222 um; slice 12 (11), 229 um | d, floorplan checks |
-| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | d |
-| flat starting utilization | 52% | 51.52% (placed, spare cells included: 55.9%, band 47 to 57%) | d, `make flat-utilization`, `make chip-check` |
-| pad order against the pinout | 0 mismatches | 0 of 64 | d, `scripts/check_pad_order.py` on the final database |
-| slice sign-off | SIGNOFF PASS | PASS: setup +0.309 ns, hold +0.069 ns, IR 0.08% | d |
-| top setup, slow corner | 0 ns | +1.151 ns (func) | d |
-| top hold, all modes and corners | 0 ns | +0.054 ns (fast) | d |
-| top static IR drop | 2.0% (3% with the slice) | VDD 0.69%, VSS 0.48% (sum with the slice 0.77% on VDD, 0.56% on VSS) | d, `make ir-sum` |
-| clock insertion, slow | 3.5 ns | 2.723 ns (func), 2.727 ns (shift) | d, `make clock-tree`, flat over every sink |
-| clock skew, every sink | 0.6 ns | 0.488 ns (func, shift and capture, slow), 0.298 ns (fast) | d, `make clock-tree` |
-| macro clock drivers | a buffer beside every macro clock pin | 45 to 56 um from the pin | d, `make macro-clock-drivers` |
-| slice clock pins | within 20 ps at slow and fast, at the views' edge | 3 ps (slow), 28 ps (fast), `u_slice0` edge 0.126 ns against 0.069 ns (open); 7 and 4 ps, edges within 4 ps | d; t |
-| clock pin slew, typical | 150 ps | 55.5 ps (clocks 21 of 21) | d, clocks |
-| port skew at the core_clk ports | 0.5 ns in func (1.2 ns in shift and capture, 40 ns period) | 0.164 ns, the largest over the modes; clocks 21 of 21 | d, clocks |
-| core pins' transition | Liberty's and 1.0 ns | no core pin over | d, electrical |
-| core and SRAM pins' capacitance | Liberty's | no pin over | d, electrical |
-| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | d, electrical |
-| router DRC, antennas | 0 | 0 router violations, 0 antenna nets | d |
-| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 0 | d, `make strict-antenna` |
-| DRC of the sealed GDS (density included) | 0 | 0 | d |
-| LVS of the sealed GDS | clean | 26 of 26 items pass | d |
-| scan chains through the final netlists | 8 | 8 of 8 shift (the script of commit b689bb3 on run `d`'s netlists; the step in run `d` failed on the spare flops) | d |
-| IRQ and detect hold | 16 cycles | 16 cycles shortest | d, `make irq-hold` |
-| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | d, `make reset-x` |
-| I/O budgets, slow and fast | all met | 76 of 76 met; pad figures at 10 pF | d, `make io-budget` |
-| strap electromigration | DC limits of the technology LEF | 586,878 segments, none over | d, `make strap-em` |
-| flat timing against sign-off at the slice boundary | a few tens of ps | up to 207 ps, 28 of 120 paths over 50 ps (open) | d, `make flat-compare` |
-| top sign-off | SIGNOFF PASS | FAIL on `record` (figures renewed since), electrical open; 28 checks pass | d |
+| passes per fragment (bench) | 24 | 24 | f, bench |
+| sample overruns (bench) | 0 | 0 | f, bench |
+| pass turnaround (bench) | 80 cycles | 70 | f, bench |
+| swap to pass 0 (bench) | 80 cycles | 69 | f, bench |
+| bench on RTL and netlists | all pass | 16 of 16 items, gate simulation 22 of 22 | f |
+| RTL coverage, top | 90% lines and branches | 99.17% lines, 96.62% branches | f |
+| RTL coverage, slice | 90% lines and branches | 100% lines, 100% branches | f |
+| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | f |
+| mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | f |
+| top's own cells (flow synthesis) | 24,000 planned | 23,209 (21,377 without buffers and ties) | f, size |
+| slice cells (flow synthesis, area mapping) | 22,000 planned | 10,049 (10,043 without buffers and ties) | f, size |
+| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 41,463 without buffers and ties, spare cells not counted | f, `all_levels_cells` |
+| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53 (24 needed), farthest point 224 um; slice 12 (11), 229 um | f, floorplan checks |
+| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | f |
+| flat starting utilization | 52% | 51.52% (placed, spare cells and input buffers included: 56.0%, band 47 to 57%) | f, `make flat-utilization`, `make chip-check` |
+| pad order against the pinout | 0 mismatches | 0 of 64 | f, `scripts/check_pad_order.py` on the final database |
+| slice sign-off | SIGNOFF PASS | PASS: setup +0.309 ns, hold +0.069 ns, IR 0.08% | f |
+| top setup, slow corner | 0 ns | +1.103 ns (func) | f |
+| top hold, all modes and corners | 0 ns | +0.073 ns | f |
+| top static IR drop | 2.0% (3% with the slice) | VDD 0.69%, VSS 0.48% (sum with the slice 0.77% on VDD, 0.56% on VSS) | f, `make ir-sum` |
+| clock insertion, slow | 3.5 ns | 2.695 ns (func), 2.699 ns (shift) | f, `make clock-tree`, flat over every sink |
+| clock skew, every sink | 0.6 ns | 0.456 ns (func, shift and capture, slow), 0.267 ns (fast) | f, `make clock-tree` |
+| macro clock drivers | a buffer beside every macro clock pin | 44 to 55 um from the pin | f, `make macro-clock-drivers` |
+| slice clock pins | within 20 ps at slow and fast, at the views' edge | 16 ps (slow), 1 ps (fast), edges within 1 ps of the views' | f, `make clock-tree` |
+| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 66 of 66; 0.045 to 0.077 ns at slow against 0.060 ns | f, `make clock-tree` |
+| clock pin slew, typical | 150 ps | 67.3 ps (clocks 21 of 21) | f, clocks |
+| port skew at the core_clk ports | 0.5 ns in func (1.2 ns in shift and capture, 40 ns period) | 0.164 ns, the largest over the modes; clocks 21 of 21 | f, clocks |
+| core pins' transition | Liberty's and 1.0 ns | no core pin over | f, electrical |
+| core and SRAM pins' capacitance | Liberty's | no pin over | f, electrical |
+| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | f, electrical |
+| router DRC, antennas | 0 | 0 router violations, 0 antenna nets | f |
+| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 12 markers at 200.28 against 200, one `buf_4`'s input (open) | f, `make strict-antenna` |
+| DRC of the sealed GDS (density included) | 0 | 0 | f |
+| LVS of the sealed GDS | clean | 26 of 26 items pass | f |
+| scan chains through the final netlists | 8 | 8 of 8 shift, spare flops left off | f, `make scan-sim` |
+| IRQ and detect hold | 16 cycles | 16 cycles shortest | f, `make irq-hold` |
+| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | f, `make reset-x` |
+| I/O budgets, slow and fast | all met | 76 of 76 met; pad figures at 10 pF | f, `make io-budget` |
+| strap electromigration | DC limits of the technology LEF | 587,204 segments, none over | f, `make strap-em` |
+| flat timing against sign-off at the slice boundary | a few tens of ps | up to 17 ps, 0 of 120 paths over 50 ps | f, `make flat-compare` |
+| top sign-off | SIGNOFF PASS | FAIL on `record` (excepted endpoints 1,002 against 1,008; recorded since), electrical open; 28 checks pass | f |
 
 Every timing figure through an output pad is taken at the 10 pF board load,
 which lies outside the pad Liberty's max_capacitance (2.10 pF for `Out16mA`,
@@ -221,8 +220,8 @@ names are `spareN_KIND`. One cluster stands at the free point nearest the centre
 every 225 um square of the core: in the channels between the SRAM rows and beside the
 control logic in the north and south channels, in the 20 um channel below the symbol
 store, in the strips and the gap beside the slices, and over the slice's rows around
-its store. No point of either core outside the keep-outs is more than 222 um (top) or
-229 um (slice) from one (run `d`). They are not planned cells: sign-off's cell count
+its store. No point of either core outside the keep-outs is more than 224 um (top) or
+229 um (slice) from one (run `f`). They are not planned cells: sign-off's cell count
 over all levels leaves them out.
 
 ## RTL freeze
@@ -253,9 +252,10 @@ run c). It is **not signed off**.
 
 ### Release 1.1
 
-Release 1.1 is commit 2fa4e2d, on which the clean run `d` of `make signoff` was made
-(153 min 14 s; run record Clean run d). It is **not signed off**, and
-`signoff run --release` was not run, since the top does not pass.
+Release 1.1 is commit af8b426, on which the clean run `f` of `make signoff` was made
+(165 min 53 s; run record Clean run f). It is **not signed off**: the top's sign-off
+fails on `record` (one figure, since recorded) and is open on the two pad rows, the
+stricter antenna check finds 12 markers, and `signoff run --release` was not run.
 
 What changed since 1.0 (29c1207), and why:
 
@@ -264,51 +264,57 @@ What changed since 1.0 (29c1207), and why:
   reading of the kit's deck (run record Antenna rules of the sealed top, read
   strictly).
 - Every macro clock pin is driven by a buffer beside it, built in the clock-tree
-  stage, so that both slices see one clock edge and one view serves both; the ECO
-  only resizes these drivers (run record Macro clock drivers).
-- The slice's views are written at that edge and carry the 5% derate at their
-  setup and hold values, and flat timing reads the same extraction as sign-off,
-  so that the top's sign-off sees the slice as flat timing does (run record Slice
-  views against flat timing).
+  stage. Both slices hang on one line that ends midway between them, with a `buf_16`
+  halfway along each branch and one beside each pin, so that both see one clock edge
+  and one view serves both; the ECO may only resize these drivers, and keeps the
+  buffers beside the slices' pins at their size (run records Macro clock drivers and
+  Clean run e).
+- Each slice data input gets a `buf_4` beside its pin. The slice's views are written
+  at the edges of these buffers and of the clock buffers, and carry the 5% derate at
+  their setup and hold values; flat timing reads the same extraction as sign-off. The
+  top's sign-off then sees the slice as flat timing does (run records Slice views
+  against flat timing and Slice input buffers).
 - Spare-cell clusters at both levels, for changes in the metal layers alone (run
   record Spare cells).
 - The planned size of the chip is the measured 41,463 logic cells over all levels;
   the requirements' 30,000 is an estimate.
 
-Hand-off: in run `d`'s clone, with a clean tree, `make handoff` built 26 files from
-commit 2fa4e2d in `build/handoff`: the sealed and filled chip GDS, the slice's filled
+Hand-off: in run `f`'s clone, with a clean tree, `make handoff` built 26 files from
+commit af8b426 in `build/handoff`: the sealed and filled chip GDS, the slice's filled
 GDS, both levels' LEF, the slice's Liberty at slow, typical and fast (each written in
-a session of its own from sign-off's RC corner, at the clock buffers' edge and with
-the derate), the netlists with and without supply pins, SPEF of both levels at three
-RC corners, the SDC of every mode, the pad order (checked, 0 mismatches), the I/O
-budget sheet and the timing summary, with a MANIFEST of sources and checksums
+a session of its own from sign-off's RC corner, at the clock and input buffers' edges
+and with the derate), the netlists with and without supply pins, SPEF of both levels
+at three RC corners, the SDC of every mode, the pad order (checked, 0 mismatches),
+the I/O budget sheet and the timing summary, with a MANIFEST of sources and checksums
 (doc/integration.rst, Hand-off files). The I/O budget sheet
-(runs/2026-12-25_io_budget.rst), the timing summary
-(runs/2026-12-25_timing_summary.rst) and both layout pictures
-(runs/images/peafowl_chip_final.png, search_slice_final.png) are taken from run `d`
+(runs/2026-12-26_io_budget.rst), the timing summary
+(runs/2026-12-26_timing_summary.rst) and both layout pictures
+(runs/images/peafowl_chip_final.png, search_slice_final.png) are taken from run `f`
 by their committed scripts.
 
 Closed in 1.1: function, bench, coverage and mutants at both levels; the slice's
 sign-off; at the top, timing in every mode and corner, clocks, IR drop, the grid, DRC
 and LVS of the sealed GDS, equivalence, crossings, antennas (the stricter deck
-included) and routing; the macro clock drivers, the spare cells and the cell count.
+included, 12 markers aside), routing; the macro clock drivers and the slices' clock
+branches, the slice views against flat timing, the spare cells and the cell count.
 
 Open in 1.1:
 
-- the top's `record` (run `d` against figures recorded from a working-tree build;
-  renewed from run `d` in commit b689bb3);
-- the top's electrical item at the pads: the 13 `InOut16mA` pad pins at 10.29 pF,
-  past the kit's tables at 10 pF, and the bond pad cells' slew at the board load
-  (2.89 ns at slow), a `tool:` row with the I/O budget sheet standing in;
-- `flat_compare`: 207 ps, 28 of 120 paths over 50 ps, missed after four attempts,
-  limited by the data inputs' edges at the slices;
-- `clock_tree`: the slices' clock pins 28 ps apart at fast and `u_slice0`'s edge off
-  its views' in run `d`, with the fix of commit 5a3bf2d shown only by trial `t`;
+- the top's `record` in run `f`: 1,002 excepted endpoints against the 1,008 recorded
+  from run `d`, a figure that the check takes exactly; run `f`'s figures are recorded
+  in a later commit, and no clean run has been made with them;
+- `strict_antenna`: 12 markers at a cumulative ratio of 200.28 against 200, on the
+  input gates of one `buf_4` ahead of an SRAM address pin, which the flow's
+  `check_antennas` passes;
+- the top's electrical item at the pads, `peafowl_chip:electrical:capacitance/*`:
+  the 13 `InOut16mA` pad pins at 10.29 pF, past the kit's tables at 10 pF (the
+  requirements' 10 pF board load plus the bond pad and its wire);
+- `peafowl_chip:electrical:slew/*`: the bond pad cells' slew at the board load
+  (2.89 ns at slow against 1.0 ns), a `tool:` row, since the command refuses the bond
+  pad pin under `[[timing.macro_pin]]`; the I/O budget sheet stands in;
 - `gold_polynomials`: the standard's subclause is not available.
 
-Commits after 2fa4e2d: 5a3bf2d changes the slices' clock branches (above), b689bb3
-the scan shift script and the recorded figures; later ones change records and
-documents only. A clean run of `make signoff` at the newest commit is the next step.
+Commits after af8b426 change records, documents, `signoff/pending` and runs/signoff.csv only.
 
 ## Layout of the repository
 
@@ -354,9 +360,11 @@ rebuilds both levels from the sources to the sealed, filled GDS (the slice, its
 views and fill, the top and its ECO), runs the sign-off command on both levels
 and then the project's own checks, and closes with one line per step. On the
 machine of the clean runs (15 cores, 48 GiB), at the flow's eight threads, it
-took 128 to 153 minutes (clean runs `r` at commit 29c1207: 134 min, `b` at
+took 128 to 169 minutes (clean runs `r` at commit 29c1207: 134 min, `b` at
 3bddd94: 128 min 31 s, `c` at 50aa926: 152 min 16 s, `d` at 2fa4e2d: 153 min 14 s,
-with CI running beside it for 18 minutes). From a clean checkout
+with CI running beside it for 18 minutes, `e` at 60456d8: 168 min 38 s, with a
+six-thread trial beside it for two hours, `f` at af8b426: 165 min 53 s, with CI and a
+four-thread partial sign-off beside it for 18 and 5 minutes). From a clean checkout
 of commit 78af951 on another 15-core machine it took 274 minutes, most of the
 difference in the top's DRC and sign-off (8,163 s) and the ECO (2,705 s).
 `make handoff` then collects the hand-off views
