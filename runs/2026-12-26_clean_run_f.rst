@@ -81,9 +81,13 @@ repair that drives ``u_map2``'s ``A_ADDR[9]``; its input net comes from ``wire12
 TopMetal1 and TopMetal2. The flow's ``check_antennas`` passes the net, and the ECO adds
 diodes for the deck's stricter reading only at SRAM inputs (run record Antenna rules of
 the sealed top, read strictly), on the finding that the deck reads standard cells at or
-under the flow's own ratio; this net is the first seen above it. It stands in
-``signoff/pending`` as ``strict_antenna``. A repair with a ratio margin on standard-cell
-nets ahead of the final route is the next step; it has not been tried.
+under the flow's own ratio; this net is the first seen above it. On run ``f``'s final
+database, ``check_antennas -verbose -net net12523`` reads that pin's cumulative ratio on
+Metal4 as 199.69 against 200 (partial 197.51), so the flow's check and the deck differ by
+0.3% here and the net passes the one and fails the other. It stands in
+``signoff/pending`` as ``strict_antenna``. A repair with a ratio margin of a few percent on
+every net (``repair_antennas -ratio_margin``) ahead of the ECO's final route is the next
+step; it has not been tried.
 
 ===================  ==========================================================  ======
 check                figure                                                      result
