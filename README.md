@@ -294,8 +294,8 @@ by their committed scripts.
 
 Closed in 1.1: function, bench, coverage and mutants at both levels; the slice's
 sign-off; at the top, timing in every mode and corner, clocks, IR drop, the grid, DRC
-and LVS of the sealed GDS, equivalence, crossings, antennas (the stricter deck
-included, 12 markers aside), routing; the macro clock drivers and the slices' clock
+and LVS of the sealed GDS, equivalence, crossings, antennas as sign-off reads them
+(the stricter deck is open, below), routing; the macro clock drivers and the slices' clock
 branches, the slice views against flat timing, the spare cells and the cell count.
 
 Open in 1.1:
