@@ -377,3 +377,15 @@ the top).
      - ``make flat-compare``; ``make clock-tree`` (each input's driver, and
        its edge within 20 ps of the views'); run records Slice input
        buffers and Clean run f
+   * - 37
+     - The stricter antenna deck read 200.28 against 200 at the input of a
+       placement-repair ``buf_4`` ahead of an SRAM address pin, where
+       ``check_antennas`` read 199.69 and passed the net: for standard cells
+       the deck can read a little over the flow's own check, and row 31's
+       diodes covered only SRAM inputs.
+     - low
+     - The ECO puts an ``sg13g2_antennanp`` beside every other input pin
+       whose cumulative ratio reaches 190 (5% under the limit) on a layer
+       that no diffusion joins yet, at the same step as the SRAM diodes.
+     - ``make strict-antenna`` (0 markers in trial v); run record Antenna
+       margin at standard-cell inputs

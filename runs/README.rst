@@ -14,11 +14,11 @@ the macro clock drivers and spare cells (commit 3143bfa for the top, 8b67988 for
 af8b426, which the README quotes; ``(t)`` the
 working-tree trial of commit 5a3bf2d on run ``d``'s placement; ``(e)`` the clean run at commit
 60456d8; ``(u)`` the working-tree trial of the slice input buffers (commit af8b426) on run
-``d``'s synthesis; ``(b)`` the clean run at commit 3bddd94 and ``(w)`` the sign-off of the same
+``d``'s synthesis; ``(v)`` the trial of the ECO's antenna margin on run ``f``'s routed top; ``(b)`` the clean run at commit 3bddd94 and ``(w)`` the sign-off of the same
 databases in the working tree, whose rows runs/signoff.csv holds; ``(a)`` the clean run at commit
 22419d7; ``(h)`` the final run of the second closure pass and ``(f)`` in rows before run ``d``
 that of the first. The trial rows' final figures come
-from ``signoff run --only electrical,slack,clocks``.
+from ``signoff run --only electrical,slack,clocks`` (trial ``v``: ``--only slack,exceptions,placement,routing,power,size``).
 
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================
 run                                stage       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -109,4 +109,5 @@ peafowl_chip, clean run (e)        final       +1.241    0         +0.046     n/
 peafowl_chip, input buffers (u)    final       +1.103    n/a       +0.073     n/a       n/a       n/a              2026-12-26_slice_input_buffers.rst
 search_slice, clean run (f)        final       +0.309    0         +0.069     n/a       0         cells 250,581    2026-12-26_clean_run_f.rst
 peafowl_chip, clean run (f)        final       +1.103    0         +0.073     n/a       0         cells 472,326    2026-12-26_clean_run_f.rst
+peafowl_chip, antenna margin (v)   final       +1.098    n/a       +0.073     n/a       n/a       cells 472,343    2026-12-26_antenna_margin.rst
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================

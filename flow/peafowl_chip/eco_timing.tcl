@@ -174,7 +174,7 @@ dict for {name net} $touched {
 global_route -end_incremental
 detailed_route {*}$route_args
 
-# antenna diodes at the SRAM inputs
+# antenna diodes at the SRAM inputs and at pins near the limit
 # The kit's deck read with a diode counted only from the layer that joins it
 # (scripts/strict_antenna.py) found six SRAM inputs of u_map2 at cumulative ratios of 200.2
 # to 221.9 on Metal3 and Metal4, against 200: their drivers join them only from Metal4 or
@@ -184,10 +184,15 @@ detailed_route {*}$route_args
 # found none of them. With the check's ratios up to 63 points under the deck's, every SRAM
 # input whose cumulative ratio reaches 100 on a metal layer below its driver (where the check
 # still holds it to 200) gets an sg13g2_antennanp beside its pin, as the slices' inputs do.
-# The deck reads standard cells' ratios at or under check_antennas' own.
+# The deck reads standard cells' ratios close to check_antennas' own, but not always under
+# them: in clean run f it read 200.28 on Metal4 at the input of the buf_4 place8285, where
+# check_antennas read 199.69 and passed the net. Every other pin whose cumulative ratio
+# reaches 190 (5% under the 200 that the check still holds it to, sixteen times that
+# difference) gets a diode beside it too: seven pins of run f's final top. repair_antennas
+# -ratio_margin found none of them on that routed database, even at a margin of 50.
 set ratio_report $::env(REPORTS_DIR)/5_eco_antenna_ratios.txt
 check_antennas -verbose -report_file $ratio_report
-set sram_pins {}
+set diode_pins {}
 set handle [open $ratio_report]
 set pin ""
 set cumulative ""
@@ -197,13 +202,14 @@ while {[gets $handle line] >= 0} {
     set pin ""
     incr nets_read
   } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> inst_name pin_name master]} {
-    set pin [expr {[string match RM_* $master] ? [list $inst_name $pin_name] : ""}]
+    set pin [list $inst_name $pin_name]
+    set floor [expr {[string match RM_* $master] ? 100.0 : 190.0}]
   } elseif {$pin ne "" && [regexp {^\s+Cumulative area ratio:\s+([0-9.]+)} $line -> cumulative]} {
   } elseif {$pin ne "" && [regexp {^\s+Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
     if {$cumulative eq ""} { error "no cumulative ratio before '$line' in $ratio_report" }
-    if {$required == 200.0 && $cumulative >= 100.0 &&
-        (![dict exists $sram_pins $pin] || $cumulative > [dict get $sram_pins $pin])} {
-      dict set sram_pins $pin $cumulative
+    if {$required == 200.0 && $cumulative >= $floor &&
+        (![dict exists $diode_pins $pin] || $cumulative > [dict get $diode_pins $pin])} {
+      dict set diode_pins $pin $cumulative
     }
     set cumulative ""
   }
@@ -218,19 +224,28 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set count 0
-dict for {pin ratio} $sram_pins {
+set sram_count 0
+set margin_count 0
+dict for {pin ratio} $diode_pins {
   lassign $pin inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set target [$block findInst $inst_name]
+  if {$target eq "NULL"} { error "no instance $inst_name, read from $ratio_report" }
+  set iterm [$target findITerm $pin_name]
   set box [$iterm getBBox]
-  set inst [odb::dbInst_create $block $diode eco_sram_diode_$count]
+  if {[string match RM_* [[$target getMaster] getName]]} {
+    set inst [odb::dbInst_create $block $diode eco_sram_diode_$sram_count]
+    incr sram_count
+  } else {
+    set inst [odb::dbInst_create $block $diode eco_margin_diode_$margin_count]
+    incr margin_count
+  }
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect [$iterm getNet]
   puts "antenna diode at $inst_name/$pin_name (cumulative ratio $ratio)"
-  incr count
 }
-puts "antenna diodes at the SRAM inputs: $count"
+puts "antenna diodes at the SRAM inputs: $sram_count"
+puts "antenna diodes at other pins within 5% of the limit: $margin_count"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -35,6 +35,11 @@ checks:
   cumulative ratio of 200.28 against 200 (`signoff/pending`, `strict_antenna`;
   clean runs `c`, `d` and `e` read 0).
 
+Since af8b426 the ECO also puts a diode beside every standard-cell input within 5% of
+the antenna limit (run record Antenna margin at standard-cell inputs). Trial `v`, that
+ECO on run `f`'s routed top, reads 0 markers in the stricter deck, and
+runs/signoff.csv holds its figures; no clean run has been made of it yet.
+
 What run `f` measured for this release's changes (run records Macro clock drivers,
 Slice views against flat timing, Slice input buffers, Spare cells):
 
@@ -314,7 +319,8 @@ Open in 1.1:
   pad pin under `[[timing.macro_pin]]`; the I/O budget sheet stands in;
 - `gold_polynomials`: the standard's subclause is not available.
 
-Commits after af8b426 change records, documents, `signoff/pending` and runs/signoff.csv only.
+Commits after af8b426 change records, documents, `signoff/pending` and runs/signoff.csv,
+and the ECO's antenna step (above).
 
 ## Layout of the repository
 
