@@ -387,5 +387,5 @@ the top).
      - The ECO puts an ``sg13g2_antennanp`` beside every other input pin
        whose cumulative ratio reaches 190 (5% under the limit) on a layer
        that no diffusion joins yet, at the same step as the SRAM diodes.
-     - ``make strict-antenna`` (0 markers in trial v); run record Antenna
-       margin at standard-cell inputs
+     - ``make strict-antenna`` (0 markers in trial v and clean run g); run
+       records Antenna margin at standard-cell inputs and Clean run g

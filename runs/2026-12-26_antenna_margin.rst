@@ -89,3 +89,11 @@ runs/signoff.csv holds trial ``v``'s figures of the top (the rows that the ``--r
 run above wrote): the ECO is the last stage that the change reaches, and runs repeat
 exactly at a fixed thread count (run ``f`` equalled trial ``u``), so a clean run of this
 commit should give them again.
+
+After
+-----
+
+Clean run ``g`` of ``make signoff`` at commit 06195bc (record Clean run g) rebuilt the
+ECO's final database byte for byte as trial ``v``'s. ``make strict-antenna`` on its sealed
+GDS: **PASS, 0 markers** (2,135 s at four threads); sign-off's ``antenna`` and ``record``
+pass, and the top is OPEN on the two pad rows alone.

@@ -4,7 +4,7 @@ I/O budget
 Flat timing through the pad cells, from scripts/io_budget.py.
 
 | DATABASE search_slice build/flow/search_slice/results/ihp-sg13g2/search_slice/base/6_final.odb sha256 ec40664adf0d387af97db3394f7735f18ff9e832385902f4a1d8f830455ff18f
-| DATABASE peafowl_chip build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco/6_final.odb sha256 4c551385ad1ab5170a71a40a500e50b8acef0245cc923650ae95c43215f6d7cd
+| DATABASE peafowl_chip build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco/6_final.odb sha256 4a50d1e8202966f0696eb2eb3f25d72ecadc5a5d975d2e35f76050e8e53db5f2
 | CLOCKS propagated
 | CONSTRAINTS constraints
 | PARASITICS peafowl_chip extracted from build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco/6_final.odb as at sign-off, *C_UNIT 0.88 PF
@@ -42,81 +42,81 @@ smp_clk spi_sclk  shift, capture        in         not used in test mode, the cl
 ===========  =======  ======  =====  =========  =========  =====  ===========================================================================
 interface    mode     corner  check  path ns    margin ns  state  worst path
 ===========  =======  ======  =====  =========  =========  =====  ===========================================================================
-sample_bus   func     slow    setup  2.167      138.256    met    smp_i[6] to u_core.u_ingest.capture_sample[6]$_DFF_PN0_/D
+sample_bus   func     slow    setup  2.164      138.259    met    smp_i[6] to u_core.u_ingest.capture_sample[6]$_DFF_PN0_/D
 sample_bus   func     slow    hold   0.201      1.262      met    smp_q[3] to u_core.u_ingest.capture_sample[11]$_DFF_PN0_/D
 spi_in       func     slow    setup  3.925      26.371     met    spi_mosi to u_core.u_spi_slave.is_write$_DFFE_PN0P_/D
 spi_in       func     slow    hold   2.044      1.192      met    spi_mosi to u_core.u_spi_slave.shift[0]$_DFF_PN0_/D
 spi_cs_n     func     slow    setup  1.179      8.417      met    spi_cs_n to u_core.u_spi_slave.u_cs_sync.meta$_DFF_PN0_/D
 spi_cs_n     func     slow    hold   1.588      0.781      met    spi_cs_n to u_core.u_spi_slave.shift[9]$_DFF_PN0_/RESET_B
-spi_miso     func     slow    setup  4.693 (a)  18.339     met    u_core.u_spi_slave.spi_miso$_DFF_PN0_/Q to spi_miso
-spi_miso     func     slow    hold   3.886 (a)  5.316      met    u_core.u_spi_slave.spi_miso$_DFF_PN0_/Q to spi_miso
-irq_pkt_det  func     slow    setup  4.961 (a)  3.502      met    u_core.u_irq_ctrl.irq$_DFF_PN0_/Q to irq
-irq_pkt_det  func     slow    hold   4.111 (a)  6.931      met    u_core.u_irq_ctrl.pkt_det$_DFF_PN0_/Q to pkt_det
-gpio_out     func     slow    setup  6.557 (a)  9.673      met    u_core.u_reg_file.gpio_oe[3]$_DFFE_PN0P_/Q to gpio[3]
-gpio_out     func     slow    hold   2.717 (a)  5.469      met    u_core.u_reg_file.gpio_oe[1]$_DFFE_PN0P_/Q to gpio[1]
+spi_miso     func     slow    setup  4.695 (a)  18.336     met    u_core.u_spi_slave.spi_miso$_DFF_PN0_/Q to spi_miso
+spi_miso     func     slow    hold   3.887 (a)  5.317      met    u_core.u_spi_slave.spi_miso$_DFF_PN0_/Q to spi_miso
+irq_pkt_det  func     slow    setup  4.961 (a)  3.505      met    u_core.u_irq_ctrl.irq$_DFF_PN0_/Q to irq
+irq_pkt_det  func     slow    hold   4.112 (a)  6.930      met    u_core.u_irq_ctrl.pkt_det$_DFF_PN0_/Q to pkt_det
+gpio_out     func     slow    setup  6.388 (a)  9.857      met    u_core.u_reg_file.gpio_oe[3]$_DFFE_PN0P_/Q to gpio[3]
+gpio_out     func     slow    hold   2.721 (a)  5.471      met    u_core.u_reg_file.gpio_oe[1]$_DFFE_PN0P_/Q to gpio[1]
 gpio_in      func     slow    setup  1.858      7.742      met    gpio[4] to u_core.u_reg_file.g_gpio_sync[4].u_sync.meta$_DFF_PN0_/D
-reset        func     slow    setup  2.256      7.441      met    rst_n to u_core.u_clock_reset.u_smp_sync.meta$_DFF_PN0_/RESET_B
-sample_bus   func     fast    setup  1.202      138.803    met    smp_i[6] to u_core.u_ingest.capture_sample[6]$_DFF_PN0_/D
+reset        func     slow    setup  2.259      7.439      met    rst_n to u_core.u_clock_reset.u_smp_sync.meta$_DFF_PN0_/RESET_B
+sample_bus   func     fast    setup  1.200      138.805    met    smp_i[6] to u_core.u_ingest.capture_sample[6]$_DFF_PN0_/D
 sample_bus   func     fast    hold   0.080      1.654      met    smp_q[3] to u_core.u_ingest.capture_sample[11]$_DFF_PN0_/D
 spi_in       func     fast    setup  1.816      28.136     met    spi_mosi to u_core.u_spi_slave.is_write$_DFFE_PN0P_/D
 spi_in       func     fast    hold   0.799      0.419      met    spi_mosi to u_core.u_spi_slave.shift[0]$_DFF_PN0_/D
 spi_cs_n     func     fast    setup  0.784      9.069      met    spi_cs_n to u_core.u_spi_slave.u_cs_sync.meta$_DFF_PN0_/D
 spi_cs_n     func     fast    hold   0.917      0.534      met    spi_cs_n to u_core.u_spi_slave.shift[9]$_DFF_PN0_/RESET_B
-spi_miso     func     fast    setup  2.001 (a)  22.027     met    u_core.u_spi_slave.spi_miso$_DFF_PN0_/Q to spi_miso
+spi_miso     func     fast    setup  2.002 (a)  22.025     met    u_core.u_spi_slave.spi_miso$_DFF_PN0_/Q to spi_miso
 spi_miso     func     fast    hold   1.452 (a)  1.998      met    u_core.u_spi_slave.spi_miso$_DFF_PN0_/Q to spi_miso
-irq_pkt_det  func     fast    setup  2.097 (a)  8.214      met    u_core.u_irq_ctrl.irq$_DFF_PN0_/Q to irq
-irq_pkt_det  func     fast    hold   1.527 (a)  2.708      met    u_core.u_irq_ctrl.pkt_det$_DFF_PN0_/Q to pkt_det
-gpio_out     func     fast    setup  2.776 (a)  15.479     met    u_core.u_reg_file.gpio_oe[3]$_DFFE_PN0P_/Q to gpio[3]
-gpio_out     func     fast    hold   1.084 (a)  2.244      met    u_core.u_reg_file.gpio_oe[1]$_DFFE_PN0P_/Q to gpio[1]
+irq_pkt_det  func     fast    setup  2.097 (a)  8.215      met    u_core.u_irq_ctrl.irq$_DFF_PN0_/Q to irq
+irq_pkt_det  func     fast    hold   1.528 (a)  2.707      met    u_core.u_irq_ctrl.pkt_det$_DFF_PN0_/Q to pkt_det
+gpio_out     func     fast    setup  2.705 (a)  15.555     met    u_core.u_reg_file.gpio_oe[3]$_DFFE_PN0P_/Q to gpio[3]
+gpio_out     func     fast    hold   1.088 (a)  2.246      met    u_core.u_reg_file.gpio_oe[1]$_DFFE_PN0P_/Q to gpio[1]
 gpio_in      func     fast    setup  1.027      8.829      met    gpio[4] to u_core.u_reg_file.g_gpio_sync[4].u_sync.meta$_DFF_PN0_/D
-reset        func     fast    setup  1.227      8.773      met    rst_n to _27473_/B
-scan_in      shift    slow    setup  2.393      29.504     met    smp_i[6] to u_core.u_ingest.capture_sample[6]$_DFF_PN0_/D
-scan_in      shift    slow    hold   0.258      0.738      met    smp_i[2] to u_core.u_ingest.capture_valid$_DFF_PN0_/SCD
-scan_enable  shift    slow    setup  8.517      23.281     met    gpio[4] to u_core.u_slice0/u_combiner.lane_x[6]$_DFFE_PN0P_/SCE
-scan_enable  shift    slow    hold   0.824      1.386      met    gpio[4] to u_core.u_reg_file.g_gpio_sync[4].u_sync.meta$_DFF_PN0_/D
-tester_in    shift    slow    setup  4.151      27.698     met    spi_mosi to u_core.u_spi_slave.is_write$_DFFE_PN0P_/D
-tester_in    shift    slow    hold   0.120      0.556      met    gpio[0] to u_core.u_reg_file.g_gpio_sync[0].u_sync.meta$_DFF_PN0_/D
-test_reset   shift    slow    setup  8.195      23.588     met    rst_n to u_core.u_despreader.u_aligner.multiplicand[35]$_DFFE_PN0P_/RESET_B
-test_reset   shift    slow    hold   1.252      1.748      met    rst_n to u_core.u_clock_reset.u_core_sync.meta$_DFF_PN0_/RESET_B
-scan_out     shift    slow    setup  6.432 (a)  20.101     met    u_core.u_slice1/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[7]
-scan_out     shift    slow    hold   4.783 (a)  7.614      met    u_core.u_slice0/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[3]
-tester_out   shift    slow    setup  4.961 (a)  21.498     met    u_core.u_irq_ctrl.irq$_DFF_PN0_/Q to irq
-tester_out   shift    slow    hold   3.886 (a)  6.869      met    u_core.u_spi_slave.spi_miso$_DFF_PN0_/Q to spi_miso
-scan_in      shift    fast    setup  1.425      29.267     met    smp_i[6] to u_core.u_ingest.capture_sample[6]$_DFF_PN0_/D
-scan_in      shift    fast    hold   0.105      1.937      met    smp_i[2] to u_core.u_ingest.capture_valid$_DFF_PN0_/SCD
-scan_enable  shift    fast    setup  3.534      27.163     met    gpio[4] to u_core.u_slice0/u_combiner.lane_v[4]$_DFFE_PN0P_/SCE
-scan_enable  shift    fast    hold   0.305      2.179      met    gpio[4] to u_core.u_reg_file.g_gpio_sync[4].u_sync.meta$_DFF_PN0_/D
-tester_in    shift    fast    setup  2.039      28.607     met    spi_mosi to u_core.u_spi_slave.is_write$_DFFE_PN0P_/D
-tester_in    shift    fast    hold   0.080      1.897      met    smp_q[3] to u_core.u_ingest.capture_sample[11]$_DFF_PN0_/D
-test_reset   shift    fast    setup  3.110      27.542     met    rst_n to u_core.u_despreader.u_aligner.zi[30]$_DFFE_PN0P_/RESET_B
-test_reset   shift    fast    hold   0.499      2.361      met    rst_n to u_core.u_clock_reset.u_core_sync.meta$_DFF_PN0_/RESET_B
-scan_out     shift    fast    setup  2.628 (a)  25.637     met    u_core.u_slice1/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[7]
-scan_out     shift    fast    hold   1.779 (a)  3.026      met    u_core.u_slice0/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[3]
-tester_out   shift    fast    setup  2.097 (a)  26.211     met    u_core.u_irq_ctrl.irq$_DFF_PN0_/Q to irq
+reset        func     fast    setup  1.228      8.772      met    rst_n to _27473_/B
+scan_in      shift    slow    setup  2.390      29.509     met    smp_i[6] to u_core.u_ingest.capture_sample[6]$_DFF_PN0_/D
+scan_in      shift    slow    hold   0.258      0.736      met    smp_i[2] to u_core.u_ingest.capture_valid$_DFF_PN0_/SCD
+scan_enable  shift    slow    setup  8.516      23.297     met    gpio[4] to u_core.u_slice0/u_combiner.lane_x[6]$_DFFE_PN0P_/SCE
+scan_enable  shift    slow    hold   0.824      1.389      met    gpio[4] to u_core.u_reg_file.g_gpio_sync[4].u_sync.meta$_DFF_PN0_/D
+tester_in    shift    slow    setup  4.151      27.695     met    spi_mosi to u_core.u_spi_slave.is_write$_DFFE_PN0P_/D
+tester_in    shift    slow    hold   0.121      0.555      met    gpio[0] to u_core.u_reg_file.g_gpio_sync[0].u_sync.meta$_DFF_PN0_/D
+test_reset   shift    slow    setup  8.185      23.600     met    rst_n to u_core.u_despreader.u_aligner.multiplicand[35]$_DFFE_PN0P_/RESET_B
+test_reset   shift    slow    hold   1.254      1.752      met    rst_n to u_core.u_clock_reset.u_core_sync.meta$_DFF_PN0_/RESET_B
+scan_out     shift    slow    setup  6.450 (a)  20.066     met    u_core.u_slice1/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[7]
+scan_out     shift    slow    hold   4.781 (a)  7.627      met    u_core.u_slice0/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[3]
+tester_out   shift    slow    setup  4.961 (a)  21.501     met    u_core.u_irq_ctrl.irq$_DFF_PN0_/Q to irq
+tester_out   shift    slow    hold   3.887 (a)  6.868      met    u_core.u_spi_slave.spi_miso$_DFF_PN0_/Q to spi_miso
+scan_in      shift    fast    setup  1.423      29.270     met    smp_i[6] to u_core.u_ingest.capture_sample[6]$_DFF_PN0_/D
+scan_in      shift    fast    hold   0.105      1.936      met    smp_i[2] to u_core.u_ingest.capture_valid$_DFF_PN0_/SCD
+scan_enable  shift    fast    setup  3.534      27.171     met    gpio[4] to u_core.u_slice0/u_combiner.lane_v[4]$_DFFE_PN0P_/SCE
+scan_enable  shift    fast    hold   0.305      2.180      met    gpio[4] to u_core.u_reg_file.g_gpio_sync[4].u_sync.meta$_DFF_PN0_/D
+tester_in    shift    fast    setup  2.039      28.606     met    spi_mosi to u_core.u_spi_slave.is_write$_DFFE_PN0P_/D
+tester_in    shift    fast    hold   0.080      1.896      met    smp_q[3] to u_core.u_ingest.capture_sample[11]$_DFF_PN0_/D
+test_reset   shift    fast    setup  3.107      27.545     met    rst_n to u_core.u_despreader.u_aligner.zi[30]$_DFFE_PN0P_/RESET_B
+test_reset   shift    fast    hold   0.499      2.362      met    rst_n to u_core.u_clock_reset.u_core_sync.meta$_DFF_PN0_/RESET_B
+scan_out     shift    fast    setup  2.637 (a)  25.620     met    u_core.u_slice1/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[7]
+scan_out     shift    fast    hold   1.778 (a)  3.033      met    u_core.u_slice0/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[3]
+tester_out   shift    fast    setup  2.097 (a)  26.213     met    u_core.u_irq_ctrl.irq$_DFF_PN0_/Q to irq
 tester_out   shift    fast    hold   1.452 (a)  2.692      met    u_core.u_spi_slave.spi_miso$_DFF_PN0_/Q to spi_miso
-scan_in      capture  slow    setup  2.393      29.504     met    smp_i[6] to u_core.u_ingest.capture_sample[6]$_DFF_PN0_/D
-scan_in      capture  slow    hold   0.258      0.738      met    smp_i[2] to u_core.u_ingest.capture_valid$_DFF_PN0_/SCD
-scan_enable  capture  slow    setup  8.517      23.281     met    gpio[4] to u_core.u_slice0/u_combiner.lane_x[6]$_DFFE_PN0P_/SCE
-scan_enable  capture  slow    hold   0.824      1.386      met    gpio[4] to u_core.u_reg_file.g_gpio_sync[4].u_sync.meta$_DFF_PN0_/D
-tester_in    capture  slow    setup  4.151      27.698     met    spi_mosi to u_core.u_spi_slave.is_write$_DFFE_PN0P_/D
-tester_in    capture  slow    hold   0.120      0.556      met    gpio[0] to u_core.u_reg_file.g_gpio_sync[0].u_sync.meta$_DFF_PN0_/D
-test_reset   capture  slow    setup  8.195      23.588     met    rst_n to u_core.u_despreader.u_aligner.multiplicand[35]$_DFFE_PN0P_/RESET_B
-test_reset   capture  slow    hold   1.252      1.748      met    rst_n to u_core.u_clock_reset.u_core_sync.meta$_DFF_PN0_/RESET_B
-scan_out     capture  slow    setup  6.432 (a)  20.101     met    u_core.u_slice1/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[7]
-scan_out     capture  slow    hold   4.783 (a)  7.614      met    u_core.u_slice0/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[3]
-tester_out   capture  slow    setup  4.961 (a)  21.498     met    u_core.u_irq_ctrl.irq$_DFF_PN0_/Q to irq
-tester_out   capture  slow    hold   3.886 (a)  6.869      met    u_core.u_spi_slave.spi_miso$_DFF_PN0_/Q to spi_miso
-scan_in      capture  fast    setup  1.425      29.267     met    smp_i[6] to u_core.u_ingest.capture_sample[6]$_DFF_PN0_/D
-scan_in      capture  fast    hold   0.105      1.937      met    smp_i[2] to u_core.u_ingest.capture_valid$_DFF_PN0_/SCD
-scan_enable  capture  fast    setup  3.534      27.163     met    gpio[4] to u_core.u_slice0/u_combiner.lane_v[4]$_DFFE_PN0P_/SCE
-scan_enable  capture  fast    hold   0.305      2.179      met    gpio[4] to u_core.u_reg_file.g_gpio_sync[4].u_sync.meta$_DFF_PN0_/D
-tester_in    capture  fast    setup  2.039      28.607     met    spi_mosi to u_core.u_spi_slave.is_write$_DFFE_PN0P_/D
-tester_in    capture  fast    hold   0.080      1.897      met    smp_q[3] to u_core.u_ingest.capture_sample[11]$_DFF_PN0_/D
-test_reset   capture  fast    setup  3.110      27.542     met    rst_n to u_core.u_despreader.u_aligner.zi[30]$_DFFE_PN0P_/RESET_B
-test_reset   capture  fast    hold   0.499      2.361      met    rst_n to u_core.u_clock_reset.u_core_sync.meta$_DFF_PN0_/RESET_B
-scan_out     capture  fast    setup  2.628 (a)  25.637     met    u_core.u_slice1/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[7]
-scan_out     capture  fast    hold   1.779 (a)  3.026      met    u_core.u_slice0/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[3]
-tester_out   capture  fast    setup  2.097 (a)  26.211     met    u_core.u_irq_ctrl.irq$_DFF_PN0_/Q to irq
+scan_in      capture  slow    setup  2.390      29.509     met    smp_i[6] to u_core.u_ingest.capture_sample[6]$_DFF_PN0_/D
+scan_in      capture  slow    hold   0.258      0.736      met    smp_i[2] to u_core.u_ingest.capture_valid$_DFF_PN0_/SCD
+scan_enable  capture  slow    setup  8.516      23.297     met    gpio[4] to u_core.u_slice0/u_combiner.lane_x[6]$_DFFE_PN0P_/SCE
+scan_enable  capture  slow    hold   0.824      1.389      met    gpio[4] to u_core.u_reg_file.g_gpio_sync[4].u_sync.meta$_DFF_PN0_/D
+tester_in    capture  slow    setup  4.151      27.695     met    spi_mosi to u_core.u_spi_slave.is_write$_DFFE_PN0P_/D
+tester_in    capture  slow    hold   0.121      0.555      met    gpio[0] to u_core.u_reg_file.g_gpio_sync[0].u_sync.meta$_DFF_PN0_/D
+test_reset   capture  slow    setup  8.185      23.600     met    rst_n to u_core.u_despreader.u_aligner.multiplicand[35]$_DFFE_PN0P_/RESET_B
+test_reset   capture  slow    hold   1.254      1.752      met    rst_n to u_core.u_clock_reset.u_core_sync.meta$_DFF_PN0_/RESET_B
+scan_out     capture  slow    setup  6.450 (a)  20.066     met    u_core.u_slice1/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[7]
+scan_out     capture  slow    hold   4.781 (a)  7.627      met    u_core.u_slice0/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[3]
+tester_out   capture  slow    setup  4.961 (a)  21.501     met    u_core.u_irq_ctrl.irq$_DFF_PN0_/Q to irq
+tester_out   capture  slow    hold   3.887 (a)  6.868      met    u_core.u_spi_slave.spi_miso$_DFF_PN0_/Q to spi_miso
+scan_in      capture  fast    setup  1.423      29.270     met    smp_i[6] to u_core.u_ingest.capture_sample[6]$_DFF_PN0_/D
+scan_in      capture  fast    hold   0.105      1.936      met    smp_i[2] to u_core.u_ingest.capture_valid$_DFF_PN0_/SCD
+scan_enable  capture  fast    setup  3.534      27.171     met    gpio[4] to u_core.u_slice0/u_combiner.lane_v[4]$_DFFE_PN0P_/SCE
+scan_enable  capture  fast    hold   0.305      2.180      met    gpio[4] to u_core.u_reg_file.g_gpio_sync[4].u_sync.meta$_DFF_PN0_/D
+tester_in    capture  fast    setup  2.039      28.606     met    spi_mosi to u_core.u_spi_slave.is_write$_DFFE_PN0P_/D
+tester_in    capture  fast    hold   0.080      1.896      met    smp_q[3] to u_core.u_ingest.capture_sample[11]$_DFF_PN0_/D
+test_reset   capture  fast    setup  3.107      27.545     met    rst_n to u_core.u_despreader.u_aligner.zi[30]$_DFFE_PN0P_/RESET_B
+test_reset   capture  fast    hold   0.499      2.362      met    rst_n to u_core.u_clock_reset.u_core_sync.meta$_DFF_PN0_/RESET_B
+scan_out     capture  fast    setup  2.637 (a)  25.620     met    u_core.u_slice1/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[7]
+scan_out     capture  fast    hold   1.778 (a)  3.033      met    u_core.u_slice0/g_lane[2].u_lane.hold[10]$_DFFE_PN0P_/Q to smp_q[3]
+tester_out   capture  fast    setup  2.097 (a)  26.213     met    u_core.u_irq_ctrl.irq$_DFF_PN0_/Q to irq
 tester_out   capture  fast    hold   1.452 (a)  2.692      met    u_core.u_spi_slave.spi_miso$_DFF_PN0_/Q to spi_miso
 ===========  =======  ======  =====  =========  =========  =====  ===========================================================================
 

@@ -15,39 +15,30 @@ placed twice.
 
 ## Status
 
-**Not signed off.** The design and flow of release 1.1 are commit af8b426, on which
-the clean run `f` of `make signoff` was made (a fresh clone with an empty `build/`,
-165 min 53 s at eight flow threads; run record Clean run f). It rebuilt both levels to
+**Not signed off.** The design and flow of release 1.1 are commit 06195bc, on which
+the clean run `g` of `make signoff` was made (a fresh clone with an empty `build/`,
+150 min 9 s at eight flow threads; run record Clean run g). It rebuilt both levels to
 the sealed, filled GDS, the ECO included, and ran the sign-off command and the own
 checks:
 
 - `search_slice`: **SIGNOFF PASS** (29 checks pass, `record` 19 of 19): setup
   +0.309 ns, hold +0.069 ns.
-- `peafowl_chip`: **SIGNOFF FAIL on `record` only**, with 28 checks passing and
-  electrical open on the two pad rows of `signoff/pending`: setup +1.103 ns, hold
-  +0.073 ns. The record check takes the count of endpoints that the exceptions
-  reach exactly: run `f` read 1,002 against the 1,008 of run `d` in the commit's
-  runs/signoff.csv (run `e` read 1,012). The figures of run `f` are recorded since
-  (runs/signoff.csv); every other figure lay within the check's bounds.
-- Own checks: 21 of 23 steps pass. `flat-compare` (17 ps, 0 of 120 paths over
-  50 ps) and `clock-tree` pass. Besides the sign-off step, `strict-antenna` fails:
-  12 markers, the input gates of one `buf_4` ahead of an SRAM address pin at a
-  cumulative ratio of 200.28 against 200 (`signoff/pending`, `strict_antenna`;
-  clean runs `c`, `d` and `e` read 0).
+- `peafowl_chip`: **SIGNOFF OPEN**, on electrical at the two pad rows of
+  `signoff/pending` only; 29 checks pass, `record` 21 of 21: setup +1.098 ns, hold
+  +0.073 ns.
+- Own checks: 22 of 23 steps pass; the step that fails is the top's sign-off, whose
+  verdict is OPEN. `strict-antenna` reads 0 markers (12 in run `f`), `flat-compare`
+  17 ps (0 of 120 paths over 50 ps) and `clock-tree` passes.
 
-Since af8b426 the ECO also puts a diode beside every standard-cell input within 5% of
-the antenna limit (run record Antenna margin at standard-cell inputs). Trial `v`, that
-ECO on run `f`'s routed top, reads 0 markers in the stricter deck, and
-runs/signoff.csv holds its figures; no clean run has been made of it yet.
-
-What run `f` measured for this release's changes (run records Macro clock drivers,
-Slice views against flat timing, Slice input buffers, Spare cells):
+What run `g` measured for this release's changes (run records Macro clock drivers,
+Slice views against flat timing, Slice input buffers, Spare cells, Antenna margin at
+standard-cell inputs):
 
 - Every macro clock pin is driven by a buffer 44 to 55 um away (was 179 to 639 um
   before release 1.1), placed in the clock-tree stage by query. Flat skew over every
-  sink 0.456 ns at slow and 0.267 ns at fast (was 0.576 ns at slow), insertion
+  sink 0.454 ns at slow and 0.275 ns at fast (was 0.576 ns at slow), insertion
   2.695 ns (func).
-- Both slices' clock pins arrive 16, 5 and 1 ps apart at slow, typical and fast
+- Both slices' clock pins arrive 15, 5 and 1 ps apart at slow, typical and fast
   (limit 20), on the views' clock edge within 1 ps; each branch has a `buf_16`
   halfway, which the ECO may resize, and one beside the pin.
 - Each slice data input is driven by a `buf_4` beside its pin, and the views state
@@ -75,10 +66,15 @@ Every item that stays open stands in `signoff/pending` with its figure and cause
     in: it times every interface through the pads at the board load (76 of 76
     met).
   - No core or SRAM pin is over a limit.
-- `strict_antenna`: above.
 - `gold_polynomials`: the Gold code pair is this design's own; the standard's
   subclause was not available to compare. The integration notes say what a
   different pair would change and how it would be checked.
+
+Closed in the eighth pass (run record Antenna margin at standard-cell inputs): the
+stricter antenna deck's 12 markers of run `f` at 200.28 against 200, on a `buf_4`'s
+input that `check_antennas` read at 199.69. The ECO now puts a diode beside every
+standard-cell input whose cumulative ratio reaches 190 (5% under the limit) as well as
+beside the SRAM inputs; run `g`: 12 such diodes, 0 markers (`strict_antenna`).
 
 Closed in the seventh pass: the slices' clock branches (`clock_tree`: a `buf_16`
 halfway along each branch for the ECO to resize, clean runs `e` and `f`) and the
@@ -133,54 +129,54 @@ the density rules pass with the slices' own fill.
 
 ## Targets
 
-Each target against its measured figure, with the run that measured it. `f` is the
-clean run of `make signoff` at commit af8b426 (run record Clean run f); `d` the clean
-run at commit 2fa4e2d (run record Clean run d), whose bench, coverage and mutant
-figures run `f` repeats, the RTL being the same. Table of runs: runs/README.rst.
+Each target against its measured figure, with the run that measured it. `g` is the
+clean run of `make signoff` at commit 06195bc (run record Clean run g), whose bench,
+coverage and mutant figures equal those of runs `d` and `f`, the RTL being the same.
+Table of runs: runs/README.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| passes per fragment (bench) | 24 | 24 | f, bench |
-| sample overruns (bench) | 0 | 0 | f, bench |
-| pass turnaround (bench) | 80 cycles | 70 | f, bench |
-| swap to pass 0 (bench) | 80 cycles | 69 | f, bench |
-| bench on RTL and netlists | all pass | 16 of 16 items, gate simulation 22 of 22 | f |
-| RTL coverage, top | 90% lines and branches | 99.17% lines, 96.62% branches | f |
-| RTL coverage, slice | 90% lines and branches | 100% lines, 100% branches | f |
-| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | f |
-| mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | f |
-| top's own cells (flow synthesis) | 24,000 planned | 23,209 (21,377 without buffers and ties) | f, size |
-| slice cells (flow synthesis, area mapping) | 22,000 planned | 10,049 (10,043 without buffers and ties) | f, size |
-| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 41,463 without buffers and ties, spare cells not counted | f, `all_levels_cells` |
-| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53 (24 needed), farthest point 224 um; slice 12 (11), 229 um | f, floorplan checks |
-| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | f |
-| flat starting utilization | 52% | 51.52% (placed, spare cells and input buffers included: 56.0%, band 47 to 57%) | f, `make flat-utilization`, `make chip-check` |
-| pad order against the pinout | 0 mismatches | 0 of 64 | f, `scripts/check_pad_order.py` on the final database |
-| slice sign-off | SIGNOFF PASS | PASS: setup +0.309 ns, hold +0.069 ns, IR 0.08% | f |
-| top setup, slow corner | 0 ns | +1.103 ns (func) | f |
-| top hold, all modes and corners | 0 ns | +0.073 ns | f |
-| top static IR drop | 2.0% (3% with the slice) | VDD 0.69%, VSS 0.48% (sum with the slice 0.77% on VDD, 0.56% on VSS) | f, `make ir-sum` |
-| clock insertion, slow | 3.5 ns | 2.695 ns (func), 2.699 ns (shift) | f, `make clock-tree`, flat over every sink |
-| clock skew, every sink | 0.6 ns | 0.456 ns (func, shift and capture, slow), 0.267 ns (fast) | f, `make clock-tree` |
-| macro clock drivers | a buffer beside every macro clock pin | 44 to 55 um from the pin | f, `make macro-clock-drivers` |
-| slice clock pins | within 20 ps at slow and fast, at the views' edge | 16 ps (slow), 1 ps (fast), edges within 1 ps of the views' | f, `make clock-tree` |
-| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 66 of 66; 0.045 to 0.077 ns at slow against 0.060 ns | f, `make clock-tree` |
-| clock pin slew, typical | 150 ps | 67.3 ps (clocks 21 of 21) | f, clocks |
-| port skew at the core_clk ports | 0.5 ns in func (1.2 ns in shift and capture, 40 ns period) | 0.164 ns, the largest over the modes; clocks 21 of 21 | f, clocks |
-| core pins' transition | Liberty's and 1.0 ns | no core pin over | f, electrical |
-| core and SRAM pins' capacitance | Liberty's | no pin over | f, electrical |
-| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | f, electrical |
-| router DRC, antennas | 0 | 0 router violations, 0 antenna nets | f |
-| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 12 markers at 200.28 against 200, one `buf_4`'s input (open) | f, `make strict-antenna` |
-| DRC of the sealed GDS (density included) | 0 | 0 | f |
-| LVS of the sealed GDS | clean | 26 of 26 items pass | f |
-| scan chains through the final netlists | 8 | 8 of 8 shift, spare flops left off | f, `make scan-sim` |
-| IRQ and detect hold | 16 cycles | 16 cycles shortest | f, `make irq-hold` |
-| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | f, `make reset-x` |
-| I/O budgets, slow and fast | all met | 76 of 76 met; pad figures at 10 pF | f, `make io-budget` |
-| strap electromigration | DC limits of the technology LEF | 587,204 segments, none over | f, `make strap-em` |
-| flat timing against sign-off at the slice boundary | a few tens of ps | up to 17 ps, 0 of 120 paths over 50 ps | f, `make flat-compare` |
-| top sign-off | SIGNOFF PASS | FAIL on `record` (excepted endpoints 1,002 against 1,008; recorded since), electrical open; 28 checks pass | f |
+| passes per fragment (bench) | 24 | 24 | g, bench |
+| sample overruns (bench) | 0 | 0 | g, bench |
+| pass turnaround (bench) | 80 cycles | 70 | g, bench |
+| swap to pass 0 (bench) | 80 cycles | 69 | g, bench |
+| bench on RTL and netlists | all pass | 16 of 16 items, gate simulation 22 of 22 | g |
+| RTL coverage, top | 90% lines and branches | 99.17% lines, 96.62% branches | g |
+| RTL coverage, slice | 90% lines and branches | 100% lines, 100% branches | g |
+| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | g |
+| mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | g |
+| top's own cells (flow synthesis) | 24,000 planned | 23,209 (21,377 without buffers and ties) | g, size |
+| slice cells (flow synthesis, area mapping) | 22,000 planned | 10,049 (10,043 without buffers and ties) | g, size |
+| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 41,463 without buffers and ties, spare cells not counted | g, `all_levels_cells` |
+| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53 (24 needed), farthest point 224 um; slice 12 (11), 229 um | g, floorplan checks |
+| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | g |
+| flat starting utilization | 52% | 51.52% (placed, spare cells and input buffers included: 56.0%, band 47 to 57%) | g, `make flat-utilization`, `make chip-check` |
+| pad order against the pinout | 0 mismatches | 0 of 64 | g, `scripts/check_pad_order.py` on the final database |
+| slice sign-off | SIGNOFF PASS | PASS: setup +0.309 ns, hold +0.069 ns, IR 0.08% | g |
+| top setup, slow corner | 0 ns | +1.098 ns (func) | g |
+| top hold, all modes and corners | 0 ns | +0.073 ns | g |
+| top static IR drop | 2.0% (3% with the slice) | VDD 0.69%, VSS 0.48% (sum with the slice 0.77% on VDD, 0.56% on VSS) | g, `make ir-sum` |
+| clock insertion, slow | 3.5 ns | 2.695 ns (func), 2.699 ns (shift) | g, `make clock-tree`, flat over every sink |
+| clock skew, every sink | 0.6 ns | 0.454 ns (func, shift and capture, slow), 0.275 ns (fast) | g, `make clock-tree` |
+| macro clock drivers | a buffer beside every macro clock pin | 44 to 55 um from the pin | g, `make macro-clock-drivers` |
+| slice clock pins | within 20 ps at slow and fast, at the views' edge | 15 ps (slow), 1 ps (fast), edges within 1 ps of the views' | g, `make clock-tree` |
+| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 66 of 66; 0.045 to 0.077 ns at slow against 0.060 ns | g, `make clock-tree` |
+| clock pin slew, typical | 150 ps | 67.3 ps (clocks 21 of 21) | g, clocks |
+| port skew at the core_clk ports | 0.5 ns in func (1.2 ns in shift and capture, 40 ns period) | 0.165 ns, the largest over the modes; clocks 21 of 21 | g, clocks |
+| core pins' transition | Liberty's and 1.0 ns | no core pin over | g, electrical |
+| core and SRAM pins' capacitance | Liberty's | no pin over | g, electrical |
+| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | g, electrical |
+| router DRC, antennas | 0 | 0 router violations, 0 antenna nets | g |
+| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 0 markers (12 at 200.28 in run `f`) | g, `make strict-antenna` |
+| DRC of the sealed GDS (density included) | 0 | 0 | g |
+| LVS of the sealed GDS | clean | 26 of 26 items pass | g |
+| scan chains through the final netlists | 8 | 8 of 8 shift, spare flops left off | g, `make scan-sim` |
+| IRQ and detect hold | 16 cycles | 16 cycles shortest | g, `make irq-hold` |
+| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | g, `make reset-x` |
+| I/O budgets, slow and fast | all met | 76 of 76 met; pad figures at 10 pF | g, `make io-budget` |
+| strap electromigration | DC limits of the technology LEF | 587,205 segments, none over | g, `make strap-em` |
+| flat timing against sign-off at the slice boundary | a few tens of ps | up to 17 ps, 0 of 120 paths over 50 ps | g, `make flat-compare` |
+| top sign-off | SIGNOFF PASS | OPEN: electrical at the two pad rows only; 29 checks pass, `record` 21 of 21 | g |
 
 Every timing figure through an output pad is taken at the 10 pF board load,
 which lies outside the pad Liberty's max_capacitance (2.10 pF for `Out16mA`,
@@ -257,17 +253,24 @@ run c). It is **not signed off**.
 
 ### Release 1.1
 
-Release 1.1 is commit af8b426, on which the clean run `f` of `make signoff` was made
-(165 min 53 s; run record Clean run f). It is **not signed off**: the top's sign-off
-fails on `record` (one figure, since recorded) and is open on the two pad rows, the
-stricter antenna check finds 12 markers, and `signoff run --release` was not run.
+Release 1.1 is commit 06195bc, on which the clean run `g` of `make signoff` was made
+(150 min 9 s; run record Clean run g). It is **not signed off**: `search_slice` is
+SIGNOFF PASS and `peafowl_chip` SIGNOFF OPEN, on the two pad rows of the electrical
+check alone, and `signoff run --release` was not run.
+
+Before it, commit af8b426 and its clean run `f` (165 min 53 s; run record Clean run f)
+had been recorded as release 1.1: the top failed `record` on one figure (1,002 excepted
+endpoints against the 1,008 then recorded, a figure that the check takes exactly) and
+the stricter antenna check found 12 markers. Commit 06195bc adds the margin diodes and
+records the top's figures from trial `v`; run `g` passes both.
 
 What changed since 1.0 (29c1207), and why:
 
 - The slice maps for area and aims its slew repair 20% under each limit (run record
   Cell count), and the ECO puts antenna diodes at the SRAM inputs for the stricter
   reading of the kit's deck (run record Antenna rules of the sealed top, read
-  strictly).
+  strictly), and at every other input within 5% of the limit (run record Antenna
+  margin at standard-cell inputs).
 - Every macro clock pin is driven by a buffer beside it, built in the clock-tree
   stage. Both slices hang on one line that ends midway between them, with a `buf_16`
   halfway along each branch and one beside each pin, so that both see one clock edge
@@ -284,8 +287,8 @@ What changed since 1.0 (29c1207), and why:
 - The planned size of the chip is the measured 41,463 logic cells over all levels;
   the requirements' 30,000 is an estimate.
 
-Hand-off: in run `f`'s clone, with a clean tree, `make handoff` built 26 files from
-commit af8b426 in `build/handoff`: the sealed and filled chip GDS, the slice's filled
+Hand-off: in run `g`'s clone, with a clean tree, `make handoff` built 26 files from
+commit 06195bc in `build/handoff`: the sealed and filled chip GDS, the slice's filled
 GDS, both levels' LEF, the slice's Liberty at slow, typical and fast (each written in
 a session of its own from sign-off's RC corner, at the clock and input buffers' edges
 and with the derate), the netlists with and without supply pins, SPEF of both levels
@@ -294,23 +297,18 @@ the I/O budget sheet and the timing summary, with a MANIFEST of sources and chec
 (doc/integration.rst, Hand-off files). The I/O budget sheet
 (runs/2026-12-26_io_budget.rst), the timing summary
 (runs/2026-12-26_timing_summary.rst) and both layout pictures
-(runs/images/peafowl_chip_final.png, search_slice_final.png) are taken from run `f`
+(runs/images/peafowl_chip_final.png, search_slice_final.png) are taken from run `g`
 by their committed scripts.
 
 Closed in 1.1: function, bench, coverage and mutants at both levels; the slice's
 sign-off; at the top, timing in every mode and corner, clocks, IR drop, the grid, DRC
-and LVS of the sealed GDS, equivalence, crossings, antennas as sign-off reads them
-(the stricter deck is open, below), routing; the macro clock drivers and the slices' clock
-branches, the slice views against flat timing, the spare cells and the cell count.
+and LVS of the sealed GDS, equivalence, crossings, antennas as sign-off reads them and
+as the stricter deck reads them, routing, `record`; the macro clock drivers and the
+slices' clock branches, the slice views against flat timing, the spare cells and the
+cell count.
 
-Open in 1.1:
+Open in 1.1, each in `signoff/pending`:
 
-- the top's `record` in run `f`: 1,002 excepted endpoints against the 1,008 recorded
-  from run `d`, a figure that the check takes exactly; run `f`'s figures are recorded
-  in a later commit, and no clean run has been made with them;
-- `strict_antenna`: 12 markers at a cumulative ratio of 200.28 against 200, on the
-  input gates of one `buf_4` ahead of an SRAM address pin, which the flow's
-  `check_antennas` passes;
 - the top's electrical item at the pads, `peafowl_chip:electrical:capacitance/*`:
   the 13 `InOut16mA` pad pins at 10.29 pF, past the kit's tables at 10 pF (the
   requirements' 10 pF board load plus the bond pad and its wire);
@@ -319,8 +317,7 @@ Open in 1.1:
   pad pin under `[[timing.macro_pin]]`; the I/O budget sheet stands in;
 - `gold_polynomials`: the standard's subclause is not available.
 
-Commits after af8b426 change records, documents, `signoff/pending` and runs/signoff.csv,
-and the ECO's antenna step (above).
+Commits after 06195bc change records, documents and `signoff/pending` only.
 
 ## Layout of the repository
 
@@ -370,7 +367,8 @@ took 128 to 169 minutes (clean runs `r` at commit 29c1207: 134 min, `b` at
 3bddd94: 128 min 31 s, `c` at 50aa926: 152 min 16 s, `d` at 2fa4e2d: 153 min 14 s,
 with CI running beside it for 18 minutes, `e` at 60456d8: 168 min 38 s, with a
 six-thread trial beside it for two hours, `f` at af8b426: 165 min 53 s, with CI and a
-four-thread partial sign-off beside it for 18 and 5 minutes). From a clean checkout
+four-thread partial sign-off beside it for 18 and 5 minutes, `g` at 06195bc:
+150 min 9 s, with CI beside it for 18 minutes). From a clean checkout
 of commit 78af951 on another 15-core machine it took 274 minutes, most of the
 difference in the top's DRC and sign-off (8,163 s) and the ECO (2,705 s).
 `make handoff` then collects the hand-off views
