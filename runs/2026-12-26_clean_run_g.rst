@@ -64,7 +64,8 @@ rows of ``signoff/pending`` (capacitance of the 13 ``InOut16mA`` pad pins at 10.
 the bond pad cells' slew, the ``tool:`` row); no core or SRAM pin is over a limit. ``record``
 passes 21 of 21 with the figures that trial ``v`` recorded: setup +1.098 ns, hold
 +0.073 ns, 1,002 excepted endpoints, 38,359 timed endpoints (38,363 recorded, within 2%).
-``lock`` is N/A in the clone, which has no locked limits beside it.
+``lock`` is N/A in the clone, which has no locked limits beside it; ``signoff run --only
+lock`` in the working tree at the next commit passes at both levels (2 of 2 items each).
 
 Own checks
 ----------
@@ -124,3 +125,14 @@ wall time                       165 min 53 s         150 min 9 s
 ==============================  ===================  ===================
 
 Not run: ``signoff run --release``, since the top is OPEN and not PASS.
+
+Noticed
+-------
+
+The ECO's reports ``5_eco_antenna_ratios.txt`` and ``5_eco_antennas.log`` are empty files
+after the run, as in run ``f``, although the ECO read the ratios during the run (its log
+lists every diode that it placed from them). On run ``f``'s final database, a
+``check_antennas -report_file FILE`` followed by a plain ``check_antennas`` leaves FILE
+empty (83,032,907 bytes, then 0): the report file stays set, and each later check writes
+it again with its violations only, none here. The ECO's log keeps what the report gave;
+the script was left as it is at the release commit.
