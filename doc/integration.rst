@@ -60,7 +60,7 @@ every timing figure through an output pad at 10 pF, the sign-off's included,
 is an extrapolation of the pad's tables. The ``Out16mA`` delay tables reach
 15 pF, so ``spi_miso``, ``irq`` and ``pkt_det`` stay inside them. The
 ``InOut16mA`` tables end at 10 pF, and the ``smp_q`` and ``gpio`` pads carry
-10.28 pF with their own bond pad and wire, 3% past the tables' last point: a
+10.29 pF with their own bond pad and wire (clean run g), 3% past the tables' last point: a
 board that keeps those nets under 9.7 pF stays inside the tables.
 
 Power-up and reset

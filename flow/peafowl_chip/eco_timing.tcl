@@ -190,8 +190,14 @@ detailed_route {*}$route_args
 # reaches 190 (5% under the 200 that the check still holds it to, sixteen times that
 # difference) gets a diode beside it too: seven pins of run f's final top. repair_antennas
 # -ratio_margin found none of them on that routed database, even at a margin of 50.
+# check_antennas keeps writing the last file named by -report_file: each later plain call
+# rewrites it with violations only, which left this report and 5_eco_antennas.log empty after
+# clean run g. The verbose report is therefore written under a scratch name, read, and copied
+# to its kept name; the scratch file is removed once the last check has named its own file.
 set ratio_report $::env(REPORTS_DIR)/5_eco_antenna_ratios.txt
-check_antennas -verbose -report_file $ratio_report
+set ratio_scratch $::env(REPORTS_DIR)/5_eco_antenna_scratch.txt
+check_antennas -verbose -report_file $ratio_scratch
+file copy -force $ratio_scratch $ratio_report
 set diode_pins {}
 set handle [open $ratio_report]
 set pin ""
@@ -273,6 +279,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]} {
   error "antenna violations left after $round rounds of repair"
 }
+file delete $ratio_scratch
 
 filler_placement $::env(FILL_CELLS)
 global_connect
