@@ -1,6 +1,7 @@
 # Peafowl-RX build and checks
 
 include flow/flow.mk
+include flow/eco1.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4
@@ -28,6 +29,15 @@ chip-function:
 	$(SIGNOFF) run signoff/peafowl_chip.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/peafowl_chip_function
 
 function: slice-function chip-function
+
+# Release 1.2: the change's sources (rtl/, tb/ and model/ with the patches in eco/) in
+# build/eco1/src, and the sign-off groups that need only them
+.PHONY: eco1-sources eco1-function
+eco1-sources:
+	bash scripts/eco_sources.sh build/eco1/src
+
+eco1-function: eco1-sources
+	$(SIGNOFF) run signoff/peafowl_chip_eco1.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/peafowl_chip_eco1_function
 
 # constraints and taps before routing
 slice-early: slice-place
