@@ -66,6 +66,13 @@ reset-x:
 irq-hold:
 	python3 scripts/irq_hold_check.py
 
+# Release 1.2's irq pulses at the pin in both IRQ_LOW settings, from the pad edges that
+# make io-budget writes beside its sheet
+.PHONY: eco1-irq-pin
+eco1-irq-pin: eco1-sources
+	python3 scripts/irq_hold_check.py --rtl build/eco1/src/rtl --settings 0,1 --edges build/checks_c/io_edges.tsv \
+	  --work build/eco1/irq_pin
+
 .PHONY: flat-timing clock-tree io-budget strap-em flat-utilization
 flat-timing:
 	scripts/flat_run.sh scripts/flat_timing.tcl

@@ -5,6 +5,10 @@ This page lists what a user of the chip sees: its pins, the SPI frame, the
 register map and the order of events wherever two requests can meet. The
 function behind the registers is given in the specification.
 
+Parts of two releases are in use. Release 1.2 is a metal-only change of
+release 1.1 that lets ``irq`` be set active low. Where the two differ, both are
+given here, and a host tells them apart by ``ID``.
+
 Pins
 ----
 
@@ -36,7 +40,8 @@ pin    pad                 cell         function
 38     ``spi_miso``        Out16mA      SPI data out
 39-40  VDD, VSS
 41-42  IOVDD, IOVSS
-43     ``irq``             Out16mA      interrupt, high active
+43     ``irq``             Out16mA      interrupt, high active, or low
+                                        active with ``IRQ_LOW`` set
 44     ``pkt_det``         Out16mA      packet detect, high active
 45-46  ``gpio[0:1]``       InOut16mA    general purpose
 47-48  VDD, VSS
@@ -110,7 +115,8 @@ bits act when written with 1 and read as stated.
 =======  =================  ======  =============================================
 address  register           access  fields
 =======  =================  ======  =============================================
-0x0000   ``ID``             RO      ``0x50460100``
+0x0000   ``ID``             RO      ``0x50460101``, ``0x50460100`` in release
+                                    1.1; [7:0] metal revision
 0x0001   ``CTRL``           RW      [0] ``SEARCH_EN``; [1] ``SOFT_SEARCH`` (W1,
                                     reads 1 while applied); [2] ``SOFT_INGEST``
                                     (W1, reads 1 while applied)
@@ -120,7 +126,8 @@ address  register           access  fields
                                     result
 0x0003   ``IRQ_STATUS``     W1C     [0] ``WINDOW``; [1] ``DETECT``; [2]
                                     ``SYMBOLS``; [3] ``OVERRUN``
-0x0004   ``IRQ_ENABLE``     RW      [3:0], one bit per source
+0x0004   ``IRQ_ENABLE``     RW      [3:0], one bit per source; [8] ``IRQ_LOW``
+                                    (release 1.2)
 0x0005   ``SEED1``          RW      [18:0], reset 1
 0x0006   ``SEED2``          RW      [18:0], reset 1
 0x0007   ``CODE_OFFSET``    RW      [18:0] ``c0``, reset 0
@@ -164,8 +171,21 @@ address  register           access  fields
 ``SOFT_SEARCH`` clears ``TURNAROUND``, ``PASSES``, ``FRAGMENT`` and the
 despreader's state, and ``SOFT_INGEST`` clears ``OVERRUN_COUNT`` and
 ``FIFO_OVERFLOW``. Configuration registers keep their values through the soft
-resets. ``OVERRUN_COUNT``, ``TURNAROUND``, ``PASSES`` and ``FRAGMENT`` also
-clear when ``SEARCH_EN`` is set.
+resets, ``IRQ_LOW`` included. ``OVERRUN_COUNT``, ``TURNAROUND``, ``PASSES``
+and ``FRAGMENT`` also clear when ``SEARCH_EN`` is set.
+
+``IRQ_LOW`` sets the level of ``irq``. At 0 the pin is low while no request is
+held and high when it asserts, as on a release 1.1 part. At 1 it is high
+while idle and low when it asserts. ``pkt_det`` is active high in both
+releases. On a release 1.1 part, ``IRQ_ENABLE`` bit 8 reads 0 and ignores
+writes.
+
+Because ``rst_n`` clears ``IRQ_LOW``, ``irq`` is low during reset and after
+it, until the host writes ``IRQ_LOW`` = 1 again. A host whose ``irq`` input is
+active low must mask it from before it asserts ``rst_n`` until it has written
+``IRQ_LOW`` = 1. Any change of ``IRQ_LOW`` moves the idle level of the pin,
+which the host sees as an edge, so the input is masked across every such
+write.
 
 ``SF_LOG2`` values of 0 and above 9 are stored as 1 and 9. The window number
 restarts with each setting of ``SEARCH_EN``, so the first window reads 1, and
@@ -214,6 +234,9 @@ two SPI writes to one register  applied in frame order, each exactly once
 a fragment                      is finished
 ``SOFT_SEARCH`` during a pass   the pass is abandoned; the next completed
                                 fragment after the reset starts a new window
+``IRQ_LOW`` written while       ``irq`` keeps its old polarity until it is
+``irq`` is asserted             released and takes the new level one cycle
+                                later (specification, IRQ and packet detect)
 ==============================  ============================================
 
 Test mode

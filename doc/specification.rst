@@ -25,6 +25,11 @@ count). Ports, pins and registers are listed in the interface specification
 a bit-accurate model from it, and the rates, memories, clocks, resets and
 floorplan that follow from it.
 
+Release 1.2 is a metal-only change of release 1.1, wired from the spare cells.
+It adds an active-low setting of ``irq``, holds the ``irq`` register one cycle
+longer and raises the metal revision in ``ID``. Parts of both releases are in
+use, so both are described where they differ (IRQ and packet detect).
+
 Rates and budgets
 -----------------
 
@@ -549,10 +554,50 @@ frame is ignored, and samples are dropped.
 IRQ and packet detect
 ~~~~~~~~~~~~~~~~~~~~~
 
-``irq`` is high while any interrupt source in ``IRQ_STATUS`` is set and
-enabled in ``IRQ_ENABLE``. ``pkt_det`` follows the detection flag of the latest
-window result. Each output, once it rises, stays high for at least 16 core
-cycles, because the host samples them asynchronously.
+The host samples ``irq`` and ``pkt_det`` asynchronously, so each is driven
+from a register that stays set for a minimum time once it is set. The ``irq``
+register is set while any interrupt source in ``IRQ_STATUS`` is set and enabled
+in ``IRQ_ENABLE`` (the request). ``pkt_det`` follows the detection flag of the
+latest window result and is held for at least 16 core cycles in both releases.
+
+In release 1.1 the ``irq`` register is held for 16 cycles and drives the pin
+directly, active high. The rise delay of the ``Out16mA`` pad exceeds its fall
+delay by about 0.36 to 0.38 ns at 10 pF, which takes that much off a high pulse
+at the pin, as it still does for ``pkt_det``. Release 1.2 therefore holds the
+``irq`` register for 17 cycles, one past its count, before it can fall. The
+pulse at the pin then lasts at least 16 cycles (160 ns) in either setting.
+
+In release 1.2 the pin is the XOR of the ``irq`` register and an applied copy
+of ``IRQ_LOW``. At ``IRQ_LOW`` = 0 it behaves as in release 1.1, and at 1 it is
+inverted, high while idle and low when it asserts. The copy takes ``IRQ_LOW``
+only at an edge where ``irq`` is idle, that is, where the register is low and
+the request is clear, so the register stays low. The two inputs of the XOR gate
+therefore never change at the same edge, and the pin never glitches. A write
+also never shortens an assertion. With the ``irq`` register rising at edge 0
+and falling at edge ``r`` (17 at the earliest, later while the request stays
+set), a write that loads ``IRQ_LOW`` at edge ``w`` reaches the pin as follows:
+
+====================  ====================================================
+``IRQ_LOW`` loaded    pin
+====================  ====================================================
+``w < -1``            new level from edge ``w + 1``, so the assertion at
+                      edge 0 comes out in the new polarity
+``-1 <= w <= r``      old polarity up to edge ``r``, the old idle level for
+                      the cycle after it, new level from edge ``r + 1``
+``w > r``             new level from edge ``w + 1``
+====================  ====================================================
+
+Edge -1 is the one at which the request is set, so ``irq`` is no longer idle
+after it. For example, with ``r = 17`` and ``IRQ_LOW`` loaded with 1 at edge
+5, the pin is high from edge 0, low from edge 17 and high again, now idle, from
+edge 18. If the request is set again at edge ``r``, the register rises again at
+edge ``r + 1`` and the change waits for the end of that assertion as well. The
+pin is valid within 12 ns of the edge at the ``core_clk`` pin in both releases
+(I/O budgets).
+
+``rst_n`` clears ``IRQ_LOW``, its applied copy and the ``irq`` register
+together, so the pin is low during reset. The soft resets leave ``IRQ_LOW`` as
+it is.
 
 Memories
 --------

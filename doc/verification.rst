@@ -240,6 +240,18 @@ after a source is set. Test mode is not exercised, and ``test_mode`` stays 0.
 The tester's timing is checked by the shift and capture timing at sign-off,
 and the chains by ``make scan-sim`` on the netlists.
 
+At the pin a pulse also gains or loses the difference between the pad's
+trailing and leading edge delays, which the I/O budget sheet lists for ``irq``
+and ``pkt_det`` at the slow and fast corners. We take the earliest trailing
+edge and the latest leading one, so at the slow corner a 16-cycle high pulse
+of ``irq`` is 158.9 ns long at the pin. Release 1.2 holds ``irq`` 17 cycles for
+this reason, and ``make eco1-irq-pin`` simulates its RTL in both ``IRQ_LOW``
+settings and requires 160 ns at the pin for every ``irq`` pulse, high pulses
+at 0 and low pulses at 1. ``pkt_det`` still holds 16 cycles and falls short at
+the pin by about 1.1 ns (slow) and 0.7 ns (fast). The check prints that as a
+listed miss and does not judge it, because release 1.2 leaves ``pkt_det`` as
+release 1.1 built it.
+
 The ``gpio`` check sees the two registers only at the pads, since the bench
 stays outside the chip. A change of a ``GPIO_OUT`` bit whose pad is not driven
 reaches no pin and passes unseen. The ``resets`` and ``spi`` runs set

@@ -35,8 +35,11 @@ step chip-synth make chip-synth
 step chip-early make chip-early
 step reset-x make reset-x
 step irq-hold make irq-hold
+step irq-pin-cases bash tests/irq/run.sh
 step antenna-reader bash tests/antenna/run.sh
 step view-derate-cases bash tests/views/run.sh
+step release-record-cases bash tests/release_record/run.sh
+step eco1-bench make eco1-bench
 
 if [ ${#missed[@]} -gt 0 ]; then
   echo "missed: ${missed[*]}"

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """I/O budget sheet of the chip from flat timing through the pad cells.
 
-    io_budget.py [--sheet build/checks_c/io_budget.rst] [flat_run.sh options]
+    io_budget.py [--sheet build/checks_c/io_budget.rst] [--edges FILE] [flat_run.sh options]
+
+The clock-pin-to-pad rise and fall delays of the irq and pkt_det pads, which set their pulse
+widths at the pins, are listed on the sheet and written to io_edges.tsv beside it.
 
 Exit 1 on any negative margin, 2 when the timing can't be run or read, or when a port of a
 mode belongs to no interface.
@@ -57,6 +60,10 @@ STATIC = [
     ("smp_clk spi_sclk", ["shift", "capture"], "in", "not used in test mode, the clock muxes select core_clk"),
 ]
 COLUMNS = ["interface", "mode", "corner", "check", "path ns", "margin ns", "state", "worst path"]
+# pads whose pulse widths the host reads asynchronously
+EDGE_PADS = ["irq", "pkt_det"]
+EDGE_CLOCK = "core_clk"
+EDGE_COLUMNS = ["pad", "corner", "edge", "max_ns", "min_ns", "clock", "startpoint"]
 
 
 def table(columns, rows):
@@ -96,8 +103,10 @@ def open_item():
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--sheet", default=os.path.join(ROOT, "build", "checks_c", "io_budget.rst"))
+    parser.add_argument("--edges", help="pad edge file, io_edges.tsv beside the sheet by default")
     parser.add_argument("--out", default=os.environ.get("FLAT_OUT", os.path.join("build", "checks_c", "flat")))
     known, passed = parser.parse_known_args()
+    edges_file = known.edges or os.path.join(os.path.dirname(known.sheet), "io_edges.tsv")
 
     listing = os.path.join(ROOT, known.out, "io_interfaces.tsv")
     os.makedirs(os.path.dirname(listing), exist_ok=True)
@@ -106,7 +115,8 @@ def main():
             handle.write(f"{name}\t{' '.join(modes)}\t{direction}\t{ports}\t{checks}\n")
     command = [os.path.join(ROOT, "scripts", "flat_run.sh"), os.path.join(ROOT, "scripts", "io_paths.tcl"),
                "--modes", " ".join(MODES), "--corners", " ".join(CORNERS), "--out", known.out] + passed
-    run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=dict(os.environ, IO_INTERFACES=listing))
+    run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True,
+                         env=dict(os.environ, IO_INTERFACES=listing, IO_EDGES=" ".join(EDGE_PADS)))
     if run.returncode != 0:
         sys.stdout.write(run.stdout)
         sys.stderr.write(run.stderr)
@@ -115,6 +125,7 @@ def main():
 
     # IO and PORT lines
     rows, seen, notes, ports, problems, extrapolated = [], set(), [], set(), [], []
+    edges = {}
     limits = {corner: pad_limits(corner) for corner in CORNERS}
     pending = open_item()
     for line in run.stdout.splitlines():
@@ -123,6 +134,23 @@ def main():
         elif line.startswith("PORT "):
             _, mode, direction, port = line.split()
             ports.add((mode, direction, port))
+        elif line.startswith("EDGE "):
+            fields = line[5:].split("|")
+            if len(fields) == 4 and fields[3] == "none":
+                problems.append(f"{fields[0]} has no {fields[2]} path at {fields[1]}")
+                continue
+            if len(fields) != 7:
+                print(f"io_budget: can't read the line '{line}'")
+                return 2
+            pad, corner, edge, late, early, start, clock = fields
+            try:
+                late, early = float(late), float(early)
+            except ValueError:
+                print(f"io_budget: can't read the figures of '{line}'")
+                return 2
+            if clock != EDGE_CLOCK:
+                problems.append(f"the {edge} of {pad} at {corner} is launched by {clock}, not {EDGE_CLOCK}")
+            edges[(pad, corner, edge)] = [pad, corner, edge, f"{late:.3f}", f"{early:.3f}", clock, start]
         elif line.startswith("IO "):
             fields = line[3:].split("|")
             if len(fields) == 6 and fields[5] == "none":
@@ -163,6 +191,14 @@ def main():
                    any(fnmatch.fnmatchcase(port, pattern.replace("[", "[[]")) for pattern in patterns.split())
                    for modes, side, patterns in owners):
             problems.append(f"{direction}put {port} belongs to no interface in {mode}")
+    edge_rows = []
+    for pad in EDGE_PADS:
+        for corner in CORNERS:
+            for edge in ("rise", "fall"):
+                if (pad, corner, edge) in edges:
+                    edge_rows.append(edges[(pad, corner, edge)])
+                else:
+                    problems.append(f"no {edge} delay for {pad} at {corner}")
     if problems:
         for text in problems:
             print(f"io_budget: {text}")
@@ -186,12 +222,24 @@ def main():
                        "Flat timing through the pad cells, from scripts/io_budget.py.", "",
                        *[f"| {note}" for note in notes], "", budgets, "", static, "", table(COLUMNS, rows), "",
                        "A missed figure is listed when the open item io_budget_sheet names its interface.", "",
-                       *footnote])
+                       *footnote,
+                       "Pad edges", "---------", "",
+                       f"Delay from the {EDGE_CLOCK} pin edge to the pad at the board load, in func mode. "
+                       "A pulse at the pin is its length in core cycles plus the trailing edge's delay minus "
+                       f"the leading edge's, and these figures are also written to {os.path.basename(edges_file)}.",
+                       "", table(["pad", "corner", "edge", "max ns", "min ns", "launched by", "startpoint"],
+                                 edge_rows), ""])
     os.makedirs(os.path.dirname(known.sheet), exist_ok=True)
     with open(known.sheet, "w") as handle:
         handle.write(sheet)
+    with open(edges_file, "w") as handle:
+        database = next((note for note in notes if note.startswith("DATABASE peafowl_chip ")), "DATABASE unknown")
+        handle.write(f"# {EDGE_CLOCK} pin to pad, ns, func mode, {database}\n")
+        handle.write("\t".join(EDGE_COLUMNS) + "\n")
+        for row in edge_rows:
+            handle.write("\t".join(row) + "\n")
     print(sheet)
-    print(f"io_budget: written to {known.sheet}")
+    print(f"io_budget: written to {known.sheet}, pad edges to {edges_file}")
     for row in missed:
         print(f"io_budget: {row[0]} {row[3]} in {row[1]} at {row[2]} misses by {-float(row[5]):.3f} ns ({row[6]})")
     print(f"io_budget: {len(rows)} figures, {len(rows) - len(missed)} met, {len(missed)} missed, "

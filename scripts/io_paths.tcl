@@ -1,6 +1,7 @@
 # Worst pad-to-register and register-to-pad paths of each interface, flat
 # Run by scripts/io_budget.py through scripts/flat_run.sh. env(IO_INTERFACES) holds a line an
-# interface: name, modes, in or out, port patterns, checks.
+# interface: name, modes, in or out, port patterns, checks. env(IO_EDGES) lists the output
+# ports whose rise and fall delays are also written in func mode.
 source [file dirname [info script]]/flat_load.tcl
 
 foreach line $parasitics { puts "PARASITICS $line" }
@@ -62,4 +63,29 @@ foreach line [split [read -nonewline $handle] \n] {
 }
 close $handle
 if {$found == 0} { error "no interface is timed in $mode" }
+
+# pad edges
+# The arrival at the port counts from the launching core_clk edge at 0 ns, which is the
+# clock pin edge, so it is the clock-pin-to-pad delay of the rising or falling pad.
+if {$mode eq "func" && [info exists ::env(IO_EDGES)]} {
+  foreach port $::env(IO_EDGES) {
+    foreach edge {rise fall} {
+      set figures {}
+      set start none
+      set clock none
+      foreach delay {max min} {
+        set path [lindex [find_timing_paths -${edge}_to [get_ports $port] -path_delay $delay] 0]
+        if {$path eq ""} break
+        lappend figures [format %.3f [get_property [lindex [get_property $path points] end] arrival]]
+        set start [get_full_name [get_property $path startpoint]]
+        set clock [get_full_name [get_property $path startpoint_clock]]
+      }
+      if {[llength $figures] != 2} {
+        puts "EDGE $port|$corner|$edge|none"
+        continue
+      }
+      puts "EDGE $port|$corner|$edge|[join $figures |]|$start|$clock"
+    }
+  }
+}
 puts "RESULT PASS"

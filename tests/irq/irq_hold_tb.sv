@@ -72,6 +72,10 @@ module irq_hold_tb;
     rst_n = 1'b0;
     #500;
     rst_n = 1'b1;
+`ifdef IRQ_LOW_SET
+    // IRQ_LOW is set well before the start mark, so the pad has settled at its idle high level.
+    force chip.u_core.u_reg_file.irq_low = 1'b1;
+`endif
     repeat (10) @(posedge core_clk);
     force chip.u_core.irq_status = status;
     force chip.u_core.irq_enable = enable;

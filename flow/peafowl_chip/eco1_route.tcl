@@ -1,0 +1,72 @@
+# Routing of the release 1.2 change, sourced by eco1_change.tcl with ::changed set
+# The router moves the wiring of nets next to those it routes, and a fixed wire type does
+# not stop it. So every net outside the change is held as special wiring with the same shapes
+# while the changed nets are routed below Metal5; afterwards the special shapes go and each
+# net gets its own wire back, untouched.
+
+# hold
+set held {}
+set shapes 0
+foreach net [$block getNets] {
+  if {[dict exists $changed [$net getName]] || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  while {[$paths getNextPath $path]} {
+    set item [odb::dbWirePathShape]
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set point [$item cget -point]
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held [list $net $wire $swire]
+}
+puts "eco1: [llength $held] nets held as special wiring ($shapes shapes)"
+
+# route the changed nets
+# The released guides reach Metal5 and above, which the detailed router refuses under a
+# lower top layer (DRT-0155), so every net's guides are cleared first.
+foreach net [$block getNets] { $net clearGuides }
+# The router's write-back of pin access crashes on the access points kept from release 1.1
+# (ODB setAccessPoint, signal 11), so they are cleared and found again.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer 0.3
+global_route -verbose
+set iterations [expr {[info exists ::env(ECO1_ROUTE_ITERATIONS)] ? $::env(ECO1_ROUTE_ITERATIONS) : 64}]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -verbose 1 -droute_end_iter $iterations
+
+# release the held nets
+foreach entry $held {
+  lassign $entry net wire swire
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+}
+
+# every changed net routed, below Metal5
+set unrouted {}
+dict for {name net} $changed {
+  if {[llength [$net getITerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unrouted $name; continue }
+  if {[held_wiring $net]} { error "eco1: $name was routed on a held layer" }
+}
+if {[llength $unrouted]} { error "eco1: not routed: $unrouted" }

@@ -1,0 +1,160 @@
+#!/usr/bin/env bash
+# scripts/release_record.py on stand-in builds of small GDS files and database files
+set -u
+cd "$(dirname "$0")/../.."
+python=${PYTHON_EXE:-python3}
+if ! "$python" -c "import klayout.db" 2> /dev/null; then
+  echo "FAIL: $python has no klayout module (set PYTHON_EXE to the interpreter that has it)"
+  echo "release_record: 0 passed, 1 failed"
+  exit 1
+fi
+
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+passed=0
+failed=0
+
+pass() { echo "ok: $*"; passed=$((passed + 1)); }
+fail() { echo "FAIL: $*"; failed=$((failed + 1)); }
+
+slice_results() { echo "$scratch/$1/flow/search_slice/results/ihp-sg13g2/search_slice"; }
+chip_results() { echo "$scratch/$1/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip"; }
+slice_log() { echo "$scratch/$1/flow/search_slice/logs/ihp-sg13g2/search_slice/base/2_1_floorplan.log"; }
+
+flip_byte() {
+  "$python" -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[100] ^= 0x01; open(sys.argv[1], 'wb').write(data)" "$1"
+}
+
+# Cases run three at a time in the background, each on a build of its own, because every run
+# asks each tool for its version (about a second) and the cases in a row would take ten.
+start() {
+  local case=$1
+  shift
+  while [ "$(jobs -rp | wc -l)" -ge 3 ]; do wait -n; done
+  ( "$python" scripts/release_record.py "$@" > "$scratch/$case.out" 2>&1; echo $? > "$scratch/$case.exit" ) &
+}
+
+finish() {
+  local case=$1 want=$2 got
+  got=$(cat "$scratch/$case.exit")
+  if [ "$got" -eq "$want" ]; then
+    pass "$case: exit $want"
+  else
+    fail "$case: exit $got, wanted $want"
+    cat "$scratch/$case.out"
+  fi
+}
+
+names() {
+  local case=$1 line
+  shift
+  for line in "$@"; do
+    if grep -qxF -- "$line" "$scratch/$case.out"; then
+      pass "$case: names '$line'"
+    else
+      fail "$case: no line '$line'"
+      cat "$scratch/$case.out"
+    fi
+  done
+}
+
+count_differs() {
+  local case=$1 want=$2 got
+  got=$(grep -c '^differs: ' "$scratch/$case.out")
+  if [ "$got" -eq "$want" ]; then pass "$case: $want differing lines"; else fail "$case: $got differing lines, wanted $want"; fi
+}
+
+# three variants of one small layout
+for variant in plain reordered spoiled; do
+  if ! "$python" tests/cases/release_record/make_gds.py "$scratch/$variant.gds" $variant > "$scratch/gds.log" 2>&1; then
+    fail "the $variant GDS was not written"
+    cat "$scratch/gds.log"
+  fi
+done
+if cmp -s "$scratch/plain.gds" "$scratch/reordered.gds"; then
+  fail "the plain and reordered GDS files are equal byte for byte, so the case proves nothing"
+else
+  pass "the plain and reordered GDS files differ byte for byte"
+fi
+
+# stand-in build of both levels
+slice=$(slice_results released)
+chip=$(chip_results released)
+mkdir -p "$slice/base" "$chip/base" "$chip/eco"
+for level in search_slice peafowl_chip; do
+  mkdir -p "$scratch/released/flow/$level/logs/ihp-sg13g2/$level/base"
+  echo "[INFO ORD-0030] Using 8 thread(s)." > "$scratch/released/flow/$level/logs/ihp-sg13g2/$level/base/2_1_floorplan.log"
+done
+for database in "$slice/base/6_final.odb" "$chip/base/6_final.odb" "$chip/eco/6_final.odb"; do
+  "$python" -c "import sys; open(sys.argv[1], 'wb').write(bytes(range(256)) * 16 + sys.argv[1].encode())" "$database"
+done
+layouts="base/6_final.gds base/6_final_filled.gds"
+chip_layouts="eco/6_final.gds eco/6_final_sealed.gds"
+for layout in $layouts; do cp "$scratch/plain.gds" "$slice/$layout"; done
+for layout in $chip_layouts; do cp "$scratch/plain.gds" "$chip/$layout"; done
+
+record=$scratch/case.record
+start write write --build "$scratch/released" --run "test case" --out "$record"
+wait
+finish write 0
+if grep -qxF "search_slice flow threads = 8" "$record" \
+   && grep -q "^peafowl_chip eco/6_final_sealed.gds layer 10/0 = 3 shapes, sha256 " "$record"; then
+  pass "the record holds the thread count and the Metal2 line"
+else
+  fail "the record misses the thread count or the Metal2 line"
+  cat "$record"
+fi
+
+for case in reordered spoiled slice_alone tools missing; do
+  cp -r "$scratch/released" "$scratch/$case"
+done
+
+# same geometry in another order, with other dates
+for layout in $layouts; do cp "$scratch/reordered.gds" "$(slice_results reordered)/$layout"; done
+for layout in $chip_layouts; do cp "$scratch/reordered.gds" "$(chip_results reordered)/$layout"; done
+start reordered check --build "$scratch/reordered" --record "$record"
+
+# one shape moved by a database unit, one database byte flipped
+cp "$scratch/spoiled.gds" "$(slice_results spoiled)/base/6_final.gds"
+flip_byte "$(chip_results spoiled)/eco/6_final.odb"
+start spoiled check --build "$scratch/spoiled" --record "$record"
+
+# the slice checked alone passes while the top's database is spoiled
+flip_byte "$(chip_results slice_alone)/eco/6_final.odb"
+start slice_alone check --build "$scratch/slice_alone" --record "$record" --levels search_slice
+
+# a tool version and the thread count changed
+sed 's/^tool yosys = .*/tool yosys = Yosys 0.0/' "$record" > "$scratch/tools.record"
+echo "[INFO ORD-0030] Using 4 thread(s)." >> "$(slice_log tools)"
+start tools check --build "$scratch/tools" --record "$scratch/tools.record" --levels search_slice
+
+# a database and a GDS missing, a GDS truncated
+rm "$(slice_results missing)/base/6_final.odb" "$(chip_results missing)/eco/6_final.gds"
+head -c 300 "$scratch/plain.gds" > "$(slice_results missing)/base/6_final_filled.gds"
+start missing check --build "$scratch/missing" --record "$record"
+
+# a record line that is not 'key = value', and no record at all
+{ cat "$record"; echo "search_slice base/6_final.odb sha256 0"; } > "$scratch/unparsed.record"
+start unparsed check --build "$scratch/released" --record "$scratch/unparsed.record"
+start no_record check --build "$scratch/released" --record "$scratch/none.record"
+wait
+
+finish reordered 0
+finish spoiled 1
+names spoiled "differs: search_slice base/6_final.gds layer 10/0" "differs: peafowl_chip eco/6_final.odb"
+count_differs spoiled 2
+finish slice_alone 0
+finish tools 1
+names tools "differs: tool yosys" "differs: search_slice flow threads"
+count_differs tools 2
+finish missing 2
+names missing "cannot check: search_slice base/6_final.odb: missing: $(slice_results missing)/base/6_final.odb" \
+  "cannot check: peafowl_chip eco/6_final.gds: missing: $(chip_results missing)/eco/6_final.gds" \
+  "release_record: CHECK INCOMPLETE"
+grep -q "^cannot check: search_slice base/6_final_filled.gds: unreadable: " "$scratch/missing.out" \
+  && pass "missing: names the truncated GDS" || fail "missing: the truncated GDS is not named"
+finish unparsed 2
+finish no_record 2
+
+echo "release_record: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -353,7 +353,8 @@ through detailed placement, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
 `signoff run --early` on each level; the floorplan and scan target check; the
 four-state reset and IRQ hold checks; and the cases of the stricter antenna
-check's report reader and deck writer (`tests/antenna/run.sh`), of the floorplan
+check's report reader and deck writer (`tests/antenna/run.sh`), of the IRQ hold
+check at the pins (`tests/irq/run.sh`), of the floorplan
 check's spare-cell items (`tests/floorplan/run.sh`) and of the views' derate
 (`tests/views/run.sh`). The closing line counts the steps that passed and failed.
 
