@@ -70,8 +70,13 @@ irq-hold:
 # make io-budget writes beside its sheet
 .PHONY: eco1-irq-pin
 eco1-irq-pin: eco1-sources
-	python3 scripts/irq_hold_check.py --rtl build/eco1/src/rtl --settings 0,1 --edges build/checks_c/io_edges.tsv \
+	python3 scripts/irq_hold_check.py --rtl build/eco1/src/rtl --settings 0,1 --edges build/checks_eco1/io_edges.tsv \
 	  --work build/eco1/irq_pin
+
+# Release 1.2's own checks on the eco1 top and its sign-off run, in build/checks_eco1
+.PHONY: eco1-checks
+eco1-checks:
+	bash scripts/eco1_checks.sh
 
 .PHONY: flat-timing clock-tree io-budget strap-em flat-utilization
 flat-timing:
@@ -107,15 +112,33 @@ strict-antenna:
 	python3 scripts/strict_antenna.py --gds $(CHIP_ECO_RESULTS)/6_final_sealed.gds --top peafowl_chip \
 	  --out build/strict_antenna --threads $(ANTENNA_THREADS)
 
-# Hand-off views of both levels in build/handoff, from the final databases and sign-off runs.
+# Hand-off views of both levels, from the final databases and sign-off runs: release 1.1 in
+# build/handoff, or release 1.2 (RELEASE=1.2, the change's top) in build/handoff_1.2.
 # It builds nothing upstream: a view that is missing or older than its database fails it.
-HANDOFF_SLICE_RUN ?= build/signoff/search_slice
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.2)
+HANDOFF_CHIP_RESULTS = $(ECO1_RESULTS)
+HANDOFF_CHIP_RUN ?= build/signoff/peafowl_chip_eco1
+HANDOFF_CHIP_LEVEL = peafowl_chip_eco1
+HANDOFF_CHECKS = build/checks_eco1
+HANDOFF_OUT = build/handoff_1.2
+else ifeq ($(RELEASE),1.1)
+HANDOFF_CHIP_RESULTS = $(CHIP_ECO_RESULTS)
 HANDOFF_CHIP_RUN ?= build/signoff/peafowl_chip
+HANDOFF_CHIP_LEVEL = peafowl_chip
+HANDOFF_CHECKS = build/checks_c
+HANDOFF_OUT = build/handoff
+else
+$(error RELEASE is 1.1 or 1.2)
+endif
+HANDOFF_SLICE_RUN ?= build/signoff/search_slice
 
 .PHONY: handoff
 handoff:
-	python3 scripts/handoff.py --slice-results $(SLICE_RESULTS) --chip-results $(CHIP_ECO_RESULTS) \
-	  --slice-run $(HANDOFF_SLICE_RUN) --chip-run $(HANDOFF_CHIP_RUN) --rules $(SLICE_RCX_RULES) --threads $(FLOW_THREADS)
+	python3 scripts/handoff.py --slice-results $(SLICE_RESULTS) --chip-results $(HANDOFF_CHIP_RESULTS) \
+	  --slice-run $(HANDOFF_SLICE_RUN) --chip-run $(HANDOFF_CHIP_RUN) --chip-level $(HANDOFF_CHIP_LEVEL) \
+	  --flat $(HANDOFF_CHECKS)/flat --io-budget $(HANDOFF_CHECKS)/io_budget.rst --release $(RELEASE) \
+	  --out $(HANDOFF_OUT) --rules $(SLICE_RCX_RULES) --threads $(FLOW_THREADS)
 
 # driver of every macro clock pin on the final top, and how far it stands from the pin
 .PHONY: macro-clock-drivers

@@ -389,3 +389,102 @@ the top).
        that no diffusion joins yet, at the same step as the SRAM diodes.
      - ``make strict-antenna`` (0 markers in trial v and clean run g); run
        records Antenna margin at standard-cell inputs and Clean run g
+
+Release 1.2
+-----------
+
+Release 1.2 changes the function of the released part in the metal layers alone
+(specification, IRQ and packet detect). These cases were worked through before
+the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 38
+     - A write of ``IRQ_LOW`` during an assertion shortens the pulse: the pin
+       inverts at the write and stays low only until the hold ends, so both
+       parts are under 16 cycles.
+     - high
+     - ``IRQ_LOW`` reads back as written but reaches the pin only while irq
+       is idle (the irq register low and not rising at the next edge), so the
+       pin follows a write within two cycles when idle and otherwise within
+       two cycles of the release.
+     - ``test=irq_low`` (a write landing in every cycle of an assertion and
+       at its release, the pin's pulses measured in both settings);
+       ``make eco1-irq-pin``
+   * - 39
+     - The new register's clock pin on the nearest leaf can break the fanout
+       limit, can sit on an SRAM or slice clock driver tapped early (a hold
+       risk into the irq register at fast), and moves the slew at the leaf's
+       other sinks.
+     - high
+     - Each new register joins, by query, a core_clk leaf of registers alone
+       with room under the fanout limit and an arrival within 150 ps of the
+       irq register's (``flow/peafowl_chip/eco1_change.tcl``); skew,
+       insertion and clock-path slew are measured again over every sink.
+     - The change's sign-off (fanout, clocks, frozen) and ``make clock-tree``
+       on the changed top (``scripts/eco1_checks.sh``); run record Release
+       1.2 change
+   * - 40
+     - A ``[frozen]`` check against a rebuild passes while the metal masks no
+       longer fit the released base layers, if the rebuild differs from what
+       was released in one placement or buffer.
+     - high
+     - Before any change, the rebuilt release 1.1 of both levels is compared
+       with ``eco/release_1.1.record`` (database sha256, per-layer GDS
+       digests, tool versions, flow threads); a difference stops the build.
+     - ``make eco1-check-release``, seen to stop on a database with one cell
+       moved by one unit, and ``tests/release_record/run.sh``; run record
+       Release comparison
+   * - 41
+     - A GDS is never equal byte for byte after a rebuild, because its header
+       carries dates.
+     - low
+     - ``search_slice`` counts as unchanged when its final database is
+       byte-equal and each GDS layer has the same geometry digest.
+     - ``make eco1-check-release``; run record Release comparison
+   * - 42
+     - An active-low host sees an assertion at every reset, since ``rst_n``
+       clears ``IRQ_LOW`` and the pin stays low until the host writes it
+       again.
+     - low
+     - The reset value stays 0 for the parts in the field; the interface
+       specification tells an active-low host to mask its input from before
+       ``rst_n`` until it has written ``IRQ_LOW``.
+     - ``test=irq_low`` (the host's sequence around ``rst_n``)
+   * - 43
+     - A 16-cycle hold counted at the register is shorter at the pin by the
+       difference of the pad's edge delays: 158.9 ns at slow for a high pulse
+       of release 1.1's ``irq``.
+     - medium
+     - The irq register is held 17 cycles. The hold is measured as a pulse
+       width at the pin, in both settings at both corners, with the edge
+       delays of the I/O budget sheet. ``pkt_det``, which release 1.2 leaves
+       as it is, stays 0.7 to 1.1 ns short at the pin.
+     - ``make eco1-irq-pin`` and its step in ``scripts/eco1_checks.sh``;
+       ``tests/irq/run.sh``; ``pkt_det`` is *open* (a listed miss of that
+       check)
+   * - 44
+     - Rerouting a changed net in full can move wiring on a held layer, and
+       blocking those layers moves the whole net.
+     - medium
+     - Only the changed and new nets are routed, below Metal5, while every
+       other net is held as special wiring and gets its own wire back. A
+       changed net with wiring on Metal5 or above is never chosen.
+     - ``[frozen]`` layers in the change's sign-off; ``scripts/mask_diff.py``
+       against release 1.1's sealed GDS
+   * - 45
+     - Capture responses change although the chains do not: the new
+       registers are off the chains and load functional data during shift.
+     - low
+     - The irq register, read data bit 8 at ``IRQ_ENABLE`` and bit 0 at
+       ``ID`` are listed with the loss of coverage, and the release notes say
+       that their capture responses differ from release 1.1.
+     - ``make scan-sim`` on the changed top (8 chains, lengths as in release
+       1.1); README, Release 1.2

@@ -12,6 +12,10 @@ ECO1_SRC = $(PEAFOWL_ROOT)/build/eco1/src
 ECO1_RTL = $(subst $(PEAFOWL_ROOT)/rtl/,$(ECO1_SRC)/rtl/,$(shell $(PEAFOWL_ROOT)/flow/rtl_files.py $(PEAFOWL_ROOT) peafowl_chip search_slice))
 ECO1_REF_RESULTS = $(PEAFOWL_ROOT)/build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco1_ref
 
+.PHONY: eco1
+eco1:
+	bash scripts/eco1_all.sh
+
 .PHONY: eco1-bench
 eco1-bench: eco1-sources
 	$(SIGNOFF) run signoff/peafowl_chip_eco1.toml --only lock,design,bench -j $(JOBS) --out build/signoff/peafowl_chip_eco1_bench
@@ -54,8 +58,12 @@ eco1-sealed: eco1-layout
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_CHECKED) $(CHIP_ECO_RESULTS)/6_final.odb $(PEAFOWL_ROOT)/scripts/eco1_nets.py \
   $(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_change.tcl $(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_route.tcl
 	mkdir -p $(ECO1_RESULTS)
-	rm -f $(ECO1_RESULTS)/6_1_fill.odb
+	rm -f $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_RESULTS)/eco1_room.txt
 	python3 $(PEAFOWL_ROOT)/scripts/eco1_nets.py $(CHIP_ECO_RESULTS)/6_final.v $(ECO1_LIBERTY) $(ECO1_NETS)
-	$(chip_flow) run RUN_SCRIPT=$(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_change.tcl FLOW_VARIANT=eco1
+	for attempt in 1 2 3; do \
+	  $(chip_flow) run RUN_SCRIPT=$(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_change.tcl FLOW_VARIANT=eco1 \
+	    RUN_LOG_NAME_STEM=eco1_attempt$$attempt && break; \
+	  test -s $(ECO1_RESULTS)/eco1_room.txt || exit 1; \
+	done
 	test -f $(ECO1_RESULTS)/6_1_fill.odb
 	$(chip_flow) do-6_report do-gds FLOW_VARIANT=eco1

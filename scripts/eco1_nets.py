@@ -3,9 +3,10 @@
 
     eco1_nets.py NETLIST LIBERTY OUT.tcl
 
-The netlist is simulated as logic over every value of the SPI address register, twice, with
-all other register outputs random and different each time. A net matches a function when it
-gives that function's value in every vector of both runs. OUT.tcl sets eco1_net(NAME) to the
+The netlist is simulated as logic over every value of the SPI address register, twice with
+all other register outputs random and different each time, and once more with the SPI write
+and read requests set. A net matches a function when it
+gives that function's value in every vector of every run. OUT.tcl sets eco1_net(NAME) to the
 matching nets, logic roots first (a buffer's output after its input), each with its fanout.
 Exit 1 when a function has no match, 2 when the inputs cannot be read.
 """
@@ -121,9 +122,10 @@ def main():
 
     address = {bit: address_bit(bit) for bit in range(16)}
 
-    def simulate(seed):
+    def simulate(seed, forced=()):
         source = random.Random(seed)
         value = {q[("addr", bit)]: address[bit] for bit in range(16)}
+        value.update({q[key]: level for key, level in forced})
         sys.setrecursionlimit(100000)
 
         def evaluate(net):
@@ -153,7 +155,11 @@ def main():
             evaluate(net)
         return value
 
-    runs = [simulate(7), simulate(11)]
+    # A decode wrong at one address shows only where the strobes are set, so a third run
+    # holds the write and read requests set and no symbol word.
+    runs = [simulate(7), simulate(11),
+            simulate(13, [("write_seen", mask), ("write_sync", 0), ("read_seen", mask), ("read_sync", 0),
+                          ("sym_rd_valid", 0)])]
 
     def targets(value):
         sel = {}

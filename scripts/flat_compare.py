@@ -141,11 +141,14 @@ def main():
         views = os.path.join(out, "views")
         with open(os.path.join(views, "peafowl_chip.sha256")) as handle:
             chip_sha = handle.read().strip()
+        with open(os.path.join(views, "peafowl_chip.source")) as handle:
+            chip_source = os.path.relpath(os.path.join(ROOT, handle.read().strip()), ROOT)
         with open(os.path.join(views, "search_slice.source")) as handle:
             slice_folder = os.path.dirname(os.path.join(ROOT, handle.read().strip()))
-        odbs = [sha for path, sha in inputs.items() if path.endswith(".odb")]
-        if odbs != [chip_sha]:
-            raise CannotRun(f"{known.signoff} timed another top database than the flat run")
+        # A run with a [frozen] table also lists its start database among the inputs, so the
+        # top database is taken by the flat run's path rather than as the only .odb.
+        if inputs.get(chip_source) != chip_sha:
+            raise CannotRun(f"{known.signoff} timed another top database than the flat run ({chip_source})")
         for corner in known.corners.split():
             name = f"search_slice_{corner}.lib"
             signed = [sha for path, sha in inputs.items() if path.endswith("/" + name)]

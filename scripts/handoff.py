@@ -3,8 +3,9 @@
 
     handoff.py [--slice-results DIR] [--chip-results DIR] [--slice-run DIR] [--chip-run DIR]
                [--flat DIR] [--io-budget FILE] [--rules FILE] [--threads 4]
+               [--release 1.1] [--chip-level peafowl_chip] [--out build/handoff]
 
-Exit 0 with build/handoff complete. Exit 1 when a view is older than its database or is not
+Exit 0 with build/handoff (or --out) complete. Exit 1 when a view is older than its database or is not
 what sign-off read, 2 when a source is missing or a tool fails. On either, build/handoff is
 removed and what was made stays in build/handoff.partial.
 """
@@ -34,7 +35,8 @@ def relative(path):
 class Handoff:
     def __init__(self, args):
         self.args = args
-        self.stage = os.path.join(BUILD, "handoff.partial")
+        self.final = args.out
+        self.stage = args.out + ".partial"
         self.results = {"search_slice": args.slice_results, "peafowl_chip": args.chip_results}
         self.databases = {level: os.path.join(self.results[level], "6_final.odb") for level in LEVELS}
         self.missing = []
@@ -168,7 +170,7 @@ class Handoff:
         for level, database in self.databases.items():
             self.newer(os.path.join(self.args.flat, "views", level + ".source"), database)
         command = [sys.executable, os.path.join(ROOT, "scripts", "timing_summary.py"), "--chip-run", self.args.chip_run,
-                   "--slice-run", self.args.slice_run, "--flat", self.args.flat,
+                   "--chip-level", self.args.chip_level, "--slice-run", self.args.slice_run, "--flat", self.args.flat,
                    "--out", os.path.join(self.stage, "timing_summary.rst")]
         code = self.run(command, "timing_summary.log")
         if code != 0:
@@ -196,7 +198,8 @@ class Handoff:
             report = os.path.join(folder, "report.json")
             if self.source(report):
                 try:
-                    read[level] = timing_summary.signoff_run(level, folder)["inputs"]
+                    name = self.args.chip_level if level == "peafowl_chip" else level
+                    read[level] = timing_summary.signoff_run(level, folder, name)["inputs"]
                 except timing_summary.Missing as error:
                     self.missing.append(str(error))
 
@@ -228,7 +231,7 @@ class Handoff:
                                 capture_output=True, text=True).stdout.splitlines()
         states = {line[3:]: "untracked" if line.startswith("??") else "changed since the commit" for line in status}
         written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
-        lines = ["Peafowl-RX hand-off, written %s by scripts/handoff.py" % written,
+        lines = ["Peafowl-RX release %s hand-off, written %s by scripts/handoff.py" % (self.args.release, written),
                  "commit %s, %s" % (commit, "clean tree" if not changed else
                                     "tree not clean (%d files changed or untracked)" % len(changed)),
                  "sign-off runs: search_slice %s, peafowl_chip %s" % (relative(self.args.slice_run), relative(self.args.chip_run)),
@@ -260,7 +263,7 @@ class Handoff:
             handle.write("\n".join(lines) + "\n")
 
     def make(self):
-        final = os.path.join(BUILD, "handoff")
+        final = self.final
         for folder in (final, self.stage):
             shutil.rmtree(folder, ignore_errors=True)
         for folder in ("logs", "gds", "lef", "lib", "verilog", "spef", "sdc"):
@@ -322,8 +325,11 @@ def main():
     parser.add_argument("--rules", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                         "platforms", "ihp-sg13g2", "rcx_patterns.rules"))
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--release", default="1.1")
+    parser.add_argument("--chip-level", default="peafowl_chip")
+    parser.add_argument("--out", default=os.path.join(BUILD, "handoff"))
     args = parser.parse_args()
-    for name in ("slice_results", "chip_results", "slice_run", "chip_run", "flat", "io_budget", "rules"):
+    for name in ("slice_results", "chip_results", "slice_run", "chip_run", "flat", "io_budget", "rules", "out"):
         setattr(args, name, os.path.abspath(getattr(args, name)))
     if shutil.which("openroad") is None:
         print("handoff: openroad is not installed", file=sys.stderr)

@@ -2,6 +2,7 @@
 """Static IR drop of each core rail, top and slice added, against the chip's 3%.
 
     ir_sum.py [--top build/signoff/peafowl_chip] [--slice build/signoff/search_slice] [--limit 3.0]
+              [--top-name peafowl_chip]
 
 Each level's drop comes from the ir check in its sign-off run's report.json. Exit 1 when a
 rail's sum is over the limit, 2 when a report or a rail's figure is missing.
@@ -58,10 +59,11 @@ def main():
     parser.add_argument("--top", default=os.environ.get("IR_TOP_RUN", os.path.join("build", "signoff", "peafowl_chip")))
     parser.add_argument("--slice", default=os.environ.get("IR_SLICE_RUN", os.path.join("build", "signoff", "search_slice")))
     parser.add_argument("--limit", type=float, default=3.0)
+    parser.add_argument("--top-name", default="peafowl_chip", help="level name of the top's run")
     args = parser.parse_args()
 
     try:
-        top, top_verdict = drops(args.top, "peafowl_chip")
+        top, top_verdict = drops(args.top, args.top_name)
         block, block_verdict = drops(args.slice, "search_slice")
     except Missing as error:
         print(f"ir_sum: {error}")

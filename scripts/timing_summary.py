@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Timing summary of both levels and the flat chip, as reStructuredText.
 
-    timing_summary.py [--chip-run build/signoff/peafowl_chip] [--slice-run build/signoff/search_slice]
+    timing_summary.py [--chip-run build/signoff/peafowl_chip] [--chip-level peafowl_chip]
+                      [--slice-run build/signoff/search_slice]
                       [--flat build/checks_c/flat] [--out build/handoff/timing_summary.rst]
 
 Exit 0 with the summary written, whatever the slack. Exit 2, with nothing written, when an
@@ -149,14 +150,15 @@ def side(items, checks, mode, corner, figure, rpt, path):
                 start=worst["start"], end=worst["end"], check=worst["check"])
 
 
-def signoff_run(level, folder):
+def signoff_run(level, folder, name=None):
+    name = name or level
     path = os.path.join(folder, "report.json")
     try:
         report = json.loads(read(path))
     except json.JSONDecodeError as error:
         raise Missing("%s is not JSON: %s" % (path, error))
-    if report.get("name") != level:
-        raise Missing("%s is a run of %r, not of %s" % (path, report.get("name"), level))
+    if report.get("name") != name:
+        raise Missing("%s is a run of %r, not of %s" % (path, report.get("name"), name))
     try:
         figures = report["figures"]
         items = {item["name"]: item for item in report["checks"]["slack"]["items"]}
@@ -166,7 +168,7 @@ def signoff_run(level, folder):
 
     parsed = {name: parse_item(item, path) for name, item in items.items()
               if name.split("/")[0] in SETUP_CHECKS + HOLD_CHECKS}
-    modes, corners = level_config(level)
+    modes, corners = level_config(name)
     rows = []
     for mode in modes:
         for corner in corners:
@@ -347,6 +349,7 @@ def document(runs, flat, commit, changed):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--chip-run", default=os.path.join(ROOT, "build", "signoff", "peafowl_chip"))
+    parser.add_argument("--chip-level", default="peafowl_chip")
     parser.add_argument("--slice-run", default=os.path.join(ROOT, "build", "signoff", "search_slice"))
     parser.add_argument("--flat", default=os.path.join(ROOT, "build", "checks_c", "flat"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "handoff", "timing_summary.rst"))
@@ -354,7 +357,7 @@ def main():
 
     try:
         runs = {"search_slice": signoff_run("search_slice", args.slice_run),
-                "peafowl_chip": signoff_run("peafowl_chip", args.chip_run)}
+                "peafowl_chip": signoff_run("peafowl_chip", args.chip_run, args.chip_level)}
         flat = flat_run(args.flat, level_config("peafowl_chip")[0])
         commit, changed = git_state()
         text = document(runs, flat, commit, changed)

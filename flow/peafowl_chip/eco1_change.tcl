@@ -119,6 +119,78 @@ foreach inst [$block getInsts] {
 }
 note "free spare cells: [llength $spares]"
 
+# Released wiring may cover a spare's output pin on Metal2, which the router cannot reach
+# without moving that net. A via onto the pin needs a place along the pin's centre line
+# where its Metal2 pad (0.29 um tall) keeps 0.21 um from every other net's Metal2, so a spare
+# whose output pin has no such place is passed over.
+set tile [expr {10 * $dbu}]
+set pad [expr {int(0.145 * $dbu)}]
+set clearance [expr {int(0.21 * $dbu)}]
+set pin_tiles {}
+set pins {}
+foreach inst $spares {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set box [$iterm getBBox]
+    set column [expr {([$box xMin] + [$box xMax]) / 2}]
+    set key [$inst getName]
+    dict set pins $key [list $column [expr {[$box yMin] + $pad}] [expr {[$box yMax] - $pad}]]
+    for {set x [expr {([$box xMin] - $dbu) / $tile}]} {$x <= ([$box xMax] + $dbu) / $tile} {incr x} {
+      for {set y [expr {([$box yMin] - $dbu) / $tile}]} {$y <= ([$box yMax] + $dbu) / $tile} {incr y} {
+        dict lappend pin_tiles $x,$y $key
+      }
+    }
+  }
+}
+set blocked {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial]} continue
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  while {[$paths getNextPath $path]} {
+    set item [odb::dbWirePathShape]
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        if {[[$via getTopLayer] getName] ne "Metal2" && [[$via getBottomLayer] getName] ne "Metal2"} continue
+      } elseif {[[$shape getTechLayer] getName] ne "Metal2"} {
+        continue
+      }
+      set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
+      set seen {}
+      for {set x [expr {$x0 / $tile}]} {$x <= $x1 / $tile} {incr x} {
+        for {set y [expr {$y0 / $tile}]} {$y <= $y1 / $tile} {incr y} {
+          if {![dict exists $pin_tiles $x,$y]} continue
+          foreach key [dict get $pin_tiles $x,$y] {
+            if {[dict exists $seen $key]} continue
+            dict set seen $key 1
+            lassign [dict get $pins $key] column low high
+            if {$x1 + $clearance + $pad <= $column - $pad || $x0 - $clearance - $pad >= $column + $pad} continue
+            dict lappend blocked $key [list [expr {$y0 - $clearance - $pad}] [expr {$y1 + $clearance + $pad}]]
+          }
+        }
+      }
+    }
+  }
+}
+set covered {}
+dict for {key intervals} $blocked {
+  lassign [dict get $pins $key] column low high
+  set reach $low
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval from to
+    if {$from > $reach} break
+    if {$to > $reach} { set reach $to }
+  }
+  if {$reach >= $high} { dict set covered $key 1 }
+}
+set spares [lmap inst $spares {expr {[dict exists $covered [$inst getName]] ? [continue] : $inst}}]
+note "spare cells whose output pin released Metal2 wiring covers: [dict size $covered]; usable: [llength $spares]"
+
 # nearest free spare of MASTER to POINT
 set used {}
 proc spare {master point purpose} {

@@ -4,6 +4,22 @@
 # while the changed nets are routed below Metal5; afterwards the special shapes go and each
 # net gets its own wire back, untouched.
 
+# room
+# Where the router cannot reach a pin without moving a neighbour, an earlier attempt named
+# that neighbour in eco1_room.txt: it is routed again with the change, still below Metal5.
+set room_file $::env(RESULTS_DIR)/eco1_room.txt
+if {[file exists $room_file]} {
+  set handle [open $room_file]
+  foreach name [split [string trim [read $handle]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco1: $room_file names no net $name" }
+    if {[held_wiring $net]} { error "eco1: $name, named in $room_file, has wiring on a held layer" }
+    dict set changed $name $net
+    puts "eco1: $name is routed again to make room"
+  }
+  close $handle
+}
+
 # hold
 set held {}
 set shapes 0
@@ -48,11 +64,30 @@ foreach inst [$block getInsts] {
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer 0.3
+set bottom_layer [expr {[info exists ::env(ECO1_BOTTOM_LAYER)] ? $::env(ECO1_BOTTOM_LAYER) : $::env(MIN_ROUTING_LAYER)}]
+set_routing_layers -signal $bottom_layer-$top_layer
+set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.3
 global_route -verbose
-set iterations [expr {[info exists ::env(ECO1_ROUTE_ITERATIONS)] ? $::env(ECO1_ROUTE_ITERATIONS) : 64}]
+set iterations [expr {[info exists ::env(ECO1_ROUTE_ITERATIONS)] ? $::env(ECO1_ROUTE_ITERATIONS) : 20}]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -verbose 1 -droute_end_iter $iterations
+
+# neighbours in the violations left
+set drc_report $::env(REPORTS_DIR)/5_eco1_drc.rpt
+set handle [open $drc_report]
+set violations 0
+set neighbours {}
+foreach line [split [read $handle] \n] {
+  if {[string match "violation type:*" [string trim $line]]} { incr violations }
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source [split [string trim $sources]] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      if {$name in {VDD VSS} || [dict exists $changed $name]} continue
+      dict set neighbours $name 1
+    }
+  }
+}
+close $handle
+puts "eco1: $violations routing violations left, [dict size $neighbours] of them with held nets"
 
 # release the held nets
 foreach entry $held {
@@ -70,3 +105,12 @@ dict for {name net} $changed {
   if {[held_wiring $net]} { error "eco1: $name was routed on a held layer" }
 }
 if {[llength $unrouted]} { error "eco1: not routed: $unrouted" }
+if {$violations} {
+  if {[dict size $neighbours]} {
+    set handle [open $room_file a]
+    foreach name [dict keys $neighbours] { puts $handle $name }
+    close $handle
+    error "eco1: $violations routing violations, [dict size $neighbours] neighbours named in $room_file for the next attempt"
+  }
+  error "eco1: $violations routing violations among the changed nets alone"
+}
