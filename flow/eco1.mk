@@ -28,6 +28,8 @@ eco1-reference: eco1-sources
 # The change on release 1.1's final top: nets by function, spares, clock and reset leaves,
 # routing of the changed nets alone, then the flow's final report and GDS (variant eco1)
 ECO1_RESULTS = $(PEAFOWL_ROOT)/build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco1
+ECO1_REPORTS = $(subst /results/,/reports/,$(ECO1_RESULTS))
+ECO1_LOGS = $(subst /results/,/logs/,$(ECO1_RESULTS))
 ECO1_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export ECO1_NETS = $(ECO1_RESULTS)/eco1_nets.tcl
 
@@ -52,17 +54,34 @@ $(ECO1_CHECKED): $(CHIP_ECO_RESULTS)/6_final.odb $(CHIP_ECO_RESULTS)/6_final_sea
 .PHONY: eco1-layout eco1-sealed
 eco1-layout: $(ECO1_RESULTS)/6_final.gds
 
-eco1-sealed: eco1-layout
-	$(MAKE) chip-sealed CHIP_ECO_VARIANT=eco1
+eco1-sealed: $(ECO1_RESULTS)/6_final_sealed.gds
+
+# seal ring and fill as release 1.1's top got them (flow.mk, chip-sealed)
+$(ECO1_RESULTS)/6_final_sealed.gds: $(ECO1_RESULTS)/6_final.gds $(PEAFOWL_ROOT)/scripts/chip_fill.py
+	$(kit_klayout) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$(CHIP_DIE) -rd height=$(CHIP_DIE) \
+	  -rd input=$< -rd output=$(ECO1_RESULTS)/6_final_ring.gds
+	python3 $(PEAFOWL_ROOT)/scripts/chip_fill.py $(foreach cell,$(CHIP_FILL_OVER),--fill-over $(cell)) \
+	  $(ECO1_RESULTS)/6_final_ring.gds $(ECO1_RESULTS)/6_final_filled.gds
+	python3 $(PEAFOWL_ROOT)/scripts/check_sealed_gds.py $< $(ECO1_RESULTS)/6_final_filled.gds $(CHIP_DIE)
+	mv $(ECO1_RESULTS)/6_final_filled.gds $@
+	rm -f $(ECO1_RESULTS)/6_final_ring.gds
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_CHECKED) $(CHIP_ECO_RESULTS)/6_final.odb $(PEAFOWL_ROOT)/scripts/eco1_nets.py \
-  $(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_change.tcl $(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_route.tcl
+  $(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_change.tcl $(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_route.tcl \
+  $(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_check.tcl
 	mkdir -p $(ECO1_RESULTS)
 	rm -f $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_RESULTS)/eco1_room.txt
 	python3 $(PEAFOWL_ROOT)/scripts/eco1_nets.py $(CHIP_ECO_RESULTS)/6_final.v $(ECO1_LIBERTY) $(ECO1_NETS)
-	for attempt in 1 2 3; do \
-	  $(chip_flow) run RUN_SCRIPT=$(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_change.tcl FLOW_VARIANT=eco1 \
-	    RUN_LOG_NAME_STEM=eco1_attempt$$attempt && break; \
+	for attempt in 1 2 3 4 5; do \
+	  rm -f $(ECO1_RESULTS)/6_1_fill.odb; \
+	  if $(chip_flow) run RUN_SCRIPT=$(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_change.tcl FLOW_VARIANT=eco1 \
+	      RUN_LOG_NAME_STEM=eco1_attempt$$attempt; then \
+	    ECO1_CHECK_DB=$(ECO1_RESULTS)/6_1_fill.odb ECO1_CHECK_REPORT=$(ECO1_REPORTS)/5_eco1_change.txt \
+	      ECO1_ROOM=$(ECO1_RESULTS)/eco1_room.txt openroad -no_splash -threads $(FLOW_THREADS) -exit \
+	      $(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_check.tcl > $(ECO1_LOGS)/eco1_check$$attempt.log 2>&1 && break; \
+	    grep '^violation\|^Error\|^eco1_check' $(ECO1_LOGS)/eco1_check$$attempt.log; \
+	    rm -f $(ECO1_RESULTS)/6_1_fill.odb; \
+	  fi; \
 	  test -s $(ECO1_RESULTS)/eco1_room.txt || exit 1; \
 	done
 	test -f $(ECO1_RESULTS)/6_1_fill.odb

@@ -26,10 +26,14 @@ step() {
   fi
 }
 
-# The command exits 0 on an open verdict too, so the step reads its last line.
+# The command exits 0 on an open verdict too, so the step reads its last line. The first run
+# of the change writes its figures to runs/signoff.csv (ECO1_RECORD=1), and later runs are
+# compared with them.
 verdict() {
   mkdir -p build/signoff
-  signoff run signoff/peafowl_chip_eco1.toml -j "$signoff_threads" --out build/signoff/peafowl_chip_eco1 \
+  local record=()
+  [ "${ECO1_RECORD:-0}" = 1 ] && record=(--record)
+  signoff run signoff/peafowl_chip_eco1.toml "${record[@]}" -j "$signoff_threads" --out build/signoff/peafowl_chip_eco1 \
     > build/signoff/peafowl_chip_eco1.log 2>&1
   local rc=$?
   tail -n 3 build/signoff/peafowl_chip_eco1.log
@@ -44,11 +48,36 @@ fi
 summary+=("pass  eco1-check-release")
 passed=$((passed + 1))
 
-step eco1-reference make eco1-reference FLOW_THREADS=$threads
+# the reference synthesis beside the change, which does not read it
+mkdir -p build/eco1
+reference_start=$SECONDS
+make eco1-reference FLOW_THREADS=$threads > build/eco1/reference.log 2>&1 &
+reference_pid=$!
 step eco1-layout make eco1-layout FLOW_THREADS=$threads
 step eco1-sealed make eco1-sealed
+background() {
+  local name=$1 pid=$2 start=$3
+  echo "=== $name (started beside the steps above)"
+  if wait "$pid"; then
+    passed=$((passed + 1))
+    summary+=("pass  $name  $((SECONDS - start)) s")
+  else
+    failed=$((failed + 1))
+    summary+=("FAIL  $name  $((SECONDS - start)) s")
+  fi
+}
+background eco1-reference $reference_pid $reference_start
+tail -n 3 build/eco1/reference.log
+
+# The own checks that read only the layout and the sources run beside the sign-off, the
+# rest after it.
+checks_start=$SECONDS
+ECO1_CHECK_PART=layout bash scripts/eco1_checks.sh > build/eco1/checks_layout.log 2>&1 &
+checks_pid=$!
 step signoff-eco1 verdict
-step eco1-checks bash scripts/eco1_checks.sh
+background eco1-checks-layout $checks_pid $checks_start
+tail -n 20 build/eco1/checks_layout.log
+step eco1-checks-signoff env ECO1_CHECK_PART=signoff bash scripts/eco1_checks.sh
 step handoff make handoff RELEASE=1.2 FLOW_THREADS=$threads
 
 printf '%s\n' "${summary[@]}"

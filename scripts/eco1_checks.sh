@@ -14,9 +14,22 @@ passed=0
 failed=0
 summary=()
 
+# ECO1_CHECK_PART=layout runs what reads only the layout and the sources, beside the change's
+# sign-off; ECO1_CHECK_PART=signoff then runs what reads the sign-off run as well.
+part=${ECO1_CHECK_PART:-all}
+case $part in layout|signoff|all) ;; *) echo "eco1_checks: ECO1_CHECK_PART is layout, signoff or all"; exit 2 ;; esac
+wanted() {
+  case $1 in
+    flat-compare|strap-em|ir-sum) [ "$part" != layout ] ;;
+    *) [ "$part" != signoff ] ;;
+  esac
+}
+
 # The folder is cleared first, so that a step whose input is missing cannot pass on views,
 # edges or reports left by an earlier run.
-rm -rf "$out"
+if [ "$part" != signoff ]; then
+  rm -rf "$out"
+fi
 mkdir -p "$out"
 
 # flat runs of the eco1 top with the slice's final database
@@ -26,6 +39,7 @@ export FLAT_OUT=$out/flat
 step() {
   local name=$1
   shift
+  wanted "$name" || return 0
   echo "=== $name: $*"
   local start=$SECONDS
   "$@" 2>&1 | tee "$out/$name.log"
@@ -67,7 +81,9 @@ step eco1-sources bash scripts/eco_sources.sh "$out/src"
 # On a machine of four threads set ANTENNA_BESIDE=0, and the deck runs after them instead.
 antenna=(python3 scripts/strict_antenna.py --gds "$results/6_final_sealed.gds" --top peafowl_chip
   --out "$out/strict_antenna" --threads "$antenna_threads")
-if [ "${ANTENNA_BESIDE:-1}" = 1 ]; then
+if ! wanted strict-antenna; then
+  :
+elif [ "${ANTENNA_BESIDE:-1}" = 1 ]; then
   antenna_start=$SECONDS
   "${antenna[@]}" > "$out/strict-antenna.log" 2>&1 &
   antenna_pid=$!
@@ -99,7 +115,9 @@ step ir-sum signed_off python3 scripts/ir_sum.py --top "$run" --slice "$slice_ru
 step scan-sim python3 scripts/scan_shift_sim.py --chip-netlist "$results/6_final.v" --work "$out/scan_shift"
 step reset-x env RESET_X_WORK="$PWD/$out/reset_x" bash scripts/reset_x_sim.sh "$PWD/$out/src/rtl"
 
-if [ "${ANTENNA_BESIDE:-1}" = 1 ]; then
+if ! wanted strict-antenna; then
+  :
+elif [ "${ANTENNA_BESIDE:-1}" = 1 ]; then
   echo "=== strict-antenna: ${antenna[*]} (started beside the other checks)"
   if wait $antenna_pid; then
     passed=$((passed + 1))
@@ -113,6 +131,6 @@ else
   step strict-antenna "${antenna[@]}"
 fi
 
-printf '%s\n' "${summary[@]}" | tee "$out/summary.txt"
-echo "eco1 checks: $passed passed, $failed failed" | tee -a "$out/summary.txt"
+printf '%s\n' "${summary[@]}" | tee "$out/summary_$part.txt"
+echo "eco1 checks ($part): $passed passed, $failed failed" | tee -a "$out/summary_$part.txt"
 [ "$failed" -eq 0 ]

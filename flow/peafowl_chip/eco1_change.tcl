@@ -492,11 +492,11 @@ foreach name [lsort [dict keys $used]] {
     }
   }
 }
-close $report
 write_db $::env(RESULTS_DIR)/5_eco1_netlist.odb
 
 # routing
 source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_route.tcl
+close $report
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -15,7 +15,7 @@ if {[file exists $room_file]} {
     if {$net eq "NULL"} { error "eco1: $room_file names no net $name" }
     if {[held_wiring $net]} { error "eco1: $name, named in $room_file, has wiring on a held layer" }
     dict set changed $name $net
-    puts "eco1: $name is routed again to make room"
+    note "routed again to make room: $name"
   }
   close $handle
 }
@@ -50,7 +50,7 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held [list $net $wire $swire]
 }
-puts "eco1: [llength $held] nets held as special wiring ($shapes shapes)"
+note "held as special wiring: [llength $held] nets, $shapes shapes"
 
 # route the changed nets
 # The released guides reach Metal5 and above, which the detailed router refuses under a
@@ -71,24 +71,6 @@ global_route -verbose
 set iterations [expr {[info exists ::env(ECO1_ROUTE_ITERATIONS)] ? $::env(ECO1_ROUTE_ITERATIONS) : 20}]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -verbose 1 -droute_end_iter $iterations
 
-# neighbours in the violations left
-set drc_report $::env(REPORTS_DIR)/5_eco1_drc.rpt
-set handle [open $drc_report]
-set violations 0
-set neighbours {}
-foreach line [split [read $handle] \n] {
-  if {[string match "violation type:*" [string trim $line]]} { incr violations }
-  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source [split [string trim $sources]] {
-      if {![regexp {^net:(.+)$} $source -> name]} continue
-      if {$name in {VDD VSS} || [dict exists $changed $name]} continue
-      dict set neighbours $name 1
-    }
-  }
-}
-close $handle
-puts "eco1: $violations routing violations left, [dict size $neighbours] of them with held nets"
-
 # release the held nets
 foreach entry $held {
   lassign $entry net wire swire
@@ -96,6 +78,11 @@ foreach entry $held {
   $net clearSpecial
   $wire attach $net
 }
+
+# check in this session (the router's own residual violations)
+source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_check.tcl
+lassign [eco1_check $block $changed $::env(REPORTS_DIR)/5_eco1_check.rpt] violations neighbours
+set neighbours [dict create {*}[concat {*}[lmap name $neighbours {list $name 1}]]]
 
 # every changed net routed, below Metal5
 set unrouted {}
@@ -105,6 +92,9 @@ dict for {name net} $changed {
   if {[held_wiring $net]} { error "eco1: $name was routed on a held layer" }
 }
 if {[llength $unrouted]} { error "eco1: not routed: $unrouted" }
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} { note [format "  routed %-32s %s" $name [join [lsort [wire_layers $net]] {, }]] }
+}
 if {$violations} {
   if {[dict size $neighbours]} {
     set handle [open $room_file a]

@@ -327,6 +327,7 @@ Commits after 06195bc change records, documents and `signoff/pending` only.
 | `rtl/` | SystemVerilog, one module per file; `peafowl_pkg.sv` holds the shared sizes |
 | `model/` | bit-accurate Python reference model and the generator of the bench cases |
 | `tb/` | self-checking top-level testbench (pads only) |
+| `eco/` | release 1.2: patches to `rtl/` and `tb/`, and the record of release 1.1 that the change starts from |
 | `tests/` | generated bench cases (`tests/cases/`) and unit benches (`tests/unit/`) |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts of both levels, ECO scripts, pad order |
@@ -355,8 +356,12 @@ constraint that matches nothing, an illegal macro or an unconnected supply;
 four-state reset and IRQ hold checks; and the cases of the stricter antenna
 check's report reader and deck writer (`tests/antenna/run.sh`), of the IRQ hold
 check at the pins (`tests/irq/run.sh`), of the floorplan
-check's spare-cell items (`tests/floorplan/run.sh`) and of the views' derate
-(`tests/views/run.sh`). The closing line counts the steps that passed and failed.
+check's spare-cell items (`tests/floorplan/run.sh`), of the views' derate
+(`tests/views/run.sh`), of the release record (`tests/release_record/run.sh`) and of
+release 1.2's net finder on small netlists (`tests/eco1/run.sh`); and, for release
+1.2, the patches in `eco/` applied to copies of `rtl/` and `tb/` and `signoff run
+--only lock,design,bench` on `signoff/peafowl_chip_eco1.toml` (`make eco1-bench`).
+The closing line counts the steps that passed and failed.
 
     make signoff
 
@@ -372,10 +377,22 @@ four-thread partial sign-off beside it for 18 and 5 minutes, `g` at 06195bc:
 150 min 9 s, with CI beside it for 18 minutes). From a clean checkout
 of commit 78af951 on another 15-core machine it took 274 minutes, most of the
 difference in the top's DRC and sign-off (8,163 s) and the ECO (2,705 s).
-`make handoff` then collects the hand-off views
+`make handoff` then collects the hand-off views of release 1.1 in `build/handoff`
 (doc/integration.rst, Hand-off files).
 
+    make eco1
+
+then builds release 1.2 on those databases (`scripts/eco1_all.sh`): it compares the
+rebuilt release 1.1 with `eco/release_1.1.record` and stops on any difference, synthesizes
+the patched RTL as the reference netlist, makes the change from the spare cells
+(`make eco1-layout`), seals and fills it (`make eco1-sealed`), runs its sign-off
+(`signoff/peafowl_chip_eco1.toml`) with the own checks on the changed top beside and after
+it (`scripts/eco1_checks.sh`), and writes its hand-off (`make handoff RELEASE=1.2`, in
+`build/handoff_1.2`). `rtl/`, `tb/` and `model/` stay as released; `make eco1-sources` puts
+the patched copies in `build/eco1/src`.
+
 Other targets: `make slice-place`, `make chip-place` (any ORFS stage after the
-prefix), `make chip-eco`, `make chip-sealed`, `make function`, `make model`,
+prefix), `make chip-eco`, `make chip-sealed`, `make eco1-check-release`,
+`make eco1-reference`, `make eco1-checks`, `make eco1-irq-pin`, `make function`, `make model`,
 `make cases`, and each own check by name (`make flat-timing`, `make clock-tree`,
 `make io-budget`, `make scan-sim`, ...).
