@@ -143,7 +143,22 @@ run             what it shows                                   sections (interf
                 3 LSB in fragment 1 only, ``POWER_SHIFT = 0``   IRQ and packet detect
                 with every power below 65,535, and a read
                 burst that holds window 2 until window 3 ends
+``irq_low``     release 1.2 only (the bench patch in           IRQ and packet detect, Registers and
+                ``eco/``): ``IRQ_LOW`` written and read back,   Resets (interface)
+                ``ID``, the soft resets keeping it, ``rst_n``
+                and an active-low host around it, both pin
+                polarities, and a write landing in each cycle
+                of an assertion and at its release
 ==============  ==============================================  =========================================
+
+The release 1.2 bench is the released one with the patch in ``eco/``, which
+also moves the expected ``ID`` to 0x50460101 and makes every ``irq`` check
+follow the pin's polarity. The sign-off command refuses a bench that reads
+names inside the design, so ``irq_low`` checks the rule that the irq register
+and the applied ``IRQ_LOW`` never change at one edge at the pin: a change of
+polarity, an assertion and a release must each show as an edge of their own.
+The same rule on the register names stands behind ``PEAFOWL_IRQ_PROBE``, which
+only a local build sets.
 
 Besides the comparison with the model, some runs check that their case shows
 what the run is for, so a case that no longer does fails the run. ``bins``

@@ -78,8 +78,11 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_CHECKED) $(CHIP_ECO_RESULTS)/6_final.odb $(P
 	      RUN_LOG_NAME_STEM=eco1_attempt$$attempt; then \
 	    ECO1_CHECK_DB=$(ECO1_RESULTS)/6_1_fill.odb ECO1_CHECK_REPORT=$(ECO1_REPORTS)/5_eco1_change.txt \
 	      ECO1_ROOM=$(ECO1_RESULTS)/eco1_room.txt openroad -no_splash -threads $(FLOW_THREADS) -exit \
-	      $(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_check.tcl > $(ECO1_LOGS)/eco1_check$$attempt.log 2>&1 && break; \
-	    grep '^violation\|^Error\|^eco1_check' $(ECO1_LOGS)/eco1_check$$attempt.log; \
+	      $(PEAFOWL_ROOT)/flow/peafowl_chip/eco1_check.tcl > $(ECO1_LOGS)/eco1_check$$attempt.log 2>&1; \
+	    code=$$?; \
+	    grep '^violation\|^antenna\|^Error\|^eco1_check' $(ECO1_LOGS)/eco1_check$$attempt.log; \
+	    [ $$code -eq 0 ] && break; \
+	    [ $$code -eq 3 ] && exit 1; \
 	    rm -f $(ECO1_RESULTS)/6_1_fill.odb; \
 	  fi; \
 	  test -s $(ECO1_RESULTS)/eco1_room.txt || exit 1; \

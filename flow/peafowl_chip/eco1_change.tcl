@@ -16,7 +16,10 @@ report_worst_slack -min
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fanout_limit 8
-set top_layer Metal4
+# Changed nets stay on Metal2 and Metal3: a long net taken up to Metal4 and down again leaves
+# the gate at its end on a Metal3 run that its driver joins only through Metal4, and the
+# change can add no antenna diode.
+set top_layer Metal3
 set held_layers {Metal5 TopMetal1 TopMetal2}
 set report [open $::env(REPORTS_DIR)/5_eco1_change.txt w]
 proc note {text} {

@@ -76,11 +76,27 @@ if {[info exists ::env(ECO1_CHECK_DB)]} {
   if {![dict size $changed]} { error "eco1_check: no routed nets read from $::env(ECO1_CHECK_REPORT)" }
   puts "eco1_check: [dict size $changed] changed nets"
   lassign [eco1_check $block $changed $::env(ECO1_CHECK_REPORT).drc] violations neighbours
+  # antennas
+  # A net routed up to Metal4 and down again far from its driver left a gate on a long
+  # Metal3 run without its driver's diffusion (ratio 216.9 against 200 in trial x), and
+  # no diode can be added, so the check also runs check_antennas on every changed net.
+  set antennas 0
+  dict for {name net} $changed {
+    if {[$net getWire] eq "NULL"} continue
+    set count [check_antennas -net $name]
+    if {$count} { puts "antenna: $name, $count violations"; incr antennas $count }
+  }
+  puts "eco1_check: antenna violations on changed nets: $antennas"
   if {$violations} {
     set handle [open $::env(ECO1_ROOM) a]
     foreach name $neighbours { puts $handle $name }
     close $handle
     error "eco1_check: $violations violations, [llength $neighbours] neighbours named in $::env(ECO1_ROOM)"
+  }
+  # another attempt would not mend an antenna
+  if {$antennas} {
+    puts "Error: eco1_check: $antennas antenna violations on changed nets"
+    exit 3
   }
   puts "eco1_check: clean"
 }
