@@ -474,9 +474,13 @@ the change was made.
      - Rerouting a changed net in full can move wiring on a held layer, and
        blocking those layers moves the whole net.
      - medium
-     - Only the changed and new nets are routed, below Metal5, while every
-       other net is held as special wiring and gets its own wire back. A
-       changed net with wiring on Metal5 or above is never chosen.
+     - Only the changed and new nets are routed, on Metal2 and Metal3 (a
+       long net taken up to Metal4 broke the antenna rule, and no diode can be
+       added), while every other net is held as special wiring and gets its
+       own wire back. A changed net with wiring on Metal5 or above is never
+       chosen. Where the router cannot reach a pin without moving a
+       neighbour, a further attempt routes that neighbour too, still below
+       Metal5.
      - ``[frozen]`` layers in the change's sign-off; ``scripts/mask_diff.py``
        against release 1.1's sealed GDS
    * - 45

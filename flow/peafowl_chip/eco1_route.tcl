@@ -20,6 +20,34 @@ if {[file exists $room_file]} {
   close $handle
 }
 
+# pin access patches
+# The rectangles that the router adds at pin access are part of a net's wire but are not
+# among its paths' shapes, and held without them the router ran new wires over them. They
+# are read back from the DEF of the block.
+set patch_def $::env(RESULTS_DIR)/5_eco1_patches.def
+write_def $patch_def
+set handle [open $patch_def]
+set patches {}
+set in_nets 0
+set name ""
+while {[gets $handle line] >= 0} {
+  if {!$in_nets} {
+    if {[regexp {^NETS } $line]} { set in_nets 1 }
+    continue
+  }
+  if {[regexp {^END NETS} $line]} break
+  if {[regexp {^\s*- (\S+)} $line -> name]} continue
+  if {[string first " RECT " $line] < 0} continue
+  if {![regexp {(?:ROUTED|NEW) (\S+) (?:TAPER )?(?:TAPERRULE \S+ )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y a b c d]} {
+    error "eco1: unread patch in $patch_def: $line"
+  }
+  dict lappend patches $name [list $layer [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]
+}
+close $handle
+file delete $patch_def
+set tech [ord::get_db_tech]
+note "pin access patches read: [llength [concat {*}[dict values $patches]]] on [dict size $patches] nets"
+
 # hold
 set held {}
 set shapes 0
@@ -46,11 +74,23 @@ foreach net [$block getNets] {
       incr shapes
     }
   }
+  if {[dict exists $patches [$net getName]]} {
+    foreach patch [dict get $patches [$net getName]] {
+      lassign $patch layer x0 y0 x1 y1
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+      incr shapes
+    }
+    dict unset patches [$net getName]
+  }
   $wire detach
   $net setSpecial
   lappend held [list $net $wire $swire]
 }
 note "held as special wiring: [llength $held] nets, $shapes shapes"
+# every patch belongs to a held net, or to a changed one whose wire is routed again
+foreach name [dict keys $patches] {
+  if {![dict exists $changed $name]} { error "eco1: patches of $name, read from the DEF, belong to no held net" }
+}
 
 # route the changed nets
 # The released guides reach Metal5 and above, which the detailed router refuses under a
