@@ -202,7 +202,7 @@ proc spare {master point purpose} {
     if {[[$inst getMaster] getName] ne $master || [dict exists $::used [$inst getName]]} continue
     set distance [distance_um [center $inst] $point]
     set cost $distance
-    if {[string match sg13g2_sdf* $master]} { set cost [expr {$distance + [leaf_for $inst 1]}] }
+    if {[string match sg13g2_sdf* $master]} { set cost [expr {$distance + 0.25 * [leaf_for $inst 1]}] }
     if {$best eq "" || $cost < [lindex $best 2]} { set best [list $inst $distance $cost] }
   }
   if {$best eq ""} { error "eco1: no free $master left for $purpose" }
@@ -255,14 +255,24 @@ set write_bit8 [pin_net [instance {u_core.u_spi_slave.wr_data\[8\]$_DFFE_PN0P_}]
 set hold2 [pin_net [instance {u_core.u_irq_ctrl.irq_hold\[2\]$_DFFE_PN0P_}] Q]
 set hold3 [pin_net [instance {u_core.u_irq_ctrl.irq_hold\[3\]$_DFFE_PN0P_}] Q]
 
-# The pad's input is the buffered irq register: the XOR goes between that buffer and the pad.
+# The pad is driven by a buffer of the irq register, beside it. The XOR goes between the
+# register and that buffer, which keeps driving the pad's long net as released.
 set pad_net [pin_net $irq_pad c2p]
-if {[lsearch -exact [lmap entry $eco1_net(irq) {lindex $entry 0}] [$pad_net getName]] < 0} {
-  error "eco1: the irq pad's input [$pad_net getName] is not the irq register"
-}
+set pad_buffer [[$pad_net getFirstOutput] getInst]
+if {![string match sg13g2_buf* [[$pad_buffer getMaster] getName]]} { error "eco1: the irq pad is not driven by a buffer" }
+set irq_q [pin_net $pad_buffer A]
+if {[$irq_q getName] ne [[pin_net $irq_register Q] getName]} { error "eco1: the irq pad's buffer is not on the irq register" }
+if {[sinks $irq_q] + 1 > $fanout_limit} { error "eco1: no room on [$irq_q getName]" }
 
 set irq_point [center $irq_register]
 set read_point [center $read_bit8]
+proc centroid {args} {
+  set x 0
+  set y 0
+  foreach point $args { incr x [lindex $point 0]; incr y [lindex $point 1] }
+  return [list [expr {$x / [llength $args]}] [expr {$y / [llength $args]}]]
+}
+proc driver_point {net} { return [center [[$net getFirstOutput] getInst]] }
 note "irq register at [lmap v $irq_point {expr {$v / double($dbu)}}] um, read data bit 8 at [lmap v $read_point {expr {$v / double($dbu)}}] um"
 
 # clock leaves
@@ -322,8 +332,13 @@ proc leaf_for {inst {quiet 0}} {
   return $net
 }
 # registers: IRQ_LOW, its applied copy and the hold tail
-# A register's spare is the one nearest its logic and its clock leaf together.
-set irq_low [spare sg13g2_sdfrbpq_1 $read_point "IRQ_LOW (u_reg_file.irq_low)"]
+# A register's spare is the one nearest its logic, with a quarter of the distance to its
+# clock leaf added. Gates stand nearest the pins they join, so that no spare cell of unit
+# drive is left with a long net: the first placement left 28 pins over the 1.0 ns transition
+# limit at slow.
+set write_enable_n [tap write_irq_enable_n 1]
+set load_mux [spare sg13g2_mux2_1 [centroid [driver_point $write_enable_n] [driver_point $write_bit8]] "IRQ_LOW load"]
+set irq_low [spare sg13g2_sdfrbpq_1 [center $load_mux] "IRQ_LOW (u_reg_file.irq_low)"]
 join_pin $irq_low CLK [leaf_for $irq_low]
 set applied [spare sg13g2_sdfrbpq_1 $irq_point "applied IRQ_LOW (u_irq_ctrl.irq_low_applied)"]
 join_pin $applied CLK [leaf_for $applied]
@@ -337,8 +352,7 @@ join_pin $applied Q $applied_q
 join_pin $tail Q $tail_q
 
 # IRQ_LOW: written with wr_data[8] where the IRQ_ENABLE write enable is low
-set write_enable_n [tap write_irq_enable_n 1]
-set gate [spare sg13g2_mux2_1 $read_point "IRQ_LOW load"]
+set gate $load_mux
 join_pin $gate A0 $write_bit8
 join_pin $gate A1 $irq_low_q
 join_pin $gate S $write_enable_n
@@ -348,15 +362,18 @@ join_pin $irq_low D [pin_net $gate X]
 # read data bit 8 at IRQ_ENABLE, bit 0 at ID
 # A register read loads rd_data when rd_req is set and no symbol word arrives.
 set read_load [new_net read_load]
-set gate [spare sg13g2_nor2_1 $read_point "rd_req and no symbol word"]
-join_pin $gate A [tap rd_req_n 1]
-join_pin $gate B [tap sym_rd_valid 1]
+set request_n [tap rd_req_n 1]
+set symbol_valid [tap sym_rd_valid 1]
+set gate [spare sg13g2_nor2_1 [centroid [driver_point $request_n] [driver_point $symbol_valid] $read_point] "rd_req and no symbol word"]
+join_pin $gate A $request_n
+join_pin $gate B $symbol_valid
 join_pin $gate Y $read_load
-set gate [spare sg13g2_nand2_1 $read_point "read of IRQ_ENABLE, inverted"]
+set select4 [tap sel4 1]
+set gate [spare sg13g2_nand2_1 [centroid [driver_point $select4] $read_point] "read of IRQ_ENABLE, inverted"]
 join_pin $gate A $read_load
-join_pin $gate B [tap sel4 1]
+join_pin $gate B $select4
 join_pin $gate Y [new_net read_irq_enable_n]
-set inverter [spare sg13g2_inv_1 $read_point "read of IRQ_ENABLE"]
+set inverter [spare sg13g2_inv_1 [center $gate] "read of IRQ_ENABLE"]
 join_pin $inverter A [pin_net $gate Y]
 join_pin $inverter Y [new_net read_irq_enable]
 set gate [spare sg13g2_a21o_1 $read_point "read data bit 8"]
@@ -366,15 +383,17 @@ join_pin $gate B1 [pin_net $read_bit8 D]
 join_pin $gate X [new_net read_bit8_d]
 join_pin $read_bit8 D [pin_net $gate X]
 
-set gate [spare sg13g2_nand2_1 $read_point "address 0x0000, inverted"]
-join_pin $gate A [tap addr_15_2_zero 1]
-join_pin $gate B [tap addr_1_0_zero 1]
+set high_zero_net [tap addr_15_2_zero 1]
+set low_zero_net [tap addr_1_0_zero 1]
+set gate [spare sg13g2_nand2_1 [centroid [driver_point $high_zero_net] [driver_point $low_zero_net] [center $read_bit0]] "address 0x0000, inverted"]
+join_pin $gate A $high_zero_net
+join_pin $gate B $low_zero_net
 join_pin $gate Y [new_net select_id_n]
-set inverter [spare sg13g2_inv_1 $read_point "address 0x0000"]
+set inverter [spare sg13g2_inv_1 [center $gate] "address 0x0000"]
 join_pin $inverter A [pin_net $gate Y]
 join_pin $inverter Y [new_net select_id]
 set select_id [pin_net $inverter Y]
-set gate [spare sg13g2_a21o_1 $read_point "read data bit 0"]
+set gate [spare sg13g2_a21o_1 [center $read_bit0] "read data bit 0"]
 join_pin $gate A1 $select_id
 join_pin $gate A2 $read_load
 join_pin $gate B1 [pin_net $read_bit0 D]
@@ -412,11 +431,12 @@ join_pin $irq_register D [pin_net $gate X]
 
 # IRQ_LOW applied while irq is low now and at the next edge
 set gate [spare sg13g2_nor2_1 $irq_point "irq idle"]
-join_pin $gate A $pad_net
+join_pin $gate A $irq_q
 join_pin $gate B $irq_next
 join_pin $gate Y [new_net irq_idle]
 set idle [pin_net $gate Y]
 set gate [spare sg13g2_mux2_1 $irq_point "applied IRQ_LOW load"]
+set applied_mux $gate
 join_pin $gate A0 $applied_q
 join_pin $gate A1 $irq_low_q
 join_pin $gate S $idle
@@ -424,11 +444,27 @@ join_pin $gate X [new_net irq_low_applied_d]
 join_pin $applied D [pin_net $gate X]
 
 # pin level
-set gate [spare sg13g2_xor2_1 [center $irq_pad] "irq pin"]
-join_pin $gate A $pad_net
+set gate [spare sg13g2_xor2_1 [center $pad_buffer] "irq pin"]
+join_pin $gate A $irq_q
 join_pin $gate B $applied_q
 join_pin $gate X [new_net irq_pin]
-join_pin $irq_pad c2p [pin_net $gate X]
+join_pin $pad_buffer A [pin_net $gate X]
+
+# IRQ_LOW crosses from the register file to irq_ctrl, about 1.2 mm, so it reaches the
+# applied level's mux through spare buffers, one for every 400 um or so.
+set from [center $irq_low]
+set to [center $applied_mux]
+set hops [expr {int([distance_um $from $to] / 400)}]
+set net $irq_low_q
+for {set hop 1} {$hop <= $hops} {incr hop} {
+  set point [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $hop / ($hops + 1)}] \
+    [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $hop / ($hops + 1)}]]
+  set buffer [spare sg13g2_buf_2 $point "IRQ_LOW repeater $hop of $hops"]
+  join_pin $buffer A $net
+  set net [new_net irq_low_relay$hop]
+  join_pin $buffer X $net
+}
+join_pin $applied_mux A1 $net
 
 
 # resets
