@@ -101,6 +101,12 @@ flat-compare:
 ir-sum:
 	python3 scripts/ir_sum.py --top build/signoff/peafowl_chip --slice build/signoff/search_slice
 
+# Slew and capacitance misses of the top's sign-off away from the pads, which the pad rows of
+# signoff/pending would otherwise hold open with the pads' items
+.PHONY: core-electrical
+core-electrical:
+	python3 scripts/core_electrical.py build/signoff/peafowl_chip
+
 flat-utilization:
 	python3 scripts/flat_utilization.py
 

@@ -20,7 +20,7 @@ part=${ECO1_CHECK_PART:-all}
 case $part in layout|signoff|all) ;; *) echo "eco1_checks: ECO1_CHECK_PART is layout, signoff or all"; exit 2 ;; esac
 wanted() {
   case $1 in
-    flat-compare|strap-em|ir-sum) [ "$part" != layout ] ;;
+    flat-compare|strap-em|core-electrical|ir-sum) [ "$part" != layout ] ;;
     *) [ "$part" != signoff ] ;;
   esac
 }
@@ -108,6 +108,7 @@ step masks ${PYTHON_EXE:-python3} scripts/mask_diff.py \
 
 # supply
 step strap-em signed_off python3 scripts/strap_em.py --top "$run" --slice "$slice_run"
+step core-electrical signed_off python3 scripts/core_electrical.py "$run"
 step ir-sum signed_off python3 scripts/ir_sum.py --top "$run" --slice "$slice_run" --top-name peafowl_chip_eco1
 
 # Scan shift on the eco1 netlist (the slice's comes from its final database as before), and
