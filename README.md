@@ -15,11 +15,54 @@ placed twice.
 
 ## Status
 
-**Not signed off.** The design and flow of release 1.1 are commit 06195bc, on which
-the clean run `g` of `make signoff` was made (a fresh clone with an empty `build/`,
-150 min 9 s at eight flow threads; run record Clean run g). It rebuilt both levels to
-the sealed, filled GDS, the ECO included, and ran the sign-off command and the own
-checks:
+**Not signed off.** Two releases stand, neither signed off, and `signoff run --release`
+was not run for either.
+
+Release 1.2 (commit 87f7499) is a change of release 1.1 in the metal layers alone: the
+irq pin can be set active low (`IRQ_ENABLE` bit 8, `IRQ_LOW`), irq is held one cycle
+longer so that its pulse at the pin reaches 16 cycles, and `ID` reads 0x50460101. It is
+made from the spare cells on release 1.1's databases and has its own sign-off
+configuration, `signoff/peafowl_chip_eco1.toml` (run records Release 1.2 change, Release
+comparison and Clean run i). In clean run `i`, from an empty `build/`:
+
+- `peafowl_chip_eco1`: **no verdict yet.** When this was committed the sign-off run was
+  still in its DRC check (one rule deck past 60 minutes); `drc`, `goals`, `levels` and
+  `record` had not reported. Every other check had: 25 pass, and electrical is open on the
+  two pad rows alone, as at release 1.1 (16 of 28 items, none of them a core pin). The
+  `[frozen]` check passes
+  against release 1.1's final database: ports, pins, pin order, outline, placement, base
+  layers and clock tree unchanged (the spare cells excepted), and Metal5, TopMetal1,
+  TopMetal2, Via4, TopVia1 and TopVia2 unchanged; no cell added, removed, moved or resized
+  (its figures, which `goals` bounds at 0). Equivalence with the patched RTL's synthesis, the RTL comparison, the patched
+  bench on RTL and on the final netlist, coverage and mutants pass, as do slack in every
+  mode and corner (worst setup +1.098 ns, hold +0.073 ns, as at release 1.1), clocks,
+  antenna, routing, LVS of the sealed GDS, IR and power. The run
+  writes the level's first figures to runs/signoff.csv (`ECO1_RECORD=1`) only when it
+  ends, so runs/signoff.csv holds no `peafowl_chip_eco1` rows yet and the next run's
+  `record` will fail until they are written.
+- `search_slice`: unchanged. Its database is byte-equal to release 1.1's and its GDS has the
+  same layer digests (`make eco1-check-release`: 206 of 206 lines), so its SIGNOFF PASS of
+  run `i` stands for both releases.
+- Own checks on the changed top (`scripts/eco1_checks.sh`): the 11 that read the layout
+  and the sources pass (pad order, flat timing, clock tree, macro clock drivers, I/O
+  budget, irq at the pin, masks, scan shift on 8 chains, reset, strict antenna with 0
+  markers); `core-electrical`, run by hand on the sign-off folder, passes. The three
+  that wait for the sign-off (flat-compare, strap-em, ir-sum) and the hand-off of 1.2 had
+  not run. Flat timing meets
+  every mode and corner; skew over every sink 0.497 ns at slow (0.454 in 1.1), insertion
+  2.740 ns, worst clock pin slew 0.153 ns; `irq` pulses of 168.4 ns at the pin at slow
+  (169.2 ns with `IRQ_LOW` set) against 160; no core pin over a slew or capacitance limit
+  (`core-electrical`); masks changed: Metal1 to Metal4 and Via1 to Via3.
+- Open: the two pad rows of `signoff/pending` under `peafowl_chip_eco1`, with the same
+  reasons as release 1.1's; `pkt_det`'s pulse at the pin, 158.9 ns at slow, unchanged from
+  release 1.1 and a listed miss of the pin check (release 1.2 leaves `pkt_det` as it is).
+
+Release 1.1 is commit 06195bc, on which the clean run `g` of `make signoff` was made
+(a fresh clone with an empty `build/`, 150 min 9 s at eight flow threads; run record
+Clean run g). Clean run `i` rebuilt it byte for byte at commit 8d19718 (153 min 45 s,
+the same verdicts and 22 of 23 own-check steps) and its release record check passed. It
+rebuilt both levels to the sealed, filled GDS, the ECO included, and ran the sign-off
+command and the own checks:
 
 - `search_slice`: **SIGNOFF PASS** (29 checks pass, `record` 19 of 19): setup
   +0.309 ns, hold +0.069 ns.
@@ -251,6 +294,51 @@ SIGNOFF OPEN (electrical at the pads, both rows in `signoff/pending`), `record`
 passing; own checks 12 of 13, with the flat comparison open (run record Clean
 run c). It is **not signed off**.
 
+### Release 1.2
+
+Release 1.2 is commit 87f7499, a change of release 1.1 in the metal layers alone, made
+from the spare cells on release 1.1's databases (run record Release 1.2 change). It is
+**not signed off**: `peafowl_chip_eco1` has no verdict yet (Status), and `signoff run
+--release` was not run.
+
+What changed from 1.1, and why:
+
+- `IRQ_ENABLE` bit 8 is `IRQ_LOW` (RW, reset 0): at 1 the `irq` pin is high while idle
+  and low when it asserts, for hosts with an active-low interrupt input. The level is
+  applied only while irq is idle, so a write never shortens an assertion; the pin is the
+  XOR of the irq register and the applied level, which never change at one edge.
+- The irq register is held 17 cycles, one past its count: with the pad's edges at 10 pF
+  a 16-cycle high pulse is 158.9 ns at the pin at slow (release 1.1), and 168.4 ns now.
+- `ID` reads 0x50460101 (the low byte is the metal revision; release 1.1 reads
+  0x50460100). A host tells the releases apart by `ID`; a release 1.1 part reads bit 8
+  of `IRQ_ENABLE` as 0 and drives the pin active high.
+- `rst_n` clears `IRQ_LOW`, so an active-low host masks its input from before `rst_n`
+  until it has written `IRQ_LOW` (interface specification, Registers).
+- Capture responses in test mode differ from release 1.1 at the irq register, at read
+  data bit 8 at `IRQ_ENABLE` and at bit 0 at `ID`. The three new registers are off the
+  chains (chains and lengths as in 1.1), and the faults on them and on the gates that
+  feed only them are not covered by scan.
+- The change taps release 1.1's nets by function, uses 21 spare cells (3 flops, 2
+  repeaters, 16 gates), joins three core_clk register leaves and three reset leaves with
+  room, and routes 63 nets on Metal2 and Metal3 (58 changed, 5 neighbours); every other
+  net keeps its wiring.
+
+Masks changed against release 1.1's sealed GDS: Metal1, Metal2, Metal3 and Metal4 with Via1, Via2 and Via3 (the fill of Metal2 to Metal4 with them). Metal5, TopMetal1, TopMetal2,
+Via4, TopVia1 and TopVia2 are unchanged, as are every base layer and every cell
+(`[frozen]`: no cell added, removed, moved or resized). `search_slice` is unchanged: its
+database is byte-equal and its GDS has the same layer digests as release 1.1's.
+
+Closed in 1.2: the irq pulse at the pin (17 cycles at the register, 168.4 ns at the pin
+at slow); the release record and its check; the change's `[frozen]` table, equivalence,
+bench, timing, clocks, antenna, routing and LVS; the own checks on the changed top. Open in
+1.2: the verdict, which waits for DRC (Status); the two pad rows under
+`peafowl_chip_eco1`; `gold_polynomials`; `pkt_det`'s pulse at the pin (a listed miss, left
+as released). Commit 1f67759 adds the own check `core-electrical` after the clean run's
+change, and later commits add records and documents.
+
+Hand-off: `make handoff RELEASE=1.2` writes `build/handoff_1.2` from the change's top, its
+sign-off run and its own checks. It had not run in clean run `i` when this was committed.
+
 ### Release 1.1
 
 Release 1.1 is commit 06195bc, on which the clean run `g` of `make signoff` was made
@@ -317,7 +405,9 @@ Open in 1.1, each in `signoff/pending`:
   pad pin under `[[timing.macro_pin]]`; the I/O budget sheet stands in;
 - `gold_polynomials`: the standard's subclause is not available.
 
-Commits after 06195bc change records, documents and `signoff/pending` only.
+Commits after 06195bc leave release 1.1's databases as they are: 8d19718 keeps the ECO's
+verbose antenna report (clean run `i` rebuilt release 1.1 byte for byte at it), and the
+rest add release 1.2 beside release 1.1.
 
 ## Layout of the repository
 
