@@ -89,11 +89,8 @@ The fourth invocation started at 17:32. Its steps up to the sign-off:
     eco1-sealed: sealed and filled GDS written at 17:54
     eco1-reference: beside the layout
 
-The sign-off (``signoff run signoff/peafowl_chip_eco1.toml --record -j 10``) started
-beside the own checks. When this record was written, 80 minutes later, it was still in
-its DRC check, one rule deck past 60 minutes; ``drc``, ``goals``, ``levels`` and
-``record`` had not reported, and the run's figures had not been written to
-runs/signoff.csv. What had reported:
+The sign-off (``signoff run signoff/peafowl_chip_eco1.toml --record -j 10``) ran beside the
+own checks, from 17:52 to 19:23 (DRC 5,264 s):
 
 ::
 
@@ -126,13 +123,19 @@ runs/signoff.csv. What had reported:
     PASS  rtl          6 of 6 items passed, 1308 s
     PASS  mutants      2 of 2 items passed, 1341 s
     PASS  lvs          26 of 26 items passed, 1716 s
+    PASS  drc          3 of 3 items passed, 5264 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN peafowl_chip_eco1 (not signed off): 29 passed; open: electrical; not applicable: lock, rebuilt, faults, record
 
 Electrical is open on the two pad rows alone: its 12 failing items are the pad pins'
 capacitance and the bond pads' slew, as at release 1.1 (16 of 28 items pass at both
 releases). ``scripts/core_electrical.py`` on this run's folder, run by hand: 18 reports
-read, 0 core pins over a limit. The worst setup and hold slack in its timing reports are
-+1.098 and +0.073 ns, as at release 1.1. The DRC decks that had ended wrote the same
-marker files as clean run ``g``'s, byte for byte in size.
+read, 0 core pins over a limit. Worst setup +1.098 ns and hold +0.073 ns, as at release
+1.1. The run wrote the level's first 19 figures to runs/signoff.csv (``record`` not
+applicable in it).
 
 Own checks on the changed top
 -----------------------------
@@ -154,8 +157,9 @@ Beside the sign-off, ``ECO1_CHECK_PART=layout bash scripts/eco1_checks.sh``:
     pass  strict-antenna  2398 s
     eco1 checks (layout): 11 passed, 0 failed
 
-The figures are in run record Release 1.2 change (before and after). The part that reads
-the sign-off run (flat-compare, strap-em, ir-sum) waits for it and had not run.
+The figures are in run record Release 1.2 change (before and after). After the sign-off, ``ECO1_CHECK_PART=signoff``: flat-compare (120 boundary paths, largest
+difference 17 ps, 0 over 50 ps), strap-em and ir-sum (0.770% on VDD, 0.559% on VSS) pass,
+3 of 3.
 
 Hand-off
 --------

@@ -116,5 +116,5 @@ search_slice, clean run (g)        final       +0.309    0         +0.069     n/
 peafowl_chip, clean run (g)        final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-26_clean_run_g.rst
 search_slice, clean run (i)        final       +0.309    0         +0.069     n/a       0         cells 250,581    2026-12-26_clean_run_i.rst
 peafowl_chip, clean run (i)        final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-26_clean_run_i.rst
-peafowl_chip_eco1, run (i)         final       +1.098    n/a       +0.073     n/a       pending   cells 472,343    2026-12-26_release_1_2_change.rst
+peafowl_chip_eco1, run (i)         final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-26_release_1_2_change.rst
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================

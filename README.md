@@ -25,30 +25,27 @@ made from the spare cells on release 1.1's databases and has its own sign-off
 configuration, `signoff/peafowl_chip_eco1.toml` (run records Release 1.2 change, Release
 comparison and Clean run i). In clean run `i`, from an empty `build/`:
 
-- `peafowl_chip_eco1`: **no verdict yet.** When this was committed the sign-off run was
-  still in its DRC check (one rule deck past 60 minutes); `drc`, `goals`, `levels` and
-  `record` had not reported. Every other check had: 25 pass, and electrical is open on the
-  two pad rows alone, as at release 1.1 (16 of 28 items, none of them a core pin). The
+- `peafowl_chip_eco1`: **SIGNOFF OPEN**, on electrical at the two pad rows of
+  `signoff/pending` alone (16 of 28 items, as at release 1.1, none of them a core pin);
+  29 checks pass, DRC and LVS of the sealed GDS among them (the run took 91 minutes). The
   `[frozen]` check passes
   against release 1.1's final database: ports, pins, pin order, outline, placement, base
   layers and clock tree unchanged (the spare cells excepted), and Metal5, TopMetal1,
   TopMetal2, Via4, TopVia1 and TopVia2 unchanged; no cell added, removed, moved or resized
-  (its figures, which `goals` bounds at 0). Equivalence with the patched RTL's synthesis, the RTL comparison, the patched
+  (`goals`, 8 of 8). Equivalence with the patched RTL's synthesis, the RTL comparison, the patched
   bench on RTL and on the final netlist, coverage and mutants pass, as do slack in every
   mode and corner (worst setup +1.098 ns, hold +0.073 ns, as at release 1.1), clocks,
   antenna, routing, LVS of the sealed GDS, IR and power. The run
-  writes the level's first figures to runs/signoff.csv (`ECO1_RECORD=1`) only when it
-  ends, so runs/signoff.csv holds no `peafowl_chip_eco1` rows yet and the next run's
-  `record` will fail until they are written.
+  wrote the level's first figures to runs/signoff.csv (`ECO1_RECORD=1`), so its `record`
+  is not applicable and later runs are compared with them.
 - `search_slice`: unchanged. Its database is byte-equal to release 1.1's and its GDS has the
   same layer digests (`make eco1-check-release`: 206 of 206 lines), so its SIGNOFF PASS of
   run `i` stands for both releases.
 - Own checks on the changed top (`scripts/eco1_checks.sh`): the 11 that read the layout
   and the sources pass (pad order, flat timing, clock tree, macro clock drivers, I/O
   budget, irq at the pin, masks, scan shift on 8 chains, reset, strict antenna with 0
-  markers); `core-electrical`, run by hand on the sign-off folder, passes. The three
-  that wait for the sign-off (flat-compare, strap-em, ir-sum) and the hand-off of 1.2 had
-  not run. Flat timing meets
+  markers); `core-electrical`, run by hand on the sign-off folder, passes; so do the three that
+  read the sign-off run (flat-compare, strap-em, ir-sum: 0.770% and 0.559%). Flat timing meets
   every mode and corner; skew over every sink 0.497 ns at slow (0.454 in 1.1), insertion
   2.740 ns, worst clock pin slew 0.153 ns; `irq` pulses of 168.4 ns at the pin at slow
   (169.2 ns with `IRQ_LOW` set) against 160; no core pin over a slew or capacitance limit
@@ -298,7 +295,7 @@ run c). It is **not signed off**.
 
 Release 1.2 is commit 87f7499, a change of release 1.1 in the metal layers alone, made
 from the spare cells on release 1.1's databases (run record Release 1.2 change). It is
-**not signed off**: `peafowl_chip_eco1` has no verdict yet (Status), and `signoff run
+**not signed off**: `peafowl_chip_eco1` is SIGNOFF OPEN on the two pad rows alone, and `signoff run
 --release` was not run.
 
 What changed from 1.1, and why:
@@ -331,7 +328,7 @@ database is byte-equal and its GDS has the same layer digests as release 1.1's.
 Closed in 1.2: the irq pulse at the pin (17 cycles at the register, 168.4 ns at the pin
 at slow); the release record and its check; the change's `[frozen]` table, equivalence,
 bench, timing, clocks, antenna, routing and LVS; the own checks on the changed top. Open in
-1.2: the verdict, which waits for DRC (Status); the two pad rows under
+1.2: the two pad rows under
 `peafowl_chip_eco1`; `gold_polynomials`; `pkt_det`'s pulse at the pin (a listed miss, left
 as released). Commit 1f67759 adds the own check `core-electrical` after the clean run's
 change, and later commits add records and documents.
