@@ -164,5 +164,20 @@ difference 17 ps, 0 over 50 ps), strap-em and ir-sum (0.770% on VDD, 0.559% on V
 Hand-off
 --------
 
-``make handoff RELEASE=1.2`` comes after the sign-off and had not run when this record was
-written.
+``make handoff RELEASE=1.2``: 26 files in ``build/handoff_1.2`` from commit 87f7499, "tree
+not clean" for runs/signoff.csv, which the sign-off had just written. ``make eco1`` closed
+with:
+
+::
+
+    pass  eco1-check-release
+    pass  eco1-layout  1197 s
+    pass  eco1-sealed  135 s
+    pass  eco1-reference  1332 s
+    FAIL  signoff-eco1  5276 s
+    pass  eco1-checks-layout  5276 s
+    pass  eco1-checks-signoff  120 s
+    pass  handoff  41 s
+    eco1: 7 passed, 1 failed
+
+The step ``signoff-eco1`` counts as failed because its verdict is OPEN, not PASS.

@@ -333,8 +333,13 @@ bench, timing, clocks, antenna, routing and LVS; the own checks on the changed t
 as released). Commit 1f67759 adds the own check `core-electrical` after the clean run's
 change, and later commits add records and documents.
 
-Hand-off: `make handoff RELEASE=1.2` writes `build/handoff_1.2` from the change's top, its
-sign-off run and its own checks. It had not run in clean run `i` when this was committed.
+Hand-off: in clean run `i`'s clone, `make handoff RELEASE=1.2` built 26 files from commit
+87f7499 in `build/handoff_1.2`, the same set as release 1.1's from the change's top, its
+sign-off run and its own checks; its MANIFEST notes one file changed in the tree
+(runs/signoff.csv, which that sign-off wrote). The timing summary
+(runs/2026-12-26_timing_summary_1_2.rst), the I/O budget sheet
+(runs/2026-12-26_io_budget_1_2.rst) and the picture (runs/images/peafowl_chip_eco1_final.png)
+are taken from run `i`.
 
 ### Release 1.1
 
