@@ -21,7 +21,7 @@ twice, as it is placed), measured at commit 3bddd94 and again in clean run c of
 the top (mapped for the 10 ns target) and 10,049 in each slice (mapped for
 area), and a plain synthesis of the whole chip about 36,500 (README, Cell
 count). Ports, pins and registers are listed in the interface specification
-(``doc/interface.rst``). This page gives the function exactly enough to build
+(Peafowl-RX interface). This page gives the function exactly enough to build
 a bit-accurate model from it, and the rates, memories, clocks, resets and
 floorplan that follow from it.
 

@@ -44,6 +44,8 @@ CHIP_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 
 # Timing views are written one corner a session: with several corners loaded, the fast
 # view would get the slow clock-to-output and hide hold misses at the top.
+# scripts/view_corners.py then fails the target unless every delay table of the three views
+# is ordered fast < typ < slow at each point.
 # ABSTRACT_SOURCE picks the stage (6_final by default, 4_cts to start the top early).
 # The views are written from a copy of its SDC without set_driving_cell: write_timing_model
 # counts the clock port's driver into every arc (0.21 ns of clk to code_out at slow), and the
@@ -97,6 +99,8 @@ slice-abstract:
 	  python3 $(PEAFOWL_ROOT)/scripts/view_derate.py $(SLICE_RESULTS)/search_slice_$$corner.lib \
 	    $(SLICE_RESULTS)/search_slice_$$corner.derate.tsv || exit 1; \
 	done
+	python3 $(PEAFOWL_ROOT)/scripts/view_corners.py $(SLICE_RESULTS)/search_slice_fast.lib \
+	  $(SLICE_RESULTS)/search_slice_typ.lib $(SLICE_RESULTS)/search_slice_slow.lib
 
 slice-check:
 	python3 $(PEAFOWL_ROOT)/scripts/check_floorplan.py $(PEAFOWL_ROOT)/flow/search_slice/config.mk \

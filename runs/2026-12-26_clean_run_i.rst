@@ -181,3 +181,20 @@ with:
     eco1: 7 passed, 1 failed
 
 The step ``signoff-eco1`` counts as failed because its verdict is OPEN, not PASS.
+
+After the run
+-------------
+
+Two things were run later on this clone's databases, with no change to them:
+
+- ``scripts/view_corners.py`` (added after the run, now the last step of ``make
+  slice-abstract``) on the slice's three views in ``build/handoff_1.2/lib``: 64 delay
+  tables, each ordered fast < typ < slow at every point, the largest fast-to-slow ratio
+  0.459 (``clk``'s ``max_clock_tree_path``). The fast view's ``clk`` to ``code_out`` starts
+  at 0.889 ns against 2.124 ns in the slow view, so the views were written one corner at a
+  time as ``make slice-abstract`` intends.
+- The bond pad pin ``IO_BOND_u_pad_56_gpio2.u_pad/pad`` (master ``bondpad_70x70``, class
+  COVER) added to ``[[timing.macro_pin]]`` in a scratch copy of
+  ``signoff/peafowl_chip_eco1.toml``: ``signoff run --only electrical`` (signoff 1.6d)
+  again refused it with "matches no macro or pad pin (INSTANCE/PIN)", so the ``tool:``
+  row of ``signoff/pending`` stays.

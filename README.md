@@ -444,12 +444,16 @@ self-test and the check that the committed cases match the model;
 `signoff run --only lock,design,bench,mutants` at both levels; the slice flow
 through detailed placement, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
-`signoff run --early` on each level; the floorplan and scan target check; the
+`signoff run --early` on each level; the slice's three timing views from its placed
+database, which fail unless every delay table is ordered fast < typ < slow at each point
+(`scripts/view_corners.py`, since a session with several corners loaded gives the fast
+view the slow clock-to-output; the clock-tree path tables of a view written before the
+tree are zero at every corner and counted apart); the floorplan and scan target check; the
 four-state reset and IRQ hold checks; and the cases of the stricter antenna
 check's report reader and deck writer (`tests/antenna/run.sh`), of the IRQ hold
 check at the pins (`tests/irq/run.sh`), of the floorplan
-check's spare-cell items (`tests/floorplan/run.sh`), of the views' derate
-(`tests/views/run.sh`), of the release record (`tests/release_record/run.sh`) and of
+check's spare-cell items (`tests/floorplan/run.sh`), of the views' derate and of
+their corner order (`tests/views/run.sh`), of the release record (`tests/release_record/run.sh`) and of
 release 1.2's net finder on small netlists (`tests/eco1/run.sh`); and, for release
 1.2, the patches in `eco/` applied to copies of `rtl/` and `tb/` and `signoff run
 --only lock,design,bench` on `signoff/peafowl_chip_eco1.toml` (`make eco1-bench`).
