@@ -198,3 +198,10 @@ Two things were run later on this clone's databases, with no change to them:
   ``signoff/peafowl_chip_eco1.toml``: ``signoff run --only electrical`` (signoff 1.6d)
   again refused it with "matches no macro or pad pin (INSTANCE/PIN)", so the ``tool:``
   row of ``signoff/pending`` stays.
+- ``scripts/flat_compare.py`` now takes the top database that a sign-off run judged from
+  its configuration's ``[files]`` odb, since a run with a ``[frozen]`` table lists the
+  start database among its inputs too and the old test accepted either. On this clone's
+  ``peafowl_chip_eco1`` run: with the flat run on the release 1.2 database it passes as
+  before (120 boundary paths, largest difference 17 ps); with the flat run on release
+  1.1's database it now stops with exit 2 ("timed ... eco1/6_final.odb, another top
+  database than the flat run's ... eco/6_final.odb").

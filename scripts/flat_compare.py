@@ -101,7 +101,18 @@ def main():
         if not os.path.isfile(report):
             raise CannotRun(f"no sign-off report {report}")
         with open(report) as handle:
-            inputs = json.load(handle).get("inputs", {})
+            loaded = json.load(handle)
+        inputs = loaded.get("inputs", {})
+        # The top database that the run judged is its configuration's [files] odb; a run with
+        # a [frozen] table also lists the start database among its inputs, which must not
+        # stand in for it.
+        config = os.path.join(ROOT, "signoff", f"{loaded.get('name', '')}.toml")
+        if not os.path.isfile(config):
+            raise CannotRun(f"no configuration {config} for the run's level {loaded.get('name')!r}")
+        with open(config, "rb") as handle:
+            judged = os.path.normpath(tomllib.load(handle).get("files", {}).get("odb", ""))
+        if judged not in inputs:
+            raise CannotRun(f"{known.signoff} does not list its configuration's database {judged}")
         folders = corner_folders()
 
         # same inputs
@@ -145,10 +156,9 @@ def main():
             chip_source = os.path.relpath(os.path.join(ROOT, handle.read().strip()), ROOT)
         with open(os.path.join(views, "search_slice.source")) as handle:
             slice_folder = os.path.dirname(os.path.join(ROOT, handle.read().strip()))
-        # A run with a [frozen] table also lists its start database among the inputs, so the
-        # top database is taken by the flat run's path rather than as the only .odb.
-        if inputs.get(chip_source) != chip_sha:
-            raise CannotRun(f"{known.signoff} timed another top database than the flat run ({chip_source})")
+        if os.path.normpath(chip_source) != judged or inputs.get(judged) != chip_sha:
+            raise CannotRun(f"{known.signoff} timed {judged}, another top database than the flat run's "
+                            f"{chip_source} (or another version of it)")
         for corner in known.corners.split():
             name = f"search_slice_{corner}.lib"
             signed = [sha for path, sha in inputs.items() if path.endswith("/" + name)]
