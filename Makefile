@@ -73,6 +73,12 @@ eco1-irq-pin: eco1-sources
 	python3 scripts/irq_hold_check.py --rtl build/eco1/src/rtl --settings 0,1 --edges build/checks_eco1/io_edges.tsv \
 	  --work build/eco1/irq_pin
 
+# Release 1.2's irq pin rule on the register names: the patched bench with PEAFOWL_IRQ_PROBE
+# on the patched RTL, and on a copy with a weaker idle condition, which must be caught
+.PHONY: eco1-irq-probe
+eco1-irq-probe: eco1-sources
+	bash scripts/irq_probe.sh build/eco1/irq_probe
+
 # Release 1.2's own checks on the eco1 top and its sign-off run, in build/checks_eco1
 .PHONY: eco1-checks
 eco1-checks:

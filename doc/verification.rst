@@ -158,7 +158,10 @@ names inside the design, so ``irq_low`` checks the rule that the irq register
 and the applied ``IRQ_LOW`` never change at one edge at the pin: a change of
 polarity, an assertion and a release must each show as an edge of their own.
 The same rule on the register names stands behind ``PEAFOWL_IRQ_PROBE``, which
-only a local build sets.
+``make eco1-irq-probe`` (in CI) sets: it builds the patched bench with it in Verilator
+and runs ``irq_low`` on the patched RTL, which must pass, and on a copy whose applied
+``IRQ_LOW`` waits only for ``irq`` to be low, where the probe must report the two
+registers changing on one edge.
 
 Besides the comparison with the model, some runs check that their case shows
 what the run is for, so a case that no longer does fails the run. ``bins``

@@ -218,6 +218,10 @@ Unchecked
 
 - The bench checks at the pin that the irq register and the applied level never change
   at one edge; the same rule on the register names stands behind ``PEAFOWL_IRQ_PROBE``
-  and was run only in a local build, before the patch's last edits.
+  and was run only in a local build, before the patch's last edits. After this record,
+  ``make eco1-irq-probe`` (``scripts/irq_probe.sh``, in CI) runs it on the released
+  patch: on clean run i's sources it passed (``irq_low done at 14949.8 us``) and caught a
+  copy with a weaker idle condition ("irq and irq_low_applied changed on one core edge",
+  beside the pin check's own miss).
 - The choice of spare cells and leaves was not tried against other weightings; the
   clock leaves of two new flops are 523 and 893 um from their drivers.

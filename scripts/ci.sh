@@ -42,6 +42,7 @@ step release-record-cases bash tests/release_record/run.sh
 step eco1-nets-cases bash tests/eco1/run.sh
 step core-electrical-cases bash tests/electrical/run.sh
 step eco1-bench make eco1-bench
+step eco1-irq-probe make eco1-irq-probe
 
 if [ ${#missed[@]} -gt 0 ]; then
   echo "missed: ${missed[*]}"

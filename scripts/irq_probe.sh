@@ -1,0 +1,126 @@
+#!/usr/bin/env bash
+# Release 1.2's irq pin rule on the register names, at RTL
+#
+#   scripts/irq_probe.sh [OUT]        (default build/irq_probe)
+#
+# The irq pin of release 1.2 is the XOR of the irq register and the applied IRQ_LOW, so it
+# never glitches only if the two never change on one core_clk edge. The bench checks that
+# at the pin (test irq_low); the sign-off command refuses a bench that reads names inside the
+# design, so the same rule on the register names stands behind PEAFOWL_IRQ_PROBE in the
+# patched bench, and this script builds it (Verilator, with the kit's SRAM models, pad cells
+# as wires and scripts/liberty_models.py's models of the two standard cells in the RTL) and runs
+# test irq_low twice:
+#   - on the patched RTL (build/eco1/src, from make eco1-sources): it must end with
+#     "irq_low done" and no BENCH FAIL line;
+#   - on a copy whose applied IRQ_LOW waits only for irq to be low, not also for the next
+#     irq (a level that lands on the edge where irq asserts): the probe must report the two
+#     registers changing on one edge.
+# Exit 0 when both hold, 1 when either does not, 2 when it can't run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=${1:-build/irq_probe}
+src=build/eco1/src
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+threads=${PROBE_THREADS:-4}
+
+command -v verilator >/dev/null || { echo "irq_probe: verilator is not installed" >&2; exit 2; }
+[ -f $src/rtl/irq_ctrl.sv ] && [ -f $src/tb/peafowl_tb.sv ] \
+  || { echo "irq_probe: no patched sources in $src (make eco1-sources)" >&2; exit 2; }
+grep -q 'PEAFOWL_IRQ_PROBE' $src/tb/peafowl_tb.sv || { echo "irq_probe: the bench has no PEAFOWL_IRQ_PROBE block" >&2; exit 2; }
+models=()
+for name in RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+            RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
+  [ -f $sram/$name.v ] || { echo "irq_probe: no SRAM model $sram/$name.v" >&2; exit 2; }
+  models+=($sram/$name.v)
+done
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+rtl=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/peafowl_chip_eco1.json"))["files"]))') \
+  || { echo "irq_probe: designs/peafowl_chip_eco1.json unreadable" >&2; exit 2; }
+bench="$src/tb/peafowl_spi_host.sv $src/tb/peafowl_sample_source.sv $src/tb/peafowl_tb.sv"
+rm -rf "$out"
+mkdir -p "$out"
+# kit cells in the RTL: the clock mux and the scan input gates, zero-delay from Liberty
+python3 scripts/liberty_models.py $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  "$out/cells.v" --cells sg13g2_mux2_2 sg13g2_and2_1 > "$out/cells.log" 2>&1 \
+  || { cat "$out/cells.log"; echo "irq_probe: no cell models" >&2; exit 2; }
+models+=("$out/cells.v")
+# Pad cells as wires: the kit's own pad models drive their input pad pin, which Verilator
+# refuses.
+cat > "$out/pads.v" <<'PADS'
+module sg13g2_IOPadIn(output wire p2c, input wire pad); assign p2c = pad; endmodule
+module sg13g2_IOPadOut16mA(output wire pad, input wire c2p); assign pad = c2p; endmodule
+module sg13g2_IOPadInOut16mA(inout wire pad, output wire p2c, input wire c2p, input wire c2p_en);
+  assign pad = c2p_en ? c2p : 1'bz;
+  assign p2c = pad;
+endmodule
+module sg13g2_IOPadIOVdd(); endmodule
+module sg13g2_IOPadIOVss(); endmodule
+module sg13g2_IOPadVdd(); endmodule
+module sg13g2_IOPadVss(); endmodule
+PADS
+models+=("$out/pads.v")
+
+# build NAME RTL_DIR: the bench with the probe over the RTL in RTL_DIR
+build() {
+  local name=$1 dir=$2 files=()
+  for file in $rtl; do files+=("$dir/$(basename "$file")"); done
+  verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DPEAFOWL_IRQ_PROBE \
+    --Mdir "$out/$name" --binary -j "$threads" --output-groups "$threads" --output-split-cfuncs 1000 \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module peafowl_tb -o bench \
+    -I$src/tb -I"$dir" "${models[@]}" "${files[@]}" $bench > "$out/$name.build.log" 2>&1
+}
+
+# run NAME: test irq_low, from the project's root (the bench reads tests/cases)
+run() {
+  local name=$1
+  timeout 600 "$out/$name/bench" +verilator+seed+1 +test=irq_low +period_ns=10 > "$out/$name.log" 2>&1
+}
+
+# the faulty copy: the applied level follows IRQ_LOW whenever irq is low
+mkdir -p "$out/faulty_rtl"
+cp $src/rtl/*.sv "$out/faulty_rtl/"
+sed -i 's/end else if (!irq \&\& !irq_next) begin/end else if (!irq) begin/' "$out/faulty_rtl/irq_ctrl.sv"
+if cmp -s $src/rtl/irq_ctrl.sv "$out/faulty_rtl/irq_ctrl.sv"; then
+  echo "irq_probe: the faulty copy could not be made (irq_ctrl.sv has no idle condition to weaken)" >&2
+  exit 2
+fi
+
+# both builds side by side
+build patched $src/rtl &
+patched_pid=$!
+build faulty "$out/faulty_rtl" &
+faulty_pid=$!
+wait $patched_pid
+patched_rc=$?
+wait $faulty_pid
+faulty_rc=$?
+for name in patched faulty; do
+  rc_name=${name}_rc
+  if [ "${!rc_name}" -ne 0 ]; then
+    tail -n 20 "$out/$name.build.log"; echo "irq_probe: the $name bench did not build" >&2; exit 2
+  fi
+done
+
+failed=0
+# the patched RTL
+run patched
+rc=$?
+if [ $rc -eq 0 ] && grep -q '^irq_low done' "$out/patched.log" && ! grep -q 'BENCH FAIL' "$out/patched.log"; then
+  echo "irq_probe: patched RTL: pass ($(grep '^irq_low done' "$out/patched.log"))"
+else
+  grep 'BENCH FAIL' "$out/patched.log" | head -n 5
+  echo "irq_probe: patched RTL: FAIL (exit $rc, see $out/patched.log)"
+  failed=1
+fi
+
+# the faulty copy
+run faulty
+if grep -q 'BENCH FAIL irq_low: irq and irq_low_applied changed on one core edge' "$out/faulty.log"; then
+  echo "irq_probe: faulty copy: caught ($(grep -m1 'changed on one core edge' "$out/faulty.log"))"
+else
+  echo "irq_probe: faulty copy: FAIL, the probe did not report it (see $out/faulty.log)"
+  failed=1
+fi
+[ $failed -eq 0 ] && echo "irq_probe: pass"
+exit $failed

@@ -456,7 +456,9 @@ check's spare-cell items (`tests/floorplan/run.sh`), of the views' derate and of
 their corner order (`tests/views/run.sh`), of the release record (`tests/release_record/run.sh`) and of
 release 1.2's net finder on small netlists (`tests/eco1/run.sh`); and, for release
 1.2, the patches in `eco/` applied to copies of `rtl/` and `tb/` and `signoff run
---only lock,design,bench` on `signoff/peafowl_chip_eco1.toml` (`make eco1-bench`).
+--only lock,design,bench` on `signoff/peafowl_chip_eco1.toml` (`make eco1-bench`), and
+the irq pin rule on the register names, on the patched RTL and on a faulty copy that it
+must catch (`make eco1-irq-probe`).
 The closing line counts the steps that passed and failed.
 
     make signoff
