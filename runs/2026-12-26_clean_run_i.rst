@@ -205,3 +205,6 @@ Two things were run later on this clone's databases, with no change to them:
   before (120 boundary paths, largest difference 17 ps); with the flat run on release
   1.1's database it now stops with exit 2 ("timed ... eco1/6_final.odb, another top
   database than the flat run's ... eco/6_final.odb").
+- ``make eco1-irq-probe`` (added after the run) on this clone's patched sources: the
+  patched RTL passes ``irq_low`` with ``PEAFOWL_IRQ_PROBE`` set, and the probe reports a
+  copy whose applied ``IRQ_LOW`` waits only for ``irq`` to be low (5 min 11 s for both).

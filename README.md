@@ -50,6 +50,12 @@ comparison and Clean run i). In clean run `i`, from an empty `build/`:
   2.740 ns, worst clock pin slew 0.153 ns; `irq` pulses of 168.4 ns at the pin at slow
   (169.2 ns with `IRQ_LOW` set) against 160; no core pin over a slew or capacitance limit
   (`core-electrical`); masks changed: Metal1 to Metal4 and Via1 to Via3.
+- Run after clean run `i` on its outputs, with no change to a database (run record Clean
+  run i, After the run): the slice's three views are ordered fast < typ < slow in all 64
+  delay tables (`scripts/view_corners.py`, now part of `make slice-abstract`);
+  `make eco1-irq-probe` passes on the patched RTL and catches a faulty copy;
+  `flat_compare.py`, now tied to the database that the sign-off configuration names,
+  passes again (17 ps) and stops on a flat run of release 1.1's database.
 - Open: the two pad rows of `signoff/pending` under `peafowl_chip_eco1`, with the same
   reasons as release 1.1's; `pkt_det`'s pulse at the pin, 158.9 ns at slow, unchanged from
   release 1.1 and a listed miss of the pin check (release 1.2 leaves `pkt_det` as it is).
