@@ -66,12 +66,17 @@ reset-x:
 irq-hold:
 	python3 scripts/irq_hold_check.py
 
-# Release 1.2's irq pulses at the pin in both IRQ_LOW settings, from the pad edges that
-# make io-budget writes beside its sheet
-.PHONY: eco1-irq-pin
+# irq and pkt_det pulses at the pins of each top level, from the pad edges that make io-budget
+# writes beside its sheet. A pad under 160 ns passes only with its pin_pulse row in
+# signoff/pending. Release 1.1 has no IRQ_LOW, so its RTL runs in setting 0 alone.
+.PHONY: irq-pin eco1-irq-pin
+irq-pin:
+	python3 scripts/irq_hold_check.py --level peafowl_chip --rtl rtl --settings 0 \
+	  --edges build/checks_c/io_edges.tsv --pending signoff/pending --work build/irq_pin
+
 eco1-irq-pin: eco1-sources
-	python3 scripts/irq_hold_check.py --rtl build/eco1/src/rtl --settings 0,1 --edges build/checks_eco1/io_edges.tsv \
-	  --work build/eco1/irq_pin
+	python3 scripts/irq_hold_check.py --level peafowl_chip_eco1 --rtl build/eco1/src/rtl --settings 0,1 \
+	  --edges build/checks_eco1/io_edges.tsv --pending signoff/pending --work build/eco1/irq_pin
 
 # Release 1.2's irq pin rule on the register names: the patched bench with PEAFOWL_IRQ_PROBE
 # on the patched RTL, and on a copy with a weaker idle condition, which must be caught

@@ -261,14 +261,39 @@ and the chains by ``make scan-sim`` on the netlists.
 At the pin a pulse also gains or loses the difference between the pad's
 trailing and leading edge delays, which the I/O budget sheet lists for ``irq``
 and ``pkt_det`` at the slow and fast corners. We take the earliest trailing
-edge and the latest leading one, so at the slow corner a 16-cycle high pulse
-of ``irq`` is 158.9 ns long at the pin. Release 1.2 holds ``irq`` 17 cycles for
-this reason, and ``make eco1-irq-pin`` simulates its RTL in both ``IRQ_LOW``
-settings and requires 160 ns at the pin for every ``irq`` pulse, high pulses
-at 0 and low pulses at 1. ``pkt_det`` still holds 16 cycles and falls short at
-the pin by about 1.1 ns (slow) and 0.7 ns (fast). The check prints that as a
-listed miss and does not judge it, because release 1.2 leaves ``pkt_det`` as
-release 1.1 built it.
+edge and the latest leading one. The ``Out16mA`` pad rises slower than it
+falls at the 10 pF board load, so at the slow corner a 16-cycle high pulse is
+158.9 ns long at the pin. The pin check simulates a top level's RTL in its
+``IRQ_LOW`` settings, with high ``irq`` pulses at 0 and low ones at 1, adds
+the edges of that level's I/O budget sheet and requires 160 ns at the pin for
+every pulse of both pads at both corners.
+
+========================  ============================  ==================  =========
+target                    top level                     RTL                 IRQ_LOW
+========================  ============================  ==================  =========
+``make irq-pin``          ``peafowl_chip`` (1.1)        as released         0
+``make eco1-irq-pin``     ``peafowl_chip_eco1`` (1.2)   with 1.2's patches  0 and 1
+``make eco2-irq-pin``     ``peafowl_chip_eco2`` (1.3)   with 1.3's patches  0 and 1
+========================  ============================  ==================  =========
+
+Released silicon cannot change, so a pad that falls short on a released level
+is listed in the sign-off's pending list under the project's own key
+``pin_pulse.TOP.PAD`` (for example ``pin_pulse.peafowl_chip_eco1.pkt_det``),
+with its figure and cause. A short pad passes only under the row of exactly
+its level and pad, rows of other levels are not counted, and a row under which
+the pad reaches 160 ns fails the check until it is removed. A row that cannot
+be read stops the check. The figures at the slow corner are as follows.
+
+=========  ======================================  ==================
+release    ``irq``                                 ``pkt_det``
+=========  ======================================  ==================
+1.1        158.9 ns, listed                        158.9 ns, listed
+1.2        168.4 ns (169.2 with ``IRQ_LOW`` set)   158.9 ns, listed
+1.3        160 ns required                         160 ns required
+=========  ======================================  ==================
+
+Release 1.2 holds ``irq`` 17 cycles to reach 160 ns and leaves ``pkt_det`` as
+release 1.1 built it. At the fast corner the short pulses are about 159.3 ns.
 
 The ``gpio`` check sees the two registers only at the pads, since the bench
 stays outside the chip. A change of a ``GPIO_OUT`` bit whose pad is not driven

@@ -98,8 +98,8 @@ step macro-clock-drivers macro_clock_drivers
 step io-budget env FLAT_KEEP_VIEWS=1 python3 scripts/io_budget.py --sheet "$out/io_budget.rst"
 
 # irq pulses at the pin, from the pad edges that io-budget has just written
-step irq-pin python3 scripts/irq_hold_check.py --rtl "$out/src/rtl" --settings 0,1 \
-  --edges "$out/io_edges.tsv" --work "$out/irq_pin"
+step irq-pin python3 scripts/irq_hold_check.py --level peafowl_chip_eco1 --rtl "$out/src/rtl" --settings 0,1 \
+  --edges "$out/io_edges.tsv" --pending signoff/pending --work "$out/irq_pin"
 
 # masks against release 1.1's sealed GDS: Metal5 and above, with their vias, are held
 step masks ${PYTHON_EXE:-python3} scripts/mask_diff.py \

@@ -6,15 +6,16 @@ that irq_ctrl can be given, and logs each pad edge. A pulse shorter than 16 core
 fails, and so does an X or a run in which a pad never pulses.
 
     irq_hold_check.py [--rtl DIR] [--work DIR]
-    irq_hold_check.py --edges build/checks_c/io_edges.tsv [--settings 0,1] [--rtl DIR] [--work DIR]
+    irq_hold_check.py --edges FILE --level TOP [--pending signoff/pending] [--settings 0,1] [--rtl DIR] [--work DIR]
 
-With --edges the pulses are judged at the pins, in each IRQ_LOW setting and at each corner of
-the edge file that make io-budget writes. A pulse at a pin is its simulated length plus the
-earliest trailing pad edge minus the latest leading one, and every irq pulse must reach 160 ns
-there. pkt_det is unchanged from release 1.1, so its width at the pin is printed as a listed
-miss and not judged, while its 16 cycles still are.
+With --edges the pulses of both pads are judged at the pins of one top level, in each IRQ_LOW
+setting and at each corner of the edge file that make io-budget writes. A pulse at a pin is
+its simulated length plus the earliest trailing pad edge minus the latest leading one, and it
+must reach 160 ns there. A pad that falls short is a listed miss when the pending list holds
+the own-check row pin_pulse.TOP.PAD for it, and a row under which nothing falls short fails.
 
-Exit status 0 when every pulse holds, 1 on a short pulse, 2 when the check cannot run.
+Exit status 0 when every pulse holds, 1 on a short pulse or a stale row, 2 when the check
+cannot run.
 """
 import argparse
 import glob
@@ -22,6 +23,7 @@ import os
 import shutil
 import subprocess
 import sys
+import traceback
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PERIOD_NS = 10
@@ -29,6 +31,8 @@ HOLD_CYCLES = 16
 PADS = ("irq", "pkt_det")
 PIN_HOLD_NS = HOLD_CYCLES * PERIOD_NS
 CORNERS = ("slow", "fast")
+LEVELS = ("peafowl_chip", "peafowl_chip_eco1", "peafowl_chip_eco2")
+ROW_CHECK = "pin_pulse"
 EDGE_HEADER = ["pad", "corner", "edge", "max_ns", "min_ns"]
 SRAMS = ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal",
          "RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist",
@@ -129,13 +133,17 @@ def simulate(image, work):
 
 
 def read_edges(path):
-    """Clock-pin-to-pad delays in ns, keyed by pad, corner and edge, as (max, min)."""
+    """Clock-pin-to-pad delays in ns, keyed by pad, corner and edge, as (max, min), and the
+    file's first comment, which names the database they come from."""
     if not os.path.isfile(path):
         raise CannotRun("no edge file %s (make io-budget writes it)" % path)
     edges = {}
     header = False
+    source = ""
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
+            if line.startswith("#") and not source:
+                source = line.lstrip("#").strip()
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
@@ -156,11 +164,44 @@ def read_edges(path):
             for edge in ("rise", "fall"):
                 if (pad, corner, edge) not in edges:
                     raise CannotRun("%s gives no %s delay for %s at %s" % (path, edge, pad, corner))
-    return edges
+    return edges, source
+
+
+def read_pending(path, level):
+    """Pads whose pulse at the level's pins is a listed miss, from the pin_pulse rows of the
+    pending list. Rows of the other levels are read, so that a spoiled one still stops."""
+    if not os.path.isfile(path):
+        raise CannotRun("no pending list %s" % path)
+    try:
+        with open(path) as handle:
+            lines = handle.readlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise CannotRun("cannot read %s: %s" % (path, error))
+    listed = {}
+    seen = set()
+    for number, line in enumerate(lines, 1):
+        fields = line.split(None, 1)
+        if not fields or fields[0].startswith("#"):
+            continue
+        key = fields[0]
+        if ":" in key or key.split(".")[0] != ROW_CHECK:
+            continue
+        parts = key.split(".")
+        reason = fields[1].strip() if len(fields) > 1 else ""
+        if len(parts) != 3 or parts[1] not in LEVELS or parts[2] not in PADS or not reason:
+            raise CannotRun("cannot read line %d of %s: %r (a row is %s.TOP.PAD and its reason, "
+                            "TOP one of %s, PAD one of %s)" % (
+                                number, path, line.rstrip("\n"), ROW_CHECK, ", ".join(LEVELS), ", ".join(PADS)))
+        if key in seen:
+            raise CannotRun("line %d of %s lists %s a second time" % (number, path, key))
+        seen.add(key)
+        if parts[1] == level:
+            listed[parts[2]] = key
+    return listed
 
 
 def pin_check(args, work):
-    """Judge every irq pulse at the pin in each IRQ_LOW setting, and list pkt_det's."""
+    """Judge every pulse of both pads at the level's pins in each IRQ_LOW setting."""
     try:
         settings = sorted({int(value) for value in args.settings.split(",")})
     except ValueError:
@@ -175,7 +216,8 @@ def pin_check(args, work):
     # also runs on release 1.1's RTL, which has no IRQ_LOW.
     results = {}
     try:
-        edges = read_edges(os.path.abspath(args.edges))
+        listed = read_pending(os.path.abspath(args.pending), args.level)
+        edges, source = read_edges(os.path.abspath(args.edges))
         for setting in settings:
             folder = os.path.join(work, "irq_low_%d" % setting)
             os.makedirs(folder, exist_ok=True)
@@ -186,7 +228,7 @@ def pin_check(args, work):
                 found, idle = pulses(log, active)
             except ValueError as error:
                 print("irq_hold_check: IRQ_LOW=%d: %s" % (setting, error))
-                print("IRQ PIN FAIL")
+                print("IRQ PIN FAIL %s" % args.level)
                 return 1
             for pad in PADS:
                 if not found[pad]:
@@ -197,11 +239,13 @@ def pin_check(args, work):
         print("irq_hold_check: cannot run: %s" % error)
         print("IRQ PIN ERROR")
         return 2
+    print("%s: pad edges from %s%s" % (args.level, args.edges, " (%s)" % source if source else ""))
 
     # widths at the pins
-    failed = False
-    met = short = 0
+    verdicts = {}
     for pad in PADS:
+        broken = False
+        worst = None
         for setting in settings:
             found, idle, active = results[setting]
             lead, trail = ("rise", "fall") if active[pad] == "1" else ("fall", "rise")
@@ -210,7 +254,7 @@ def pin_check(args, work):
             if idle[pad] == active[pad]:
                 print("%s IRQ_LOW=%d: the pad rests at its asserted level %s at the start mark" % (
                     pad, setting, idle[pad]))
-                failed = True
+                broken = True
             for corner in CORNERS:
                 skew = edges[(pad, corner, trail)][1] - edges[(pad, corner, lead)][0]
                 width = shortest + skew
@@ -219,26 +263,44 @@ def pin_check(args, work):
                     pad, setting, corner, len(found[pad]), "high" if active[pad] == "1" else "low", cycles, width)
                 text += " (%s min %.3f, %s max %.3f)" % (
                     trail, edges[(pad, corner, trail)][1], lead, edges[(pad, corner, lead)][0])
-                if pad == "irq":
-                    if margin >= 0:
-                        met += 1
-                        print("%s, %.3f ns over %d ns: met" % (text, margin, PIN_HOLD_NS))
-                    else:
-                        failed = True
-                        print("%s, %.3f ns short of %d ns: missed" % (text, -margin, PIN_HOLD_NS))
-                elif cycles < HOLD_CYCLES:
-                    failed = True
-                    print("%s, below %d cycles: missed" % (text, HOLD_CYCLES))
+                if cycles < HOLD_CYCLES:
+                    broken = True
+                    print("%s, below %d cycles at the register: missed" % (text, HOLD_CYCLES))
                 elif margin < 0:
-                    short += 1
-                    print("%s, %.3f ns short of %d ns: listed miss, not judged (unchanged from release 1.1)" % (
-                        text, -margin, PIN_HOLD_NS))
+                    print("%s, %.3f ns short of %d ns: short" % (text, -margin, PIN_HOLD_NS))
                 else:
-                    print("%s, %.3f ns over %d ns: not judged (unchanged from release 1.1)" % (
-                        text, margin, PIN_HOLD_NS))
-    total = len(settings) * len(CORNERS)
-    print("IRQ PIN %s: irq meets %d ns at the pin in %d of %d settings and corners; "
-          "pkt_det misses it in %d, listed and not judged" % ("FAIL" if failed else "PASS", PIN_HOLD_NS, met, total, short))
+                    print("%s, %.3f ns over %d ns: met" % (text, margin, PIN_HOLD_NS))
+                if worst is None or width < worst[0]:
+                    worst = (width, setting, corner)
+
+        # The pending row covers the pin alone: a pulse under 16 cycles at the register
+        # fails whether or not the pad is listed.
+        width, setting, corner = worst
+        row = listed.get(pad)
+        expected = "%s.%s.%s" % (ROW_CHECK, args.level, pad)
+        if broken:
+            verdicts[pad] = "missed"
+            print("%s: missed at the register or at rest" % pad)
+        elif width < PIN_HOLD_NS and row:
+            verdicts[pad] = "listed miss"
+            print("%s: %.3f ns at the pin at worst (IRQ_LOW=%d, %s), under %d ns: listed miss (%s in %s)" % (
+                pad, width, setting, corner, PIN_HOLD_NS, row, args.pending))
+        elif width < PIN_HOLD_NS:
+            verdicts[pad] = "missed"
+            print("%s: %.3f ns at the pin at worst (IRQ_LOW=%d, %s), under %d ns: missed, %s has no row %s" % (
+                pad, width, setting, corner, PIN_HOLD_NS, args.pending, expected))
+        elif row:
+            verdicts[pad] = "stale row"
+            print("%s: %.3f ns at the pin at worst (IRQ_LOW=%d, %s), but %s lists %s: stale row, remove it" % (
+                pad, width, setting, corner, args.pending, row))
+        else:
+            verdicts[pad] = "met"
+            print("%s: %.3f ns at the pin at worst (IRQ_LOW=%d, %s): met" % (pad, width, setting, corner))
+
+    failed = any(verdict in ("missed", "stale row") for verdict in verdicts.values())
+    print("IRQ PIN %s %s: %s (%d ns at the pin, IRQ_LOW %s, %s)" % (
+        "FAIL" if failed else "PASS", args.level, ", ".join("%s %s" % (pad, verdicts[pad]) for pad in PADS),
+        PIN_HOLD_NS, ",".join(str(value) for value in settings), " and ".join(CORNERS)))
     return 1 if failed else 0
 
 
@@ -247,17 +309,25 @@ def main():
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "irq_hold"))
     parser.add_argument("--edges", help="pad edge file of make io-budget, for the check at the pins")
+    parser.add_argument("--level", help="top level whose pins are judged with --edges (%s)" % ", ".join(LEVELS))
+    parser.add_argument("--pending", help="pending list with the pin_pulse rows (default signoff/pending)")
     parser.add_argument("--settings", help="IRQ_LOW settings to simulate with --edges (default 0,1)")
     args = parser.parse_args()
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
 
-    if args.settings is not None and args.edges is None:
-        print("irq_hold_check: cannot run: --settings needs --edges")
+    pin_options = [name for name in ("settings", "level", "pending") if getattr(args, name) is not None]
+    if args.edges is None and pin_options:
+        print("irq_hold_check: cannot run: --%s needs --edges" % pin_options[0])
         print("IRQ PIN ERROR")
         return 2
     if args.edges is not None:
+        if args.level not in LEVELS:
+            print("irq_hold_check: cannot run: --edges needs --level, one of %s" % ", ".join(LEVELS))
+            print("IRQ PIN ERROR")
+            return 2
         args.settings = "0,1" if args.settings is None else args.settings
+        args.pending = args.pending or os.path.join(ROOT, "signoff", "pending")
         return pin_check(args, work)
 
     try:
@@ -292,4 +362,10 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # Exit 1 means a short pulse, so a crash must not end with Python's own exit 1.
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        print("irq_hold_check: stopped by an error, nothing was judged")
+        sys.exit(2)

@@ -92,6 +92,7 @@ step ir-sum make ir-sum
 step scan-sim make scan-sim
 step reset-x make reset-x
 step irq-hold make irq-hold
+step irq-pin make irq-pin
 
 printf '%s\n' "${summary[@]}"
 echo "signoff: $passed passed, $failed failed"

@@ -217,7 +217,7 @@ Table of runs: runs/README.rst.
 | DRC of the sealed GDS (density included) | 0 | 0 | g |
 | LVS of the sealed GDS | clean | 26 of 26 items pass | g |
 | scan chains through the final netlists | 8 | 8 of 8 shift, spare flops left off | g, `make scan-sim` |
-| IRQ and detect hold | 16 cycles | 16 cycles shortest | g, `make irq-hold` |
+| IRQ and detect hold | 16 cycles, 160 ns at the pin | 16 cycles shortest. At the pin of release 1.2, `irq` 168.4 ns at slow (169.2 with `IRQ_LOW` set) and `pkt_det` 158.9 ns, a listed miss of released silicon | g, `make irq-hold`; i, `make eco1-irq-pin` |
 | no control output X after reset | none | none (Icarus, test_mode 0 and 1) | g, `make reset-x` |
 | I/O budgets, slow and fast | all met | 76 of 76 met; pad figures at 10 pF | g, `make io-budget` |
 | strap electromigration | DC limits of the technology LEF | 587,205 segments, none over | g, `make strap-em` |
