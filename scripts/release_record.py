@@ -20,8 +20,8 @@ except ImportError:
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 
-# final databases of each level, relative to its results folder
-LEVELS = {
+# final databases of each level and release, relative to the level's results folder
+RELEASE_1_1 = {
     "search_slice": {
         "databases": ["base/6_final.odb"],
         "layouts": ["base/6_final.gds", "base/6_final_filled.gds"],
@@ -31,6 +31,21 @@ LEVELS = {
         "layouts": ["eco/6_final.gds", "eco/6_final_sealed.gds"],
     },
 }
+# Release 1.2 changed the top alone, on release 1.1's databases, so its record keeps every file
+# of release 1.1 and one check covers a rebuild of both releases.
+RELEASES = {
+    "1.1": RELEASE_1_1,
+    "1.2": {
+        "search_slice": RELEASE_1_1["search_slice"],
+        "peafowl_chip": {
+            "databases": RELEASE_1_1["peafowl_chip"]["databases"] + ["eco1/6_final.odb"],
+            "layouts": RELEASE_1_1["peafowl_chip"]["layouts"] + ["eco1/6_final.gds", "eco1/6_final_sealed.gds"],
+        },
+    },
+}
+LEVELS = list(RELEASE_1_1)
+# A record without a release line is release 1.1's, which was written before the line existed.
+FIRST_RELEASE = "1.1"
 
 THREADS_LINE = re.compile(r"\[INFO ORD-0030\] Using (\d+) thread")
 
@@ -89,13 +104,13 @@ def tool_lines():
 
 # flow threads, as every OpenROAD step of the level logged them
 
-def threads_line(build, level):
+def threads_line(build, level, files):
     counts = set()
     top = logs_dir(build, level)
     if not os.path.isdir(top):
         raise FileNotFoundError(top)
-    # only the released variants: later variants (the change itself) log their own counts
-    variants = sorted({name.split("/")[0] for name in LEVELS[level]["databases"] + LEVELS[level]["layouts"]})
+    # only the variants of the release: later changes log their own counts
+    variants = sorted({name.split("/")[0] for name in files["databases"] + files["layouts"]})
     for variant in variants:
         folder = os.path.join(top, variant)
         if not os.path.isdir(folder):
@@ -218,11 +233,11 @@ def file_lines(kind, level, relative, path):
         return [], f"unreadable: {error}"
 
 
-def level_lines(build, level, jobs):
+def level_lines(build, level, files, jobs):
     """Lines of one level, and the problems (missing or unreadable files) met on the way."""
     results = results_dir(build, level)
-    items = [("database", name) for name in LEVELS[level]["databases"]]
-    items += [("layout", name) for name in LEVELS[level]["layouts"]]
+    items = [("database", name) for name in files["databases"]]
+    items += [("layout", name) for name in files["layouts"]]
     with concurrent.futures.ProcessPoolExecutor(max_workers=jobs) as pool:
         futures = [pool.submit(file_lines, kind, level, relative, os.path.join(results, relative))
                    for kind, relative in items]
@@ -238,7 +253,7 @@ def level_lines(build, level, jobs):
         if problem:
             problems.append((f"{level} {relative}", problem))
     try:
-        lines.append(threads_line(build, level))
+        lines.append(threads_line(build, level, files))
     except FileNotFoundError as error:
         problems.append((f"{level} flow threads", f"missing: {error}"))
     except (Unreadable, OSError) as error:
@@ -273,11 +288,12 @@ def line_level(key):
 
 def write(arguments):
     command = shlex.join([os.path.relpath(os.path.abspath(sys.argv[0]), ROOT)] + sys.argv[1:])
-    body = [f"{key} = {value}" for key, value in tool_lines()]
+    body = [f"release = {arguments.release}"]
+    body += [f"{key} = {value}" for key, value in tool_lines()]
     failed = False
     for level in arguments.levels:
         start = time.monotonic()
-        lines, problems = level_lines(arguments.build, level, arguments.jobs)
+        lines, problems = level_lines(arguments.build, level, RELEASES[arguments.release][level], arguments.jobs)
         for key, problem in problems:
             print(f"release_record: {key}: {problem}", file=sys.stderr)
         failed = failed or bool(problems)
@@ -303,6 +319,20 @@ def check(arguments):
     except (OSError, Unreadable) as error:
         print(f"release_record: cannot read the record: {error}", file=sys.stderr)
         return 2
+    if "release" in recorded:
+        release = recorded.pop("release")
+        print(f"release_record: {arguments.record} is the record of release {release}")
+    else:
+        release = FIRST_RELEASE
+    if release not in RELEASES:
+        print(f"release_record: cannot read the record: release {release} is not one of "
+              f"{', '.join(RELEASES)}", file=sys.stderr)
+        return 2
+    # A record written for the wrong release would check fewer files and pass.
+    if arguments.release and arguments.release != release:
+        print(f"release_record: {arguments.record} records release {release}, not {arguments.release}",
+              file=sys.stderr)
+        return 2
 
     differing, problems = [], []
     current = dict(tool_lines())
@@ -312,7 +342,7 @@ def check(arguments):
         if not any(line_level(key) == level for key in recorded):
             problems.append((level, "the record holds no line of this level"))
         start = time.monotonic()
-        lines, level_problems = level_lines(arguments.build, level, arguments.jobs)
+        lines, level_problems = level_lines(arguments.build, level, RELEASES[release][level], arguments.jobs)
         current.update(lines)
         problems += level_problems
         print(f"release_record: {level}: {len(lines)} lines computed in {time.monotonic() - start:.1f} s")
@@ -357,8 +387,12 @@ def main():
         if mode == "write":
             sub.add_argument("--out", required=True)
             sub.add_argument("--run", required=True, help="the run the build comes from, for the header")
+            sub.add_argument("--release", choices=list(RELEASES), default=FIRST_RELEASE,
+                             help="the release whose files are recorded")
         else:
             sub.add_argument("--record", required=True)
+            sub.add_argument("--release", choices=list(RELEASES),
+                             help="the release that the record must be of (by default the record's own)")
     arguments = parser.parse_args()
     # Exit 1 means a difference, so a crash must not end with Python's own exit 1.
     try:

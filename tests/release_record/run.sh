@@ -80,23 +80,45 @@ fi
 # stand-in build of both levels
 slice=$(slice_results released)
 chip=$(chip_results released)
-mkdir -p "$slice/base" "$chip/base" "$chip/eco"
+mkdir -p "$slice/base" "$chip/base" "$chip/eco" "$chip/eco1"
 for level in search_slice peafowl_chip; do
   mkdir -p "$scratch/released/flow/$level/logs/ihp-sg13g2/$level/base"
   echo "[INFO ORD-0030] Using 8 thread(s)." > "$scratch/released/flow/$level/logs/ihp-sg13g2/$level/base/2_1_floorplan.log"
 done
-for database in "$slice/base/6_final.odb" "$chip/base/6_final.odb" "$chip/eco/6_final.odb"; do
+chip_eco1_log=flow/peafowl_chip/logs/ihp-sg13g2/peafowl_chip/eco1/6_report.log
+mkdir -p "$(dirname "$scratch/released/$chip_eco1_log")"
+echo "[INFO ORD-0030] Using 8 thread(s)." > "$scratch/released/$chip_eco1_log"
+for database in "$slice/base/6_final.odb" "$chip/base/6_final.odb" "$chip/eco/6_final.odb" "$chip/eco1/6_final.odb"; do
   "$python" -c "import sys; open(sys.argv[1], 'wb').write(bytes(range(256)) * 16 + sys.argv[1].encode())" "$database"
 done
 layouts="base/6_final.gds base/6_final_filled.gds"
-chip_layouts="eco/6_final.gds eco/6_final_sealed.gds"
+chip_layouts="eco/6_final.gds eco/6_final_sealed.gds eco1/6_final.gds eco1/6_final_sealed.gds"
 for layout in $layouts; do cp "$scratch/plain.gds" "$slice/$layout"; done
 for layout in $chip_layouts; do cp "$scratch/plain.gds" "$chip/$layout"; done
 
+# records of release 1.1 and of release 1.2 from one build
 record=$scratch/case.record
+record_1_2=$scratch/case_1_2.record
 start write write --build "$scratch/released" --run "test case" --out "$record"
+start write_1_2 write --build "$scratch/released" --release 1.2 --run "test case" --out "$record_1_2"
 wait
 finish write 0
+finish write_1_2 0
+if grep -q " eco1/" "$record"; then
+  fail "the release 1.1 record holds a line of release 1.2's top"
+else
+  pass "the release 1.1 record holds no line of release 1.2's top"
+fi
+if grep -qxF "release = 1.2" "$record_1_2" \
+   && grep -q "^peafowl_chip eco1/6_final.odb = " "$record_1_2" \
+   && grep -q "^peafowl_chip eco1/6_final_sealed.gds layer 10/0 = 3 shapes, sha256 " "$record_1_2" \
+   && [ "$(grep -v -e '^#' -e '^release = ' "$record" | sort)" \
+        = "$(grep -v -e '^#' -e '^release = ' -e ' eco1/' "$record_1_2" | sort)" ]; then
+  pass "the release 1.2 record holds release 1.1's lines and the eco1 database and GDS"
+else
+  fail "the release 1.2 record is not release 1.1's lines with the eco1 files"
+  cat "$record_1_2"
+fi
 if grep -qxF "search_slice flow threads = 8" "$record" \
    && grep -q "^peafowl_chip eco/6_final_sealed.gds layer 10/0 = 3 shapes, sha256 " "$record"; then
   pass "the record holds the thread count and the Metal2 line"
@@ -105,7 +127,7 @@ else
   cat "$record"
 fi
 
-for case in reordered spoiled slice_alone tools missing; do
+for case in reordered spoiled slice_alone tools missing spoiled_1_2 threads_1_2 no_eco1; do
   cp -r "$scratch/released" "$scratch/$case"
 done
 
@@ -133,6 +155,20 @@ rm "$(slice_results missing)/base/6_final.odb" "$(chip_results missing)/eco/6_fi
 head -c 300 "$scratch/plain.gds" > "$(slice_results missing)/base/6_final_filled.gds"
 start missing check --build "$scratch/missing" --record "$record"
 
+# release 1.2: its database spoiled, its thread count changed, its results missing, and a
+# record checked as the wrong release
+flip_byte "$(chip_results spoiled_1_2)/eco1/6_final.odb"
+start spoiled_1_2 check --build "$scratch/spoiled_1_2" --record "$record_1_2"
+start spoiled_1_2_as_1_1 check --build "$scratch/spoiled_1_2" --record "$record"
+echo "[INFO ORD-0030] Using 4 thread(s)." >> "$scratch/threads_1_2/$chip_eco1_log"
+start threads_1_2 check --build "$scratch/threads_1_2" --record "$record_1_2" --levels peafowl_chip
+start threads_1_2_as_1_1 check --build "$scratch/threads_1_2" --record "$record" --levels peafowl_chip
+rm -r "$(chip_results no_eco1)/eco1"
+start no_eco1 check --build "$scratch/no_eco1" --record "$record_1_2" --levels peafowl_chip
+start wrong_release check --build "$scratch/released" --record "$record_1_2" --release 1.1
+sed 's/^release = 1.2$/release = 1.9/' "$record_1_2" > "$scratch/unknown_release.record"
+start unknown_release check --build "$scratch/released" --record "$scratch/unknown_release.record"
+
 # a record line that is not 'key = value', and no record at all
 { cat "$record"; echo "search_slice base/6_final.odb sha256 0"; } > "$scratch/unparsed.record"
 start unparsed check --build "$scratch/released" --record "$scratch/unparsed.record"
@@ -155,6 +191,19 @@ grep -q "^cannot check: search_slice base/6_final_filled.gds: unreadable: " "$sc
   && pass "missing: names the truncated GDS" || fail "missing: the truncated GDS is not named"
 finish unparsed 2
 finish no_record 2
+finish spoiled_1_2 1
+names spoiled_1_2 "differs: peafowl_chip eco1/6_final.odb"
+count_differs spoiled_1_2 1
+finish spoiled_1_2_as_1_1 0
+finish threads_1_2 1
+names threads_1_2 "differs: peafowl_chip flow threads"
+count_differs threads_1_2 1
+finish threads_1_2_as_1_1 0
+finish no_eco1 2
+names no_eco1 "cannot check: peafowl_chip eco1/6_final.odb: missing: $(chip_results no_eco1)/eco1/6_final.odb"
+finish wrong_release 2
+names wrong_release "release_record: $record_1_2 records release 1.2, not 1.1"
+finish unknown_release 2
 
 echo "release_record: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
