@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include flow/eco1.mk
+include flow/eco2.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4
@@ -69,7 +70,7 @@ irq-hold:
 # irq and pkt_det pulses at the pins of each top level, from the pad edges that make io-budget
 # writes beside its sheet. A pad under 160 ns passes only with its pin_pulse row in
 # signoff/pending. Release 1.1 has no IRQ_LOW, so its RTL runs in setting 0 alone.
-.PHONY: irq-pin eco1-irq-pin
+.PHONY: irq-pin eco1-irq-pin eco2-irq-pin
 irq-pin:
 	python3 scripts/irq_hold_check.py --level peafowl_chip --rtl rtl --settings 0 \
 	  --edges build/checks_c/io_edges.tsv --pending signoff/pending --work build/irq_pin
@@ -77,6 +78,10 @@ irq-pin:
 eco1-irq-pin: eco1-sources
 	python3 scripts/irq_hold_check.py --level peafowl_chip_eco1 --rtl build/eco1/src/rtl --settings 0,1 \
 	  --edges build/checks_eco1/io_edges.tsv --pending signoff/pending --work build/eco1/irq_pin
+
+eco2-irq-pin: eco2-sources
+	python3 scripts/irq_hold_check.py --level peafowl_chip_eco2 --rtl build/eco2/src/rtl --settings 0,1 \
+	  --edges build/checks_eco2/io_edges.tsv --pending signoff/pending --work build/eco2/irq_pin
 
 # Release 1.2's irq pin rule on the register names: the patched bench with PEAFOWL_IRQ_PROBE
 # on the patched RTL, and on a copy with a weaker idle condition, which must be caught
@@ -130,7 +135,8 @@ strict-antenna:
 	  --out build/strict_antenna --threads $(ANTENNA_THREADS)
 
 # Hand-off views of both levels, from the final databases and sign-off runs: release 1.1 in
-# build/handoff, or release 1.2 (RELEASE=1.2, the change's top) in build/handoff_1.2.
+# build/handoff, release 1.2 (RELEASE=1.2, the first change's top) in build/handoff_1.2, or
+# release 1.3 (RELEASE=1.3, the second change's top) in build/handoff_1.3.
 # It builds nothing upstream: a view that is missing or older than its database fails it.
 RELEASE ?= 1.1
 ifeq ($(RELEASE),1.2)
@@ -139,6 +145,12 @@ HANDOFF_CHIP_RUN ?= build/signoff/peafowl_chip_eco1
 HANDOFF_CHIP_LEVEL = peafowl_chip_eco1
 HANDOFF_CHECKS = build/checks_eco1
 HANDOFF_OUT = build/handoff_1.2
+else ifeq ($(RELEASE),1.3)
+HANDOFF_CHIP_RESULTS = $(ECO2_RESULTS)
+HANDOFF_CHIP_RUN ?= build/signoff/peafowl_chip_eco2
+HANDOFF_CHIP_LEVEL = peafowl_chip_eco2
+HANDOFF_CHECKS = build/checks_eco2
+HANDOFF_OUT = build/handoff_1.3
 else ifeq ($(RELEASE),1.1)
 HANDOFF_CHIP_RESULTS = $(CHIP_ECO_RESULTS)
 HANDOFF_CHIP_RUN ?= build/signoff/peafowl_chip
@@ -146,7 +158,7 @@ HANDOFF_CHIP_LEVEL = peafowl_chip
 HANDOFF_CHECKS = build/checks_c
 HANDOFF_OUT = build/handoff
 else
-$(error RELEASE is 1.1 or 1.2)
+$(error RELEASE is 1.1, 1.2 or 1.3)
 endif
 HANDOFF_SLICE_RUN ?= build/signoff/search_slice
 

@@ -40,9 +40,11 @@ step antenna-reader bash tests/antenna/run.sh
 step view-derate-cases bash tests/views/run.sh
 step release-record-cases bash tests/release_record/run.sh
 step eco1-nets-cases bash tests/eco1/run.sh
+step eco2-nets-cases bash tests/eco2/run.sh
 step core-electrical-cases bash tests/electrical/run.sh
 step eco1-bench make eco1-bench
 step eco1-irq-probe make eco1-irq-probe
+step eco2-bench make eco2-bench
 
 if [ ${#missed[@]} -gt 0 ]; then
   echo "missed: ${missed[*]}"

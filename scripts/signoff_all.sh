@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Both levels from the sources to the sealed GDS, then the sign-off command and the project's
-# own checks. Goes on after a failure and closes with one line per step and a count.
+# own checks, for release 1.1 and for the metal revisions built on it: release 1.2 on release
+# 1.1's final top and release 1.3 on release 1.2's. Goes on after a failure and closes with one
+# line per step and a count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -61,22 +63,45 @@ else
   summary+=("FAIL  signoff-slice  $((SECONDS - slice_start)) s")
 fi
 cat build/signoff/search_slice.step
-# The stricter antenna deck reads only the sealed GDS, so it runs beside the top's sign-off.
+
+# Release 1.1's sign-off and the stricter antenna deck read only its final database and GDS, so
+# they run beside the layout of release 1.2, which starts from that database. Each change's
+# sign-off and own checks run beside the next change's layout in turn, at four threads each.
+chip_start=$SECONDS
+verdict peafowl_chip > build/signoff/peafowl_chip.step 2>&1 &
+chip_pid=$!
 antenna_start=$SECONDS
 make strict-antenna > build/strict_antenna.step 2>&1 &
 antenna_pid=$!
-step signoff-chip verdict peafowl_chip
-echo "=== strict-antenna: make strict-antenna (started beside the top's sign-off)"
-if wait $antenna_pid; then
-  passed=$((passed + 1))
-  summary+=("pass  strict-antenna  $((SECONDS - antenna_start)) s")
-else
-  failed=$((failed + 1))
-  summary+=("FAIL  strict-antenna  $((SECONDS - antenna_start)) s")
-fi
-tail -n 20 build/strict_antenna.step
 
-# the project's own checks on the final databases
+background() {
+  local name=$1 pid=$2 start=$3 log=$4 lines=$5
+  echo "=== $name (started beside the steps above)"
+  if wait "$pid"; then
+    passed=$((passed + 1))
+    summary+=("pass  $name  $((SECONDS - start)) s")
+  else
+    failed=$((failed + 1))
+    summary+=("FAIL  $name  $((SECONDS - start)) s")
+  fi
+  tail -n "$lines" "$log"
+}
+
+mkdir -p build/eco1 build/eco2
+change_threads=${CHANGE_SIGNOFF_THREADS:-4}
+step eco1-layout env ECO1_PART=layout bash scripts/eco1_all.sh
+eco1_start=$SECONDS
+env ECO1_PART=signoff SIGNOFF_THREADS=$change_threads bash scripts/eco1_all.sh > build/eco1/signoff_part.log 2>&1 &
+eco1_pid=$!
+step eco2-layout env ECO2_PART=layout bash scripts/eco2_all.sh
+eco2_start=$SECONDS
+env ECO2_PART=signoff SIGNOFF_THREADS=$change_threads bash scripts/eco2_all.sh > build/eco2/signoff_part.log 2>&1 &
+eco2_pid=$!
+
+background signoff-chip $chip_pid $chip_start build/signoff/peafowl_chip.step 3
+background strict-antenna $antenna_pid $antenna_start build/strict_antenna.step 20
+
+# the project's own checks on release 1.1's final databases
 step slice-floorplan make slice-check CHECK_STAGE=3_place
 step floorplan make chip-check CHECK_STAGE=3_place
 step pad-order python3 scripts/check_pad_order.py flow/peafowl_chip.pads \
@@ -93,6 +118,10 @@ step scan-sim make scan-sim
 step reset-x make reset-x
 step irq-hold make irq-hold
 step irq-pin make irq-pin
+
+# releases 1.2 and 1.3: sign-off, own checks and hand-off
+background eco1-signoff-checks $eco1_pid $eco1_start build/eco1/signoff_part.log 30
+background eco2-signoff-checks $eco2_pid $eco2_start build/eco2/signoff_part.log 30
 
 printf '%s\n' "${summary[@]}"
 echo "signoff: $passed passed, $failed failed"
