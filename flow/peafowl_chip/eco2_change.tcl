@@ -1,8 +1,8 @@
 # Release 1.3 on release 1.2's final top, wired from the spare cells
 # Reads the eco1 variant's 6_final (release 1.2 as released) and writes this variant's
 # 6_1_fill, for do-6_report and do-gds (make eco2-layout). No cell is added, removed, moved or
-# resized. Nets that lose a pin are routed again on Metal2 and Metal3, tapped nets keep their
-# wiring and gain a branch, and every other net keeps its wiring.
+# resized. Every net whose connections change, tapped ones included, is routed again on
+# Metal2 and Metal3, and every other net keeps its wiring.
 source $::env(SCRIPTS_DIR)/load.tcl
 set released [file dirname $::env(RESULTS_DIR)]/eco1
 file copy -force $released/6_final.odb $::env(RESULTS_DIR)/5_eco2_in.odb
@@ -73,22 +73,23 @@ proc sinks {net} {
   return $count
 }
 
-# a net of eco2_net(FUNCTION) with room for ADDED more loads
-# A tapped net keeps its wiring, held layers included, and gains a branch on Metal2 and
-# Metal3 from its nearest pin, so only its fanout limits the choice.
+# a net of eco2_net(FUNCTION) with room for ADDED more loads and no wiring on a held layer
+# A tapped net is routed again with the change, so only one whose wiring lies below Metal4
+# can take the new load.
 proc tap {function added} {
   foreach entry $::eco2_net($function) {
     lassign $entry name
     set net [$::block findNet $name]
     if {$net eq "NULL"} { error "eco2: net $name ($function) is not in the database" }
     if {[sinks $net] + $added > $::fanout_limit} continue
+    if {[held_wiring $net]} continue
     note "tap $function: $name ([sinks $net] loads before, [join [lsort [wire_layers $net]] {, }])"
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { note "    load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
     }
     return $net
   }
-  error "eco2: no net for $function with room for $added loads"
+  error "eco2: no net for $function with room for $added loads below Metal4"
 }
 
 proc instance {name} {
@@ -223,9 +224,8 @@ proc spare {master point purpose} {
 }
 
 # connections
-# A net that loses a pin is routed again in full. A net that only gains pins is tapped: it
-# keeps its wiring and the new pins are reached from its nearest existing pin. Spare cells
-# and tie nets keep their dont_touch, lifted for the edit.
+# A net that gains or loses a pin is changed and routed again in full. Spare cells and tie
+# nets keep their dont_touch, lifted for the edit.
 set changed {}
 set gained {}
 set lost {}
@@ -316,7 +316,7 @@ proc leaf_for {inst {quiet 0}} {
   set own $::own_leaf
   set driver [$own getFirstOutput]
   set distance [distance_um [center [$driver getInst]] [center $inst]]
-  if {[sinks $own] + 1 <= $::fanout_limit} {
+  if {[sinks $own] + 1 <= $::fanout_limit && ![held_wiring $own]} {
     if {$quiet} { return $distance }
     note [format "clock %-18s on %-32s %d loads before, the pkt_det register's own leaf, driver %.1f um away, branch %.1f ps estimated" \
       [$inst getName] [$own getName] [sinks $own] $distance [expr {1000 * [branch_delay_ns $distance]}]]
@@ -325,7 +325,7 @@ proc leaf_for {inst {quiet 0}} {
   set best ""
   foreach net [$::block getNets] {
     if {![string match clknet_leaf_* [$net getName]]} continue
-    if {[sinks $net] + 1 > $::fanout_limit} continue
+    if {[sinks $net] + 1 > $::fanout_limit || [held_wiring $net]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set distance [distance_um [center [$driver getInst]] [center $inst]]
@@ -416,7 +416,8 @@ odb::dbNet_destroy $old_output
 
 # resets
 # The core reset's buffer tree, traced back from the pkt_det register's RESET_B: the tail
-# joins the register's own reset net if it has room, else the tree's nearest leaf with room.
+# joins the register's own reset net if it has room, else the tree's nearest leaf with room,
+# in both cases with no wiring on a held layer.
 set root [pin_net $pkt_register RESET_B]
 set own_reset $root
 while {1} {
@@ -442,9 +443,11 @@ note "core reset tree from [$root getName]: [llength $tree] nets, [dict size $re
 proc reset_for {inst} {
   set best ""
   set candidates $::reset_leaves
-  if {[sinks $::own_reset] + 1 <= $::fanout_limit} { set candidates [dict create [$::own_reset getName] $::own_reset] }
+  if {[sinks $::own_reset] + 1 <= $::fanout_limit && ![held_wiring $::own_reset]} {
+    set candidates [dict create [$::own_reset getName] $::own_reset]
+  }
   dict for {name net} $candidates {
-    if {[sinks $net] + 1 > $::fanout_limit} continue
+    if {[sinks $net] + 1 > $::fanout_limit || [held_wiring $net]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set distance [distance_um [center [$driver getInst]] [center $inst]]
@@ -461,27 +464,26 @@ foreach pin {SCD SCE} {
   if {![string match spare*_tie*_lo [[pin_net $tail $pin] getName]]} { error "eco2: [$tail getName]/$pin is not tied" }
 }
 
-# nets by kind
-# New nets and nets that lost a pin are routed in full; the rest of those that gained a pin
-# are tapped.
+# changed nets
+# New nets, nets that lost a pin and nets that only gained one (tapped) are all routed again.
 set tapped {}
 dict for {name net} $created { dict set changed $name $net }
 dict for {name net} $lost { dict set changed $name $net }
 dict for {name iterms} $gained {
-  if {[dict exists $changed $name]} continue
-  dict set tapped $name [list [$block findNet $name] $iterms]
+  if {![dict exists $changed $name]} { dict set tapped $name $iterms }
+  dict set changed $name [$block findNet $name]
 }
-note "nets routed in full: [dict size $changed], tapped: [dict size $tapped]"
+note "changed and new nets: [dict size $changed], [dict size $tapped] of them tapped"
 foreach name [lsort [dict keys $changed]] {
   set net [dict get $changed $name]
-  if {[held_wiring $net]} { error "eco2: $name, which is routed again, has wiring on a held layer" }
+  if {[held_wiring $net]} { error "eco2: changed net $name has wiring on a held layer" }
   if {[sinks $net] > $fanout_limit} { error "eco2: $name has [sinks $net] loads" }
-  note "  $name: [sinks $net] loads"
-}
-foreach name [lsort [dict keys $tapped]] {
-  lassign [dict get $tapped $name] net iterms
-  if {[sinks $net] > $fanout_limit} { error "eco2: $name has [sinks $net] loads" }
-  note "  tapped $name: [sinks $net] loads, new [join [lmap iterm $iterms {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}] {, }]"
+  if {[dict exists $tapped $name]} {
+    set iterms [dict get $tapped $name]
+    note "  $name: [sinks $net] loads, tapped for [join [lmap iterm $iterms {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}] {, }]"
+  } else {
+    note "  $name: [sinks $net] loads"
+  }
 }
 foreach name [lsort [dict keys $used]] {
   set inst [$block findInst $name]

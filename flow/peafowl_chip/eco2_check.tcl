@@ -3,8 +3,9 @@
 # nets, and in its own session it checks from its own copy of the design, so the check runs
 # again in a session of its own on the written database, over each changed net's wiring and
 # 3 um around it. A violation between two nets, one of them changed, fails the attempt and
-# names the other for the next one. The wiring of every other net is compared with release
-# 1.2's: a tapped net keeps every shape and gains a branch, and the rest are unchanged.
+# names the other for the next one; one within a changed net alone (a cut short between a
+# via and another of the same net) fails it too. The wiring of every other net is compared with
+# release 1.2's, shape for shape.
 
 # every path shape of a net's wire, vias by name and place
 proc wire_shapes {net} {
@@ -75,7 +76,7 @@ proc eco2_check {block changed output} {
       if {[regexp {^\s*srcs:(.*)$} $line -> sources]} { set nets [regexp -all -inline {net:(\S+)} $sources]; continue }
       if {![regexp {^\s*bbox = (.*)$} $line -> where]} continue
       set names [lsort -unique [lmap {all name} $nets {set name}]]
-      if {[llength $names] < 2 || [dict exists $seen "$type $where"]} continue
+      if {![llength $names] || [dict exists $seen "$type $where"]} continue
       set ours [lmap name $names {expr {[dict exists $changed $name] ? $name : [continue]}}]
       if {![llength $ours]} continue
       dict set seen "$type $where" 1

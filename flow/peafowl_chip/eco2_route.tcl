@@ -1,15 +1,11 @@
-# Routing of the release 1.3 change, sourced by eco2_change.tcl with ::changed and ::tapped set
+# Routing of the release 1.3 change, sourced by eco2_change.tcl with ::changed set
 # As in release 1.2, every net outside the change is held as special wiring with its own
-# shapes while the changed nets are routed, and gets its own wire back afterwards. Neither
-# router sees a net's own special wiring (global routing skips such a net, and the detailed
-# router reads special wiring of special nets only), so a tapped net's wiring is held on a
-# stand-in special net, and only its nearest existing pin and its new pins stay connected while
-# the routers run: what they draw is the branch alone, which is then added to the net's released
-# wire.
+# shapes while the changed nets are routed on Metal2 and Metal3, and gets its own wire back
+# afterwards, untouched.
 
 # room
 # Where the router cannot reach a pin without moving a neighbour, an earlier attempt named
-# that neighbour in eco2_room.txt: it is routed again with the change, still below Metal5.
+# that neighbour in eco2_room.txt: it is routed again with the change, on Metal2 and Metal3.
 set room_file $::env(RESULTS_DIR)/eco2_room.txt
 if {[file exists $room_file]} {
   set handle [open $room_file]
@@ -17,7 +13,6 @@ if {[file exists $room_file]} {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "eco2: $room_file names no net $name" }
     if {[held_wiring $net]} { error "eco2: $name, named in $room_file, has wiring on a held layer" }
-    if {[dict exists $tapped $name]} { error "eco2: $name, named in $room_file, is tapped and keeps its wiring" }
     dict set changed $name $net
     note "routed again to make room: $name"
   }
@@ -52,45 +47,14 @@ file delete $patch_def
 set tech [ord::get_db_tech]
 note "pin access patches read: [llength [concat {*}[dict values $patches]]] on [dict size $patches] nets"
 
-# anchors
-# A tapped net's branch starts at its existing pin nearest the new ones. The router takes the
-# stand-in's shapes on that pin for another net's and reports shorts with them, which the
-# check afterwards, on the merged wire, does not see.
-set anchors {}
-dict for {name entry} $tapped {
-  lassign $entry net iterms
-  set points [lmap iterm $iterms {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  }]
-  set target [centroid {*}$points]
-  set anchor ""
-  foreach iterm [$net getITerms] {
-    if {$iterm in $iterms} continue
-    set box [$iterm getBBox]
-    set distance [distance_um [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $target]
-    if {$anchor eq "" || $distance < [lindex $anchor 1]} { set anchor [list $iterm $distance] }
-  }
-  if {$anchor eq ""} { error "eco2: tapped net $name has no existing pin" }
-  lassign $anchor anchor distance
-  note [format "  branch of %s from %s/%s, %.1f um from its new pins" $name [[$anchor getInst] getName] [[$anchor getMTerm] getName] $distance]
-  dict set anchors $name [list $anchor]
-}
-
 # hold
 set held {}
 set shapes 0
 foreach net [$block getNets] {
   if {[dict exists $changed [$net getName]] || [$net isSpecial]} continue
-  set owner $net
-  if {[dict exists $tapped [$net getName]]} {
-    if {[$net getWire] eq "NULL"} { error "eco2: tapped net [$net getName] has no wiring" }
-    set owner [odb::dbNet_create $block eco2_held_[$net getName]]
-    $owner setSpecial
-  }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set swire [odb::dbSWire_create $owner ROUTED]
+  set swire [odb::dbSWire_create $net ROUTED]
   set paths [odb::dbWirePathItr]
   $paths begin $wire
   set path [odb::dbWirePath]
@@ -118,8 +82,8 @@ foreach net [$block getNets] {
     dict unset patches [$net getName]
   }
   $wire detach
-  if {$owner eq $net} { $net setSpecial }
-  lappend held [list $net $wire $swire $owner]
+  $net setSpecial
+  lappend held [list $net $wire $swire]
 }
 note "held as special wiring: [llength $held] nets, $shapes shapes"
 # every patch belongs to a held net, or to a changed one whose wire is routed again
@@ -139,21 +103,6 @@ foreach inst [$block getInsts] {
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-
-# tapped nets: only the anchor and the new pins stay connected for the route
-set detached {}
-dict for {name entry} $tapped {
-  lassign $entry net iterms
-  set anchor [lindex [dict get $anchors $name] 0]
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $anchor || $iterm in $iterms} continue
-    $iterm disconnect
-    lappend detached [list $iterm $net]
-  }
-  dict set changed $name $net
-}
-
-
 set bottom_layer [expr {[info exists ::env(ECO2_BOTTOM_LAYER)] ? $::env(ECO2_BOTTOM_LAYER) : $::env(MIN_ROUTING_LAYER)}]
 set_routing_layers -signal $bottom_layer-$top_layer
 set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.3
@@ -161,34 +110,12 @@ global_route -verbose
 set iterations [expr {[info exists ::env(ECO2_ROUTE_ITERATIONS)] ? $::env(ECO2_ROUTE_ITERATIONS) : 20}]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco2_drc.rpt -verbose 1 -droute_end_iter $iterations
 
-# branches: on Metal2 and Metal3 only, then added to the released wire
-set branches {}
-set branch_layers {}
-dict for {name entry} $tapped {
-  set net [lindex $entry 0]
-  if {[$net getWire] eq "NULL"} { error "eco2: no branch was routed for $name" }
-  if {[held_wiring $net]} { error "eco2: the branch of $name is on a held layer" }
-  dict set branches $name [$net getWire]
-  dict set branch_layers $name [join [lsort [wire_layers $net]] {, }]
-}
-
 # release the held nets
 foreach entry $held {
-  lassign $entry net wire swire owner
+  lassign $entry net wire swire
   odb::dbSWire_destroy $swire
-  if {$owner ne $net} {
-    odb::dbNet_destroy $owner
-    set branch [dict get $branches [$net getName]]
-    $wire append $branch
-    odb::dbWire_destroy $branch
-  } else {
-    $net clearSpecial
-  }
+  $net clearSpecial
   $wire attach $net
-}
-foreach entry $detached {
-  lassign $entry iterm net
-  $iterm connect $net
 }
 
 # check in this session (the router's own residual violations)
@@ -196,20 +123,16 @@ source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco2_check.tcl
 lassign [eco2_check $block $changed $::env(REPORTS_DIR)/5_eco2_check.rpt] violations neighbours
 set neighbours [dict create {*}[concat {*}[lmap name $neighbours {list $name 1}]]]
 
-# every changed net routed, below Metal5
+# every changed net routed, on Metal2 and Metal3
 set unrouted {}
 dict for {name net} $changed {
   if {[llength [$net getITerms]] < 2} continue
   if {[$net getWire] eq "NULL"} { lappend unrouted $name; continue }
-  if {![dict exists $tapped $name] && [held_wiring $net]} { error "eco2: $name was routed on a held layer" }
+  if {[held_wiring $net]} { error "eco2: $name was routed on a held layer" }
 }
 if {[llength $unrouted]} { error "eco2: not routed: $unrouted" }
 dict for {name net} $changed {
-  if {[dict exists $tapped $name]} {
-    note [format "  routed %-32s branch on %s" $name [dict get $branch_layers $name]]
-  } elseif {[$net getWire] ne "NULL"} {
-    note [format "  routed %-32s %s" $name [join [lsort [wire_layers $net]] {, }]]
-  }
+  if {[$net getWire] ne "NULL"} { note [format "  routed %-32s %s" $name [join [lsort [wire_layers $net]] {, }]] }
 }
 if {$violations} {
   if {[dict size $neighbours]} {
