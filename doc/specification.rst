@@ -27,8 +27,12 @@ floorplan that follow from it.
 
 Release 1.2 is a metal-only change of release 1.1, wired from the spare cells.
 It adds an active-low setting of ``irq``, holds the ``irq`` register one cycle
-longer and raises the metal revision in ``ID``. Parts of both releases are in
-use, so both are described where they differ (IRQ and packet detect).
+longer and raises the metal revision in ``ID``. Release 1.3 is a second
+metal-only change, made on release 1.2 from the spare cells as it would be made
+on a part already in the field. It holds the ``pkt_det`` register one cycle
+longer as well and raises the metal revision again. Everything else, ``irq``
+included, behaves in release 1.3 as in release 1.2. Parts of all three releases
+are in use, so each is described where they differ (IRQ and packet detect).
 
 Rates and budgets
 -----------------
@@ -558,24 +562,29 @@ The host samples ``irq`` and ``pkt_det`` asynchronously, so each is driven
 from a register that stays set for a minimum time once it is set. The ``irq``
 register is set while any interrupt source in ``IRQ_STATUS`` is set and enabled
 in ``IRQ_ENABLE`` (the request). ``pkt_det`` follows the detection flag of the
-latest window result and is held for at least 16 core cycles in both releases.
+latest window result (``DETECT`` in ``STATUS``).
 
-In release 1.1 the ``irq`` register is held for 16 cycles and drives the pin
+In release 1.1 both registers are held for 16 cycles and drive their pins
 directly, active high. The rise delay of the ``Out16mA`` pad exceeds its fall
-delay by about 0.36 to 0.38 ns at 10 pF, which takes that much off a high pulse
-at the pin, as it still does for ``pkt_det``. Release 1.2 therefore holds the
-``irq`` register for 17 cycles, one past its count, before it can fall. The
-pulse at the pin then lasts at least 16 cycles (160 ns) in either setting.
+delay by about 0.36 to 0.38 ns at 10 pF, so a high pulse of 16 cycles at the
+register comes out shorter than 160 ns at the pin. Release 1.2 therefore holds
+the ``irq`` register for 17 cycles, one past its count, before it can fall, and
+leaves ``pkt_det`` as it was. Release 1.3 holds the ``pkt_det`` register for 17
+cycles in the same way. A register held for 17 cycles gives a pulse of at
+least 16 cycles (160 ns) at the pin at the slow and fast corners, and for
+``irq`` in either setting. Both pins are valid within 12 ns of the edge at the
+``core_clk`` pin in every release (I/O budgets).
 
-In release 1.2 the pin is the XOR of the ``irq`` register and an applied copy
-of ``IRQ_LOW``. At ``IRQ_LOW`` = 0 it behaves as in release 1.1, and at 1 it is
-inverted, high while idle and low when it asserts. The copy takes ``IRQ_LOW``
-only at an edge where ``irq`` is idle, that is, where the register is low and
-the request is clear, so the register stays low. The two inputs of the XOR gate
-therefore never change at the same edge, and the pin never glitches. A write
-also never shortens an assertion. With the ``irq`` register rising at edge 0
-and falling at edge ``r`` (17 at the earliest, later while the request stays
-set), a write that loads ``IRQ_LOW`` at edge ``w`` reaches the pin as follows:
+From release 1.2 the ``irq`` pin is the XOR of the ``irq`` register and an
+applied copy of ``IRQ_LOW``. At ``IRQ_LOW`` = 0 it behaves as in release 1.1,
+and at 1 it is inverted, high while idle and low when it asserts. The copy
+takes ``IRQ_LOW`` only at an edge where ``irq`` is idle, that is, where the
+register is low and the request is clear, so the register stays low. The two
+inputs of the XOR gate therefore never change at the same edge, and the pin
+never glitches. A write also never shortens an assertion. With the ``irq``
+register rising at edge 0 and falling at edge ``r`` (17 at the earliest, later
+while the request stays set), a write that loads ``IRQ_LOW`` at edge ``w``
+reaches the pin as follows:
 
 ====================  ====================================================
 ``IRQ_LOW`` loaded    pin
@@ -591,13 +600,71 @@ Edge -1 is the one at which the request is set, so ``irq`` is no longer idle
 after it. For example, with ``r = 17`` and ``IRQ_LOW`` loaded with 1 at edge
 5, the pin is high from edge 0, low from edge 17 and high again, now idle, from
 edge 18. If the request is set again at edge ``r``, the register rises again at
-edge ``r + 1`` and the change waits for the end of that assertion as well. The
-pin is valid within 12 ns of the edge at the ``core_clk`` pin in both releases
-(I/O budgets).
+edge ``r + 1`` and the change waits for the end of that assertion as well.
 
 ``rst_n`` clears ``IRQ_LOW``, its applied copy and the ``irq`` register
 together, so the pin is low during reset. The soft resets leave ``IRQ_LOW`` as
 it is.
+
+In release 1.3 the ``pkt_det`` register has a count (``pkt_hold``) and a
+hold-tail register (``pkt_tail``) of its own, of the same design as the ``irq``
+register's in release 1.2 and shared with nothing. At every core clock edge
+the tail is loaded with 1 if ``pkt_det`` is high with the count at 0, and with
+0 otherwise. ``pkt_det`` and the count are loaded as follows:
+
+===========  =====  ====  ===============  ==================================
+``pkt_det``  count  tail  ``pkt_det``      count
+===========  =====  ====  ===============  ==================================
+low          any    any   the flag         15 if the flag is high, else kept
+high         not 0  any   high             count - 1
+high         0      low   high             0
+high         0      high  the flag         0
+===========  =====  ====  ===============  ==================================
+
+The third row is the 17th cycle. Releases 1.1 and 1.2 have no tail, and
+``pkt_det`` takes the flag at every edge where it is high with the count at 0.
+
+The flag is a core-clock register, so it changes at an edge and ``pkt_det``
+sees the new level at the next edge. With the flag rising at edge 0 while
+``pkt_det`` is low, ``pkt_det`` rises at edge 1, and cycle ``k`` of the pulse
+runs from edge ``k`` to edge ``k + 1``. In release 1.3 the count reaches 0 at
+edge 16 and cycle 17 is the tail. The flag is sampled at edge 18, at the end of
+the 17th cycle. If it is low there, ``pkt_det`` falls at edge 18. If it is
+high, ``pkt_det`` stays high until the first edge at which the flag is sampled
+low, so two detections that meet at the end of the tail give one longer pulse.
+In releases 1.1 and 1.2 the flag is sampled at edge 17, at the end of the 16th
+cycle.
+
+The flag can change inside a pulse when a read burst holds one window's
+results until shortly before the next window ends (Window results). Such a change
+does not restart the count or give a second pulse. A flag that changes at
+edge ``k``, so in cycle ``k``, has this outcome (a rise means that the flag
+fell earlier in the pulse and comes back):
+
+=====  =====================  =====================  =====================  =====================
+cycle  flag falls,            flag falls,            flag rises,            flag rises,
+       releases 1.1 and 1.2   release 1.3            releases 1.1 and 1.2   release 1.3
+=====  =====================  =====================  =====================  =====================
+1-16   falls at edge 17,      falls at edge 18,      stays high until the   stays high until the
+       16 cycles              17 cycles              flag is sampled low    flag is sampled low
+17     falls at edge 18,      falls at edge 18,      falls at edge 17 and   stays high until the
+       17 cycles              17 cycles              rises again at edge    flag is sampled low
+                                                     18 (a new pulse)
+=====  =====================  =====================  =====================  =====================
+
+Past its minimum length a pulse ends one edge after the flag falls. Once
+``pkt_det`` has fallen, a rise of the flag starts a new pulse of at least 17 cycles (16 in
+releases 1.1 and 1.2). ``pkt_det`` can rise again at the edge right after the
+one at which it fell, if the flag is high then. A flag that falls inside the
+pulse and rises again at edge 18 in release 1.3 therefore takes ``pkt_det`` low
+at edge 18 and high again at edge 19, as a rise in cycle 17 does in releases
+1.1 and 1.2 one edge earlier.
+
+The ``pkt_det`` register drives its pin through the pad's buffer with no gate
+after it in every release, so its path to the pin is the same as in release 1.1
+and the pin cannot glitch. ``rst_n`` clears ``pkt_det``, its count and, in
+release 1.3, its tail. The soft resets reach ``pkt_det`` only through the
+detection flag, as in release 1.2.
 
 Memories
 --------

@@ -143,12 +143,20 @@ run             what it shows                                   sections (interf
                 3 LSB in fragment 1 only, ``POWER_SHIFT = 0``   IRQ and packet detect
                 with every power below 65,535, and a read
                 burst that holds window 2 until window 3 ends
-``irq_low``     release 1.2 only (the bench patch in           IRQ and packet detect, Registers and
+``irq_low``     release 1.2 only (the bench patch in            IRQ and packet detect, Registers and
                 ``eco/``): ``IRQ_LOW`` written and read back,   Resets (interface)
                 ``ID``, the soft resets keeping it, ``rst_n``
                 and an active-low host around it, both pin
                 polarities, and a write landing in each cycle
                 of an assertion and at its release
+``packet``      release 1.3 only (``+pkt_hold``, the bench      IRQ and packet detect, Window results,
+with            patch ``eco/tb_1.3.patch``): after the packet   Resets
+``pkt_hold``    case, the detection flag falling in each
+                cycle 2 to 18 of a ``pkt_det`` pulse, ``irq``
+                pulses ending while ``pkt_det`` is low and
+                while it is held, two detections that meet,
+                and the soft resets and ``rst_n`` around
+                ``pkt_det``
 ==============  ==============================================  =========================================
 
 The release 1.2 bench is the released one with the patch in ``eco/``, which
@@ -162,6 +170,21 @@ The same rule on the register names stands behind ``PEAFOWL_IRQ_PROBE``, which
 and runs ``irq_low`` on the patched RTL, which must pass, and on a copy whose applied
 ``IRQ_LOW`` waits only for ``irq`` to be low, where the probe must report the two
 registers changing on one edge.
+
+The release 1.3 bench adds its patch on top of release 1.2's: ``ID`` reads
+0x50460102 and every ``pkt_det`` pulse of the ``packet`` case must last exactly 17
+cycles. The sign-off allows twelve runs, which release 1.2 already uses, so the
+new cases run after the ``packet`` case when ``+pkt_hold`` is given. Cycle 1 of a
+pulse cannot be reached through the pads, since the next window overwrites the
+held results three cycles before its ``irq``, and a flag that rises again inside
+a pulse needs the flag forced. Those cases stand behind ``PEAFOWL_PKT_FORCE`` in
+the bench, which ``make eco2-pkt-force`` (in CI) sets: it forces the flag at
+``irq_ctrl``'s input to fall in each cycle 1 to 19 and to rise in each cycle 2 to
+19, with ``irq`` idle and asserted, and asserts ``rst_n`` in each cycle 1 to 18.
+It must pass on the 1.3 RTL and fail on a copy whose ``pkt_det`` register
+ignores its tail. On a copy with 1.2's 16-cycle ``pkt_det``, and on one whose
+tail is shared with ``irq``, the ``packet`` run with ``+pkt_hold`` fails too, while
+the other eleven pass.
 
 Besides the comparison with the model, some runs check that their case shows
 what the run is for, so a case that no longer does fails the run. ``bins``

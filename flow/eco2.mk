@@ -3,6 +3,7 @@
 #   make eco2-sources        rtl/, tb/ and model/ with release 1.2's and 1.3's patches, in build/eco2/src
 #   make eco2-bench          the change's bench on its RTL (lock, design, bench), as in CI
 #   make eco2-function       bench, coverage and mutants on the 1.3 copy
+#   make eco2-pkt-force      the bench's forced-flag run of pkt_det's hold, outside the sign-off
 #   make eco2-reference      the 1.3 RTL synthesized with the flow's settings (variant eco2_ref)
 #   make eco2-check-release  the rebuilt releases 1.1 and 1.2 against eco/release_1.2.record
 #   make eco2-layout         the change on release 1.2's final top (variant eco2)
@@ -23,6 +24,12 @@ eco2-bench: eco2-sources
 
 eco2-function: eco2-sources
 	$(SIGNOFF) run signoff/peafowl_chip_eco2.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/peafowl_chip_eco2_function
+
+# The forced-flag run of the 1.3 bench, which the sign-off command cannot take, on the 1.3 RTL
+# and on a copy that ignores the tail, which it must catch
+.PHONY: eco2-pkt-force
+eco2-pkt-force: eco2-sources
+	bash scripts/pkt_force.sh build/eco2/pkt_force
 
 eco2-reference: eco2-sources
 	$(chip_flow) synth FLOW_VARIANT=eco2_ref CHIP_RTL="$(ECO2_RTL)"

@@ -45,6 +45,7 @@ step core-electrical-cases bash tests/electrical/run.sh
 step eco1-bench make eco1-bench
 step eco1-irq-probe make eco1-irq-probe
 step eco2-bench make eco2-bench
+step eco2-pkt-force make eco2-pkt-force
 
 if [ ${#missed[@]} -gt 0 ]; then
   echo "missed: ${missed[*]}"
