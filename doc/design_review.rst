@@ -492,3 +492,92 @@ the change was made.
        that their capture responses differ from release 1.1.
      - ``make scan-sim`` on the changed top (8 chains, lengths as in release
        1.1); README, Release 1.2
+
+Release 1.3
+-----------
+
+Release 1.3 is a second metal-only change, made on release 1.2 as a part in the field
+would get it (specification, IRQ and packet detect). These cases were worked through
+before the change was made. The figures come from trial ``y``, the change's scripts run
+on clean run ``i``'s databases (run record Release 1.3 change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 46
+     - The tail flop and the ``pkt_det`` register feed each other through one
+       gate. A clock leaf accepted 150 ps early or late, plus up to 300 um of
+       new branch on the tail alone, plus uncertainty and OCV on the unshared
+       clock path, can exceed one clock-to-output and one gate at the fast
+       corner, and the branch delay can take what is left under the skew
+       limit.
+     - high
+     - The tail joins the ``pkt_det`` register's own leaf when it has room.
+       Otherwise a ``core_clk`` register leaf with room, no macro or slice
+       clock pin, a driver at most 300 um away and an arrival, with the
+       branch's estimated delay, within 50 ps of the register's at slow and
+       fast and that delay before the latest sink. Both hold paths are timed at
+       fast before routing. Spare buffers are kept for hold repair. In trial
+       ``y`` the own leaf had room (7 loads, driver 128.6 um away): hold at fast
+       0.316 and 0.381 ns before routing (estimated), 0.290 and 0.344 ns after.
+     - The change's sign-off (hold, clocks); ``tail-hold`` and
+       ``clock-tree`` in ``scripts/eco2_checks.sh``; run record Release 1.3
+       change
+   * - 47
+     - Releases 1.1 and 1.2 fail the pin check for good: ``irq`` on 1.1 and
+       ``pkt_det`` on 1.1 and 1.2 are 158.9 ns at the pin at slow, and the
+       silicon cannot change, so those levels could never pass their own
+       checks.
+     - high
+     - ``signoff/pending`` keeps these misses under own-check rows
+       (``pin_pulse.TOP.PAD``) with figure and cause. The pin check judges
+       both pads on every top level, passes a short pad only under its own
+       row and fails a row under which nothing is short. From release 1.3 on
+       both pins must reach 160 ns.
+     - ``make irq-pin``, ``make eco1-irq-pin`` and the ``irq-pin`` step of
+       ``scripts/eco2_checks.sh`` (trial ``y``: 168.4 and 168.9 ns at slow);
+       ``tests/irq/run.sh``; the clean run of release 1.3 is *open*
+   * - 48
+     - ``make signoff`` leaves out the change levels, so a clean run could
+       report without checking the part that ships.
+     - medium
+     - ``make signoff`` builds release 1.1, then releases 1.2 and 1.3 on top
+       of it, and runs the command and the own checks on all four levels. A
+       change's sign-off runs beside the next change's layout.
+     - ``scripts/signoff_all.sh``; the clean run of release 1.3 is *open*
+   * - 49
+     - A hold-tail register shared with ``irq`` is set by the end of an
+       ``irq`` pulse while ``pkt_det`` is low and raises ``pkt_det`` for one
+       cycle, which a host can take for a detection.
+     - medium
+     - ``pkt_det`` has a tail register of its own, shared with nothing.
+     - Bench cases on the 1.3 copy; equivalence with the patched RTL (trial
+       ``y``: ``equiv`` 6 of 6)
+   * - 50
+     - A detection flag that rises in the tail cycle had two possible
+       outcomes.
+     - low
+     - After the tail the register follows the flag. A flag high at the end of
+       the tail keeps the pin high until it falls, so two detections give one
+       longer pulse, and once the register has fallen a rise starts a new
+       pulse of at least 17 cycles (specification, IRQ and packet detect).
+     - Bench cases of a flag that falls, and one that rises, in each cycle of
+       the hold and of the tail
+   * - 51
+     - Only the clock tap had a fanout rule. A tapped reset buffer or counter
+       bit already at 8 loads takes a ninth, and sign-off's fanout check
+       rejects it.
+     - low
+     - Every tapped net needs room under the fanout limit, or the new load is
+       fed through a spare buffer. The script lists each tap with its loads.
+       In trial ``y`` the ``pkt_det`` register's reset net was full (8 loads),
+       so the tail joined the nearest reset leaf with room and no wiring on a
+       held layer (6 loads, driver 221.0 um away).
+     - The change's sign-off (``electrical``, whose fanout items no pending
+       row covers); ``5_eco2_change.txt`` (run record Release 1.3 change)

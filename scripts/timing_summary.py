@@ -152,6 +152,7 @@ def side(items, checks, mode, corner, figure, rpt, path):
 
 def signoff_run(level, folder, name=None):
     name = name or level
+    run_name = name
     path = os.path.join(folder, "report.json")
     try:
         report = json.loads(read(path))
@@ -182,11 +183,17 @@ def signoff_run(level, folder, name=None):
                 result[name] = side(parsed, checks, mode, corner, float(figures[key]), rpt, path)
             rows.append((mode, corner, result))
 
-    # the top's sign-off reads its ECO's database, the slice's its base run
-    odb = [name for name in inputs if re.search(r"/%s/(base|eco)/6_final\.odb$" % level, name)]
-    if len(odb) != 1:
-        raise Missing("%s names no 6_final.odb of %s among its inputs" % (path, level))
-    return dict(folder=folder, verdict=report.get("verdict"), rows=rows, odb=odb[0], odb_sha=inputs[odb[0]], inputs=inputs)
+    # The database that the run judged is its configuration's [files] odb. A run with a
+    # [frozen] table also lists the start database among its inputs, which must not stand in
+    # for it.
+    config = os.path.join(ROOT, "signoff", "%s.toml" % run_name)
+    if not os.path.isfile(config):
+        raise Missing("no configuration %s for the run of %s" % (config, run_name))
+    with open(config, "rb") as handle:
+        odb = os.path.normpath(tomllib.load(handle).get("files", {}).get("odb", ""))
+    if odb not in inputs:
+        raise Missing("%s does not list its configuration's database %s among its inputs" % (path, odb))
+    return dict(folder=folder, verdict=report.get("verdict"), rows=rows, odb=odb, odb_sha=inputs[odb], inputs=inputs)
 
 
 # flat runs

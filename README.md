@@ -16,7 +16,38 @@ placed twice.
 ## Status
 
 **Not signed off.** Two releases stand, neither signed off, and `signoff run --release`
-was not run for either.
+was not run for either. Release 1.3 is built by the scripts of this tree but has had no
+clean run yet, so it is not released.
+
+Release 1.3 is a second change in the metal layers alone, made on release 1.2's top:
+`pkt_det` is held one cycle past its count by a hold-tail register of its own, so that its
+pulse at the pin reaches 160 ns, and `ID` reads 0x50460102 (specification, IRQ and packet
+detect). It has its own sign-off configuration, `signoff/peafowl_chip_eco2.toml`, whose
+`[frozen]` table holds Metal4 and Via3 with everything above them (run record Release 1.3
+change). In trial `y`, the change's scripts run on clean run `i`'s databases in the working
+tree:
+
+- `peafowl_chip_eco2`: 30 checks pass, among them `[frozen]` (16 of 16: no cell added,
+  removed, moved or resized, Metal4, Via3 and above unchanged), `goals` (8 of 8),
+  equivalence with the patched RTL's synthesis, the 1.3 bench on RTL and both netlists,
+  coverage, mutants, slack (setup +1.098 ns, hold +0.073 ns, as at 1.2), routing, LVS and
+  DRC of the sealed GDS. Electrical is open on the two pad rows alone, as at release 1.2.
+  The verdict is FAIL on `record` alone, since runs/signoff.csv has no row for the level
+  yet: its first figures are to come from its clean run (`ECO2_RECORD=1`).
+- Own checks on the changed top (`scripts/eco2_checks.sh`): 16 of 16 pass, the new
+  `tail-hold` among them; strict antenna 0 markers, flat-compare 17 ps, IR 0.770% and
+  0.559%, no core pin over a limit.
+- `pkt_det` pulses 168.9 ns at the pin at slow and 169.3 ns at fast, `irq` 168.4 ns (169.2
+  with `IRQ_LOW` set); both hold paths between the tail and the `pkt_det` register meet at
+  fast (+0.290 and +0.344 ns); skew 0.497 ns and insertion 2.740 ns at slow, as at 1.2.
+- Masks changed against release 1.2's sealed GDS: Metal1, Metal2, Metal3, Via1 and Via2.
+- Open in 1.3: the four tapped nets are routed again in full on Metal2 and Metal3 rather
+  than keeping their wiring and gaining a branch (run record Release 1.3 change, Open); the
+  clean run from an empty `build/`; the two pad rows and `gold_polynomials` as before.
+- `signoff/pending` now also keeps the pin misses of the released levels for good
+  (`pin_pulse.peafowl_chip.irq`, `.pkt_det` and `pin_pulse.peafowl_chip_eco1.pkt_det`,
+  158.9 ns at slow), and the pin check runs on every top level (`make irq-pin`,
+  `make eco1-irq-pin`, `make eco2-irq-pin`).
 
 Release 1.2 (commit 87f7499) is a change of release 1.1 in the metal layers alone: the
 irq pin can be set active low (`IRQ_ENABLE` bit 8, `IRQ_LOW`), irq is held one cycle
@@ -297,6 +328,36 @@ SIGNOFF OPEN (electrical at the pads, both rows in `signoff/pending`), `record`
 passing; own checks 12 of 13, with the flat comparison open (run record Clean
 run c). It is **not signed off**.
 
+### Release 1.3 (not yet made)
+
+Release 1.3 is a second change in the metal layers alone, on release 1.2's top. It has no
+release commit yet: its clean run of `make signoff` from an empty `build/` has not been
+made, and these notes give what trial `y` measured (run record Release 1.3 change).
+
+What changes from 1.2, and why:
+
+- The `pkt_det` register is held 17 cycles, one past its count, by a hold-tail register of
+  its own, shared with nothing: with the pad's edges at 10 pF a 16-cycle high pulse is
+  158.9 ns at the pin at slow (releases 1.1 and 1.2), and 168.9 ns now. The register still
+  drives the pad's buffer with no gate after it. After the tail it follows the detection
+  flag, so two detections that meet give one longer pulse (specification, IRQ and packet
+  detect).
+- `ID` reads 0x50460102. Nothing else changes: registers, `irq` and its `IRQ_LOW`, the
+  search and the despreader behave as in release 1.2.
+- Capture responses in test mode differ from release 1.2 at the `pkt_det` register and at
+  read data bits 0 and 1 at `ID`. The tail register is off the chains, and the faults on it
+  and on the gates that feed only it are not covered by scan.
+- The change taps two of release 1.2's nets by function, uses five spare cells of one
+  cluster and moves release 1.2's `ID` gate from read data bit 0 to bit 1. The tail joins
+  the `pkt_det` register's own clock leaf. 17 nets are routed on Metal2 and Metal3, the four
+  tapped nets among them; every other net keeps its wiring.
+
+Masks changed against release 1.2's sealed GDS in trial `y`: Metal1, Metal2, Metal3, Via1 and
+Via2. Metal4, Via3 and everything above them are unchanged, as are every base layer and
+every cell. Open in 1.3: the tapped nets' wiring (routed again instead of kept, see
+Status), the clean run, the two pad rows and `gold_polynomials`. `signoff run --release` is
+not run while the pad rows stay open.
+
 ### Release 1.2
 
 Release 1.2 is commit 87f7499, a change of release 1.1 in the metal layers alone, made
@@ -425,7 +486,7 @@ rest add release 1.2 beside release 1.1.
 | `rtl/` | SystemVerilog, one module per file; `peafowl_pkg.sv` holds the shared sizes |
 | `model/` | bit-accurate Python reference model and the generator of the bench cases |
 | `tb/` | self-checking top-level testbench (pads only) |
-| `eco/` | release 1.2: patches to `rtl/` and `tb/`, and the record of release 1.1 that the change starts from |
+| `eco/` | releases 1.2 and 1.3: patches to `rtl/` and `tb/` (1.3's, `*_1.3.patch`, go on top of 1.2's), and the records of releases 1.1 and 1.2 that the changes start from |
 | `tests/` | generated bench cases (`tests/cases/`) and unit benches (`tests/unit/`) |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts of both levels, ECO scripts, pad order |
@@ -459,44 +520,58 @@ four-state reset and IRQ hold checks; and the cases of the stricter antenna
 check's report reader and deck writer (`tests/antenna/run.sh`), of the IRQ hold
 check at the pins (`tests/irq/run.sh`), of the floorplan
 check's spare-cell items (`tests/floorplan/run.sh`), of the views' derate and of
-their corner order (`tests/views/run.sh`), of the release record (`tests/release_record/run.sh`) and of
-release 1.2's net finder on small netlists (`tests/eco1/run.sh`); and, for release
+their corner order (`tests/views/run.sh`), of the release record (`tests/release_record/run.sh`), of
+release 1.2's net finder on small netlists (`tests/eco1/run.sh`) and of
+release 1.3's net finder on small netlists (`tests/eco2/run.sh`); and, for release
 1.2, the patches in `eco/` applied to copies of `rtl/` and `tb/` and `signoff run
 --only lock,design,bench` on `signoff/peafowl_chip_eco1.toml` (`make eco1-bench`), and
 the irq pin rule on the register names, on the patched RTL and on a faulty copy that it
-must catch (`make eco1-irq-probe`).
+must catch (`make eco1-irq-probe`); and, for release 1.3, the same bench run on its own
+copy (`make eco2-bench`, `signoff/peafowl_chip_eco2.toml`).
 The closing line counts the steps that passed and failed.
 
     make signoff
 
 rebuilds both levels from the sources to the sealed, filled GDS (the slice, its
 views and fill, the top and its ECO), runs the sign-off command on both levels
-and then the project's own checks, and closes with one line per step. On the
-machine of the clean runs (15 cores, 48 GiB), at the flow's eight threads, it
-took 128 to 169 minutes (clean runs `r` at commit 29c1207: 134 min, `b` at
-3bddd94: 128 min 31 s, `c` at 50aa926: 152 min 16 s, `d` at 2fa4e2d: 153 min 14 s,
-with CI running beside it for 18 minutes, `e` at 60456d8: 168 min 38 s, with a
+and then the project's own checks, and closes with one line per step. It then builds
+the two metal revisions on release 1.1, each on the previous one's final top: release 1.2
+(`scripts/eco1_all.sh`) beside release 1.1's sign-off, and release 1.3
+(`scripts/eco2_all.sh`) beside release 1.2's sign-off. Each change compares the rebuilt
+releases with its record (`eco/release_1.1.record`, `eco/release_1.2.record`) and stops on
+any difference, synthesizes its patched RTL as the reference netlist, makes the change from
+the spare cells, seals and fills it, runs its sign-off (`signoff/peafowl_chip_eco1.toml`,
+`signoff/peafowl_chip_eco2.toml`, at four threads each beside the other runs) with the own
+checks on the changed top (`scripts/eco1_checks.sh`, `scripts/eco2_checks.sh`), and writes
+its hand-off (`make handoff RELEASE=1.2` in `build/handoff_1.2`, `RELEASE=1.3` in
+`build/handoff_1.3`). The first run of a change's sign-off writes its figures to
+runs/signoff.csv (`ECO2_RECORD=1 make signoff` for release 1.3), and later runs are compared
+with them. Before the changes were added, it took 128 to 169 minutes on the machine of the
+clean runs (15 cores, 48 GiB), at the flow's eight threads (clean runs `r` at commit 29c1207:
+134 min, `b` at 3bddd94: 128 min 31 s, `c` at 50aa926: 152 min 16 s, `d` at 2fa4e2d:
+153 min 14 s, with CI running beside it for 18 minutes, `e` at 60456d8: 168 min 38 s, with a
 six-thread trial beside it for two hours, `f` at af8b426: 165 min 53 s, with CI and a
-four-thread partial sign-off beside it for 18 and 5 minutes, `g` at 06195bc:
-150 min 9 s, with CI beside it for 18 minutes). From a clean checkout
-of commit 78af951 on another 15-core machine it took 274 minutes, most of the
-difference in the top's DRC and sign-off (8,163 s) and the ECO (2,705 s).
-`make handoff` then collects the hand-off views of release 1.1 in `build/handoff`
+four-thread partial sign-off beside it for 18 and 5 minutes, `g` at 06195bc: 150 min 9 s,
+with CI beside it for 18 minutes, `i` at 8d19718: 153 min 45 s, and then `make eco1` 91
+minutes more). From a clean checkout of commit 78af951 on another 15-core machine it took
+274 minutes, most of the difference in the top's DRC and sign-off (8,163 s) and the ECO
+(2,705 s). `make handoff` collects the hand-off views of release 1.1 in `build/handoff`
 (doc/integration.rst, Hand-off files).
 
     make eco1
+    make eco2
 
-then builds release 1.2 on those databases (`scripts/eco1_all.sh`): it compares the
-rebuilt release 1.1 with `eco/release_1.1.record` and stops on any difference, synthesizes
-the patched RTL as the reference netlist, makes the change from the spare cells
-(`make eco1-layout`), seals and fills it (`make eco1-sealed`), runs its sign-off
-(`signoff/peafowl_chip_eco1.toml`) with the own checks on the changed top beside and after
-it (`scripts/eco1_checks.sh`), and writes its hand-off (`make handoff RELEASE=1.2`, in
-`build/handoff_1.2`). `rtl/`, `tb/` and `model/` stay as released; `make eco1-sources` puts
-the patched copies in `build/eco1/src`.
+build one change alone on the databases already in `build/`, with its sign-off, own checks
+and hand-off (`ECO1_PART` or `ECO2_PART` set to `layout` stops after the sealed GDS, and to
+`signoff` starts from there). `rtl/`, `tb/`, `model/` and release 1.2's patches stay as
+released; `make eco1-sources` puts the 1.2 copies in `build/eco1/src` and
+`make eco2-sources` the 1.3 copies, with `eco/*_1.3.patch` applied on top, in
+`build/eco2/src`.
 
 Other targets: `make slice-place`, `make chip-place` (any ORFS stage after the
 prefix), `make chip-eco`, `make chip-sealed`, `make eco1-check-release`,
-`make eco1-reference`, `make eco1-checks`, `make eco1-irq-pin`, `make function`, `make model`,
+`make eco1-reference`, `make eco1-checks`, `make eco1-irq-pin`, `make eco2-check-release`,
+`make eco2-reference`, `make eco2-layout`, `make eco2-sealed`, `make eco2-checks`,
+`make eco2-bench`, `make eco2-function`, `make irq-pin`, `make eco2-irq-pin`, `make function`, `make model`,
 `make cases`, and each own check by name (`make flat-timing`, `make clock-tree`,
 `make io-budget`, `make scan-sim`, ...).
