@@ -65,8 +65,8 @@ fi
 cat build/signoff/search_slice.step
 
 # Release 1.1's sign-off and the stricter antenna deck read only its final database and GDS, so
-# they run beside the layout of release 1.2, which starts from that database. Each change's
-# sign-off and own checks run beside the next change's layout in turn, at four threads each.
+# they run beside the layout of release 1.2, which starts from that database. Release 1.2's
+# sign-off and own checks run beside release 1.3's layout, at four threads each.
 chip_start=$SECONDS
 verdict peafowl_chip > build/signoff/peafowl_chip.step 2>&1 &
 chip_pid=$!
@@ -94,12 +94,14 @@ eco1_start=$SECONDS
 env ECO1_PART=signoff SIGNOFF_THREADS=$change_threads bash scripts/eco1_all.sh > build/eco1/signoff_part.log 2>&1 &
 eco1_pid=$!
 step eco2-layout env ECO2_PART=layout bash scripts/eco2_all.sh
+
+# Release 1.3's sign-off waits for release 1.1's, so that at most two sign-offs, each with
+# its DRC at up to 3 GB a part, share the machine's memory.
+background signoff-chip $chip_pid $chip_start build/signoff/peafowl_chip.step 3
+background strict-antenna $antenna_pid $antenna_start build/strict_antenna.step 20
 eco2_start=$SECONDS
 env ECO2_PART=signoff SIGNOFF_THREADS=$change_threads bash scripts/eco2_all.sh > build/eco2/signoff_part.log 2>&1 &
 eco2_pid=$!
-
-background signoff-chip $chip_pid $chip_start build/signoff/peafowl_chip.step 3
-background strict-antenna $antenna_pid $antenna_start build/strict_antenna.step 20
 
 # the project's own checks on release 1.1's final databases
 step slice-floorplan make slice-check CHECK_STAGE=3_place
