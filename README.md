@@ -44,6 +44,9 @@ tree:
 - Open in 1.3: the four tapped nets are routed again in full on Metal2 and Metal3 rather
   than keeping their wiring and gaining a branch (run record Release 1.3 change, Open); the
   clean run from an empty `build/`; the two pad rows and `gold_polynomials` as before.
+- CI (`scripts/ci.sh` in a fresh clone with an empty `HOME`) passed 24 of 24 steps at commit
+  eabd84e in 47 minutes, the 1.3 bench (`make eco2-bench`), the forced-flag run and the net
+  finder's cases among them.
 - `signoff/pending` now also keeps the pin misses of the released levels for good
   (`pin_pulse.peafowl_chip.irq`, `.pkt_det` and `pin_pulse.peafowl_chip_eco1.pkt_det`,
   158.9 ns at slow), and the pin check runs on every top level (`make irq-pin`,
@@ -527,7 +530,9 @@ release 1.3's net finder on small netlists (`tests/eco2/run.sh`); and, for relea
 --only lock,design,bench` on `signoff/peafowl_chip_eco1.toml` (`make eco1-bench`), and
 the irq pin rule on the register names, on the patched RTL and on a faulty copy that it
 must catch (`make eco1-irq-probe`); and, for release 1.3, the same bench run on its own
-copy (`make eco2-bench`, `signoff/peafowl_chip_eco2.toml`).
+copy (`make eco2-bench`, `signoff/peafowl_chip_eco2.toml`) and the bench's forced-flag run
+of `pkt_det`'s hold, on the 1.3 RTL and on a copy without the tail that it must catch
+(`make eco2-pkt-force`).
 The closing line counts the steps that passed and failed.
 
     make signoff
