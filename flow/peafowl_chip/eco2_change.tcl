@@ -1,8 +1,9 @@
 # Release 1.3 on release 1.2's final top, wired from the spare cells
 # Reads the eco1 variant's 6_final (release 1.2 as released) and writes this variant's
 # 6_1_fill, for do-6_report and do-gds (make eco2-layout). No cell is added, removed, moved or
-# resized. Every net whose connections change, tapped ones included, is routed again on
-# Metal2 and Metal3, and every other net keeps its wiring.
+# resized. New nets and nets that lose a pin are routed again on Metal2 and Metal3; a net that
+# only gains a pin (tapped) keeps its wiring and gains a branch on Metal2 and Metal3
+# (eco2_route.tcl); every other net keeps its wiring.
 source $::env(SCRIPTS_DIR)/load.tcl
 set released [file dirname $::env(RESULTS_DIR)]/eco1
 file copy -force $released/6_final.odb $::env(RESULTS_DIR)/5_eco2_in.odb
@@ -74,8 +75,9 @@ proc sinks {net} {
 }
 
 # a net of eco2_net(FUNCTION) with room for ADDED more loads and no wiring on a held layer
-# A tapped net is routed again with the change, so only one whose wiring lies below Metal4
-# can take the new load.
+# Only a net whose wiring lies below Metal4 takes the new load, as when tapped nets were routed
+# again in full: the tap choices stay those of that method, and the branch lands on the net's
+# Metal2 or Metal3 wiring.
 proc tap {function added} {
   foreach entry $::eco2_net($function) {
     lassign $entry name
@@ -224,8 +226,8 @@ proc spare {master point purpose} {
 }
 
 # connections
-# A net that gains or loses a pin is changed and routed again in full. Spare cells and tie
-# nets keep their dont_touch, lifted for the edit.
+# A net that gains or loses a pin is changed. Spare cells and tie nets keep their dont_touch,
+# lifted for the edit.
 set changed {}
 set gained {}
 set lost {}
@@ -465,7 +467,8 @@ foreach pin {SCD SCE} {
 }
 
 # changed nets
-# New nets, nets that lost a pin and nets that only gained one (tapped) are all routed again.
+# New nets and nets that lost a pin are routed again in full; nets that only gained a pin
+# (tapped) keep their wiring and gain a branch.
 set tapped {}
 dict for {name net} $created { dict set changed $name $net }
 dict for {name net} $lost { dict set changed $name $net }

@@ -5,7 +5,7 @@
 # 3 um around it. A violation between two nets, one of them changed, fails the attempt and
 # names the other for the next one; one within a changed net alone (a cut short between a
 # via and another of the same net) fails it too. The wiring of every other net is compared with
-# release 1.2's, shape for shape.
+# release 1.2's, shape for shape, and a tapped net must still hold every released shape.
 
 # every path shape of a net's wire, vias by name and place
 proc wire_shapes {net} {
@@ -136,6 +136,7 @@ if {[info exists ::env(ECO2_CHECK_DB)]} {
   set handle [open $::env(ECO2_WIRES_BEFORE)]
   set kept 0
   set grown 0
+  set compared 0
   set wiring_faults 0
   while {[gets $handle line] >= 0} {
     lassign [split $line \t] name before
@@ -149,8 +150,13 @@ if {[info exists ::env(ECO2_CHECK_DB)]} {
     if {[dict exists $tapped_nets $name]} {
       set lookup [dict create {*}[concat {*}[lmap shape $after {list $shape 1}]]]
       set missing [llength [lmap shape $before {expr {[dict exists $lookup $shape] ? [continue] : $shape}}]]
-      if {$missing} { puts "wiring: tapped net $name lost $missing of [llength $before] shapes"; incr wiring_faults }
-      incr grown
+      if {$missing} {
+        puts "wiring: tapped net $name lost $missing of [llength $before] shapes"
+        incr wiring_faults
+      } else {
+        incr grown
+      }
+      incr compared
     } elseif {$after ne $before} {
       puts "wiring: $name changed ([llength $before] shapes before, [llength $after] after)"
       incr wiring_faults
@@ -159,10 +165,10 @@ if {[info exists ::env(ECO2_CHECK_DB)]} {
     }
   }
   close $handle
-  puts "wiring: $kept nets unchanged, $grown tapped nets with every released shape, [dict size $routed_in_full] routed in full, $wiring_faults faults"
-  if {$grown != [dict size $tapped_nets]} { puts "wiring: [dict size $tapped_nets] tapped nets reported, $grown compared"; incr wiring_faults }
+  puts "wiring: $kept nets unchanged, $grown of $compared tapped nets with every released shape, [dict size $routed_in_full] routed in full, $wiring_faults faults"
+  if {$compared != [dict size $tapped_nets]} { puts "wiring: [dict size $tapped_nets] tapped nets reported, $compared compared"; incr wiring_faults }
   if {$wiring_faults} {
-    puts "Error: eco2_check: $wiring_faults nets outside the change lost wiring"
+    puts "Error: eco2_check: $wiring_faults nets lost released wiring"
     exit 3
   }
   if {$violations} {
