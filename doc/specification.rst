@@ -565,9 +565,12 @@ in ``IRQ_ENABLE`` (the request). ``pkt_det`` follows the detection flag of the
 latest window result (``DETECT`` in ``STATUS``).
 
 In release 1.1 both registers are held for 16 cycles and drive their pins
-directly, active high. The rise delay of the ``Out16mA`` pad exceeds its fall
-delay by about 0.36 to 0.38 ns at 10 pF, so a high pulse of 16 cycles at the
-register comes out shorter than 160 ns at the pin. Release 1.2 therefore holds
+directly, active high. At the 10 pF board load the ``Out16mA`` pad rises more
+slowly than it falls (0.2 to 0.3 ns in its slow tables), and with the early and
+late derates on the clock and output paths a pin's latest rise comes about
+1.1 ns after its earliest fall at slow (0.7 ns at fast), so a high pulse of 16
+cycles at the register is 158.9 ns at the pin at slow (159.3 ns at fast), short
+of 160 ns (the pin check, ``make irq-pin``). Release 1.2 therefore holds
 the ``irq`` register for 17 cycles, one past its count, before it can fall, and
 leaves ``pkt_det`` as it was. Release 1.3 holds the ``pkt_det`` register for 17
 cycles in the same way. A register held for 17 cycles gives a pulse of at

@@ -65,3 +65,35 @@ Not covered: the digests include the net and instance-name properties of shapes,
 test spoils a property alone. The check must run with the Python that the record names
 (``$PYTHON_EXE``); a KLayout module of another version gives the same digests but fails
 the tool line.
+
+Release 1.3
+-----------
+
+Release 1.3 is made on release 1.2's final top as released, so the record grows by
+release 1.2. ``eco/release_1.2.record`` (``scripts/release_record.py write --release 1.2``,
+from clean run ``i``'s databases, commit 52af0b6) holds release 1.1's 206 lines unchanged
+and adds release 1.2's final top database (``eco1/6_final.odb``), its GDS and its sealed
+GDS, layer by layer, with the thread count that the release 1.2 logs give (eight); 322
+lines in all. A record names its release, and a check against the record of another
+release stops. ``make eco2-check-release`` runs the check ahead of the change (a
+prerequisite of ``make eco2-layout``).
+
+Stopping on a spoiled release 1.2 database: on 2026-12-27 a copy of clean run ``i``'s build
+(links to its files) was given a copy of ``eco1/6_final.odb`` with bit 0 of byte 48,429,431
+of 96,858,862 flipped, and the check was run on it:
+
+::
+
+    release_record: eco/release_1.2.record is the record of release 1.2
+    release_record: search_slice: 80 lines computed in 3.1 s
+    release_record: peafowl_chip: 234 lines computed in 30.7 s
+    differs: peafowl_chip eco1/6_final.odb
+      record:  96858862 bytes, sha256 6050a27bed957842adc45cab0f8fe680d7dbd4c71461312924b4e46bbb330e54
+      rebuilt: 96858862 bytes, sha256 3c0a63c8e5aced6827d1fc8218bc1e7451e27b60aabf65fa86d2f4bd5e553153
+    release_record: 322 lines compared, 1 differ, 0 cannot be checked (search_slice peafowl_chip against eco/release_1.2.record)
+    release_record: CHECK FAILED
+
+with exit 1, which stops ``make eco2-layout``. ``tests/release_record/run.sh`` (in CI) covers
+the release 1.2 record (release 1.1's lines with the eco1 files), a spoiled release 1.2
+database, a changed release 1.2 thread count, missing release 1.2 results and a check
+against the record of the wrong release, besides release 1.1's cases.
