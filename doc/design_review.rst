@@ -498,8 +498,8 @@ Release 1.3
 
 Release 1.3 is a second metal-only change, made on release 1.2 as a part in the field
 would get it (specification, IRQ and packet detect). These cases were worked through
-before the change was made. The figures come from trial ``y``, the change's scripts run
-on clean run ``i``'s databases (run record Release 1.3 change).
+before the change was made. The figures come from clean run ``j``, which made release 1.3
+(run records Release 1.3 change and Clean run j).
 
 .. list-table::
    :header-rows: 1
@@ -523,9 +523,10 @@ on clean run ``i``'s databases (run record Release 1.3 change).
        clock pin, a driver at most 300 um away and an arrival, with the
        branch's estimated delay, within 50 ps of the register's at slow and
        fast and that delay before the latest sink. Both hold paths are timed at
-       fast before routing. Spare buffers are kept for hold repair. In trial
-       ``y`` the own leaf had room (7 loads, driver 128.6 um away): hold at fast
-       0.316 and 0.381 ns before routing (estimated), 0.290 and 0.344 ns after.
+       fast before routing. Spare buffers are kept for hold repair. In clean
+       run ``j`` the own leaf had room (7 loads, driver 128.6 um away): hold at
+       fast 0.316 and 0.381 ns before routing (estimated), 0.310 and 0.373 ns
+       after.
      - The change's sign-off (hold, clocks); ``tail-hold`` and
        ``clock-tree`` in ``scripts/eco2_checks.sh``; run record Release 1.3
        change
@@ -541,8 +542,9 @@ on clean run ``i``'s databases (run record Release 1.3 change).
        row and fails a row under which nothing is short. From release 1.3 on
        both pins must reach 160 ns.
      - ``make irq-pin``, ``make eco1-irq-pin`` and the ``irq-pin`` step of
-       ``scripts/eco2_checks.sh`` (trial ``y``: 168.4 and 168.9 ns at slow);
-       ``tests/irq/run.sh``; the clean run of release 1.3 is *open*
+       ``scripts/eco2_checks.sh`` (clean run ``j``: 168.4 and 168.9 ns at slow,
+       and the misses of releases 1.1 and 1.2 passed under their rows only);
+       ``tests/irq/run.sh``
    * - 48
      - ``make signoff`` leaves out the change levels, so a clean run could
        report without checking the part that ships.
@@ -550,15 +552,15 @@ on clean run ``i``'s databases (run record Release 1.3 change).
      - ``make signoff`` builds release 1.1, then releases 1.2 and 1.3 on top
        of it, and runs the command and the own checks on all four levels. A
        change's sign-off runs beside the next change's layout.
-     - ``scripts/signoff_all.sh``; the clean run of release 1.3 is *open*
+     - ``scripts/signoff_all.sh``; clean run ``j`` (all four levels)
    * - 49
      - A hold-tail register shared with ``irq`` is set by the end of an
        ``irq`` pulse while ``pkt_det`` is low and raises ``pkt_det`` for one
        cycle, which a host can take for a detection.
      - medium
      - ``pkt_det`` has a tail register of its own, shared with nothing.
-     - Bench cases on the 1.3 copy; equivalence with the patched RTL (trial
-       ``y``: ``equiv`` 6 of 6)
+     - Bench cases on the 1.3 copy; equivalence with the patched RTL (clean
+       run ``j``: ``equiv`` 6 of 6)
    * - 50
      - A detection flag that rises in the tail cycle had two possible
        outcomes.
@@ -576,7 +578,7 @@ on clean run ``i``'s databases (run record Release 1.3 change).
      - low
      - Every tapped net needs room under the fanout limit, or the new load is
        fed through a spare buffer. The script lists each tap with its loads.
-       In trial ``y`` the ``pkt_det`` register's reset net was full (8 loads),
+       In clean run ``j`` the ``pkt_det`` register's reset net was full (8 loads),
        so the tail joined the nearest reset leaf with room and no wiring on a
        held layer (6 loads, driver 221.0 um away).
      - The change's sign-off (``electrical``, whose fanout items no pending

@@ -12,10 +12,11 @@ of release 1.0; ``(c)`` the clean run at commit 50aa926; ``(s)`` the working-tre
 the macro clock drivers and spare cells (commit 3143bfa for the top, 8b67988 for the slice);
 ``(d)`` the clean run at commit 2fa4e2d; ``(f)`` the clean run at commit
 af8b426; ``(g)`` the clean run of release 1.1 at commit 06195bc; ``(i)`` the clean run of
-``make signoff`` at commit 8d19718 followed by release 1.2's change at 87f7499, which the
-README quotes; ``(x)`` the working-tree trials of the change on run ``g``'s databases; ``(y)``
+``make signoff`` at commit 8d19718 followed by release 1.2's change at 87f7499; ``(x)`` the working-tree trials of the change on run ``g``'s databases; ``(y)``
 the working-tree trial of release 1.3's change (commits 2747312 and ec63558) on run ``i``'s
-databases; ``(t)`` the
+databases, which routed the tapped nets in full; ``(z)`` the working-tree trial of the branch
+method (commit 9e9de5d) on the same databases; ``(j)`` the clean run of ``make signoff`` with
+release 1.3 (commit 9e9de5d), which the README quotes; ``(t)`` the
 working-tree trial of commit 5a3bf2d on run ``d``'s placement; ``(e)`` the clean run at commit
 60456d8; ``(u)`` the working-tree trial of the slice input buffers (commit af8b426) on run
 ``d``'s synthesis; ``(v)`` the trial of the ECO's antenna margin on run ``f``'s routed top; ``(b)`` the clean run at commit 3bddd94 and ``(w)`` the sign-off of the same
@@ -120,4 +121,9 @@ search_slice, clean run (i)        final       +0.309    0         +0.069     n/
 peafowl_chip, clean run (i)        final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-26_clean_run_i.rst
 peafowl_chip_eco1, run (i)         final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-26_release_1_2_change.rst
 peafowl_chip_eco2, trial (y)       final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-26_release_1_3_change.rst
+peafowl_chip_eco2, trial (z)       final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-26_release_1_3_change.rst
+search_slice, clean run (j)        final       +0.309    0         +0.069     n/a       0         cells 250,581    2026-12-27_clean_run_j.rst
+peafowl_chip, clean run (j)        final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-27_clean_run_j.rst
+peafowl_chip_eco1, clean run (j)   final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-27_clean_run_j.rst
+peafowl_chip_eco2, clean run (j)   final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-27_clean_run_j.rst
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================

@@ -15,42 +15,52 @@ placed twice.
 
 ## Status
 
-**Not signed off.** Two releases stand, neither signed off, and `signoff run --release`
-was not run for either. Release 1.3 is built by the scripts of this tree but has had no
-clean run yet, so it is not released.
+**Not signed off.** Three releases stand, none signed off, and `signoff run --release` was
+not run for any. The shipping release is 1.3, commit 9e9de5d, built in clean run `j`.
 
 Release 1.3 is a second change in the metal layers alone, made on release 1.2's top:
 `pkt_det` is held one cycle past its count by a hold-tail register of its own, so that its
 pulse at the pin reaches 160 ns, and `ID` reads 0x50460102 (specification, IRQ and packet
 detect). It has its own sign-off configuration, `signoff/peafowl_chip_eco2.toml`, whose
-`[frozen]` table holds Metal4 and Via3 with everything above them (run record Release 1.3
-change). In trial `y`, the change's scripts run on clean run `i`'s databases in the working
-tree:
+`[frozen]` table holds Metal4 and Via3 with everything above them (run records Release 1.3
+change and Clean run j). Clean run `j` is a fresh clone with an empty `build/`, started at
+commit 7a9ec5e and fast-forwarded to 9e9de5d during release 1.1's ECO step, before any
+release 1.3 step ran; the two commits differ in the three release 1.3 layout scripts alone
+(`flow/peafowl_chip/eco2_*.tcl`), which no earlier step reads. `ECO2_RECORD=1 make signoff`
+took 304 min:
 
-- `peafowl_chip_eco2`: 30 checks pass, among them `[frozen]` (16 of 16: no cell added,
-  removed, moved or resized, Metal4, Via3 and above unchanged), `goals` (8 of 8),
-  equivalence with the patched RTL's synthesis, the 1.3 bench on RTL and both netlists,
-  coverage, mutants, slack (setup +1.098 ns, hold +0.073 ns, as at 1.2), routing, LVS and
-  DRC of the sealed GDS. Electrical is open on the two pad rows alone, as at release 1.2.
-  The verdict is FAIL on `record` alone, since runs/signoff.csv has no row for the level
-  yet: its first figures are to come from its clean run (`ECO2_RECORD=1`).
-- Own checks on the changed top (`scripts/eco2_checks.sh`): 16 of 16 pass, the new
-  `tail-hold` among them; strict antenna 0 markers, flat-compare 17 ps, IR 0.770% and
-  0.559%, no core pin over a limit.
+- `peafowl_chip_eco2` (release 1.3): **SIGNOFF OPEN**, on electrical at the two pad rows of
+  `signoff/pending` alone (16 of 28 items, as at releases 1.1 and 1.2, none of them a core
+  pin); 29 checks pass, among them `[frozen]` (16 of 16: ports, pins, placement, base
+  layers and clock tree unchanged with the spare cells excepted, and Metal4, Via3, Metal5,
+  Via4, TopMetal1, TopVia1, TopMetal2 and TopVia2 unchanged), `goals` (8 of 8: no cell
+  added, removed, moved or resized), equivalence with the patched RTL's synthesis, the 1.3
+  bench on RTL and both netlists, coverage, mutants, slack (setup +1.098 ns, hold
+  +0.073 ns, as at 1.2), clocks, routing, LVS and DRC of the sealed GDS. The run wrote the
+  level's first figures to runs/signoff.csv.
 - `pkt_det` pulses 168.9 ns at the pin at slow and 169.3 ns at fast, `irq` 168.4 ns (169.2
-  with `IRQ_LOW` set); both hold paths between the tail and the `pkt_det` register meet at
-  fast (+0.290 and +0.344 ns); skew 0.497 ns and insertion 2.740 ns at slow, as at 1.2.
-- Masks changed against release 1.2's sealed GDS: Metal1, Metal2, Metal3, Via1 and Via2.
-- Open in 1.3: the four tapped nets are routed again in full on Metal2 and Metal3 rather
-  than keeping their wiring and gaining a branch (run record Release 1.3 change, Open); the
-  clean run from an empty `build/`; the two pad rows and `gold_polynomials` as before.
-- CI (`scripts/ci.sh` in a fresh clone with an empty `HOME`) passed 24 of 24 steps at commit
-  eabd84e in 47 minutes, the 1.3 bench (`make eco2-bench`), the forced-flag run and the net
-  finder's cases among them.
-- `signoff/pending` now also keeps the pin misses of the released levels for good
+  with `IRQ_LOW` set), against 160 ns; both hold paths between the tail and the `pkt_det`
+  register meet at fast (+0.310 and +0.373 ns); skew 0.497 ns and insertion 2.740 ns at
+  slow, as at 1.2.
+- The four tapped nets keep their released wiring and gain a branch on Metal2 and Metal3
+  (4 of 4 with every released shape); 13 new or changed nets are routed in full and 28,149
+  nets keep their wiring. Masks changed against release 1.2's sealed GDS: Metal1, Metal2,
+  Metal3, Via1 and Via2.
+- Own checks on the changed top (`scripts/eco2_checks.sh`): 16 of 16 pass, `tail-hold`
+  and the pin check among them; strict antenna 0 markers, flat-compare 17 ps, IR 0.770% and
+  0.559%, no core pin over a limit.
+- `search_slice`: **SIGNOFF PASS** (29 checks pass, `record` 19 of 19), unchanged: its
+  database is byte-equal to release 1.1's. Releases 1.1 and 1.2 were rebuilt byte for byte before the changes
+  (`make eco1-check-release`, 206 of 206 lines; `make eco2-check-release`, 322 of 322), and
+  their sign-offs gave the verdicts of clean run `i`: `peafowl_chip` and `peafowl_chip_eco1`
+  SIGNOFF OPEN on the two pad rows alone (29 and 30 checks pass, `record` 21 of 21 each).
+- The pin misses of the released levels stay in `signoff/pending` for good
   (`pin_pulse.peafowl_chip.irq`, `.pkt_det` and `pin_pulse.peafowl_chip_eco1.pkt_det`,
-  158.9 ns at slow), and the pin check runs on every top level (`make irq-pin`,
-  `make eco1-irq-pin`, `make eco2-irq-pin`).
+  158.9 ns at slow), and the pin check passes on release 1.3 with no row (`make irq-pin`,
+  `make eco1-irq-pin`, the `irq-pin` step of `scripts/eco2_checks.sh`).
+- Open: the two pad rows at every top level and `gold_polynomials`, as before.
+- CI (`scripts/ci.sh` in a fresh clone with an empty `HOME`) passed 24 of 24 steps at commit
+  9e9de5d, beside clean run `j`.
 
 Release 1.2 (commit 87f7499) is a change of release 1.1 in the metal layers alone: the
 irq pin can be set active low (`IRQ_ENABLE` bit 8, `IRQ_LOW`), irq is held one cycle
@@ -141,7 +151,7 @@ Every item that stays open stands in `signoff/pending` with its figure and cause
     reach 15 pF, pass.
   - Sign-off also judges the slew of the bond pad cells on the same nets
     (2.89 ns at slow against the SDC's 1.0 ns) and refuses them under
-    `[[timing.macro_pin]]` (tried again with signoff 1.6d on 2026-12-25 and 2026-12-26). That
+    `[[timing.macro_pin]]` (tried again with signoff 1.6d on 2026-12-25, 2026-12-26 and 2026-12-27). That
     row is marked `tool:`, and the I/O budget sheet (`make io-budget`) stands
     in: it times every interface through the pads at the board load (76 of 76
     met).
@@ -209,54 +219,56 @@ the density rules pass with the slices' own fill.
 
 ## Targets
 
-Each target against its measured figure, with the run that measured it. `g` is the
-clean run of `make signoff` at commit 06195bc (run record Clean run g), whose bench,
-coverage and mutant figures equal those of runs `d` and `f`, the RTL being the same.
-Table of runs: runs/README.rst.
+Each target against the shipping release's measured figure (release 1.3), with the run that
+measured it. `j` is clean run `j` (run record Clean run j); `j, 1.3` marks the sign-off of
+`peafowl_chip_eco2` and the own checks on the changed top (`scripts/eco2_checks.sh`); `g` is
+the clean run of release 1.1, whose databases run `j` rebuilt byte for byte. Table of runs:
+runs/README.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| passes per fragment (bench) | 24 | 24 | g, bench |
-| sample overruns (bench) | 0 | 0 | g, bench |
-| pass turnaround (bench) | 80 cycles | 70 | g, bench |
-| swap to pass 0 (bench) | 80 cycles | 69 | g, bench |
-| bench on RTL and netlists | all pass | 16 of 16 items, gate simulation 22 of 22 | g |
-| RTL coverage, top | 90% lines and branches | 99.17% lines, 96.62% branches | g |
-| RTL coverage, slice | 90% lines and branches | 100% lines, 100% branches | g |
-| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | g |
-| mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | g |
-| top's own cells (flow synthesis) | 24,000 planned | 23,209 (21,377 without buffers and ties) | g, size |
-| slice cells (flow synthesis, area mapping) | 22,000 planned | 10,049 (10,043 without buffers and ties) | g, size |
-| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 41,463 without buffers and ties, spare cells not counted | g, `all_levels_cells` |
-| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53 (24 needed), farthest point 224 um; slice 12 (11), 229 um | g, floorplan checks |
-| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | g |
-| flat starting utilization | 52% | 51.52% (placed, spare cells and input buffers included: 56.0%, band 47 to 57%) | g, `make flat-utilization`, `make chip-check` |
-| pad order against the pinout | 0 mismatches | 0 of 64 | g, `scripts/check_pad_order.py` on the final database |
-| slice sign-off | SIGNOFF PASS | PASS: setup +0.309 ns, hold +0.069 ns, IR 0.08% | g |
-| top setup, slow corner | 0 ns | +1.098 ns (func) | g |
-| top hold, all modes and corners | 0 ns | +0.073 ns | g |
-| top static IR drop | 2.0% (3% with the slice) | VDD 0.69%, VSS 0.48% (sum with the slice 0.77% on VDD, 0.56% on VSS) | g, `make ir-sum` |
-| clock insertion, slow | 3.5 ns | 2.695 ns (func), 2.699 ns (shift) | g, `make clock-tree`, flat over every sink |
-| clock skew, every sink | 0.6 ns | 0.454 ns (func, shift and capture, slow), 0.275 ns (fast) | g, `make clock-tree` |
-| macro clock drivers | a buffer beside every macro clock pin | 44 to 55 um from the pin | g, `make macro-clock-drivers` |
-| slice clock pins | within 20 ps at slow and fast, at the views' edge | 15 ps (slow), 1 ps (fast), edges within 1 ps of the views' | g, `make clock-tree` |
-| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 66 of 66; 0.045 to 0.077 ns at slow against 0.060 ns | g, `make clock-tree` |
-| clock pin slew, typical | 150 ps | 67.3 ps (clocks 21 of 21) | g, clocks |
-| port skew at the core_clk ports | 0.5 ns in func (1.2 ns in shift and capture, 40 ns period) | 0.165 ns, the largest over the modes; clocks 21 of 21 | g, clocks |
-| core pins' transition | Liberty's and 1.0 ns | no core pin over | g, electrical |
-| core and SRAM pins' capacitance | Liberty's | no pin over | g, electrical |
-| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | g, electrical |
-| router DRC, antennas | 0 | 0 router violations, 0 antenna nets | g |
-| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 0 markers (12 at 200.28 in run `f`) | g, `make strict-antenna` |
-| DRC of the sealed GDS (density included) | 0 | 0 | g |
-| LVS of the sealed GDS | clean | 26 of 26 items pass | g |
-| scan chains through the final netlists | 8 | 8 of 8 shift, spare flops left off | g, `make scan-sim` |
-| IRQ and detect hold | 16 cycles, 160 ns at the pin | 16 cycles shortest. At the pin of release 1.2, `irq` 168.4 ns at slow (169.2 with `IRQ_LOW` set) and `pkt_det` 158.9 ns, a listed miss of released silicon | g, `make irq-hold`; i, `make eco1-irq-pin` |
-| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | g, `make reset-x` |
-| I/O budgets, slow and fast | all met | 76 of 76 met; pad figures at 10 pF | g, `make io-budget` |
-| strap electromigration | DC limits of the technology LEF | 587,205 segments, none over | g, `make strap-em` |
-| flat timing against sign-off at the slice boundary | a few tens of ps | up to 17 ps, 0 of 120 paths over 50 ps | g, `make flat-compare` |
-| top sign-off | SIGNOFF PASS | OPEN: electrical at the two pad rows only; 29 checks pass, `record` 21 of 21 | g |
+| passes per fragment (bench) | 24 | 24 | j, 1.3 bench |
+| sample overruns (bench) | 0 | 0 | j, 1.3 bench |
+| pass turnaround (bench) | 80 cycles | 70 | j, 1.3 bench |
+| swap to pass 0 (bench) | 80 cycles | 69 | j, 1.3 bench |
+| bench on RTL and netlists | all pass | 17 of 17 items, gate simulation 24 of 24 | j, 1.3 |
+| RTL coverage, top | 90% lines and branches | 99.18% lines, 96.65% branches (1.3 RTL) | j, 1.3 |
+| RTL coverage, slice | 90% lines and branches | 100% lines, 100% branches | j |
+| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 (1.3 RTL) | j, 1.3 |
+| mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | j |
+| top's own cells (flow synthesis) | 24,000 planned | 23,209 (21,377 without buffers and ties) in release 1.1's netlist, which 1.3 keeps cell for cell; 23,315 (21,391) in the 1.3 RTL's reference synthesis | g, j, 1.3 size |
+| slice cells (flow synthesis, area mapping) | 22,000 planned | 10,049 (10,043 without buffers and ties) | j, size |
+| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 41,463 without buffers and ties in release 1.1's netlists (41,477 with the 1.3 reference), spare cells not counted | g, j, `all_levels_cells` |
+| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53 (24 needed), farthest point 224 um; slice 12 (11), 229 um; release 1.3 uses five spares of cluster 51 and no buffer | g, floorplan checks; j, 1.3 change |
+| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | j |
+| flat starting utilization | 52% | 51.52% (placed, spare cells and input buffers included: 56.0%, band 47 to 57%) | g, j, `make flat-utilization`, `make chip-check` |
+| pad order against the pinout | 0 mismatches | 0 of 64 | j, 1.3 final database |
+| slice sign-off | SIGNOFF PASS | PASS: setup +0.309 ns, hold +0.069 ns, IR 0.08% | j |
+| top setup, slow corner | 0 ns | +1.098 ns (func) | j, 1.3 |
+| top hold, all modes and corners | 0 ns | +0.073 ns; the new tail's hold paths +0.310 and +0.373 ns at fast | j, 1.3 |
+| top static IR drop | 2.0% (3% with the slice) | VDD 0.69%, VSS 0.48% (sum with the slice 0.77% on VDD, 0.56% on VSS) | j, 1.3, `ir-sum` |
+| clock insertion, slow | 3.5 ns | 2.740 ns (func), 2.744 ns (shift) | j, 1.3, `clock-tree`, flat over every sink |
+| clock skew, every sink | 0.6 ns | 0.497 ns (func, slow), 0.275 ns (fast) | j, 1.3, `clock-tree` |
+| macro clock drivers | a buffer beside every macro clock pin | 44 to 55 um from the pin | j, 1.3, `macro-clock-drivers` |
+| slice clock pins | within 20 ps at slow and fast, at the views' edge | 15 ps (slow), 1 ps (fast) | j, 1.3, `clock-tree` |
+| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 66 of 66; 0.045 to 0.077 ns at slow against 0.060 ns | j, 1.3, `clock-tree` |
+| clock pin slew, typical | 150 ps | 121.1 ps, at a release 1.2 spare flop (67.3 ps at release 1.1); clocks 21 of 21 | j, 1.3, clocks |
+| port skew at the core_clk ports | 0.5 ns in func (1.2 ns in shift and capture, 40 ns period) | 0.164 ns in func, 0.166 ns in shift and capture | j, 1.3, clocks |
+| core pins' transition | Liberty's and 1.0 ns | no core pin over | j, 1.3, electrical, `core-electrical` |
+| core and SRAM pins' capacitance | Liberty's | no pin over | j, 1.3, electrical |
+| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | j, 1.3, electrical |
+| router DRC, antennas | 0 | 0 router violations and 0 antenna violations on the changed nets; antenna 1 of 1 | j, 1.3 |
+| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 0 markers | j, 1.3, `strict-antenna` |
+| DRC of the sealed GDS (density included) | 0 | 0 | j, 1.3 |
+| LVS of the sealed GDS | clean | 26 of 26 items pass | j, 1.3 |
+| scan chains through the final netlists | 8 | 8 of 8 shift, spare flops and the tail left off | j, 1.3, `scan-sim` |
+| IRQ and detect hold | 16 cycles, 160 ns at the pin | 17 cycles at both registers. At the pin, `irq` 168.4 ns at slow (169.2 with `IRQ_LOW` set), `pkt_det` 168.9 ns at slow and 169.3 ns at fast. Releases 1.1 and 1.2 are listed misses of released silicon (158.9 ns) | j, 1.3, `irq-pin`; `make irq-pin`, `make eco1-irq-pin` |
+| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | j, 1.3, `reset-x` |
+| I/O budgets, slow and fast | all met | 76 of 76 met; pad figures at 10 pF | j, 1.3, `io-budget` |
+| strap electromigration | DC limits of the technology LEF | 587,205 segments, none over | j, 1.3, `strap-em` |
+| flat timing against sign-off at the slice boundary | a few tens of ps | up to 17 ps, 0 of 120 paths over 50 ps | j, 1.3, `flat-compare` |
+| masks changed by the metal revision | Metal1 to Metal3, Via1 and Via2 at most | Metal1, Metal2, Metal3, Via1, Via2 | j, 1.3, `masks` |
+| top sign-off | SIGNOFF PASS | OPEN: electrical at the two pad rows only; 29 checks pass, `[frozen]` 16 of 16, `goals` 8 of 8 | j, 1.3 |
 
 Every timing figure through an output pad is taken at the 10 pF board load,
 which lies outside the pad Liberty's max_capacitance (2.10 pF for `Out16mA`,
@@ -331,35 +343,51 @@ SIGNOFF OPEN (electrical at the pads, both rows in `signoff/pending`), `record`
 passing; own checks 12 of 13, with the flat comparison open (run record Clean
 run c). It is **not signed off**.
 
-### Release 1.3 (not yet made)
+### Release 1.3
 
-Release 1.3 is a second change in the metal layers alone, on release 1.2's top. It has no
-release commit yet: its clean run of `make signoff` from an empty `build/` has not been
-made, and these notes give what trial `y` measured (run record Release 1.3 change).
+Release 1.3 is commit 9e9de5d, a second change in the metal layers alone, made from the spare
+cells on release 1.2's top as released (run records Release 1.3 change, Release comparison
+and Clean run j). It is **not signed off**: `peafowl_chip_eco2` is SIGNOFF OPEN on the two pad
+rows alone, and `signoff run --release` was not run.
 
 What changes from 1.2, and why:
 
 - The `pkt_det` register is held 17 cycles, one past its count, by a hold-tail register of
   its own, shared with nothing: with the pad's edges at 10 pF a 16-cycle high pulse is
-  158.9 ns at the pin at slow (releases 1.1 and 1.2), and 168.9 ns now. The register still
-  drives the pad's buffer with no gate after it. After the tail it follows the detection
-  flag, so two detections that meet give one longer pulse (specification, IRQ and packet
-  detect).
+  158.9 ns at the pin at slow (releases 1.1 and 1.2), and 168.9 ns now (169.3 ns at fast).
+  The register still drives the pad's buffer with no gate after it, so its 12 ns valid path
+  and its glitch-free pin stay as they were. After the tail it follows the detection flag,
+  so two detections that meet give one longer pulse (specification, IRQ and packet detect).
 - `ID` reads 0x50460102. Nothing else changes: registers, `irq` and its `IRQ_LOW`, the
   search and the despreader behave as in release 1.2.
 - Capture responses in test mode differ from release 1.2 at the `pkt_det` register and at
   read data bits 0 and 1 at `ID`. The tail register is off the chains, and the faults on it
   and on the gates that feed only it are not covered by scan.
-- The change taps two of release 1.2's nets by function, uses five spare cells of one
-  cluster and moves release 1.2's `ID` gate from read data bit 0 to bit 1. The tail joins
-  the `pkt_det` register's own clock leaf. 17 nets are routed on Metal2 and Metal3, the four
-  tapped nets among them; every other net keeps its wiring.
+- The change taps two of release 1.2's nets by function, uses five spare cells of cluster
+  51 (no spare buffer) and moves release 1.2's `ID` gate from read data bit 0 to bit 1. The
+  tail joins the `pkt_det` register's own clock leaf (7 loads, driver 128.6 um away) and a
+  core reset leaf with room. The four tapped nets (two logic nets, the clock leaf and the
+  reset leaf) keep their released wiring and gain a branch on Metal2 and Metal3; 13 new or
+  changed nets are routed in full on Metal2 and Metal3; every other net keeps its wiring.
 
-Masks changed against release 1.2's sealed GDS in trial `y`: Metal1, Metal2, Metal3, Via1 and
-Via2. Metal4, Via3 and everything above them are unchanged, as are every base layer and
-every cell. Open in 1.3: the tapped nets' wiring (routed again instead of kept, see
-Status), the clean run, the two pad rows and `gold_polynomials`. `signoff run --release` is
-not run while the pad rows stay open.
+Masks changed against release 1.2's sealed GDS: Metal1, Metal2, Metal3, Via1 and Via2 (the
+fill of Metal2 and Metal3 with them). Metal4, Via3 and everything above them are unchanged,
+as are every base layer and every cell (`[frozen]`: no cell added, removed, moved or
+resized). `search_slice` is unchanged.
+
+Closed in 1.3: the `pkt_det` pulse at the pin (17 cycles at the register, 168.9 ns at slow);
+the release record of release 1.2 and its check; the change's `[frozen]` table with Metal4
+and Via3 held, equivalence, bench, timing, clocks, antenna, routing, DRC and LVS; the own
+checks on the changed top, the tail's hold paths among them. Open in 1.3: the two pad rows
+under `peafowl_chip_eco2`, with the same reasons as at releases 1.1 and 1.2, and
+`gold_polynomials`.
+
+Hand-off: in clean run `j`'s clone, `make handoff RELEASE=1.3` built 26 files from commit
+9e9de5d in `build/handoff_1.3`, the same set as release 1.2's, from the change's top, its
+sign-off run and its own checks; its MANIFEST notes one file changed in the tree
+(runs/signoff.csv, which that sign-off wrote). The timing summary (runs/2026-12-26_timing_summary_1_3.rst)
+and the change's picture (runs/images/peafowl_chip_eco2_change.png) are taken from run `j`.
+Later commits add records and documents only.
 
 ### Release 1.2
 
@@ -551,7 +579,8 @@ checks on the changed top (`scripts/eco1_checks.sh`, `scripts/eco2_checks.sh`), 
 its hand-off (`make handoff RELEASE=1.2` in `build/handoff_1.2`, `RELEASE=1.3` in
 `build/handoff_1.3`). The first run of a change's sign-off writes its figures to
 runs/signoff.csv (`ECO2_RECORD=1 make signoff` for release 1.3), and later runs are compared
-with them. Before the changes were added, it took 128 to 169 minutes on the machine of the
+with them. With both changes, clean run `j` took 304 minutes (run record Clean run j), most of
+it in the three tops' sign-offs. Before the changes were added, it took 128 to 169 minutes on the machine of the
 clean runs (15 cores, 48 GiB), at the flow's eight threads (clean runs `r` at commit 29c1207:
 134 min, `b` at 3bddd94: 128 min 31 s, `c` at 50aa926: 152 min 16 s, `d` at 2fa4e2d:
 153 min 14 s, with CI running beside it for 18 minutes, `e` at 60456d8: 168 min 38 s, with a
