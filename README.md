@@ -60,7 +60,7 @@ took 304 min:
   `make eco1-irq-pin`, the `irq-pin` step of `scripts/eco2_checks.sh`).
 - Open: the two pad rows at every top level and `gold_polynomials`, as before.
 - CI (`scripts/ci.sh` in a fresh clone with an empty `HOME`) passed 24 of 24 steps at commit
-  9e9de5d, beside clean run `j`.
+  9e9de5d, beside clean run `j`, and again at 24825e9, which adds run j's records.
 
 Release 1.2 (commit 87f7499) is a change of release 1.1 in the metal layers alone: the
 irq pin can be set active low (`IRQ_ENABLE` bit 8, `IRQ_LOW`), irq is held one cycle
