@@ -50,6 +50,12 @@ chip-early: chip-synth
 floorplan-check: slice-place
 	python3 scripts/check_floorplan.py search_slice $(SLICE_RESULTS)/3_place.odb
 
+# A released commit rebuilt in build/release_N/src from an empty build folder with the command
+# and thread count of releases/releases.tsv, then checked against its release record (about 5 h)
+.PHONY: release-rebuild
+release-rebuild:
+	bash scripts/release_rebuild.sh $(RELEASE)
+
 # Both levels rebuilt to the sealed GDS, the ECO included, then the sign-off command and the
 # project's own checks. It takes hours, so CI leaves it out.
 .PHONY: signoff
