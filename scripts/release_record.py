@@ -43,6 +43,18 @@ RELEASES = {
         },
     },
 }
+# Release 1.3 changed the top again, on release 1.2's databases.
+RELEASES["1.3"] = {
+    "search_slice": RELEASE_1_1["search_slice"],
+    "peafowl_chip": {
+        "databases": RELEASES["1.2"]["peafowl_chip"]["databases"] + ["eco2/6_final.odb"],
+        "layouts": RELEASES["1.2"]["peafowl_chip"]["layouts"] + ["eco2/6_final.gds", "eco2/6_final_sealed.gds"],
+    },
+}
+# Releases whose record holds the sha256 of the commit's limits, bench and pending list (the
+# 'source' lines): a rebuild in a work tree with no lock beside it is judged by these files, so
+# the check compares them too. Records of 1.1 and 1.2 were written before these lines existed.
+SOURCE_RELEASES = {"1.3"}
 LEVELS = list(RELEASE_1_1)
 # A record without a release line is release 1.1's, which was written before the line existed.
 FIRST_RELEASE = "1.1"
@@ -122,6 +134,45 @@ def threads_line(build, level, files):
     if not counts:
         raise Unreadable(f"no thread count logged under {top}")
     return (f"{level} flow threads", " ".join(str(count) for count in sorted(counts)))
+
+
+# the commit's limits, bench and pending list
+
+def source_lines(tree):
+    """sha256 of each sign-off configuration and limits file, of the pending list, of every bench
+    file (tb/) and of the bench patches of the metal revisions (eco/tb*.patch)."""
+    tree = os.path.abspath(tree)
+    signoff_dir = os.path.join(tree, "signoff")
+    if not os.path.isdir(signoff_dir) or not os.path.isdir(os.path.join(tree, "tb")):
+        raise FileNotFoundError(f"{tree} holds no signoff/ or tb/")
+    files = sorted(os.path.join("signoff", name) for name in os.listdir(signoff_dir)
+                   if name.endswith(".toml") or name == "pending")
+    if "signoff/pending" not in files or not any(name.endswith(".limits.toml") for name in files):
+        raise FileNotFoundError(f"{signoff_dir} holds no pending list or no limits file")
+    eco_dir = os.path.join(tree, "eco")
+    if os.path.isdir(eco_dir):
+        files += sorted(os.path.join("eco", name) for name in os.listdir(eco_dir)
+                        if name.startswith("tb") and name.endswith(".patch"))
+    lines = []
+    for relative in files:
+        with open(os.path.join(tree, relative), "rb") as source:
+            lines.append((f"source {relative}", f"sha256 {hashlib.sha256(source.read()).hexdigest()}"))
+    bench = hashlib.sha256()
+    count = 0
+    for folder, subfolders, names in os.walk(os.path.join(tree, "tb")):
+        subfolders[:] = sorted(name for name in subfolders if name != "__pycache__")
+        for name in sorted(names):
+            if name.endswith(".pyc"):
+                continue
+            path = os.path.join(folder, name)
+            relative = os.path.relpath(path, tree)
+            with open(path, "rb") as source:
+                bench.update(f"{relative} {hashlib.sha256(source.read()).hexdigest()}\n".encode())
+            count += 1
+    if not count:
+        raise FileNotFoundError(f"{tree}/tb holds no file")
+    lines.append(("source tb/", f"{count} files, sha256 {bench.hexdigest()}"))
+    return lines
 
 
 # databases
@@ -291,6 +342,16 @@ def write(arguments):
     body = [f"release = {arguments.release}"]
     body += [f"{key} = {value}" for key, value in tool_lines()]
     failed = False
+    if arguments.release in SOURCE_RELEASES:
+        if not arguments.sources:
+            print(f"release_record: release {arguments.release}'s record holds its sources; give --sources",
+                  file=sys.stderr)
+            return 2
+        try:
+            body += [f"{key} = {value}" for key, value in source_lines(arguments.sources)]
+        except OSError as error:
+            print(f"release_record: sources: {error}", file=sys.stderr)
+            return 2
     for level in arguments.levels:
         start = time.monotonic()
         lines, problems = level_lines(arguments.build, level, RELEASES[arguments.release][level], arguments.jobs)
@@ -336,6 +397,16 @@ def check(arguments):
 
     differing, problems = [], []
     current = dict(tool_lines())
+    if release in SOURCE_RELEASES:
+        if not any(key.startswith("source ") for key in recorded):
+            problems.append(("source", "the record holds no source line"))
+        if not arguments.sources:
+            problems.append(("source", "no --sources given: the commit's limits, bench and pending list are not read"))
+        else:
+            try:
+                current.update(source_lines(arguments.sources))
+            except OSError as error:
+                problems.append(("source", f"missing: {error}"))
     wanted = {key: value for key, value in recorded.items()
               if line_level(key) is None or line_level(key) in arguments.levels}
     for level in arguments.levels:
@@ -382,6 +453,7 @@ def main():
         sub = modes.add_parser(mode)
         sub.add_argument("--build", required=True, help="build folder (the project's build/)")
         sub.add_argument("--levels", nargs="+", choices=list(LEVELS), default=list(LEVELS))
+        sub.add_argument("--sources", help="the release commit's work tree, for its limits, bench and pending list")
         sub.add_argument("--jobs", type=int, choices=range(1, 5), default=2,
                          help="files read at once (1 to 4)")
         if mode == "write":
