@@ -1,8 +1,6 @@
 # Peafowl-RX build and checks
 
 include flow/flow.mk
-include flow/eco1.mk
-include flow/eco2.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4
@@ -30,15 +28,6 @@ chip-function:
 	$(SIGNOFF) run signoff/peafowl_chip.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/peafowl_chip_function
 
 function: slice-function chip-function
-
-# Release 1.2: the change's sources (rtl/, tb/ and model/ with the patches in eco/) in
-# build/eco1/src, and the sign-off groups that need only them
-.PHONY: eco1-sources eco1-function
-eco1-sources:
-	bash scripts/eco_sources.sh build/eco1/src
-
-eco1-function: eco1-sources
-	$(SIGNOFF) run signoff/peafowl_chip_eco1.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/peafowl_chip_eco1_function
 
 # constraints and taps before routing
 slice-early: slice-place
@@ -73,32 +62,22 @@ reset-x:
 irq-hold:
 	python3 scripts/irq_hold_check.py
 
-# irq and pkt_det pulses at the pins of each top level, from the pad edges that make io-budget
-# writes beside its sheet. A pad under 160 ns passes only with its pin_pulse row in
-# signoff/pending. Release 1.1 has no IRQ_LOW, so its RTL runs in setting 0 alone.
-.PHONY: irq-pin eco1-irq-pin eco2-irq-pin
+# irq and pkt_det pulses at the pins, from the pad edges that make io-budget writes beside its
+# sheet, in both IRQ_LOW settings: every pulse must reach 160 ns at slow and fast
+.PHONY: irq-pin
 irq-pin:
-	python3 scripts/irq_hold_check.py --level peafowl_chip --rtl rtl --settings 0 \
+	python3 scripts/irq_hold_check.py --level peafowl_chip --rtl rtl --settings 0,1 \
 	  --edges build/checks_c/io_edges.tsv --pending signoff/pending --work build/irq_pin
 
-eco1-irq-pin: eco1-sources
-	python3 scripts/irq_hold_check.py --level peafowl_chip_eco1 --rtl build/eco1/src/rtl --settings 0,1 \
-	  --edges build/checks_eco1/io_edges.tsv --pending signoff/pending --work build/eco1/irq_pin
+# Two runs of the bench that read register names, which the sign-off command refuses: the irq
+# pin rule under IRQ_LOW changes, and the pkt_det flag forced through its hold and tail. Each
+# also runs on a weakened copy of the RTL, which it must catch.
+.PHONY: irq-probe pkt-force
+irq-probe:
+	bash scripts/irq_probe.sh build/irq_probe
 
-eco2-irq-pin: eco2-sources
-	python3 scripts/irq_hold_check.py --level peafowl_chip_eco2 --rtl build/eco2/src/rtl --settings 0,1 \
-	  --edges build/checks_eco2/io_edges.tsv --pending signoff/pending --work build/eco2/irq_pin
-
-# Release 1.2's irq pin rule on the register names: the patched bench with PEAFOWL_IRQ_PROBE
-# on the patched RTL, and on a copy with a weaker idle condition, which must be caught
-.PHONY: eco1-irq-probe
-eco1-irq-probe: eco1-sources
-	bash scripts/irq_probe.sh build/eco1/irq_probe
-
-# Release 1.2's own checks on the eco1 top and its sign-off run, in build/checks_eco1
-.PHONY: eco1-checks
-eco1-checks:
-	bash scripts/eco1_checks.sh
+pkt-force:
+	bash scripts/pkt_force.sh build/pkt_force
 
 .PHONY: flat-timing clock-tree io-budget strap-em flat-utilization
 flat-timing:
@@ -140,40 +119,18 @@ strict-antenna:
 	python3 scripts/strict_antenna.py --gds $(CHIP_ECO_RESULTS)/6_final_sealed.gds --top peafowl_chip \
 	  --out build/strict_antenna --threads $(ANTENNA_THREADS)
 
-# Hand-off views of both levels, from the final databases and sign-off runs: release 1.1 in
-# build/handoff, release 1.2 (RELEASE=1.2, the first change's top) in build/handoff_1.2, or
-# release 1.3 (RELEASE=1.3, the second change's top) in build/handoff_1.3.
+# Hand-off views of both levels, from the final databases and sign-off runs, in build/handoff.
 # It builds nothing upstream: a view that is missing or older than its database fails it.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.2)
-HANDOFF_CHIP_RESULTS = $(ECO1_RESULTS)
-HANDOFF_CHIP_RUN ?= build/signoff/peafowl_chip_eco1
-HANDOFF_CHIP_LEVEL = peafowl_chip_eco1
-HANDOFF_CHECKS = build/checks_eco1
-HANDOFF_OUT = build/handoff_1.2
-else ifeq ($(RELEASE),1.3)
-HANDOFF_CHIP_RESULTS = $(ECO2_RESULTS)
-HANDOFF_CHIP_RUN ?= build/signoff/peafowl_chip_eco2
-HANDOFF_CHIP_LEVEL = peafowl_chip_eco2
-HANDOFF_CHECKS = build/checks_eco2
-HANDOFF_OUT = build/handoff_1.3
-else ifeq ($(RELEASE),1.1)
 HANDOFF_CHIP_RESULTS = $(CHIP_ECO_RESULTS)
 HANDOFF_CHIP_RUN ?= build/signoff/peafowl_chip
-HANDOFF_CHIP_LEVEL = peafowl_chip
-HANDOFF_CHECKS = build/checks_c
-HANDOFF_OUT = build/handoff
-else
-$(error RELEASE is 1.1, 1.2 or 1.3)
-endif
 HANDOFF_SLICE_RUN ?= build/signoff/search_slice
 
 .PHONY: handoff
 handoff:
 	python3 scripts/handoff.py --slice-results $(SLICE_RESULTS) --chip-results $(HANDOFF_CHIP_RESULTS) \
-	  --slice-run $(HANDOFF_SLICE_RUN) --chip-run $(HANDOFF_CHIP_RUN) --chip-level $(HANDOFF_CHIP_LEVEL) \
-	  --flat $(HANDOFF_CHECKS)/flat --io-budget $(HANDOFF_CHECKS)/io_budget.rst --release $(RELEASE) \
-	  --out $(HANDOFF_OUT) --rules $(SLICE_RCX_RULES) --threads $(FLOW_THREADS)
+	  --slice-run $(HANDOFF_SLICE_RUN) --chip-run $(HANDOFF_CHIP_RUN) --chip-level peafowl_chip \
+	  --flat build/checks_c/flat --io-budget build/checks_c/io_budget.rst --release 2.0 \
+	  --out build/handoff --rules $(SLICE_RCX_RULES) --threads $(FLOW_THREADS)
 
 # driver of every macro clock pin on the final top, and how far it stands from the pin
 .PHONY: macro-clock-drivers

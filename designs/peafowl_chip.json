@@ -87,7 +87,8 @@
       "+test=bins",
       "+test=two_tx",
       "+test=symalign",
-      "+test=packet"
+      "+test=packet +pkt_hold",
+      "+test=irq_low"
     ],
     "timescale": "1ns/1ps"
   },

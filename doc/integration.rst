@@ -59,9 +59,13 @@ kit's pad Liberty gives the pad pin a ``max_capacitance`` of 2.10 pF for
 every timing figure through an output pad at 10 pF, the sign-off's included,
 is an extrapolation of the pad's tables. The ``Out16mA`` delay tables reach
 15 pF, so ``spi_miso``, ``irq`` and ``pkt_det`` stay inside them. The
-``InOut16mA`` tables end at 10 pF, and the ``smp_q`` and ``gpio`` pads carry
-10.29 pF with their own bond pad and wire (clean run g), 3% past the tables' last point: a
-board that keeps those nets under 9.7 pF stays inside the tables.
+``InOut16mA`` tables end at 10 pF, and the ``smp_q`` and ``gpio`` pad pins carry
+10.29 pF (clean run g), 3% past the tables' last point. Of the 0.29 pF above the
+board load, about 0.27 pF is the ``InOut16mA`` pad pin's own input capacitance
+(0.2716 pF in the pad Liberty at slow), which timing counts as a load on the pin
+that drives it, and about 0.02 pF is the bond pad and its wire. The ``Out16mA``
+pad pin has no input capacitance. A board that keeps those nets under 9.7 pF
+stays inside the tables.
 
 Power-up and reset
 ------------------

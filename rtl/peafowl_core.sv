@@ -114,6 +114,7 @@ module peafowl_core
   logic [15:0] dsp_freq;
   logic [3:0]  irq_status;
   logic [3:0]  irq_enable;
+  logic        irq_low;
   logic        result_detect;
 
   // unit status
@@ -207,6 +208,7 @@ module peafowl_core
     .sym_rd_data        (sym_rd_data),
     .irq_status         (irq_status),
     .irq_enable         (irq_enable),
+    .irq_low            (irq_low),
     .result_detect      (result_detect),
     .gpio_in            (gpio_in),
     .gpio_out           (gpio_out),
@@ -218,8 +220,9 @@ module peafowl_core
     .rst_n         (core_rst_n),
     .irq_status    (irq_status),
     .irq_enable    (irq_enable),
+    .irq_low       (irq_low),
     .result_detect (result_detect),
-    .irq           (irq),
+    .irq_pin       (irq),
     .pkt_det       (pkt_det)
   );
 

@@ -66,6 +66,7 @@ module reg_file (
 
   output logic [3:0]  irq_status,
   output logic [3:0]  irq_enable,
+  output logic        irq_low,
   output logic        result_detect,
 
   input  logic [4:0]  gpio_in,
@@ -102,7 +103,7 @@ module reg_file (
   localparam logic [15:0] ADDR_CAND3 = 16'h001D;
   localparam logic [7:0] PAGE_SYMBOLS = 8'h01;
 
-  localparam logic [31:0] CHIP_ID = 32'h5046_0100;
+  localparam logic [31:0] CHIP_ID = 32'h5046_0200;
 
   logic        write_ctrl;
   logic        write_irq_status;
@@ -160,6 +161,7 @@ module reg_file (
     if (!rst_n) begin
       search_en <= 1'b0;
       irq_enable <= 4'd0;
+      irq_low <= 1'b0;
       seed1 <= 19'd1;
       seed2 <= 19'd1;
       code_offset <= 19'd0;
@@ -181,6 +183,7 @@ module reg_file (
         end
         ADDR_IRQ_ENABLE: begin
           irq_enable <= wr_data[3:0];
+          irq_low <= wr_data[8];
         end
         ADDR_SEED1: begin
           seed1 <= wr_data[18:0];
@@ -352,7 +355,7 @@ module reg_file (
       ADDR_CTRL: read_value = {29'd0, soft_ingest, soft_search, search_en};
       ADDR_STATUS: read_value = {27'd0, result_detect, busy, done, fifo_overflow, searching};
       ADDR_IRQ_STATUS: read_value = {28'd0, irq_status};
-      ADDR_IRQ_ENABLE: read_value = {28'd0, irq_enable};
+      ADDR_IRQ_ENABLE: read_value = {23'd0, irq_low, 4'd0, irq_enable};
       ADDR_SEED1: read_value = {13'd0, seed1};
       ADDR_SEED2: read_value = {13'd0, seed2};
       ADDR_CODE_OFFSET: read_value = {13'd0, code_offset};

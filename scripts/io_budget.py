@@ -212,9 +212,10 @@ def main():
     footnote = []
     if extrapolated:
         cells = sorted({(pad, corner, limit) for pad, corner, limit, _ in extrapolated})
-        footnote = ["(a) The path drives the SDC's {0:g} pF board load through the pad, beyond the pad pin's "
-                    "max_capacitance in the kit's Liberty ({1}). Its delay is extrapolated from the pad's tables "
-                    "and is not a characterized figure.".format(
+        footnote = ["(a) The path drives up to {0:g} pF through the pad, beyond the pad pin's max_capacitance in "
+                    "the kit's Liberty ({1}). The load is the SDC's board load plus, at an InOut16mA pad, the pad "
+                    "pin's own input capacitance (about 0.27 pF), and the bond pad with its wire (about 0.02 pF). "
+                    "Its delay is extrapolated from the pad's tables and is not a characterized figure.".format(
                         max(load for *_, load in extrapolated),
                         ", ".join(f"{pad} {limit:.2f} pF at {corner}" for pad, corner, limit in cells)), ""]
     missed = [row for row in rows if row[6] != "met"]

@@ -1,17 +1,15 @@
 #!/usr/bin/env bash
-# Release 1.2's irq pin rule on the register names, at RTL
+# The irq pin rule on the register names, at RTL
 #
 #   scripts/irq_probe.sh [OUT]        (default build/irq_probe)
 #
-# The irq pin of release 1.2 is the XOR of the irq register and the applied IRQ_LOW, so it
-# never glitches only if the two never change on one core_clk edge. The bench checks that
-# at the pin (test irq_low); the sign-off command refuses a bench that reads names inside the
-# design, so the same rule on the register names stands behind PEAFOWL_IRQ_PROBE in the
-# patched bench, and this script builds it (Verilator, with the kit's SRAM models, pad cells
-# as wires and scripts/liberty_models.py's models of the two standard cells in the RTL) and runs
-# test irq_low twice:
-#   - on the patched RTL (build/eco1/src, from make eco1-sources): it must end with
-#     "irq_low done" and no BENCH FAIL line;
+# The irq pin is the XOR of the irq register and the applied IRQ_LOW, so it never glitches
+# only if the two never change on one core_clk edge. The bench checks that at the pin (test
+# irq_low); the sign-off command refuses a bench that reads names inside the design, so the
+# same rule on the register names stands behind PEAFOWL_IRQ_PROBE, and this script builds it
+# (Verilator, with the kit's SRAM models, pad cells as wires and scripts/liberty_models.py's
+# models of the two standard cells in the RTL) and runs test irq_low twice:
+#   - on rtl/: it must end with "irq_low done" and no BENCH FAIL line;
 #   - on a copy whose applied IRQ_LOW waits only for irq to be low, not also for the next
 #     irq (a level that lands on the edge where irq asserts): the probe must report the two
 #     registers changing on one edge.
@@ -19,13 +17,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=${1:-build/irq_probe}
-src=build/eco1/src
+src=.
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 threads=${PROBE_THREADS:-4}
 
 command -v verilator >/dev/null || { echo "irq_probe: verilator is not installed" >&2; exit 2; }
 [ -f $src/rtl/irq_ctrl.sv ] && [ -f $src/tb/peafowl_tb.sv ] \
-  || { echo "irq_probe: no patched sources in $src (make eco1-sources)" >&2; exit 2; }
+  || { echo "irq_probe: no RTL or bench in $src" >&2; exit 2; }
 grep -q 'PEAFOWL_IRQ_PROBE' $src/tb/peafowl_tb.sv || { echo "irq_probe: the bench has no PEAFOWL_IRQ_PROBE block" >&2; exit 2; }
 models=()
 for name in RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
@@ -34,8 +32,8 @@ for name in RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM
   models+=($sram/$name.v)
 done
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-rtl=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/peafowl_chip_eco1.json"))["files"]))') \
-  || { echo "irq_probe: designs/peafowl_chip_eco1.json unreadable" >&2; exit 2; }
+rtl=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/peafowl_chip.json"))["files"]))') \
+  || { echo "irq_probe: designs/peafowl_chip.json unreadable" >&2; exit 2; }
 bench="$src/tb/peafowl_spi_host.sv $src/tb/peafowl_sample_source.sv $src/tb/peafowl_tb.sv"
 rm -rf "$out"
 mkdir -p "$out"
@@ -87,7 +85,7 @@ if cmp -s $src/rtl/irq_ctrl.sv "$out/faulty_rtl/irq_ctrl.sv"; then
 fi
 
 # both builds side by side
-build patched $src/rtl &
+build design $src/rtl &
 patched_pid=$!
 build faulty "$out/faulty_rtl" &
 faulty_pid=$!
@@ -95,7 +93,7 @@ wait $patched_pid
 patched_rc=$?
 wait $faulty_pid
 faulty_rc=$?
-for name in patched faulty; do
+for name in design faulty; do
   rc_name=${name}_rc
   if [ "${!rc_name}" -ne 0 ]; then
     tail -n 20 "$out/$name.build.log"; echo "irq_probe: the $name bench did not build" >&2; exit 2
@@ -103,14 +101,14 @@ for name in patched faulty; do
 done
 
 failed=0
-# the patched RTL
-run patched
+# the design RTL
+run design
 rc=$?
-if [ $rc -eq 0 ] && grep -q '^irq_low done' "$out/patched.log" && ! grep -q 'BENCH FAIL' "$out/patched.log"; then
-  echo "irq_probe: patched RTL: pass ($(grep '^irq_low done' "$out/patched.log"))"
+if [ $rc -eq 0 ] && grep -q '^irq_low done' "$out/design.log" && ! grep -q 'BENCH FAIL' "$out/design.log"; then
+  echo "irq_probe: design RTL: pass ($(grep '^irq_low done' "$out/design.log"))"
 else
-  grep 'BENCH FAIL' "$out/patched.log" | head -n 5
-  echo "irq_probe: patched RTL: FAIL (exit $rc, see $out/patched.log)"
+  grep 'BENCH FAIL' "$out/design.log" | head -n 5
+  echo "irq_probe: design RTL: FAIL (exit $rc, see $out/design.log)"
   failed=1
 fi
 

@@ -1,27 +1,27 @@
 #!/usr/bin/env bash
-# Release 1.3's pkt_det hold, cycle by cycle, at RTL
+# The pkt_det hold, cycle by cycle, at RTL
 #
 #   scripts/pkt_force.sh [OUT]        (default build/pkt_force)
 #
 # The sign-off command refuses a bench that reaches inside the design, so the run that forces
 # the detection flag at irq_ctrl's input in every cycle of the hold and of the tail stands
-# behind PEAFOWL_PKT_FORCE in the 1.3 bench. This script builds it (Verilator, with the kit's
+# behind PEAFOWL_PKT_FORCE in the bench. This script builds it (Verilator, with the kit's
 # SRAM models, pad cells as wires and scripts/liberty_models.py's models of the two standard
 # cells in the RTL) and runs test pkt_force twice:
-#   - on the 1.3 RTL (build/eco2/src, from make eco2-sources): it must end with BENCH PASS;
-#   - on a copy whose pkt_det register ignores its tail, and so holds 16 cycles as in
-#     release 1.2: the run must report a BENCH FAIL.
+#   - on rtl/: it must end with BENCH PASS;
+#   - on a copy whose pkt_det register ignores its tail, and so holds 16 cycles: the run must
+#     report a BENCH FAIL.
 # Exit 0 when both hold, 1 when either does not, 2 when it can't run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=${1:-build/pkt_force}
-src=build/eco2/src
+src=.
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 threads=${PROBE_THREADS:-4}
 
 command -v verilator >/dev/null || { echo "pkt_force: verilator is not installed" >&2; exit 2; }
 [ -f $src/rtl/irq_ctrl.sv ] && [ -f $src/tb/peafowl_tb.sv ] \
-  || { echo "pkt_force: no patched sources in $src (make eco2-sources)" >&2; exit 2; }
+  || { echo "pkt_force: no RTL or bench in $src" >&2; exit 2; }
 grep -q 'PEAFOWL_PKT_FORCE' $src/tb/peafowl_tb.sv || { echo "pkt_force: the bench has no PEAFOWL_PKT_FORCE block" >&2; exit 2; }
 models=()
 for name in RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
@@ -30,8 +30,8 @@ for name in RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM
   models+=($sram/$name.v)
 done
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-rtl=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/peafowl_chip_eco2.json"))["files"]))') \
-  || { echo "pkt_force: designs/peafowl_chip_eco2.json unreadable" >&2; exit 2; }
+rtl=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/peafowl_chip.json"))["files"]))') \
+  || { echo "pkt_force: designs/peafowl_chip.json unreadable" >&2; exit 2; }
 bench="$src/tb/peafowl_spi_host.sv $src/tb/peafowl_sample_source.sv $src/tb/peafowl_tb.sv"
 rm -rf "$out"
 mkdir -p "$out"
@@ -83,7 +83,7 @@ if cmp -s $src/rtl/irq_ctrl.sv "$out/faulty_rtl/irq_ctrl.sv"; then
 fi
 
 # both builds side by side
-build patched $src/rtl &
+build design $src/rtl &
 patched_pid=$!
 build faulty "$out/faulty_rtl" &
 faulty_pid=$!
@@ -91,7 +91,7 @@ wait $patched_pid
 patched_rc=$?
 wait $faulty_pid
 faulty_rc=$?
-for name in patched faulty; do
+for name in design faulty; do
   rc_name=${name}_rc
   if [ "${!rc_name}" -ne 0 ]; then
     tail -n 20 "$out/$name.build.log"; echo "pkt_force: the $name bench did not build" >&2; exit 2
@@ -99,14 +99,14 @@ for name in patched faulty; do
 done
 
 failed=0
-# the 1.3 RTL
-run patched
+# the design RTL
+run design
 rc=$?
-if [ $rc -eq 0 ] && grep -q '^BENCH PASS' "$out/patched.log" && ! grep -q 'BENCH FAIL' "$out/patched.log"; then
-  echo "pkt_force: 1.3 RTL: pass"
+if [ $rc -eq 0 ] && grep -q '^BENCH PASS' "$out/design.log" && ! grep -q 'BENCH FAIL' "$out/design.log"; then
+  echo "pkt_force: design RTL: pass"
 else
-  grep 'BENCH FAIL' "$out/patched.log" | head -n 5
-  echo "pkt_force: 1.3 RTL: FAIL (exit $rc, see $out/patched.log)"
+  grep 'BENCH FAIL' "$out/design.log" | head -n 5
+  echo "pkt_force: design RTL: FAIL (exit $rc, see $out/design.log)"
   failed=1
 fi
 

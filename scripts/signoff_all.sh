@@ -1,8 +1,6 @@
 #!/usr/bin/env bash
 # Both levels from the sources to the sealed GDS, then the sign-off command and the project's
-# own checks, for release 1.1 and for the metal revisions built on it: release 1.2 on release
-# 1.1's final top and release 1.3 on release 1.2's. Goes on after a failure and closes with one
-# line per step and a count.
+# own checks. Goes on after a failure and closes with one line per step and a count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -29,9 +27,13 @@ step() {
 }
 
 # The command exits 0 on an open verdict too, so the step reads its last line.
+# SIGNOFF_RECORD=1 has the top's run write its figures to runs/signoff.csv, as the first run
+# of a changed netlist must; later runs are compared with them.
 verdict() {
   local level=$1
-  signoff run signoff/$level.toml -j $signoff_threads --out build/signoff/$level > build/signoff/$level.log 2>&1
+  local record=()
+  [ "$level" = peafowl_chip ] && [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+  signoff run signoff/$level.toml "${record[@]}" -j $signoff_threads --out build/signoff/$level > build/signoff/$level.log 2>&1
   local rc=$?
   tail -n 3 build/signoff/$level.log
   [ $rc -eq 0 ] && tail -n 1 build/signoff/$level.log | grep -q '^SIGNOFF PASS'
@@ -64,9 +66,8 @@ else
 fi
 cat build/signoff/search_slice.step
 
-# Release 1.1's sign-off and the stricter antenna deck read only its final database and GDS, so
-# they run beside the layout of release 1.2, which starts from that database. Release 1.2's
-# sign-off and own checks run beside release 1.3's layout, at four threads each.
+# The top's sign-off and the stricter antenna deck read only its final database and GDS, so
+# they run beside the own checks.
 chip_start=$SECONDS
 verdict peafowl_chip > build/signoff/peafowl_chip.step 2>&1 &
 chip_pid=$!
@@ -87,43 +88,28 @@ background() {
   tail -n "$lines" "$log"
 }
 
-mkdir -p build/eco1 build/eco2
-change_threads=${CHANGE_SIGNOFF_THREADS:-4}
-step eco1-layout env ECO1_PART=layout bash scripts/eco1_all.sh
-eco1_start=$SECONDS
-env ECO1_PART=signoff SIGNOFF_THREADS=$change_threads bash scripts/eco1_all.sh > build/eco1/signoff_part.log 2>&1 &
-eco1_pid=$!
-step eco2-layout env ECO2_PART=layout bash scripts/eco2_all.sh
-
-# Release 1.3's sign-off waits for release 1.1's, so that at most two sign-offs, each with
-# its DRC at up to 3 GB a part, share the machine's memory.
-background signoff-chip $chip_pid $chip_start build/signoff/peafowl_chip.step 3
-background strict-antenna $antenna_pid $antenna_start build/strict_antenna.step 20
-eco2_start=$SECONDS
-env ECO2_PART=signoff SIGNOFF_THREADS=$change_threads bash scripts/eco2_all.sh > build/eco2/signoff_part.log 2>&1 &
-eco2_pid=$!
-
-# the project's own checks on release 1.1's final databases
+# the project's own checks on the final databases
 step slice-floorplan make slice-check CHECK_STAGE=3_place
 step floorplan make chip-check CHECK_STAGE=3_place
 step pad-order python3 scripts/check_pad_order.py flow/peafowl_chip.pads \
   build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco/6_final.odb
 step flat-utilization make flat-utilization
 step flat-timing make flat-timing
-step flat-compare make flat-compare
 step clock-tree make clock-tree
 step macro-clock-drivers make macro-clock-drivers
 step io-budget make io-budget
-step strap-em make strap-em
-step ir-sum make ir-sum
 step scan-sim make scan-sim
 step reset-x make reset-x
 step irq-hold make irq-hold
 step irq-pin make irq-pin
 
-# releases 1.2 and 1.3: sign-off, own checks and hand-off
-background eco1-signoff-checks $eco1_pid $eco1_start build/eco1/signoff_part.log 30
-background eco2-signoff-checks $eco2_pid $eco2_start build/eco2/signoff_part.log 30
+# checks that read the top's sign-off run
+background signoff-chip $chip_pid $chip_start build/signoff/peafowl_chip.step 3
+step flat-compare make flat-compare
+step strap-em make strap-em
+step ir-sum make ir-sum
+step core-electrical make core-electrical
+background strict-antenna $antenna_pid $antenna_start build/strict_antenna.step 20
 
 printf '%s\n' "${summary[@]}"
 echo "signoff: $passed passed, $failed failed"

@@ -2,7 +2,9 @@
 // Each run is chosen by +test=NAME. Runs with a case stream the samples of
 // tests/cases/NAME, compare every window result and the despread symbols with
 // the model's files as they complete, and check the status registers at the
-// end. The resets and spi runs first put the chip through resets and frames.
+// end. The resets and spi runs first put the chip through resets and frames,
+// and the irq_low run checks the irq pin's polarity setting. With +pkt_hold
+// the packet run goes on to replay its fragments around pkt_det's hold.
 `timescale 1ns / 1ps
 
 module peafowl_tb;
@@ -32,7 +34,7 @@ module peafowl_tb;
   localparam logic [15:0] RESULT        = 16'h0018;
   localparam logic [15:0] SYMBOLS       = 16'h0100;
 
-  localparam logic [31:0] ID_VALUE = 32'h5046_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5046_0200;
   localparam int FRAGMENT_SAMPLES = 2048;
 
   // interrupt sources
@@ -41,6 +43,7 @@ module peafowl_tb;
   localparam int IRQ_SYMBOLS = 2;
   localparam int IRQ_OVERRUN = 3;
   localparam logic [3:0] IRQ_ENABLED = 4'b1101;
+  localparam int IRQ_LOW = 8;
 
   // A fragment's search takes at most 80 + 24 * 2048 + 23 * 80 cycles from
   // its swap. The margin covers the ingest and the power pipeline.
@@ -122,11 +125,17 @@ module peafowl_tb;
 
   always #1000 tick = ~tick;
 
-  always @(posedge irq) irq_rise_time = $realtime;
+  // IRQ_LOW turns the irq pin active low. irq_idle_level is the level that the bench expects
+  // with no request, and a run changes it only once the pin has settled there.
+  logic irq_idle_level = 1'b0;
+  wire irq_asserted = irq ^ irq_idle_level;
 
-  // irq and pkt_det stay high for at least 16 core cycles once they rise,
+  always @(posedge irq_asserted) irq_rise_time = $realtime;
+
+  // irq and pkt_det stay asserted for at least 16 core cycles once they rise,
   // unless rst_n cuts the pulse
   bit pins_judged = 0;
+  bit irq_pulses_judged = 1;
   realtime pkt_det_rise_time = 0.0;
   realtime pkt_det_fall_time = 0.0;
   realtime reset_time = 0.0;
@@ -135,9 +144,10 @@ module peafowl_tb;
   always @(negedge pkt_det) pkt_det_fall_time = $realtime;
   always @(negedge rst_n) reset_time = $realtime;
 
-  always @(negedge irq)
-    if (pins_judged && reset_time < irq_rise_time && $realtime - irq_rise_time < 16 * period_ns - 0.01)
-      fail($sformatf("irq fell %0.1f ns after it rose", $realtime - irq_rise_time));
+  always @(negedge irq_asserted)
+    if (pins_judged && irq_pulses_judged && reset_time < irq_rise_time && $realtime - irq_rise_time < 16 * period_ns - 0.01)
+      fail($sformatf("irq was released %0.1f ns after it was asserted (idle level %0d)", $realtime - irq_rise_time,
+                     irq_idle_level));
 
   always @(negedge pkt_det)
     if (pins_judged && reset_time < pkt_det_rise_time && $realtime - pkt_det_rise_time < 16 * period_ns - 0.01)
@@ -574,8 +584,8 @@ module peafowl_tb;
     spi.read(IRQ_STATUS, sources);
     if (sources[3:0] == 0) begin
       #500;
-      if (irq) begin
-        fail("irq is high while IRQ_STATUS is 0");
+      if (irq_asserted) begin
+        fail("irq is asserted while IRQ_STATUS is 0");
         stop_on_errors();
       end
       return;
@@ -595,7 +605,7 @@ module peafowl_tb;
     spi.read(IRQ_STATUS, after);
     if ((after & sources & 32'h7) != 0)
       fail($sformatf("IRQ_STATUS is 0x%x after writing 0x%x to clear it", after, sources[3:0]));
-    if (irq && (after[3:0] & IRQ_ENABLED) == 0) fail("irq stays high after its sources were cleared");
+    if (irq_asserted && (after[3:0] & IRQ_ENABLED) == 0) fail("irq stays asserted after its sources were cleared");
     stop_on_errors();
   endtask
 
@@ -615,7 +625,7 @@ module peafowl_tb;
       stop_on_errors();
     end
     #(start - $realtime - 60.0);
-    if (irq) begin
+    if (irq_asserted) begin
       fail($sformatf("window 2 ended at %0.1f us, before the burst that should span it",
                      irq_rise_time / 1000.0));
       stop_on_errors();
@@ -636,7 +646,7 @@ module peafowl_tb;
     stop_on_errors();
 
     #2000;
-    if (!irq || irq_rise_time < burst_end) begin
+    if (!irq_asserted || irq_rise_time < burst_end) begin
       fail($sformatf("no window result was copied when the burst ended at %0.1f us (expected end near %0.1f us)",
                      burst_end / 1000.0, window_end / 1000.0));
       stop_on_errors();
@@ -647,7 +657,7 @@ module peafowl_tb;
 
   // A read burst from RESULT that holds the copy of window 2, which detects,
   // until a few cycles before window 3, which does not. The second copy then
-  // clears DETECT inside the 16 cycles that pkt_det must stay high.
+  // clears DETECT inside the 17 cycles that the pkt_det register is held.
   task automatic held_window_burst();
     localparam int WORDS = 330;
     localparam real COPY_GAP_NS = 60.0;
@@ -672,8 +682,8 @@ module peafowl_tb;
       stop_on_errors();
     end
     #(start - $realtime - 60.0);
-    if (irq || pkt_det) begin
-      fail($sformatf("irq %0d and pkt_det %0d before the burst that should hold window 2", irq, pkt_det));
+    if (irq_asserted || pkt_det) begin
+      fail($sformatf("irq asserted %0d and pkt_det %0d before the burst that should hold window 2", irq_asserted, pkt_det));
       stop_on_errors();
     end
 
@@ -697,8 +707,11 @@ module peafowl_tb;
       stop_on_errors();
     end
     high_ns = pkt_det_fall_time - pkt_det_rise_time;
-    if (high_ns > 16.5 * period_ns)
+    if (high_ns > 17.5 * period_ns)
       fail($sformatf("pkt_det was high for %0.1f ns, so window 3 did not clear it within its minimum pulse",
+                     high_ns));
+    else if (high_ns < 16.5 * period_ns)
+      fail($sformatf("pkt_det was high for %0.1f ns with DETECT cleared inside its hold, expected 17 cycles",
                      high_ns));
     stop_on_errors();
     $display("%0.1f us: window 2 was copied %0.0f ns after the burst ended, and pkt_det was high for %0.0f ns",
@@ -714,7 +727,7 @@ module peafowl_tb;
     check_window(sources[3:0], 1);
     spi.write(IRQ_STATUS, {28'b0, sources[3:0]});
     spi.read(IRQ_STATUS, sources);
-    if (sources[3:0] != 0 || irq) fail($sformatf("IRQ_STATUS is 0x%x and irq %0d after clearing", sources[3:0], irq));
+    if (sources[3:0] != 0 || irq_asserted) fail($sformatf("IRQ_STATUS is 0x%x and irq asserted %0d after clearing", sources[3:0], irq_asserted));
     stop_on_errors();
   endtask
 
@@ -812,7 +825,7 @@ module peafowl_tb;
       if (source.finished && end_time == 0.0)
         end_time = source.finish_time + SEARCH_LIMIT_CYCLES * period_ns;
 
-      if (irq) begin
+      if (irq_asserted) begin
         serve_irq();
         if (test == "spi" && windows_seen == 1 && !burst_done) begin
           if (window_count < 2) begin
@@ -835,7 +848,7 @@ module peafowl_tb;
       end else if (end_time > 0.0 && $realtime >= end_time) begin
         break;
       end else begin
-        @(posedge irq or posedge tick);
+        @(posedge irq_asserted or posedge tick);
       end
     end
 
@@ -900,12 +913,12 @@ module peafowl_tb;
     expect_word("PASSES.fewest passes after fragment 0", {27'b0, spi.data[2][4:0]}, 24);
     expect_word("FRAGMENT while fragment 2 is searched", spi.data[3], 3);
     spi.read(IRQ_STATUS, value);
-    if (!value[IRQ_OVERRUN] || !irq) fail($sformatf("IRQ_STATUS is 0x%x and irq %0d after an overrun", value, irq));
+    if (!value[IRQ_OVERRUN] || !irq_asserted) fail($sformatf("IRQ_STATUS is 0x%x and irq asserted %0d after an overrun", value, irq_asserted));
     spi.read(STATUS, value);
     if (value[1]) fail("STATUS.FIFO_OVERFLOW is set by a lost fragment");
     spi.write(IRQ_STATUS, 32'h8);
     spi.read(IRQ_STATUS, value);
-    if (value[IRQ_OVERRUN] || irq) fail($sformatf("IRQ_STATUS is 0x%x and irq %0d after clearing OVERRUN", value, irq));
+    if (value[IRQ_OVERRUN] || irq_asserted) fail($sformatf("IRQ_STATUS is 0x%x and irq asserted %0d after clearing OVERRUN", value, irq_asserted));
     stop_on_errors();
 
     for (int k = 0; k < 25; k++) begin
@@ -1180,6 +1193,744 @@ module peafowl_tb;
     run_case(1);
   endtask
 
+  // irq polarity
+
+  // edges of the irq pin while a step traces them
+  bit irq_tracing = 0;
+  realtime irq_edge_time [$];
+  logic irq_edge_level [$];
+
+  always @(irq)
+    if (irq_tracing) begin
+      irq_edge_time.push_back($realtime);
+      irq_edge_level.push_back(irq);
+    end
+
+  task automatic trace_irq();
+    irq_edge_time.delete();
+    irq_edge_level.delete();
+    irq_tracing = 1;
+  endtask
+
+  function automatic string irq_edges();
+    string text = "";
+    foreach (irq_edge_time[i]) text = {text, $sformatf(" %0d@%0.1f", irq_edge_level[i], irq_edge_time[i])};
+    return text == "" ? " none" : text;
+  endfunction
+
+  // rising core_clk edge number n after time t
+  function automatic realtime core_edge_after(realtime t, int n);
+    return period_ns / 2.0 + ($floor((t - period_ns / 2.0) / period_ns) + n) * period_ns;
+  endfunction
+
+  // An active-low host, which counts an assertion on each fall of the pin while its input is
+  // not masked
+  bit host_masked = 1;
+  int host_assertions = 0;
+
+  always @(negedge irq) if (!host_masked) host_assertions++;
+
+  // The monitor above reads a change of the idle level as the end of a pulse, so it looks away
+  // while the level is changed.
+  task automatic set_irq_idle(logic level);
+    irq_pulses_judged = 0;
+    irq_idle_level = level;
+    #0.1;
+    irq_pulses_judged = 1;
+  endtask
+
+  task automatic host_unmask();
+    host_masked = 0;
+    if (irq !== 1'b1) host_assertions++;
+  endtask
+
+  // A write to IRQ_ENABLE while no request is held. A new IRQ_LOW reaches the pin within two core
+  // cycles of the write, which lands on the third or fourth core edge after its last bit.
+  task automatic write_idle_enable(logic [31:0] value, string what);
+    realtime landing;
+    logic [31:0] got;
+
+    irq_pulses_judged = 0;
+    trace_irq();
+    spi.write(IRQ_ENABLE, value);
+    landing = core_edge_after(spi.last_edge_time, 3);
+    #(landing + 3.0 * period_ns + 1.0 - $realtime);
+    irq_tracing = 0;
+    if (irq !== value[IRQ_LOW] || irq_edge_time.size() != int'(value[IRQ_LOW] != irq_idle_level))
+      fail($sformatf("irq edges%s after %s, last bit at %0.1f ns, expected the pin at %0d", irq_edges(), what,
+                     spi.last_edge_time, value[IRQ_LOW]));
+    else if (irq_edge_time.size() == 1 && (irq_edge_time[0] < landing - 0.01 || irq_edge_time[0] > landing + 3.0 * period_ns + 0.01))
+      fail($sformatf("irq moved at %0.1f ns after %s, not within two cycles of its landing at %0.1f or %0.1f ns",
+                     irq_edge_time[0], what, landing, landing + period_ns));
+    set_irq_idle(value[IRQ_LOW]);
+
+    spi.read(IRQ_ENABLE, got);
+    expect_word($sformatf("IRQ_ENABLE after %s", what), got, value & 32'h0000_010F);
+    stop_on_errors();
+  endtask
+
+  task automatic irq_low_register();
+    logic [31:0] value;
+
+    stage = "ID and IRQ_LOW";
+    spi.read(ID, value);
+    expect_word("ID", value, ID_VALUE);
+    spi.read(IRQ_ENABLE, value);
+    expect_word("IRQ_ENABLE after rst_n", value, 0);
+    if (irq !== 1'b0) fail($sformatf("irq is %b after rst_n", irq));
+    stop_on_errors();
+
+    write_idle_enable(32'hFFFF_FEF0, "a write of every bit but IRQ_LOW and the enables");
+    write_idle_enable(32'h0000_0100, "a write of IRQ_LOW alone");
+    write_idle_enable(32'hFFFF_FFFF, "a write of every bit");
+    write_idle_enable(32'h0000_000F, "a write of the enables alone");
+    write_idle_enable(32'h0000_0100, "a second write of IRQ_LOW");
+  endtask
+
+  // Soft resets keep IRQ_LOW, and rst_n clears it. An active-low host masks its input from
+  // before rst_n until it has written IRQ_LOW again.
+  task automatic irq_low_resets();
+    logic [31:0] value;
+
+    stage = "soft resets with IRQ_LOW set";
+    write_idle_enable(32'h0000_010D, "IRQ_LOW and three enables");
+    trace_irq();
+    spi.write(CTRL, 32'h7);
+    #1000;
+    spi.write(CTRL, 32'h6);
+    #1000;
+    spi.read(IRQ_ENABLE, value);
+    irq_tracing = 0;
+    expect_word("IRQ_ENABLE after the soft resets", value, 32'h0000_010D);
+    if (irq !== 1'b1 || irq_edge_time.size() != 0) fail($sformatf("irq edges%s during the soft resets", irq_edges()));
+    write_idle_enable(32'h0000_0100, "IRQ_LOW alone");
+    stop_on_errors();
+
+    stage = "rst_n with IRQ_LOW set";
+    host_masked = 1;
+    irq_pulses_judged = 0;
+    trace_irq();
+    rst_n = 1'b0;
+    #(period_ns);
+    if (irq !== 1'b0) fail($sformatf("irq is %b one core cycle into rst_n", irq));
+    #(500.0 - period_ns);
+    if (irq !== 1'b0) fail($sformatf("irq is %b at the end of rst_n", irq));
+    rst_n = 1'b1;
+    spi.start_ns = $realtime + 100.0;
+    set_irq_idle(1'b0);
+    #5000;
+    spi.read(IRQ_ENABLE, value);
+    irq_tracing = 0;
+    expect_word("IRQ_ENABLE after rst_n", value, 0);
+    if (irq !== 1'b0 || irq_edge_time.size() != 1 || irq_edge_time[0] > reset_time + period_ns)
+      fail($sformatf("irq edges%s from rst_n at %0.1f ns until IRQ_LOW is written again", irq_edges(), reset_time));
+    stop_on_errors();
+
+    stage = "active-low host after rst_n";
+    write_idle_enable(32'h0000_0100, "IRQ_LOW after rst_n");
+    host_unmask();
+    #5000;
+    if (host_assertions != 0) fail($sformatf("the host saw %0d assertions with no request", host_assertions));
+    stop_on_errors();
+  endtask
+
+  // Windows of a search on traffic, with WINDOW enabled alone. At R = 1 a window ends once per
+  // fragment at the same point of the sample stream, so after the first one the bench knows the
+  // core edge on which irq asserts and can land a write in any cycle around it.
+  localparam real FRAGMENT_NS = FRAGMENT_SAMPLES * 250.0;
+  realtime window_due;
+
+  // a window held until the host clears WINDOW, 30 cycles after the assertion
+  task automatic held_window(realtime asserted);
+    realtime landing;
+
+    #(asserted + 30.0 * period_ns - $realtime);
+    if (irq_asserted !== 1'b1 || irq_edge_time.size() != 1 || irq_edge_time[0] != asserted)
+      fail($sformatf("irq edges%s in the 30 cycles after WINDOW asserted irq", irq_edges()));
+    spi.write(IRQ_STATUS, 32'h1);
+    landing = core_edge_after(spi.last_edge_time, 3);
+    #(landing + 3.0 * period_ns - $realtime);
+    irq_tracing = 0;
+    if (irq !== irq_idle_level || irq_edge_time.size() != 2 || irq_edge_time[1] < landing - 0.01 ||
+        irq_edge_time[1] > landing + 2.0 * period_ns + 0.01)
+      fail($sformatf("irq edges%s, WINDOW cleared on the core edge at %0.1f or %0.1f ns with irq idle at %0d",
+                     irq_edges(), landing, landing + period_ns, irq_idle_level));
+    $display("%0.1f us: irq at %0d for %0.0f ns (idle %0d)", $realtime / 1000.0, irq_edge_level[0],
+             irq_edge_time[1] - irq_edge_time[0], irq_idle_level);
+    stop_on_errors();
+  endtask
+
+  // One window with a write that inverts IRQ_LOW, its last bit placed so that it lands near cycle
+  // offset of the assertion. With keep the write leaves WINDOW enabled and a clear of IRQ_STATUS
+  // releases irq later; without it the write drops the request itself.
+  task automatic irq_low_trial(int offset, bit keep);
+    logic old_level;
+    logic new_level;
+    realtime landing;
+    realtime clear_landing;
+    realtime asserted;
+    realtime released;
+    realtime switched;
+    realtime last;
+    bit order_ok;
+    string how;
+
+    old_level = irq_idle_level;
+    new_level = !old_level;
+    how = "with WINDOW dropped";
+    if (keep) how = "beside WINDOW";
+    stage = $sformatf("IRQ_LOW %0d %s in cycle %0d of the window at %0.3f us", new_level, how, offset,
+                      window_due / 1000.0);
+    irq_pulses_judged = 0;
+    trace_irq();
+    spi.start_ns = window_due + (offset - 4) * period_ns + 2.5 - spi.lead_ns - 2.0 * spi.half_ns * 55;
+    spi.write(IRQ_ENABLE, {23'b0, new_level, 7'b0, keep});
+    landing = core_edge_after(spi.last_edge_time, 3);
+    last = (landing > window_due ? landing : window_due) + 30.0 * period_ns;
+    #(last - $realtime);
+    clear_landing = 0.0;
+    if (keep) begin
+      spi.write(IRQ_STATUS, 32'h1);
+      clear_landing = core_edge_after(spi.last_edge_time, 3);
+      last = clear_landing;
+    end
+    #(last + 5.0 * period_ns - $realtime);
+    irq_tracing = 0;
+
+    // a polarity switch, an assertion and its release, each on an edge of its own
+    asserted = -1.0;
+    released = -1.0;
+    switched = -1.0;
+    if (irq_edge_time.size() == 1 && irq_edge_level[0] == new_level) begin
+      switched = irq_edge_time[0];
+    end else if (irq_edge_time.size() == 3 && irq_edge_level[0] == new_level && irq_edge_level[1] == old_level &&
+                 irq_edge_level[2] == new_level) begin
+      if (irq_edge_time[0] == window_due) begin
+        asserted = irq_edge_time[0];
+        released = irq_edge_time[1];
+        switched = irq_edge_time[2];
+      end else begin
+        switched = irq_edge_time[0];
+        asserted = irq_edge_time[1];
+        released = irq_edge_time[2];
+      end
+    end
+
+    order_ok = 1;
+    if (switched < 0.0 || irq !== new_level) order_ok = 0;
+    else if (asserted < 0.0) begin
+      if (keep || landing > window_due - period_ns + 0.01) order_ok = 0;
+    end else if (asserted != window_due) order_ok = 0;
+    if (!order_ok) begin
+      fail($sformatf("irq edges%s, expected IRQ_LOW %0d to land at %0.1f or %0.1f ns, WINDOW due at %0.1f ns",
+                     irq_edges(), new_level, landing, landing + period_ns, window_due));
+      stop_on_errors();
+    end
+
+    if (asserted >= 0.0 && released - asserted < 16.0 * period_ns - 0.01)
+      fail($sformatf("irq was asserted for %0.1f ns (IRQ_LOW %0d landing at %0.1f or %0.1f ns)",
+                     released - asserted, new_level, landing, landing + period_ns));
+    // the irq register is held one cycle past its 16-cycle count
+    if (asserted >= 0.0 && !keep && released < asserted + 17.0 * period_ns - 0.01)
+      fail($sformatf("irq was asserted for %0.1f ns with its request dropped at %0.1f or %0.1f ns, expected 17 cycles",
+                     released - asserted, landing, landing + period_ns));
+    if (asserted >= 0.0 && !keep && released > (landing > asserted + 16.0 * period_ns ? landing + 2.0 * period_ns : asserted + 17.0 * period_ns) + 0.01)
+      fail($sformatf("irq was released at %0.1f ns, after it asserted at %0.1f ns and its request was dropped at %0.1f or %0.1f ns",
+                     released, asserted, landing, landing + period_ns));
+    if (keep && (released < clear_landing - 0.01 || released > clear_landing + 2.0 * period_ns + 0.01))
+      fail($sformatf("irq was released at %0.1f ns, WINDOW cleared on the core edge at %0.1f or %0.1f ns",
+                     released, clear_landing, clear_landing + period_ns));
+    if (switched > released && switched > asserted) begin
+      if (asserted >= 0.0 && switched > released + 2.0 * period_ns + 0.01)
+        fail($sformatf("irq took IRQ_LOW %0d at %0.1f ns, %0.1f ns after its release", new_level, switched,
+                       switched - released));
+      if (asserted >= 0.0 && landing < asserted - 3.0 * period_ns - 0.01)
+        fail($sformatf("IRQ_LOW %0d landed at %0.1f or %0.1f ns with irq idle, but waited for the assertion at %0.1f ns",
+                       new_level, landing, landing + period_ns, asserted));
+      if (asserted < 0.0 && (switched < landing - 0.01 || switched > landing + 3.0 * period_ns + 0.01))
+        fail($sformatf("irq took IRQ_LOW %0d at %0.1f ns, landing at %0.1f or %0.1f ns with irq idle", new_level,
+                       switched, landing, landing + period_ns));
+    end else if (switched < landing - 0.01 || switched > landing + 3.0 * period_ns + 0.01) begin
+      fail($sformatf("irq took IRQ_LOW %0d at %0.1f ns, landing at %0.1f or %0.1f ns with irq idle", new_level,
+                     switched, landing, landing + period_ns));
+    end
+    $display("%0.1f us: IRQ_LOW %0d landing at %0.1f ns, window at %0.1f ns: irq edges%s", $realtime / 1000.0,
+             new_level, landing, window_due, irq_edges());
+    stop_on_errors();
+
+    set_irq_idle(new_level);
+    spi.write(IRQ_STATUS, 32'hF);
+    write_idle_enable({23'b0, new_level, 8'h1}, "WINDOW enabled again");
+    window_due += FRAGMENT_NS;
+  endtask
+
+  task automatic irq_low_windows();
+    realtime limit;
+
+    stage = "first window, irq active low";
+    spi.write(IRQ_STATUS, 32'hF);
+    write_idle_enable(32'h0000_0101, "IRQ_LOW with WINDOW enabled");
+    source.period_ps = 250000;
+    source.traffic = 1;
+    trace_irq();
+    spi.write(CTRL, 32'h1);
+    limit = $realtime + 2.0 * FRAGMENT_NS + SEARCH_LIMIT_CYCLES * period_ns;
+    while (irq_asserted !== 1'b1 && $realtime < limit) @(posedge irq_asserted or posedge tick);
+    #1;
+    if (irq_asserted !== 1'b1) begin
+      fail("no window asserted irq");
+      stop_on_errors();
+    end
+    held_window(irq_rise_time);
+    if (host_assertions != 1) fail($sformatf("the host saw %0d assertions for one window", host_assertions));
+    window_due = irq_edge_time[0] + FRAGMENT_NS;
+
+    stage = "second window, irq active high";
+    host_masked = 1;
+    write_idle_enable(32'h0000_0001, "WINDOW enabled alone");
+    trace_irq();
+    #(window_due + period_ns - $realtime);
+    held_window(window_due);
+    window_due += FRAGMENT_NS;
+
+    for (int offset = -3; offset <= 1; offset++) irq_low_trial(offset, 1);
+    for (int offset = -1; offset <= 19; offset++) irq_low_trial(offset, 0);
+    spi.write(CTRL, 32'h0);
+    source.traffic = 0;
+  endtask
+
+  task automatic run_irq_low();
+    power_up();
+    deadline = $realtime + 20.0e6;
+    irq_low_register();
+    irq_low_resets();
+    irq_low_windows();
+  endtask
+
+`ifdef PEAFOWL_IRQ_PROBE
+  // The irq pin is the XOR of two registers, which must never change on one core edge. The
+  // sign-off runs may not reach inside the chip, so this check is built only on request.
+  logic probe_irq = 1'b0;
+  logic probe_applied = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (rst_n && dut.u_core.u_irq_ctrl.irq !== probe_irq && dut.u_core.u_irq_ctrl.irq_low_applied !== probe_applied)
+      fail($sformatf("irq and irq_low_applied changed on one core edge, to %b and %b",
+                     dut.u_core.u_irq_ctrl.irq, dut.u_core.u_irq_ctrl.irq_low_applied));
+    probe_irq = dut.u_core.u_irq_ctrl.irq;
+    probe_applied = dut.u_core.u_irq_ctrl.irq_low_applied;
+  end
+`endif
+
+  // pkt_det hold
+
+  // edges of the pkt_det pin while a step traces them
+  bit pkt_tracing = 0;
+  realtime pkt_edge_time [$];
+  logic pkt_edge_level [$];
+
+  always @(pkt_det)
+    if (pkt_tracing) begin
+      pkt_edge_time.push_back($realtime);
+      pkt_edge_level.push_back(pkt_det);
+    end
+
+  task automatic trace_pkt_det();
+    pkt_edge_time.delete();
+    pkt_edge_level.delete();
+    pkt_tracing = 1;
+  endtask
+
+  function automatic string pkt_edges();
+    string text = "";
+    foreach (pkt_edge_time[i]) text = {text, $sformatf(" %0d@%0.1f", pkt_edge_level[i], pkt_edge_time[i])};
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic bit same_time(realtime t, realtime expected);
+    return t > expected - 0.01 && t < expected + 0.01;
+  endfunction
+
+  // The packet case's fragment 1 holds its transmitter and fragment 2 does not. The search
+  // correlates fragment number f at code position CODE_OFFSET + 512 * f chips, so fragment 1
+  // replayed as number f detects only with CODE_OFFSET moved back by 512 chips for each
+  // fragment it moved on. CODE_OFFSET for a fragment is read in the last pass of the search
+  // before it, so the offset of a packet fragment is written at least one fragment ahead.
+  localparam int PACKET_FRAGMENT = 1;
+  localparam int QUIET_FRAGMENT = 2;
+  localparam longint CODE_PERIOD = 2 ** 19 - 1;
+  logic [31:0] packet_code_offset;
+  int replay_first;
+  int replay_first_window;
+  realtime replay_first_due;
+
+  function automatic logic [31:0] packet_offset(int count);
+    longint offset;
+
+    offset = (longint'(packet_code_offset) - 512 * longint'(replay_first + count - PACKET_FRAGMENT)) % CODE_PERIOD;
+    if (offset < 0) offset += CODE_PERIOD;
+    return 32'(offset);
+  endfunction
+
+  // the core edge on which the window of replayed fragment count asserts irq
+  function automatic realtime replay_due(int count);
+    return replay_first_due + count * FRAGMENT_NS;
+  endfunction
+
+  // Replayed fragments back to back, P for the packet fragment and Q for the quiet one. Each
+  // is queued while the last sample of the one before is on the bus.
+  task automatic play_fragments(string kinds);
+    foreach (kinds[i]) begin
+      source.start_file((kinds[i] == "P" ? PACKET_FRAGMENT : QUIET_FRAGMENT) * FRAGMENT_SAMPLES, FRAGMENT_SAMPLES);
+      wait (source.captured == FRAGMENT_SAMPLES - 1);
+    end
+  endtask
+
+  // a write that lands offset - 1 or offset cycles after the core edge at due
+  task automatic write_near(realtime due, int offset, logic [15:0] address, logic [31:0] value);
+    spi.start_ns = due + (offset - 4) * period_ns + 2.5 - spi.lead_ns - 2.0 * spi.half_ns * 55;
+    spi.write(address, value);
+  endtask
+
+  // The window of a packet fragment, held by a read burst that ends so that its copy raises
+  // pkt_det position cycles before the next window, of a quiet fragment, clears DETECT. DETECT
+  // then falls in cycle position of the pulse, which ends after 17 cycles or after that cycle.
+  // WINDOW stays set from the first window, so irq is asserted throughout. The next window's
+  // results replace the held ones three cycles before its irq, so position is at least 2.
+  task automatic pkt_fall_trial(int position, int count);
+    localparam int WORDS = 321;
+    realtime due;
+    realtime rise;
+    realtime fall;
+    realtime cs_rise;
+    logic [31:0] value;
+
+    due = replay_due(count + 1);
+    rise = due - position * period_ns;
+    fall = rise + (position > 17 ? position : 17) * period_ns;
+    stage = $sformatf("DETECT falling in cycle %0d of pkt_det, window at %0.3f us", position, due / 1000.0);
+    spi.write(CODE_OFFSET, packet_offset(count + 2));
+
+    // spi_cs_n rises 2.5 ns after a core edge, and the copy raises pkt_det on the fourth edge
+    trace_pkt_det();
+    trace_irq();
+    cs_rise = rise - 4.0 * period_ns + 2.5;
+    spi.start_ns = cs_rise - spi.lead_ns - (2 * (32 + 32 * WORDS) - 1) * spi.half_ns;
+    spi.read_burst(RESULT, WORDS);
+    #(fall + 5.0 * period_ns - $realtime);
+    pkt_tracing = 0;
+    irq_tracing = 0;
+
+    expect_word("RESULT as the burst began", spi.data[0], replay_first_window + count - 1);
+    if (pkt_edge_time.size() != 2 || pkt_edge_level[0] !== 1'b1 || !same_time(pkt_edge_time[0], rise) ||
+        !same_time(pkt_edge_time[1], fall))
+      fail($sformatf("pkt_det edges%s, expected a rise at %0.1f ns and a fall at %0.1f ns", pkt_edges(), rise, fall));
+    if (irq !== 1'b1 || irq_edge_time.size() != 0) fail($sformatf("irq edges%s with WINDOW set", irq_edges()));
+    spi.read(RESULT, value);
+    expect_word("RESULT after the quiet window", value, replay_first_window + count + 1);
+    stop_on_errors();
+    $display("%0.1f us: DETECT cleared in cycle %0d, pkt_det high for %0.0f ns", $realtime / 1000.0, position,
+             pkt_edge_time[1] - pkt_edge_time[0]);
+  endtask
+
+  // A window on its own with irq idle before it. The host drops WINDOW's enable three cycles
+  // after irq asserts, so irq must end on its own tail after 17 cycles, whatever pkt_det does.
+  task automatic pkt_irq_window(int count, bit packet);
+    realtime due;
+
+    due = replay_due(count);
+    stage = $sformatf("%s window with irq released early, at %0.3f us", packet ? "packet" : "quiet", due / 1000.0);
+    trace_pkt_det();
+    trace_irq();
+    write_near(due, 4, IRQ_ENABLE, 32'h0);
+    #(due + 25.0 * period_ns - $realtime);
+    pkt_tracing = 0;
+    irq_tracing = 0;
+
+    if (irq_edge_time.size() != 2 || irq_edge_level[0] !== 1'b1 || !same_time(irq_edge_time[0], due) ||
+        !same_time(irq_edge_time[1], due + 17.0 * period_ns))
+      fail($sformatf("irq edges%s, expected 17 cycles from %0.1f ns", irq_edges(), due));
+    if (packet && pkt_edge_time.size() != 0)
+      fail($sformatf("pkt_det edges%s while DETECT stayed set", pkt_edges()));
+    if (!packet && (pkt_edge_time.size() != 1 || pkt_edge_level[0] !== 1'b0 || !same_time(pkt_edge_time[0], due)))
+      fail($sformatf("pkt_det edges%s, expected a fall at %0.1f ns as DETECT cleared", pkt_edges(), due));
+    spi.write(IRQ_STATUS, 32'hF);
+    spi.write(IRQ_ENABLE, 32'h1);
+    stop_on_errors();
+    $display("%0.1f us: irq high for %0.0f ns, pkt_det edges%s", $realtime / 1000.0,
+             irq_edge_time[1] - irq_edge_time[0], pkt_edges());
+  endtask
+
+  task automatic pkt_resets(int count);
+    realtime due;
+    realtime fall;
+    logic [31:0] value;
+
+    due = replay_due(count);
+    stage = $sformatf("soft resets in the hold of pkt_det at %0.3f us", due / 1000.0);
+    trace_pkt_det();
+    write_near(due, 6, CTRL, 32'h7);
+    #(due + 40.0 * period_ns - $realtime);
+    if (pkt_edge_time.size() != 1 || pkt_edge_level[0] !== 1'b1 || !same_time(pkt_edge_time[0], due))
+      fail($sformatf("pkt_det edges%s, expected a rise at %0.1f ns and no fall while DETECT is set", pkt_edges(), due));
+    stop_on_errors();
+
+    stage = "soft resets with pkt_det held by DETECT";
+    spi.write(CTRL, 32'h7);
+    #2000;
+    spi.read(STATUS, value);
+    pkt_tracing = 0;
+    if (pkt_det !== 1'b1 || pkt_edge_time.size() != 1 || !value[4])
+      fail($sformatf("pkt_det edges%s and STATUS 0x%08x after the soft resets", pkt_edges(), value));
+    stop_on_errors();
+
+    stage = "rst_n with pkt_det held by DETECT";
+    trace_pkt_det();
+    rst_n = 1'b0;
+    fall = $realtime;
+    #(period_ns);
+    if (pkt_det !== 1'b0) fail($sformatf("pkt_det is %b one core cycle into rst_n", pkt_det));
+    #(500.0 - period_ns);
+    rst_n = 1'b1;
+    spi.start_ns = $realtime + 100.0;
+    spi.read(STATUS, value);
+    #2000;
+    pkt_tracing = 0;
+    if (pkt_det !== 1'b0 || pkt_edge_time.size() != 1 || pkt_edge_time[0] > fall + period_ns || value[4])
+      fail($sformatf("pkt_det edges%s from rst_n at %0.1f ns, STATUS 0x%08x after it", pkt_edges(), fall, value));
+    stop_on_errors();
+  endtask
+
+  // After the case, with DETECT clear from window 3: soft resets, then the case's fragments
+  // replayed, a quiet one first, whose window gives the schedule of those that follow.
+  task automatic run_pkt_hold();
+    logic [31:0] value;
+    realtime limit;
+    string kinds;
+
+    deadline = $realtime + 30.0e6;
+    for (int i = 0; i < MAX_SETUP && setup[i][31:0] != 32'hFFFF_FFFF; i += 2)
+      if (setup[i][15:0] == CODE_OFFSET) packet_code_offset = setup[i + 1][31:0];
+
+    stage = "soft resets with pkt_det low";
+    trace_pkt_det();
+    spi.write(CTRL, 32'h3);
+    spi.write(CTRL, 32'h5);
+    #2000;
+    pkt_tracing = 0;
+    if (pkt_det !== 1'b0 || pkt_edge_time.size() != 0) fail($sformatf("pkt_det edges%s during the soft resets", pkt_edges()));
+    stop_on_errors();
+
+    stage = "first replayed window";
+    spi.read(FRAGMENT, value);
+    replay_first = value;
+    spi.write(CODE_OFFSET, packet_offset(1));
+    spi.write(IRQ_STATUS, 32'hF);
+    spi.write(IRQ_ENABLE, 32'h1);
+    kinds = "Q";
+    for (int position = 2; position <= 18; position++) kinds = {kinds, "PQ"};
+    kinds = {kinds, "PPQP"};
+    trace_pkt_det();
+    fork
+      play_fragments(kinds);
+    join_none
+    limit = $realtime + 2.0 * FRAGMENT_NS + SEARCH_LIMIT_CYCLES * period_ns;
+    while (irq_asserted !== 1'b1 && $realtime < limit) @(posedge irq_asserted or posedge tick);
+    #(30.0 * period_ns);
+    pkt_tracing = 0;
+    if (irq_asserted !== 1'b1) fail("no window asserted irq");
+    if (pkt_edge_time.size() != 0) fail($sformatf("pkt_det edges%s with the quiet fragment", pkt_edges()));
+    stop_on_errors();
+    replay_first_due = irq_rise_time;
+    spi.read(RESULT, value);
+    if (value[31:16] != 0) fail($sformatf("RESULT is 0x%08x after the quiet fragment", value));
+    replay_first_window = value;
+    stop_on_errors();
+
+    for (int position = 2; position <= 18; position++) pkt_fall_trial(position, 2 * position - 3);
+
+    stage = "irq released with pkt_det low";
+    trace_pkt_det();
+    trace_irq();
+    spi.write(IRQ_STATUS, 32'hF);
+    spi.write(CODE_OFFSET, packet_offset(36));
+    #1000;
+    pkt_tracing = 0;
+    irq_tracing = 0;
+    if (irq !== 1'b0 || irq_edge_time.size() != 1 || pkt_edge_time.size() != 0)
+      fail($sformatf("irq edges%s and pkt_det edges%s after WINDOW was cleared", irq_edges(), pkt_edges()));
+    stop_on_errors();
+
+    stage = "packet window with irq idle";
+    trace_pkt_det();
+    trace_irq();
+    #(replay_due(35) + 30.0 * period_ns - $realtime);
+    spi.write(IRQ_STATUS, 32'hF);
+    spi.write(CODE_OFFSET, packet_offset(38));
+    #1000;
+    pkt_tracing = 0;
+    irq_tracing = 0;
+    if (pkt_edge_time.size() != 1 || !same_time(pkt_edge_time[0], replay_due(35)) || irq_edge_time.size() != 2 ||
+        !same_time(irq_edge_time[0], replay_due(35)))
+      fail($sformatf("pkt_det edges%s and irq edges%s, window at %0.1f ns", pkt_edges(), irq_edges(), replay_due(35)));
+    spi.read_burst(RESULT, 3);
+    if (!spi.data[0][16] || spi.data[2][10:0] !== windows[6 + 2][10:0])
+      fail($sformatf("the replayed packet fragment gave %s and %s, window 2 of the case %s", describe_result(0, spi.data[0]),
+                     describe_result(2, spi.data[2]), describe_result(2, windows[6 + 2][31:0])));
+    stop_on_errors();
+
+    pkt_irq_window(36, 1);
+    pkt_irq_window(37, 0);
+    pkt_resets(38);
+  endtask
+
+`ifdef PEAFOWL_PKT_FORCE
+  // Patterns of the detection flag forced at irq_ctrl's input, one level per core cycle. The
+  // pads make DETECT fall in any cycle of the pulse (packet with +pkt_hold), but a rise inside
+  // it would need three window copies within 17 cycles. The sign-off runs may not reach inside
+  // the chip, so this run is built only on request.
+  localparam int PATTERN_CYCLES = 48;
+
+  // Forces the flag to flag[p] in cycle p, from the edge at the start of cycle 0, and compares
+  // the pin with the rule: pkt_det rises on the edge after a cycle with the flag set, and falls
+  // on the edge after the first cycle from its 17th on with the flag clear.
+  task automatic force_pattern(logic [PATTERN_CYCLES-1:0] flag, string what);
+    realtime start;
+    realtime expected_time [$];
+    logic expected_level [$];
+    logic level;
+    int high;
+    string expected;
+
+    stage = what;
+    level = 1'b0;
+    high = 0;
+    for (int p = 0; p < PATTERN_CYCLES; p++) begin
+      if (!level && flag[p]) begin
+        level = 1'b1;
+        high = 0;
+        expected_time.push_back(p + 1);
+        expected_level.push_back(1'b1);
+      end else if (level) begin
+        high++;
+        if (high >= 17 && !flag[p]) begin
+          level = 1'b0;
+          expected_time.push_back(p + 1);
+          expected_level.push_back(1'b0);
+        end
+      end
+    end
+    if (level) begin
+      fail($sformatf("pattern %b leaves pkt_det high", flag));
+      stop_on_errors();
+    end
+
+    @(negedge core_clk);
+    if (pkt_det !== 1'b0) fail($sformatf("pkt_det is %b before %s", pkt_det, what));
+    trace_pkt_det();
+    start = $realtime - period_ns / 2.0;
+    for (int p = 0; p < PATTERN_CYCLES; p++) begin
+      force dut.u_core.u_irq_ctrl.result_detect = flag[p];
+      @(negedge core_clk);
+    end
+    release dut.u_core.u_irq_ctrl.result_detect;
+    #(5.0 * period_ns);
+    pkt_tracing = 0;
+
+    expected = "";
+    foreach (expected_time[i]) begin
+      expected_time[i] = start + expected_time[i] * period_ns;
+      expected = {expected, $sformatf(" %0d@%0.1f", expected_level[i], expected_time[i])};
+    end
+    if (pkt_edge_time.size() != expected_time.size())
+      fail($sformatf("pkt_det edges%s, expected%s", pkt_edges(), expected));
+    else
+      foreach (expected_time[i])
+        if (pkt_edge_level[i] !== expected_level[i] || !same_time(pkt_edge_time[i], expected_time[i])) begin
+          fail($sformatf("pkt_det edges%s, expected%s", pkt_edges(), expected));
+          break;
+        end
+    stop_on_errors();
+  endtask
+
+  // falls in cycles 1 to 19 of the pulse, and rises in cycles 2 to 19, for one cycle or to cycle 24
+  task automatic force_sweep(string when);
+    logic [PATTERN_CYCLES-1:0] flag;
+
+    for (int position = 1; position <= 19; position++) begin
+      flag = '0;
+      for (int p = 0; p < position; p++) flag[p] = 1'b1;
+      force_pattern(flag, $sformatf("flag falling in cycle %0d, %s", position, when));
+    end
+    $display("%0.1f us: the flag falling in cycles 1 to 19 matches, %s", $realtime / 1000.0, when);
+    for (int position = 2; position <= 19; position++) begin
+      flag = '0;
+      flag[0] = 1'b1;
+      flag[position] = 1'b1;
+      force_pattern(flag, $sformatf("flag rising for one cycle in cycle %0d, %s", position, when));
+      for (int p = position; p <= 24; p++) flag[p] = 1'b1;
+      force_pattern(flag, $sformatf("flag rising in cycle %0d until cycle 24, %s", position, when));
+    end
+    $display("%0.1f us: the flag rising in cycles 2 to 19 matches, %s", $realtime / 1000.0, when);
+  endtask
+
+  // rst_n in each cycle of the pulse, and a full pulse after it
+  task automatic force_resets();
+    logic [PATTERN_CYCLES-1:0] flag;
+    realtime fall;
+
+    flag = '0;
+    flag[0] = 1'b1;
+    for (int position = 1; position <= 18; position++) begin
+      stage = $sformatf("rst_n in cycle %0d of pkt_det", position);
+      trace_pkt_det();
+      @(negedge core_clk);
+      force dut.u_core.u_irq_ctrl.result_detect = 1'b1;
+      @(negedge core_clk);
+      force dut.u_core.u_irq_ctrl.result_detect = 1'b0;
+      #((position - 1) * period_ns + 2.0);
+      rst_n = 1'b0;
+      fall = $realtime;
+      #0.1;
+      if (pkt_det !== 1'b0 || pkt_edge_time.size() != 2 || (position < 18 && !same_time(pkt_edge_time[1], fall)))
+        fail($sformatf("pkt_det edges%s with rst_n at %0.1f ns", pkt_edges(), fall));
+      pkt_tracing = 0;
+      #(5.0 * period_ns);
+      rst_n = 1'b1;
+      release dut.u_core.u_irq_ctrl.result_detect;
+      #(5.0 * period_ns);
+      stop_on_errors();
+      force_pattern(flag, $sformatf("a pulse after rst_n in cycle %0d", position));
+    end
+    $display("%0.1f us: rst_n in cycles 1 to 18 cuts pkt_det, and a full pulse follows", $realtime / 1000.0);
+    spi.start_ns = $realtime + 100.0;
+  endtask
+
+  task automatic run_pkt_force();
+    realtime limit;
+
+    power_up();
+    deadline = $realtime + 5.0e6;
+    force_sweep("irq idle");
+
+    stage = "a window to hold irq asserted";
+    spi.write(IRQ_ENABLE, 32'h1);
+    source.traffic = 1;
+    spi.write(CTRL, 32'h1);
+    limit = $realtime + 2.0 * FRAGMENT_NS + SEARCH_LIMIT_CYCLES * period_ns;
+    while (irq !== 1'b1 && $realtime < limit) @(posedge irq or posedge tick);
+    source.traffic = 0;
+    if (irq !== 1'b1) fail("no window asserted irq");
+    stop_on_errors();
+    #(100.0 * period_ns);
+    force_sweep("irq asserted");
+    if (irq !== 1'b1) fail("irq was released while WINDOW is set");
+    stop_on_errors();
+
+    force_resets();
+  endtask
+`endif
+
   // runs
 
   task automatic check_case_purpose();
@@ -1237,10 +1988,16 @@ module peafowl_tb;
 
     if (test == "resets") run_resets();
     else if (test == "spi") run_spi();
+    else if (test == "irq_low") run_irq_low();
+`ifdef PEAFOWL_PKT_FORCE
+    else if (test == "pkt_force") run_pkt_force();
+`endif
     else if (test == "workload" || test == "residual" || test == "tracking" || test == "fastclock" ||
              test == "fullscale" || test == "bins" || test == "two_tx" || test == "symalign" ||
-             test == "packet")
+             test == "packet") begin
       run_model_case();
+      if (test == "packet" && $test$plusargs("pkt_hold")) run_pkt_hold();
+    end
     else fail("unknown test name");
 
     if (spi.idle_miso_high > 0) fail($sformatf("spi_miso was high with spi_cs_n high before %0d frames", spi.idle_miso_high));
