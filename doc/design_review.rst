@@ -583,3 +583,109 @@ before the change was made. The figures come from clean run ``j``, which made re
        held layer (6 loads, driver 221.0 um away).
      - The change's sign-off (``electrical``, whose fanout items no pending
        row covers); ``5_eco2_change.txt`` (run record Release 1.3 change)
+
+Release 2.0
+-----------
+
+Release 2.0 is a new mask set that writes the two metal revisions into the RTL and, in a
+second step, gates the core clock (specification, Revisions and Clock gating plan). These
+cases were worked through on the plan before its first step. Rows 53, 54, 57, 58 and 60
+concern the gating, which the second step builds, and are covered there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 52
+     - A rebuild of a released commit meets the head's locked limits and
+       testbench. Release 1.3's levels are named ``search_slice`` and
+       ``peafowl_chip`` as the head's are, and from the second step the head's
+       limits carry a power goal and its testbench expects ``ID`` 0x50460200,
+       so a rebuild of release 1.3 judged by them fails levels that passed at
+       release.
+     - high
+     - The rebuild runs in a work tree under ``build/`` with no lock beside
+       it and is judged by its own commit's limits, testbench and open items.
+       The release record holds their sha256, and the rebuild checks them with
+       the database and GDS digests.
+     - ``make release-rebuild RELEASE=1.3`` from an empty build folder, with
+       its record check, and the check seen to stop on a spoiled database
+       (run record Release 1.3 rebuild)
+   * - 53
+     - The testbench is locked before the logic that gating adds exists. A
+       mutant that drops a soft reset from a gate's enable can leave a status
+       maximum held over a soft reset in mid-search, and a locked testbench
+       that never reads it after a soft reset lets it survive.
+     - high
+     - The locked testbench is the one that the first step leaves. The
+       gating's directed tests (each gated group under a soft reset and a
+       clear, an access in the first cycle after each reset, capture with the
+       enable low) go into an extra testbench under ``tests/``, which coverage
+       and mutants count.
+     - Second step: that testbench in sign-off's bench, coverage and mutants
+       at both levels
+   * - 54
+     - The tree budget leaves the gate's delay out. At slow, CLK to GCLK of
+       ``sg13g2_slgcp_1`` is about 0.36 ns at 39 fF and 0.47 ns at 65 fF,
+       about 0.2 ns more than a ``buf_8`` in its place, against 0.103 ns of
+       skew headroom at release 1.3. At fast it shrinks more than a buffer, so
+       a branch balanced at slow runs early against hold margins of about
+       0.07 ns.
+     - high
+     - The gate is one stage of the tree at the root of its group's subtree,
+       drives at most one buffer level and is cloned above 32 registers.
+       Ungated leaves are built to the same latency, and the arrival
+       difference between gated and ungated sinks is reported at slow and
+       fast, with hold at fast.
+     - Second step: the clock-tree measurement over every sink at both levels
+       and sign-off's hold at fast
+   * - 55
+     - The gate cell is ``dont_use`` and ``dont_touch`` in the kit's Liberty
+       and in the flow's list, so synthesis never chooses it and repair may
+       refuse a netlist that holds it.
+     - low
+     - The gate is instantiated through one wrapper module, so synthesis and
+       repair never choose or resize it. It is the kit's only gate with a test
+       enable. It was tried through synthesis, placement and the early check
+       before the RTL is written around it.
+     - The gate trial in a scratch build (run record Power baseline, Clock
+       gate trial)
+   * - 56
+     - Release 1.3's record could be written from its own rebuild, and a later
+       check would then compare the rebuild with itself.
+     - low
+     - The record is written from the released run's databases where they
+       still exist, else from the rebuild, and says which.
+     - The header of release 1.3's record (clean run ``j``'s own databases)
+   * - 57
+     - The top's ``power_mw`` includes both slices' own figures (74.8 =
+       31.6 + 2 x 21.6 mW), so a missed slice goal would fail the top as well.
+     - low
+     - The top's goal is its own share's plus twice the slice's.
+     - Second step: the goals in the locked limits, set from the power
+       baseline (run record Power baseline)
+   * - 58
+     - A flop that feeds a gate's enable without a reset leaves the gate's
+       latch unknown, and the four-state simulation shows gated registers
+       loading X after reset.
+     - low
+     - Every flop that feeds an enable is reset.
+     - Second step: the four-state reset simulation of both levels
+   * - 59
+     - The plan's port table gave ``seq_power_shift[3:0]``, while
+       ``POWER_SHIFT`` is 5 bits (0 to 31).
+     - low
+     - The port is ``seq_power_shift[4:0]`` in the specification (Power
+       stage) and the RTL, as row 19 already found.
+     - ``test=fullscale`` runs with ``POWER_SHIFT`` 17, above 15
+   * - 60
+     - "Fed from a leaf of the trunk" has no meaning inside the slice, which
+       has no trunk.
+     - low
+     - In the slice a gate is fed from a leaf of the slice's own tree.
+     - Second step: the slice's clock-tree measurement

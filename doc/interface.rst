@@ -5,10 +5,12 @@ This page lists what a user of the chip sees: its pins, the SPI frame, the
 register map and the order of events wherever two requests can meet. The
 function behind the registers is given in the specification.
 
-Parts of three releases are in use. Release 1.2 is a metal-only change of
-release 1.1 that lets ``irq`` be set active low. Release 1.3 is a metal-only
-change of release 1.2 that holds ``pkt_det`` one cycle longer and is otherwise
-the same to a host. Where the releases differ, each is given here, and a host
+This page describes release 2.0. Parts of three earlier releases are in use.
+Release 1.2 is a metal-only change of release 1.1 that lets ``irq`` be set
+active low. Release 1.3 is a metal-only change of release 1.2 that holds
+``pkt_det`` one cycle longer and is otherwise the same to a host. Release 2.0
+is a new mask set that behaves as release 1.3 at every pin and register and
+reads a new ``ID``. Where the releases differ, each is given here, and a host
 tells them apart by ``ID``.
 
 Pins
@@ -117,9 +119,10 @@ bits act when written with 1 and read as stated.
 =======  =================  ======  =============================================
 address  register           access  fields
 =======  =================  ======  =============================================
-0x0000   ``ID``             RO      ``0x50460102``, ``0x50460101`` in release
-                                    1.2, ``0x50460100`` in release 1.1; [7:0]
-                                    metal revision
+0x0000   ``ID``             RO      ``0x50460200``; ``0x50460102`` in release
+                                    1.3, ``0x50460101`` in 1.2, ``0x50460100``
+                                    in 1.1; [15:8] major revision, [7:0] metal
+                                    revision
 0x0001   ``CTRL``           RW      [0] ``SEARCH_EN``; [1] ``SOFT_SEARCH`` (W1,
                                     reads 1 while applied); [2] ``SOFT_INGEST``
                                     (W1, reads 1 while applied)
@@ -130,7 +133,7 @@ address  register           access  fields
 0x0003   ``IRQ_STATUS``     W1C     [0] ``WINDOW``; [1] ``DETECT``; [2]
                                     ``SYMBOLS``; [3] ``OVERRUN``
 0x0004   ``IRQ_ENABLE``     RW      [3:0], one bit per source; [8] ``IRQ_LOW``
-                                    (releases 1.2 and 1.3)
+                                    (from release 1.2)
 0x0005   ``SEED1``          RW      [18:0], reset 1
 0x0006   ``SEED2``          RW      [18:0], reset 1
 0x0007   ``CODE_OFFSET``    RW      [18:0] ``c0``, reset 0
@@ -183,10 +186,10 @@ while idle and low when it asserts. On a release 1.1 part, ``IRQ_ENABLE`` bit 8
 reads 0 and ignores writes.
 
 ``pkt_det`` is active high in every release and follows ``STATUS.DETECT``. Once
-it rises it stays high for at least 17 core cycles on a release 1.3 part and
-16 on earlier parts. The pulse at the pin is at least 160 ns for ``irq`` from
-release 1.2 and for ``pkt_det`` from release 1.3. A pulse held for 16 cycles,
-as on earlier parts, can be slightly shorter than that at the pin.
+either pin asserts, it stays asserted for at least 17 core cycles, and the
+pulse at the pin is at least 160 ns at every corner. Earlier parts held
+``irq`` 16 cycles in release 1.1 and ``pkt_det`` 16 cycles in releases 1.1
+and 1.2, which can be slightly shorter than 160 ns at the pin.
 
 Because ``rst_n`` clears ``IRQ_LOW``, ``irq`` is low during reset and after
 it, until the host writes ``IRQ_LOW`` = 1 again. A host whose ``irq`` input is

@@ -25,14 +25,18 @@ count). Ports, pins and registers are listed in the interface specification
 a bit-accurate model from it, and the rates, memories, clocks, resets and
 floorplan that follow from it.
 
-Release 1.2 is a metal-only change of release 1.1, wired from the spare cells.
-It adds an active-low setting of ``irq``, holds the ``irq`` register one cycle
-longer and raises the metal revision in ``ID``. Release 1.3 is a second
-metal-only change, made on release 1.2 from the spare cells as it would be made
-on a part already in the field. It holds the ``pkt_det`` register one cycle
-longer as well and raises the metal revision again. Everything else, ``irq``
-included, behaves in release 1.3 as in release 1.2. Parts of all three releases
-are in use, so each is described where they differ (IRQ and packet detect).
+This page describes release 2.0. Release 1.2 is a metal-only change of
+release 1.1, wired from the spare cells. It adds an active-low setting of
+``irq``, holds the ``irq`` register one cycle longer and raises the metal
+revision in ``ID``. Release 1.3 is a second metal-only change, made on release
+1.2 from the spare cells as it would be made on a part already in the field.
+It holds the ``pkt_det`` register one cycle longer as well and raises the metal
+revision again. Release 2.0 is the next full mask set on the same die, pad ring
+and package. Its RTL holds both changes as ordinary logic and behaves as
+release 1.3 at every pin and register, with major revision 2 in ``ID``, and its
+second step gates the core clock to save power (Clock gating plan). Parts of
+the three earlier releases are in use, so each is described where they differ
+(IRQ and packet detect, Revisions).
 
 Rates and budgets
 -----------------
@@ -573,7 +577,7 @@ cycles at the register is 158.9 ns at the pin at slow (159.3 ns at fast), short
 of 160 ns (the pin check, ``make irq-pin``). Release 1.2 therefore holds
 the ``irq`` register for 17 cycles, one past its count, before it can fall, and
 leaves ``pkt_det`` as it was. Release 1.3 holds the ``pkt_det`` register for 17
-cycles in the same way. A register held for 17 cycles gives a pulse of at
+cycles in the same way, and release 2.0 holds both registers so in its RTL. A register held for 17 cycles gives a pulse of at
 least 16 cycles (160 ns) at the pin at the slow and fast corners, and for
 ``irq`` in either setting. Both pins are valid within 12 ns of the edge at the
 ``core_clk`` pin in every release (I/O budgets).
@@ -609,7 +613,7 @@ edge ``r + 1`` and the change waits for the end of that assertion as well.
 together, so the pin is low during reset. The soft resets leave ``IRQ_LOW`` as
 it is.
 
-In release 1.3 the ``pkt_det`` register has a count (``pkt_hold``) and a
+From release 1.3 the ``pkt_det`` register has a count (``pkt_hold``) and a
 hold-tail register (``pkt_tail``) of its own, of the same design as the ``irq``
 register's in release 1.2 and shared with nothing. At every core clock edge
 the tail is loaded with 1 if ``pkt_det`` is high with the count at 0, and with
@@ -630,7 +634,7 @@ The third row is the 17th cycle. Releases 1.1 and 1.2 have no tail, and
 The flag is a core-clock register, so it changes at an edge and ``pkt_det``
 sees the new level at the next edge. With the flag rising at edge 0 while
 ``pkt_det`` is low, ``pkt_det`` rises at edge 1, and cycle ``k`` of the pulse
-runs from edge ``k`` to edge ``k + 1``. In release 1.3 the count reaches 0 at
+runs from edge ``k`` to edge ``k + 1``. From release 1.3 the count reaches 0 at
 edge 16 and cycle 17 is the tail. The flag is sampled at edge 18, at the end of
 the 17th cycle. If it is low there, ``pkt_det`` falls at edge 18. If it is
 high, ``pkt_det`` stays high until the first edge at which the flag is sampled
@@ -646,7 +650,7 @@ fell earlier in the pulse and comes back):
 
 =====  =====================  =====================  =====================  =====================
 cycle  flag falls,            flag falls,            flag rises,            flag rises,
-       releases 1.1 and 1.2   release 1.3            releases 1.1 and 1.2   release 1.3
+       releases 1.1 and 1.2   1.3 and 2.0            releases 1.1 and 1.2   1.3 and 2.0
 =====  =====================  =====================  =====================  =====================
 1-16   falls at edge 17,      falls at edge 18,      stays high until the   stays high until the
        16 cycles              17 cycles              flag is sampled low    flag is sampled low
@@ -659,13 +663,13 @@ Past its minimum length a pulse ends one edge after the flag falls. Once
 ``pkt_det`` has fallen, a rise of the flag starts a new pulse of at least 17 cycles (16 in
 releases 1.1 and 1.2). ``pkt_det`` can rise again at the edge right after the
 one at which it fell, if the flag is high then. A flag that falls inside the
-pulse and rises again at edge 18 in release 1.3 therefore takes ``pkt_det`` low
+pulse and rises again at edge 18 from release 1.3 therefore takes ``pkt_det`` low
 at edge 18 and high again at edge 19, as a rise in cycle 17 does in releases
 1.1 and 1.2 one edge earlier.
 
 The ``pkt_det`` register drives its pin through the pad's buffer with no gate
 after it in every release, so its path to the pin is the same as in release 1.1
-and the pin cannot glitch. ``rst_n`` clears ``pkt_det``, its count and, in
+and the pin cannot glitch. ``rst_n`` clears ``pkt_det``, its count and, from
 release 1.3, its tail. The soft resets reach ``pkt_det`` only through the
 detection flag, as in release 1.2.
 
@@ -940,3 +944,38 @@ pin over the pad.
 Density fill is drawn by the project's own script at both levels: the slice
 fills its own outline (every layer but TopMetal2, which the top crosses), and
 the top fills the die inside the seal ring around the blocks.
+
+Revisions
+---------
+
+``ID`` carries the major revision in bits [15:8] and the metal revision in
+bits [7:0]. A metal revision is made from the spare cells on the previous
+release's databases and changes only the masks listed. A major revision is a
+new mask set on the same die, pad ring, pad order and package, so boards take
+it without change.
+
+========  ==============  ========  ===================  ==========================================
+release   ``ID``          commit    masks changed        what changed, and why
+========  ==============  ========  ===================  ==========================================
+1.0       ``0x50460100``  29c1207   all                  first release
+1.1       ``0x50460100``  06195bc   all                  layout only: area mapping of the slice,
+                                                         a buffer beside every macro clock pin and
+                                                         slice input, spare cells and antenna
+                                                         margin diodes, with the function unchanged
+1.2       ``0x50460101``  87f7499   Metal1 to Metal4,    ``IRQ_LOW`` (``IRQ_ENABLE`` bit 8) for
+                                    Via1 to Via3         hosts with an active-low input, and the
+                                                         ``irq`` register held 17 cycles, since 16
+                                                         gave 158.9 ns at the pin at slow
+1.3       ``0x50460102``  9e9de5d   Metal1 to Metal3,    the ``pkt_det`` register held 17 cycles
+                                    Via1, Via2           by a tail register of its own, for the
+                                                         same reason
+2.0       ``0x50460200``  not yet   all                  the changes of 1.2 and 1.3 written into
+                          released                       the RTL, the spare cells back at their
+                                                         full count, and core clock gating in its
+                                                         second step
+========  ==============  ========  ===================  ==========================================
+
+Releases 1.1 to 1.3 are rebuilt from their commits by ``make release-rebuild RELEASE=N``
+and checked against its release record, which holds the digests of its final
+databases and sealed GDS and, from release 1.3, of the limits, testbench and
+open items that it was signed off with.

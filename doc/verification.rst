@@ -143,48 +143,44 @@ run             what it shows                                   sections (interf
                 3 LSB in fragment 1 only, ``POWER_SHIFT = 0``   IRQ and packet detect
                 with every power below 65,535, and a read
                 burst that holds window 2 until window 3 ends
-``irq_low``     release 1.2 only (the bench patch in            IRQ and packet detect, Registers and
-                ``eco/``): ``IRQ_LOW`` written and read back,   Resets (interface)
-                ``ID``, the soft resets keeping it, ``rst_n``
+``irq_low``     ``IRQ_LOW`` written and read back, ``ID``,      IRQ and packet detect, Registers and
+                the soft resets keeping it, ``rst_n``           Resets (interface)
                 and an active-low host around it, both pin
                 polarities, and a write landing in each cycle
                 of an assertion and at its release
-``packet``      release 1.3 only (``+pkt_hold``, the bench      IRQ and packet detect, Window results,
-with            patch ``eco/tb_1.3.patch``): after the packet   Resets
-``pkt_hold``    case, the detection flag falling in each
-                cycle 2 to 18 of a ``pkt_det`` pulse, ``irq``
-                pulses ending while ``pkt_det`` is low and
-                while it is held, two detections that meet,
-                and the soft resets and ``rst_n`` around
-                ``pkt_det``
+``packet``      after the packet case (``+pkt_hold``), the      IRQ and packet detect, Window results,
+with            detection flag falling in each cycle 2 to 18    Resets
+``pkt_hold``    of a ``pkt_det`` pulse, ``irq`` pulses ending
+                while ``pkt_det`` is low and while it is held,
+                two detections that meet, and the soft resets
+                and ``rst_n`` around ``pkt_det``
 ==============  ==============================================  =========================================
 
-The release 1.2 bench is the released one with the patch in ``eco/``, which
-also moves the expected ``ID`` to 0x50460101 and makes every ``irq`` check
-follow the pin's polarity. The sign-off command refuses a bench that reads
-names inside the design, so ``irq_low`` checks the rule that the irq register
-and the applied ``IRQ_LOW`` never change at one edge at the pin: a change of
-polarity, an assertion and a release must each show as an edge of their own.
-The same rule on the register names stands behind ``PEAFOWL_IRQ_PROBE``, which
-``make eco1-irq-probe`` (in CI) sets: it builds the patched bench with it in Verilator
-and runs ``irq_low`` on the patched RTL, which must pass, and on a copy whose applied
-``IRQ_LOW`` waits only for ``irq`` to be low, where the probe must report the two
-registers changing on one edge.
+The bench expects ``ID`` 0x50460200 and follows the ``irq`` pin's polarity in
+every check. The sign-off command refuses a bench that reads names inside the
+design, so ``irq_low`` checks the rule that the irq register and the applied
+``IRQ_LOW`` never change at one edge at the pin: a change of polarity, an
+assertion and a release must each show as an edge of their own. The same rule
+on the register names stands behind ``PEAFOWL_IRQ_PROBE``, which ``make
+irq-probe`` (in CI) sets: it builds the bench with it in Verilator and runs
+``irq_low`` on ``rtl/``, which must pass, and on a copy whose applied
+``IRQ_LOW`` waits only for ``irq`` to be low, where the probe must report the
+two registers changing on one edge.
 
-The release 1.3 bench adds its patch on top of release 1.2's: ``ID`` reads
-0x50460102 and every ``pkt_det`` pulse of the ``packet`` case must last exactly 17
-cycles. The sign-off allows twelve runs, which release 1.2 already uses, so the
-new cases run after the ``packet`` case when ``+pkt_hold`` is given. Cycle 1 of a
-pulse cannot be reached through the pads, since the next window overwrites the
-held results three cycles before its ``irq``, and a flag that rises again inside
-a pulse needs the flag forced. Those cases stand behind ``PEAFOWL_PKT_FORCE`` in
-the bench, which ``make eco2-pkt-force`` (in CI) sets: it forces the flag at
-``irq_ctrl``'s input to fall in each cycle 1 to 19 and to rise in each cycle 2 to
-19, with ``irq`` idle and asserted, and asserts ``rst_n`` in each cycle 1 to 18.
-It must pass on the 1.3 RTL and fail on a copy whose ``pkt_det`` register
-ignores its tail. On a copy with 1.2's 16-cycle ``pkt_det``, and on one whose
-tail is shared with ``irq``, the ``packet`` run with ``+pkt_hold`` fails too, while
-the other eleven pass.
+Every ``pkt_det`` pulse of the ``packet`` case must last exactly 17 cycles. The
+sign-off allows twelve runs, so the ``pkt_det`` cases run after the ``packet``
+case when ``+pkt_hold`` is given. Cycle 1 of a pulse cannot be reached through
+the pads, since the next window overwrites the held results three cycles before
+its ``irq``, and a flag that rises again inside a pulse needs the flag forced.
+Those cases stand behind ``PEAFOWL_PKT_FORCE`` in the bench, which ``make
+pkt-force`` (in CI) sets: it forces the flag at ``irq_ctrl``'s input to fall in
+each cycle 1 to 19 and to rise in each cycle 2 to 19, with ``irq`` idle and
+asserted, and asserts ``rst_n`` in each cycle 1 to 18. It must pass on
+``rtl/`` and fail on a copy whose ``pkt_det`` register ignores its tail.
+
+The testbench is the same as release 1.3's patched one but for the expected
+``ID``, and ``rtl/`` is release 1.3's patched RTL but for ``ID`` and a comment
+(``make fold-check``, in CI, compares them with release 1.3's commit).
 
 Besides the comparison with the model, some runs check that their case shows
 what the run is for, so a case that no longer does fails the run. ``bins``
@@ -291,32 +287,26 @@ falls at the 10 pF board load, so at the slow corner a 16-cycle high pulse is
 the edges of that level's I/O budget sheet and requires 160 ns at the pin for
 every pulse of both pads at both corners.
 
-========================  ============================  ==================  =========
-target                    top level                     RTL                 IRQ_LOW
-========================  ============================  ==================  =========
-``make irq-pin``          ``peafowl_chip`` (1.1)        as released         0
-``make eco1-irq-pin``     ``peafowl_chip_eco1`` (1.2)   with 1.2's patches  0 and 1
-``make eco2-irq-pin``     ``peafowl_chip_eco2`` (1.3)   with 1.3's patches  0 and 1
-========================  ============================  ==================  =========
-
-Released silicon cannot change, so a pad that falls short on a released level
-is listed in the sign-off's pending list under the project's own key
-``pin_pulse.TOP.PAD`` (for example ``pin_pulse.peafowl_chip_eco1.pkt_det``),
-with its figure and cause. A short pad passes only under the row of exactly
-its level and pad, rows of other levels are not counted, and a row under which
-the pad reaches 160 ns fails the check until it is removed. A row that cannot
-be read stops the check. The figures at the slow corner are as follows.
+``make irq-pin`` runs it on ``peafowl_chip`` with ``rtl/`` in both ``IRQ_LOW``
+settings. Both registers are held 17 cycles, so every pulse of both pads must
+reach 160 ns at both corners, and the pending list holds no row for them. The
+check still takes a row ``pin_pulse.TOP.PAD`` for a pad that falls short on a
+released level, with its figure and cause: a short pad passes only under the
+row of exactly its level and pad, rows of other levels are not counted, a row
+under which the pad reaches 160 ns fails the check until it is removed, and a
+row that cannot be read stops the check. Released silicon keeps such rows in
+its own commit's pending list. The figures at the slow corner are as follows.
 
 =========  ======================================  ==================
 release    ``irq``                                 ``pkt_det``
 =========  ======================================  ==================
 1.1        158.9 ns, listed                        158.9 ns, listed
 1.2        168.4 ns (169.2 with ``IRQ_LOW`` set)   158.9 ns, listed
-1.3        160 ns required                         160 ns required
+1.3        168.4 ns (169.2 with ``IRQ_LOW`` set)   168.9 ns
 =========  ======================================  ==================
 
-Release 1.2 holds ``irq`` 17 cycles to reach 160 ns and leaves ``pkt_det`` as
-release 1.1 built it. At the fast corner the short pulses are about 159.3 ns.
+At the fast corner the 16-cycle pulses of releases 1.1 and 1.2 are about
+159.3 ns.
 
 The ``gpio`` check sees the two registers only at the pads, since the bench
 stays outside the chip. A change of a ``GPIO_OUT`` bit whose pad is not driven

@@ -84,11 +84,11 @@ fi
 
 # both builds side by side
 build design $src/rtl &
-patched_pid=$!
+design_pid=$!
 build faulty "$out/faulty_rtl" &
 faulty_pid=$!
-wait $patched_pid
-patched_rc=$?
+wait $design_pid
+design_rc=$?
 wait $faulty_pid
 faulty_rc=$?
 for name in design faulty; do
