@@ -79,6 +79,11 @@ irq-probe:
 pkt-force:
 	bash scripts/pkt_force.sh build/pkt_force
 
+# release 1.3's patched rtl/ and tb/, rebuilt from git, against the head's: only the ID may differ
+.PHONY: fold-check
+fold-check:
+	bash scripts/fold_check.sh
+
 .PHONY: flat-timing clock-tree io-budget strap-em flat-utilization
 flat-timing:
 	scripts/flat_run.sh scripts/flat_timing.tcl

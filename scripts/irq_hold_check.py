@@ -31,7 +31,7 @@ HOLD_CYCLES = 16
 PADS = ("irq", "pkt_det")
 PIN_HOLD_NS = HOLD_CYCLES * PERIOD_NS
 CORNERS = ("slow", "fast")
-LEVELS = ("peafowl_chip", "peafowl_chip_eco1", "peafowl_chip_eco2")
+LEVELS = ("peafowl_chip",)
 ROW_CHECK = "pin_pulse"
 EDGE_HEADER = ["pad", "corner", "edge", "max_ns", "min_ns"]
 SRAMS = ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal",
@@ -169,7 +169,7 @@ def read_edges(path):
 
 def read_pending(path, level):
     """Pads whose pulse at the level's pins is a listed miss, from the pin_pulse rows of the
-    pending list. Rows of the other levels are read, so that a spoiled one still stops."""
+    pending list. Every row is read, so that a spoiled one or one of another level stops."""
     if not os.path.isfile(path):
         raise CannotRun("no pending list %s" % path)
     try:

@@ -80,30 +80,56 @@ fi
 # stand-in build of both levels
 slice=$(slice_results released)
 chip=$(chip_results released)
-mkdir -p "$slice/base" "$chip/base" "$chip/eco" "$chip/eco1"
+mkdir -p "$slice/base" "$chip/base" "$chip/eco" "$chip/eco1" "$chip/eco2"
 for level in search_slice peafowl_chip; do
   mkdir -p "$scratch/released/flow/$level/logs/ihp-sg13g2/$level/base"
   echo "[INFO ORD-0030] Using 8 thread(s)." > "$scratch/released/flow/$level/logs/ihp-sg13g2/$level/base/2_1_floorplan.log"
 done
 chip_eco1_log=flow/peafowl_chip/logs/ihp-sg13g2/peafowl_chip/eco1/6_report.log
-mkdir -p "$(dirname "$scratch/released/$chip_eco1_log")"
-echo "[INFO ORD-0030] Using 8 thread(s)." > "$scratch/released/$chip_eco1_log"
-for database in "$slice/base/6_final.odb" "$chip/base/6_final.odb" "$chip/eco/6_final.odb" "$chip/eco1/6_final.odb"; do
+chip_eco2_log=flow/peafowl_chip/logs/ihp-sg13g2/peafowl_chip/eco2/6_report.log
+for log in $chip_eco1_log $chip_eco2_log; do
+  mkdir -p "$(dirname "$scratch/released/$log")"
+  echo "[INFO ORD-0030] Using 8 thread(s)." > "$scratch/released/$log"
+done
+for database in "$slice/base/6_final.odb" "$chip/base/6_final.odb" "$chip/eco/6_final.odb" "$chip/eco1/6_final.odb" \
+    "$chip/eco2/6_final.odb"; do
   "$python" -c "import sys; open(sys.argv[1], 'wb').write(bytes(range(256)) * 16 + sys.argv[1].encode())" "$database"
 done
 layouts="base/6_final.gds base/6_final_filled.gds"
-chip_layouts="eco/6_final.gds eco/6_final_sealed.gds eco1/6_final.gds eco1/6_final_sealed.gds"
+chip_layouts="eco/6_final.gds eco/6_final_sealed.gds eco1/6_final.gds eco1/6_final_sealed.gds eco2/6_final.gds
+  eco2/6_final_sealed.gds"
 for layout in $layouts; do cp "$scratch/plain.gds" "$slice/$layout"; done
 for layout in $chip_layouts; do cp "$scratch/plain.gds" "$chip/$layout"; done
 
-# records of release 1.1 and of release 1.2 from one build
+# stand-in work tree of the release commit, for the source lines of release 1.3
+sources=$scratch/sources
+mkdir -p "$sources/signoff" "$sources/tb" "$sources/eco"
+echo 'include = "signoff/peafowl_chip.limits.toml"' > "$sources/signoff/peafowl_chip.toml"
+echo 'kind = "block"' > "$sources/signoff/peafowl_chip.limits.toml"
+echo "gold_polynomials  the pair is this design's own" > "$sources/signoff/pending"
+echo "module peafowl_tb; endmodule" > "$sources/tb/peafowl_tb.sv"
+echo "module peafowl_spi_host; endmodule" > "$sources/tb/peafowl_spi_host.sv"
+echo "--- a/tb/peafowl_tb.sv" > "$sources/eco/tb.patch"
+echo "--- a/tb/peafowl_tb.sv" > "$sources/eco/tb_1.3.patch"
+echo "--- a/rtl/irq_ctrl.sv" > "$sources/eco/rtl_1.3.patch"
+
+# records of releases 1.1, 1.2 and 1.3 from one build
 record=$scratch/case.record
 record_1_2=$scratch/case_1_2.record
+record_1_3=$scratch/case_1_3.record
 start write write --build "$scratch/released" --run "test case" --out "$record"
 start write_1_2 write --build "$scratch/released" --release 1.2 --run "test case" --out "$record_1_2"
+start write_1_3 write --build "$scratch/released" --release 1.3 --sources "$sources" --run "test case" --out "$record_1_3"
+start write_1_3_no_sources write --build "$scratch/released" --release 1.3 --run "test case" \
+  --out "$scratch/no_sources.record"
 wait
 finish write 0
 finish write_1_2 0
+finish write_1_3 0
+finish write_1_3_no_sources 2
+names write_1_3_no_sources "release_record: release 1.3's record holds its sources; give --sources"
+[ -e "$scratch/no_sources.record" ] && fail "write_1_3_no_sources: a record was written" \
+  || pass "write_1_3_no_sources: no record written"
 if grep -q " eco1/" "$record"; then
   fail "the release 1.1 record holds a line of release 1.2's top"
 else
@@ -119,6 +145,24 @@ else
   fail "the release 1.2 record is not release 1.1's lines with the eco1 files"
   cat "$record_1_2"
 fi
+if grep -qxF "release = 1.3" "$record_1_3" \
+   && grep -q "^peafowl_chip eco2/6_final.odb = " "$record_1_3" \
+   && grep -q "^peafowl_chip eco2/6_final_sealed.gds layer 10/0 = 3 shapes, sha256 " "$record_1_3" \
+   && [ "$(grep -v -e '^#' -e '^release = ' "$record_1_2" | sort)" \
+        = "$(grep -v -e '^#' -e '^release = ' -e ' eco2/' -e '^source ' "$record_1_3" | sort)" ]; then
+  pass "the release 1.3 record holds release 1.2's lines and the eco2 database and GDS"
+else
+  fail "the release 1.3 record is not release 1.2's lines with the eco2 files and source lines"
+  cat "$record_1_3"
+fi
+# every bench file, configuration, limits file and bench patch, and no RTL patch
+source_keys=$(grep '^source ' "$record_1_3" | sed 's/ = .*//' | tr '\n' ' ')
+if [ "$source_keys" = "source signoff/peafowl_chip.limits.toml source signoff/peafowl_chip.toml source signoff/pending \
+source eco/tb.patch source eco/tb_1.3.patch source tb/ " ] && grep -q "^source tb/ = 2 files, sha256 " "$record_1_3"; then
+  pass "the release 1.3 record holds the source lines of the stand-in tree"
+else
+  fail "the release 1.3 record's source lines are: $source_keys"
+fi
 if grep -qxF "search_slice flow threads = 8" "$record" \
    && grep -q "^peafowl_chip eco/6_final_sealed.gds layer 10/0 = 3 shapes, sha256 " "$record"; then
   pass "the record holds the thread count and the Metal2 line"
@@ -127,7 +171,7 @@ else
   cat "$record"
 fi
 
-for case in reordered spoiled slice_alone tools missing spoiled_1_2 threads_1_2 no_eco1; do
+for case in reordered spoiled slice_alone tools missing spoiled_1_2 threads_1_2 no_eco1 spoiled_1_3; do
   cp -r "$scratch/released" "$scratch/$case"
 done
 
@@ -169,6 +213,16 @@ start wrong_release check --build "$scratch/released" --record "$record_1_2" --r
 sed 's/^release = 1.2$/release = 1.9/' "$record_1_2" > "$scratch/unknown_release.record"
 start unknown_release check --build "$scratch/released" --record "$scratch/unknown_release.record"
 
+# release 1.3: its record checked with the sources it was written from, with a bench file
+# changed, with no sources given, and on a build whose eco2 database is spoiled
+start sources_1_3 check --build "$scratch/released" --record "$record_1_3" --sources "$sources"
+cp -r "$sources" "$scratch/bench_changed"
+echo "// one line more" >> "$scratch/bench_changed/tb/peafowl_spi_host.sv"
+start bench_changed_1_3 check --build "$scratch/released" --record "$record_1_3" --sources "$scratch/bench_changed"
+start no_sources_1_3 check --build "$scratch/released" --record "$record_1_3"
+flip_byte "$(chip_results spoiled_1_3)/eco2/6_final.odb"
+start spoiled_1_3 check --build "$scratch/spoiled_1_3" --record "$record_1_3" --sources "$sources"
+
 # a record line that is not 'key = value', and no record at all
 { cat "$record"; echo "search_slice base/6_final.odb sha256 0"; } > "$scratch/unparsed.record"
 start unparsed check --build "$scratch/released" --record "$scratch/unparsed.record"
@@ -204,6 +258,17 @@ names no_eco1 "cannot check: peafowl_chip eco1/6_final.odb: missing: $(chip_resu
 finish wrong_release 2
 names wrong_release "release_record: $record_1_2 records release 1.2, not 1.1"
 finish unknown_release 2
+finish sources_1_3 0
+names sources_1_3 "release_record: CHECK PASSED"
+finish bench_changed_1_3 1
+names bench_changed_1_3 "differs: source tb/" "release_record: CHECK FAILED"
+count_differs bench_changed_1_3 1
+finish no_sources_1_3 2
+names no_sources_1_3 "cannot check: source: no --sources given: the commit's limits, bench and pending list are not read" \
+  "release_record: CHECK INCOMPLETE"
+finish spoiled_1_3 1
+names spoiled_1_3 "differs: peafowl_chip eco2/6_final.odb" "release_record: CHECK FAILED"
+count_differs spoiled_1_3 1
 
 echo "release_record: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
