@@ -395,7 +395,8 @@ Release 1.2
 
 Release 1.2 changes the function of the released part in the metal layers alone
 (specification, IRQ and packet detect). These cases were worked through before
-the change was made.
+the change was made. The targets and scripts that these rows name
+are in release 1.2's commit, 87f7499.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +500,9 @@ Release 1.3
 Release 1.3 is a second metal-only change, made on release 1.2 as a part in the field
 would get it (specification, IRQ and packet detect). These cases were worked through
 before the change was made. The figures come from clean run ``j``, which made release 1.3
-(run records Release 1.3 change and Clean run j).
+(run records Release 1.3 change and Clean run j). The targets and scripts that these rows
+name are in release 1.3's commit, 9e9de5d, from which ``make release-rebuild RELEASE=1.3``
+rebuilds it.
 
 .. list-table::
    :header-rows: 1
