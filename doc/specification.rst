@@ -945,6 +945,114 @@ Density fill is drawn by the project's own script at both levels: the slice
 fills its own outline (every layer but TopMetal2, which the top crosses), and
 the top fills the die inside the seal ring around the blocks.
 
+Clock gating plan
+-----------------
+
+Most registers of the core clock load only now and then. Synthesis maps each of
+them to a flop whose D input is a hold multiplexer, so the flop is clocked in
+every cycle and takes back its own Q in most of them. In the second step of
+release 2.0 we clock each group of registers that loads under one enable from a
+clock gate, ``sg13g2_slgcp_1``, and drop the hold multiplexer. The gate's
+``GATE`` input takes the enable and its ``GCLK`` output clocks the group. The
+gate's latch is open while the clock is low and closed while it is high, so an
+enable that changes during the high phase cannot cut a clock pulse short.
+
+A gate is one stage of the clock tree. It drives at most 32 registers, and a
+larger group gets one more copy of the gate, on the same enable, for every 32
+registers. The tree builder then builds the leaves under each gate as it does
+under a clock buffer today. The lane registers of a slice, for example, load
+under a single capture enable, and their 579 flops take 19 gates.
+
+The gate's ``SCE`` input is tied to ``scan_en``. In scan shift every gate passes
+the clock whatever its enable, so the scan chains shift through the gated
+registers as before. In capture ``scan_en`` is low and a gated register loads
+only when its enable is high, as in function.
+
+A group is gated when its enable is high in less than half of the core clock
+cycles of the sustained workload (``test=workload``) and it holds at least 4
+registers. On release 1.3 the enable duties fall into two clusters, up to 0.21
+and from 0.63 up, so any threshold between the two selects the same groups. A
+group of fewer than 4 registers saves at most 12 uW for a gate and a stage of
+the tree, and gating these small groups as well would add 43 gates for 0.12 mW,
+about 1% of the saving.
+
+==================  ============  ===========  =============  =====
+Level               Enable flops  Gated flops  Gated groups   Gates
+==================  ============  ===========  =============  =====
+``peafowl_chip``    2,255         2,059        94             115
+``search_slice``    659           647          4              23
+chip                3,573         3,353        102            161
+==================  ============  ===========  =============  =====
+
+The chip row counts the slice twice, as it is placed. The counts are those of
+release 1.3, and the first synthesis of release 2.0 will give its own.
+
+Some registers stay on the free-running clock:
+
+======================================  =====================================================
+Registers                               Reason
+======================================  =====================================================
+``smp_clk`` and ``spi_sclk`` registers  These clocks come from the pads through the scan
+                                        clock muxes and run at 4 MHz and at most 20 MHz, so
+                                        their registers draw little clock power. A gate there
+                                        would add delay to the clock paths of the sample FIFO
+                                        and the SPI port, whose timing is set at the pins.
+Synchronizers                           The stages of a synchronizer must sample in every
+                                        cycle to give the settling time they are sized for.
+Reset synchronizers                     They must run while the reset is asserted and released.
+Sample FIFO read pointer (``rd_gray``)  It launches a crossing to ``smp_clk``, and its clock
+                                        path stays as the crossing checks saw it.
+``irq`` and ``pkt_det`` pin registers   Their pulse width at the pin (IRQ and packet detect)
+                                        is signed off on the free-running clock. This takes
+                                        ``irq_low_applied`` as well.
+SRAM clock pins                         Each macro stops internally while its enable is low,
+                                        and its clock pin has its own buffer and check.
+======================================  =====================================================
+
+None of the synchronizer stages or reset synchronizers loads under an enable,
+so the rule only keeps it that way.
+
+``sg13g2_slgcp_1`` is the kit's only clock gate with a test enable, and it
+comes in one size. The kit's Liberty and the flow's list mark it ``dont_use``
+and ``dont_touch``, so it is instantiated only through one wrapper module,
+``clock_gate``, and synthesis and repair never choose or resize it. A trial on
+one slice register group (run record Power baseline, Clock gate trial) took it
+through synthesis, placement and sign-off's early check with no refusal and no
+resize. It showed three things that the second step must respect. The gate is
+two to three times slower than a ``buf_8`` at every load (0.31 ns against
+0.14 ns at slow and 39 fF), and its edge at 39 fF is already over the 150 ps
+clock pin limit, so it drives one level of clock buffers and never the
+registers directly. The project's scan stitching must tell flops by their scan
+data pin, since the gate also has an ``SCE`` pin. The instance must not be set
+``dont_touch``, since that keeps it out of the supply connection and stops
+repair from buffering ``scan_en``.
+
+Every flop that feeds an enable is reset, so no gate's latch holds an unknown
+after reset. A soft reset or a clear that acts on a gated register is part of
+its gate's enable. In the slice the gate is fed from a leaf of the slice's own
+tree, and at the top from a leaf of the trunk. Ungated leaves are built to the
+same latency, and the arrival difference between gated and ungated sinks is
+reported at slow and fast.
+
+The estimate below scales each group's clock pin power and hold multiplexer
+power by the share of cycles in which its enable is low, and adds the gates'
+own power from the typical Liberty. It keeps the power of the leaf clock
+buffers, which would move behind the gates, and the last column shows the power
+with their share removed as well.
+
+===========================  ===========  =============  ======================
+Level                        Release 1.3  After gating   Leaf buffers gated too
+                             (mW)         (mW)           (mW)
+===========================  ===========  =============  ======================
+``search_slice``             21.57        19.29          17.28
+``peafowl_chip``, own cells  31.66        23.19          17.35
+``peafowl_chip``             74.80        61.77          51.91
+===========================  ===========  =============  ======================
+
+The figures are for the typical corner in mode ``func`` on ``test=workload``.
+They are estimates made on release 1.3, and release 2.0's own sign-off run
+replaces them.
+
 Revisions
 ---------
 
