@@ -63,7 +63,7 @@ build() {
   verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DPEAFOWL_PKT_FORCE \
     --Mdir "$out/$name" --binary -j "$threads" --output-groups "$threads" --output-split-cfuncs 1000 \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module peafowl_tb -o bench \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module peafowl_tb -o bench \
     -I$src/tb -I"$dir" "${models[@]}" "${files[@]}" $bench > "$out/$name.build.log" 2>&1
 }
 
