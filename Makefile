@@ -45,6 +45,13 @@ floorplan-check: slice-place
 release-rebuild:
 	bash scripts/release_rebuild.sh $(RELEASE)
 
+# The slice's final database and GDS against release 1.1's record: its RTL and flow have not
+# changed since, so the rebuild must be byte-equal
+.PHONY: slice-release-check
+slice-release-check:
+	$${PYTHON_EXE:-python3} scripts/release_record.py check --build build --levels search_slice \
+	  --record releases/release_1.1.record --release 1.1
+
 # Both levels rebuilt to the sealed GDS, the ECO included, then the sign-off command and the
 # project's own checks. It takes hours, so CI leaves it out.
 .PHONY: signoff

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 # named in its AFTER field, whether that passed or not, and is given its own thread count as
 # FLOW_THREADS and JOBS. Each step's output goes to build/ci/NAME.log and is printed when the
 # step ends.
-threads=${CI_THREADS:-8}
+threads=${CI_THREADS:-12}
 logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -27,8 +27,8 @@ step() {
   command[$name]="$*"
 }
 
-# The probes each build two Verilator benches side by side, one thread each; most of the
-# time goes into one large C++ file per bench, which more threads do not speed up.
+# The probes each build two Verilator benches side by side, one thread each, at -O0: most of
+# the build is one large C++ file per bench, which more threads do not speed up.
 step irq-probe 2 - env PROBE_THREADS=1 make irq-probe
 step pkt-force 2 - env PROBE_THREADS=1 make pkt-force
 
