@@ -16,7 +16,9 @@ af8b426; ``(g)`` the clean run of release 1.1 at commit 06195bc; ``(i)`` the cle
 the working-tree trial of release 1.3's change (commits 2747312 and ec63558) on run ``i``'s
 databases, which routed the tapped nets in full; ``(z)`` the working-tree trial of the branch
 method (commit 9e9de5d) on the same databases; ``(j)`` the clean run of ``make signoff`` with
-release 1.3 (commit 9e9de5d), which the README quotes; ``(t)`` the
+release 1.3 (commit 9e9de5d); ``(k)`` release 1.3 rebuilt from its commit by ``make
+release-rebuild RELEASE=1.3``; ``(l)`` the clean run of ``make signoff`` of the release 2.0
+base (commit a1d78b2), which the README quotes; ``(t)`` the
 working-tree trial of commit 5a3bf2d on run ``d``'s placement; ``(e)`` the clean run at commit
 60456d8; ``(u)`` the working-tree trial of the slice input buffers (commit af8b426) on run
 ``d``'s synthesis; ``(v)`` the trial of the ECO's antenna margin on run ``f``'s routed top; ``(b)`` the clean run at commit 3bddd94 and ``(w)`` the sign-off of the same
@@ -126,4 +128,6 @@ search_slice, clean run (j)        final       +0.309    0         +0.069     n/
 peafowl_chip, clean run (j)        final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-27_clean_run_j.rst
 peafowl_chip_eco1, clean run (j)   final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-27_clean_run_j.rst
 peafowl_chip_eco2, clean run (j)   final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-27_clean_run_j.rst
+search_slice, clean run (l)        final       +0.309    0         +0.069     n/a       0         cells 250,581    2026-12-27_clean_run_l.rst
+peafowl_chip, clean run (l)        final       +0.906    0         +0.055     n/a       0         cells 465,727    2026-12-27_clean_run_l.rst
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================
