@@ -1049,9 +1049,12 @@ Level                        Release 1.3  After gating   Leaf buffers gated too
 ``peafowl_chip``             74.80        61.77          51.91
 ===========================  ===========  =============  ======================
 
-The figures are for the typical corner in mode ``func`` on ``test=workload``.
-They are estimates made on release 1.3, and release 2.0's own sign-off run
-replaces them.
+The figures are for the typical corner in mode ``func`` on ``test=workload``,
+estimated on release 1.3. On the release 2.0 base (clean run ``l``) the enable
+groups and their duties are the same, the top's own cells draw 30.01 mW and the
+chip 73.15 mW, and the estimate after gating is 21.54 mW for the top's own cells
+and 60.12 mW for the chip (run record Power baseline). The second step's goals
+are set from the base's figures.
 
 Revisions
 ---------
