@@ -137,8 +137,11 @@ Stricter antenna deck (``strict-antenna``): 12 markers, two gate polygons of
 ratio of 203.04 on each layer from Metal2 to TopMetal2, against 200. ``check_antennas`` read
 every pin of that flop at a cumulative ratio of 57.3 or less (its ``D`` pin: 54.46 on Metal2,
 57.27 on Metal3), far under the 190 at which the ECO places a margin diode, so the ECO did
-not see it. Which gate of the cell the deck counts, and why its figure is 3.5 times the
-check's, was not found in this session.
+not see it. The markers lie over the gate polygons under the cell's ``D`` pin (2.12 to 2.54 um into
+the cell in its LEF), so the deck's figure is that of the ``D`` input, whose net
+``u_core.pwr1_bin[2]`` the check reads with diffusion joining from Metal3 (required ratio
+40,308 there). Why the deck's figure is 3.7 times the check's on Metal2 was not found in
+this session.
 
 Everything else
 ---------------

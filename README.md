@@ -26,7 +26,14 @@ holds releases 1.2 and 1.3 as ordinary logic (`IRQ_LOW`, and `irq` and `pkt_det`
 out again from a new synthesis, with the spare clusters at their full count. Against
 release 1.3's patched RTL only `ID` and one header comment differ (`make fold-check`). The
 second step gates the core clock to save power, against the plan in the specification
-(Clock gating plan) and the baseline in run record Power baseline.
+(Clock gating plan) and the baseline in run record Power baseline: release 1.3 draws
+74.80 mW (clean run `j`'s sign-off power run; top's own cells 31.66 mW, each slice
+21.57 mW) and the release 2.0 base 73.15 mW (run `l`; 30.01 mW), at func, typical corner,
+on the sustained workload. Gating the 102 groups of core_clk registers whose enable is high
+in under half of the cycles (161 gates over the chip, 3,353 registers) is estimated to take
+the base to about 60.1 mW. The gate cell was tried on one slice register group in a scratch
+build: no step refused or resized it, and its CLK to GCLK delay is 0.31 ns at slow and
+39 fF against 0.14 ns for a `buf_8` (run record Power baseline, Clock gate trial).
 
 Clean run `l` is `SIGNOFF_RECORD=1 make signoff` in a fresh clone of commit a1d78b2 with an
 empty `build/`, at eight flow threads and six sign-off threads, from 11:00 to 14:30 UTC
@@ -58,10 +65,10 @@ edges give the same IRQ PIN PASS and IRQ HOLD PASS.
     margin diodes after its last slew pass, and this diode's load tipped a `buf_2` net
     over the limit. Sign-off's electrical check does not show the two pins, because the
     pad slew row holds every slew item of that mode and corner open.
-  - `strict-antenna`: 12 markers, one gate of `u_core.u_soft_map.pwr1_bin_q[2]` at a
-    cumulative ratio of 203.04 on Metal2 to TopMetal2 (limit 200). `check_antennas` read
-    every pin of that flop at 57.3 or less, far under the ECO's 190 margin, so no margin
-    diode was placed.
+  - `strict-antenna`: 12 markers, the `D` input of `u_core.u_soft_map.pwr1_bin_q[2]` at
+    a cumulative ratio of 203.04 on Metal2 to TopMetal2 (limit 200). `check_antennas` read
+    that pin at 54.46 on Metal2, far under the ECO's 190 margin, so no margin diode was
+    placed; why the deck reads 3.7 times more was not found.
   The fix for each belongs in the ECO (`flow/peafowl_chip/eco_timing.tcl`) and needs a new
   layout and a clean run. Every other own check passes: flat timing, flat-compare (17 ps),
   macro clock drivers (44 to 55 um), I/O budget (76 of 76), strap EM, IR sum (0.769% and
@@ -149,7 +156,7 @@ run record Clean run j and in its commit's README. Table of runs: runs/README.rs
 | core and SRAM pins' capacitance | Liberty's | no pin over | l, electrical, `core-electrical` |
 | pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | l, electrical |
 | router DRC, antennas | 0 | 0 router violations; antenna 1 of 1 | l |
-| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | **missed**: 12 markers, one gate of `u_core.u_soft_map.pwr1_bin_q[2]` at a cumulative ratio of 203.04 on Metal2 to TopMetal2 | l, `strict-antenna` |
+| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | **missed**: 12 markers, the `D` input of `u_core.u_soft_map.pwr1_bin_q[2]` at a cumulative ratio of 203.04 on Metal2 to TopMetal2 | l, `strict-antenna` |
 | DRC of the sealed GDS (density included) | 0 | 0 | l |
 | LVS of the sealed GDS | clean | 26 of 26 items pass | l |
 | scan chains through the final netlists | 8 | 8 of 8 shift | l, `scan-sim` |
@@ -158,7 +165,7 @@ run record Clean run j and in its commit's README. Table of runs: runs/README.rs
 | I/O budgets, slow and fast | all met | 76 of 76 met; pad figures at 10 pF | l, `io-budget` |
 | strap electromigration | DC limits of the technology LEF | 581,100 segments, none over | l, `strap-em` |
 | flat timing against sign-off at the slice boundary | a few tens of ps | up to 17 ps, 0 of 120 paths over 50 ps | l, `flat-compare` |
-| power, func, typical, sustained workload | none yet (goals come with the second step) | 73.15 mW (top's own cells POWER_TOP_OWN, each slice 21.57 mW) | l, power; run record Power baseline |
+| power, func, typical, sustained workload | none yet (goals come with the second step) | 73.15 mW (top's own cells 30.01 mW, each slice 21.57 mW); about 60.1 mW estimated after gating | l, power; run record Power baseline |
 | top sign-off | SIGNOFF PASS | OPEN: electrical at the two pad rows only; 28 checks pass | l |
 
 Every timing figure through an output pad is taken at the 10 pF board load,
