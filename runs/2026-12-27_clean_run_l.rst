@@ -114,8 +114,24 @@ edge than the slice's views assume:
 The buffer (``slice_in_u_core_u_slice1_seq_power_shift_2_``, a ``buf_4``) is driven by
 ``u_core.u_search_seq.slice_power_shift[2]``, a ``sdfrbpq_2`` about 290 um away, whose net
 also reaches a scan input beside the driver and a repair buffer (``place10571``, ``buf_2``)
-420 um to its west. The edge at the buffer's input is slow, and the buffer passes part of it
-on. The input slew itself was not read out in this session. The other 65 inputs of both
+420 um to its west, which in turn drives the other slice's buffer. A flat run at slow on
+run ``l``'s views (a probe script through ``scripts/flat_run.sh``, not committed) read the
+edges:
+
+=================================================  =========  =========
+pin                                                rise (ns)  fall (ns)
+=================================================  =========  =========
+``u_core.u_search_seq.slice_power_shift[2]`` Q     0.563      0.463
+``slice_in_u_core_u_slice1_seq_power_shift_2_/A``  0.565      0.465
+``slice_in_u_core_u_slice1_seq_power_shift_2_/X``  0.082      0.065
+``place10571/X`` (``buf_2``, toward slice 0)       0.204      0.170
+``slice_in_u_core_u_slice0_seq_power_shift_2_/X``  0.054      0.043
+=================================================  =========  =========
+
+The flop's own net is long, its Q edge is 0.56 ns, and the ``buf_4`` cannot sharpen that to
+the view's edge. The fix is in the ECO: the driver of every slice input buffer must give it
+an edge that the buffer turns into one within 20 ps of the view's (here about 0.2 ns at the
+buffer's input, as the other slice's buffer gets), by sizing the driver or splitting its net. The other 65 inputs of both
 slices, both slice clock pins (11 ps apart at slow, 5 ps at fast), skew over every sink
 (0.435 ns at slow, 0.239 ns at fast) and insertion (2.722 ns) pass.
 

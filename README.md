@@ -58,7 +58,8 @@ edges give the same IRQ PIN PASS and IRQ HOLD PASS.
   - `clock-tree`: the buffer beside `u_core.u_slice1/seq_power_shift[2]` gives its pin a
     0.082 ns edge at slow against the view's 0.060 ns (limit 20 ps). Its input net runs
     from `u_core.u_search_seq.slice_power_shift[2]` (a `sdfrbpq_2`) 290 um away and also
-    reaches a repair buffer 420 um to the driver's west, so its edge arrives slow. The other 65 slice inputs, both slice clock
+    reaches a repair buffer 420 um to the driver's west, so the buffer's input edge is
+    0.565 ns at slow (the other slice's buffer gets 0.205 ns and passes 0.054 ns). The other 65 slice inputs, both slice clock
     pins (11 ps apart), skew (0.435 ns) and insertion (2.722 ns) pass.
   - `core-electrical`: two pins of one net, `_38304_/A2` and the margin diode
     `eco_margin_diode_3/A`, see 1.0038 ns at slow against 1.0 ns. The ECO places the
