@@ -144,9 +144,9 @@ Core pin transition (``core-electrical``):
 
 Both pins are on ``net10631``, driven by the repair buffer ``place10632`` (``buf_2``). The ECO
 placed ``eco_margin_diode_3`` on it after its last slew pass, and the diode's load took the
-net 3.8 ps over the limit. Sign-off's ``electrical`` check holds these two items open with
-the pad items, because the pad slew row in ``signoff/pending`` covers every slew item of a
-mode and corner; the own check exists to catch exactly this.
+net 3.8 ps over the limit. Sign-off's ``electrical`` check counts these two items among its open
+ones, with the pad items, because the pad slew row in ``signoff/pending`` covers every slew
+item of a mode and corner, and the own check is there to catch such pins.
 
 Stricter antenna deck (``strict-antenna``): 12 markers, two gate polygons of
 ``u_core.u_soft_map.pwr1_bin_q[2]`` (a ``sdfrbpq_1`` at 2146.6, 1833.3 um) at a cumulative

@@ -64,8 +64,9 @@ edges give the same IRQ PIN PASS and IRQ HOLD PASS.
   - `core-electrical`: two pins of one net, `_38304_/A2` and the margin diode
     `eco_margin_diode_3/A`, see 1.0038 ns at slow against 1.0 ns. The ECO places the
     margin diodes after its last slew pass, and this diode's load tipped a `buf_2` net
-    over the limit. Sign-off's electrical check does not show the two pins, because the
-    pad slew row holds every slew item of that mode and corner open.
+    over the limit. Sign-off's electrical check counts them among its open items, because
+    the pad slew row holds every slew item of that mode and corner open, and the own check
+    is there to catch such pins.
   - `strict-antenna`: 12 markers, the `D` input of `u_core.u_soft_map.pwr1_bin_q[2]` at
     a cumulative ratio of 203.04 on Metal2 to TopMetal2 (limit 200). `check_antennas` read
     that pin at 54.46 on Metal2, far under the ECO's 190 margin, so no margin diode was
