@@ -34,3 +34,106 @@ stopped:
     release_record: 448 lines compared, 1 differ, 0 cannot be checked (search_slice peafowl_chip against releases/release_1.3.record)
     release_record: CHECK FAILED
     exit 1
+
+The rebuild
+-----------
+
+``make release-rebuild RELEASE=1.3`` ran from 10:54:59 to 15:09 UTC on 2026-12-27: the
+release's own command took 253 min (10:54:59 to 15:08:19) and the record check under a
+minute. Clean run ``l`` of the release 2.0 base ran beside it the whole time (record Clean
+run l), so the machine's 15 cores were shared by two eight-thread flows and up to five
+sign-offs, with load averages up to 29.
+
+The record check passed:
+
+::
+
+    release_record: releases/release_1.3.record is the record of release 1.3
+    release_record: search_slice: 80 lines computed in 1.9 s
+    release_record: peafowl_chip: 350 lines computed in 20.1 s
+    release_record: 448 lines compared, 0 differ, 0 cannot be checked (search_slice peafowl_chip against releases/release_1.3.record)
+    release_record: CHECK PASSED
+
+So every final database of both levels, the three top variants' GDS and sealed GDS and the
+slice's GDS are those of run ``j``, at the same thread counts and tool versions, and the
+work tree held release 1.3's own limits, sign-off configurations, pending list and bench.
+The release's command itself checks releases 1.1 and 1.2 against their records before each
+change, and both passed (``eco1-check-release``: 206 of 206 lines, ``eco2-check-release``:
+322 of 322).
+
+The memory ran out twice
+------------------------
+
+With run ``l``'s flows and sign-offs beside it, the machine's 47 GiB ran out twice, and the
+kernel stopped the largest process each time:
+
+::
+
+    Out of memory: Killed process 10283 (python3) total-vm:14223412kB, anon-rss:10002080kB
+    Out of memory: Killed process 3401 (python3) total-vm:17954848kB, anon-rss:12831204kB
+
+The first was release 1.1's top sign-off (``signoff-chip``), at 13:24 after 47 min, with
+its bench, coverage and mutants passed. Its DRC run was left without a parent and was
+ended by hand. The second was release 1.3's sign-off (``signoff-eco2``), at 14:01 after
+1,024 s. Each sign-off process holds 10 to 13 GB, and each DRC part about 3 GB. A release
+rebuild therefore needs the machine to itself, or its sign-offs one at a time.
+
+Steps
+-----
+
+The closing lines of the release's ``make signoff``:
+
+::
+
+    pass  slice-finish  1296 s
+    pass  slice-abstract  71 s
+    pass  slice-filled  35 s
+    pass  chip-finish  3266 s
+    pass  chip-eco  1981 s
+    pass  chip-sealed  143 s
+    pass  signoff-slice  5390 s
+    pass  eco1-layout  1913 s
+    pass  eco2-layout  911 s
+    FAIL  signoff-chip  2824 s
+    pass  strict-antenna  3370 s
+    pass  slice-floorplan  2 s
+    pass  floorplan  7 s
+    pass  pad-order  12 s
+    pass  flat-utilization  5 s
+    pass  flat-timing  72 s
+    FAIL  flat-compare  0 s
+    pass  clock-tree  71 s
+    pass  macro-clock-drivers  2 s
+    pass  io-budget  52 s
+    pass  strap-em  64 s
+    FAIL  ir-sum  0 s
+    pass  scan-sim  85 s
+    pass  reset-x  3 s
+    pass  irq-hold  9 s
+    pass  irq-pin  6 s
+    FAIL  eco1-signoff-checks  6495 s
+    FAIL  eco2-signoff-checks  5038 s
+    signoff: 23 passed, 5 failed
+
+``signoff-chip`` and the sign-off inside ``eco2-signoff-checks`` were stopped, as above.
+``flat-compare`` and ``ir-sum`` read release 1.1's sign-off report, which the stopped run
+never wrote. ``eco1-signoff-checks`` fails on release 1.2's verdict, OPEN as in run ``j``
+(its own checks 11 of 11 on the layout and 4 of 4 on the sign-off, and its hand-off, pass).
+Release 1.3's own checks on the layout passed 12 of 12, among them ``tail-hold``,
+``irq-pin``, ``masks`` and ``strict-antenna`` with 0 markers.
+
+Verdicts beside run j
+---------------------
+
+=====================  ==============================================  ==============================================
+level                  clean run ``j``                                 run ``k``
+=====================  ==============================================  ==============================================
+``search_slice``       PASS, 29 passed, ``record`` 19 of 19            PASS, 29 passed, ``record`` 19 of 19
+``peafowl_chip``       OPEN on electrical, 29 passed, ``record`` 21    stopped by the kernel (out of memory), no
+                       of 21                                           verdict; not run again in this session
+``peafowl_chip_eco1``  OPEN on electrical (16 of 28), 30 passed,       OPEN on electrical (16 of 28), 30 passed,
+                       ``record`` 21 of 21                             ``record`` 21 of 21
+``peafowl_chip_eco2``  OPEN on electrical (16 of 28), 29 passed,       stopped by the kernel (out of memory); run
+                       ``record`` N/A (figures written)                again on the same databases, below
+=====================  ==============================================  ==============================================
+

@@ -79,7 +79,19 @@ edges give the same IRQ PIN PASS and IRQ HOLD PASS.
 
 Release 1.3 rebuilt from its commit (run `k`, run record Release 1.3 rebuild):
 
-RUNK_STATUS
+- `make release-rebuild RELEASE=1.3` checked commit 9e9de5d out into `build/release_1.3/src`
+  with no build folder and no locked limits beside it and ran its `ECO2_RECORD=1 make
+  signoff` at eight flow threads (253 min, beside run `l`). The record check passed: 448 of
+  448 lines of `releases/release_1.3.record` (final databases and GDS of both levels and of
+  releases 1.1 to 1.3, thread counts, tool versions, and the sha256 of release 1.3's limits,
+  sign-off configurations, pending list and bench). The record was written from clean run
+  `j`'s own databases, and the check stops on a copy of them with one bit of
+  `eco2/6_final.odb` flipped (exit 1).
+- Verdicts: `search_slice` SIGNOFF PASS and `peafowl_chip_eco1` SIGNOFF OPEN on the pad rows
+  (30 checks pass, `record` 21 of 21), as in run `j`. The machine ran out of memory twice
+  with run `l` beside the rebuild, and the kernel stopped the sign-offs of `peafowl_chip`
+  (release 1.1) and `peafowl_chip_eco2` (release 1.3). Release 1.3's sign-off was started again on the same databases with the release's own step (`ECO2_PART=signoff`); its verdict is not in this commit. Release 1.1's
+  top sign-off was not run again in this session; its databases pass the record check.
 
 Open, each in `signoff/pending`:
 
@@ -290,7 +302,8 @@ threads), so that the release is judged by its own commit's limits, bench and pe
 and then checks the final databases and GDS of both levels, the thread counts, the tool
 versions and (from release 1.3) the sha256 of that commit's limits, bench and pending list
 against the release's record in `releases/`. It exits 0 only when the record check passes.
-RUNK_TIME
+The rebuild of release 1.3 took 253 minutes beside clean run `l`, and two of its sign-offs
+ran out of memory there (run record Release 1.3 rebuild): give it the machine alone.
 
 Other targets: `make slice-place`, `make chip-place` (any flow stage after the prefix),
 `make chip-eco`, `make chip-sealed`, `make handoff` (the hand-off views in `build/handoff`),
