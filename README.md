@@ -113,7 +113,11 @@ Open, each in `signoff/pending`:
 The pin misses of releases 1.1 and 1.2 (`irq` and `pkt_det` at 158.9 ns) stay in those
 releases' own pending lists, in their commits.
 
-CI (`scripts/ci.sh` in a fresh clone of commit 5b9bdab with an empty `HOME`, at a thread cap of 8) passed 23 of 23 steps in 918 s (15.3 min), with run `k`'s sign-offs beside it on the machine. It took 41 minutes at release 1.3 (24 steps).
+CI (`scripts/ci.sh` in a fresh clone with an empty `HOME`) passed 23 of 23 steps at commit
+32d0718 in 590 s (9.8 min) at its default thread cap of 12, with one of run `k`'s sign-offs
+beside it, and at commit 5b9bdab in 918 s at a cap of 8 beside run `k`'s heavier part. It
+took 41 minutes at release 1.3 (24 steps); the two register-probe benches now compile at
+-O0 (90 and 132 s, were about 590 s each), and the steps run side by side.
 
 ## Releases
 
@@ -281,7 +285,7 @@ through its hold and tail), each also on a weakened copy of the RTL that it must
 `rtl/` and `tb/`; and the cases of the project's own checks (`tests/*/run.sh`: antenna
 report reader, pin check, floorplan spare items, views' derate and corner order, release
 record, core electrical items, fold check, power baseline).
-At commit 5b9bdab it took 918 s (15.3 min) at a thread cap of 8 beside other runs.
+At commit 32d0718 it took 590 s (9.8 min) at the default cap.
 
     make signoff
 
