@@ -134,6 +134,42 @@ level                  clean run ``j``                                 run ``k``
 ``peafowl_chip_eco1``  OPEN on electrical (16 of 28), 30 passed,       OPEN on electrical (16 of 28), 30 passed,
                        ``record`` 21 of 21                             ``record`` 21 of 21
 ``peafowl_chip_eco2``  OPEN on electrical (16 of 28), 29 passed,       stopped by the kernel (out of memory); run
-                       ``record`` N/A (figures written)                again on the same databases, below
+                       ``record`` N/A (figures written)                again: OPEN on electrical (16 of 28), 29
+                                                                       passed, ``record`` N/A (figures written)
 =====================  ==============================================  ==============================================
+
+Release 1.3's sign-off run again
+--------------------------------
+
+After the release's command had ended, release 1.3's sign-off was run again in the same
+work tree on the same databases, by the release's own step for it: ``ECO2_RECORD=1
+ECO2_PART=signoff SIGNOFF_THREADS=4 bash scripts/eco2_all.sh``, from 14:39:36 to 15:54:40
+UTC (75 min), with run ``l``'s last checks and CI beside it. It runs the
+sign-off, release 1.3's own checks and its hand-off:
+
+::
+
+    PASS  frozen       16 of 16 items passed, 184 s
+    OPEN  electrical   16 of 28 items passed, 622 s
+    PASS  slack        63 of 63 items passed, 671 s
+    PASS  lvs          26 of 26 items passed, 1490 s
+    PASS  drc          3 of 3 items passed, 4400 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN peafowl_chip_eco2 (not signed off): 29 passed; open: electrical; not applicable: lock, rebuilt, faults, record
+
+    eco2 checks (layout): 12 passed, 0 failed
+    eco2 checks (signoff): 4 passed, 0 failed
+    FAIL  signoff-eco2  4407 s
+    pass  eco2-checks-layout  4407 s
+    pass  eco2-checks-signoff  71 s
+    pass  handoff  26 s
+
+The 19 figures that it wrote to the work tree's runs/signoff.csv are those of release 1.3's
+row, recorded from run ``j``, value for value (setup +1.098 ns, hold +0.073 ns, 74.798 mW).
+The sign-off's instance power tables of release 1.3's top and of the slice are byte-equal to
+run ``j``'s. ``signoff-eco2`` fails on the verdict, OPEN as at release.
+
+Release 1.1's top sign-off was not run again in this session. Its databases are checked by
+the record, and run ``j`` gave it SIGNOFF OPEN on the pad rows with ``record`` 21 of 21.
 

@@ -132,4 +132,5 @@ search_slice, clean run (l)        final       +0.309    0         +0.069     n/
 peafowl_chip, clean run (l)        final       +0.906    0         +0.055     n/a       0         cells 465,727    2026-12-27_clean_run_l.rst
 search_slice, rebuild (k)          final       +0.309    0         +0.069     n/a       0         cells 250,581    2026-12-27_release_1_3_rebuild.rst
 peafowl_chip_eco1, rebuild (k)     final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-27_release_1_3_rebuild.rst
+peafowl_chip_eco2, rebuild (k)     final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-27_release_1_3_rebuild.rst
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================

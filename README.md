@@ -90,7 +90,10 @@ Release 1.3 rebuilt from its commit (run `k`, run record Release 1.3 rebuild):
 - Verdicts: `search_slice` SIGNOFF PASS and `peafowl_chip_eco1` SIGNOFF OPEN on the pad rows
   (30 checks pass, `record` 21 of 21), as in run `j`. The machine ran out of memory twice
   with run `l` beside the rebuild, and the kernel stopped the sign-offs of `peafowl_chip`
-  (release 1.1) and `peafowl_chip_eco2` (release 1.3). Release 1.3's sign-off was started again on the same databases with the release's own step (`ECO2_PART=signoff`); its verdict is not in this commit. Release 1.1's
+  (release 1.1) and `peafowl_chip_eco2` (release 1.3). Release 1.3's sign-off was run again on the same databases by the release's own step
+  (`ECO2_PART=signoff`): SIGNOFF OPEN on the pad rows alone, 29 checks pass, `[frozen]` 16 of
+  16, `goals` 8 of 8, and its 19 figures equal release 1.3's recorded row; its own checks
+  pass 16 of 16. Release 1.1's
   top sign-off was not run again in this session; its databases pass the record check.
 
 Open, each in `signoff/pending`:
