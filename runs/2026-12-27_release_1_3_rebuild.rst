@@ -8,6 +8,10 @@ tree, ``build/release_1.3/src``, with no build folder and no locked limits besid
 that commit's own ``ECO2_RECORD=1 make signoff`` there at its recorded eight flow threads
 (``releases/releases.tsv``), and then checked the result against release 1.3's record.
 
+A release that ``releases/releases.tsv`` does not list stops the target before any
+checkout (``release_rebuild: release 9.9 is not in releases/releases.tsv``, exit 2), and so
+does a missing record.
+
 Record
 ------
 
