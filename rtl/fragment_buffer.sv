@@ -1,10 +1,11 @@
 // Two fragment buffers that alternate between fill and replay. Samples are
 // packed two to a word while SEARCH_EN is set. A full fragment is swapped into
-// replay if the search sequencer is ready for it, otherwise it is counted as
-// an overrun and the same buffer fills again. The buffer roles and the
-// SEARCH_EN edge are reset by the core reset alone, so a soft reset of either
-// side never turns the buffer that is being replayed into the fill buffer,
-// and never starts or hides a search.
+// replay if the search sequencer is ready for it. If the sequencer is idle but
+// its code is not ready yet, the roles change at once and the fragment's search
+// starts when the code is ready. Otherwise it is counted as an overrun and the
+// same buffer fills again. The buffer roles and the SEARCH_EN edge are reset by
+// the core reset alone, so a soft reset of either side never turns the buffer
+// that is being replayed into the fill buffer, and never starts or hides a search.
 module fragment_buffer (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,6 +16,7 @@ module fragment_buffer (
   input  logic [7:0]  sample_i,
   input  logic [7:0]  sample_q,
   input  logic        seq_ready,
+  input  logic        seq_idle,
   input  logic        rd_en,
   input  logic [9:0]  rd_addr,
   output logic [31:0] rd_data,
@@ -33,6 +35,10 @@ module fragment_buffer (
   logic        fill;
   logic        write;
   logic        complete;
+  logic        swap_now;
+  logic        swap_later;
+  logic        swap_waiting;
+  logic        lose;
   logic [20:0] lost_fragments;
   logic        overrun_saturated;
   logic [31:0] buffer_data [2];
@@ -42,6 +48,9 @@ module fragment_buffer (
   assign fill = search_en && sample_valid;
   assign write = fill && fill_count[0];
   assign complete = fill && (fill_count == 11'd2047);
+  assign swap_now = complete && seq_ready;
+  assign swap_later = complete && !seq_ready && seq_idle;
+  assign lose = complete && !seq_ready && !seq_idle;
 
   // buffers
   sram_1p_1024x32 u_frag0 (
@@ -84,9 +93,20 @@ module fragment_buffer (
     end else begin
       search_en_seen <= search_en;
       search_start <= start;
-      if (complete && seq_ready) begin
+      if (swap_now || swap_later) begin
         replay_select <= !replay_select;
       end
+    end
+  end
+
+  // A waiting fragment belongs to the earlier search once a new one starts, so it is dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_waiting <= 1'b0;
+    end else if (start || seq_ready) begin
+      swap_waiting <= 1'b0;
+    end else if (swap_later) begin
+      swap_waiting <= 1'b1;
     end
   end
 
@@ -98,8 +118,8 @@ module fragment_buffer (
       frag_swap <= 1'b0;
       frag_lost <= 1'b0;
     end else begin
-      frag_swap <= complete && seq_ready;
-      frag_lost <= complete && !seq_ready;
+      frag_swap <= swap_now || (swap_waiting && seq_ready && !start);
+      frag_lost <= lose;
       if (!search_en) begin
         fill_count <= '0;
       end else if (sample_valid) begin
@@ -119,7 +139,7 @@ module fragment_buffer (
     end else if (start) begin
       lost_fragments <= '0;
       overrun_saturated <= 1'b0;
-    end else if (complete && !seq_ready) begin
+    end else if (lose) begin
       if (&lost_fragments) begin
         overrun_saturated <= 1'b1;
       end else begin

@@ -151,6 +151,10 @@ module peafowl_core
   logic        sym_rd_valid;
   logic [31:0] sym_rd_data;
 
+  logic        search_start;
+  logic        seq_idle;
+  logic        map_current;
+
   reg_file u_reg_file (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
@@ -161,6 +165,7 @@ module peafowl_core
     .rd_data            (host_rd_data),
     .read_open          (read_open),
     .search_en          (search_en),
+    .search_restart     (search_start),
     .soft_search        (soft_search),
     .soft_ingest        (soft_ingest),
     .seed1              (seed1),
@@ -250,7 +255,6 @@ module peafowl_core
   logic        buf_rd_en;
   logic [9:0]  buf_rd_addr;
   logic [31:0] buf_rd_data;
-  logic        search_start;
   logic        frag_swap;
   logic        frag_lost;
 
@@ -264,6 +268,7 @@ module peafowl_core
     .sample_i      (sample_i),
     .sample_q      (sample_q),
     .seq_ready     (seq_ready),
+    .seq_idle      (seq_idle),
     .rd_en         (buf_rd_en),
     .rd_addr       (buf_rd_addr),
     .rd_data       (buf_rd_data),
@@ -313,6 +318,7 @@ module peafowl_core
     .frag_lost           (frag_lost),
     .frag_count          (frag_count),
     .seq_ready           (seq_ready),
+    .seq_idle            (seq_idle),
     .rd_en               (buf_rd_en),
     .rd_addr             (buf_rd_addr),
     .rd_data             (buf_rd_data),
@@ -333,6 +339,7 @@ module peafowl_core
     .map_pass            (map_pass),
     .map_first           (map_first),
     .map_last            (map_last),
+    .map_current         (map_current),
     .ds_valid            (ds_valid),
     .ds_i                (ds_i),
     .ds_q                (ds_q),
@@ -418,6 +425,7 @@ module peafowl_core
     .map_pass        (map_pass),
     .map_first       (map_first),
     .map_last        (map_last),
+    .map_current     (map_current),
     .det_ratio       (det_ratio),
     .window_done     (window_done),
     .res_detect      (res_detect),

@@ -1,8 +1,8 @@
 // Register file behind the SPI slave.
 // Writes and read requests arrive as one-cycle pulses with the SPI side's held address and
 // data, and a read leaves its word in rd_data, where the SPI side takes it at the next word
-// boundary. Symbol window reads are passed to the despreader. Window results are copied from
-// soft_map when a window ends, or when the read burst open at that moment has closed.
+// boundary. Symbol window reads are passed to the despreader. Window results are taken from
+// soft_map when a window ends and copied to the result registers once no read burst is open.
 module reg_file (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,6 +15,7 @@ module reg_file (
   input  logic        read_open,
 
   output logic        search_en,
+  input  logic        search_restart,
   output logic        soft_search,
   output logic        soft_ingest,
   output logic [18:0] seed1,
@@ -110,7 +111,6 @@ module reg_file (
   logic        write_dsp_ctrl;
   logic        write_dsp_phase;
   logic        write_dsp_freq;
-  logic        search_start;
   logic [3:0]  soft_search_count;
   logic [6:0]  soft_ingest_count;
   logic [4:0]  gpio_sync;
@@ -119,8 +119,15 @@ module reg_file (
   logic [3:0]  irq_set;
   logic [3:0]  irq_clear;
   logic [15:0] window_count;
-  logic        copy_pending;
+  logic [15:0] window_next;
   logic        copy;
+  logic [1:0]  wait_valid;
+  logic [1:0]  wait_kept;
+  logic [156:0] wait_entry [2];
+  logic [156:0] wait_first;
+  logic [156:0] new_entry;
+
+  localparam int ENTRY_DETECT = 140;
   logic [15:0] result_window;
   logic [15:0] result_noise_floor;
   logic [3:0]  result_valid;
@@ -154,7 +161,6 @@ module reg_file (
   assign write_dsp_ctrl = wr_valid && (addr == ADDR_DSP_CTRL);
   assign write_dsp_phase = wr_valid && (addr == ADDR_DSP_PHASE);
   assign write_dsp_freq = wr_valid && (addr == ADDR_DSP_FREQ);
-  assign search_start = write_ctrl && wr_data[0] && !search_en;
 
   // configuration
   always_ff @(posedge clk or negedge rst_n) begin
@@ -280,25 +286,38 @@ module reg_file (
   end
 
   // window results
-  // A window that ends during a read burst is copied once the burst has closed. A second
-  // window ending in the same burst replaces the first, since res_* already hold it.
-  assign copy = copy_pending && !read_open;
+  // Up to two windows wait for an open read burst to close, the first that ended and the
+  // latest. They are copied in order, one a cycle, and a further window that ends in the
+  // same burst replaces the latest, so its number shows the gap. A new search drops the
+  // earlier one's waiting windows and numbers its own from 1.
+  assign window_next = window_count + 16'd1;
+  assign new_entry = {window_next, res_detect, res_noise_floor, res_valid, res_power, res_phase,
+                      res_bin};
+  assign copy = wait_valid[0] && !read_open;
+  assign wait_kept = copy ? {1'b0, wait_valid[1]} : wait_valid;
+  assign wait_first = copy ? wait_entry[1] : wait_entry[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_count <= 16'd0;
-      copy_pending <= 1'b0;
+      wait_valid <= 2'd0;
+      wait_entry[0] <= '0;
+      wait_entry[1] <= '0;
+    end else if (search_restart) begin
+      window_count <= 16'd0;
+      wait_valid <= 2'd0;
     end else begin
-      if (search_start) begin
-        window_count <= 16'd0;
-      end else if (window_done) begin
-        window_count <= window_count + 16'd1;
-      end
-
+      wait_valid <= wait_kept;
+      wait_entry[0] <= wait_first;
       if (window_done) begin
-        copy_pending <= 1'b1;
-      end else if (copy) begin
-        copy_pending <= 1'b0;
+        window_count <= window_next;
+        if (!wait_kept[0]) begin
+          wait_valid[0] <= 1'b1;
+          wait_entry[0] <= new_entry;
+        end else begin
+          wait_valid[1] <= 1'b1;
+          wait_entry[1] <= new_entry;
+        end
       end
     end
   end
@@ -313,19 +332,14 @@ module reg_file (
       result_phase <= 44'd0;
       result_bin <= 12'd0;
     end else if (copy) begin
-      result_window <= window_count;
-      result_detect <= res_detect;
-      result_noise_floor <= res_noise_floor;
-      result_valid <= res_valid;
-      result_power <= res_power;
-      result_phase <= res_phase;
-      result_bin <= res_bin;
+      {result_window, result_detect, result_noise_floor, result_valid, result_power,
+       result_phase, result_bin} <= wait_entry[0];
     end
   end
 
   // interrupt sources, a set wins over a clear in the same cycle
   assign overrun_rise = (overrun_count > overrun_last);
-  assign irq_set = {overrun_rise, symbols_done, copy && res_detect, copy};
+  assign irq_set = {overrun_rise, symbols_done, copy && wait_entry[0][ENTRY_DETECT], copy};
   assign irq_clear = write_irq_status ? wr_data[3:0] : 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -20,6 +20,7 @@ module search_seq
   input  logic        frag_lost,
   input  logic [31:0] frag_count,
   output logic        seq_ready,
+  output logic        seq_idle,
   output logic        rd_en,
   output logic [9:0]  rd_addr,
   input  logic [31:0] rd_data,
@@ -40,6 +41,7 @@ module search_seq
   output logic [4:0]  map_pass,
   output logic        map_first,
   output logic        map_last,
+  output logic        map_current,
   output logic        ds_valid,
   output logic [7:0]  ds_i,
   output logic [7:0]  ds_q,
@@ -106,6 +108,14 @@ module search_seq
   logic [7:0]     elapsed;
   logic [7:0]     elapsed_max;
   logic           fragment_finished;
+
+  logic           awake;
+  logic           epoch;
+  logic           frag_epoch;
+  logic           pass_epoch;
+  logic           map_epoch;
+  logic           frag_current;
+  logic           pass_current;
 
   assign last_pass = (pass == LAST_PASS);
   assign reading = running && !cycle_count[11];
@@ -282,6 +292,18 @@ module search_seq
   assign seq_ready = !running && target_next && (position_step == POSITION_IDLE) &&
                      !prep_start && prep_done;
 
+  // A fragment that completes while the code is still being prepared waits for it, but one
+  // that completes during a search reset is lost.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awake <= 1'b0;
+    end else begin
+      awake <= 1'b1;
+    end
+  end
+
+  assign seq_idle = awake && !running;
+
   // despreader fragment context
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -324,6 +346,37 @@ module search_seq
     end
   end
 
+  // search epochs
+  // A new search may start while a fragment of the earlier one is still being searched. That
+  // fragment runs to its end, but its window, passes and turnaround are not the new search's.
+  // The epoch travels with the fragment to its passes and to the map's flags, since the next
+  // fragment can be swapped in before the last pass has left the pipeline.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch <= 1'b0;
+      frag_epoch <= 1'b0;
+      pass_epoch <= 1'b0;
+      map_epoch <= 1'b0;
+    end else begin
+      if (search_start) begin
+        epoch <= !epoch;
+      end
+      if (frag_swap) begin
+        frag_epoch <= epoch;
+      end
+      if (code_load) begin
+        pass_epoch <= frag_epoch;
+      end
+      if (pass_last_next) begin
+        map_epoch <= pass_epoch;
+      end
+    end
+  end
+
+  assign frag_current = (frag_epoch == epoch) && !search_start;
+  assign pass_current = (pass_epoch == epoch) && !search_start;
+  assign map_current = (map_epoch == epoch) && !search_start;
+
   // turnaround and swap latency
   // The count is taken in the port cycle of the first sample, one cycle
   // before the sample reaches the lanes, so it starts at 2.
@@ -347,7 +400,7 @@ module search_seq
       if (search_start) begin
         turnaround_max <= '0;
         swap_latency_max <= '0;
-      end else if (slice0_pass_start && (elapsed > elapsed_max)) begin
+      end else if (slice0_pass_start && pass_current && (elapsed > elapsed_max)) begin
         if (measuring_swap) begin
           swap_latency_max <= elapsed;
         end else begin
@@ -367,7 +420,7 @@ module search_seq
     end else if (search_start) begin
       fragment_finished <= 1'b0;
       fragments_searched <= '0;
-    end else if (pass_end && last_pass) begin
+    end else if (pass_end && last_pass && frag_current) begin
       fragment_finished <= 1'b1;
       fragments_searched <= fragments_searched + 16'd1;
     end

@@ -19,6 +19,7 @@ module soft_map
   input  logic [4:0]  map_pass,
   input  logic        map_first,
   input  logic        map_last,
+  input  logic        map_current,
   input  logic [7:0]  det_ratio,
   output logic        window_done,
   output logic        res_detect,
@@ -269,6 +270,8 @@ module soft_map
   );
 
   // window results, candidates that are not valid read as zero
+  // A window whose last fragment belongs to an earlier search is dropped here, so that neither
+  // the register file nor the despreader takes it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_done <= 1'b0;
@@ -279,8 +282,8 @@ module soft_map
       res_phase <= '0;
       res_bin <= '0;
     end else begin
-      window_done <= nf_done;
-      if (nf_done) begin
+      window_done <= nf_done && map_current;
+      if (nf_done && map_current) begin
         res_detect <= list_valid[0] && {4'd0, list_power[15:0]} > nf_threshold;
         res_noise_floor <= nf_level;
         res_valid <= list_valid;
