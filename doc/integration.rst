@@ -53,6 +53,13 @@ while ``spi_cs_n`` is high, so the host needs no pull resistor on it. The
 ``test_mode`` is 1. ``test_mode`` must be tied low on the board. The ``gpio``
 pads are inputs after reset, until the host sets their bits in ``GPIO_OE``.
 
+The chip is timed for input edges of at most 1.0 ns between 20% and 80% of the
+I/O supply swing at the pad (1.33 ns between 10% and 90%), in operation and in
+test mode. The board's drivers must meet that edge on every input: the radio's
+``smp_clk``, ``smp_valid``, ``smp_i`` and ``smp_q``, the host's ``spi_sclk``,
+``spi_cs_n`` and ``spi_mosi``, and ``core_clk``, ``rst_n``, ``test_mode`` and the
+``gpio`` inputs.
+
 Note that the pads are not characterized at this load. At the slow corner the
 kit's pad Liberty gives the pad pin a ``max_capacitance`` of 2.10 pF for
 ``Out16mA`` and 2.19 pF for ``InOut16mA`` (2.63 pF even for ``Out30mA``), so
@@ -71,7 +78,9 @@ Power-up and reset
 ------------------
 
 Once both supplies are up, hold ``rst_n`` low for at least 500 ns with
-``core_clk`` running. Keep ``spi_cs_n`` high until the first frame, which may
+``core_clk`` running. ``smp_clk`` need not run during ``rst_n``. The sample side
+leaves reset on the second ``smp_clk`` edge after ``rst_n`` rises, and samples
+on those two edges are dropped. Keep ``spi_cs_n`` high until the first frame, which may
 start 100 ns after ``rst_n`` rises. The SPI logic stays in reset until the
 core has seen ``spi_cs_n`` high, and leaves it on the falling edge that opens
 the frame. No port accepts a transfer while the logic behind it is in reset: a
@@ -80,8 +89,8 @@ frame is ignored and samples are dropped.
 ===================  ==============================  ==========================
 reset                clears                          minimum length
 ===================  ==============================  ==========================
-``rst_n`` low        everything                      500 ns, two ``smp_clk``
-                                                     periods
+``rst_n`` low        everything                      500 ns, with ``core_clk``
+                                                     running
 ``SOFT_SEARCH``      the search, map control and     self-timed, 16 core cycles
                      despreader
 ``SOFT_INGEST``      the ingest and fragment-buffer  self-timed, 128 core
@@ -133,7 +142,9 @@ chip is timed for these windows against the rising ``spi_sclk`` edge:
 ==============================  ================================================
 pin                             window
 ==============================  ================================================
-``spi_mosi``, ``spi_cs_n``      change 0 to 20 ns after a rising edge
+``spi_mosi``, ``spi_cs_n``      change 0 to 20 ns after a rising edge, so
+                                ``spi_cs_n`` falls at least 30 ns before the
+                                first rising edge at 20 MHz
 ``spi_miso``                    valid within 25 ns of the rising edge that
                                 launches it, and held until the next one
 ==============================  ================================================

@@ -69,7 +69,9 @@ cells are ``sg13g2_IOPadIn``, ``sg13g2_IOPadInOut16mA``,
 lists the order that the floorplan places and checks.
 
 Every output drives a board load of up to 10 pF. ``spi_miso`` is driven at all
-times, low while ``spi_cs_n`` is high.
+times, low while ``spi_cs_n`` is high. Every input must be driven with edges of
+at most 1.0 ns between 20% and 80% of the I/O supply swing at the pad (1.33 ns
+between 10% and 90%), the edge for which the chip is timed.
 
 Sample bus
 ----------
@@ -98,14 +100,16 @@ then     data         32-bit words, most significant bit first
 =======  ===========  ==================================================
 
 A frame may carry any number of data words, and the address increases by one
-after each word (a burst). The first read data bit is launched on the rising
-edge that samples the last dummy bit. A write takes effect once the 32nd bit
-of its word has been sampled, even if ``spi_cs_n`` rises half a period after
-that edge; a partial word is discarded. Reads of an unmapped address return 0,
-and writes to one or to a read-only register are ignored.
+after each word and wraps from 0xFFFF to 0x0000 (a burst). The first read data
+bit is launched on the rising edge that samples the last dummy bit. A write
+takes effect once the 32nd bit of its word has been sampled, even if
+``spi_cs_n`` rises half a period after that edge; a partial word is discarded.
+Every register loads a written word on the third or fourth ``core_clk`` edge
+after the ``spi_sclk`` edge that samples its last bit. Reads of an unmapped
+address return 0, and writes to one or to a read-only register are ignored.
 
 ``spi_cs_n`` must stay high for at least 50 ns between frames, and must fall
-at least 25 ns before the first rising ``spi_sclk`` edge. While ``rst_n`` is
+at least 30 ns before the first rising ``spi_sclk`` edge. While ``rst_n`` is
 low the slave is held in reset, and a frame that was open when ``rst_n`` fell
 is ignored up to its end; the first frame after ``rst_n`` may start 100 ns
 after ``rst_n`` rises.
@@ -126,12 +130,16 @@ address  register           access  fields
 0x0001   ``CTRL``           RW      [0] ``SEARCH_EN``; [1] ``SOFT_SEARCH`` (W1,
                                     reads 1 while applied); [2] ``SOFT_INGEST``
                                     (W1, reads 1 while applied)
-0x0002   ``STATUS``         RO      [0] ``SEARCHING``; [1] ``FIFO_OVERFLOW``
+0x0002   ``STATUS``         RO      [0] ``SEARCHING``, 1 from a fragment's swap
+                                    to the end of its last pass (0 while
+                                    fragment 0 fills); [1] ``FIFO_OVERFLOW``
                                     (sticky); [2] ``DSP_DONE``; [3]
                                     ``DSP_BUSY``; [4] ``DETECT`` of the latest
                                     result
 0x0003   ``IRQ_STATUS``     W1C     [0] ``WINDOW``; [1] ``DETECT``; [2]
-                                    ``SYMBOLS``; [3] ``OVERRUN``
+                                    ``SYMBOLS``; [3] ``OVERRUN``, set when a
+                                    fragment is lost (``FIFO_OVERFLOW`` does
+                                    not set it)
 0x0004   ``IRQ_ENABLE``     RW      [3:0], one bit per source; [8] ``IRQ_LOW``
                                     (from release 1.2)
 0x0005   ``SEED1``          RW      [18:0], reset 1
@@ -141,6 +149,7 @@ address  register           access  fields
                                     ``POWER_SHIFT``; [19:16] ``DC_SHIFT``, reset
                                     8
 0x0009   ``DET_CFG``        RW      [7:0] ``DET_RATIO`` in sixteenths, reset 64
+                                    (suits ``R`` of 4 and more, see below)
 0x000A   ``DSP_CTRL``       RW      [0] ``ARM`` (W1, reads 0); [1] ``AUTO``; [2]
                                     ``TRIAL``; [7:4] ``SF_LOG2`` (1 to 9, reset
                                     4); [11:8] ``SYM_SHIFT``; [15:12]
@@ -178,7 +187,21 @@ address  register           access  fields
 despreader's state, and ``SOFT_INGEST`` clears ``OVERRUN_COUNT`` and
 ``FIFO_OVERFLOW``. Configuration registers keep their values through the soft
 resets, ``IRQ_LOW`` included. ``OVERRUN_COUNT``, ``TURNAROUND``, ``PASSES``
-and ``FRAGMENT`` also clear when ``SEARCH_EN`` is set.
+and ``FRAGMENT`` also clear when a write changes ``SEARCH_EN`` from 0 to 1,
+which alone starts a search.
+
+With noise alone, the largest of a window's 9,216 powers is about 9.5 times
+their mean at ``R = 1``, 6 at ``R = 2``, 4 at ``R = 4`` and 2.2 at ``R = 16``.
+The reset ratio of 4 (64 sixteenths) therefore detects noise in nearly every
+window below ``R = 4`` and starts an ``AUTO`` despreader on it. For about one
+false detection in 100 windows, ``DET_RATIO`` should be about 216 at ``R = 1``,
+129 at ``R = 2`` and 86 at ``R = 4``. These figures are estimates from
+independent powers and have not been checked with the model.
+
+Writing ``ARM`` clears ``DONE``, ``SIGN`` and the fragment count and sets
+``BUSY``, which stays 1 while the despreader waits for its start fragment or a
+detection and while it runs. ``P`` keeps its value until the window starts,
+when it takes ``DSP_PHASE``.
 
 ``IRQ_LOW`` sets the level of ``irq``. At 0 the pin is low while no request is
 held and high when it asserts, as on a release 1.1 part. At 1 it is high
@@ -214,9 +237,8 @@ A ``gpio`` pad drives its ``GPIO_OUT`` bit while its ``GPIO_OE`` bit is 1 and
 is an input otherwise. ``GPIO_IN`` reads every pad through a two-flop
 synchronizer, whether the chip or the board drives it.
 
-``GPIO_OUT`` and ``GPIO_OE`` change only when the host writes them. A written
-word is loaded on the third or fourth ``core_clk`` edge after the ``spi_sclk``
-edge that samples its last bit, and a pad is valid within 20 ns of the
+``GPIO_OUT`` and ``GPIO_OE`` change only when the host writes them, and are
+loaded as every register is (SPI). A pad is valid within 20 ns of the
 ``core_clk`` edge at the pin that loads its register, with 10 pF on the pin. A
 pad thus follows a write within 60 ns of the last ``spi_sclk`` edge of the
 word. Because ``GPIO_OUT`` comes first in the map, a two-word burst from
@@ -232,10 +254,17 @@ case                            outcome
 host writes ``IRQ_STATUS`` in   the source that is set in that cycle stays
 the cycle a source is set       set; only bits already set are cleared
 a window ends during a read     the result registers are copied when the
-burst                           burst ends; the burst reads one window
+burst                           burst ends; the burst reads one window. Two
+                                windows can wait and are copied in order,
+                                one cycle apart; a third replaces the second
+                                (specification, Window results)
 the host writes ``DSP_PHASE``   the detection's values win; the despreader
 or ``DSP_FREQ`` in the cycle    uses the registers as they stand when it
-``AUTO`` loads them             starts
+``AUTO`` loads them             starts. ``AUTO`` loads them on the
+                                ``core_clk`` edge after the one that sets
+                                ``WINDOW``; a copy held by a read burst does
+                                not delay the load, since ``AUTO`` takes the
+                                window, not its copy
 the host reads ``SYMBOLS``      the read returns the word as it is in the
 while the despreader runs       store when it is served; order free
 ``ARM`` written while running   the running window restarts at the next
@@ -243,8 +272,17 @@ while the despreader runs       store when it is served; order free
 two SPI writes to one register  applied in frame order, each exactly once
 ``SEARCH_EN`` cleared during    the fill stops; the fragment being searched
 a fragment                      is finished
+``SEARCH_EN`` set again while   the fragment is finished, but its window is
+that fragment is searched       dropped and its passes are not counted
+                                (specification, Fragment buffers)
 ``SOFT_SEARCH`` during a pass   the pass is abandoned; the next completed
                                 fragment after the reset starts a new window
+``SOFT_SEARCH`` as a window     the window is copied whole if its results
+ends                            were complete, else abandoned without using
+                                a number
+``SOFT_SEARCH`` shortly before  only a fragment that completes during the
+a fragment completes            16-cycle reset is lost; a later one waits
+                                for its code and is searched as ``f = 0``
 ``IRQ_LOW`` written while       ``irq`` keeps its old polarity until it is
 ``irq`` is asserted             released and takes the new level one cycle
                                 later (specification, IRQ and packet detect)

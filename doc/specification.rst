@@ -147,7 +147,8 @@ DC removal
 ~~~~~~~~~~
 
 I and Q each pass their own leaky integrator. With ``k = DC_SHIFT`` (1 to 15)
-and a signed 24-bit accumulator ``a`` that reset clears, each sample ``x`` is
+and a signed 24-bit accumulator ``a`` that ``rst_n`` and ``SOFT_INGEST`` clear, each
+sample ``x`` is
 handled as follows:
 
 #. ``d = a >>> k`` (arithmetic shift, rounding toward minus infinity)
@@ -172,7 +173,8 @@ in the high byte of each half.
 
 ``SEED1``, ``SEED2`` and ``CODE_OFFSET`` are read whenever a code position is
 prepared, so they must be written before ``SEARCH_EN`` is set. Setting
-``SEARCH_EN`` starts a search. Fragment 0 begins with the first sample
+``SEARCH_EN`` starts a search, and only a write that changes it from 0 to 1 does
+so. Fragment 0 begins with the first sample
 that leaves the FIFO after the core has seen the bit set, ``f`` starts at 0 and
 the combining windows start afresh. The bench therefore keeps ``smp_valid``
 low until the write of ``SEARCH_EN`` has completed. When the buffer that fills
@@ -180,11 +182,26 @@ holds 2,048 samples it is swapped with the replay buffer if the search has
 finished all 24 passes of the fragment before; the filled fragment is then
 searched. If the search is still busy, the filled fragment is lost: its 2,048
 samples are added to ``OVERRUN_COUNT``, the same buffer fills again with the
-next fragment, and ``f`` still advances. A swap also waits until the code
-generator has prepared pass 0 of the filling fragment (380 cycles), which only
-matters right after a soft reset of the search. Clearing ``SEARCH_EN`` stops the fill
-at once and discards a partial fragment. A fragment being searched is finished,
-and its powers still reach the map.
+next fragment, and ``f`` still advances. The search of a fragment also waits
+until the code generator has prepared its pass 0 (380 cycles), which only
+matters right after a soft reset of the search. A fragment that completes
+while the search is idle but the code is not ready yet changes buffers at once,
+so the fill goes on, and its search starts when the code is ready. After
+``SOFT_SEARCH`` it is searched as ``f = 0``. Only a fragment that completes
+while the search datapath is in reset is lost (Resets).
+
+Clearing ``SEARCH_EN`` stops the fill at once and discards a partial fragment.
+A fragment being searched is finished, and its powers still reach the map. If
+``SEARCH_EN`` is set again before that fragment's search has ended, the fragment
+belongs to the earlier search. It is searched to its end, but its window is
+dropped: it is not copied to the result registers, sets no interrupt source,
+gives no ``pkt_det`` pulse and starts no ``AUTO`` despreader. Its passes count
+in neither ``PASSES`` nor ``TURNAROUND``. A completed fragment that still waits
+for its code is dropped too.
+
+A new ``WINDOW`` value takes effect at the next buffer swap, which counts the
+fragment into the window. ``POWER_SHIFT`` and ``DC_SHIFT`` take effect at once,
+so a fragment searched or filled across the write mixes both values.
 
 Search
 ------
@@ -325,7 +342,8 @@ Detection
 
 A window detects a transmitter when the list is not empty and
 ``16 * w0 > NF * DET_RATIO``, with ``w0`` the first entry's power and
-``DET_RATIO`` an 8-bit register in sixteenths.
+``DET_RATIO`` an 8-bit register in sixteenths. The ratio is read when the noise
+floor of a window's last fragment is worked out.
 
 Window results
 ~~~~~~~~~~~~~~
@@ -333,10 +351,22 @@ Window results
 When the last power of a window's last fragment has been taken, the
 candidates, the noise floor, the detection flag and the window number (a
 16-bit count of completed windows since the search started, the first being 1)
-are copied at once into the result registers. If an SPI read burst is open at
-that moment, the copy waits until the burst ends, so a burst never mixes two
-windows. The interrupt source ``WINDOW`` is set with the copy, and ``DETECT``
-too when the window detected.
+are taken from the map and copied into the result registers in the next cycle.
+The interrupt source ``WINDOW`` is set with the copy, and ``DETECT`` too when
+the window detected.
+
+If an SPI read burst is open at that moment, the copy waits until the burst
+ends, so a burst never mixes two windows. Two windows can wait, the first that
+ended and the latest. When the burst ends they are copied in order, one core
+cycle apart, and each sets the interrupt sources and gives ``pkt_det`` its
+``DETECT``. A window that ends while two already wait replaces the latest, and
+the gap in the window numbers shows the loss.
+
+A window is taken whole or not at all. One whose results are complete before
+``SOFT_SEARCH`` is applied is copied as usual, and one that the soft reset
+stops is abandoned without using a number, so the later windows number on from
+the last one taken. Setting ``SEARCH_EN`` drops the windows that still wait,
+and the new search numbers its own from 1.
 
 Despreader
 ----------
@@ -358,7 +388,13 @@ first fragment whose buffer swap follows the write. With ``AUTO`` set, an
 armed despreader waits instead for a window that detects. It then loads
 ``DSP_PHASE`` with the first candidate's phase and ``DSP_FREQ`` with its bin
 times 32, and starts with the fragment two after the last fragment of that
-window. The first fragment of a despreading window is its fragment 0.
+window. The first fragment of a despreading window is its fragment 0. The
+fields of ``DSP_CTRL`` other than ``ARM`` are read when a despreading window
+starts.
+
+Setting ``SEARCH_EN`` leaves the despreader as it is: a window that waits for
+its start or runs goes on with the new search's fragments, so the host writes
+``ARM`` again after setting ``SEARCH_EN``.
 
 Derotation
 ~~~~~~~~~~
@@ -455,15 +491,19 @@ sets ``DONE``, raises the interrupt source ``SYMBOLS`` and holds the sum half
 until ``ARM`` is written again. The host reads the sum half as the symbol
 window of the register map, by bursts of any length. A read while the
 despreader runs is served within 16 core cycles and returns the word as it is
-in the store at that moment.
+in the store at that moment. After ``ARM`` the symbol window is not defined
+until the new window has written it. An ``ARM`` that restarts a running window
+stops the combining of the fragment in hand.
 
 Clock offsets tolerated
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A transmitter whose chip rate differs from the radio's sampling by ``e``
 moves the code by ``2,048 * e`` samples a fragment. The search combines ``R``
-fragments at a fixed phase, so it loses less than half of a phase step when
-``|e| <= 1 / (4 * 2,048 * R)``: 30 ppm at ``R = 16`` and 488 ppm at ``R = 1``.
+fragments at a fixed phase. A move of one phase step over the window leaves the
+best fixed phase within half a step, so the search loses less than half of a
+phase step when ``|e| <= 1 / (2,048 * R)``: 30 ppm at ``R = 16`` and 488 ppm at
+``R = 1``.
 The despreader's tracking moves one sample after a fragment and keeps up while
 the drift stays under half a sample a fragment, ``|e| <= 244 ppm``.
 
@@ -530,9 +570,11 @@ reset                what it clears                   minimum length
                      counter and frame state
 ===================  ==============================  =======================
 
-``rst_n`` must be low for at least 500 ns, two ``smp_clk`` periods, so that
-both synchronizers see it whatever the phase. The register file, the result
-registers and the interrupt state are reset only by ``rst_n``.
+``rst_n`` must be low for at least 500 ns with ``core_clk`` running. The sample
+side asserts at once and does not need its clock: ``smp_clk`` need not run
+during ``rst_n``, the sample side leaves reset on the second ``smp_clk`` edge
+after ``rst_n`` rises, and samples on those two edges are dropped. The register
+file, the result registers and the interrupt state are reset only by ``rst_n``.
 
 A soft reset is requested by writing 1 to its bit in ``CTRL``. The bit reads as
 1 while the reset is applied and clears itself. The ingest reset lasts 128 core
@@ -550,7 +592,7 @@ once it has seen ``spi_cs_n`` high through a two-flop synchronizer. The SPI
 logic thus leaves reset only on a falling ``spi_cs_n``, never on the release of
 ``rst_n`` in the middle of a frame, whose remaining bits are ignored. The host
 must hold ``spi_cs_n`` high for at least 50 ns between frames and lead the
-first rising ``spi_sclk`` edge by at least 25 ns after ``spi_cs_n`` falls,
+first rising ``spi_sclk`` edge by at least 30 ns after ``spi_cs_n`` falls,
 which is timed as recovery. The first frame after ``rst_n`` may start 100 ns
 after ``rst_n`` rises. The words and toggles handed to the core are reset by
 ``rst_n`` alone, never by ``spi_cs_n``, so raising ``spi_cs_n`` half a period
