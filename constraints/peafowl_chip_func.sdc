@@ -21,14 +21,20 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports test_mode]
 
 # pads
-# The board's drivers are taken to give 0.7 ns edges at the pads. The pad Liberty's slew
-# derate reads that as 0.93 ns at the pad pin, inside the transition limit below.
-set_input_transition 0.7 [all_inputs]
+# The board's drivers are taken to give 1.0 ns edges at the pads, as in test mode. OpenSTA
+# reads the value between 20% and 80% of the swing, as the standard cells measure slew. The
+# pad Liberty measures from 10% to 90%, so the pad pins see the same edge as 1.33 ns.
+set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
 # transition
 # A tenth of the period. The cells' own limit of about 2.5 ns let repair leave a gate driving
 # 750 um of wire, which lost 2 ns once routed, so long nets are buffered before routing.
+# The pad pins of the input pads keep the kit's own limit instead (3.5 ns in the pad Liberty),
+# since the board sets their edge and no cell on the chip can change it. OpenSTA holds every
+# pin to the tightest of this limit, its port's and its Liberty's, and refuses a limit on an
+# instance pin, so those pins are reported at 1.33 ns over this one. Repair leaves nets
+# driven by a port alone, and scripts/core_electrical.py holds those pins to the kit's limit.
 set_max_transition 1.0 [current_design]
 
 # sample bus, against the smp_clk pin

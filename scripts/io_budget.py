@@ -4,7 +4,8 @@
     io_budget.py [--sheet build/checks_c/io_budget.rst] [--edges FILE] [flat_run.sh options]
 
 The clock-pin-to-pad rise and fall delays of the irq and pkt_det pads, which set their pulse
-widths at the pins, are listed on the sheet and written to io_edges.tsv beside it.
+widths at the pins, are listed on the sheet and written to io_edges.tsv beside it, with the
+board's edge at the input pads that the func SDC gives (set_input_transition).
 
 Exit 1 on any negative margin, 2 when the timing can't be run or read, or when a port of a
 mode belongs to no interface.
@@ -91,6 +92,19 @@ def pad_limits(corner):
     return limits
 
 
+def input_edge(passed):
+    """The board's edge at the input pads in ns, from the func SDC that flat_run.sh reads."""
+    folder = os.environ.get("FLAT_CONSTRAINTS", "constraints")
+    if "--constraints" in passed[:-1]:
+        folder = passed[passed.index("--constraints") + 1]
+    path = os.path.join(ROOT, folder, "peafowl_chip_func.sdc")
+    with open(path) as handle:
+        found = re.findall(r"^\s*set_input_transition\s+([0-9.]+)\s+\[all_inputs\]\s*$", handle.read(), re.M)
+    if len(found) != 1:
+        raise ValueError(f"{path} gives set_input_transition on all inputs {len(found)} times, not once")
+    return float(found[0])
+
+
 def open_item():
     """The reason of the sheet's row in signoff/pending, which names the misses known so far."""
     with open(os.path.join(ROOT, "signoff", "pending")) as handle:
@@ -107,6 +121,11 @@ def main():
     parser.add_argument("--out", default=os.environ.get("FLAT_OUT", os.path.join("build", "checks_c", "flat")))
     known, passed = parser.parse_known_args()
     edges_file = known.edges or os.path.join(os.path.dirname(known.sheet), "io_edges.tsv")
+    try:
+        edge_ns = input_edge(passed)
+    except (OSError, ValueError) as error:
+        print(f"io_budget: can't read the board's input edge: {error}")
+        return 2
 
     listing = os.path.join(ROOT, known.out, "io_interfaces.tsv")
     os.makedirs(os.path.dirname(listing), exist_ok=True)
@@ -225,7 +244,8 @@ def main():
                        "A missed figure is listed when the open item io_budget_sheet names its interface.", "",
                        *footnote,
                        "Pad edges", "---------", "",
-                       f"Delay from the {EDGE_CLOCK} pin edge to the pad at the board load, in func mode. "
+                       f"Delay from the {EDGE_CLOCK} pin edge to the pad at the board load, in func mode, with "
+                       f"{edge_ns:g} ns edges at the input pads (the SDC's set_input_transition). "
                        "A pulse at the pin is its length in core cycles plus the trailing edge's delay minus "
                        f"the leading edge's, and these figures are also written to {os.path.basename(edges_file)}.",
                        "", table(["pad", "corner", "edge", "max ns", "min ns", "launched by", "startpoint"],
@@ -235,7 +255,7 @@ def main():
         handle.write(sheet)
     with open(edges_file, "w") as handle:
         database = next((note for note in notes if note.startswith("DATABASE peafowl_chip ")), "DATABASE unknown")
-        handle.write(f"# {EDGE_CLOCK} pin to pad, ns, func mode, {database}\n")
+        handle.write(f"# {EDGE_CLOCK} pin to pad, ns, func mode, input edge {edge_ns:g} ns, {database}\n")
         handle.write("\t".join(EDGE_COLUMNS) + "\n")
         for row in edge_rows:
             handle.write("\t".join(row) + "\n")

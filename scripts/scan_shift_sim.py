@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Shift a pattern through the eight scan chains of the chip's netlist with both slices.
 
-The top's and the slice's netlists come from the latest database of each flow run, written
-out by OpenROAD, and the cells are modelled from the kit's Liberty. Verilator runs
+The top's netlist comes from its final database, the timing ECO's where one exists (the ECO
+puts hold buffers on chain hops and repairs the scan enable tree), else the latest stage of
+its flow run, and the slice's from the latest stage of its run. OpenROAD writes them out, and
+the cells are modelled from the kit's Liberty. Verilator runs
 tests/scan/scan_shift_tb.sv with test_mode and gpio[4] at 1, a different random pattern on
 every smp_i pad, and finds for each chain the delay after which smp_q repeats its input.
 
@@ -24,6 +26,9 @@ STAGES = ["6_final", "5_route", "4_cts", "3_place"]
 LEVELS = {
     "peafowl_chip": "build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/base",
     "search_slice": "build/flow/search_slice/results/ihp-sg13g2/search_slice/base",
+}
+FINAL = {
+    "peafowl_chip": "build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco/6_final.odb",
 }
 LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 IO_LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
@@ -51,12 +56,16 @@ def run(command, log, env=None):
 def netlist_from_database(level, stage, work):
     results = os.path.join(ROOT, LEVELS[level])
     stages = [stage] if stage else STAGES
-    for name in stages:
-        database = os.path.join(results, name + ".odb")
-        if os.path.exists(database):
-            break
+    final = os.path.join(ROOT, FINAL.get(level, ""))
+    if not stage and level in FINAL and os.path.exists(final):
+        database, name = final, "eco_6_final"
     else:
-        raise CannotRun("no %s database of %s in %s" % ("/".join(stages), level, results))
+        for name in stages:
+            database = os.path.join(results, name + ".odb")
+            if os.path.exists(database):
+                break
+        else:
+            raise CannotRun("no %s database of %s in %s" % ("/".join(stages), level, results))
     netlist = os.path.join(work, "%s_%s.v" % (level, name))
     env = dict(os.environ, NETLIST_DB=database, NETLIST_OUT=netlist)
     run(["openroad", "-no_init", "-exit", os.path.join(ROOT, "scripts", "odb_to_verilog.tcl")],
