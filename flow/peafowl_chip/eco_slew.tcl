@@ -23,6 +23,11 @@
 # lowest of the macros', which an SRAM address pin missed by 4 ps in run g
 set eco_slew_aim 0.85
 set eco_slew_macro_aim 0.5
+# The buffer beside each slice input must give the edge that the slice's views were written
+# at, within 20 ps (make clock-tree), and its own edge follows the one at its input: in clean
+# run l a 0.563 ns edge from a scan flop on a long net gave 0.082 ns at a slice pin against the
+# views' 0.060 ns. The nets into those buffers therefore aim at 0.25 ns.
+set eco_slew_slice_input_aim 0.25
 set eco_slew_rounds 4
 set eco_cap_aim 0.85
 
@@ -54,8 +59,13 @@ proc eco_slew_worst {} {
       set slew [get_property $other slew_max]
       if {$slew eq ""} continue
       set aim $::eco_slew_aim
-      if {[get_property $other direction] eq "input" && [[[sta::sta_to_db_inst [get_cells -of_objects $other]] getMaster] isBlock]} {
-        set aim $::eco_slew_macro_aim
+      if {[get_property $other direction] eq "input"} {
+        set load [get_cells -of_objects $other]
+        if {[[[sta::sta_to_db_inst $load] getMaster] isBlock]} {
+          set aim $::eco_slew_macro_aim
+        } elseif {[string match slice_in_* [get_full_name $load]]} {
+          set aim $::eco_slew_slice_input_aim
+        }
       }
       if {$slew - $aim > $excess} { set excess [expr {$slew - $aim}]; set worst $slew }
     }

@@ -117,64 +117,9 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]} {
   error "antenna violations left after $round rounds of repair"
 }
 
-# slew on the extraction of the rerouted layout
-# The reroute and the antenna diodes change the loads that the first slew pass judged, and
-# repair_design above works on estimates: in run g nine core pins stayed over their limits
-# at sign-off (up to 1.16 ns against 1.0 ns, on nets that repair_design had buffered and on
-# nets with new antenna diodes, and an SRAM address pin 4 ps over its 0.5952 ns). The routed
-# result is extracted here as sign-off extracts it (the kit's rules, capacitance 12% up at
-# slow and down at fast), judged once more, and what changes is rerouted as above.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set round2_spef $::env(RESULTS_DIR)/5_eco_round2
-write_spef ${round2_spef}_typ.spef
-set handle [open ${round2_spef}_typ.spef]
-set nominal [read $handle]
-close $handle
-foreach corner {slow fast} unit {1.12 0.88} {
-  if {[regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $unit PF" scaled] != 1} {
-    error "no '*C_UNIT 1 PF' line in ${round2_spef}_typ.spef"
-  }
-  set handle [open ${round2_spef}_$corner.spef w]
-  puts -nonewline $handle $scaled
-  close $handle
-  read_spef -corner $corner ${round2_spef}_$corner.spef
-}
-unset nominal scaled
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [eco_signature $inst]
-}
-global_route -start_incremental
-source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_slew.tcl
-# Hold once more on the same extraction: an SRAM's hold time grows with the slew at its
-# clock pin, which the moved macro clock nets show only once routed (run eco6: a new
-# 189 fF clock net gave u_sym's A_CLK 0.29 ns of slew and A_DIN[19] missed hold by
-# 0.084 ns at slow), and the resized drivers above are faster.
-repair_timing_helper -hold
-set_case_analysis 1 [get_ports test_mode]
-repair_timing_helper -hold
-set_case_analysis 0 [get_ports test_mode]
-detailed_placement
-check_placement -verbose
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [eco_signature $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-  }
-}
-puts "rerouting [dict size $touched] nets after the second slew pass"
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-detailed_route {*}$route_args
-
 # antenna diodes at the SRAM inputs and at pins near the limit
+# The diodes go in ahead of the last slew pass, which then judges their load: placed after
+# it in clean run l, a margin diode took a net from under the limit to 1.0038 ns.
 # The kit's deck read with a diode counted only from the layer that joins it
 # (scripts/strict_antenna.py) found six SRAM inputs of u_map2 at cumulative ratios of 200.2
 # to 221.9 on Metal3 and Metal4, against 200: their drivers join them only from Metal4 or
@@ -279,7 +224,72 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]} {
   error "antenna violations left after $round rounds of repair"
 }
+# slew on the extraction of the rerouted layout
+# The reroute and the antenna diodes change the loads that the first slew pass judged, and
+# repair_design above works on estimates: in run g nine core pins stayed over their limits
+# at sign-off (up to 1.16 ns against 1.0 ns, on nets that repair_design had buffered and on
+# nets with new antenna diodes, and an SRAM address pin 4 ps over its 0.5952 ns). The routed
+# result is extracted here as sign-off extracts it (the kit's rules, capacitance 12% up at
+# slow and down at fast), judged once more, and what changes is rerouted as above.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set round2_spef $::env(RESULTS_DIR)/5_eco_round2
+write_spef ${round2_spef}_typ.spef
+set handle [open ${round2_spef}_typ.spef]
+set nominal [read $handle]
+close $handle
+foreach corner {slow fast} unit {1.12 0.88} {
+  if {[regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $unit PF" scaled] != 1} {
+    error "no '*C_UNIT 1 PF' line in ${round2_spef}_typ.spef"
+  }
+  set handle [open ${round2_spef}_$corner.spef w]
+  puts -nonewline $handle $scaled
+  close $handle
+  read_spef -corner $corner ${round2_spef}_$corner.spef
+}
+unset nominal scaled
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [eco_signature $inst]
+}
+global_route -start_incremental
+source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_slew.tcl
+# Hold once more on the same extraction: an SRAM's hold time grows with the slew at its
+# clock pin, which the moved macro clock nets show only once routed (run eco6: a new
+# 189 fF clock net gave u_sym's A_CLK 0.29 ns of slew and A_DIN[19] missed hold by
+# 0.084 ns at slow), and the resized drivers above are faster.
+repair_timing_helper -hold
+set_case_analysis 1 [get_ports test_mode]
+repair_timing_helper -hold
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+check_placement -verbose
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [eco_signature $inst]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+}
+puts "rerouting [dict size $touched] nets after the second slew pass"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_placement
+  detailed_route {*}$route_args
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]} {
+  error "antenna violations left after $round rounds of repair"
+}
 file delete $ratio_scratch
+
 
 filler_placement $::env(FILL_CELLS)
 global_connect
