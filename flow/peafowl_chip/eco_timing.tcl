@@ -135,6 +135,10 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]} {
 # reaches 190 (5% under the 200 that the check still holds it to, sixteen times that
 # difference) gets a diode beside it too: seven pins of run f's final top. repair_antennas
 # -ratio_margin found none of them on that routed database, even at a margin of 50.
+# A gate that a slice output drives is held tighter still: the slice's driver joins its net
+# only through the slice's own wiring, and in clean run l the deck read 203.04 on Metal2 at
+# the D input of u_soft_map.pwr1_bin_q[2], where check_antennas read 54.46. Such a pin gets a
+# diode from a cumulative ratio of 40 (a fifth of the limit).
 # check_antennas keeps writing the last file named by -report_file: each later plain call
 # rewrites it with violations only, which left this report and 5_eco_antennas.log empty after
 # clean run g. The verbose report is therefore written under a scratch name, read, and copied
@@ -147,14 +151,25 @@ set diode_pins {}
 set handle [open $ratio_report]
 set pin ""
 set cumulative ""
+set from_slice 0
+set slice_master [[ord::get_db] findMaster search_slice]
+set slice_nets 0
 set nets_read 0
 while {[gets $handle line] >= 0} {
-  if {[regexp {^Net:} $line]} {
+  if {[regexp {^Net:\s*(\S+)} $line -> net_name]} {
     set pin ""
+    set from_slice 0
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] eq $slice_master} { set from_slice 1 }
+      }
+    }
+    incr slice_nets $from_slice
     incr nets_read
   } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> inst_name pin_name master]} {
     set pin [list $inst_name $pin_name]
-    set floor [expr {[string match RM_* $master] ? 100.0 : 190.0}]
+    set floor [expr {[string match RM_* $master] ? 100.0 : $from_slice ? 40.0 : 190.0}]
   } elseif {$pin ne "" && [regexp {^\s+Cumulative area ratio:\s+([0-9.]+)} $line -> cumulative]} {
   } elseif {$pin ne "" && [regexp {^\s+Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
     if {$cumulative eq ""} { error "no cumulative ratio before '$line' in $ratio_report" }
@@ -169,6 +184,10 @@ close $handle
 if {$nets_read == 0} {
   error "no net in $ratio_report: the antenna ratios were not read"
 }
+if {$slice_nets == 0} {
+  error "no net in $ratio_report is driven by a slice: the net names were not matched"
+}
+puts "antenna ratios read on $nets_read nets, $slice_nets of them driven by a slice"
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_signature $inst]
