@@ -303,11 +303,52 @@ def test_sign_trial_keeps_the_higher_frequency():
     assert result.status() >> 16 & 1
 
 
+def wrong_trials(sf, phase, offset_hz, carrier_phases):
+    """Sign trials of one fragment in bin -4 that keep the wrong word, no noise."""
+    rng = np.random.default_rng(sf + phase)
+    wrong = []
+    for k in carrier_phases:
+        for sign in (1, -1):
+            data = tuple(rng.choice([-1, 1], 512 // sf))
+            carrier_hz = sign * 4 * BIN_HZ + offset_hz
+            tx = signal.Transmitter(phase=phase, amplitude=40, carrier_hz=carrier_hz,
+                                    carrier_phase=2 * math.pi * k / 72, data=data)
+            samples = signal.generate([tx], 1, 0x1234, 0x5678, 1000)
+            result = despreader.despread([samples], 0x1234, 0x5678, 1000, 0, phase, 0xFF80, sf, 4,
+                                         1, True)
+            if result.sign != (sign > 0):
+                wrong.append((k, sign))
+    return wrong
+
+
+@pytest.mark.parametrize("sf", [2, 4, 8, 16, 32, 64, 128, 256, 512])
+def test_sign_trial_keeps_the_right_word(sf):
+    for phase in (300, 0, 1, 2040, 2047):
+        assert wrong_trials(sf, phase, 0.0, range(72)) == [], f"DSP_PHASE {phase}"
+
+
+@pytest.mark.parametrize("sf", [2, 4, 8, 16, 32, 64, 128, 256, 512])
+def test_sign_trial_off_the_bin_centre(sf):
+    for offset_hz in (-900.0, -450.0, 450.0, 900.0):
+        assert wrong_trials(sf, 300, offset_hz, range(0, 72, 3)) == [], f"{offset_hz:+} Hz"
+
+
+def spec_metric(symbols):
+    metric = 0
+    last = (0, 0)
+    for i, q in symbols:
+        metric += i * i + q * q
+        metric += abs(i * last[0] + q * last[1]) - abs(q * last[0] - i * last[1])
+        last = (i, q)
+    return metric
+
+
 def spec_despread(samples_i, samples_q, seed1, seed2, c0, fragment, phase, frequency, index,
                   sf, sym_shift, carry, first):
     slots = 512 // sf
     current = {}
     sums = [0, 0, 0]
+    trial = []
     accumulators = [list(pair) for pair in carry]
     first_done = False
     began_at_zero = phase % 4 == 0 and (phase // 4) % sf == 0
@@ -325,6 +366,7 @@ def spec_despread(samples_i, samples_q, seed1, seed2, c0, fragment, phase, frequ
         if (phase + n) % 4 == 3 and (position + 1) % sf == 0:
             zero = first and not first_done and not began_at_zero
             first_done = True
+            trial.append([max(-32768, min(32767, v >> sym_shift)) for v in accumulators[0]])
             for track in range(3):
                 value = [0, 0] if zero else [max(-32768, min(32767, v >> sym_shift))
                                              for v in accumulators[track]]
@@ -332,7 +374,8 @@ def spec_despread(samples_i, samples_q, seed1, seed2, c0, fragment, phase, frequ
                 if track == 0:
                     current[(position // sf) % slots] = value
                 accumulators[track] = [0, 0]
-    return current, tuple(sums), accumulators
+    trial.append([max(-32768, min(32767, v >> sym_shift)) for v in accumulators[0]])
+    return current, tuple(sums), accumulators, spec_metric(trial)
 
 
 @pytest.mark.parametrize("phase, sf, first", [(0, 16, True), (731, 32, True), (-6, 2, False),
@@ -346,11 +389,12 @@ def test_despread_pass_follows_the_rules(phase, sf, first):
     events = []
     result = despreader.despread_pass(samples_i, samples_q, 0x1234, 0x4321, 99, 3, phase, frequency,
                                       2, sf, 1, carry, first, events)
-    current, sums, left = spec_despread(samples_i, samples_q, 0x1234, 0x4321, 99, 3, phase,
-                                        frequency, 2, sf, 1, carry, first)
+    current, sums, left, metric = spec_despread(samples_i, samples_q, 0x1234, 0x4321, 99, 3,
+                                                phase, frequency, 2, sf, 1, carry, first)
     assert sorted(current) == list(range(512 // sf))
     assert [current[k][0] for k in range(512 // sf)] == list(result.symbols_i)
     assert [current[k][1] for k in range(512 // sf)] == list(result.symbols_q)
     assert sums == result.sums
     assert left == result.carry.tolist()
+    assert metric == result.metric
     assert not events

@@ -84,7 +84,7 @@ module despreader
   logic               high_pass;
   logic [3:0]         fragment;
   logic               rolled;
-  logic [3:0]         drain_count;
+  logic [4:0]         drain_count;
   logic               first_fragment;
   logic               trial_pass;
 
@@ -273,7 +273,8 @@ module despreader
     .setup_first    (first_fragment),
     .save           (save),
     .restore        (restore),
-    .decide         (state == DRAIN && drain_count == 4'd10),
+    .decide         (state == DRAIN && drain_count == 5'd10),
+    .flush          (state == DRAIN && drain_count == 5'd10),
     .in_valid       (derot_valid),
     .in_i           (derot_i),
     .in_q           (derot_q),
@@ -375,11 +376,12 @@ module despreader
             end
           end
 
-          // Pipeline and symbol stage are empty 11 cycles after the last sample, and the
-          // comparisons of the tracking sums take four more.
+          // Pipeline and symbol stage are empty 11 cycles after the last sample. Then the
+          // tracking sums are compared while the partial symbol is flushed into the trial
+          // metric, whose comparison is ready 15 cycles later.
           DRAIN: begin
-            drain_count <= drain_count + 4'd1;
-            if (drain_count == 4'd15) begin
+            drain_count <= drain_count + 5'd1;
+            if (drain_count == 5'd24) begin
               state <= POST;
             end
           end

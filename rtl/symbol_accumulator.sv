@@ -4,7 +4,9 @@
 // shifts, saturates and takes the magnitude of one component per cycle, so a symbol takes
 // six cycles against the eight samples of the shortest one. The prompt pair is handed out
 // as a word for the store, and the magnitudes add up to the tracking sums of the pass,
-// which the same adder compares once the pass is over.
+// which the same adder compares once the pass is over. For the sign trial one multiplier
+// turns the prompt symbols, and the partial one flushed after the pass, into the metric of
+// the pass, one product a cycle.
 module symbol_accumulator (
   input  logic              clk,
   input  logic              rst_n,
@@ -16,6 +18,7 @@ module symbol_accumulator (
   input  logic              save,
   input  logic              restore,
   input  logic              decide,
+  input  logic              flush,
   input  logic              in_valid,
   input  logic signed [8:0] in_i,
   input  logic signed [8:0] in_q,
@@ -40,6 +43,8 @@ module symbol_accumulator (
   logic [10:0]        symbol_mask;
   logic               symbol_end;
   logic               zero_pending;
+  logic               chain_zero;
+  logic               chain_flush;
   logic signed [20:0] acc [TRACKS];
   logic signed [20:0] acc_next [TRACKS];
   logic signed [20:0] chain [TRACKS];
@@ -57,6 +62,9 @@ module symbol_accumulator (
   logic               sat_valid;
   logic [2:0]         sat_component;
   logic signed [15:0] sat_value;
+  logic               sat_zero;
+  logic               sat_flush;
+  logic               sat_kept;
   logic [15:0]        prompt_i;
   logic [24:0]        l1_prompt;
   logic [24:0]        l1_early;
@@ -67,13 +75,32 @@ module symbol_accumulator (
   logic [24:0]        l1_operand;
   logic               l1_carry;
   logic [25:0]        l1_sum;
-  logic [24:0]        l1_saved;
   logic               comparing;
   logic [1:0]         compare_step;
   logic               early_above;
   logic               early_level;
   logic               late_above;
-  logic               prompt_above;
+  logic               trial_ready;
+  logic signed [15:0] trial_i;
+  logic signed [15:0] trial_q;
+  logic signed [15:0] last_i;
+  logic signed [15:0] last_q;
+  logic [5:0]         select_step;
+  logic [5:0]         multiply_step;
+  logic [5:0]         product_step;
+  logic [5:0]         pair_step;
+  logic [5:0]         term_step;
+  logic               metric_settling;
+  logic signed [15:0] factor_x;
+  logic signed [15:0] factor_y;
+  logic signed [31:0] product;
+  logic signed [32:0] pair;
+  logic               pair_flip;
+  logic signed [32:0] term;
+  logic               term_carry;
+  logic signed [42:0] metric;
+  logic signed [42:0] metric_saved;
+  logic               metric_above;
 
   // symbol boundaries, a symbol ends where the low 2 + sf_log2 bits of P + n are all ones
   assign symbol_mask = ~(11'h7ff << (sf_log2 + 4'd2));
@@ -143,6 +170,22 @@ module symbol_accumulator (
     end
   end
 
+  // The first symbol of a window that began before it keeps its own sum for the trial metric
+  // and is zeroed only after the saturation. A flushed partial symbol reaches neither the
+  // store nor the tracking sums.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_zero <= 1'b0;
+      chain_flush <= 1'b0;
+    end else if (complete) begin
+      chain_zero <= zero_pending;
+      chain_flush <= 1'b0;
+    end else if (flush) begin
+      chain_zero <= 1'b0;
+      chain_flush <= 1'b1;
+    end
+  end
+
   // finished symbols, shifted out one component per cycle
   assign slot = 8'(position >> (sf_log2 + 4'd2));
 
@@ -153,12 +196,14 @@ module symbol_accumulator (
       end
       remaining <= '0;
       word_slot <= '0;
-    end else if (complete) begin
+    end else if (complete || flush) begin
       for (int t = 0; t < TRACKS; t++) begin
-        chain[t] <= zero_pending ? 21'sd0 : acc_next[t];
+        chain[t] <= acc_next[t];
       end
       remaining <= 3'(TRACKS);
-      word_slot <= slot;
+      if (complete) begin
+        word_slot <= slot;
+      end
     end else begin
       for (int t = 0; t < TRACKS - 1; t++) begin
         chain[t] <= chain[t + 1];
@@ -181,12 +226,18 @@ module symbol_accumulator (
       sat_valid <= 1'b0;
       sat_component <= '0;
       sat_value <= '0;
+      sat_zero <= 1'b0;
+      sat_flush <= 1'b0;
     end else begin
       sat_valid <= (remaining != 3'd0);
       sat_component <= component;
       sat_value <= saturated;
+      sat_zero <= chain_zero;
+      sat_flush <= chain_flush;
     end
   end
+
+  assign sat_kept = sat_valid && !sat_zero && !sat_flush;
 
   // store word
   always_ff @(posedge clk or negedge rst_n) begin
@@ -197,13 +248,15 @@ module symbol_accumulator (
     end
   end
 
-  assign word_valid = sat_valid && (sat_component == 3'd1);
-  assign word = {prompt_i, sat_value};
-  assign busy = complete || (remaining != 3'd0) || sat_valid;
+  assign word_valid = sat_valid && !sat_flush && (sat_component == 3'd1);
+  assign word = sat_zero ? 32'd0 : {prompt_i, sat_value};
+  assign busy = complete || flush || (remaining != 3'd0) || sat_valid || (select_step != 6'd0) ||
+                (multiply_step != 6'd0) || (product_step != 6'd0) || (pair_step != 6'd0) ||
+                (term_step != 6'd0) || metric_settling;
 
   // Tracking sums, |I| + |Q| by inverting a negative value and adding one. After the pass
-  // the same adder compares the sums in four steps, early against prompt and late, late
-  // against prompt, and prompt against the lower trial frequency's prompt.
+  // the same adder compares the sums in three steps, early against prompt and late, then late
+  // against prompt.
   always_comb begin
     l1_index = sat_component[2:1];
     l1_other = ~l1_prompt;
@@ -220,12 +273,8 @@ module symbol_accumulator (
           l1_other = ~l1_late;
           l1_carry = 1'b1;
         end
-        2'd2: begin
-          l1_index = 2'd2;
-        end
         default: begin
-          l1_index = 2'd0;
-          l1_other = ~l1_saved;
+          l1_index = 2'd2;
         end
       endcase
       l1_operand = l1_other;
@@ -248,7 +297,7 @@ module symbol_accumulator (
       l1_prompt <= '0;
       l1_early <= '0;
       l1_late <= '0;
-    end else if (sat_valid) begin
+    end else if (sat_kept) begin
       case (sat_component[2:1])
         2'd0:    l1_prompt <= l1_sum[24:0];
         2'd1:    l1_early <= l1_sum[24:0];
@@ -265,37 +314,136 @@ module symbol_accumulator (
       early_above <= 1'b0;
       early_level <= 1'b0;
       late_above <= 1'b0;
-      prompt_above <= 1'b0;
     end else if (decide) begin
       comparing <= 1'b1;
       compare_step <= '0;
     end else if (comparing) begin
       compare_step <= compare_step + 2'd1;
-      comparing <= (compare_step != 2'd3);
+      comparing <= (compare_step != 2'd2);
       case (compare_step)
         2'd0:    early_above <= l1_sum[25];
         2'd1:    early_level <= l1_sum[25];
-        2'd2:    late_above <= l1_sum[25];
-        default: prompt_above <= l1_sum[25];
+        default: late_above <= l1_sum[25];
       endcase
     end
   end
 
   assign step_up = early_above && early_level;
   assign step_down = !step_up && late_above;
-  assign higher_wins = prompt_above;
 
-  // the lower trial frequency's prompt sum and step
+  // trial symbol, the real prompt pair of every symbol and of the flushed partial one
+  assign trial_ready = sat_valid && (sat_component == 3'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      l1_saved <= '0;
+      trial_i <= '0;
+      trial_q <= '0;
+      last_i <= '0;
+      last_q <= '0;
+      select_step <= '0;
+    end else if (setup) begin
+      last_i <= '0;
+      last_q <= '0;
+      select_step <= '0;
+    end else begin
+      if (trial_ready) begin
+        trial_i <= prompt_i;
+        trial_q <= sat_value;
+      end
+      if (select_step[5]) begin
+        last_i <= trial_i;
+        last_q <= trial_q;
+      end
+      select_step <= {select_step[4:0], trial_ready};
+    end
+  end
+
+  // products I*I, Q*Q, I*Ip, Q*Qp, Q*Ip, I*Qp, one a cycle, with registered factors
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_x <= '0;
+      factor_y <= '0;
+      multiply_step <= '0;
+      product <= '0;
+      product_step <= '0;
+    end else begin
+      factor_x <= (select_step[1] || select_step[3] || select_step[4]) ? trial_q : trial_i;
+      factor_y <= select_step[0] ? trial_i :
+                  select_step[1] ? trial_q :
+                  (select_step[2] || select_step[4]) ? last_i : last_q;
+      multiply_step <= select_step;
+      product <= factor_x * factor_y;
+      product_step <= multiply_step;
+    end
+  end
+
+  // An energy product passes alone, and the second product of the dot and of the cross pair
+  // joins the first. A magnitude is the inverted pair plus a carry into the metric adder, and
+  // the inversion waits a cycle for the pair's sign to keep it off the adder paths.
+  assign pair_flip = pair_step[3] ? pair[32] : pair_step[5] && !pair[32];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair <= '0;
+      pair_step <= '0;
+      term <= '0;
+      term_carry <= 1'b0;
+      term_step <= '0;
+      metric_settling <= 1'b0;
+    end else begin
+      if (product_step[5]) begin
+        pair <= pair - 33'(product);
+      end else if (product_step[3]) begin
+        pair <= pair + 33'(product);
+      end else begin
+        pair <= 33'(product);
+      end
+      pair_step <= product_step;
+      term <= pair ^ {33{pair_flip}};
+      term_carry <= pair_flip;
+      term_step <= pair_step;
+      metric_settling <= (term_step != 6'd0);
+    end
+  end
+
+  // metric: energy, plus |dot|, minus |cross|
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      metric <= '0;
+    end else if (setup) begin
+      metric <= '0;
+    end else if (term_step[0] || term_step[1] || term_step[3] || term_step[5]) begin
+      metric <= metric + 43'(term) + 43'(term_carry);
+    end
+  end
+
+  // the lower trial frequency's metric and step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      metric_saved <= '0;
       saved_up <= 1'b0;
       saved_down <= 1'b0;
     end else if (save) begin
-      l1_saved <= l1_prompt;
+      metric_saved <= metric;
       saved_up <= step_up;
       saved_down <= step_down;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      metric_above <= 1'b0;
+    end else begin
+      metric_above <= (metric > metric_saved);
+    end
+  end
+
+  assign higher_wins = metric_above;
+
+  // checks
+  flush_on_empty_chain: assert property (@(posedge clk) disable iff (!rst_n)
+    !(flush && (complete || remaining != 3'd0)));
+  trial_symbol_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    !(trial_ready && select_step[4:0] != 5'd0));
 
 endmodule

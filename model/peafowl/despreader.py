@@ -2,7 +2,10 @@
 
 We despread each fragment from the start fragment on at the tracked phase P and
 the current frequency word, fill the current half with 512/SF symbols, then
-align the current half to the running sum by phase and add it in. A few
+align the current half to the running sum by phase and add it in. The sign
+trial of bin -4 keeps the pass with the larger trial metric, which adds up each
+prompt symbol's energy and its differential product with the symbol before, so
+neither the carrier phase nor the data signs enter. A few
 situations whose handling rests on a modelling choice (a symbol end skipped or
 repeated when P moves, a rotated symbol beyond 16 bits, trial passes that
 disagree on the tracking step, a step after the last fragment) are logged in
@@ -65,6 +68,19 @@ def tracking_step(sums):
     return 0
 
 
+def trial_metric(symbols_i, symbols_q):
+    """Sum of I^2 + Q^2 + |I*Ip + Q*Qp| - |Q*Ip - I*Qp| over the trial symbols, where
+    (Ip, Qp) is the symbol before and (0, 0) comes before the first."""
+    metric = 0
+    last_i = last_q = 0
+    for i, q in zip(symbols_i, symbols_q):
+        i = int(i)
+        q = int(q)
+        metric += i * i + q * q + abs(i * last_i + q * last_q) - abs(q * last_i - i * last_q)
+        last_i, last_q = i, q
+    return metric
+
+
 def is_symbol_end(quarter, sf):
     return quarter % 4 == 3 and ((quarter >> 2) + 1) % sf == 0
 
@@ -76,6 +92,7 @@ class PassResult:
     symbols_q: np.ndarray
     sums: tuple          # prompt, early, late
     carry: np.ndarray    # (3, 2) partial sums left at the fragment's end
+    metric: int = 0      # trial metric of the pass
 
 
 @dataclass
@@ -86,6 +103,7 @@ class FragmentLog:
     sums: tuple
     rotation: int = None
     trial_sums: tuple = None
+    trial_metrics: tuple = None   # lower, higher
     step: int = 0
 
 
@@ -127,6 +145,7 @@ def despread_pass(samples_i, samples_q, seed1, seed2, c0, fragment, phase, frequ
     base = c0 + FRAGMENT_CHIPS * fragment
     symbols = []
     sums = []
+    trial = []
     left = np.zeros((3, 2), dtype=np.int64)
     for track, offset in enumerate((0, 1, -1)):
         sign = gold.signs(seed1, seed2, base + ((phase + offset + n) >> 2))
@@ -138,6 +157,10 @@ def despread_pass(samples_i, samples_q, seed1, seed2, c0, fragment, phase, frequ
             left[track, component] = running[-1] - running[ends[-1]]
             if np.any(np.abs(totals) >= ACCUMULATOR_LIMIT):
                 events.append((fragment, "symbol accumulator beyond 21 bits"))
+            if track == 0:
+                # the first symbol with its own sum, then the partial one flushed after the pass
+                flushed = np.append(totals, left[track, component])
+                trial.append(saturate(flushed >> sym_shift))
             if zero_first:
                 totals[0] = 0
             values.append(saturate(totals >> sym_shift))
@@ -148,7 +171,7 @@ def despread_pass(samples_i, samples_q, seed1, seed2, c0, fragment, phase, frequ
     current_q = np.zeros_like(current_i)
     current_i[slots] = symbols[0][0]
     current_q[slots] = symbols[0][1]
-    return PassResult(frequency, current_i, current_q, tuple(sums), left)
+    return PassResult(frequency, current_i, current_q, tuple(sums), left, trial_metric(*trial))
 
 
 def align(current_i, current_q, sum_i, sum_q, fragment, events):
@@ -193,9 +216,10 @@ def despread(fragments, seed1, seed2, c0, start, phase, frequency, sf, sym_shift
                                    to_signed16(result.frequency + TRIAL_STEP), index, sf,
                                    sym_shift, carry, True, result.events)
             entry.trial_sums = higher.sums
+            entry.trial_metrics = (chosen.metric, higher.metric)
             if tracking_step(higher.sums) != tracking_step(chosen.sums):
                 result.events.append((fragment, "trial passes differ in their tracking step"))
-            if higher.sums[0] > chosen.sums[0]:
+            if higher.metric > chosen.metric:
                 chosen = higher
                 result.frequency = higher.frequency
                 result.sign = True

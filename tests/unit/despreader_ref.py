@@ -90,6 +90,16 @@ def quantize(x, y):
     return (16 - steps) % 16
 
 
+def trial_metric(symbols):
+    metric = 0
+    last = (0, 0)
+    for i, q in symbols:
+        metric += i * i + q * q
+        metric += abs(i * last[0] + q * last[1]) - abs(q * last[0] - i * last[1])
+        last = (i, q)
+    return metric
+
+
 def track_step(prompt, early, late):
     if early > prompt and early >= late:
         return 1
@@ -114,7 +124,8 @@ class Despreader:
         self.log = []
 
     def despread(self, samples, base, g, freq, first):
-        """One pass: symbols, L1 sums of prompt, early, late, and the carry left over."""
+        """One pass: symbols, L1 sums of prompt, early, late, the carry left over and the
+        trial metric."""
         phase = self.phase
         sf = self.sf
         span = 4 * sf
@@ -123,6 +134,7 @@ class Despreader:
         acc = [list(c) for c in self.carry] if not first else [[0, 0], [0, 0], [0, 0]]
         sums = [0, 0, 0]
         symbols = {}
+        trial = []
         for n in range(FRAGMENT):
             phi = (freq * (FRAGMENT * g + n)) & 0xFFFF
             i, q = rotate(samples[n][0], samples[n][1], phi >> 10)
@@ -135,6 +147,7 @@ class Despreader:
             if position % span == span - 1:
                 slot = ((position // 4) // sf) % (512 // sf)
                 began_before = first and n - (span - 1) < 0
+                trial.append(tuple(sat16(acc[0][c] >> self.shift) for c in range(2)))
                 for track in range(3):
                     if began_before:
                         value = (0, 0)
@@ -145,20 +158,23 @@ class Despreader:
                         symbols[slot] = value
                     acc[track] = [0, 0]
         assert len(symbols) == 512 // sf
-        return symbols, sums, acc
+        trial.append(tuple(sat16(acc[0][c] >> self.shift) for c in range(2)))
+        return symbols, sums, acc, trial_metric(trial)
 
     def fragment(self, samples, base, g):
         slots = 512 // self.sf
-        symbols, sums, carry = self.despread(samples, base, g, self.freq, g == 0)
+        symbols, sums, carry, metric = self.despread(samples, base, g, self.freq, g == 0)
         entry = {"g": g, "phase": self.phase, "sums": sums}
         kept_higher = False
         if g == 0 and self.trial:
             higher_freq = (self.freq + 256) & 0xFFFF
-            high_symbols, high_sums, high_carry = self.despread(samples, base, 0, higher_freq, True)
-            entry["trial"] = high_sums
+            high_symbols, high_sums, high_carry, high_metric = self.despread(
+                samples, base, 0, higher_freq, True)
+            entry["trial"] = (metric, high_metric)
+            entry["trial_sums"] = high_sums
             for k, value in high_symbols.items():
                 self.total[k] = value
-            if high_sums[0] > sums[0]:
+            if high_metric > metric:
                 kept_higher = True
                 self.freq = higher_freq
                 self.sign = 1
@@ -258,6 +274,22 @@ CASES = {
                             window_delay=100, cand_phase=1000, cand_bin=-4,
                             carrier=120.0, sf_log2=5, tx_sf_log2=5, amplitude=127.0, noise=2.0,
                             sym_shift=0, fragments=3, stream=9, period=51200),
+    # TRIAL at SF 16 with the carrier at +7,812.5 Hz and phase 0 on the window's first sample,
+    # no noise: the prompt symbols of the right word lie near an axis, and the higher word must
+    # win on the trial metric although its |I| + |Q| sum is the smaller
+    "trial_axis": dict(seed1=0x1234, seed2=0x5678, c0=1000, first=-1, tx_phase=300.0, phase=300,
+                       trial=1, freq=-128, carrier=128.0, theta=0.0, noise=0.0, bpsk=True,
+                       fragments=0, stream=3),
+    # TRIAL at SF 2, one symbol every eight samples into the metric, P = 2047 and the shorter
+    # gap between passes: the lower word must win although its |I| + |Q| sum is the smaller
+    "trial_sf2_edge": dict(tx_phase=2047.0, phase=2047, trial=1, freq=-128, carrier=-128.0 - 9,
+                           theta=0.0, sf_log2=1, tx_sf_log2=1, sym_shift=2, noise=2.0, bpsk=True,
+                           fragments=2, stream=6, gap=36),
+    # TRIAL with P on a symbol boundary, so the first symbol is whole and the flushed partial
+    # symbol is zero: the higher word must win, which |I| + |Q| would miss
+    "trial_aligned": dict(tx_phase=64.0, phase=64, trial=1, freq=-128, carrier=128.0 + 10,
+                          theta=2 * math.pi * 5 / 24, sf_log2=3, tx_sf_log2=3, sym_shift=3,
+                          noise=0.0, bpsk=True, fragments=1, stream=5),
     # AUTO start by a detection that comes after the next swap
     "auto_late": dict(tx_phase=77.0, auto=1, arm_fragment=1, window_fragment=1,
                       window_delay=1200, cand_phase=77, cand_bin=1, carrier=32.0 + 4,
@@ -317,13 +349,19 @@ def build(name, out, corrupt):
     samples = [((q & 0xFF) << 8) | (i & 0xFF) for fragment in fragments for i, q in fragment]
     (folder / "samples.hex").write_text(header + "".join(f"{v:04x}\n" for v in samples))
     (folder / "expect.hex").write_text(header + "".join(f"{v:08x}\n" for v in blocks))
+    # trial metrics of the lower and the higher pass, 64-bit two's complement, high word first
+    metrics = model.log[0].get("trial")
+    words = [int(metrics is not None)]
+    for metric in metrics or (0, 0):
+        words += [(metric >> 32) & 0xFFFFFFFF, metric & 0xFFFFFFFF]
+    (folder / "metrics.hex").write_text(header + "".join(f"{v:08x}\n" for v in words))
 
     steps = [e["step"] for e in model.log]
     rotations = [e.get("q") for e in model.log]
     saturated = sum(1 for k in range(256) for v in model.total[k] if v in (32767, -32768))
     print(f"{name}: start {start}, R_d {count}, phases {[e['phase'] for e in model.log]}, "
           f"steps {steps}, q {rotations}, sign {model.sign}, prompt sums "
-          f"{[e['sums'][0] for e in model.log]}, trial {model.log[0].get('trial')}, "
+          f"{[e['sums'][0] for e in model.log]}, trial metrics {model.log[0].get('trial')}, "
           f"saturated sum words {saturated}")
 
 

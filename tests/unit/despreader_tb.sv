@@ -1,4 +1,4 @@
-// despreader against despreader_ref.py: per-fragment store, phase and sign, then host reads
+// despreader against despreader_ref.py: per-fragment store, phase, sign and trial metrics, then host reads
 `timescale 1ns / 1ps
 
 module despreader_tb;
@@ -45,6 +45,7 @@ module despreader_tb;
   logic [18:0] bases [MAX_FRAGMENTS];
   logic [15:0] samples [MAX_FRAGMENTS * FRAGMENT];
   logic [31:0] expect_words [16 * BLOCK];
+  logic [31:0] expect_metrics [5];
 
   int stream;
   int control;
@@ -71,6 +72,9 @@ module despreader_tb;
   int host_latency_max = 0;
   int combine_cycles = 0;
   int combine_max = 0;
+  int wait_cycles = 0;
+  int wait_min = 1 << 30;
+  int metric_checks = 0;
   bit host_busy = 0;
   int host_issue;
   int host_slot;
@@ -230,6 +234,31 @@ module despreader_tb;
       end
       combine_cycles = 0;
     end
+    // both trial metrics once the higher pass is decided
+    if (dut.state == dut.POST && dut.trial_pass && dut.high_pass) begin
+      metric_checks++;
+      if (64'($signed(dut.u_symbols.metric_saved)) !== {expect_metrics[1], expect_metrics[2]} ||
+          64'($signed(dut.u_symbols.metric)) !== {expect_metrics[3], expect_metrics[4]}) begin
+        fail($sformatf("trial metrics %0d and %0d, expected %0d and %0d",
+                       dut.u_symbols.metric_saved, dut.u_symbols.metric,
+                       $signed({expect_metrics[1], expect_metrics[2]}),
+                       $signed({expect_metrics[3], expect_metrics[4]})));
+      end
+    end
+
+    // spare cycles in WAIT ahead of each pass
+    if (dut.state == dut.WAIT) begin
+      if (ds_valid && ds_pass == dut.want_pass && ds_index == 11'd0) begin
+        if (wait_cycles < wait_min) begin
+          wait_min = wait_cycles;
+        end
+        wait_cycles = 0;
+      end else begin
+        wait_cycles++;
+      end
+    end else begin
+      wait_cycles = 0;
+    end
     if (symbols_done) begin
       symbols_pulses++;
       if (!done) begin
@@ -307,6 +336,7 @@ module despreader_tb;
     $readmemh({dir, "/bases.hex"}, bases);
     $readmemh({dir, "/samples.hex"}, samples);
     $readmemh({dir, "/expect.hex"}, expect_words);
+    $readmemh({dir, "/metrics.hex"}, expect_metrics);
     if (params[0] == 0 || params[0] > MAX_FRAGMENTS || params[18] == 0) begin
       $fatal(1, "case files in %s are missing or short", dir);
     end
@@ -353,8 +383,14 @@ module despreader_tb;
       end
     end
 
-    $display("%0d fragments checked, %0d host reads while running (longest %0d cycles), %s %0d, %0d errors",
-             checks, host_reads, host_latency_max, "longest combining", combine_max, errors);
+    $display("%0d fragments checked, %0d trial metrics, %0d host reads while running %s, %s, %0d errors",
+             checks, 2 * metric_checks, host_reads,
+             $sformatf("(longest %0d cycles)", host_latency_max),
+             $sformatf("longest combining %0d, shortest wait before a pass %0d", combine_max, wait_min),
+             errors);
+    if (metric_checks != expect_metrics[0]) begin
+      fail($sformatf("%0d trial metric checks, expected %0d", metric_checks, expect_metrics[0]));
+    end
     if (checks != count) begin
       fail($sformatf("%0d fragment checks, expected %0d", checks, count));
     end
