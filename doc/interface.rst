@@ -149,7 +149,7 @@ address  register           access  fields
                                     ``POWER_SHIFT``; [19:16] ``DC_SHIFT``, reset
                                     8
 0x0009   ``DET_CFG``        RW      [7:0] ``DET_RATIO`` in sixteenths, reset 64
-                                    (suits ``R`` of 4 and more, see below)
+                                    (suits long windows, see below)
 0x000A   ``DSP_CTRL``       RW      [0] ``ARM`` (W1, reads 0); [1] ``AUTO``; [2]
                                     ``TRIAL``; [7:4] ``SF_LOG2`` (1 to 9, reset
                                     4); [11:8] ``SYM_SHIFT``; [15:12]
@@ -190,13 +190,15 @@ resets, ``IRQ_LOW`` included. ``OVERRUN_COUNT``, ``TURNAROUND``, ``PASSES``
 and ``FRAGMENT`` also clear when a write changes ``SEARCH_EN`` from 0 to 1,
 which alone starts a search.
 
-With noise alone, the largest of a window's 9,216 powers is about 9.5 times
-their mean at ``R = 1``, 6 at ``R = 2``, 4 at ``R = 4`` and 2.2 at ``R = 16``.
-The reset ratio of 4 (64 sixteenths) therefore detects noise in nearly every
-window below ``R = 4`` and starts an ``AUTO`` despreader on it. For about one
-false detection in 100 windows, ``DET_RATIO`` should be about 216 at ``R = 1``,
-129 at ``R = 2`` and 86 at ``R = 4``. These figures are estimates from
-independent powers and have not been checked with the model.
+With noise alone, the largest combined power of a window is, in the median,
+12.3 times the noise floor at ``R = 1``, 7.1 at ``R = 2``, 4.6 at ``R = 4`` and
+2.5 at ``R = 16``. The reset ratio of 4 (64 sixteenths) therefore detects noise
+in nearly every window up to ``R = 4`` and starts an ``AUTO`` despreader on it.
+For about one false detection in 100 windows, ``DET_RATIO`` should be about 161
+at ``R = 2``, 98 at ``R = 4`` and 45 at ``R = 16``. At ``R = 1`` even the largest
+setting, 255, detects noise in about 4% of windows. These figures come from the
+reference model over 1,000 windows at ``R = 1`` down to 62 at ``R = 16``, with
+noise of 16 per component and ``POWER_SHIFT`` 10.
 
 Writing ``ARM`` clears ``DONE``, ``SIGN`` and the fragment count and sets
 ``BUSY``, which stays 1 while the despreader waits for its start fragment or a

@@ -476,12 +476,36 @@ Sign of bin -4
 When the despreader was started by a detection in bin -4, or ``TRIAL`` is set,
 fragment 0 of the window is despread twice: pass 2 at ``DSP_FREQ`` into the
 current half, and pass 3 at ``DSP_FREQ + 256`` (15,625 Hz higher) into the sum
-half. The pass with the larger prompt sum of ``|I| + |Q|`` wins, the lower
-frequency on a tie. If pass 3 wins, the despreader uses the higher word
-for the rest of the window (the register keeps its value) and the sum half is
-kept; otherwise the current half is copied into the
-sum. The carried partial symbol is the winner's. ``DSP_STATUS.SIGN`` reports
-which frequency was kept.
+half. The pass with the larger trial metric ``M`` wins, the lower frequency on a
+tie. If pass 3 wins, the despreader uses the higher word for the rest of the
+window (the register keeps its value) and the sum half is kept; otherwise the
+current half is copied into the sum. The carried partial symbol is the winner's.
+``DSP_STATUS.SIGN`` reports which frequency was kept.
+
+``M`` is taken over the pass's prompt symbols in the order they complete: the
+first one with its real sum, even where the store gets zero because it began
+before the fragment, every complete symbol, and the partial symbol left in the
+accumulators after the last sample. Each is shifted and saturated as the store's
+words are, and the partial one reaches neither the store nor the tracking sums.
+With ``(I_k, Q_k)`` a symbol and ``(I_p, Q_p)`` the one before it in the pass
+(zero before the first),
+
+    ``M = sum over k of I_k^2 + Q_k^2 + |I_k*I_p + Q_k*Q_p| - |Q_k*I_p - I_k*Q_p|``
+
+exact in signed 43 bits. ``M`` does not depend on the angle of the symbols. The
+energy term decides at large SF, where the wrong word's symbol averages out.
+The second term decides at small SF: it measures the turn between consecutive
+symbols with the data sign removed, and the wrong word turns by ``SF/64`` of a
+turn from one symbol to the next.
+
+With no noise the trial keeps the right word at every SF from 2 to 512, every
+``DSP_PHASE`` and carrier phase, and up to 900 Hz off the bin centre, as long
+as the shifted symbols are at least 10 in magnitude. With noise it keeps the
+right word in at least 99% of windows when each shifted symbol is at least 10
+in magnitude and its signal-to-noise ratio (magnitude over the noise rms of one
+component) is at least 10 dB. From SF 4 to SF 64 about 6 dB is enough, while
+SF 128, 256 and 512 need about 8, 11 and 13 dB, because a fragment then holds
+four symbols or fewer. Below these levels the trial is not reliable.
 
 Window and holding
 ~~~~~~~~~~~~~~~~~~
@@ -1124,8 +1148,13 @@ release   ``ID``          commit    masks changed        what changed, and why
                                                          same reason
 2.0       ``0x50460200``  not yet   all                  the changes of 1.2 and 1.3 written into
                           released                       the RTL, the spare cells back at their
-                                                         full count, and core clock gating in its
-                                                         second step
+                                                         full count, five function mends (the sign
+                                                         trial's metric, two windows waiting for a
+                                                         read burst, a fill waiting for its code
+                                                         after ``SOFT_SEARCH``, the earlier search's
+                                                         window dropped on a restart, a window taken
+                                                         whole at ``SOFT_SEARCH``), and core clock
+                                                         gating in its second step
 ========  ==============  ========  ===================  ==========================================
 
 Releases 1.1 to 1.3 are rebuilt from their commits by ``make release-rebuild RELEASE=N``
