@@ -32,6 +32,13 @@ set ::env(CAP_MARGIN) 20
 # Setup is repaired to a 0.2 ns margin: the flow's own view of the map's bank paths read
 # 0.4 ns better than sign-off's at maximum RC, and rerouting the changed nets costs more.
 set ::env(SETUP_SLACK_MARGIN) 0.2
+# Legalization of the new cells
+# The repair places a wire buffer on the net's route, which may cross a macro, and the placer
+# searches only 500 sites and 100 rows around it by default: in trial run m-1 one buffer of
+# the scan-enable repair found no site (DPL-0036). The window here reaches across the widest
+# macro, and the cells that fit nearby still stay nearby.
+set eco_dpl_args {-max_displacement {2500 500}}
+
 proc eco_signature {inst} {
   set nets [lmap iterm [$inst getITerms] {
     expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}
@@ -77,7 +84,7 @@ repair_design_helper
 unset_case_analysis [get_ports test_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports test_mode]
-detailed_placement
+detailed_placement {*}$eco_dpl_args
 check_placement -verbose
 
 # reroute the changed nets
@@ -110,7 +117,7 @@ detailed_route {*}$route_args
 # detailed route alternate until the check is clean, as in the flow's own routing step.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_placement
+  detailed_placement {*}$eco_dpl_args
   detailed_route {*}$route_args
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]} {
@@ -217,7 +224,7 @@ dict for {pin ratio} $diode_pins {
 puts "antenna diodes at the SRAM inputs: $sram_count"
 puts "antenna diodes at other pins within 5% of the limit: $margin_count"
 global_connect
-detailed_placement
+detailed_placement {*}$eco_dpl_args
 check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
@@ -237,7 +244,7 @@ global_route -end_incremental
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_placement
+  detailed_placement {*}$eco_dpl_args
   detailed_route {*}$route_args
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]} {
@@ -281,7 +288,7 @@ repair_timing_helper -hold
 set_case_analysis 1 [get_ports test_mode]
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports test_mode]
-detailed_placement
+detailed_placement {*}$eco_dpl_args
 check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
@@ -301,7 +308,7 @@ global_route -end_incremental
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_placement
+  detailed_placement {*}$eco_dpl_args
   detailed_route {*}$route_args
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]} {
