@@ -86,10 +86,15 @@ irq-probe:
 pkt-force:
 	bash scripts/pkt_force.sh build/pkt_force
 
-# release 1.3's patched rtl/ and tb/, rebuilt from git, against the head's: only the ID may differ
+# release 1.3's patched rtl/ and tb/, rebuilt from git, against those of commit a1d78b2, which
+# wrote releases 1.2 and 1.3 into the RTL: only the ID may differ. Later commits mend the
+# function (specification, Revisions).
+FOLD_COMMIT = a1d78b2
 .PHONY: fold-check
 fold-check:
-	bash scripts/fold_check.sh
+	rm -rf build/fold_tree && mkdir -p build/fold_tree
+	git archive $(FOLD_COMMIT) rtl tb | tar -x -C build/fold_tree
+	bash scripts/fold_check.sh build/fold_tree
 
 .PHONY: flat-timing clock-tree io-budget strap-em flat-utilization
 flat-timing:

@@ -78,14 +78,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7 +soft_search",
       "+test=residual",
       "+test=tracking",
-      "+test=spi",
+      "+test=spi +burst_windows",
       "+test=fastclock",
       "+test=fullscale",
-      "+test=bins",
-      "+test=two_tx",
+      "+test=bins +sign_trial",
+      "+test=two_tx +restart",
       "+test=symalign",
       "+test=packet +pkt_hold",
       "+test=irq_low"

@@ -35,7 +35,7 @@ pads          drive
               for 2,500 ppm fast)
 sample bus    ``smp_i``, ``smp_q`` and ``smp_valid`` change 60 ns after each
               rising edge of ``smp_clk``
-SPI           mode 0 at 20 MHz, ``spi_cs_n`` falls 25 ns before the first
+SPI           mode 0 at 20 MHz, ``spi_cs_n`` falls 30 ns before the first
               rising edge and rises 25 ns after the last one, and stays high
               for at least 50 ns
 ``rst_n``     500 ns low, with the first frame 100 ns after it rises
@@ -108,53 +108,66 @@ longer than its fragments need.
 Runs
 ----
 
-==============  ==============================================  =========================================
-run             what it shows                                   sections (interface marked)
-==============  ==============================================  =========================================
-``workload``    six fragments at full load with ``R = 2`` and   Rates and budgets, Search, Soft-combining
-                the despreader on ``AUTO``, with the figures    map, Despreader
-                below
-``resets``      every reset alone in mid-traffic at each core   Resets, Fragment buffers, SPI (interface)
-                cycle of an ``smp_clk`` period, cut frames,
-                ``rst_n`` during both soft resets, then a
-                search that must match the model
-``residual``    a carrier 488 Hz inside bin 2, manual arm,      Derotation, Combining
-                four fragments combined
-``tracking``    a chip rate offset that moves the tracked       Tracking
-                phase within the run
-``spi``         back-to-back writes at eight core clock         SPI and Where requests meet (interface),
-                phases, writes to read-only addresses, the      Resets, Window results
-                ``gpio`` pads, ``rst_n`` inside a long read
-                burst, and a burst across the end of a window
-``fastclock``   ``smp_clk`` 2,500 ppm fast over five fragments  Rates and budgets, Ingest
-                without an overrun, after 1,536 samples with
-                ``DC_SHIFT = 8`` and then 1,024 with
-                ``DC_SHIFT = 0``, so the search starts from a
-                held DC estimate
-``fullscale``   a full-scale signal with ``R = 16``,            Power stage, Soft-combining map,
-                ``POWER_SHIFT = 17`` and ``SF = 512``           Symbols
-``bins``        a transmitter in bin -4 whose sign trial keeps  Sign of bin -4
-                the higher frequency (``SIGN = 1``)
-``two_tx``      two transmitters 100 chips apart, both in the   Peak list and noise floor
-                list at least 4 phases apart
-``symalign``    ``c0 = 0``, ``SF = 16``, ``h = 32``: symbols     Symbols
-                start at multiples of ``SF``
-``packet``      a transmitter 1.5 LSB strong under noise of     Power stage, Detection, Window results,
-                3 LSB in fragment 1 only, ``POWER_SHIFT = 0``   IRQ and packet detect
-                with every power below 65,535, and a read
-                burst that holds window 2 until window 3 ends
-``irq_low``     ``IRQ_LOW`` written and read back, ``ID``,      IRQ and packet detect, Registers and
-                the soft resets keeping it, ``rst_n``           Resets (interface)
-                and an active-low host around it, both pin
-                polarities, and a write landing in each cycle
-                of an assertion and at its release
-``packet``      after the packet case (``+pkt_hold``), the      IRQ and packet detect, Window results,
-with            detection flag falling in each cycle 2 to 18    Resets
-``pkt_hold``    of a ``pkt_det`` pulse, ``irq`` pulses ending
-                while ``pkt_det`` is low and while it is held,
-                two detections that meet, and the soft resets
-                and ``rst_n`` around ``pkt_det``
-==============  ==============================================  =========================================
+==================  ==============================================  =========================================
+run                 what it shows                                   sections (interface marked)
+==================  ==============================================  =========================================
+``workload``        six fragments at full load with ``R = 2`` and   Rates and budgets, Search, Soft-combining
+                    the despreader on ``AUTO``, with the figures    map, Despreader
+                    below
+``resets``          every reset alone in mid-traffic at each core   Resets, Fragment buffers, SPI (interface)
+                    cycle of an ``smp_clk`` period, cut frames,
+                    ``rst_n`` during both soft resets, then a
+                    search that must match the model
+``residual``        a carrier 488 Hz inside bin 2, manual arm,      Derotation, Combining
+                    four fragments combined
+``tracking``        a chip rate offset that moves the tracked       Tracking
+                    phase within the run
+``spi``             back-to-back writes at eight core clock         SPI and Where requests meet (interface),
+                    phases, writes to read-only addresses, the      Resets, Window results
+                    ``gpio`` pads, ``rst_n`` inside a long read
+                    burst, and a burst across the end of a window
+``fastclock``       ``smp_clk`` 2,500 ppm fast over five fragments  Rates and budgets, Ingest
+                    without an overrun, after 1,536 samples with
+                    ``DC_SHIFT = 8`` and then 1,024 with
+                    ``DC_SHIFT = 0``, so the search starts from a
+                    held DC estimate
+``fullscale``       a full-scale signal with ``R = 16``,            Power stage, Soft-combining map,
+                    ``POWER_SHIFT = 17`` and ``SF = 512``           Symbols
+``bins``            a transmitter in bin -4 whose sign trial keeps  Sign of bin -4
+                    the higher frequency (``SIGN = 1``)
+``two_tx``          two transmitters 100 chips apart, both in the   Peak list and noise floor
+                    list at least 4 phases apart
+``symalign``        ``c0 = 0``, ``SF = 16``, ``h = 32``: symbols     Symbols
+                    start at multiples of ``SF``
+``packet``          a transmitter 1.5 LSB strong under noise of     Power stage, Detection, Window results,
+                    3 LSB in fragment 1 only, ``POWER_SHIFT = 0``   IRQ and packet detect
+                    with every power below 65,535, and a read
+                    burst that holds window 2 until window 3 ends
+``irq_low``         ``IRQ_LOW`` written and read back, ``ID``,      IRQ and packet detect, Registers and
+                    the soft resets keeping it, ``rst_n``           Resets (interface)
+                    and an active-low host around it, both pin
+                    polarities, and a write landing in each cycle
+                    of an assertion and at its release
+``packet``          after the packet case (``+pkt_hold``), the      IRQ and packet detect, Window results,
+with                detection flag falling in each cycle 2 to 18    Resets
+``pkt_hold``        of a ``pkt_det`` pulse, ``irq`` pulses ending
+                    while ``pkt_det`` is low and while it is held,
+                    two detections that meet, and the soft resets
+                    and ``rst_n`` around ``pkt_det``
+``resets``          after the resets case, ``SOFT_SEARCH`` landing  Resets, Fragment buffers, Window results,
+with                from 4 cycles before to 1 cycle after a         Where requests meet (interface)
+``soft_search``     window's ``irq``, and fills that end 20, 150
+                    and 360 cycles after ``SOFT_SEARCH``
+``spi``             after the spi case, a read burst held open      Window results, IRQ and packet detect,
+with                across the ends of two windows and then of      Where requests meet (interface)
+``burst_windows``   three, the first of them detecting
+``bins``            after the bins case, the sign trial on one      Sign of bin -4
+with                fragment at +7,812.5 Hz and at -7,812.5 Hz, at
+``sign_trial``      ``SF`` 16 and 8
+``two_tx``          after the two_tx case, ``SEARCH_EN`` cleared    Fragment buffers, Window results, Start,
+with ``restart``    and set again while fragment 0 is searched,     Where requests meet (interface)
+                    with ``AUTO`` armed
+==================  ==============================================  =========================================
 
 The bench expects ``ID`` 0x50460200 and follows the ``irq`` pin's polarity in
 every check. The sign-off command refuses a bench that reads names inside the
@@ -169,18 +182,20 @@ two registers changing on one edge.
 
 Every ``pkt_det`` pulse of the ``packet`` case must last exactly 17 cycles. The
 sign-off allows twelve runs, so the ``pkt_det`` cases run after the ``packet``
-case when ``+pkt_hold`` is given. Cycle 1 of a pulse cannot be reached through
-the pads, since the next window overwrites the held results three cycles before
-its ``irq``, and a flag that rises again inside a pulse needs the flag forced.
+case when ``+pkt_hold`` is given. At the pads the flag falls in cycle 1 of a
+pulse only when two windows are held in one read burst (``burst_windows``
+below), and a flag that rises again inside a pulse needs the flag forced.
 Those cases stand behind ``PEAFOWL_PKT_FORCE`` in the bench, which ``make
 pkt-force`` (in CI) sets: it forces the flag at ``irq_ctrl``'s input to fall in
 each cycle 1 to 19 and to rise in each cycle 2 to 19, with ``irq`` idle and
 asserted, and asserts ``rst_n`` in each cycle 1 to 18. It must pass on
 ``rtl/`` and fail on a copy whose ``pkt_det`` register ignores its tail.
 
-The testbench is the same as release 1.3's patched one but for the expected
-``ID``, and ``rtl/`` is release 1.3's patched RTL but for ``ID`` and a comment
-(``make fold-check``, in CI, compares them with release 1.3's commit).
+At commit a1d78b2, which wrote releases 1.2 and 1.3 into the RTL, the
+testbench was release 1.3's patched one but for the expected ``ID``, and
+``rtl/`` was release 1.3's patched RTL but for ``ID`` and a comment (``make
+fold-check``, in CI, compares that commit's files with release 1.3's). Later
+commits mend the function and add the cases above.
 
 Besides the comparison with the model, some runs check that their case shows
 what the run is for, so a case that no longer does fails the run. ``bins``
@@ -189,14 +204,19 @@ phase, ``two_tx`` two valid candidates at least 4 phases apart, ``fastclock``
 a period below 250 ns over at least five fragments and segments with DC
 removal on and then off before a search with it on, and ``fullscale``
 ``R = 16``. ``packet`` requires ``POWER_SHIFT`` of 3 or less with ``R = 1``,
-a detection in window 2 alone, and a transmitter power below 65,535. Every
-run with symbols requires some that are not zero.
+a detection in window 2 alone, and a transmitter power below 65,535.
+``burst_windows`` requires ``R = 1`` and detections in windows 1, 3 and 5
+alone, and each ``trial_`` case ``ARM`` and ``TRIAL`` without ``AUTO`` and the
+``SIGN`` of its carrier. Every run with symbols requires some that are not
+zero.
 
 ``make_cases.py`` also checks each case as it writes it, mostly the detections
 and peaks that its run relies on. For ``fastclock`` the accumulators held
 through the segment with ``DC_SHIFT = 0`` must give an estimate of at least
 4 LSB in I or Q at the search's ``DC_SHIFT``, and for ``packet`` no power of any
-fragment may reach 65,535, so that its low bits reach the map.
+fragment may reach 65,535, so that its low bits reach the map. For the
+``trial_`` cases the model's ``SIGN`` must match the carrier and every symbol
+but the one without a beginning must carry the sign of its data.
 
 The ``workload`` run prints these figures from the status registers:
 
@@ -258,6 +278,61 @@ later. The burst must return window 1 and read 0 at the unmapped addresses,
 window 3 cleared ``DETECT`` inside the minimum pulse, and the monitor requires
 at least 16. The host never reads window 2, so afterwards ``IRQ_STATUS`` must
 hold ``WINDOW`` and ``DETECT`` and the result registers must match window 3.
+
+Requests that meet a window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four runs go on to further cases when a plusarg is given, since the sign-off
+allows no more than twelve runs.
+
+With ``+burst_windows`` the ``spi`` run plays the ``burst_windows`` case, a
+transmitter in fragments 0, 2 and 4 alone with ``R = 1`` and ``DET_RATIO``
+255, so that windows 1, 3 and 5 detect. Windows 1 and 2 are read and cleared
+on their interrupts. The host then opens a one-word read of ``STATUS`` 2,000
+cycles before window 3's copy is due and holds ``spi_sclk`` low in the data
+word until 3,000 cycles after window 4's. When the frame ends, window 3 must
+be copied and window 4 one cycle later. ``pkt_det`` then gives one pulse of
+exactly 17 cycles, ``IRQ_STATUS`` holds ``WINDOW`` and ``DETECT``, and the
+result registers match window 4. A second frame spans the ends of windows 5 to
+7 in the same way. Window 7 replaces window 6, so the result registers match
+window 7 and the window number jumps from 4 to 7.
+
+With ``+restart`` the ``two_tx`` run resets the chip and plays fragment 0 of
+its case with ``AUTO`` armed and marks written into ``DSP_PHASE`` and
+``DSP_FREQ``. 8,000 cycles into the search of that fragment the host moves
+``CODE_OFFSET`` on by 512 chips, clears ``SEARCH_EN`` and sets it again about
+290 cycles later, with ``smp_valid`` low around the writes. Fragment 1 of the
+case follows as the new search's fragment 0. The old fragment would detect,
+but once its search has ended no interrupt, result copy or ``pkt_det`` pulse
+may have come from it. ``TURNAROUND``, ``PASSES`` and ``FRAGMENT`` must read
+as right after the restart, and ``DSP_PHASE`` and ``DSP_FREQ`` must keep their
+marks with ``DSP_STATUS.BUSY`` set. The new search's window must then read as
+window 2 of the case with the number 1, and ``AUTO`` must take it.
+
+With ``+soft_search`` the ``resets`` run restarts the search and plays
+fragment 0 of its case over and over. DC removal is off in that case, so every
+copy searched as ``f = 0`` gives window 1 of the case exactly. The first copy's
+window gives the schedule of ``irq``, which is exactly periodic with the
+sample clock. For each of the next six windows ``SOFT_SEARCH`` lands from 4
+cycles before to 1 cycle after the edge on which its ``irq`` would rise. The
+copies are 40 ``smp_clk`` periods apart, so that the next fill ends about
+1,200 cycles after the soft reset. Each window must be either abandoned, with
+``WINDOW`` clear and the result registers unchanged, or copied whole with the
+number after the last copy. Three more copies follow 200 periods apart, with
+``SOFT_SEARCH`` landing 20, 150 and 360 cycles before the ``smp_clk`` edge
+that captures their last sample. Each must be searched as ``f = 0`` and give
+a whole window, and no sample may be lost.
+
+With ``+sign_trial`` the ``bins`` run goes on to the cases ``trial_high16``,
+``trial_low16``, ``trial_high8`` and ``trial_low8`` of one fragment each.
+Each starts from ``rst_n`` with ``DSP_FREQ`` 0xFF80 (bin -4), ``DSP_PHASE``
+300 and ``ARM`` and ``TRIAL`` set, and ``SYMBOLS`` as the only interrupt. The
+transmitter has no noise, a carrier of +7,812.5 Hz (``high``) or -7,812.5 Hz
+(``low``) at phase 0 on the first sample, and random data at ``SF`` 16 or 8.
+``DSP_STATUS`` and the symbols must match the model, and ``SIGN`` must be 1
+for the higher carrier and 0 for the lower. At carrier phase 0 the right
+word's symbols lie on the axes, where a choice by the larger sum of
+``|I| + |Q|`` goes wrong at both signs.
 
 Limits of the bench
 -------------------

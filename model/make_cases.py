@@ -125,10 +125,15 @@ def despread_clean(case, outcome):
     assert not result.events, f"open points hit: {result.events}"
 
 
-def signs_follow(data, common_phase=True):
+def signs_follow(data, common_phase=True, zero_slots=()):
     def check(case, outcome):
         symbols = outcome.despread.sum_i + 1j * outcome.despread.sum_q
         expected = np.asarray(data)
+        kept = np.ones(len(expected), dtype=bool)
+        kept[list(zero_slots)] = False
+        assert np.all(symbols[~kept] == 0), "a symbol without a beginning is not zero"
+        symbols = symbols[kept]
+        expected = expected[kept]
         assert np.all(symbols != 0), "a combined symbol is zero"
         reference = np.sum(expected * symbols) if common_phase else 1.0
         agree = np.sign(np.real(symbols * np.conj(reference))) == expected
@@ -143,6 +148,10 @@ def tracking_steps(case, outcome):
 
 def trial_keeps_higher(case, outcome):
     assert outcome.despread.sign, "trial kept the lower frequency"
+
+
+def trial_keeps_lower(case, outcome):
+    assert not outcome.despread.sign, "trial kept the higher frequency"
 
 
 def saturates(case, outcome):
@@ -253,6 +262,34 @@ def build_cases(lanes):
         noise=3, noise_seed=21,
         checks=[detects([False, True, False]), first_peak(490, 2, windows=[1]),
                 power_shift_below(4), powers_unsaturated]))
+
+    # Bin -4 at both signs of 7,812.5 Hz, with the carrier at phase 0 on the first sample, so
+    # the right word's symbols lie on the axes. DSP_PHASE 300 starts inside slot 4 (SF 16)
+    # or slot 9 (SF 8), which therefore stays zero.
+    for sf_log2 in (4, 3):
+        slots = 512 >> sf_log2
+        trial_data = tuple(int(d) for d in np.random.RandomState(sf_log2).choice([-1, 1], slots))
+        for name, sign in (("high", 1), ("low", -1)):
+            cases.append(Case(
+                f"trial_{name}{1 << sf_log2}", 1,
+                [signal.Transmitter(phase=300, amplitude=40, carrier_hz=sign * 4 * BIN_HZ,
+                                    data=trial_data)],
+                [(SEED1, 0x1234), (SEED2, 0x5678), (CODE_OFFSET, 1000), (DSP_PHASE, 300),
+                 (DSP_FREQ, 0xFF80), (DSP_CTRL, dsp_ctrl(sf_log2, 4, 1, trial=True))],
+                checks=[despread_clean,
+                        trial_keeps_higher if sign > 0 else trial_keeps_lower,
+                        signs_follow(trial_data, zero_slots=[75 >> sf_log2])]))
+
+    # A transmitter in fragments 0, 2 and 4 only, so that a read burst can hold a detecting
+    # window and then one or two that do not
+    cases.append(Case(
+        "burst_windows", 7,
+        [signal.Transmitter(phase=610, amplitude=25, carrier_hz=-BIN_HZ + 200, carrier_phase=0.9,
+                            first_sample=2048 * f, end_sample=2048 * (f + 1)) for f in (0, 2, 4)],
+        setup(0x2B0D1, 0x1E4F3, 0x05A5A, window=1, power_shift=10, det_ratio=255),
+        noise=20, noise_seed=22,
+        checks=[detects([True, False, True, False, True, False, False]),
+                first_peak(610, -1, windows=[0, 2, 4]), peaks_inside_16_bits]))
 
     symalign_data = alternating(32)
     cases.append(Case(

@@ -16,7 +16,7 @@ module peafowl_spi_host (
   localparam int MAX_BITS = 32 + 32 * MAX_WORDS;
 
   real half_ns = 25.0;
-  real lead_ns = 25.0;
+  real lead_ns = 30.0;
   real gap_ns = 50.0;
 
   // frame start grid: core clock edge time and period, phase after the edge
@@ -26,6 +26,10 @@ module peafowl_spi_host (
 
   // a frame starts exactly at start_ns when it is later than now
   real start_ns = -1.0;
+
+  // spi_sclk held low for pause_ns more after falling edge pause_edge, in the next frame only
+  int pause_edge = -1;
+  real pause_ns = 0.0;
 
   realtime cs_rise_time = 0.0;
   realtime last_edge_time = 0.0;
@@ -69,8 +73,15 @@ module peafowl_spi_host (
     end
   endtask
 
+  // Loop bounds are kept in variables, so that Verilator does not unroll the bit loops at
+  // every call of a task. Unrolled, they made the bench take many minutes to compile.
+  int edges = 0;
+  int header_bits = 24;
+  int word_bits = 32;
+
   // Shift tx[0 .. bits-1] out and fill rx[]. Fewer bits than a frame needs cut it short
   task automatic shift(int bits);
+    edges = bits;
     wait_start();
     if (miso !== 1'b0 && frames > 0) begin
       idle_miso_high++;
@@ -80,13 +91,14 @@ module peafowl_spi_host (
     mosi = tx[0];
     #(lead_ns);
 
-    for (int edge_index = 0; edge_index < bits; edge_index++) begin
+    for (int edge_index = 0; edge_index < edges; edge_index++) begin
       rx[edge_index] = miso;
       sclk = 1'b1;
       last_edge_time = $realtime;
       #(half_ns);
       sclk = 1'b0;
-      if (edge_index + 1 < bits) begin
+      if (edge_index == pause_edge) #(pause_ns);
+      if (edge_index + 1 < edges) begin
         mosi = tx[edge_index + 1];
         #(half_ns);
       end
@@ -94,19 +106,20 @@ module peafowl_spi_host (
 
     cs_n = 1'b1;
     cs_rise_time = $realtime;
+    pause_edge = -1;
     frames++;
   endtask
 
   function automatic void put_header(logic [7:0] command, logic [15:0] address);
-    for (int i = 0; i < 8; i++) tx[i] = command[7 - i];
-    for (int i = 0; i < 16; i++) tx[8 + i] = address[15 - i];
+    logic [23:0] header = {command, address};
+    for (int i = 0; i < header_bits; i++) tx[i] = header[23 - i];
   endfunction
 
   // data[0 .. count-1] to consecutive addresses, cut after bits edges if given
   task automatic write_burst(logic [15:0] address, int count, int bits = -1);
     put_header(8'h02, address);
     for (int word = 0; word < count; word++)
-      for (int i = 0; i < 32; i++) tx[24 + 32 * word + i] = data[word][31 - i];
+      for (int i = 0; i < word_bits; i++) tx[24 + 32 * word + i] = data[word][31 - i];
     shift(bits < 0 ? 24 + 32 * count : bits);
   endtask
 
@@ -118,11 +131,11 @@ module peafowl_spi_host (
   // count words into data[], cut after bits edges if given
   task automatic read_burst(logic [15:0] address, int count, int bits = -1);
     put_header(8'h03, address);
-    for (int i = 24; i < 32; i++) tx[i] = 1'b0;
+    for (int i = header_bits; i < header_bits + 8; i++) tx[i] = 1'b0;
     for (int i = 32; i < 32 + 32 * count; i++) tx[i] = use_fill ? fill[i - 32] : 1'b0;
     shift(bits < 0 ? 32 + 32 * count : bits);
     for (int word = 0; word < count; word++)
-      for (int i = 0; i < 32; i++) data[word][31 - i] = rx[32 + 32 * word + i];
+      for (int i = 0; i < word_bits; i++) data[word][31 - i] = rx[32 + 32 * word + i];
   endtask
 
   task automatic read(logic [15:0] address, output logic [31:0] value);

@@ -4,7 +4,9 @@
 // the model's files as they complete, and check the status registers at the
 // end. The resets and spi runs first put the chip through resets and frames,
 // and the irq_low run checks the irq pin's polarity setting. With +pkt_hold
-// the packet run goes on to replay its fragments around pkt_det's hold.
+// the packet run goes on to replay its fragments around pkt_det's hold, and
+// +soft_search, +burst_windows, +sign_trial and +restart add cases to the
+// resets, spi, bins and two_tx runs.
 `timescale 1ns / 1ps
 
 module peafowl_tb;
@@ -207,6 +209,7 @@ module peafowl_tb;
 
   // run state and reporting
   string test = "";
+  string case_name = "";
   string case_root = "tests/cases";
   string stage = "start";
   int errors = 0;
@@ -216,14 +219,19 @@ module peafowl_tb;
     forever begin
       #20000;
       if ($realtime > deadline) begin
-        $display("BENCH FAIL %s: watchdog expired at %0.1f us during %s", test, $realtime / 1000.0, stage);
+        $display("BENCH FAIL %s: watchdog expired at %0.1f us during %s", run_name(), $realtime / 1000.0, stage);
         $finish;
       end
     end
   end
 
+  // a case that rides on another run is named after both
+  function automatic string run_name();
+    return case_name == test ? test : {test, "/", case_name};
+  endfunction
+
   function automatic void fail(string message);
-    $display("BENCH FAIL %s: %s", test, message);
+    $display("BENCH FAIL %s: %s", run_name(), message);
     errors++;
   endfunction
 
@@ -233,7 +241,7 @@ module peafowl_tb;
 
   task automatic stop_on_errors();
     if (errors > 0) begin
-      $display("BENCH FAIL %s: stopped after %0d errors during %s", test, errors, stage);
+      $display("BENCH FAIL %s: stopped after %0d errors during %s", run_name(), errors, stage);
       $finish;
       @(halt);
     end
@@ -382,7 +390,7 @@ module peafowl_tb;
     int total;
     bit ended;
 
-    directory = {case_root, "/", test};
+    directory = {case_root, "/", case_name};
     stage = {"loading ", directory};
     foreach (params[i]) params[i] = 33'h1_0000_0000;
     foreach (setup[i]) setup[i] = 33'h1_0000_0000;
@@ -487,7 +495,7 @@ module peafowl_tb;
     stop_on_errors();
 
     $display("case %s: %0d fragments, smp_clk %0d ps, R = %0d, %0d windows, symbols %0d, manual arm %0d, %0d samples before the search",
-             test, fragments, smp_period_ps, window_length, window_count, has_symbols, arm_fragment,
+             case_name, fragments, smp_period_ps, window_length, window_count, has_symbols, arm_fragment,
              lead_in_samples);
   endtask
 
@@ -555,6 +563,10 @@ module peafowl_tb;
     if (status[25:0] !== expected[25:0])
       fail($sformatf("DSP_STATUS is %s, expected %s", describe_dsp_status({6'b0, status[25:0]}),
                      describe_dsp_status(expected)));
+    if ((case_name == "bins" || case_name.substr(0, 9) == "trial_high") && !status[16])
+      fail("the sign trial kept the lower frequency (DSP_STATUS.SIGN = 0)");
+    if (case_name.substr(0, 8) == "trial_low" && status[16])
+      fail("the sign trial kept the higher frequency (DSP_STATUS.SIGN = 1)");
 
     spi.read_burst(SYMBOLS, slots);
     all_zero = 1;
@@ -568,8 +580,7 @@ module peafowl_tb;
     stop_on_errors();
 
     if (all_zero) fail("the case's symbols are all zero, so they show nothing");
-    if (test == "bins" && !status[16]) fail("the sign trial kept the lower frequency (DSP_STATUS.SIGN = 0)");
-    if (test == "tracking" && start_phase >= 0 && status[12:0] == start_phase[12:0])
+    if (case_name == "tracking" && start_phase >= 0 && status[12:0] == start_phase[12:0])
       fail($sformatf("the tracked phase stayed at its start, %0d, so tracking never stepped", start_phase));
     stop_on_errors();
 
@@ -750,7 +761,7 @@ module peafowl_tb;
     filled = spi.data[3];
     spi.read(STATUS, status);
 
-    if (test == "workload") begin
+    if (case_name == "workload") begin
       $display("FIGURE passes_per_fragment %0d", passes[4:0]);
       $display("FIGURE sample_overruns %0d", overruns + status[1]);
       $display("FIGURE pass_turnaround_cycles %0d", turnaround[7:0]);
@@ -792,6 +803,7 @@ module peafowl_tb;
   task automatic run_case(bit hard_reset);
     realtime end_time;
     bit burst_done;
+    int bursts;
 
     source.period_ps = smp_period_ps;
     deadline = $realtime + 1.0e6
@@ -819,6 +831,7 @@ module peafowl_tb;
     source.start_file(lead_in_samples, fragments * FRAGMENT_SAMPLES);
     end_time = 0.0;
     burst_done = 0;
+    bursts = 0;
     stage = "streaming";
 
     forever begin
@@ -827,7 +840,7 @@ module peafowl_tb;
 
       if (irq_asserted) begin
         serve_irq();
-        if (test == "spi" && windows_seen == 1 && !burst_done) begin
+        if (case_name == "spi" && windows_seen == 1 && !burst_done) begin
           if (window_count < 2) begin
             fail("the spi case must complete at least two windows");
             stop_on_errors();
@@ -835,9 +848,13 @@ module peafowl_tb;
           spanning_burst();
           burst_done = 1;
         end
-        if (test == "packet" && windows_seen == 1 && !burst_done) begin
+        if (case_name == "packet" && windows_seen == 1 && !burst_done) begin
           held_window_burst();
           burst_done = 1;
+        end
+        while (case_name == "burst_windows" && windows_seen == 2 * bursts + 2 && bursts < 2) begin
+          windows_in_burst(windows_seen + 1, bursts + 2);
+          bursts++;
         end
       end else if (!armed && source.mark_reached) begin
         stage = "manual arm";
@@ -1174,6 +1191,7 @@ module peafowl_tb;
 
   task automatic run_spi();
     logic [31:0] value;
+    string later_cases [$];
 
     power_up();
     load_case();
@@ -1190,7 +1208,17 @@ module peafowl_tb;
     read_only_writes();
     gpio_pins();
     reset_in_burst();
-    run_case(1);
+
+    // later cases of the run, behind their plusargs
+    if ($test$plusargs("burst_windows")) later_cases.push_back("burst_windows");
+    for (int i = 0; i <= later_cases.size(); i++) begin
+      if (i > 0) begin
+        case_name = later_cases[i - 1];
+        load_case();
+        check_case_purpose();
+      end
+      run_case(1);
+    end
   endtask
 
   // irq polarity
@@ -1931,23 +1959,382 @@ module peafowl_tb;
   endtask
 `endif
 
+  // sign trial of bin -4
+
+  // One fragment from rst_n with SYMBOLS enabled alone. The despreader is armed with TRIAL in
+  // the setup, so fragment 0 is despread at DSP_FREQ and 256 higher.
+  string trial_cases [$] = {"trial_high16", "trial_low16", "trial_high8", "trial_low8"};
+
+  task automatic run_trial_case(string name);
+    logic [31:0] sources;
+    realtime limit;
+
+    case_name = name;
+    load_case();
+    check_case_purpose();
+    source.period_ps = smp_period_ps;
+    deadline = $realtime + 1.0e6 + (fragments + 2) * FRAGMENT_SAMPLES * (smp_period_ps / 1000.0);
+
+    stage = "reset";
+    chip_reset();
+    apply_setup();
+    stage = "search start";
+    spi.write(IRQ_ENABLE, 32'h4);
+    spi.write(CTRL, 32'h1);
+    symbols_seen = 0;
+    source.start_file(0, fragments * FRAGMENT_SAMPLES);
+
+    stage = "sign trial";
+    limit = $realtime + fragments * FRAGMENT_NS + SEARCH_LIMIT_CYCLES * period_ns;
+    while (!irq_asserted && $realtime < limit) @(posedge irq_asserted or posedge tick);
+    if (!irq_asserted) fail("the despreader never raised SYMBOLS");
+    stop_on_errors();
+    spi.read(IRQ_STATUS, sources);
+    if (sources[3:0] !== 4'b0100) fail($sformatf("IRQ_STATUS is 0x%x, expected SYMBOLS alone", sources[3:0]));
+    stop_on_errors();
+    check_symbols();
+    spi.write(IRQ_STATUS, 32'h4);
+
+    wait (source.finished);
+    spi.write(CTRL, 32'h0);
+  endtask
+
+  // read bursts across window ends
+
+  // Windows first to first + count - 1 end while a one-word read of STATUS is open, from 2,000
+  // cycles before the first copy is due until 3,000 after the last, with spi_sclk held low in
+  // the data word. The first and the last window are copied as the burst ends, one cycle
+  // apart, so the first starts one pkt_det pulse and RESULT keeps the last.
+  task automatic windows_in_burst(int first, int count);
+    realtime fragment_ns;
+    realtime first_due;
+    realtime last_due;
+    realtime start;
+    realtime burst_end;
+    realtime high_ns;
+    logic [31:0] sources;
+
+    stage = $sformatf("read burst open across the ends of windows %0d to %0d", first, first + count - 1);
+    fragment_ns = window_length * FRAGMENT_SAMPLES * (smp_period_ps / 1000.0);
+    first_due = window_time[1] + (first - 2) * fragment_ns;
+    last_due = first_due + (count - 1) * fragment_ns;
+    start = first_due - 2000.0 * period_ns;
+    if (start < $realtime + 100.0) begin
+      fail($sformatf("no time left to open the burst before window %0d ends", first));
+      stop_on_errors();
+    end
+    #(start - $realtime - 60.0);
+    if (irq_asserted || pkt_det) begin
+      fail($sformatf("irq asserted %0d and pkt_det %0d before the burst", irq_asserted, pkt_det));
+      stop_on_errors();
+    end
+
+    spi.start_ns = start;
+    spi.pause_edge = 40;
+    spi.pause_ns = last_due + 3000.0 * period_ns - start - spi.lead_ns - 2.0 * spi.half_ns * 64;
+    spi.read_burst(STATUS, 1);
+    burst_end = $realtime;
+    if (irq_rise_time > start) fail("irq rose while the read burst was open");
+    if (pkt_det_rise_time > start && pkt_det_rise_time < burst_end) fail("pkt_det rose while the read burst was open");
+    stop_on_errors();
+
+    #2000;
+    if (!irq_asserted || irq_rise_time < burst_end)
+      fail($sformatf("no window result was copied when the burst ended at %0.1f us", burst_end / 1000.0));
+    if (pkt_det_rise_time < burst_end || pkt_det_fall_time < pkt_det_rise_time) begin
+      fail($sformatf("pkt_det gave no pulse for window %0d after the burst ended at %0.1f us (last rise at %0.1f us, fall at %0.1f us)",
+                     first, burst_end / 1000.0, pkt_det_rise_time / 1000.0, pkt_det_fall_time / 1000.0));
+    end else begin
+      high_ns = pkt_det_fall_time - pkt_det_rise_time;
+      if (high_ns < 16.5 * period_ns || high_ns > 17.5 * period_ns)
+        fail($sformatf("pkt_det was high for %0.1f ns, expected 17 cycles with DETECT cleared by the next copy",
+                       high_ns));
+    end
+    spi.read(IRQ_STATUS, sources);
+    if (sources[3:0] !== 4'b0011)
+      fail($sformatf("IRQ_STATUS is 0x%x after the burst, expected WINDOW and DETECT from window %0d", sources[3:0],
+                     first));
+    stop_on_errors();
+
+    // RESULT holds the last window, and the ones between are lost
+    windows_seen = first + count - 2;
+    check_window(sources[3:0], 1);
+    spi.write(IRQ_STATUS, {28'b0, sources[3:0]});
+    spi.read(IRQ_STATUS, sources);
+    if (sources[3:0] != 0 || irq_asserted) fail($sformatf("IRQ_STATUS is 0x%x and irq asserted %0d after clearing", sources[3:0], irq_asserted));
+    stop_on_errors();
+    $display("%0.1f us: windows %0d and %0d copied after the burst, pkt_det high for %0.0f ns", $realtime / 1000.0,
+             first, first + count - 1, high_ns);
+  endtask
+
+  // search restarted during a search
+
+  // Fragment 0 of the two_tx case is swapped in, and 8,000 cycles into its search SEARCH_EN is
+  // cleared and set again with CODE_OFFSET moved on by 512 chips. Fragment 1, searched as
+  // f = 0, then gives window 2 of the case. The stale fragment would detect as well, so any
+  // trace of its window shows, and an armed AUTO despreader must not take it.
+  task automatic restart_during_search();
+    localparam logic [31:0] PHASE_MARK = 32'h0000_05A5;
+    localparam logic [31:0] FREQ_MARK = 32'h0000_1357;
+    logic [31:0] code_offset;
+    logic [31:0] sources;
+    logic [31:0] expected;
+    logic [31:0] got [6];
+    realtime filled;
+    realtime limit;
+
+    case_name = "restart";
+    deadline = $realtime + 1.0e6 + 4.0 * FRAGMENT_NS;
+    stage = "reset";
+    chip_reset();
+    apply_setup();
+    code_offset = 0;
+    for (int i = 0; i < MAX_SETUP && setup[i][31:0] != 32'hFFFF_FFFF; i += 2)
+      if (setup[i][15:0] == CODE_OFFSET) code_offset = setup[i + 1][31:0];
+    spi.write(DSP_PHASE, PHASE_MARK);
+    spi.write(DSP_FREQ, FREQ_MARK);
+    spi.write(DSP_CTRL, setup_dsp_ctrl & 32'hFFF0 | 32'h3);
+    spi.write(IRQ_ENABLE, IRQ_ENABLED);
+    spi.write(CTRL, 32'h1);
+
+    stage = "fragment 0 of the first search";
+    source.start_file(0, FRAGMENT_SAMPLES);
+    wait (source.finished);
+    filled = source.finish_time - source.launch_ns;
+
+    stage = "restart 8,000 cycles into the search of fragment 0";
+    trace_pkt_det();
+    spi.write(CODE_OFFSET, 32'((longint'(code_offset) + 512) % CODE_PERIOD));
+    spi.start_ns = filled + 8000.0 * period_ns;
+    spi.write(CTRL, 32'h0);
+    spi.start_ns = spi.cs_rise_time + 50.0;
+    spi.write(CTRL, 32'h1);
+    source.start_file(FRAGMENT_SAMPLES, FRAGMENT_SAMPLES);
+
+    // the stale search ends about 50,842 cycles after its swap
+    #(filled + 53000.0 * period_ns - $realtime);
+    pkt_tracing = 0;
+    spi.read(IRQ_STATUS, sources);
+    if (sources[3:0] != 0 || irq_asserted)
+      fail($sformatf("IRQ_STATUS is 0x%x and irq asserted %0d once the stale fragment was searched", sources[3:0],
+                     irq_asserted));
+    if (pkt_edge_time.size() != 0) fail($sformatf("pkt_det edges%s from the stale fragment", pkt_edges()));
+    spi.read_burst(RESULT, 6);
+    for (int i = 0; i < 6; i++)
+      expect_word($sformatf("%s after the stale fragment", register_name(RESULT + i)), spi.data[i], 0);
+    spi.read_burst(DSP_PHASE, 3);
+    expect_word("DSP_PHASE with AUTO armed", spi.data[0], PHASE_MARK);
+    expect_word("DSP_FREQ with AUTO armed", spi.data[1], FREQ_MARK);
+    if (spi.data[2][25:24] !== 2'b10)
+      fail($sformatf("DSP_STATUS is %s with AUTO armed, expected busy", describe_dsp_status(spi.data[2])));
+    spi.read_burst(OVERRUN_COUNT, 4);
+    expect_word("OVERRUN_COUNT before the new fragment 0", spi.data[0], 0);
+    expect_word("TURNAROUND before the new fragment 0", spi.data[1], 0);
+    expect_word("PASSES before the new fragment 0", spi.data[2], 31);
+    expect_word("FRAGMENT before the new fragment 0", spi.data[3], 0);
+    stop_on_errors();
+    $display("%0.1f us: no trace of the fragment searched across the restart", $realtime / 1000.0);
+
+    stage = "window 1 of the restarted search";
+    limit = filled + 8500.0 * period_ns + FRAGMENT_NS + SEARCH_LIMIT_CYCLES * period_ns;
+    while (!irq_asserted && $realtime < limit) @(posedge irq_asserted or posedge tick);
+    if (!irq_asserted) fail("the restarted search gave no window");
+    stop_on_errors();
+    spi.read(IRQ_STATUS, sources);
+    if (sources[3:0] !== 4'b0011) fail($sformatf("IRQ_STATUS is 0x%x, expected WINDOW and DETECT", sources[3:0]));
+    spi.read_burst(RESULT, 6);
+    for (int i = 0; i < 6; i++) got[i] = spi.data[i];
+    for (int i = 0; i < 6; i++) begin
+      expected = i == 0 ? {windows[6][31:16], 16'd1} : windows[6 + i][31:0];
+      if (got[i] !== expected)
+        fail($sformatf("%s is %s, expected %s", register_name(RESULT + i), describe_result(i, got[i]),
+                       describe_result(i, expected)));
+    end
+    if (pkt_det !== 1'b1) fail("pkt_det is low after a detecting window");
+
+    // AUTO takes the new window
+    spi.read_burst(DSP_PHASE, 3);
+    expect_word("DSP_PHASE after AUTO took window 1", spi.data[0], {21'b0, got[2][10:0]});
+    expect_word("DSP_FREQ after AUTO took window 1", spi.data[1], {16'b0, 16'(32 * $signed(got[2][14:12]))});
+    if (!spi.data[2][25]) fail($sformatf("DSP_STATUS is %s after AUTO took window 1", describe_dsp_status(spi.data[2])));
+    spi.read_burst(OVERRUN_COUNT, 4);
+    expect_word("OVERRUN_COUNT after the new fragment 0", spi.data[0], 0);
+    if (spi.data[1][7:0] == 0 || spi.data[1][7:0] > 80 || spi.data[1][23:16] == 0 || spi.data[1][23:16] > 80)
+      fail($sformatf("TURNAROUND is 0x%08x after the new fragment 0", spi.data[1]));
+    expect_word("PASSES after the new fragment 0", spi.data[2], {16'd1, 16'd24});
+    expect_word("FRAGMENT after the new fragment 0", spi.data[3], 1);
+    stop_on_errors();
+    $display("%0.1f us: the restarted search's window 1 matches window 2 of the case (%s)", $realtime / 1000.0,
+             describe_result(2, got[2]));
+  endtask
+
+  // SOFT_SEARCH near a window's copy and near a fragment's end
+
+  // Copies of fragment 0 of the resets case, each pauses[i] smp_clk periods after the one
+  // before. With DC removal off every copy searched as f = 0 gives window 1 of the case.
+  // fill_end takes the edge that captures each copy's last sample once its first is taken.
+  realtime fill_end [$];
+
+  task automatic play_copies(int pauses [$]);
+    foreach (pauses[i]) begin
+      if (i > 0) begin
+        wait (source.finished);
+        repeat (pauses[i]) @(posedge smp_clk);
+      end
+      source.start_file(0, FRAGMENT_SAMPLES);
+      while (source.captured < 1) @(negedge smp_clk);
+      fill_end.push_back(source.edge_time + (FRAGMENT_SAMPLES - 1) * (source.period_ps / 1000.0));
+    end
+  endtask
+
+  // RESULT to CAND3 in spi.data against window 1 of the case under number
+  task automatic expect_copy(int number, string what);
+    logic [31:0] expected;
+
+    for (int i = 0; i < 6; i++) begin
+      expected = i == 0 ? {windows[0][31:16], 16'(number)} : windows[i][31:0];
+      if (spi.data[i] !== expected)
+        fail($sformatf("%s: %s is %s, expected %s", what, register_name(RESULT + i),
+                       describe_result(i, spi.data[i]), describe_result(i, expected)));
+    end
+    if (pkt_det !== spi.data[0][16]) fail($sformatf("%s: pkt_det is %0d, RESULT.DETECT %0d", what, pkt_det, spi.data[0][16]));
+    stop_on_errors();
+  endtask
+
+  // a write that must start at the time write_near gives it
+  task automatic placed_write(realtime due, int offset, logic [31:0] value);
+    if (due + (offset - 4) * period_ns + 2.5 - spi.lead_ns - 2.0 * spi.half_ns * 55 < $realtime + 60.0) begin
+      fail($sformatf("no time left to place the write %0d cycles from %0.1f ns", offset, due));
+      stop_on_errors();
+    end
+    write_near(due, offset, CTRL, value);
+  endtask
+
+  task automatic soft_search_trials();
+    int pauses [$];
+    int offsets [$] = {-4, -3, -2, -1, 0, 1};
+    int gaps [$] = {20, 150, 360};
+    int number;
+    int index;
+    realtime irq_delay;
+    realtime due;
+    realtime limit;
+    logic [31:0] sources;
+    string what;
+
+    case_name = "soft_copy";
+    stage = "search restart for the SOFT_SEARCH trials";
+    deadline = $realtime + 1.0e6 + 12.0 * FRAGMENT_NS;
+    spi.write(CTRL, 32'h0);
+    spi.write(IRQ_ENABLE, 32'h9);
+    spi.write(IRQ_STATUS, 32'hF);
+    spi.write(CTRL, 32'h1);
+
+    // a pause of 40 periods puts each copy 1,223 cycles before the next fill ends
+    pauses = {0};
+    for (int k = 0; k < offsets.size(); k++) pauses.push_back(40);
+    for (int k = 0; k < gaps.size(); k++) pauses.push_back(200);
+    fill_end.delete();
+    fork
+      play_copies(pauses);
+    join_none
+
+    // the schedule of irq, which follows the copy by a fixed number of cycles
+    stage = "window 1 left alone";
+    while (fill_end.size() < 1) @(posedge smp_clk);
+    limit = fill_end[0] + SEARCH_LIMIT_CYCLES * period_ns;
+    while (!irq_asserted && $realtime < limit) @(posedge irq_asserted or posedge tick);
+    if (!irq_asserted) fail("no window from the first fragment");
+    stop_on_errors();
+    #1;
+    irq_delay = irq_rise_time - fill_end[0];
+    spi.read(IRQ_STATUS, sources);
+    if (sources[3:0] !== 4'b0011) fail($sformatf("IRQ_STATUS is 0x%x, expected WINDOW and DETECT", sources[3:0]));
+    spi.read_burst(RESULT, 6);
+    expect_copy(1, "window 1");
+    number = 1;
+    spi.write(IRQ_STATUS, 32'hF);
+    $display("%0.1f us: window 1 asserted irq %0.0f ns after its last sample", $realtime / 1000.0, irq_delay);
+
+    // abandoned, or copied whole and numbered on
+    for (int k = 0; k < offsets.size(); k++) begin
+      what = $sformatf("SOFT_SEARCH landing %0d cycles from the irq of window %0d", offsets[k], number + 1);
+      stage = what;
+      while (fill_end.size() <= k + 1) @(posedge smp_clk);
+      due = fill_end[k + 1] + irq_delay;
+      placed_write(due, offsets[k], 32'h3);
+      #(due + 200.0 * period_ns - $realtime);
+      spi.read(IRQ_STATUS, sources);
+      spi.read_burst(RESULT, 6);
+      if (sources[IRQ_WINDOW]) begin
+        if (sources[3:0] !== 4'b0011) fail($sformatf("%s: IRQ_STATUS is 0x%x, expected WINDOW and DETECT", what, sources[3:0]));
+        expect_copy(number + 1, $sformatf("%s, copied", what));
+        number++;
+      end else begin
+        if (sources[3:0] !== 4'b0000) fail($sformatf("%s: IRQ_STATUS is 0x%x without WINDOW", what, sources[3:0]));
+        expect_copy(number, $sformatf("%s, abandoned", what));
+      end
+      spi.write(IRQ_STATUS, 32'hF);
+      $display("%0.1f us: %s: %s", $realtime / 1000.0, what, sources[IRQ_WINDOW] ? "copied whole" : "abandoned");
+    end
+
+    // a fill that ends gaps[k] cycles after SOFT_SEARCH is searched as f = 0
+    case_name = "soft_fill";
+    for (int k = 0; k < gaps.size(); k++) begin
+      index = 1 + offsets.size() + k;
+      what = $sformatf("fragment completed %0d cycles after SOFT_SEARCH", gaps[k]);
+      stage = what;
+      while (fill_end.size() <= index) @(posedge smp_clk);
+      placed_write(core_edge_after(fill_end[index], 0), -gaps[k], 32'h3);
+      limit = fill_end[index] + (SEARCH_LIMIT_CYCLES + 400) * period_ns;
+      while (!irq_asserted && $realtime < limit) @(posedge irq_asserted or posedge tick);
+      if (!irq_asserted) fail($sformatf("no window from the %s", what));
+      stop_on_errors();
+      spi.read(IRQ_STATUS, sources);
+      if (sources[IRQ_OVERRUN]) begin
+        spi.read(OVERRUN_COUNT, sources);
+        fail($sformatf("the %s was lost, OVERRUN_COUNT %0d", what, sources));
+        stop_on_errors();
+      end
+      if (sources[3:0] !== 4'b0011) fail($sformatf("%s: IRQ_STATUS is 0x%x, expected WINDOW and DETECT", what, sources[3:0]));
+      spi.read_burst(RESULT, 6);
+      expect_copy(number + 1, what);
+      number++;
+      spi.write(IRQ_STATUS, 32'hF);
+      $display("%0.1f us: the %s gave window %0d", $realtime / 1000.0, what, number);
+    end
+
+    stage = "after the SOFT_SEARCH trials";
+    wait (source.finished);
+    spi.read_burst(OVERRUN_COUNT, 4);
+    expect_word("OVERRUN_COUNT", spi.data[0], 0);
+    if (spi.data[1][7:0] == 0 || spi.data[1][7:0] > 80 || spi.data[1][23:16] == 0 || spi.data[1][23:16] > 80)
+      fail($sformatf("TURNAROUND is 0x%08x", spi.data[1]));
+    expect_word("PASSES after the last trial", spi.data[2], {16'd1, 16'd24});
+    expect_word("FRAGMENT after the last trial", spi.data[3], 1);
+    spi.read(STATUS, sources);
+    if (sources[1]) fail("STATUS.FIFO_OVERFLOW is set");
+    stop_on_errors();
+    spi.write(CTRL, 32'h0);
+  endtask
+
   // runs
 
   task automatic check_case_purpose();
-    if (test == "fastclock" && (smp_period_ps >= 250000 || fragments < 5))
+    if (case_name == "fastclock" && (smp_period_ps >= 250000 || fragments < 5))
       fail($sformatf("fastclock case has smp_clk %0d ps over %0d fragments", smp_period_ps, fragments));
-    if (test == "fullscale" && window_length != 16)
+    if (case_name == "fullscale" && window_length != 16)
       fail($sformatf("fullscale case combines R = %0d fragments", window_length));
-    if (test == "workload" && (fragments < 6 || !has_symbols))
+    if (case_name == "workload" && (fragments < 6 || !has_symbols))
       fail("workload case needs at least 6 fragments and symbols");
-    if (test == "two_tx") begin
+    if (case_name == "two_tx") begin
       if (window_count < 1 || !windows[6 * (window_count - 1) + 2][15] || !windows[6 * (window_count - 1) + 3][15])
         fail("two_tx case does not expect two candidates");
     end
-    if (test == "fastclock" && (lead_in_segments < 2 || lead_in_config[lead_in_segments - 1][19:16] != 0 ||
+    if (case_name == "fastclock" && (lead_in_segments < 2 || lead_in_config[lead_in_segments - 1][19:16] != 0 ||
                                 lead_in_config[0][19:16] == 0 || setup_search_cfg[19:16] == 0))
       fail("fastclock case needs DC removal on and then off before a search with it on");
-    if (test == "packet") begin
+    if (case_name == "packet") begin
       if (setup_search_cfg[12:8] > 3 || window_length != 1)
         fail($sformatf("packet case has POWER_SHIFT %0d and R = %0d", setup_search_cfg[12:8], window_length));
       if (window_count != 3 || windows[0][16] || !windows[6][16] || windows[12][16])
@@ -1955,9 +2342,19 @@ module peafowl_tb;
       if (window_count > 1 && windows[8][31:16] == 16'hFFFF)
         fail("packet case saturates the power of its transmitter");
     end
-    if ((test == "residual" || test == "tracking" || test == "symalign" || test == "fullscale" ||
-         test == "bins") && !has_symbols)
-      fail($sformatf("%s case expects no symbols", test));
+    if (case_name == "burst_windows") begin
+      if (window_length != 1 || window_count != 7)
+        fail($sformatf("burst_windows case has R = %0d and %0d windows", window_length, window_count));
+      else
+        for (int i = 0; i < 7; i++)
+          if (windows[6 * i][16] != (i % 2 == 0 && i < 5)) fail("burst_windows case does not detect in windows 1, 3 and 5 alone");
+    end
+    if (case_name.substr(0, 5) == "trial_" && (!setup_dsp_ctrl[2] || setup_dsp_ctrl[1] || !setup_dsp_ctrl[0]))
+      fail($sformatf("%s case arms the despreader with DSP_CTRL 0x%08x, expected ARM and TRIAL", case_name,
+                     setup_dsp_ctrl));
+    if ((case_name.substr(0, 5) == "trial_" || case_name == "residual" || case_name == "tracking" || case_name == "symalign" || case_name == "fullscale" ||
+         case_name == "bins") && !has_symbols)
+      fail($sformatf("%s case expects no symbols", case_name));
     stop_on_errors();
   endtask
 
@@ -1980,14 +2377,19 @@ module peafowl_tb;
       $finish;
       @(halt);
     end
+    case_name = test;
     void'($value$plusargs("case_dir=%s", case_root));
     void'($value$plusargs("period_ns=%f", period_ns));
     spi.core_edge_ns = period_ns / 2.0;
     spi.core_period_ns = period_ns;
     $display("peafowl_tb: test %s, core_clk %0.3f ns, cases from %s", test, period_ns, case_root);
 
-    if (test == "resets") run_resets();
-    else if (test == "spi") run_spi();
+    if (test == "resets") begin
+      run_resets();
+      if ($test$plusargs("soft_search")) soft_search_trials();
+    end else if (test == "spi") begin
+      run_spi();
+    end
     else if (test == "irq_low") run_irq_low();
 `ifdef PEAFOWL_PKT_FORCE
     else if (test == "pkt_force") run_pkt_force();
@@ -1997,6 +2399,9 @@ module peafowl_tb;
              test == "packet") begin
       run_model_case();
       if (test == "packet" && $test$plusargs("pkt_hold")) run_pkt_hold();
+      if (test == "bins" && $test$plusargs("sign_trial"))
+        for (int i = 0; i < trial_cases.size(); i++) run_trial_case(trial_cases[i]);
+      if (test == "two_tx" && $test$plusargs("restart")) restart_during_search();
     end
     else fail("unknown test name");
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Cases of scripts/fold_check.sh on scratch copies of the head's rtl/ and tb/
+# Cases of scripts/fold_check.sh on scratch copies of the fold commit's rtl/ and tb/
 set -u
 cd "$(dirname "$0")/../.."
 scratch=$(mktemp -d)
@@ -7,10 +7,15 @@ trap 'rm -rf "$scratch"' EXIT
 passed=0
 failed=0
 
-# copy NAME: the head's rtl/ and tb/ in a folder of its own
+# the commit that wrote releases 1.2 and 1.3 into the RTL; later commits mend the function
+fold=a1d78b2
+mkdir -p "$scratch/fold"
+git archive $fold rtl tb | tar -x -C "$scratch/fold" || { echo "FAIL: no rtl/ and tb/ of commit $fold"; exit 1; }
+
+# copy NAME: the fold commit's rtl/ and tb/ in a folder of its own
 copy() {
   mkdir -p "$scratch/$1"
-  cp -r rtl tb "$scratch/$1/"
+  cp -r "$scratch/fold/rtl" "$scratch/fold/tb" "$scratch/$1/"
 }
 
 # edit NAME FILE SED: one change, which must take
