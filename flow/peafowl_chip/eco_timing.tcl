@@ -35,8 +35,8 @@ set ::env(SETUP_SLACK_MARGIN) 0.2
 # Legalization of the new cells
 # The repair places a wire buffer on the net's route, which may cross a macro, and the placer
 # searches only 500 sites and 100 rows around it by default: in trial run n one buffer of
-# the scan-enable repair found no site (DPL-0036). The window here reaches across the widest
-# macro, and the cells that fit nearby still stay nearby.
+# the scan-enable repair found no site (DPL-0036). The window here, in um, reaches across the
+# widest macro, and the cells that fit nearby still stay nearby.
 set eco_dpl_args {-max_displacement {2500 500}}
 
 proc eco_signature {inst} {
