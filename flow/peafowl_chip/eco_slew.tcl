@@ -6,8 +6,9 @@
 # about 150 core pins stayed over the limit after repair_design on those estimates. Here
 # every net is judged by the parasitics loaded: the driver of a net whose worst pin is over
 # the aim moves up to a size of at least three times its drive, or, where the library has
-# none (the scan flops stop at _2) or the driver is a slice, gets a buf_8 at its output. The
-# nets keep their wires' parasitics across a resize, so the check is repeated until nothing
+# none (the scan flops stop at _2) or the driver is a slice or an input pad, gets a buf_8 at
+# its output. A buffer already at its largest size gets a buf_8 at the centre of its loads
+# instead, once a net. The nets keep their wires' parasitics across a resize, so the check is repeated until nothing
 # is over the aim or a round changes nothing; a buffered net is not judged again, since its
 # wire stays with the driver's side until it is rerouted.
 # The outputs of the macros are judged for capacitance too: an SRAM output may drive at most
@@ -119,6 +120,7 @@ set eco_slew_resized 0
 set eco_slew_buffered 0
 set eco_slew_left {}
 set ::eco_slew_buffered_pins {}
+set ::eco_slew_split {}
 for {set round 0} {$round < $eco_slew_rounds} {incr round} {
   set over [lmap item [eco_slew_worst] {
     lassign $item pin net worst
@@ -148,6 +150,20 @@ for {set round 0} {$round < $eco_slew_rounds} {incr round} {
       incr changed
       continue
     }
+    if {$db_inst ne "NULL" && [string match PAD* [[$db_inst getMaster] getType]]} {
+      # An input pad's output into the core: a buf_8 at the pin takes the wire, and placement
+      # moves it to the nearest row. With the board's 1.0 ns edge, smp_clk's pad drove its
+      # net to the clock mux at 1.09 ns in clean run m.
+      set box [[$db_inst findITerm [get_property $pin lib_pin_name]] getBBox]
+      set name eco_slew_buf${::eco_slew_pass}_$eco_slew_buffered
+      insert_buffer -net $net -buffer_cell $eco_slew_buffer -buffer_name $name \
+        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+      dict set ::eco_slew_buffered_pins [get_full_name $pin] 1
+      puts [format "eco_slew: %s %s, pad pin %s gets %s" [get_full_name $net] $worst [get_full_name $pin] $name]
+      incr eco_slew_buffered
+      incr changed
+      continue
+    }
     if {$db_inst eq "NULL" || [[$db_inst getMaster] getType] ne "CORE" || [$db_inst isFixed]} {
       lappend eco_slew_left [format "%s %s (driver not a core cell)" [get_full_name $net] $worst]
       continue
@@ -167,7 +183,7 @@ for {set round 0} {$round < $eco_slew_rounds} {incr round} {
       puts [format "eco_slew: %s %s, %s from %s to %s" [get_full_name $net] $worst [get_full_name $inst] $master $choice]
       incr eco_slew_resized
       incr changed
-    } elseif {![string match eco_slew_buf* [get_full_name $inst]]} {
+    } elseif {![string match sg13g2_buf_* $master] && ![string match eco_slew_buf* [get_full_name $inst]]} {
       lassign [$db_inst getLocation] x y
       set name eco_slew_buf${::eco_slew_pass}_$eco_slew_buffered
       dict set ::eco_slew_buffered_pins [get_full_name $pin] 1
@@ -176,8 +192,29 @@ for {set round 0} {$round < $eco_slew_rounds} {incr round} {
       puts [format "eco_slew: %s %s, %s (%s) gets %s" [get_full_name $net] $worst [get_full_name $inst] $master $name]
       incr eco_slew_buffered
       incr changed
+    } elseif {![dict exists $::eco_slew_split [get_full_name $net]]} {
+      # A buffer at its largest size still over the aim: its wire is too long for any
+      # driver (net10209 of clean run m, 2.29 ns, still 1.10 ns behind a buf_16). A buf_8 at
+      # the centre of the loads takes them all, so the long wire carries a single pin.
+      set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $loads {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $loads]
+      set name eco_slew_buf${::eco_slew_pass}_$eco_slew_buffered
+      dict set ::eco_slew_split [get_full_name $net] 1
+      insert_buffer -load_pins $loads -buffer_cell $eco_slew_buffer -buffer_name $name \
+        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+      dict set ::eco_slew_split [get_full_name [get_nets -of_objects [lindex $loads 0]]] 1
+      puts [format "eco_slew: %s %s, its %d loads get %s at their centre" [get_full_name $net] $worst $count $name]
+      incr eco_slew_buffered
+      incr changed
     } else {
-      lappend eco_slew_left [format "%s %s (driver is already a repair buffer)" [get_full_name $net] $worst]
+      lappend eco_slew_left [format "%s %s (loads already split once)" [get_full_name $net] $worst]
     }
   }
   if {$changed == 0} break
