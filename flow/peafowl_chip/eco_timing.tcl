@@ -54,6 +54,70 @@ global_route -start_incremental
 # clock balance of the SRAM and slice clock pins, on the routed parasitics
 source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_clock.tcl
 
+# clock leaves spread over the die
+# A leaf of the tree can drive registers that placement put far apart: in clean run m one
+# spi_sclk leaf drove three registers beside its buffer and two 800 um away, and those saw
+# 302 ps at the typical corner against the 150 ps limit. A leaf whose loads see more than
+# 0.18 ns at slow hands the registers over 200 um from its buffer to a copy of the buffer
+# placed among them, on the same input net, so they stay at the same depth of the tree.
+set eco_leaf_reach 200
+set eco_leaf_slew 0.18
+set split_leaves 0
+foreach db_net [$block getNets] {
+  if {[$db_net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  set leaf 1
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} { set leaf 0; break }
+    lappend loads $iterm
+  }
+  if {!$leaf || $driver eq "" || [llength $loads] < 2} continue
+  set buffer [$driver getInst]
+  if {![string match clkbuf_* [$buffer getName]]} continue
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$db_net getName]] -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+  }
+  if {$worst <= $eco_leaf_slew} continue
+  lassign [$buffer getLocation] bx by
+  set far {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] lx ly
+    if {abs($lx - $bx) + abs($ly - $by) > $eco_leaf_reach * $eco_dbu} { lappend far $iterm }
+  }
+  if {[llength $far] == 0 || [llength $far] == [llength $loads]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] lx ly
+    incr sum_x $lx
+    incr sum_y $ly
+  }
+  set cx [expr {$sum_x / [llength $far]}]
+  set cy [expr {$sum_y / [llength $far]}]
+  set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_far]
+  $copy setLocation $cx $cy
+  $copy setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block [$db_net getName]_far]
+  $far_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm X] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  lappend ::eco_clock_nets $db_net
+  puts [format "clock leaf %s at %.3f ns: %d of its %d registers go to %s" [$db_net getName] $worst \
+    [llength $far] [llength $loads] [$copy getName]]
+  incr split_leaves
+}
+global_connect
+puts "clock leaves split: $split_leaves"
+
 # slew on the extraction, ahead of the timing repair, which then sees its changes
 source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_slew.tcl
 
