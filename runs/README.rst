@@ -18,7 +18,9 @@ databases, which routed the tapped nets in full; ``(z)`` the working-tree trial 
 method (commit 9e9de5d) on the same databases; ``(j)`` the clean run of ``make signoff`` with
 release 1.3 (commit 9e9de5d); ``(k)`` release 1.3 rebuilt from its commit by ``make
 release-rebuild RELEASE=1.3``; ``(l)`` the clean run of ``make signoff`` of the release 2.0
-base (commit a1d78b2), which the README quotes; ``(t)`` the
+base (commit a1d78b2); ``(n)`` the working-tree trial of the mended control logic with the
+1.0 ns board edge and the new ECO (commit e53fa01 and 88e96ed); ``(m)`` the clean run of
+``make signoff`` with the five function mends (commit d9193c4); ``(t)`` the
 working-tree trial of commit 5a3bf2d on run ``d``'s placement; ``(e)`` the clean run at commit
 60456d8; ``(u)`` the working-tree trial of the slice input buffers (commit af8b426) on run
 ``d``'s synthesis; ``(v)`` the trial of the ECO's antenna margin on run ``f``'s routed top; ``(b)`` the clean run at commit 3bddd94 and ``(w)`` the sign-off of the same
@@ -133,4 +135,8 @@ peafowl_chip, clean run (l)        final       +0.906    0         +0.055     n/
 search_slice, rebuild (k)          final       +0.309    0         +0.069     n/a       0         cells 250,581    2026-12-27_release_1_3_rebuild.rst
 peafowl_chip_eco1, rebuild (k)     final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-27_release_1_3_rebuild.rst
 peafowl_chip_eco2, rebuild (k)     final       +1.098    0         +0.073     n/a       0         cells 472,343    2026-12-27_release_1_3_rebuild.rst
+peafowl_chip, trial (n)            routed      +0.86     0         n/a        n/a       n/a       n/a              2026-12-27_trial_n.rst
+                                   (flow)
+search_slice, clean run (m)        final       +0.309    0         +0.069     n/a       0         cells 250,581    2026-12-27_clean_run_m.rst
+peafowl_chip, clean run (m)        final       +0.109    0         +0.053     n/a       0         cells 577,700    2026-12-27_clean_run_m.rst
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================
