@@ -59,7 +59,10 @@ source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_clock.tcl
 # spi_sclk leaf drove three registers beside its buffer and two 800 um away, and those saw
 # 302 ps at the typical corner against the 150 ps limit. A leaf whose loads see more than
 # 0.18 ns at slow hands the registers over 200 um from its buffer to a copy of the buffer
-# placed among them, on the same input net, so they stay at the same depth of the tree.
+# placed among them, on the same input net, so they stay at the same depth of the tree. The
+# tree builder's dummy loads (clkload) stay behind: in run o a leaf whose five registers all
+# stood 800 um from its buffer kept 159 ps at typical because one such load made it look
+# like a branch.
 set eco_leaf_reach 200
 set eco_leaf_slew 0.18
 set split_leaves 0
@@ -71,10 +74,12 @@ foreach db_net [$block getNets] {
   foreach iterm [$db_net getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm; continue }
     set inst [$iterm getInst]
+    # the tree builder's dummy loads drive nothing and stay with the leaf
+    if {[string match clkload* [$inst getName]]} continue
     if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} { set leaf 0; break }
     lappend loads $iterm
   }
-  if {!$leaf || $driver eq "" || [llength $loads] < 2} continue
+  if {!$leaf || $driver eq "" || [llength $loads] == 0} continue
   set buffer [$driver getInst]
   if {![string match clkbuf_* [$buffer getName]]} continue
   set worst 0.0
@@ -89,7 +94,7 @@ foreach db_net [$block getNets] {
     lassign [[$iterm getInst] getLocation] lx ly
     if {abs($lx - $bx) + abs($ly - $by) > $eco_leaf_reach * $eco_dbu} { lappend far $iterm }
   }
-  if {[llength $far] == 0 || [llength $far] == [llength $loads]} continue
+  if {[llength $far] == 0} continue
   set sum_x 0
   set sum_y 0
   foreach iterm $far {
