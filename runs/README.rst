@@ -20,7 +20,8 @@ release 1.3 (commit 9e9de5d); ``(k)`` release 1.3 rebuilt from its commit by ``m
 release-rebuild RELEASE=1.3``; ``(l)`` the clean run of ``make signoff`` of the release 2.0
 base (commit a1d78b2); ``(n)`` the working-tree trial of the mended control logic with the
 1.0 ns board edge and the new ECO (commit e53fa01 and 88e96ed); ``(m)`` the clean run of
-``make signoff`` with the five function mends (commit d9193c4); ``(t)`` the
+``make signoff`` with the five function mends (commit d9193c4); ``(o)`` run ``m``'s routed top
+with the ECO of commit 8eafea4, its sealing, sign-off and own checks, which the README quotes; ``(t)`` the
 working-tree trial of commit 5a3bf2d on run ``d``'s placement; ``(e)`` the clean run at commit
 60456d8; ``(u)`` the working-tree trial of the slice input buffers (commit af8b426) on run
 ``d``'s synthesis; ``(v)`` the trial of the ECO's antenna margin on run ``f``'s routed top; ``(b)`` the clean run at commit 3bddd94 and ``(w)`` the sign-off of the same
@@ -139,4 +140,5 @@ peafowl_chip, trial (n)            routed      +0.86     0         n/a        n/
                                    (flow)
 search_slice, clean run (m)        final       +0.309    0         +0.069     n/a       0         cells 250,581    2026-12-27_clean_run_m.rst
 peafowl_chip, clean run (m)        final       +0.109    0         +0.053     n/a       0         cells 577,700    2026-12-27_clean_run_m.rst
+peafowl_chip, ECO run (o)          final       +0.339    0         +0.050     n/a       0         cells 577,970    2026-12-28_eco_run_o.rst
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================

@@ -11,7 +11,7 @@ The chip is built in IHP SG13G2 at 100 MHz on a 2,694 um square die with a
 64-pad ring, 8 SRAM macros and a hardened partition, `search_slice`, that is
 placed twice.
 
-![peafowl_chip, release 2.0 base, sealed and filled (clean run l)](runs/images/peafowl_chip_2_0_base_final.png)
+![peafowl_chip, release 2.0 base with the function mends, sealed layout of run o](runs/images/peafowl_chip_2_0_run_o_final.png)
 
 ## Status
 
@@ -19,82 +19,76 @@ placed twice.
 and `signoff run --release` was not run for any, because the two pad rows below stay open
 at every top level.
 
-The head is the first step of release 2.0, its base, and not a release. Release 2.0 is the
-next full mask set on the same die, pad ring, pad order and package. In this step its RTL
-holds releases 1.2 and 1.3 as ordinary logic (`IRQ_LOW`, and `irq` and `pkt_det` each held
-17 cycles by a tail register of its own), `ID` reads 0x50460200, and both levels are laid
-out again from a new synthesis, with the spare clusters at their full count. Against
-release 1.3's patched RTL only `ID` and one header comment differ (`make fold-check`). The
-second step gates the core clock to save power, against the plan in the specification
-(Clock gating plan) and the baseline in run record Power baseline: release 1.3 draws
-74.80 mW (clean run `j`'s sign-off power run; top's own cells 31.66 mW, each slice
-21.57 mW) and the release 2.0 base 73.15 mW (run `l`; 30.01 mW), at func, typical corner,
-on the sustained workload. Gating the 102 groups of core_clk registers whose enable is high
-in under half of the cycles (161 gates over the chip, 3,353 registers) is estimated to take
-the base to about 60.1 mW. The gate cell was tried on one slice register group in a scratch
-build: no step refused or resized it, and its CLK to GCLK delay is 0.31 ns at slow and
-39 fF against 0.14 ns for a `buf_8` (run record Power baseline, Clock gate trial).
+The head is release 2.0's base, and not a release: the next full mask set on the same die,
+pad ring, pad order and package. Its RTL holds releases 1.2 and 1.3 as ordinary logic
+(commit a1d78b2; `make fold-check`), `ID` reads 0x50460200, and it mends five function bugs
+(specification, Revisions):
 
-Clean run `l` is `SIGNOFF_RECORD=1 make signoff` in a fresh clone of commit a1d78b2 with an
-empty `build/`, at eight flow threads and six sign-off threads, from 11:00 to 14:30 UTC
-(210 min; run record Clean run l). Of the files that `make signoff` reads, later commits
-change only `scripts/irq_hold_check.py` (its list of levels, now `peafowl_chip` alone, and a
-comment) and the Makefile (new targets); the head's pin and hold checks on run `l`'s pad
-edges give the same IRQ PIN PASS and IRQ HOLD PASS.
+- the sign trial of bin -4 is decided by a metric of symbol energy and of the turn between
+  consecutive symbols, which does not depend on the symbols' angle (specification, Sign of
+  bin -4); with no noise it keeps the right word at every SF from 2 to 512;
+- two windows wait for an open read burst and are copied in order when it ends, and a
+  window is taken whole or abandoned without a number at `SOFT_SEARCH` (Window results);
+- a fill that completes while the code generator prepares pass 0 waits for it instead of
+  being lost, and a new search drops the window, passes and turnaround of a fragment that
+  the earlier search was still searching (Fragment buffers).
 
-- `search_slice`: **SIGNOFF PASS** (29 checks pass, `record` 19 of 19), setup +0.309 ns,
-  hold +0.069 ns. Its final database and GDS are byte-equal to release 1.1's
-  (`make slice-release-check`: 88 of 88 record lines).
-- `peafowl_chip`: **SIGNOFF OPEN**, on electrical at the two pad rows of `signoff/pending`
-  alone (16 of 28 items); 28 checks pass, among them the bench on RTL and both netlists,
-  coverage, mutants, equivalence, slack (setup +0.906 ns, hold +0.055 ns), clocks, IR,
-  antenna, routing, DRC and LVS of the sealed GDS. The run wrote the top's new figures to
-  runs/signoff.csv (`record` N/A in this run; later runs are compared with them).
-- Both pins reach 160 ns at the pin at slow and fast with no pending row (`make irq-pin`):
-  `irq` 168.8 ns at slow (169.5 ns with `IRQ_LOW` set), `pkt_det` 168.9 ns at slow and
-  169.3 ns at fast.
-- Own checks: 21 of 25 steps pass. The step `signoff-chip` fails because the top's verdict
-  is OPEN, not PASS. Three own checks miss on the new layout, and all three are open:
-  - `clock-tree`: the buffer beside `u_core.u_slice1/seq_power_shift[2]` gives its pin a
-    0.082 ns edge at slow against the view's 0.060 ns (limit 20 ps). Its input net runs
-    from `u_core.u_search_seq.slice_power_shift[2]` (a `sdfrbpq_2`) 290 um away and also
-    reaches a repair buffer 420 um to the driver's west, so the buffer's input edge is
-    0.565 ns at slow (the other slice's buffer gets 0.205 ns and passes 0.054 ns). The other 65 slice inputs, both slice clock
-    pins (11 ps apart), skew (0.435 ns) and insertion (2.722 ns) pass.
-  - `core-electrical`: two pins of one net, `_38304_/A2` and the margin diode
-    `eco_margin_diode_3/A`, see 1.0038 ns at slow against 1.0 ns. The ECO places the
-    margin diodes after its last slew pass, and this diode's load tipped a `buf_2` net
-    over the limit. Sign-off's electrical check counts them among its open items, because
-    the pad slew row holds every slew item of that mode and corner open, and the own check
-    is there to catch such pins.
-  - `strict-antenna`: 12 markers, the `D` input of `u_core.u_soft_map.pwr1_bin_q[2]` at
-    a cumulative ratio of 203.04 on Metal2 to TopMetal2 (limit 200). `check_antennas` read
-    that pin at 54.46 on Metal2, far under the ECO's 190 margin, so no margin diode was
-    placed; why the deck reads 3.7 times more was not found.
-  The fix for each belongs in the ECO (`flow/peafowl_chip/eco_timing.tcl`) and needs a new
-  layout and a clean run. Every other own check passes: flat timing, flat-compare (17 ps),
-  macro clock drivers (44 to 55 um), I/O budget (76 of 76), strap EM, IR sum (0.769% and
-  0.558%), scan shift (8 of 8 chains), reset (no X), IRQ hold, pin check, pad order and
-  floorplan.
+Each mend has a case in the bench (`+sign_trial`, `+burst_windows`, `+restart`,
+`+soft_search`) that fails on the earlier RTL and passes on the head's (doc/verification.rst).
+The input pads are timed with a 1.0 ns board edge (20 to 80%, 1.33 ns from 10 to 90% at the
+pad), which the interface and the integration notes (Board) require of the board.
 
-Release 1.3 rebuilt from its commit (run `k`, run record Release 1.3 rebuild):
+The second step of release 2.0 gates the core clock to save power, against the plan in the
+specification (Clock gating plan) and the baseline in run record Power baseline (release
+1.3: 74.80 mW; release 2.0 base before the mends: 73.15 mW in run `l`). The mends raise the
+top's power on the sustained workload to 81.4 mW (run `m`), mostly the trial metric's
+multiplier, which runs on every despread pass.
 
-- `make release-rebuild RELEASE=1.3` checked commit 9e9de5d out into `build/release_1.3/src`
-  with no build folder and no locked limits beside it and ran its `ECO2_RECORD=1 make
-  signoff` at eight flow threads (253 min, beside run `l`). The record check passed: 448 of
-  448 lines of `releases/release_1.3.record` (final databases and GDS of both levels and of
-  releases 1.1 to 1.3, thread counts, tool versions, and the sha256 of release 1.3's limits,
-  sign-off configurations, pending list and bench). The record was written from clean run
-  `j`'s own databases, and the check stops on a copy of them with one bit of
-  `eco2/6_final.odb` flipped (exit 1).
-- Verdicts: `search_slice` SIGNOFF PASS and `peafowl_chip_eco1` SIGNOFF OPEN on the pad rows
-  (30 checks pass, `record` 21 of 21), as in run `j`. The machine ran out of memory twice
-  with run `l` beside the rebuild, and the kernel stopped the sign-offs of `peafowl_chip`
-  (release 1.1) and `peafowl_chip_eco2` (release 1.3). Release 1.3's sign-off was run again on the same databases by the release's own step
-  (`ECO2_PART=signoff`): SIGNOFF OPEN on the pad rows alone, 29 checks pass, `[frozen]` 16 of
-  16, `goals` 8 of 8, and its 19 figures equal release 1.3's recorded row; its own checks
-  pass 16 of 16. Release 1.1's
-  top sign-off was not run again in this session; its databases pass the record check.
+The layout comes from two runs (run records Clean run m and ECO run o):
+
+- Clean run `m`: `SIGNOFF_RECORD=1 make signoff` in a fresh clone of commit d9193c4, at eight
+  flow threads and six sign-off threads (169 min). Its slice passed; its top failed sign-off
+  on one clock leaf and missed four core pins' slew.
+- Run `o`: run `m`'s routed top with the ECO of commit 8eafea4 (a buffer at an input pad's
+  core-side pin, a buffer at the loads of a long net behind a buffer at its largest size, and
+  the split of clock leaves spread over the die), then sealing, the top's sign-off with
+  `--record` and the own checks, in a work tree of that commit. The slice's sign-off is run
+  `m`'s. `make signoff` at that commit rebuilds run `o`'s layout: the files that the base
+  stages read are unchanged since d9193c4.
+
+Results:
+
+- `search_slice`: **SIGNOFF PASS** (run `m`, 29 checks pass), setup +0.309 ns, hold +0.069 ns.
+  Its final database and GDS are byte-equal to release 1.1's (`make slice-release-check`: 88
+  of 88 record lines).
+- `peafowl_chip` (run `o`): **SIGNOFF FAIL** on `clocks`, with electrical open on the two pad
+  rows of `signoff/pending`. 27 checks pass, among them the bench with the five new cases on RTL and both netlists (17 of 17, gate simulation 24 of 24), coverage, mutants, equivalence, slack (setup +0.339 ns, hold +0.050 ns), IR, antenna, routing, DRC and LVS of the sealed GDS. The clock check fails on one spi_sclk leaf:
+  `u_core.u_spi_slave.shift[30]` and four other registers see 158.9 ps at the typical
+  corner against 150 ps (302.4 ps in run `m`). Its five registers stand 800 um from the
+  leaf's buffer, and a dummy load of the tree builder beside the buffer hid the leaf from
+  the ECO's split. Commit 729fbcf lets the split pass over such loads; it is not yet in a
+  completed run.
+- Both pins reach 160 ns at the pin at slow and fast with no pending row (`make irq-pin`,
+  run `o`): `irq` 168.7 ns at slow (169.5 ns with `IRQ_LOW` set), `pkt_det` 168.8 ns at slow
+  and 169.3 ns at fast.
+- Own checks of run `o`: 13 of the 18 steps after the flow pass: scan-sim on the ECO's final top (8 of 8 chains), reset, IRQ hold, the pin check, flat timing, flat-compare (26 ps), macro clock drivers, the I/O budget (76 of 76 at the 1.0 ns board edge), strap EM, IR sum, pad order, the slice's floorplan and the stricter antenna deck (0 markers, where run `l` had 12). The slice input edges are all within the views' (0.046 to 0.063 ns at slow), where run `l` had one at 0.082 ns. The misses are below.
+- Misses, each with its cause in run records Clean run m and ECO run o:
+  - top sign-off, `clocks`: the spi_sclk leaf above.
+  - `clock-tree`: skew over every core_clk sink in shift and capture mode 0.714 ns at slow
+    against 0.6 ns, from the SRAM clock pin of `u_soft_map.u_map0` at 2.394 ns to
+    `u_spi_slave.shift[19]`, which the spi_sclk mux puts on core_clk in test mode, at
+    3.108 ns. In func mode the skew is 0.555 ns and the slices' clock pins stand 6 ps apart.
+  - `flat-utilization`: the flat starting utilization is 54.59% against the requirements'
+    52% (band 1 point), and the placed one 58.2% against 52% +- 5 (`chip-check`). The mends
+    add about 24,000 um2 in the register file (the window queue) and 42,500 um2 in the
+    despreader (the trial metric) on the fixed die; run `l` was at 51.54%.
+  - `core-electrical`: three core pins over 1.0 ns at slow (1.058 to 1.112 ns), each the
+    input of a buffer that the ECO's second slew pass put at the loads of a long net behind a
+    buffer at its largest size. The buffer takes the whole wire at its input, so the repair
+    must go halfway along the wire instead; run `m` had four other pins over.
+  - The 13 bidirectional pad pins (`smp_q`, `gpio`) see the board's 1.0 ns edge as 1.33 ns
+    against the pad Liberty's default limit of 1.2 ns; no cell on the chip can change it.
+    It stands in the pad slew row of `signoff/pending`.
 
 Open, each in `signoff/pending`:
 
@@ -108,19 +102,26 @@ Open, each in `signoff/pending`:
   has no input capacitance and whose tables reach 15 pF, pass.
 - `peafowl_chip:electrical:slew/*`, a `tool:` row: sign-off judges the slew of the bond pad
   cells on the same nets (2.89 ns at slow against the SDC's 1.0 ns) and refuses their pin
-  under `[[timing.macro_pin]]`. Tried again with signoff 1.6d on 2026-12-27 on run `l`'s databases (`IO_BOND_u_pad_56_gpio2.u_pad/pad`): still refused, 'matches no macro or pad pin (INSTANCE/PIN)'. The I/O budget sheet (`make io-budget`) stands
-  in: it times every interface through the pads at the board load.
+  under `[[timing.macro_pin]]`. Tried again with signoff 1.6d on 2026-12-28 on run `o`'s
+  databases (`IO_BOND_u_pad_56_gpio2.u_pad/pad`, `--only electrical` on a scratch copy of the
+  configuration): still refused, 'matches no macro or pad pin (INSTANCE/PIN)'. The I/O budget
+  sheet (`make io-budget`) stands in: it times every interface through the pads at the board
+  load. The same row holds the bidirectional pads' input edge above.
 - `gold_polynomials`: the Gold code pair is this design's own; the standard's subclause was
   not available to compare (integration notes, Gold code pair).
+- `peafowl_chip:clocks:slew/*`: the spi_sclk leaf above, 158.9 ps against 150 ps. The row
+  was written after run `o`, whose verdict is FAIL.
+- `clock_tree`, `flat_utilization` and `core_electrical`: the own checks' misses above, with
+  their figures.
 
 The pin misses of releases 1.1 and 1.2 (`irq` and `pkt_det` at 158.9 ns) stay in those
 releases' own pending lists, in their commits.
 
 CI (`scripts/ci.sh` in a fresh clone with an empty `HOME`) passed 23 of 23 steps at commit
-32d0718 in 590 s (9.8 min) at its default thread cap of 12, with one of run `k`'s sign-offs
-beside it, and at commit 5b9bdab in 918 s at a cap of 8 beside run `k`'s heavier part. It
-took 41 minutes at release 1.3 (24 steps); the two register-probe benches now compile at
--O0 (90 and 132 s, were about 590 s each), and the steps run side by side.
+9fdfd8b in 1,574 s (26 min) at a thread cap of 6, beside run `m`'s ECO and sign-off.
+It passed again at commit 430e205 in 1,718 s at the same cap, beside run `o`'s sign-off and
+run `p`'s ECO. At release 1.3 it took 41 minutes; the steps now run side by side under the
+cap, and the two register-probe benches compile at -O0.
 
 ## Releases
 
@@ -130,7 +131,7 @@ took 41 minutes at release 1.3 (24 steps); the two register-probe benches now co
 | 1.1 | 0x50460100 | 06195bc | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | `releases/release_1.1.record` | `g` (rebuilt in `i` and `j`) | slice PASS, top OPEN on the pad rows |
 | 1.2 | 0x50460101 | 87f7499 | the above and `signoff/peafowl_chip_eco1.toml` | `releases/release_1.2.record` | `i` (rebuilt in `j`) | slice PASS, tops OPEN on the pad rows |
 | 1.3 | 0x50460102 | 9e9de5d | the above and `signoff/peafowl_chip_eco2.toml` | `releases/release_1.3.record` | `j`, rebuilt from its commit in `k` | slice PASS, tops OPEN on the pad rows |
-| 2.0 base | 0x50460200 | head | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | none (not a release) | `l` | slice PASS, top OPEN on the pad rows, three own checks missed |
+| 2.0 base | 0x50460200 | head | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | none (not a release) | `m`, with the head's ECO in `o` | slice PASS, top FAIL on one clock leaf, electrical open on the pad rows; clock skew in test mode and utilization missed |
 
 The configurations of releases 1.2 and 1.3, their patches, change scripts and pending rows
 are in those commits only. `releases/releases.tsv` gives each release's commit, thread count
@@ -140,54 +141,54 @@ release changed and why is in the specification (Revisions) and the release note
 
 ## Targets
 
-Each target against the figure of the release 2.0 base, measured in clean run `l` (run record
-Clean run l) unless the run column names another. The shipping release 1.3's figures are in
-run record Clean run j and in its commit's README. Table of runs: runs/README.rst.
+Each target against the figure of the layout in run `o` (run record ECO run o: clean run
+`m`'s routed top with the head's ECO), or of clean run `m` where the run column says so. The
+shipping release 1.3's figures are in run record Clean run j and in its commit's README.
+Table of runs: runs/README.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| passes per fragment (bench) | 24 | 24 | l, bench |
-| sample overruns (bench) | 0 | 0 | l, bench |
-| pass turnaround (bench) | 80 cycles | 70 | l, bench |
-| swap to pass 0 (bench) | 80 cycles | 69 | l, bench |
-| bench on RTL and netlists | all pass | 17 of 17 items, gate simulation 24 of 24 | l |
-| RTL coverage, top | 90% lines and branches | 99.18% lines, 96.65% branches | l |
-| RTL coverage, slice | 90% lines and branches | 100% lines, 100% branches | l |
-| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | l |
-| mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | l |
-| top's own cells (flow synthesis) | 24,000 planned | 23,229 (21,317 without buffers and ties) | l, size |
-| slice cells (flow synthesis, area mapping) | 22,000 planned | 10,049 | l, size |
-| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 41,403 without buffers and ties, spare cells not counted | l, `all_levels_cells` |
-| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53, slice 12, all free (106 and 24 spare flops off the chains) | l, floorplan checks, `scan-sim` |
-| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | l |
-| flat starting utilization | 52% | 51.54% (placed: 55.9%, band 47 to 57%) | l, `make flat-utilization`, `make chip-check` |
-| pad order against the pinout | 0 mismatches | 0 of 64 | l |
-| slice sign-off | SIGNOFF PASS | PASS: setup +0.309 ns, hold +0.069 ns; database and GDS byte-equal to release 1.1's (88 of 88 record lines) | l, `make slice-release-check` |
-| top setup, slow corner | 0 ns | +0.906 ns (func) | l |
-| top hold, all modes and corners | 0 ns | +0.055 ns (shift and capture, fast) | l |
-| top static IR drop | 2.0% (3% with the slice) | VDD 0.69%, VSS 0.48% (sum with the slice 0.77% on VDD, 0.56% on VSS) | l, `ir-sum` |
-| clock insertion, slow | 3.5 ns | 2.722 ns (func, flat over every sink) | l, `clock-tree` |
-| clock skew, every sink | 0.6 ns | 0.435 ns (func, slow), 0.239 ns (fast) | l, `clock-tree` |
-| macro clock drivers | a buffer beside every macro clock pin | 44 to 55 um from the pin | l, `macro-clock-drivers` |
-| slice clock pins | within 20 ps at slow and fast, at the views' edge | 11 ps (slow), 5 ps (fast), edges within 1 ps of the views' | l, `clock-tree` |
-| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | **missed**: 65 of 66 at slow; `u_core.u_slice1/seq_power_shift[2]` 0.082 ns against the view's 0.060 ns | l, `clock-tree` |
-| clock pin slew, typical | 150 ps | 73.7 ps; clocks 21 of 21 | l, clocks |
-| port skew at the core_clk ports | 0.5 ns in func (1.2 ns in shift and capture, 40 ns period) | 0.222 ns | l, clocks |
-| core pins' transition | Liberty's and 1.0 ns | **missed**: two pins of one net at 1.0038 ns at slow (`_38304_/A2` and the margin diode `eco_margin_diode_3/A`), hidden in sign-off under the pad slew row | l, `core-electrical` |
-| core and SRAM pins' capacitance | Liberty's | no pin over | l, electrical, `core-electrical` |
-| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | l, electrical |
-| router DRC, antennas | 0 | 0 router violations; antenna 1 of 1 | l |
-| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | **missed**: 12 markers, the `D` input of `u_core.u_soft_map.pwr1_bin_q[2]` at a cumulative ratio of 203.04 on Metal2 to TopMetal2 | l, `strict-antenna` |
-| DRC of the sealed GDS (density included) | 0 | 0 | l |
-| LVS of the sealed GDS | clean | 26 of 26 items pass | l |
-| scan chains through the final netlists | 8 | 8 of 8 shift | l, `scan-sim` |
-| IRQ and detect hold | 16 cycles, 160 ns at the pin | 17 cycles at both registers. At the pin, `irq` 168.8 ns at slow (169.5 with `IRQ_LOW` set), `pkt_det` 168.9 ns at slow and 169.3 ns at fast, with no pending row | l, `irq-pin` |
-| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | l, `reset-x` |
-| I/O budgets, slow and fast | all met | 76 of 76 met; pad figures at 10 pF | l, `io-budget` |
-| strap electromigration | DC limits of the technology LEF | 581,100 segments, none over | l, `strap-em` |
-| flat timing against sign-off at the slice boundary | a few tens of ps | up to 17 ps, 0 of 120 paths over 50 ps | l, `flat-compare` |
-| power, func, typical, sustained workload | none yet (goals come with the second step) | 73.15 mW (top's own cells 30.01 mW, each slice 21.57 mW); about 60.1 mW estimated after gating | l, power; run record Power baseline |
-| top sign-off | SIGNOFF PASS | OPEN: electrical at the two pad rows only; 28 checks pass | l |
+| passes per fragment (bench) | 24 | 24 | o, bench |
+| sample overruns (bench) | 0 | 0 | o, bench |
+| pass turnaround (bench) | 80 cycles | 70 | o, bench |
+| swap to pass 0 (bench) | 80 cycles | 69 | o, bench |
+| bench on RTL and netlists | all pass | 17 of 17 items, gate simulation 24 of 24, the five new cases included | o |
+| RTL coverage, top | 90% lines and branches | 99.39% lines, 97.23% branches | o |
+| RTL coverage, slice | 90% lines and branches | 100% lines, 100% branches | m |
+| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20; survivors 26, 27, 91, 96 and 108 not yet given better tests | o |
+| mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | m |
+| top's own cells (flow synthesis) | 24,000 planned | 26,434 without buffers and ties | o, size |
+| slice cells (flow synthesis, area mapping) | 22,000 planned | 10,049 | m, size |
+| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 46,520 without buffers and ties, spare cells not counted | o, `all_levels_cells` |
+| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53, slice 12, every free point within 223 um | o, floorplan checks, `scan-sim` |
+| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | o |
+| flat starting utilization | 52% | **missed**: 54.59% (placed 58.2%, band 47 to 57%) | o, `make flat-utilization`, `make chip-check` |
+| pad order against the pinout | 0 mismatches | 0 of 64 | o |
+| slice sign-off | SIGNOFF PASS | PASS: setup +0.309 ns, hold +0.069 ns; database and GDS byte-equal to release 1.1's (88 of 88 record lines) | m, `make slice-release-check` |
+| top setup, slow corner | 0 ns | +0.339 ns (func) | o |
+| top hold, all modes and corners | 0 ns | +0.050 ns | o |
+| top static IR drop | 2.0% (3% with the slice) | VDD 0.70%, VSS 0.49% (sum with the slice 0.77% on VDD, 0.56% on VSS) | o, `ir-sum` |
+| clock insertion, slow | 3.5 ns | 2.949 ns (func, flat over every sink) | o, `clock-tree` |
+| clock skew, every sink | 0.6 ns | **missed** in shift and capture: 0.714 ns at slow; func 0.555 ns (slow), 0.289 ns (fast) | o, `clock-tree` |
+| macro clock drivers | a buffer beside every macro clock pin | beside every pin, 49 um and more | o, `macro-clock-drivers` |
+| slice clock pins | within 20 ps at slow and fast, at the views' edge | 6 ps (slow), 7 ps (fast) | o, `clock-tree` |
+| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 0.046 to 0.063 ns at slow against 0.060 ns, all 66 | o, `clock-tree` |
+| clock pin slew, typical | 150 ps | **missed**: 158.9 ps at `u_core.u_spi_slave.shift[30]`, 5 of 3,976 pins | o, clocks |
+| core pins' transition | Liberty's and 1.0 ns; input pad pins the pad Liberty's | **missed**: three pins at 1.058 to 1.112 ns at slow, the inputs of buffers that the ECO's second slew pass put at the loads of long nets (`eco_slew_buf1_13`, `_5` and `_8`); the 16 input pad pins at 1.33 ns against the pad Liberty's 3.5 ns pass | o, `core-electrical` |
+| core and SRAM pins' capacitance | Liberty's | no pin over | o, electrical, `core-electrical` |
+| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | o, electrical |
+| router DRC, antennas | 0 | 0 router violations; antenna 1 of 1 | o |
+| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 0 markers (12 in run `l`) | o, `strict-antenna` |
+| DRC of the sealed GDS (density included) | 0 | 0 (3 of 3 items) | o |
+| LVS of the sealed GDS | clean | 26 of 26 items pass | o |
+| scan chains through the final netlists | 8 | 8 of 8 shift, on the ECO's final top | o, `scan-sim` |
+| IRQ and detect hold | 16 cycles, 160 ns at the pin | 17 cycles at both registers. At the pin, `irq` 168.7 ns at slow (169.5 with `IRQ_LOW` set), `pkt_det` 168.8 ns at slow and 169.3 ns at fast, with no pending row | o, `irq-pin` |
+| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | o, `reset-x` |
+| I/O budgets, slow and fast, 1.0 ns board edge | all met | 76 of 76 met; pad figures at 10 pF | o, `io-budget` |
+| strap electromigration | DC limits of the technology LEF | 641,351 segments, none over | o, `strap-em` |
+| flat timing against sign-off at the slice boundary | a few tens of ps | up to 26 ps, 0 of 120 paths over 50 ps | o, `flat-compare` |
+| power, func, typical, sustained workload | none yet (goals come with the second step) | 81.40 mW (73.15 mW in run `l` before the mends); about 60.1 mW estimated for the base after gating (Power baseline), not yet estimated with the mends | o, power |
+| top sign-off | SIGNOFF PASS | **FAIL** on clocks (the leaf above); electrical open at the two pad rows | o |
 
 Every timing figure through an output pad is taken at the 10 pF board load,
 which lies outside the pad Liberty's max_capacitance (2.10 pF for `Out16mA`,
@@ -285,10 +286,10 @@ checks; the bench runs that read register names, which sign-off refuses (`make i
 the `irq` pin rule under `IRQ_LOW` changes, and `make pkt-force`, the `pkt_det` flag forced
 through its hold and tail), each also on a weakened copy of the RTL that it must catch;
 `make fold-check`, release 1.3's patched RTL and testbench rebuilt from its commit against
-`rtl/` and `tb/`; and the cases of the project's own checks (`tests/*/run.sh`: antenna
+those of commit a1d78b2, which wrote releases 1.2 and 1.3 into the RTL; and the cases of the project's own checks (`tests/*/run.sh`: antenna
 report reader, pin check, floorplan spare items, views' derate and corner order, release
 record, core electrical items, fold check, power baseline).
-At commit 32d0718 it took 590 s (9.8 min) at the default cap.
+At commit 430e205 it took 1,718 s (29 min) at a cap of 6, beside a sign-off and an ECO run.
 
     make signoff
 
@@ -298,7 +299,8 @@ own checks, and closes with one line per step. The flow runs at eight threads
 (`FLOW_THREADS`), the count that the slice's byte-equal rebuilds need; `SIGNOFF_THREADS`
 sets the sign-off command's. The first run of a changed top netlist writes the top's figures
 to runs/signoff.csv with `SIGNOFF_RECORD=1`, and later runs are compared with them.
-Clean run `l` took 210 minutes on the 15-core machine, beside release 1.3's rebuild.
+Clean run `m` took 169 minutes on the 15-core machine, with its ECO and own checks rerun
+beside it (run `o`).
 
     make release-rebuild RELEASE=1.3
 
