@@ -316,7 +316,7 @@ seen by the noise-floor accumulator and by the peak sorter.
 
 The noise floor is the mean of all ``24 * N_LANES * 8`` accumulated powers of
 that fragment, computed as ``NF = floor(T * K / 2^32)`` where ``T`` is their
-sum and ``K = floor(2^32 / (192 * N_LANES))`` (399,457 at 56 lanes).
+sum and ``K = floor(2^32 / (192 * N_LANES))`` (466,033 at the 48 lanes built).
 
 The sorter keeps four separate peaks. It first reduces each phase to its
 strongest bin: the largest of the 8 powers, the lowest bin on equal powers.
