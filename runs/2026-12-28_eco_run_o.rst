@@ -65,3 +65,20 @@ but leaves the test-mode path through the muxes alone. The utilization misses ar
 run ``m``.
 
 Not run: ``make handoff``, ``signoff run --release``.
+
+Run p (partial)
+---------------
+
+Run ``p`` repeated run ``o`` with the ECO of commit 729fbcf on the same routed base, from
+02:25 UTC. Its ECO split three leaves, ``clknet_4_11`` among them (``0.222 ns: 5 of its 5
+registers``), and left one slice input net at 0.326 ns over its 0.25 ns aim. By 03:28 its
+sign-off had reached a verdict on clocks that still fails, on another leaf::
+
+    fail slew/func/typ_1p20V_25C: 152.53 ps (at most 150), u_core.u_clock_reset.u_smp_sync.meta$_DFF_PN0_/CLK; 2 of 3976 pins over
+
+The split of ``clknet_4_15__leaf_u_core.smp_clk_mux`` gathered two far groups into one copy:
+three ``u_ingest.u_fifo.storage`` registers near (1,110, 940) um and the two ``u_smp_sync``
+registers near (1,822, 1,830) um, and placed the copy between them at (1,364, 1,297) um. The
+far registers have to be grouped by place, a copy for each group. The shift and capture skew
+was 0.656 ns (``make clock-tree``). The rest of its sign-off and own checks had not ended at
+the session's stop and are not reported.

@@ -66,8 +66,11 @@ Results:
   `u_core.u_spi_slave.shift[30]` and four other registers see 158.9 ps at the typical
   corner against 150 ps (302.4 ps in run `m`). Its five registers stand 800 um from the
   leaf's buffer, and a dummy load of the tree builder beside the buffer hid the leaf from
-  the ECO's split. Commit 729fbcf lets the split pass over such loads; it is not yet in a
-  completed run.
+  the ECO's split. Commit 729fbcf lets the split pass over such loads. Run `p`, that ECO on the same base,
+  split the leaf, but its sign-off still failed clocks at 152.5 ps on
+  `u_clock_reset.u_smp_sync.meta`, whose leaf copy was placed between two far groups of
+  registers 900 um apart (run record ECO run o, Run p); its other checks had not ended at the
+  stop.
 - Both pins reach 160 ns at the pin at slow and fast with no pending row (`make irq-pin`,
   run `o`): `irq` 168.7 ns at slow (169.5 ns with `IRQ_LOW` set), `pkt_det` 168.8 ns at slow
   and 169.3 ns at fast.
