@@ -82,9 +82,11 @@ Results:
     `u_spi_slave.shift[19]`, which the spi_sclk mux puts on core_clk in test mode, at
     3.108 ns. In func mode the skew is 0.555 ns and the slices' clock pins stand 6 ps apart.
   - `flat-utilization`: the flat starting utilization is 54.59% against the requirements'
-    52% (band 1 point), and the placed one 58.2% against 52% +- 5 (`chip-check`). The mends
-    add about 24,000 um2 in the register file (the window queue) and 42,500 um2 in the
-    despreader (the trial metric) on the fixed die; run `l` was at 51.54%.
+    52% (band 1 point), and the placed one 58.2% against 52% +- 5 (`chip-check`). The top's
+    cells at synthesis grew from about 334,700 to 455,772 um2 on the fixed die (run `l` was
+    at 51.54%); plain Yosys mappings of the two grown modules give about 24,000 um2 for the
+    register file's window queue and 42,500 um2 for the despreader's trial metric, and the
+    rest was not broken down.
   - `core-electrical`: three core pins over 1.0 ns at slow (1.058 to 1.112 ns), each the
     input of a buffer that the ECO's second slew pass put at the loads of a long net behind a
     buffer at its largest size. The buffer takes the whole wire at its input, so the repair
