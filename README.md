@@ -124,8 +124,9 @@ releases' own pending lists, in their commits.
 
 CI (`scripts/ci.sh` in a fresh clone with an empty `HOME`) passed 23 of 23 steps at commit
 9fdfd8b in 1,574 s (26 min) at a thread cap of 6, beside run `m`'s ECO and sign-off.
-It passed again at commit 430e205 in 1,718 s at the same cap, beside run `o`'s sign-off and
-run `p`'s ECO. At release 1.3 it took 41 minutes; the steps now run side by side under the
+It passed again at commit 430e205 in 1,718 s and at commit fc6a4fa in 1,805 s at the same
+cap, beside run `o`'s and run `p`'s ECO and sign-off; later commits change documents, run
+records and the reasons of open items only. At release 1.3 it took 41 minutes; the steps now run side by side under the
 cap, and the two register-probe benches compile at -O0.
 
 ## Releases
@@ -294,7 +295,7 @@ through its hold and tail), each also on a weakened copy of the RTL that it must
 those of commit a1d78b2, which wrote releases 1.2 and 1.3 into the RTL; and the cases of the project's own checks (`tests/*/run.sh`: antenna
 report reader, pin check, floorplan spare items, views' derate and corner order, release
 record, core electrical items, fold check, power baseline).
-At commit 430e205 it took 1,718 s (29 min) at a cap of 6, beside a sign-off and an ECO run.
+At commit fc6a4fa it took 1,805 s (30 min) at a cap of 6, beside a sign-off and an ECO run.
 
     make signoff
 
