@@ -44,10 +44,12 @@ export CORNERS = slow fast
 # Pads stay out of reach of ABC and the resizer, which would otherwise use input pads as
 # buffers.
 export SYNTH_HIERARCHICAL = 0
-# The top keeps the flow's mapping for the 10 ns target. The slice's area mapping
-# (common/synth_area_map.tcl) here too took the top's placed cells from 26,418 to 22,325,
-# but its smaller cells would leave the fixed core at 50.90% flat utilization, outside the
-# requirements' 52% (runs/2026-12-25_cell_count.rst).
+# abc maps for area here too (common/synth_area_map.tcl). With the flow's mapping, the sign
+# trial's multiplier became abc's longest path, and abc's buffering and sizing then grew the
+# top's cells by about 60,000 um2 over the whole design, to 54.59% flat utilization on the
+# fixed core. Area mapping gives 52.63% (runs/2026-12-28_area_mapping.rst).
+export SYNTH_SCRIPT = $(FLOW_DIR)/common/synth_area_map.tcl
+# The script and target that these two choose no longer reach abc.
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
