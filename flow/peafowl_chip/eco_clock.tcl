@@ -236,14 +236,16 @@ proc eco_clock_feed {buffer} {
 }
 
 # Tries every size of each buffer in turn and keeps the combination with the least cost, a
-# Tcl expression of the arrivals at the pins (a list, in pin order).
-proc eco_clock_trim {buffers pins cost} {
+# Tcl expression of the arrivals at the pins (a list, in pin order). Choices, where given,
+# lists the masters to try for each buffer.
+proc eco_clock_trim {buffers pins cost {choices {}}} {
   set masters [lmap buffer $buffers { [$buffer getMaster] getName }]
+  if {$choices eq ""} { set choices [lmap buffer $buffers { set ::eco_sizes }] }
   set combinations {{}}
-  foreach buffer $buffers {
+  foreach buffer $buffers sizes $choices {
     set grown {}
     foreach combination $combinations {
-      foreach size $::eco_sizes { lappend grown [concat $combination [list $size]] }
+      foreach size $sizes { lappend grown [concat $combination [list $size]] }
     }
     set combinations $grown
   }
@@ -285,12 +287,21 @@ set arrivals [eco_clock_trim [list $slice_feed {*}$slice_buffers] $slice_pins $c
 puts [format "eco_clock: slices at %.3f and %.3f ns, aim %.3f ns" {*}$arrivals $slice_aim]
 
 # the SRAMs outside their window
+# A feed that drives the macro's buffer alone may also become a delay cell, for a pin that
+# even the smallest buffers leave too early: in run o the u_map0 pin stayed at 2.519 ns
+# against its aim of 2.770 ns behind two buf_2, and in the flat check it was the earliest
+# sink, 0.714 ns before the latest in shift and capture. The buffer beside the pin keeps
+# to buffers, so the pin's own edge stays sharp.
+set eco_delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set trimmed 0
 dict for {name target} $eco_target {
   if {[dict exists $eco_slices $name]} continue
   set buffer [eco_clock_driver $name]
+  set feed [eco_clock_feed $buffer]
+  set feed_sizes $eco_sizes
+  if {[llength [[[$feed findITerm X] getNet] getITerms]] == 2} { lappend feed_sizes {*}$eco_delays }
   set cost [string map [list AIM $target] {abs([lindex $arrivals 0] - AIM)}]
-  set arrivals [eco_clock_trim [list $buffer [eco_clock_feed $buffer]] [list $name] $cost]
+  set arrivals [eco_clock_trim [list $buffer $feed] [list $name] $cost [list $eco_sizes $feed_sizes]]
   puts [format "eco_clock: %s at %.3f ns, aim %.3f ns" $name [lindex $arrivals 0] $target]
   incr trimmed
 }

@@ -7,8 +7,8 @@
 # every net is judged by the parasitics loaded: the driver of a net whose worst pin is over
 # the aim moves up to a size of at least three times its drive, or, where the library has
 # none (the scan flops stop at _2) or the driver is a slice or an input pad, gets a buf_8 at
-# its output. A buffer already at its largest size gets a buf_8 at the centre of its loads
-# instead, once a net. The nets keep their wires' parasitics across a resize, so the check is repeated until nothing
+# its output. A buffer already at its largest size gets a buf_8 halfway to the centre of its
+# loads instead, once a net. The nets keep their wires' parasitics across a resize, so the check is repeated until nothing
 # is over the aim or a round changes nothing; a buffered net is not judged again, since its
 # wire stays with the driver's side until it is rerouted.
 # The outputs of the macros are judged for capacitance too: an SRAM output may drive at most
@@ -194,8 +194,10 @@ for {set round 0} {$round < $eco_slew_rounds} {incr round} {
       incr changed
     } elseif {![dict exists $::eco_slew_split [get_full_name $net]]} {
       # A buffer at its largest size still over the aim: its wire is too long for any
-      # driver (net10209 of clean run m, 2.29 ns, still 1.10 ns behind a buf_16). A buf_8 at
-      # the centre of the loads takes them all, so the long wire carries a single pin.
+      # driver (net10209 of clean run m, 2.29 ns, still 1.10 ns behind a buf_16). A buf_8
+      # halfway from the driver to the centre of the loads takes them all, so each of the two
+      # drivers has about half the wire. In run o the buf_8 stood at the loads' centre, and
+      # the whole wire at its input gave 1.06 to 1.11 ns there.
       set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
       set sum_x 0.0
       set sum_y 0.0
@@ -205,12 +207,13 @@ for {set round 0} {$round < $eco_slew_rounds} {incr round} {
         set sum_y [expr {$sum_y + $y}]
       }
       set count [llength $loads]
+      lassign [$db_inst getLocation] x y
       set name eco_slew_buf${::eco_slew_pass}_$eco_slew_buffered
       dict set ::eco_slew_split [get_full_name $net] 1
       insert_buffer -load_pins $loads -buffer_cell $eco_slew_buffer -buffer_name $name \
-        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+        -location [list [expr {($x + $sum_x / $count) / 2 / $dbu}] [expr {($y + $sum_y / $count) / 2 / $dbu}]]
       dict set ::eco_slew_split [get_full_name [get_nets -of_objects [lindex $loads 0]]] 1
-      puts [format "eco_slew: %s %s, its %d loads get %s at their centre" [get_full_name $net] $worst $count $name]
+      puts [format "eco_slew: %s %s, its %d loads get %s halfway to their centre" [get_full_name $net] $worst $count $name]
       incr eco_slew_buffered
       incr changed
     } else {

@@ -58,9 +58,11 @@ source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_clock.tcl
 # A leaf of the tree can drive registers that placement put far apart: in clean run m one
 # spi_sclk leaf drove three registers beside its buffer and two 800 um away, and those saw
 # 302 ps at the typical corner against the 150 ps limit. A leaf whose loads see more than
-# 0.18 ns at slow hands the registers over 200 um from its buffer to a copy of the buffer
-# placed among them, on the same input net, so they stay at the same depth of the tree. The
-# tree builder's dummy loads (clkload) stay behind: in run o a leaf whose five registers all
+# 0.18 ns at slow hands the registers over 200 um from its buffer to copies of the buffer,
+# on the same input net, so they stay at the same depth of the tree. The far registers are
+# grouped by place first, one copy at the centre of each group: in run p a single copy stood
+# between two groups 900 um apart and its loads still saw 152.5 ps at typical. The tree
+# builder's dummy loads (clkload) stay behind: in run o a leaf whose five registers all
 # stood 800 um from its buffer kept 159 ps at typical because one such load made it look
 # like a branch.
 set eco_leaf_reach 200
@@ -95,29 +97,49 @@ foreach db_net [$block getNets] {
     if {abs($lx - $bx) + abs($ly - $by) > $eco_leaf_reach * $eco_dbu} { lappend far $iterm }
   }
   if {[llength $far] == 0} continue
-  set sum_x 0
-  set sum_y 0
+
+  # groups: a register joins the first group whose first register is within reach
+  set groups {}
   foreach iterm $far {
     lassign [[$iterm getInst] getLocation] lx ly
-    incr sum_x $lx
-    incr sum_y $ly
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [[[lindex $groups $index 0] getInst] getLocation] gx gy
+      if {abs($lx - $gx) + abs($ly - $gy) <= $eco_leaf_reach * $eco_dbu} {
+        lset groups $index [concat [lindex $groups $index] [list $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list $iterm] }
   }
-  set cx [expr {$sum_x / [llength $far]}]
-  set cy [expr {$sum_y / [llength $far]}]
-  set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_far]
-  $copy setLocation $cx $cy
-  $copy setPlacementStatus PLACED
-  set far_net [odb::dbNet_create $block [$db_net getName]_far]
-  $far_net setSigType CLOCK
-  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-  [$copy findITerm X] connect $far_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $far_net
+
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] lx ly
+      incr sum_x $lx
+      incr sum_y $ly
+    }
+    set suffix [expr {$index == 0 ? "_far" : "_far$index"}]
+    set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]$suffix]
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block [$db_net getName]$suffix]
+    $far_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm X] connect $far_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    incr index
   }
   lappend ::eco_clock_nets $db_net
-  puts [format "clock leaf %s at %.3f ns: %d of its %d registers go to %s" [$db_net getName] $worst \
-    [llength $far] [llength $loads] [$copy getName]]
+  puts [format "clock leaf %s at %.3f ns: %d of its %d registers go to %d copies of %s" [$db_net getName] $worst \
+    [llength $far] [llength $loads] [llength $groups] [$buffer getName]]
   incr split_leaves
 }
 global_connect
