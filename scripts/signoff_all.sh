@@ -10,11 +10,27 @@ threads=${FLOW_THREADS:-8}
 signoff_threads=${SIGNOFF_THREADS:-8}
 passed=0
 failed=0
+skipped=0
 summary=()
 
+# SIGNOFF_FROM names the step to start at, after a run of the same sources built the steps
+# before it. The slice's sign-off then stays as that run left it in build/signoff.
+from=${SIGNOFF_FROM:-}
+case "$from" in
+  ""|slice-finish|slice-abstract|slice-filled|chip-finish|chip-eco|chip-sealed) ;;
+  *) echo "signoff_all.sh: SIGNOFF_FROM=$from is not a build step"; exit 2 ;;
+esac
 step() {
   local name=$1
   shift
+  if [ -n "$from" ]; then
+    if [ "$name" != "$from" ]; then
+      skipped=$((skipped + 1))
+      summary+=("skip  $name  (before SIGNOFF_FROM=$from)")
+      return
+    fi
+    from=
+  fi
   echo "=== $name: $*"
   local start=$SECONDS
   if "$@"; then
@@ -48,8 +64,11 @@ step slice-filled make slice-filled
 # GDS; the top's sign-off waits for it, since it takes the slice's drc and lvs from that run.
 mkdir -p build/signoff
 slice_start=$SECONDS
-verdict search_slice > build/signoff/search_slice.step 2>&1 &
-slice_pid=$!
+slice_pid=
+if [ -z "$from" ]; then
+  verdict search_slice > build/signoff/search_slice.step 2>&1 &
+  slice_pid=$!
+fi
 
 # the top and its ECO
 step chip-finish make chip-finish FLOW_THREADS=$threads
@@ -57,7 +76,11 @@ step chip-eco make chip-eco FLOW_THREADS=$threads
 step chip-sealed make chip-sealed
 
 echo "=== signoff-slice: verdict search_slice (started beside the top's flow)"
-if wait $slice_pid; then
+if [ -z "$slice_pid" ]; then
+  skipped=$((skipped + 1))
+  summary+=("skip  signoff-slice  (before SIGNOFF_FROM, build/signoff/search_slice kept)")
+  tail -n 1 build/signoff/search_slice.log || { failed=$((failed + 1)); summary+=("FAIL  signoff-slice  no log"); }
+elif wait $slice_pid; then
   passed=$((passed + 1))
   summary+=("pass  signoff-slice  $((SECONDS - slice_start)) s")
 else
@@ -112,5 +135,5 @@ step core-electrical make core-electrical
 background strict-antenna $antenna_pid $antenna_start build/strict_antenna.step 20
 
 printf '%s\n' "${summary[@]}"
-echo "signoff: $passed passed, $failed failed"
+echo "signoff: $passed passed, $failed failed, $skipped skipped"
 [ "$failed" -eq 0 ]
