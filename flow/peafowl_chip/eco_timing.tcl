@@ -51,8 +51,39 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# test clocks from the quadrant taps
+# In test mode core_clk reaches the smp_clk and spi_sclk registers through their clock muxes
+# and then through those clocks' own trees, so they were the latest core_clk sinks: 3.108 ns
+# in run o, and the test-mode skew 0.714 ns against 0.6 ns. The tree builder fed each mux
+# through two levels of its buffers under the quadrant tap. The mux now takes the tap net
+# itself, which changes nothing in functional mode.
+set eco_test_clock_nets {}
+foreach mux {u_core.u_clock_reset.u_smp_clk_mux.u_mux u_core.u_clock_reset.u_spi_sclk_mux.u_mux} {
+  set iterm [[$block findInst $mux] findITerm A1]
+  set net [$iterm getNet]
+  set path [list $net]
+  while {![regexp {^clk_(ne|nw|se|sw)_clk$} [$net getName]] && [llength $path] < 6} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} break
+    set net [[$driver findITerm A] getNet]
+    lappend path $net
+  }
+  if {![regexp {^clk_(ne|nw|se|sw)_clk$} [$net getName]] || [llength $path] == 1} {
+    puts "test clock: $mux keeps [[lindex $path 0] getName] ([join [lmap item $path { $item getName }] { < }])"
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $net
+  lappend eco_test_clock_nets [lindex $path 0] $net
+  puts "test clock: $mux from [[lindex $path 0] getName] to [$net getName], [expr {[llength $path] - 1}] buffers earlier"
+}
+
 # clock balance of the SRAM and slice clock pins, on the routed parasitics
 source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_clock.tcl
+lappend ::eco_clock_nets {*}$eco_test_clock_nets
 
 # clock leaves spread over the die
 # A leaf of the tree can drive registers that placement put far apart: in clean run m one
