@@ -54,3 +54,12 @@ puts "antenna diodes at the slices: $count"
 global_connect
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
+
+# Metal2 capacity
+# No vertical layer crosses a slice, so every net from south to north takes one of three
+# channels: west of slice 0, between the slices, or east of slice 1. There the Metal2 reserve
+# for pin access (0.65, set for the whole die at the floorplan) leaves about 5 of a gcell's
+# 19 vertical tracks. In run q the east channel reached 20 of 19 tracks at the slices' north
+# edge, and one net detoured through the pad ring, which stopped global routing at 43
+# overflows. Global routing of the top keeps 0.5 of Metal2. Placement still reads 0.65.
+set_global_routing_layer_adjustment Metal2 0.5
