@@ -84,7 +84,7 @@
       "+test=spi +burst_windows",
       "+test=fastclock",
       "+test=fullscale",
-      "+test=bins +sign_trial",
+      "+test=bins +sign_trial +trial_diagonal",
       "+test=two_tx +restart",
       "+test=symalign",
       "+test=packet +pkt_hold",

@@ -164,6 +164,9 @@ with                across the ends of two windows and then of      Where reques
 ``bins``            after the bins case, the sign trial on one      Sign of bin -4
 with                fragment at +7,812.5 Hz and at -7,812.5 Hz, at
 ``sign_trial``      ``SF`` 16 and 8
+``bins``            after the sign trial cases, the same trial at   Sign of bin -4
+with                ``SF`` 16 with the carrier at -45 degrees, so
+``trial_diagonal``  that the symbols lie off the axes
 ``two_tx``          after the two_tx case, ``SEARCH_EN`` cleared    Fragment buffers, Window results, Start,
 with ``restart``    and set again while fragment 0 is searched,     Where requests meet (interface)
                     with ``AUTO`` armed
@@ -207,8 +210,9 @@ removal on and then off before a search with it on, and ``fullscale``
 a detection in window 2 alone, and a transmitter power below 65,535.
 ``burst_windows`` requires ``R = 1`` and detections in windows 1, 3 and 5
 alone, and each ``trial_`` case ``ARM`` and ``TRIAL`` without ``AUTO`` and the
-``SIGN`` of its carrier. Every run with symbols requires some that are not
-zero.
+``SIGN`` of its carrier. In the two diagonal cases every symbol but the one
+without a beginning must have I and Q of opposite signs, neither under half
+the other. Every run with symbols requires some that are not zero.
 
 ``make_cases.py`` also checks each case as it writes it, mostly the detections
 and peaks that its run relies on. For ``fastclock`` the accumulators held
@@ -334,6 +338,17 @@ for the higher carrier and 0 for the lower. At carrier phase 0 the right
 word's symbols lie on the axes, where a choice by the larger sum of
 ``|I| + |Q|`` goes wrong at both signs.
 
+With ``+trial_diagonal`` the ``bins`` run then plays ``trial_high16_diagonal``
+and ``trial_low16_diagonal`` in the same way. They are the two ``SF`` 16 cases
+with the carrier at -45 degrees on the first sample, so the right word's
+symbols lie near I = -Q. The metric does not depend on the angle of the
+symbols, and on the axes a product of the I part of one symbol and the Q part
+of the same or another symbol is close to 0. On this diagonal such a product is
+as large as an energy term and negative, so a metric that wrongly adds them can
+keep the wrong word. ``SIGN`` must again follow the carrier and the symbols
+must match the model. ``make_cases.py`` writes them with the settings and
+checks of ``trial_high16`` and ``trial_low16`` and the other carrier phase.
+
 Limits of the bench
 -------------------
 
@@ -393,15 +408,27 @@ In the other runs it sees pulled pads that must stay low.
 Mutant survivors
 ----------------
 
-The sign-off command's mutant draw of commit 50aa926 (clean run ``c``) left
-four survivors at the top and five in the slice, inside the bars at both
-levels. We looked for a pin-level stimulus for each and found none within the
-specified operation. The reasons below come from reading the RTL and the
-specification and are not proofs. The five slice survivors were also run
-against an extra fragment of pseudo-random noise with the DC remover off and
-``POWER_SHIFT`` 4, and every window word still matched the model. That
-stimulus was not kept, since its expected words would sit outside the case
-generator's check.
+The sign-off command's mutant draw at the top (``make chip-function``) leaves
+four survivors, 28 of 30 caught over all modules and 18 of 20 in control
+logic. The draw of the slice at commit 50aa926 (clean run ``c``) left five.
+Both are inside the bars. We looked for a pin-level stimulus for each survivor
+and found none within the specified operation. The reasons below come from
+reading the RTL and the specification and are not proofs. The five slice
+survivors were also run against an extra fragment of pseudo-random noise with
+the DC remover off and ``POWER_SHIFT`` 4, and every window word still matched
+the model. That stimulus was not kept, since its expected words would sit
+outside the case generator's check.
+
+Before the diagonal sign trial cases the top's draw left a fifth survivor,
+mutant 96, whose trial metric adds in the idle cycles of its pipeline and at
+the first product of each pair, instead of at the energy terms and the pair
+sums (``symbol_accumulator.sv``). In the idle cycles the pipeline holds the
+product of a symbol's I and Q parts, which is close to 0 while the right
+word's symbols lie on the axes, as they do in the other trial cases. With the
+mutant applied by hand, ``trial_high16_diagonal`` keeps the lower frequency
+(``DSP_STATUS`` 0x0110012C against 0x0111012C) and every symbol but the one
+without a beginning differs, so the ``bins`` run fails. The draw now counts it
+as caught by that run.
 
 =====  =====  ===================================  ==========================================
 level  #      mutant                               why no run catches it
@@ -411,14 +438,15 @@ top    26     ``test_mode`` stuck at 0 in the      In test mode the sample domai
               (``clock_reset.sv``)                 only if ``test_mode`` falls within about
                                                    two core cycles of a ``SOFT_INGEST`` pulse,
                                                    and ``test_mode`` is static.
-top    27     ``u_frag0`` read enable stuck at 1   The extra reads come while ``u_frag0`` is
-                                                   being filled, when the replay reads
-                                                   ``u_frag1``. No output uses them.
+top    27     ``u_frag0`` read enable stuck at 1   The macro writes through while
+                                                   ``u_frag0`` is being filled, when the
+                                                   replay reads ``u_frag1``. No output
+                                                   uses that data.
 top    91     one bit of FIFO entry 0 written on   The core reads an entry within about four
               every sample clock edge              core cycles of its write, and the next
               (``sample_fifo.sv``)                 ``smp_clk`` edge is 240 ns later. It
                                                    shows only with ``core_clk`` stopped.
-top    105    FIFO ``rd_valid`` without reset      The flop clears on the first core edge in
+top    108    FIFO ``rd_valid`` without reset      The flop clears on the first core edge in
                                                    reset, and every ingest reset spans at
                                                    least two core edges with its only reader
                                                    held in the same reset.
@@ -440,5 +468,5 @@ slice  109    ``lane_u`` loaded every cycle        While the combiner issues, it
 =====  =====  ===================================  ==========================================
 
 Mutants 18 and 24 in the slice are equivalent by the arithmetic above. The
-others show only outside the specified operation (26, 91, 105) or change reads
+others show only outside the specified operation (26, 91, 108) or change reads
 and writes that no output uses (27, 90, 109 and the slice's 27).

@@ -280,6 +280,21 @@ def build_cases(lanes):
                         trial_keeps_higher if sign > 0 else trial_keeps_lower,
                         signs_follow(trial_data, zero_slots=[75 >> sf_log2])]))
 
+    # The SF 16 pair again with the carrier at -45 degrees, so that the right word's symbols
+    # lie on the diagonals and each symbol's I and Q products are large
+    sf_log2 = 4
+    trial_data = tuple(int(d) for d in np.random.RandomState(sf_log2).choice([-1, 1], 512 >> sf_log2))
+    for name, sign in (("high", 1), ("low", -1)):
+        cases.append(Case(
+            f"trial_{name}16_diagonal", 1,
+            [signal.Transmitter(phase=300, amplitude=40, carrier_hz=sign * 4 * BIN_HZ,
+                                carrier_phase=-math.pi / 4, data=trial_data)],
+            [(SEED1, 0x1234), (SEED2, 0x5678), (CODE_OFFSET, 1000), (DSP_PHASE, 300),
+             (DSP_FREQ, 0xFF80), (DSP_CTRL, dsp_ctrl(sf_log2, 4, 1, trial=True))],
+            checks=[despread_clean,
+                    trial_keeps_higher if sign > 0 else trial_keeps_lower,
+                    signs_follow(trial_data, zero_slots=[75 >> sf_log2])]))
+
     # A transmitter in fragments 0, 2 and 4 only, so that a read burst can hold a detecting
     # window and then one or two that do not
     cases.append(Case(

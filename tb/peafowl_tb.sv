@@ -5,8 +5,8 @@
 // end. The resets and spi runs first put the chip through resets and frames,
 // and the irq_low run checks the irq pin's polarity setting. With +pkt_hold
 // the packet run goes on to replay its fragments around pkt_det's hold, and
-// +soft_search, +burst_windows, +sign_trial and +restart add cases to the
-// resets, spi, bins and two_tx runs.
+// +soft_search, +burst_windows, +sign_trial, +trial_diagonal and +restart add
+// cases to the resets, spi, bins and two_tx runs.
 `timescale 1ns / 1ps
 
 module peafowl_tb;
@@ -1965,6 +1965,9 @@ module peafowl_tb;
   // the setup, so fragment 0 is despread at DSP_FREQ and 256 higher.
   string trial_cases [$] = {"trial_high16", "trial_low16", "trial_high8", "trial_low8"};
 
+  // the same at SF 16 with the carrier at -45 degrees, behind +trial_diagonal
+  string diagonal_cases [$] = {"trial_high16_diagonal", "trial_low16_diagonal"};
+
   task automatic run_trial_case(string name);
     logic [31:0] sources;
     realtime limit;
@@ -2356,6 +2359,25 @@ module peafowl_tb;
          case_name == "bins") && !has_symbols)
       fail($sformatf("%s case expects no symbols", case_name));
     stop_on_errors();
+
+    // The carrier of a diagonal case starts at -45 degrees, so the right word's symbols lie
+    // near I = -Q, with neither part under half the other.
+    if (case_name.len() > 8 && case_name.substr(case_name.len() - 8, case_name.len() - 1) == "diagonal")
+      for (int k = 0; k < slots; k++) begin
+        int symbol_i;
+        int symbol_q;
+        int size_i;
+        int size_q;
+
+        symbol_i = int'($signed(symbols[2 + k][31:16]));
+        symbol_q = int'($signed(symbols[2 + k][15:0]));
+        size_i = symbol_i < 0 ? -symbol_i : symbol_i;
+        size_q = symbol_q < 0 ? -symbol_q : symbol_q;
+        if (symbols[2 + k][31:0] != 0 && (symbol_i * symbol_q >= 0 || 2 * size_i < size_q || 2 * size_q < size_i))
+          fail($sformatf("%s case has symbol slot %0d at %s, off the diagonal", case_name, k,
+                         describe_symbol(symbols[2 + k][31:0])));
+      end
+    stop_on_errors();
   endtask
 
   task automatic run_model_case();
@@ -2401,6 +2423,8 @@ module peafowl_tb;
       if (test == "packet" && $test$plusargs("pkt_hold")) run_pkt_hold();
       if (test == "bins" && $test$plusargs("sign_trial"))
         for (int i = 0; i < trial_cases.size(); i++) run_trial_case(trial_cases[i]);
+      if (test == "bins" && $test$plusargs("trial_diagonal"))
+        for (int i = 0; i < diagonal_cases.size(); i++) run_trial_case(diagonal_cases[i]);
       if (test == "two_tx" && $test$plusargs("restart")) restart_during_search();
     end
     else fail("unknown test name");
