@@ -224,9 +224,11 @@ built from, maps the top with OpenROAD-flow-scripts' script (`ABC_AREA = 1`,
 mapped against the 10 ns target, ABC's buffers removed): 23,209 cells with the
 slices as black boxes. Since commit 22419d7 the slice maps with abc's own
 script for area: 10,049 cells, was 12,619, and the count over all levels went
-from 44,997 to 41,463. The top keeps the flow's mapping, since its own area
-mapping would take the flat utilization to 50.90% against the requirements'
-52%. Clock gates for registers that share an enable gave 32,122 cells in a
+from 44,997 to 41,463. The top kept the flow's mapping, since its own area
+mapping would have taken the flat utilization to 50.90%, until the sign trial's
+multiplier of release 2.0 led that mapping to buffer and size up the whole top
+(54.59%). Since commit 08069fb the top maps for area too: 21,912 cells at
+synthesis and 52.63% (run record Top synthesis, area mapping). Clock gates for registers that share an enable gave 32,122 cells in a
 plain flat synthesis; they were measured, not built (each gate's scan enable,
 its clock tree and its checks).
 
