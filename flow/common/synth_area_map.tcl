@@ -4,7 +4,8 @@
 # up and sizes down. At placement this took the slice from 13,678 to 11,833 cells for
 # 0.28 ns of placed slack, still met (runs/2026-12-25_cell_count.rst). Repair after
 # placement sizes and buffers the paths that need it. The flow's other steps stay as they
-# are. The top uses it too (its config.mk says why).
+# are. The top keeps abc's delay mapping without the buffering and sizing (its config.mk
+# says why).
 # Yosys commands reach Tcl through 'unknown', so a procedure named abc takes the flow's call.
 # The flow calls abc once, for the mapping; a retiming call (-dff) would pass unchanged.
 proc abc { args } {

@@ -44,12 +44,16 @@ export CORNERS = slow fast
 # Pads stay out of reach of ABC and the resizer, which would otherwise use input pads as
 # buffers.
 export SYNTH_HIERARCHICAL = 0
-# abc maps for area here too (common/synth_area_map.tcl). With the flow's mapping, the sign
-# trial's multiplier became abc's longest path, and abc's buffering and sizing then grew the
-# top's cells by about 60,000 um2 over the whole design, to 54.59% flat utilization on the
-# fixed core. Area mapping gives 52.63% (runs/2026-12-28_area_mapping.rst).
-export SYNTH_SCRIPT = $(FLOW_DIR)/common/synth_area_map.tcl
-# The script and target that these two choose no longer reach abc.
+# abc keeps the flow's delay mapping (map -B 0.9) but not its buffering and sizing after it
+# (synth_map.tcl, abc_map.script); the flow removes abc's buffers at the floorplan anyway, and
+# repair after placement sizes on real wires. With the sign trial's 16 x 16 multiplier as
+# abc's longest path, abc's buffering and sizing grew the top's cells by about 60,000 um2
+# over the whole design, to 54.59% flat utilization on the fixed core; without them the top
+# is at 52.94%. The slice's area mapping gave 52.63%, but in run q the aligner's adder was
+# placed on both sides of slice 0, and the ECO started 1.03 ns short of setup
+# (runs/2026-12-28_area_mapping.rst).
+export SYNTH_SCRIPT = $(CHIP_DIR)/synth_map.tcl
+# ABC_AREA picks the script that synth_map.tcl replaces; the target still reaches abc.
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
