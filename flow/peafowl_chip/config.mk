@@ -51,7 +51,7 @@ export SYNTH_HIERARCHICAL = 0
 # over the whole design, to 54.59% flat utilization on the fixed core; without them the top
 # is at 52.94%. The slice's area mapping gave 52.63%, but in run q the aligner's adder was
 # placed on both sides of slice 0, and the ECO started 1.03 ns short of setup
-# (runs/2026-12-28_area_mapping.rst).
+# (runs/2026-12-28_abc_buffering.rst).
 export SYNTH_SCRIPT = $(CHIP_DIR)/synth_map.tcl
 # ABC_AREA picks the script that synth_map.tcl replaces; the target still reaches abc.
 export ABC_AREA = 1
