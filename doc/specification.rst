@@ -802,11 +802,11 @@ pad row and the 140 um bond-pad and seal-ring margin on each side give a die of
 inherited order. The placed top (run record of 2026-12-24, placement of both levels)
 measured a die of 2,694 x 2,694 um (7.26 mm2) and a core of 1,992.96 x
 1,992.06 um, a flat starting utilization of 52.06%. With the RTL frozen, this
-outline is the design's limit. Both levels have since been mapped for area, the
-slice first (183,500 um2), and the top once the sign trial's multiplier had led
-the flow's delay mapping to buffer and size up the whole top (run record Top
-synthesis, area mapping). With the function mends of release 2.0 the flat starting utilization on
-the present synthesis is 52.63% (``make flat-utilization``).
+outline is the design's limit. The slice has since been mapped for area (183,500
+um2). The top keeps abc's delay mapping but not the buffering and sizing after it,
+since the sign trial's multiplier led them to grow the whole top (run record Top
+synthesis, abc's buffering). With the function mends of release 2.0 the flat
+starting utilization on the present synthesis is 52.94% (``make flat-utilization``).
 
 The layout follows the data flow from south to north:
 

@@ -227,9 +227,10 @@ script for area: 10,049 cells, was 12,619, and the count over all levels went
 from 44,997 to 41,463. The top kept the flow's mapping, since its own area
 mapping would have taken the flat utilization to 50.90%, until the sign trial's
 multiplier of release 2.0 led that mapping to buffer and size up the whole top
-(54.59%). Since commit 08069fb the top maps for area too: 21,912 cells at
-synthesis and 52.63% (run record Top synthesis, area mapping). Clock gates for registers that share an enable gave 32,122 cells in a
-plain flat synthesis; they were measured, not built (each gate's scan enable,
+(54.59%). Since commit 48f2e04 the top keeps abc's delay mapping without abc's
+buffering and sizing: 26,423 cells at synthesis and 52.94% (run record Top
+synthesis, abc's buffering). Clock gates for registers that share an enable gave
+32,122 cells in a plain flat synthesis; they were measured, not built (each gate's scan enable,
 its clock tree and its checks).
 
 ### Spare cells
