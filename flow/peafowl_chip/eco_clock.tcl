@@ -175,18 +175,28 @@ puts [format "eco_clock: %d top registers %.3f to %.3f ns (%d below detoured net
   [llength $eco_top] $top_min $top_max $eco_rerouted_sinks $eco_slice_min $eco_slice_max]
 
 # targets
+# The slices stay as they are while their registers lie inside the top's and their pins are
+# within 10 ps of each other. Resizing the buffers on their line reroutes its nets, and the
+# new wires of the two branches came out 41 ps apart at slow in run q (9 ps in the ECO's
+# estimate), against the 20 ps that one timing view for both allows.
+set eco_slice_spread 0.010
+set pins [dict values $eco_slices]
+set slices_kept [expr {abs([lindex $pins 0] - [lindex $pins 1]) <= $eco_slice_spread}]
+dict for {name arrival} $eco_slices {
+  if {$arrival + $eco_slice_min < $top_min || $arrival + $eco_slice_max > $top_max} { set slices_kept 0 }
+}
 set eco_target {}
 set lo $top_min
 set hi $top_max
 dict for {name arrival} $eco_slices {
   set aim [expr {($top_min + $top_max) / 2 - ($eco_slice_min + $eco_slice_max) / 2}]
   set at $arrival
-  if {abs($arrival - $aim) > $eco_clock_tolerance} {
+  if {!$slices_kept && abs($arrival - $aim) > $eco_clock_tolerance} {
     dict set eco_target $name $aim
     set at $aim
   }
-  puts [format "eco_clock: %s at %.3f ns, registers %.3f to %.3f ns, aim %.3f ns" $name $arrival \
-    [expr {$arrival + $eco_slice_min}] [expr {$arrival + $eco_slice_max}] $aim]
+  puts [format "eco_clock: %s at %.3f ns, registers %.3f to %.3f ns, aim %.3f ns%s" $name $arrival \
+    [expr {$arrival + $eco_slice_min}] [expr {$arrival + $eco_slice_max}] $aim [expr {$slices_kept ? ", kept" : ""}]]
   set lo [expr {min($lo, $at + $eco_slice_min)}]
   set hi [expr {max($hi, $at + $eco_slice_max)}]
 }
@@ -280,11 +290,13 @@ set slice_feed [eco_clock_feed [lindex $slice_buffers 0]]
 if {$slice_feed ne [eco_clock_feed [lindex $slice_buffers 1]]} {
   error "eco_clock: the slices have no common feed"
 }
-set slice_aim [expr {($top_min + $top_max) / 2 - ($eco_slice_min + $eco_slice_max) / 2}]
-set cost [string map [list AIM $slice_aim] \
-  {abs(([lindex $arrivals 0] + [lindex $arrivals 1]) / 2 - AIM) + 4 * abs([lindex $arrivals 0] - [lindex $arrivals 1])}]
-set arrivals [eco_clock_trim [list $slice_feed {*}$slice_buffers] $slice_pins $cost]
-puts [format "eco_clock: slices at %.3f and %.3f ns, aim %.3f ns" {*}$arrivals $slice_aim]
+if {!$slices_kept} {
+  set slice_aim [expr {($top_min + $top_max) / 2 - ($eco_slice_min + $eco_slice_max) / 2}]
+  set cost [string map [list AIM $slice_aim] \
+    {abs(([lindex $arrivals 0] + [lindex $arrivals 1]) / 2 - AIM) + 4 * abs([lindex $arrivals 0] - [lindex $arrivals 1])}]
+  set arrivals [eco_clock_trim [list $slice_feed {*}$slice_buffers] $slice_pins $cost]
+  puts [format "eco_clock: slices at %.3f and %.3f ns, aim %.3f ns" {*}$arrivals $slice_aim]
+}
 
 # the SRAMs outside their window
 # A feed that drives the macro's buffer alone may also become a delay cell, for a pin that
