@@ -246,16 +246,14 @@ proc eco_clock_feed {buffer} {
 }
 
 # Tries every size of each buffer in turn and keeps the combination with the least cost, a
-# Tcl expression of the arrivals at the pins (a list, in pin order). Choices, where given,
-# lists the masters to try for each buffer.
-proc eco_clock_trim {buffers pins cost {choices {}}} {
+# Tcl expression of the arrivals at the pins (a list, in pin order).
+proc eco_clock_trim {buffers pins cost} {
   set masters [lmap buffer $buffers { [$buffer getMaster] getName }]
-  if {$choices eq ""} { set choices [lmap buffer $buffers { set ::eco_sizes }] }
   set combinations {{}}
-  foreach buffer $buffers sizes $choices {
+  foreach buffer $buffers {
     set grown {}
     foreach combination $combinations {
-      foreach size $sizes { lappend grown [concat $combination [list $size]] }
+      foreach size $::eco_sizes { lappend grown [concat $combination [list $size]] }
     }
     set combinations $grown
   }
@@ -299,21 +297,15 @@ if {!$slices_kept} {
 }
 
 # the SRAMs outside their window
-# A feed that drives the macro's buffer alone may also become a delay cell, for a pin that
-# even the smallest buffers leave too early: in run o the u_map0 pin stayed at 2.519 ns
-# against its aim of 2.770 ns behind two buf_2, and in the flat check it was the earliest
-# sink, 0.714 ns before the latest in shift and capture. The buffer beside the pin keeps
-# to buffers, so the pin's own edge stays sharp.
-set eco_delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Their buffers change size only. A delay cell as the feed (tried in run s) took u_sym's pin
+# from 2.409 to 2.928 ns, past its aim of 2.788 ns, and left its data input A_DIN[0] 0.098 ns
+# short of hold at slow in the flat check after the last reroute.
 set trimmed 0
 dict for {name target} $eco_target {
   if {[dict exists $eco_slices $name]} continue
   set buffer [eco_clock_driver $name]
-  set feed [eco_clock_feed $buffer]
-  set feed_sizes $eco_sizes
-  if {[llength [[[$feed findITerm X] getNet] getITerms]] == 2} { lappend feed_sizes {*}$eco_delays }
   set cost [string map [list AIM $target] {abs([lindex $arrivals 0] - AIM)}]
-  set arrivals [eco_clock_trim [list $buffer $feed] [list $name] $cost [list $eco_sizes $feed_sizes]]
+  set arrivals [eco_clock_trim [list $buffer [eco_clock_feed $buffer]] [list $name] $cost]
   puts [format "eco_clock: %s at %.3f ns, aim %.3f ns" $name [lindex $arrivals 0] $target]
   incr trimmed
 }

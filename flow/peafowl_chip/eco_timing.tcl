@@ -55,8 +55,11 @@ global_route -start_incremental
 # In test mode core_clk reaches the smp_clk and spi_sclk registers through their clock muxes
 # and then through those clocks' own trees, so they were the latest core_clk sinks: 3.108 ns
 # in run o, and the test-mode skew 0.714 ns against 0.6 ns. The tree builder fed each mux
-# through two levels of its buffers under the quadrant tap. The mux now takes the tap net
-# itself, which changes nothing in functional mode.
+# through two levels of its buffers under the quadrant tap. A mux within 300 um of the tap's
+# buffer takes the tap net itself, which changes nothing in functional mode. In run s both
+# muxes stood 680 and 930 um from their taps, and the unbuffered wire made the spi_sclk
+# registers later still (3.349 ns, test-mode skew 0.943 ns), so a farther mux keeps its feed.
+set eco_test_reach 300
 set eco_test_clock_nets {}
 foreach mux {u_core.u_clock_reset.u_smp_clk_mux.u_mux u_core.u_clock_reset.u_spi_sclk_mux.u_mux} {
   set iterm [[$block findInst $mux] findITerm A1]
@@ -73,6 +76,17 @@ foreach mux {u_core.u_clock_reset.u_smp_clk_mux.u_mux u_core.u_clock_reset.u_spi
   }
   if {![regexp {^clk_(ne|nw|se|sw)_clk$} [$net getName]] || [llength $path] == 1} {
     puts "test clock: $mux keeps [[lindex $path 0] getName] ([join [lmap item $path { $item getName }] { < }])"
+    continue
+  }
+  set tap_buffer ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set tap_buffer [$other getInst] }
+  }
+  lassign [[$block findInst $mux] getLocation] mx my
+  lassign [$tap_buffer getLocation] tx ty
+  set reach [expr {(abs($mx - $tx) + abs($my - $ty)) / double([$block getDbUnitsPerMicron])}]
+  if {$reach > $eco_test_reach} {
+    puts [format "test clock: %s keeps %s, %.0f um from %s" $mux [[lindex $path 0] getName] $reach [$tap_buffer getName]]
     continue
   }
   $iterm disconnect
