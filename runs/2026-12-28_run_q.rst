@@ -51,7 +51,7 @@ The ECO's setup repair took it to -0.178 ns and stopped. The run was then stoppe
 top went back to abc's delay mapping without its buffering and sizing (commit 48f2e04).
 
 =========================================  ===========  ===========  ===========
-figure                                     run m        run q        run s
+figure                                     run m        run q        run aa
 =========================================  ===========  ===========  ===========
 top synthesis, cells (um2)                 455,772      377,954      390,314
 flat starting utilization                  54.59%       52.63%       52.94%

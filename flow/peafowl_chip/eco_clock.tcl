@@ -297,7 +297,7 @@ if {!$slices_kept} {
 }
 
 # the SRAMs outside their window
-# Their buffers change size only. A delay cell as the feed (tried in run s) took u_sym's pin
+# Their buffers change size only. A delay cell as the feed (tried in run aa) took u_sym's pin
 # from 2.409 to 2.928 ns, past its aim of 2.788 ns, and left its data input A_DIN[0] 0.098 ns
 # short of hold at slow in the flat check after the last reroute.
 set trimmed 0

@@ -56,7 +56,7 @@ global_route -start_incremental
 # and then through those clocks' own trees, so they were the latest core_clk sinks: 3.108 ns
 # in run o, and the test-mode skew 0.714 ns against 0.6 ns. The tree builder fed each mux
 # through two levels of its buffers under the quadrant tap. A mux within 300 um of the tap's
-# buffer takes the tap net itself, which changes nothing in functional mode. In run s both
+# buffer takes the tap net itself, which changes nothing in functional mode. In run aa both
 # muxes stood 680 and 930 um from their taps, and the unbuffered wire made the spi_sclk
 # registers later still (3.349 ns, test-mode skew 0.943 ns), so a farther mux keeps its feed.
 set eco_test_reach 300
