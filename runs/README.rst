@@ -21,7 +21,11 @@ release-rebuild RELEASE=1.3``; ``(l)`` the clean run of ``make signoff`` of the 
 base (commit a1d78b2); ``(n)`` the working-tree trial of the mended control logic with the
 1.0 ns board edge and the new ECO (commit e53fa01 and 88e96ed); ``(m)`` the clean run of
 ``make signoff`` with the five function mends (commit d9193c4); ``(o)`` run ``m``'s routed top
-with the ECO of commit 8eafea4, its sealing, sign-off and own checks, which the README quotes; ``(t)`` the
+with the ECO of commit 8eafea4, its sealing, sign-off and own checks; ``(q)`` the run of the
+area-mapped top (commit 08069fb, global routing from e60c016), stopped after its ECO;
+``(aa)`` the clean run of the top from synthesis at commit 48f2e04 with the ECO of e586d79;
+``(ab)`` run ``aa``'s routed top with the ECO of commit 1c6ce83, its sealing, sign-off and own
+checks, which the README quotes; ``(t)`` the
 working-tree trial of commit 5a3bf2d on run ``d``'s placement; ``(e)`` the clean run at commit
 60456d8; ``(u)`` the working-tree trial of the slice input buffers (commit af8b426) on run
 ``d``'s synthesis; ``(v)`` the trial of the ECO's antenna margin on run ``f``'s routed top; ``(b)`` the clean run at commit 3bddd94 and ``(w)`` the sign-off of the same
@@ -141,4 +145,11 @@ peafowl_chip, trial (n)            routed      +0.86     0         n/a        n/
 search_slice, clean run (m)        final       +0.309    0         +0.069     n/a       0         cells 250,581    2026-12-27_clean_run_m.rst
 peafowl_chip, clean run (m)        final       +0.109    0         +0.053     n/a       0         cells 577,700    2026-12-27_clean_run_m.rst
 peafowl_chip, ECO run (o)          final       +0.339    0         +0.050     n/a       0         cells 577,970    2026-12-28_eco_run_o.rst
+peafowl_chip, run (q)              placement   -0.961    -6.4      n/a        n/a       n/a       n/a              2026-12-28_run_q.rst
+peafowl_chip, run (q)              global      n/a       n/a       n/a        43        n/a       n/a              2026-12-28_run_q.rst
+                                   route
+peafowl_chip, run (q)              routed      -0.86     -6.14     n/a        0         n/a       n/a              2026-12-28_run_q.rst
+                                   (ECO)
+peafowl_chip, clean run (aa)       final       +0.168    0         -0.098     n/a       0         cells 576,304    2026-12-28_clean_run_aa.rst
+peafowl_chip, ECO run (ab)         final       +0.233    0         +0.045     n/a       0         cells 575,074    2026-12-28_clean_run_aa.rst
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================

@@ -11,7 +11,7 @@ The chip is built in IHP SG13G2 at 100 MHz on a 2,694 um square die with a
 64-pad ring, 8 SRAM macros and a hardened partition, `search_slice`, that is
 placed twice.
 
-![peafowl_chip, release 2.0 base with the function mends, sealed layout of run o](runs/images/peafowl_chip_2_0_run_o_final.png)
+![peafowl_chip, release 2.0 base with the function mends, sealed layout of run ab](runs/images/peafowl_chip_2_0_run_ab_final.png)
 
 ## Status
 
@@ -35,62 +35,74 @@ pad ring, pad order and package. Its RTL holds releases 1.2 and 1.3 as ordinary 
 
 Each mend has a case in the bench (`+sign_trial`, `+burst_windows`, `+restart`,
 `+soft_search`) that fails on the earlier RTL and passes on the head's (doc/verification.rst).
-The input pads are timed with a 1.0 ns board edge (20 to 80%, 1.33 ns from 10 to 90% at the
-pad), which the interface and the integration notes (Board) require of the board.
+`+trial_diagonal` plays the SF 16 trial pair with the carrier at -45 degrees and catches
+mutant 96, which the other cases missed. The input pads are timed with a 1.0 ns board edge
+(20 to 80%, 1.33 ns from 10 to 90% at the pad), which the interface and the integration
+notes (Board) require of the board.
 
 The second step of release 2.0 gates the core clock to save power, against the plan in the
 specification (Clock gating plan) and the baseline in run record Power baseline (release
 1.3: 74.80 mW; release 2.0 base before the mends: 73.15 mW in run `l`). The mends raise the
-top's power on the sustained workload to 81.4 mW (run `m`), mostly the trial metric's
-multiplier, which runs on every despread pass.
+top's power on the sustained workload (to 81.4 mW in run `ab`), mostly the trial metric's multiplier,
+which runs on every despread pass.
 
-The layout comes from two runs (run records Clean run m and ECO run o):
+The top's synthesis keeps abc's delay mapping but drops abc's buffering and sizing after it
+(commit 48f2e04). With the sign trial's multiplier as abc's longest path, that buffering and
+sizing had grown the top's cells by about 60,000 um2 over the whole design, to 54.59% flat
+utilization; the top is now at 52.94% (run record Top synthesis, abc's buffering). Its
+global routing keeps 0.5 of Metal2 in place of 0.65 (commit e60c016), since every net from
+south to north takes one of the three channels beside the slices.
 
-- Clean run `m`: `SIGNOFF_RECORD=1 make signoff` in a fresh clone of commit d9193c4, at eight
-  flow threads and six sign-off threads (169 min). Its slice passed; its top failed sign-off
-  on one clock leaf and missed four core pins' slew.
-- Run `o`: run `m`'s routed top with the ECO of commit 8eafea4 (a buffer at an input pad's
-  core-side pin, a buffer at the loads of a long net behind a buffer at its largest size, and
-  the split of clock leaves spread over the die), then sealing, the top's sign-off with
-  `--record` and the own checks, in a work tree of that commit. The slice's sign-off is run
-  `m`'s. `make signoff` at that commit rebuilds run `o`'s layout: the files that the base
-  stages read are unchanged since d9193c4.
+The layout comes from clean run `aa` and its ECO run `ab` (run record Clean run aa):
+
+- Run `aa`: `make chip-finish` in a fresh clone of commit 48f2e04 at eight flow threads, with
+  clean run `m`'s slice build copied in (byte-equal to release 1.1). The slice's sign-off is
+  run `m`'s. Its ECO, at commit e586d79, failed sign-off on one hold path (a delay cell in an
+  SRAM's clock feed, since taken out).
+- Run `ab`: run `aa`'s routed base in a fresh clone of commit 1c6ce83, then the ECO, the
+  sealing, the top's sign-off with `--record` and the own checks
+  (`SIGNOFF_FROM=chip-eco make signoff`). `make signoff` at that commit rebuilds the same
+  layout: the base stages read no file that changed after 48f2e04 but for documents.
+- Run `q` (run record Run q), the same flow from an area-mapped synthesis, stopped after its
+  ECO, 1.03 ns short of setup.
 
 Results:
 
 - `search_slice`: **SIGNOFF PASS** (run `m`, 29 checks pass), setup +0.309 ns, hold +0.069 ns.
   Its final database and GDS are byte-equal to release 1.1's (`make slice-release-check`: 88
-  of 88 record lines).
-- `peafowl_chip` (run `o`): **SIGNOFF FAIL** on `clocks`, with electrical open on the two pad
-  rows of `signoff/pending`. 27 checks pass, among them the bench with the five new cases on RTL and both netlists (17 of 17, gate simulation 24 of 24), coverage, mutants, equivalence, slack (setup +0.339 ns, hold +0.050 ns), IR, antenna, routing, DRC and LVS of the sealed GDS. The clock check fails on one spi_sclk leaf:
-  `u_core.u_spi_slave.shift[30]` and four other registers see 158.9 ps at the typical
-  corner against 150 ps (302.4 ps in run `m`). Its five registers stand 800 um from the
-  leaf's buffer, and a dummy load of the tree builder beside the buffer hid the leaf from
-  the ECO's split. Commit 729fbcf lets the split pass over such loads. Run `p`, that ECO on the same base,
-  split the leaf, but its sign-off still failed clocks at 152.5 ps on
-  `u_clock_reset.u_smp_sync.meta`, whose leaf copy was placed between two far groups of
-  registers 900 um apart (run record ECO run o, Run p); its other checks had not ended at the
-  stop.
-- Both pins reach 160 ns at the pin at slow and fast with no pending row (`make irq-pin`,
-  run `o`): `irq` 168.7 ns at slow (169.5 ns with `IRQ_LOW` set), `pkt_det` 168.8 ns at slow
-  and 169.3 ns at fast.
-- Own checks of run `o`: 13 of the 18 steps after the flow pass: scan-sim on the ECO's final top (8 of 8 chains), reset, IRQ hold, the pin check, flat timing, flat-compare (26 ps), macro clock drivers, the I/O budget (76 of 76 at the 1.0 ns board edge), strap EM, IR sum, pad order, the slice's floorplan and the stricter antenna deck (0 markers, where run `l` had 12). The slice input edges are all within the views' (0.046 to 0.063 ns at slow), where run `l` had one at 0.082 ns. The misses are below.
-- Misses, each with its cause in run records Clean run m and ECO run o:
-  - top sign-off, `clocks`: the spi_sclk leaf above.
-  - `clock-tree`: skew over every core_clk sink in shift and capture mode 0.714 ns at slow
-    against 0.6 ns, from the SRAM clock pin of `u_soft_map.u_map0` at 2.394 ns to
-    `u_spi_slave.shift[19]`, which the spi_sclk mux puts on core_clk in test mode, at
-    3.108 ns. In func mode the skew is 0.555 ns and the slices' clock pins stand 6 ps apart.
-  - `flat-utilization`: the flat starting utilization is 54.59% against the requirements'
-    52% (band 1 point), and the placed one 58.2% against 52% +- 5 (`chip-check`). The top's
-    cells at synthesis grew from about 334,700 to 455,772 um2 on the fixed die (run `l` was
-    at 51.54%); plain Yosys mappings of the two grown modules give about 24,000 um2 for the
-    register file's window queue and 42,500 um2 for the despreader's trial metric, and the
-    rest was not broken down.
-  - `core-electrical`: three core pins over 1.0 ns at slow (1.058 to 1.112 ns), each the
-    input of a buffer that the ECO's second slew pass put at the loads of a long net behind a
-    buffer at its largest size. The buffer takes the whole wire at its input, so the repair
-    must go halfway along the wire instead; run `m` had four other pins over.
+  of 88 record lines). Runs `aa` and `ab` use that build.
+- `peafowl_chip` (run `ab`): **SIGNOFF OPEN**, with electrical open on the two pad rows of
+  `signoff/pending` alone. 28 checks pass, among them the bench with the new cases on RTL and
+  both netlists (17 of 17, gate simulation 24 of 24), coverage, mutants (28 of 30, 18 of 20
+  control), equivalence, slack (setup +0.233 ns, hold +0.045 ns over every mode and corner), clocks
+  (21 of 21: the split of spread clock leaves now gives each group of far registers its own
+  copy of the leaf buffer), IR, antenna, routing, DRC and LVS of the sealed GDS.
+- Own checks of run `ab`: 15 of the 20 steps that ran pass (the five before `chip-eco` were
+  skipped, built in run `aa`): flat utilization (52.94%), flat timing
+  (setup +0.233 ns, hold +0.045 ns at fast), scan-sim on the ECO's final top (8 of 8 chains),
+  reset, IRQ hold, the pin check (`irq` 168.6 ns at slow, 169.5 ns with `IRQ_LOW`; `pkt_det`
+  168.8 ns), the I/O budget (76 of 76 at the 1.0 ns board edge), macro clock drivers,
+  flat-compare, strap EM, IR sum, pad order and the slice's floorplan. The failed five are
+  the misses below and the top's verdict, which is OPEN and not PASS. The slice clock pins
+  stand 1 ps apart at slow (2 ps at fast), and the slice input edges are 0.045 to 0.068 ns at slow against the views' 0.060 ns.
+- Misses, each with its cause in run record Clean run aa:
+  - `clock-tree`: in shift and capture mode the skew over every core_clk sink is 1.177 ns
+    at slow (0.605 ns at fast) against 0.6 ns, and the insertion 3.519 ns at slow against
+    3.5 ns. The latest sinks are the spi_sclk registers, which the spi_sclk clock mux puts on
+    core_clk in test mode. The tree builder feeds that mux, which placement put between the
+    slices, from the south-east quadrant tap 930 um away through two buffers, and the
+    spi_sclk tree below it adds its own depth. A tap net taken directly made it later still
+    (run `aa`). The fix belongs to the clock tree step. In func mode the skew is 0.413 ns at
+    slow and the insertion 2.755 ns.
+  - `chip-check`: the placed top's utilization is 58.2% against 52% +- 5. Scan flops, the
+    clock tree and repair add 5.3 points to the 52.94% flat starting utilization on the
+    fixed die.
+  - `core-electrical`: two pins of one net at 1.028 ns against 1.0 ns at slow (`_39931_/Y`
+    and `place10655/A`); run `aa`'s ECO left none.
+  - `strict-antenna`: 12 markers, all at the D input of `u_soft_map.pwr1_lane_q[0]`, which
+    slice 1 drives, at a cumulative ratio of 202.24 against 200. The ECO gave the pin a
+    diode, which the deck counts only from the layer that joins it. Run `aa`, the same base
+    with the earlier ECO, had none.
   - The 13 bidirectional pad pins (`smp_q`, `gpio`) see the board's 1.0 ns edge as 1.33 ns
     against the pad Liberty's default limit of 1.2 ns; no cell on the chip can change it.
     It stands in the pad slew row of `signoff/pending`.
@@ -107,27 +119,26 @@ Open, each in `signoff/pending`:
   has no input capacitance and whose tables reach 15 pF, pass.
 - `peafowl_chip:electrical:slew/*`, a `tool:` row: sign-off judges the slew of the bond pad
   cells on the same nets (2.89 ns at slow against the SDC's 1.0 ns) and refuses their pin
-  under `[[timing.macro_pin]]`. Tried again with signoff 1.6d on 2026-12-28 on run `o`'s
+  under `[[timing.macro_pin]]`. Tried again with signoff 1.6d on 2026-12-28 on run `q`'s
   databases (`IO_BOND_u_pad_56_gpio2.u_pad/pad`, `--only electrical` on a scratch copy of the
   configuration): still refused, 'matches no macro or pad pin (INSTANCE/PIN)'. The I/O budget
   sheet (`make io-budget`) stands in: it times every interface through the pads at the board
   load. The same row holds the bidirectional pads' input edge above.
 - `gold_polynomials`: the Gold code pair is this design's own; the standard's subclause was
   not available to compare (integration notes, Gold code pair).
-- `peafowl_chip:clocks:slew/*`: the spi_sclk leaf above, 158.9 ps against 150 ps. The row
-  was written after run `o`, whose verdict is FAIL.
-- `clock_tree`, `flat_utilization` and `core_electrical`: the own checks' misses above, with
-  their figures.
+- `clock_tree` and `flat_utilization`: the own checks' misses above, with their figures.
+- `core_electrical`: two core pins at 1.028 ns against 1.0 ns at slow in run `ab` (`_39931_/Y` and `place10655/A`, one net); run `aa`'s ECO left none.
+- `strict_antenna`: the 12 markers above.
 
 The pin misses of releases 1.1 and 1.2 (`irq` and `pkt_det` at 158.9 ns) stay in those
 releases' own pending lists, in their commits.
 
 CI (`scripts/ci.sh` in a fresh clone with an empty `HOME`) passed 23 of 23 steps at commit
-9fdfd8b in 1,574 s (26 min) at a thread cap of 6, beside run `m`'s ECO and sign-off.
-It passed again at commit 430e205 in 1,718 s and at commit fc6a4fa in 1,805 s at the same
-cap, beside run `o`'s and run `p`'s ECO and sign-off; later commits change documents, run
-records and the reasons of open items only. At release 1.3 it took 41 minutes; the steps now run side by side under the
-cap, and the two register-probe benches compile at -O0.
+e586d79 in 1,990 s at a thread cap of 4, beside run `aa`'s flow; later commits change ECO
+scripts, documents, run records and open items only, and no CI step reads the ECO scripts.
+The landing CI of the previous session took 845 s at its default cap. At release 1.3 it took
+41 minutes; the steps now run side by side under the cap, and the two register-probe
+benches compile at -O0.
 
 ## Releases
 
@@ -137,7 +148,7 @@ cap, and the two register-probe benches compile at -O0.
 | 1.1 | 0x50460100 | 06195bc | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | `releases/release_1.1.record` | `g` (rebuilt in `i` and `j`) | slice PASS, top OPEN on the pad rows |
 | 1.2 | 0x50460101 | 87f7499 | the above and `signoff/peafowl_chip_eco1.toml` | `releases/release_1.2.record` | `i` (rebuilt in `j`) | slice PASS, tops OPEN on the pad rows |
 | 1.3 | 0x50460102 | 9e9de5d | the above and `signoff/peafowl_chip_eco2.toml` | `releases/release_1.3.record` | `j`, rebuilt from its commit in `k` | slice PASS, tops OPEN on the pad rows |
-| 2.0 base | 0x50460200 | head | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | none (not a release) | `m`, with the head's ECO in `o` | slice PASS, top FAIL on one clock leaf, electrical open on the pad rows; clock skew in test mode and utilization missed |
+| 2.0 base | 0x50460200 | head | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | none (not a release) | slice `m`; top `aa`, with the head's ECO in `ab` | slice PASS, top OPEN on the pad rows; own checks miss the test-mode clock skew, the placed utilization, two core pins' slew and one antenna pin |
 
 The configurations of releases 1.2 and 1.3, their patches, change scripts and pending rows
 are in those commits only. `releases/releases.tsv` gives each release's commit, thread count
@@ -147,54 +158,54 @@ release changed and why is in the specification (Revisions) and the release note
 
 ## Targets
 
-Each target against the figure of the layout in run `o` (run record ECO run o: clean run
-`m`'s routed top with the head's ECO), or of clean run `m` where the run column says so. The
+Each target against the figure of the layout in run `ab` (run record Clean run aa: clean run
+`aa`'s routed top with the head's ECO), or of clean run `m` where the run column says so. The
 shipping release 1.3's figures are in run record Clean run j and in its commit's README.
 Table of runs: runs/README.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| passes per fragment (bench) | 24 | 24 | o, bench |
-| sample overruns (bench) | 0 | 0 | o, bench |
-| pass turnaround (bench) | 80 cycles | 70 | o, bench |
-| swap to pass 0 (bench) | 80 cycles | 69 | o, bench |
-| bench on RTL and netlists | all pass | 17 of 17 items, gate simulation 24 of 24, the five new cases included | o |
-| RTL coverage, top | 90% lines and branches | 99.39% lines, 97.23% branches | o |
+| passes per fragment (bench) | 24 | 24 | ab, bench |
+| sample overruns (bench) | 0 | 0 | ab, bench |
+| pass turnaround (bench) | 80 cycles | 70 | ab, bench |
+| swap to pass 0 (bench) | 80 cycles | 69 | ab, bench |
+| bench on RTL and netlists | all pass | 17 of 17 items, gate simulation 24 of 24, the new cases included | ab |
+| RTL coverage, top | 90% lines and branches | 99.39% lines, 97.23% branches | ab |
 | RTL coverage, slice | 90% lines and branches | 100% lines, 100% branches | m |
-| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20; survivors 26, 27, 91, 96 and 108 not yet given better tests | o |
+| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20; survivors 26, 27, 91 and 108, with the reasons in doc/verification.rst (96 is caught since `+trial_diagonal`) | ab |
 | mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | m |
-| top's own cells (flow synthesis) | 24,000 planned | 26,434 without buffers and ties | o, size |
+| top's own cells (flow synthesis) | 24,000 planned | 26434 without buffers and ties | ab, size |
 | slice cells (flow synthesis, area mapping) | 22,000 planned | 10,049 | m, size |
-| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 46,520 without buffers and ties, spare cells not counted | o, `all_levels_cells` |
-| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53, slice 12, every free point within 223 um | o, floorplan checks, `scan-sim` |
-| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | o |
-| flat starting utilization | 52% | **missed**: 54.59% (placed 58.2%, band 47 to 57%) | o, `make flat-utilization`, `make chip-check` |
-| pad order against the pinout | 0 mismatches | 0 of 64 | o |
+| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 46520 without buffers and ties, spare cells not counted | ab, `all_levels_cells` |
+| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53, slice 12, every free point within 229 um | ab, floorplan checks, `scan-sim` |
+| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | ab |
+| flat starting utilization | 52% | 52.94% (placed 58.2%, **missed** against its band of 47 to 57%) | ab, `make flat-utilization`, `make chip-check` |
+| pad order against the pinout | 0 mismatches | 0 of 64 | ab |
 | slice sign-off | SIGNOFF PASS | PASS: setup +0.309 ns, hold +0.069 ns; database and GDS byte-equal to release 1.1's (88 of 88 record lines) | m, `make slice-release-check` |
-| top setup, slow corner | 0 ns | +0.339 ns (func) | o |
-| top hold, all modes and corners | 0 ns | +0.050 ns | o |
-| top static IR drop | 2.0% (3% with the slice) | VDD 0.70%, VSS 0.49% (sum with the slice 0.77% on VDD, 0.56% on VSS) | o, `ir-sum` |
-| clock insertion, slow | 3.5 ns | 2.949 ns (func, flat over every sink) | o, `clock-tree` |
-| clock skew, every sink | 0.6 ns | **missed** in shift and capture: 0.714 ns at slow; func 0.555 ns (slow), 0.289 ns (fast) | o, `clock-tree` |
-| macro clock drivers | a buffer beside every macro clock pin | beside every pin, 49 um and more | o, `macro-clock-drivers` |
-| slice clock pins | within 20 ps at slow and fast, at the views' edge | 6 ps (slow), 7 ps (fast) | o, `clock-tree` |
-| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 0.046 to 0.063 ns at slow against 0.060 ns, all 66 | o, `clock-tree` |
-| clock pin slew, typical | 150 ps | **missed**: 158.9 ps at `u_core.u_spi_slave.shift[30]`, 5 of 3,976 pins | o, clocks |
-| core pins' transition | Liberty's and 1.0 ns; input pad pins the pad Liberty's | **missed**: three pins at 1.058 to 1.112 ns at slow, the inputs of buffers that the ECO's second slew pass put at the loads of long nets (`eco_slew_buf1_13`, `_5` and `_8`); the 16 input pad pins at 1.33 ns against the pad Liberty's 3.5 ns pass | o, `core-electrical` |
-| core and SRAM pins' capacitance | Liberty's | no pin over | o, electrical, `core-electrical` |
-| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | o, electrical |
-| router DRC, antennas | 0 | 0 router violations; antenna 1 of 1 | o |
-| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 0 markers (12 in run `l`) | o, `strict-antenna` |
-| DRC of the sealed GDS (density included) | 0 | 0 (3 of 3 items) | o |
-| LVS of the sealed GDS | clean | 26 of 26 items pass | o |
-| scan chains through the final netlists | 8 | 8 of 8 shift, on the ECO's final top | o, `scan-sim` |
-| IRQ and detect hold | 16 cycles, 160 ns at the pin | 17 cycles at both registers. At the pin, `irq` 168.7 ns at slow (169.5 with `IRQ_LOW` set), `pkt_det` 168.8 ns at slow and 169.3 ns at fast, with no pending row | o, `irq-pin` |
-| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | o, `reset-x` |
-| I/O budgets, slow and fast, 1.0 ns board edge | all met | 76 of 76 met; pad figures at 10 pF | o, `io-budget` |
-| strap electromigration | DC limits of the technology LEF | 641,351 segments, none over | o, `strap-em` |
-| flat timing against sign-off at the slice boundary | a few tens of ps | up to 26 ps, 0 of 120 paths over 50 ps | o, `flat-compare` |
-| power, func, typical, sustained workload | none yet (goals come with the second step) | 81.40 mW (73.15 mW in run `l` before the mends); about 60.1 mW estimated for the base after gating (Power baseline), not yet estimated with the mends | o, power |
-| top sign-off | SIGNOFF PASS | **FAIL** on clocks (the leaf above); electrical open at the two pad rows | o |
+| top setup, slow corner | 0 ns | +0.233 ns (func) | ab |
+| top hold, all modes and corners | 0 ns | +0.045 ns | ab |
+| top static IR drop | 2.0% (3% with the slice) | VDD 0.70%, VSS 0.49% (sum with the slice 0.77% on VDD, 0.56% on VSS) | ab, `ir-sum` |
+| clock insertion, slow | 3.5 ns | 2.755 ns in func mode; **missed** in shift and capture: 3.519 ns at the spi_sclk registers (flat over every sink) | ab, `clock-tree` |
+| clock skew, every sink | 0.6 ns | **missed** in shift and capture: 1.177 ns at slow, 0.605 ns at fast; func 0.413 ns (slow), 0.273 ns (fast) | ab, `clock-tree` |
+| macro clock drivers | a buffer beside every macro clock pin | beside every pin | ab, `macro-clock-drivers` |
+| slice clock pins | within 20 ps at slow and fast, at the views' edge | 1 ps (slow), 2 ps (fast) | ab, `clock-tree` |
+| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 0.045 to 0.068 ns at slow against 0.060 ns, all 66 | ab, `clock-tree` |
+| clock pin slew, typical | 150 ps | within 150 ps at every clock pin (clocks 21 of 21) | ab, clocks |
+| core pins' transition | Liberty's and 1.0 ns; input pad pins the pad Liberty's | **missed**: two pins at 1.028 ns at slow on one net (`_39931_/Y`, `place10655/A`); the 16 input pad pins at 1.33 ns against the pad Liberty's 3.5 ns pass | ab, `core-electrical` |
+| core and SRAM pins' capacitance | Liberty's | no pin over | ab, electrical, `core-electrical` |
+| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | ab, electrical |
+| router DRC, antennas | 0 | 0 router violations; antenna 1 of 1 | ab |
+| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | **missed**: 12 markers at one pin, cumulative ratio 202.24 (0 in run `aa`) | ab, `strict-antenna` |
+| DRC of the sealed GDS (density included) | 0 | 0 (3 of 3 items) | ab |
+| LVS of the sealed GDS | clean | 26 of 26 items pass | ab |
+| scan chains through the final netlists | 8 | 8 of 8 shift, on the ECO's final top | ab, `scan-sim` |
+| IRQ and detect hold | 16 cycles, 160 ns at the pin | 17 cycles at both registers. At the pin, `irq` 168.6 ns at slow (169.5 with `IRQ_LOW` set), `pkt_det` 168.8 ns at slow and 169.3 ns at fast, with no pending row | ab, `irq-pin` |
+| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | ab, `reset-x` |
+| I/O budgets, slow and fast, 1.0 ns board edge | all met | 76 of 76 met; pad figures at 10 pF | ab, `io-budget` |
+| strap electromigration | DC limits of the technology LEF | 639,788 segments, none over | ab, `strap-em` |
+| flat timing against sign-off at the slice boundary | a few tens of ps | up to 22 ps, 0 of 120 paths over 50 ps | ab, `flat-compare` |
+| power, func, typical, sustained workload | none yet (goals come with the second step) | 81.40 mW (73.15 mW in run `l` before the mends); about 60.1 mW estimated for the base after gating (Power baseline), not yet estimated with the mends | ab, power |
+| top sign-off | SIGNOFF PASS | **OPEN**: 28 checks pass; electrical open at the two pad rows alone | ab |
 
 Every timing figure through an output pad is taken at the 10 pF board load,
 which lies outside the pad Liberty's max_capacitance (2.10 pF for `Out16mA`,
@@ -308,8 +319,10 @@ own checks, and closes with one line per step. The flow runs at eight threads
 (`FLOW_THREADS`), the count that the slice's byte-equal rebuilds need; `SIGNOFF_THREADS`
 sets the sign-off command's. The first run of a changed top netlist writes the top's figures
 to runs/signoff.csv with `SIGNOFF_RECORD=1`, and later runs are compared with them.
-Clean run `m` took 169 minutes on the 15-core machine, with its ECO and own checks rerun
-beside it (run `o`).
+`SIGNOFF_FROM=STEP` starts at a build step (`chip-finish`, `chip-eco`, ...) after a run of
+the same sources built the ones before it, and lists the skipped steps. Clean run `m` took
+169 minutes on the 15-core machine; run `aa`'s top took 35 minutes to route, and run `ab`'s
+ECO, sign-off and own checks about 2 h 10 min.
 
     make release-rebuild RELEASE=1.3
 
