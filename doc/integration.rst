@@ -129,7 +129,10 @@ clock            period              source      relation
 The clocks need no phase relation, because every crossing goes through a
 synchronizer or a held word (the specification, Crossings). The search keeps
 up with a sample clock and a core clock up to 7,000 ppm apart (the
-specification, Rates and budgets). In test mode the clock muxes put every
+specification, Rates and budgets). Right after ``SOFT_SEARCH`` the limit is
+lower: with the sample clock more than about 2,900 ppm fast, the fragment
+after the first one searched can be lost (the specification, Fragment
+buffers). In test mode the clock muxes put every
 register on ``core_clk``, and ``smp_clk`` and ``spi_sclk`` are not used.
 
 SPI timing

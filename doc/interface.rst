@@ -282,9 +282,12 @@ that fragment is searched       dropped and its passes are not counted
 ``SOFT_SEARCH`` as a window     the window is copied whole if its results
 ends                            were complete, else abandoned without using
                                 a number
-``SOFT_SEARCH`` shortly before  only a fragment that completes during the
+``SOFT_SEARCH`` shortly before  a fragment that completes during the
 a fragment completes            16-cycle reset is lost; a later one waits
-                                for its code and is searched as ``f = 0``
+                                for its code and is searched as ``f = 0``;
+                                with the sample clock more than about
+                                2,900 ppm fast, the next fragment can be
+                                lost instead
 ``IRQ_LOW`` written while       ``irq`` keeps its old polarity until it is
 ``irq`` is asserted             released and takes the new level one cycle
                                 later (specification, IRQ and packet detect)

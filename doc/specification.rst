@@ -186,9 +186,11 @@ next fragment, and ``f`` still advances. The search of a fragment also waits
 until the code generator has prepared its pass 0 (380 cycles), which only
 matters right after a soft reset of the search. A fragment that completes
 while the search is idle but the code is not ready yet changes buffers at once,
-so the fill goes on, and its search starts when the code is ready. After
-``SOFT_SEARCH`` it is searched as ``f = 0``. Only a fragment that completes
-while the search datapath is in reset is lost (Resets).
+so the fill goes on, and its search starts when the code is ready. Its search
+then ends up to 380 cycles late, so with the sample clock more than about
+2,900 ppm fast the next fragment can be lost instead. After ``SOFT_SEARCH`` it
+is searched as ``f = 0``. A fragment that completes while the search datapath
+is in reset is lost (Resets).
 
 Clearing ``SEARCH_EN`` stops the fill at once and discards a partial fragment.
 A fragment being searched is finished, and its powers still reach the map. If
