@@ -85,7 +85,7 @@
       "+test=fastclock",
       "+test=fullscale",
       "+test=bins +sign_trial +trial_diagonal",
-      "+test=two_tx +restart",
+      "+test=two_tx +restart +double_restart",
       "+test=symalign",
       "+test=packet +pkt_hold",
       "+test=irq_low"

@@ -168,8 +168,9 @@ with                fragment at +7,812.5 Hz and at -7,812.5 Hz, at
 with                ``SF`` 16 with the carrier at -45 degrees, so
 ``trial_diagonal``  that the symbols lie off the axes
 ``two_tx``          after the two_tx case, ``SEARCH_EN`` cleared    Fragment buffers, Window results, Start,
-with ``restart``    and set again while fragment 0 is searched,     Where requests meet (interface)
-                    with ``AUTO`` armed
+with ``restart``    and set again while fragment 0 is searched,     Registers and Where requests meet
+and                 once and then twice in a row, with ``AUTO``     (interface)
+``double_restart``  armed
 ==================  ==============================================  =========================================
 
 The bench expects ``ID`` 0x50460200 and follows the ``irq`` pin's polarity in
@@ -312,6 +313,12 @@ may have come from it. ``TURNAROUND``, ``PASSES`` and ``FRAGMENT`` must read
 as right after the restart, and ``DSP_PHASE`` and ``DSP_FREQ`` must keep their
 marks with ``DSP_STATUS.BUSY`` set. The new search's window must then read as
 window 2 of the case with the number 1, and ``AUTO`` must take it.
+
+With ``+double_restart`` the run then goes through the same steps once more
+from ``rst_n``, but the host clears and sets ``SEARCH_EN`` twice, each write
+about 290 cycles after the one before. The old fragment's window must leave no
+trace as before, and the newest search's window must read as window 2 of the
+case with the number 1 and be taken by ``AUTO``.
 
 With ``+soft_search`` the ``resets`` run restarts the search and plays
 fragment 0 of its case over and over. DC removal is off in that case, so every

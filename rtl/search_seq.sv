@@ -110,10 +110,9 @@ module search_seq
   logic           fragment_finished;
 
   logic           awake;
-  logic           epoch;
-  logic           frag_epoch;
-  logic           pass_epoch;
-  logic           map_epoch;
+  logic           frag_stale;
+  logic           pass_stale;
+  logic           map_stale;
   logic           frag_current;
   logic           pass_current;
 
@@ -346,36 +345,40 @@ module search_seq
     end
   end
 
-  // search epochs
-  // A new search may start while a fragment of the earlier one is still being searched. That
+  // earlier searches
+  // A new search may start while a fragment of an earlier one is still being searched. That
   // fragment runs to its end, but its window, passes and turnaround are not the new search's.
-  // The epoch travels with the fragment to its passes and to the map's flags, since the next
-  // fragment can be swapped in before the last pass has left the pipeline.
+  // Each stage holds a flag that every search start sets and that only the current search's
+  // swap clears, handed on from the fragment to its passes and from the passes to the map's
+  // flags, since the next fragment can be swapped in before the last pass has left the
+  // pipeline. A flag cannot wrap, so the rule holds for any number of starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      epoch <= 1'b0;
-      frag_epoch <= 1'b0;
-      pass_epoch <= 1'b0;
-      map_epoch <= 1'b0;
+      frag_stale <= 1'b0;
+      pass_stale <= 1'b0;
+      map_stale <= 1'b0;
     end else begin
       if (search_start) begin
-        epoch <= !epoch;
+        frag_stale <= 1'b1;
+      end else if (frag_swap) begin
+        frag_stale <= 1'b0;
       end
-      if (frag_swap) begin
-        frag_epoch <= epoch;
+      if (search_start) begin
+        pass_stale <= 1'b1;
+      end else if (code_load) begin
+        pass_stale <= frag_stale;
       end
-      if (code_load) begin
-        pass_epoch <= frag_epoch;
-      end
-      if (pass_last_next) begin
-        map_epoch <= pass_epoch;
+      if (search_start) begin
+        map_stale <= 1'b1;
+      end else if (pass_last_next) begin
+        map_stale <= pass_stale;
       end
     end
   end
 
-  assign frag_current = (frag_epoch == epoch) && !search_start;
-  assign pass_current = (pass_epoch == epoch) && !search_start;
-  assign map_current = (map_epoch == epoch) && !search_start;
+  assign frag_current = !frag_stale && !search_start;
+  assign pass_current = !pass_stale && !search_start;
+  assign map_current = !map_stale && !search_start;
 
   // turnaround and swap latency
   // The count is taken in the port cycle of the first sample, one cycle

@@ -5,8 +5,8 @@
 // end. The resets and spi runs first put the chip through resets and frames,
 // and the irq_low run checks the irq pin's polarity setting. With +pkt_hold
 // the packet run goes on to replay its fragments around pkt_det's hold, and
-// +soft_search, +burst_windows, +sign_trial, +trial_diagonal and +restart add
-// cases to the resets, spi, bins and two_tx runs.
+// +soft_search, +burst_windows, +sign_trial, +trial_diagonal, +restart and
+// +double_restart add cases to the resets, spi, bins and two_tx runs.
 `timescale 1ns / 1ps
 
 module peafowl_tb;
@@ -2073,10 +2073,12 @@ module peafowl_tb;
   // search restarted during a search
 
   // Fragment 0 of the two_tx case is swapped in, and 8,000 cycles into its search SEARCH_EN is
-  // cleared and set again with CODE_OFFSET moved on by 512 chips. Fragment 1, searched as
-  // f = 0, then gives window 2 of the case. The stale fragment would detect as well, so any
-  // trace of its window shows, and an armed AUTO despreader must not take it.
-  task automatic restart_during_search();
+  // cleared and set again, restarts times in a row, with CODE_OFFSET moved on by 512 chips.
+  // Fragment 1, searched as f = 0, then gives window 2 of the case. The stale fragment would
+  // detect as well, so any trace of its window shows, and an armed AUTO despreader must not
+  // take it. Two restarts in a row show whether the stale fragment is told apart by more than
+  // the parity of the searches started since.
+  task automatic restart_during_search(int restarts);
     localparam logic [31:0] PHASE_MARK = 32'h0000_05A5;
     localparam logic [31:0] FREQ_MARK = 32'h0000_1357;
     logic [31:0] code_offset;
@@ -2084,9 +2086,12 @@ module peafowl_tb;
     logic [31:0] expected;
     logic [31:0] got [6];
     realtime filled;
+    realtime restarted;
     realtime limit;
+    string what;
 
-    case_name = "restart";
+    case_name = restarts == 1 ? "restart" : "double_restart";
+    what = restarts == 1 ? "restart" : $sformatf("%0d restarts", restarts);
     deadline = $realtime + 1.0e6 + 4.0 * FRAGMENT_NS;
     stage = "reset";
     chip_reset();
@@ -2105,13 +2110,17 @@ module peafowl_tb;
     wait (source.finished);
     filled = source.finish_time - source.launch_ns;
 
-    stage = "restart 8,000 cycles into the search of fragment 0";
+    stage = {what, " 8,000 cycles into the search of fragment 0"};
     trace_pkt_det();
     spi.write(CODE_OFFSET, 32'((longint'(code_offset) + 512) % CODE_PERIOD));
     spi.start_ns = filled + 8000.0 * period_ns;
-    spi.write(CTRL, 32'h0);
-    spi.start_ns = spi.cs_rise_time + 50.0;
-    spi.write(CTRL, 32'h1);
+    for (int k = 0; k < restarts; k++) begin
+      if (k > 0) spi.start_ns = spi.cs_rise_time + 50.0;
+      spi.write(CTRL, 32'h0);
+      spi.start_ns = spi.cs_rise_time + 50.0;
+      spi.write(CTRL, 32'h1);
+    end
+    restarted = spi.cs_rise_time;
     source.start_file(FRAGMENT_SAMPLES, FRAGMENT_SAMPLES);
 
     // the stale search ends about 50,842 cycles after its swap
@@ -2136,10 +2145,10 @@ module peafowl_tb;
     expect_word("PASSES before the new fragment 0", spi.data[2], 31);
     expect_word("FRAGMENT before the new fragment 0", spi.data[3], 0);
     stop_on_errors();
-    $display("%0.1f us: no trace of the fragment searched across the restart", $realtime / 1000.0);
+    $display("%0.1f us: no trace of the fragment searched across the %s", $realtime / 1000.0, what);
 
     stage = "window 1 of the restarted search";
-    limit = filled + 8500.0 * period_ns + FRAGMENT_NS + SEARCH_LIMIT_CYCLES * period_ns;
+    limit = restarted + FRAGMENT_NS + SEARCH_LIMIT_CYCLES * period_ns;
     while (!irq_asserted && $realtime < limit) @(posedge irq_asserted or posedge tick);
     if (!irq_asserted) fail("the restarted search gave no window");
     stop_on_errors();
@@ -2425,7 +2434,8 @@ module peafowl_tb;
         for (int i = 0; i < trial_cases.size(); i++) run_trial_case(trial_cases[i]);
       if (test == "bins" && $test$plusargs("trial_diagonal"))
         for (int i = 0; i < diagonal_cases.size(); i++) run_trial_case(diagonal_cases[i]);
-      if (test == "two_tx" && $test$plusargs("restart")) restart_during_search();
+      if (test == "two_tx" && $test$plusargs("restart")) restart_during_search(1);
+      if (test == "two_tx" && $test$plusargs("double_restart")) restart_during_search(2);
     end
     else fail("unknown test name");
 
