@@ -59,6 +59,8 @@ global_route -start_incremental
 # buffer takes the tap net itself, which changes nothing in functional mode. In run aa both
 # muxes stood 680 and 930 um from their taps, and the unbuffered wire made the spi_sclk
 # registers later still (3.349 ns, test-mode skew 0.943 ns), so a farther mux keeps its feed.
+# The tree step now feeds each mux's test input like an SRAM pin (post_cts_clock.tcl), and a
+# mux fed that way keeps its feed here.
 set eco_test_reach 300
 set eco_test_clock_nets {}
 foreach mux {u_core.u_clock_reset.u_smp_clk_mux.u_mux u_core.u_clock_reset.u_spi_sclk_mux.u_mux} {

@@ -290,6 +290,27 @@ foreach inst [$block getInsts] {
     dict set macro_target [$inst getName]/$pin_name [expr {$mean - $sram_lead}]
   }
 }
+# test inputs of the clock muxes
+# In test mode the smp_clk and spi_sclk registers run on core_clk through their muxes and
+# then through those clocks' own trees. A mux hung on a quadrant tap like a register puts
+# them a whole tree behind the others: 3.519 ns at slow in run ab, against a register
+# insertion of 2.755 ns and an SRAM pin at 2.342 ns. Each mux's test input is fed like an
+# SRAM pin instead, at the register mean less the delay from the mux to its registers, which
+# the functional clock's tree below the mux gives, since both inputs share that tree.
+set test_muxes {u_core.u_clock_reset.u_smp_clk_mux.u_mux u_core.u_clock_reset.u_spi_sclk_mux.u_mux}
+set test_below {}
+foreach mux $test_muxes {
+  set below_sinks [clock_sinks [get_nets -of_objects [get_pins $mux/X]]]
+  if {[llength $below_sinks] == 0} {
+    error "$mux: no registers below it"
+  }
+  set below [expr {[clock_mean $below_sinks] - [get_property [get_pins $mux/A0] arrival_max_rise]}]
+  [[$block findInst $mux] findITerm A1] disconnect
+  dict set macro_target $mux/A1 [expr {$register_mean - $below}]
+  dict set test_below $mux/A1 $below
+  puts [format "%s: %d registers, %.3f ns below its inputs" $mux [llength $below_sinks] $below]
+}
+
 set candidates [clock_candidates]
 set hooked {}
 set index 0
@@ -306,7 +327,19 @@ dict for {name target} $macro_target {
   $feed_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $feed_net
-  clock_pin_buffer clk_pin$index sg13g2_buf_8 $pin $feed_net
+  if {[[[$block findInst $inst_name] getMaster] isBlock]} {
+    clock_pin_buffer clk_pin$index sg13g2_buf_8 $pin $feed_net
+  } else {
+    # a mux input: the pin buffer stands on the mux, and detailed placement moves it aside
+    set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_pin$index]
+    $pin_buffer setLocation {*}[[$block findInst $inst_name] getLocation]
+    $pin_buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block clk_pin${index}_clk]
+    $pin_net setSigType CLOCK
+    $pin connect $pin_net
+    [$pin_buffer findITerm X] connect $pin_net
+    [$pin_buffer findITerm A] connect $feed_net
+  }
   dict set hooked $name $buffer
   puts [format "%s on %s, target %.3f ns, guess %.3f" $name [$net getName] $target $guess]
   incr index
@@ -382,6 +415,8 @@ dict for {name target} $macro_target {
   set sink $arrival
   if {[string match *slice* $name]} {
     set sink [expr {$arrival + $slice_insertion}]
+  } elseif {[dict exists $test_below $name]} {
+    set sink [expr {$arrival + [dict get $test_below $name]}]
   }
   set spread_low [expr {min($spread_low, $sink)}]
   set spread_high [expr {max($spread_high, $sink)}]
