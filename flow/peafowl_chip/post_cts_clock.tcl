@@ -244,6 +244,8 @@ proc clock_candidates {} {
     set cell [get_cells -of_objects $driver]
     if {![string match sg13g2_buf_* [get_property $cell ref_name]]} continue
     if {[lsearch [get_property [get_property $driver clocks] name] core_clk] < 0} continue
+    # the slices' line carries no other load (clock_trunk.tcl)
+    if {[regexp {^clk_(slices|half[01]|slice[01])$} [get_property $cell name]]} continue
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
     lappend found [list [get_property $driver arrival_max_rise] $x $y [sta::sta_to_db_net $net]]
   }
