@@ -245,7 +245,7 @@ proc clock_candidates {} {
     if {![string match sg13g2_buf_* [get_property $cell ref_name]]} continue
     if {[lsearch [get_property [get_property $driver clocks] name] core_clk] < 0} continue
     # the slices' line carries no other load (clock_trunk.tcl)
-    if {[regexp {^clk_(slices|half[01]|slice[01])$} [get_property $cell name]]} continue
+    if {[regexp {^clk_(slices|half[01]|slice[01])_clk$} [[sta::sta_to_db_net $net] getName]]} continue
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
     lappend found [list [get_property $driver arrival_max_rise] $x $y [sta::sta_to_db_net $net]]
   }
