@@ -258,8 +258,12 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_placement {*}$eco_dpl_args
   detailed_route {*}$route_args
 }
-if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]} {
-  error "antenna violations left after $round rounds of repair"
+# A net can stay over the limit here: in run ac a scan-enable net kept a gate at 827 on
+# Metal4 and 206 on Metal2 through three rounds, one new diode each, since the router joined
+# each diode from above the long Metal2 run. The diode step below puts a diode beside every
+# pin over 190, and the checks after it fail the ECO if any net is still over.
+if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_first.log]} {
+  puts "eco_timing: antenna violations left after $round rounds of repair, for the diode step below"
 }
 
 # antenna diodes at the SRAM inputs and at pins near the limit
