@@ -1155,7 +1155,8 @@ release   ``ID``          commit    masks changed        what changed, and why
                                                          trial's metric, two windows waiting for a
                                                          read burst, a fill waiting for its code
                                                          after ``SOFT_SEARCH``, the earlier search's
-                                                         window dropped on a restart, a window taken
+                                                         window dropped on a restart, however many
+                                                         starts came since, a window taken
                                                          whole at ``SOFT_SEARCH``), and core clock
                                                          gating in its second step
 ========  ==============  ========  ===================  ==========================================
