@@ -177,6 +177,21 @@ $(CHIP_ECO_RESULTS)/6_final.gds: $(CHIP_RESULTS)/6_final.odb $(PEAFOWL_ROOT)/flo
 	test -f $(CHIP_ECO_RESULTS)/6_1_fill.odb
 	$(chip_flow) do-6_report do-gds FLOW_VARIANT=$(CHIP_ECO_VARIANT)
 
+# Setup fix on the ECO's routed top, a variant of its own (eco_fix), not yet read by sign-off
+CHIP_FIX_RESULTS = $(PEAFOWL_ROOT)/build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco_fix
+.PHONY: chip-eco-fix
+chip-eco-fix: $(CHIP_FIX_RESULTS)/6_final.gds
+
+$(CHIP_FIX_RESULTS)/6_final.gds: $(CHIP_ECO_RESULTS)/6_final.odb $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_fix.tcl
+	rm -f $(CHIP_FIX_RESULTS)/6_1_fill.odb
+	mkdir -p $(CHIP_FIX_RESULTS)
+	EXTRACT_DB=$(CHIP_ECO_RESULTS)/6_final.odb EXTRACT_OUT=$(CHIP_FIX_RESULTS)/5_fix_in \
+	  EXTRACT_RULES=$(SLICE_RCX_RULES) openroad -no_splash -threads $(FLOW_THREADS) -exit \
+	  $(PEAFOWL_ROOT)/scripts/slice_extract.tcl
+	$(chip_flow) run RUN_SCRIPT=$(PEAFOWL_ROOT)/flow/peafowl_chip/eco_fix.tcl FLOW_VARIANT=eco_fix
+	test -f $(CHIP_FIX_RESULTS)/6_1_fill.odb
+	$(chip_flow) do-6_report do-gds FLOW_VARIANT=eco_fix
+
 slice-clean:
 	rm -rf $(PEAFOWL_ROOT)/build/flow/search_slice
 
