@@ -417,7 +417,9 @@ Mutant survivors
 
 The sign-off command's mutant draw at the top (``make chip-function``) leaves
 four survivors, 28 of 30 caught over all modules and 18 of 20 in control
-logic. The draw of the slice at commit 50aa926 (clean run ``c``) left five.
+logic (run ``ac``, whose RTL moves the draw's numbering, so that the FIFO's
+``rd_valid`` without reset is number 107, where it was 108). The draw of the slice at
+commit 50aa926 (clean run ``c``) left five.
 Both are inside the bars. We looked for a pin-level stimulus for each survivor
 and found none within the specified operation. The reasons below come from
 reading the RTL and the specification and are not proofs. The five slice
@@ -453,7 +455,7 @@ top    91     one bit of FIFO entry 0 written on   The core reads an entry withi
               every sample clock edge              core cycles of its write, and the next
               (``sample_fifo.sv``)                 ``smp_clk`` edge is 240 ns later. It
                                                    shows only with ``core_clk`` stopped.
-top    108    FIFO ``rd_valid`` without reset      The flop clears on the first core edge in
+top    107    FIFO ``rd_valid`` without reset      The flop clears on the first core edge in
                                                    reset, and every ingest reset spans at
                                                    least two core edges with its only reader
                                                    held in the same reset.

@@ -25,7 +25,12 @@ with the ECO of commit 8eafea4, its sealing, sign-off and own checks; ``(q)`` th
 area-mapped top (commit 08069fb, global routing from e60c016), stopped after its ECO;
 ``(aa)`` the clean run of the top from synthesis at commit 48f2e04 with the ECO of e586d79;
 ``(ab)`` run ``aa``'s routed top with the ECO of commit 1c6ce83, its sealing, sign-off and own
-checks, which the README quotes; ``(t)`` the
+checks; ``(ac)`` the run of the top from synthesis with the search-restart mend (commit
+e9777fe), placed at 977205e and built from its clock tree on at 8038df4 with the ECO of
+67a4866, its sealing, sign-off and own checks, which the README quotes; ``(ad)`` to ``(ah)``
+the placement trials of that RTL for the placed utilization, and ``(ai)`` the setup fix
+stage of commit 11089db on run ``ac``'s ECO database, judged by ``signoff run --only slack``
+(run record Run ac); ``(t)`` the
 working-tree trial of commit 5a3bf2d on run ``d``'s placement; ``(e)`` the clean run at commit
 60456d8; ``(u)`` the working-tree trial of the slice input buffers (commit af8b426) on run
 ``d``'s synthesis; ``(v)`` the trial of the ECO's antenna margin on run ``f``'s routed top; ``(b)`` the clean run at commit 3bddd94 and ``(w)`` the sign-off of the same
@@ -152,4 +157,16 @@ peafowl_chip, run (q)              routed      -0.86     -6.14     n/a        0 
                                    (ECO)
 peafowl_chip, clean run (aa)       final       +0.168    0         -0.098     n/a       0         cells 576,304    2026-12-28_clean_run_aa.rst
 peafowl_chip, ECO run (ab)         final       +0.233    0         +0.045     n/a       0         cells 575,074    2026-12-28_clean_run_aa.rst
+peafowl_chip, trial (ad)           placement   +0.009    0         n/a        n/a       n/a       cells 514,694    2026-12-28_run_ac.rst
+peafowl_chip, trial (ae)           placement   +0.002    0         n/a        n/a       n/a       cells 528,961    2026-12-28_run_ac.rst
+peafowl_chip, trial (af)           placement   +0.009    0         n/a        n/a       n/a       cells 508,649    2026-12-28_run_ac.rst
+peafowl_chip, trial (ag)           placement   +0.004    0         n/a        n/a       n/a       cells 511,957    2026-12-28_run_ac.rst
+peafowl_chip, trial (ah)           placement   -0.573    -3.2      n/a        n/a       n/a       cells 495,099    2026-12-28_run_ac.rst
+peafowl_chip, run (ac)             global      n/a       n/a       n/a        0         n/a       n/a              2026-12-28_run_ac.rst
+                                   route
+peafowl_chip, run (ac)             routed      -0.19     -0.66     n/a        0         0         n/a              2026-12-28_run_ac.rst
+                                   (flow)
+peafowl_chip, run (ac)             final       -0.062    -0.062    +0.055     n/a       0         cells 566,975    2026-12-28_run_ac.rst
+peafowl_chip, trial (ai)           final       +0.029    0         +0.055     n/a       n/a       n/a              2026-12-28_run_ac.rst
+                                   (slack)
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================

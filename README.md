@@ -11,7 +11,7 @@ The chip is built in IHP SG13G2 at 100 MHz on a 2,694 um square die with a
 64-pad ring, 8 SRAM macros and a hardened partition, `search_slice`, that is
 placed twice.
 
-![peafowl_chip, release 2.0 base with the function mends, sealed layout of run ab](runs/images/peafowl_chip_2_0_run_ab_final.png)
+![peafowl_chip, release 2.0 base with the function mends, final layout of run ac](runs/images/peafowl_chip_2_0_run_ac_final.png)
 
 ## Status
 
@@ -31,10 +31,11 @@ pad ring, pad order and package. Its RTL holds releases 1.2 and 1.3 as ordinary 
   window is taken whole or abandoned without a number at `SOFT_SEARCH` (Window results);
 - a fill that completes while the code generator prepares pass 0 waits for it instead of
   being lost, and a new search drops the window, passes and turnaround of a fragment that
-  the earlier search was still searching (Fragment buffers).
+  an earlier search was still searching, however many searches started since (Fragment
+  buffers).
 
 Each mend has a case in the bench (`+sign_trial`, `+burst_windows`, `+restart`,
-`+soft_search`) that fails on the earlier RTL and passes on the head's (doc/verification.rst).
+`+double_restart`, `+soft_search`) that fails on the earlier RTL and passes on the head's (doc/verification.rst).
 `+trial_diagonal` plays the SF 16 trial pair with the carrier at -45 degrees and catches
 mutant 96, which the other cases missed. The input pads are timed with a 1.0 ns board edge
 (20 to 80%, 1.33 ns from 10 to 90% at the pad), which the interface and the integration
@@ -53,56 +54,66 @@ utilization; the top is now at 52.94% (run record Top synthesis, abc's buffering
 global routing keeps 0.5 of Metal2 in place of 0.65 (commit e60c016), since every net from
 south to north takes one of the three channels beside the slices.
 
-The layout comes from clean run `aa` and its ECO run `ab` (run record Clean run aa):
+The layout comes from run `ac` (run record Run ac): the top built from synthesis in a
+fresh clone, placed at commit 977205e, with its clock tree, routing and ECO at 8038df4 and
+67a4866 (the commits between change only the clock-tree step's feed of the test-clock muxes
+and the ECO's antenna loop), at eight flow threads, with clean run `m`'s slice build and
+sign-off copied in (byte-equal to release 1.1). Then the sealing, the top's sign-off with
+`--record` and the own checks (`SIGNOFF_FROM=chip-eco make signoff`). Since run `ab`:
 
-- Run `aa`: `make chip-finish` in a fresh clone of commit 48f2e04 at eight flow threads, with
-  clean run `m`'s slice build copied in (byte-equal to release 1.1). The slice's sign-off is
-  run `m`'s. Its ECO, at commit e586d79, failed sign-off on one hold path (a delay cell in an
-  SRAM's clock feed, since taken out).
-- Run `ab`: run `aa`'s routed base in a fresh clone of commit 1c6ce83, then the ECO, the
-  sealing, the top's sign-off with `--record` and the own checks
-  (`SIGNOFF_FROM=chip-eco make signoff`). `make signoff` at that commit rebuilds the same
-  layout: the base stages read no file that changed after 48f2e04 but for documents.
-- Run `q` (run record Run q), the same flow from an area-mapped synthesis, stopped after its
-  ECO, 1.03 ns short of setup.
+- the clock-tree step feeds each test-clock mux like an SRAM clock pin, at the register mean
+  less the delay below the mux, so in shift and capture mode the smp_clk and spi_sclk
+  registers are no longer a whole tree late;
+- neighbouring tied SRAM pins share a tie cell, eight at most (833 tie cells fewer);
+- the ECO's first antenna rounds may end with a net left for its diode step, which in run
+  `ac` cured a scan-enable net that three rounds of repair had not.
 
 Results:
 
 - `search_slice`: **SIGNOFF PASS** (run `m`, 29 checks pass), setup +0.309 ns, hold +0.069 ns.
   Its final database and GDS are byte-equal to release 1.1's (`make slice-release-check`: 88
-  of 88 record lines). Runs `aa` and `ab` use that build.
-- `peafowl_chip` (run `ab`): **SIGNOFF OPEN**, with electrical open on the two pad rows of
-  `signoff/pending` alone. 28 checks pass, among them the bench with the new cases on RTL and
-  both netlists (17 of 17, gate simulation 24 of 24), coverage, mutants (28 of 30, 18 of 20
-  control), equivalence, slack (setup +0.233 ns, hold +0.045 ns over every mode and corner), clocks
-  (21 of 21: the split of spread clock leaves now gives each group of far registers its own
-  copy of the leaf buffer), IR, antenna, routing, DRC and LVS of the sealed GDS.
-- Own checks of run `ab`: 15 of the 20 steps that ran pass (the five before `chip-eco` were
-  skipped, built in run `aa`): flat utilization (52.94%), flat timing
-  (setup +0.233 ns, hold +0.045 ns at fast), scan-sim on the ECO's final top (8 of 8 chains),
-  reset, IRQ hold, the pin check (`irq` 168.6 ns at slow, 169.5 ns with `IRQ_LOW`; `pkt_det`
-  168.8 ns), the I/O budget (76 of 76 at the 1.0 ns board edge), macro clock drivers,
-  flat-compare, strap EM, IR sum, pad order and the slice's floorplan. The failed five are
-  the misses below and the top's verdict, which is OPEN and not PASS. The slice clock pins
-  stand 1 ps apart at slow (2 ps at fast), and the slice input edges are 0.045 to 0.068 ns at slow against the views' 0.060 ns.
-- Misses, each with its cause in run record Clean run aa:
-  - `clock-tree`: in shift and capture mode the skew over every core_clk sink is 1.177 ns
-    at slow (0.605 ns at fast) against 0.6 ns, and the insertion 3.519 ns at slow against
-    3.5 ns. The latest sinks are the spi_sclk registers, which the spi_sclk clock mux puts on
-    core_clk in test mode. The tree builder feeds that mux, which placement put between the
-    slices, from the south-east quadrant tap 930 um away through two buffers, and the
-    spi_sclk tree below it adds its own depth. A tap net taken directly made it later still
-    (run `aa`). The fix belongs to the clock tree step. In func mode the skew is 0.413 ns at
-    slow and the insertion 2.755 ns.
-  - `chip-check`: the placed top's utilization is 58.2% against 52% +- 5. Scan flops, the
-    clock tree and repair add 5.3 points to the 52.94% flat starting utilization on the
-    fixed die.
-  - `core-electrical`: two pins of one net at 1.028 ns against 1.0 ns at slow (`_39931_/Y`
-    and `place10655/A`); run `aa`'s ECO left none.
-  - `strict-antenna`: 12 markers, all at the D input of `u_soft_map.pwr1_lane_q[0]`, which
-    slice 1 drives, at a cumulative ratio of 202.24 against 200. The ECO gave the pin a
-    diode, which the deck counts only from the layer that joins it. Run `aa`, the same base
-    with the earlier ECO, had none.
+  of 88 record lines). Run `ac` uses that build.
+- `peafowl_chip` (run `ac`): **SIGNOFF FAIL**, on `slack` and `levels` (below). `slack` fails on
+  one endpoint: the aligner's path
+  from `u_aligner.state[16]` to `u_aligner.zq[35]` at -0.062 ns at slow in func mode; every
+  other mode and corner meets, and hold is +0.055 ns. The ECO's setup repair left that path
+  at +0.139 ns on its own extraction, under its 0.2 ns aim, and the reroutes after it took
+  the rest. Electrical is open on the two pad rows of `signoff/pending` alone. 26
+  checks pass, among them the bench with the new cases on RTL and both netlists (17 of 17,
+  gate simulation 24 of 24), coverage, mutants (28 of 30, 18 of 20 control), equivalence, clocks (21 of 21), IR,
+  antenna, routing, DRC (3 of 3 items) and LVS (26 of 26) of the sealed GDS.
+- The fix for that path is the scripted stage `make chip-eco-fix` (commit 11089db, variant
+  `eco_fix`, not yet read by sign-off): sizing and pin swaps on sign-off's extraction, then
+  only the changed nets rerouted. On run `ac`'s ECO database (trial run `ai`) it resized two
+  cells, swapped five pins and rerouted 23 nets, and `signoff run --only slack` on the result
+  passed 63 of 63 items: setup +0.029 ns, hold +0.055 ns. Its sealing and full sign-off were
+  started but had not ended when this was written, so the stage is not in `make signoff`
+  yet.
+- Own checks of run `ac`: 16 of the 20 steps that ran pass (five were skipped: the slice's
+  three steps and its sign-off, kept from run `m`, and `chip-finish`, built by the same run
+  before the ECO's antenna loop changed): flat utilization (52.91%), scan-sim on the
+  ECO's final top (8 of 8 chains), reset, IRQ hold, the pin check (`irq` 168.6 ns at slow,
+  169.5 ns with `IRQ_LOW`; `pkt_det` 168.8 ns), the I/O budget (76 of 76 at the 1.0 ns board
+  edge), macro clock drivers, flat-compare (23 ps at most over 120 boundary paths), strap EM (635,132 segments, none over), the IR sum (0.771% on VDD with the slice), core-electrical (no core pin over its limit; run `ab` had two) and the stricter antenna deck (0 markers; run `ab` had 12), pad order and the slice's floorplan. The failed ones are the misses below and the top's verdict. The slice
+  clock pins stand 3 ps apart at slow (1 ps at fast), and the slice input edges are 0.045
+  to 0.066 ns at slow against the views' 0.060 ns.
+- Misses, each with its cause in run record Run ac:
+  - `flat-timing`: the same setup path, -0.062 ns at slow in func mode.
+  - `clock-tree`: in shift and capture mode the skew over every core_clk sink is 0.672 ns at
+    slow (0.410 ns at fast) against 0.6 ns, from the SRAM clock pin of `u_sym` at 2.243 ns
+    to `u_spi_slave.shift[25]` at 2.915 ns. Run `ab` read 1.177 ns. The insertion, 2.915 ns,
+    now meets 3.5 ns. The muxes' feed is set on placement estimates at the clock-tree step,
+    and after routing it leaves the spi_sclk registers 0.175 ns after the latest functional
+    register. In func mode the skew is 0.497 ns at slow and the insertion 2.740 ns.
+  - `chip-check`: the placed top's utilization is 58.1% against 52% +- 5. Five placements
+    were tried (trials `ad` to `ah`); the nearest, 57.7%, came with the slice's area mapping
+    and missed setup by 0.573 ns at placement. Scan flops, buffers against the fanout and
+    transition limits, ties and spare cells add 5.2 points to the flat figure on the fixed
+    core.
+  - `levels`: the slice's sign-off report from run `m` predates this RTL, and the slice's
+    bench runs the whole chip, so the mend in `search_seq.sv` and the new bench case make
+    it stale. The slice's layout is unchanged. Its sign-off was started again in run `ac`'s
+    folder and had not ended when this was written.
   - The 13 bidirectional pad pins (`smp_q`, `gpio`) see the board's 1.0 ns edge as 1.33 ns
     against the pad Liberty's default limit of 1.2 ns; no cell on the chip can change it.
     It stands in the pad slew row of `signoff/pending`.
@@ -126,19 +137,20 @@ Open, each in `signoff/pending`:
   load. The same row holds the bidirectional pads' input edge above.
 - `gold_polynomials`: the Gold code pair is this design's own; the standard's subclause was
   not available to compare (integration notes, Gold code pair).
-- `clock_tree` and `flat_utilization`: the own checks' misses above, with their figures.
-- `core_electrical`: two core pins at 1.028 ns against 1.0 ns at slow in run `ab` (`_39931_/Y` and `place10655/A`, one net); run `aa`'s ECO left none.
-- `strict_antenna`: the 12 markers above.
+- `clock_tree` and `flat_utilization`: the own checks' misses above, with their figures and
+  attempts.
+
+The setup miss of run `ac` has no pending row: it is a failed sign-off check, and its fix
+is the stage above.
 
 The pin misses of releases 1.1 and 1.2 (`irq` and `pkt_det` at 158.9 ns) stay in those
 releases' own pending lists, in their commits.
 
 CI (`scripts/ci.sh` in a fresh clone with an empty `HOME`) passed 23 of 23 steps at commit
-e586d79 in 1,990 s at a thread cap of 4, beside run `aa`'s flow; later commits change ECO
-scripts, documents, run records and open items only, and no CI step reads the ECO scripts.
-The landing CI of the previous session took 845 s at its default cap. At release 1.3 it took
-41 minutes; the steps now run side by side under the cap, and the two register-probe
-benches compile at -O0.
+8038df4 in 1,651 s at a thread cap of 4, beside run `ac`'s flow; later commits change the
+ECO scripts, the fix stage, documents, run records and open items, and no CI step reads the
+ECO scripts. At release 1.3 CI took 41 minutes; the steps now run side by side under the
+cap, and the two register-probe benches compile at -O0.
 
 ## Releases
 
@@ -148,7 +160,7 @@ benches compile at -O0.
 | 1.1 | 0x50460100 | 06195bc | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | `releases/release_1.1.record` | `g` (rebuilt in `i` and `j`) | slice PASS, top OPEN on the pad rows |
 | 1.2 | 0x50460101 | 87f7499 | the above and `signoff/peafowl_chip_eco1.toml` | `releases/release_1.2.record` | `i` (rebuilt in `j`) | slice PASS, tops OPEN on the pad rows |
 | 1.3 | 0x50460102 | 9e9de5d | the above and `signoff/peafowl_chip_eco2.toml` | `releases/release_1.3.record` | `j`, rebuilt from its commit in `k` | slice PASS, tops OPEN on the pad rows |
-| 2.0 base | 0x50460200 | head | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | none (not a release) | slice `m`; top `aa`, with the head's ECO in `ab` | slice PASS, top OPEN on the pad rows; own checks miss the test-mode clock skew, the placed utilization, two core pins' slew and one antenna pin |
+| 2.0 base | 0x50460200 | head | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | none (not a release) | slice `m`; top `ac` | slice PASS (its report stale since the restart mend), top FAIL on one setup path and the stale slice report; own checks miss the test-mode clock skew and the placed utilization |
 
 The configurations of releases 1.2 and 1.3, their patches, change scripts and pending rows
 are in those commits only. `releases/releases.tsv` gives each release's commit, thread count
@@ -158,54 +170,54 @@ release changed and why is in the specification (Revisions) and the release note
 
 ## Targets
 
-Each target against the figure of the layout in run `ab` (run record Clean run aa: clean run
-`aa`'s routed top with the head's ECO), or of clean run `m` where the run column says so. The
+Each target against the figure of the layout in run `ac` (run record Run ac), or of clean
+run `m` where the run column says so. The
 shipping release 1.3's figures are in run record Clean run j and in its commit's README.
 Table of runs: runs/README.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| passes per fragment (bench) | 24 | 24 | ab, bench |
-| sample overruns (bench) | 0 | 0 | ab, bench |
-| pass turnaround (bench) | 80 cycles | 70 | ab, bench |
-| swap to pass 0 (bench) | 80 cycles | 69 | ab, bench |
-| bench on RTL and netlists | all pass | 17 of 17 items, gate simulation 24 of 24, the new cases included | ab |
-| RTL coverage, top | 90% lines and branches | 99.39% lines, 97.23% branches | ab |
+| passes per fragment (bench) | 24 | 24 | ac, bench |
+| sample overruns (bench) | 0 | 0 | ac, bench |
+| pass turnaround (bench) | 80 cycles | 70 | ac, bench |
+| swap to pass 0 (bench) | 80 cycles | 69 | ac, bench |
+| bench on RTL and netlists | all pass | 17 of 17 items, gate simulation 24 of 24, the new cases included | ac |
+| RTL coverage, top | 90% lines and branches | 99.39% lines, 97.23% branches | ac |
 | RTL coverage, slice | 90% lines and branches | 100% lines, 100% branches | m |
-| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20; survivors 26, 27, 91 and 108, with the reasons in doc/verification.rst (96 is caught since `+trial_diagonal`) | ab |
+| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20; survivors 26, 27, 91 and 107, with the reasons in doc/verification.rst | ac |
 | mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | m |
-| top's own cells (flow synthesis) | 24,000 planned | 26434 without buffers and ties | ab, size |
+| top's own cells (flow synthesis) | 24,000 planned | 26,204 without buffers and ties | ac, size |
 | slice cells (flow synthesis, area mapping) | 22,000 planned | 10,049 | m, size |
-| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 46520 without buffers and ties, spare cells not counted | ab, `all_levels_cells` |
-| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53, slice 12, every free point within 229 um | ab, floorplan checks, `scan-sim` |
-| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | ab |
-| flat starting utilization | 52% | 52.94% (placed 58.2%, **missed** against its band of 47 to 57%) | ab, `make flat-utilization`, `make chip-check` |
-| pad order against the pinout | 0 mismatches | 0 of 64 | ab |
+| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 46,290 without buffers and ties, spare cells not counted | ac, `all_levels_cells` |
+| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53, slice 12, every free point within 229 um | ac, floorplan checks, `scan-sim` |
+| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | ac |
+| flat starting utilization | 52% | 52.91% (placed 58.1%, **missed** against its band of 47 to 57%; five placements tried) | ac, `make flat-utilization`, `make chip-check` |
+| pad order against the pinout | 0 mismatches | 0 of 64 | ac |
 | slice sign-off | SIGNOFF PASS | PASS: setup +0.309 ns, hold +0.069 ns; database and GDS byte-equal to release 1.1's (88 of 88 record lines) | m, `make slice-release-check` |
-| top setup, slow corner | 0 ns | +0.233 ns (func) | ab |
-| top hold, all modes and corners | 0 ns | +0.045 ns | ab |
-| top static IR drop | 2.0% (3% with the slice) | VDD 0.70%, VSS 0.49% (sum with the slice 0.77% on VDD, 0.56% on VSS) | ab, `ir-sum` |
-| clock insertion, slow | 3.5 ns | 2.755 ns in func mode; **missed** in shift and capture: 3.519 ns at the spi_sclk registers (flat over every sink) | ab, `clock-tree` |
-| clock skew, every sink | 0.6 ns | **missed** in shift and capture: 1.177 ns at slow, 0.605 ns at fast; func 0.413 ns (slow), 0.273 ns (fast) | ab, `clock-tree` |
-| macro clock drivers | a buffer beside every macro clock pin | beside every pin | ab, `macro-clock-drivers` |
-| slice clock pins | within 20 ps at slow and fast, at the views' edge | 1 ps (slow), 2 ps (fast) | ab, `clock-tree` |
-| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 0.045 to 0.068 ns at slow against 0.060 ns, all 66 | ab, `clock-tree` |
-| clock pin slew, typical | 150 ps | within 150 ps at every clock pin (clocks 21 of 21) | ab, clocks |
-| core pins' transition | Liberty's and 1.0 ns; input pad pins the pad Liberty's | **missed**: two pins at 1.028 ns at slow on one net (`_39931_/Y`, `place10655/A`); the 16 input pad pins at 1.33 ns against the pad Liberty's 3.5 ns pass | ab, `core-electrical` |
-| core and SRAM pins' capacitance | Liberty's | no pin over | ab, electrical, `core-electrical` |
-| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | ab, electrical |
-| router DRC, antennas | 0 | 0 router violations; antenna 1 of 1 | ab |
-| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | **missed**: 12 markers at one pin, cumulative ratio 202.24 (0 in run `aa`) | ab, `strict-antenna` |
-| DRC of the sealed GDS (density included) | 0 | 0 (3 of 3 items) | ab |
-| LVS of the sealed GDS | clean | 26 of 26 items pass | ab |
-| scan chains through the final netlists | 8 | 8 of 8 shift, on the ECO's final top | ab, `scan-sim` |
-| IRQ and detect hold | 16 cycles, 160 ns at the pin | 17 cycles at both registers. At the pin, `irq` 168.6 ns at slow (169.5 with `IRQ_LOW` set), `pkt_det` 168.8 ns at slow and 169.3 ns at fast, with no pending row | ab, `irq-pin` |
-| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | ab, `reset-x` |
-| I/O budgets, slow and fast, 1.0 ns board edge | all met | 76 of 76 met; pad figures at 10 pF | ab, `io-budget` |
-| strap electromigration | DC limits of the technology LEF | 639,788 segments, none over | ab, `strap-em` |
-| flat timing against sign-off at the slice boundary | a few tens of ps | up to 22 ps, 0 of 120 paths over 50 ps | ab, `flat-compare` |
-| power, func, typical, sustained workload | none yet (goals come with the second step) | 81.40 mW (73.15 mW in run `l` before the mends); about 60.1 mW estimated for the base after gating (Power baseline), not yet estimated with the mends | ab, power |
-| top sign-off | SIGNOFF PASS | **OPEN**: 28 checks pass; electrical open at the two pad rows alone | ab |
+| top setup, slow corner | 0 ns | **missed**: -0.062 ns (func, one endpoint of the aligner); +0.029 ns after `make chip-eco-fix` (trial `ai`, `--only slack`) | ac |
+| top hold, all modes and corners | 0 ns | +0.055 ns | ac |
+| top static IR drop | 2.0% (3% with the slice) | VDD 0.70%, VSS 0.49% (sum with the slice 0.77% on VDD, 0.56% on VSS) | ac, `ir-sum` |
+| clock insertion, slow | 3.5 ns | 2.740 ns in func mode, 2.915 ns in shift and capture (flat over every sink) | ac, `clock-tree` |
+| clock skew, every sink | 0.6 ns | **missed** in shift and capture: 0.672 ns at slow, 0.410 ns at fast; func 0.497 ns (slow), 0.281 ns (fast) | ac, `clock-tree` |
+| macro clock drivers | a buffer beside every macro clock pin | beside every pin | ac, `macro-clock-drivers` |
+| slice clock pins | within 20 ps at slow and fast, at the views' edge | 3 ps (slow), 1 ps (fast) | ac, `clock-tree` |
+| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 0.045 to 0.066 ns at slow against 0.060 ns, all 66 | ac, `clock-tree` |
+| clock pin slew, typical | 150 ps | within 150 ps at every clock pin (clocks 21 of 21) | ac, clocks |
+| core pins' transition | Liberty's and 1.0 ns; input pad pins the pad Liberty's | no core pin over; the 16 input pad pins at 1.33 ns against the pad Liberty's 3.5 ns pass (run `ab`: two pins at 1.028 ns) | ac, `core-electrical` |
+| core and SRAM pins' capacitance | Liberty's | no pin over | ac, electrical, `core-electrical` |
+| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | ac, electrical |
+| router DRC, antennas | 0 | 0 router violations; antenna 1 of 1 | ac |
+| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 0 markers (12 in run `ab`) | ac, `strict-antenna` |
+| DRC of the sealed GDS (density included) | 0 | 0 (3 of 3 items) | ac |
+| LVS of the sealed GDS | clean | 26 of 26 items pass | ac |
+| scan chains through the final netlists | 8 | 8 of 8 shift, on the ECO's final top | ac, `scan-sim` |
+| IRQ and detect hold | 16 cycles, 160 ns at the pin | 17 cycles at both registers. At the pin, `irq` 168.6 ns at slow (169.5 with `IRQ_LOW` set), `pkt_det` 168.8 ns at slow and 169.3 ns at fast, with no pending row | ac, `irq-pin` |
+| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | ac, `reset-x` |
+| I/O budgets, slow and fast, 1.0 ns board edge | all met | 76 of 76 met; pad figures at 10 pF | ac, `io-budget` |
+| strap electromigration | DC limits of the technology LEF | 635,132 segments, none over | ac, `strap-em` |
+| flat timing against sign-off at the slice boundary | a few tens of ps | up to 23 ps, 0 of 120 paths over 50 ps | ac, `flat-compare` |
+| power, func, typical, sustained workload | none yet (goals come with the second step) | 80.41 mW (73.15 mW in run `l` before the mends); about 60.1 mW estimated for the base after gating (Power baseline), not yet estimated with the mends | ac, power |
+| top sign-off | SIGNOFF PASS | **FAIL**: 26 checks pass; slack fails on one setup endpoint, levels on the slice's stale report, electrical open at the two pad rows alone | ac |
 
 Every timing figure through an output pad is taken at the 10 pF board load,
 which lies outside the pad Liberty's max_capacitance (2.10 pF for `Out16mA`,
@@ -321,8 +333,8 @@ sets the sign-off command's. The first run of a changed top netlist writes the t
 to runs/signoff.csv with `SIGNOFF_RECORD=1`, and later runs are compared with them.
 `SIGNOFF_FROM=STEP` starts at a build step (`chip-finish`, `chip-eco`, ...) after a run of
 the same sources built the ones before it, and lists the skipped steps. Clean run `m` took
-169 minutes on the 15-core machine; run `aa`'s top took 35 minutes to route, and run `ab`'s
-ECO, sign-off and own checks about 2 h 10 min.
+169 minutes on the 15-core machine; run `ac`'s top took 28 minutes from its clock tree to
+the routed base, its ECO 42 minutes, and its sealing, sign-off and own checks 70 minutes.
 
     make release-rebuild RELEASE=1.3
 
