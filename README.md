@@ -44,7 +44,7 @@ notes (Board) require of the board.
 The second step of release 2.0 gates the core clock to save power, against the plan in the
 specification (Clock gating plan) and the baseline in run record Power baseline (release
 1.3: 74.80 mW; release 2.0 base before the mends: 73.15 mW in run `l`). The mends raise the
-top's power on the sustained workload (to 81.4 mW in run `ab`), mostly the trial metric's multiplier,
+top's power on the sustained workload (to 80.41 mW in run `ac`), mostly the trial metric's multiplier,
 which runs on every despread pass.
 
 The top's synthesis keeps abc's delay mapping but drops abc's buffering and sizing after it
