@@ -140,8 +140,9 @@ endpoint alone and ``levels``, and left ``electrical`` open on the two pad rows:
     fail search_slice: build/signoff/search_slice/report.json says PASS, but changed since: rtl/search_seq.sv
 
 The slice's bench runs the whole chip, so the slice's sign-off from run ``m`` no longer
-matches the sources. Its layout is unchanged, and its sign-off was started again in this
-run's folder after the top's had ended; it had not ended when this record was written.
+matches the sources. Its layout is unchanged. Its sign-off, run again in this run's folder
+after the top's had ended, passed (29 checks, recorded figures 19 of 19), and ``signoff run
+--only levels`` on the top then passed 1 of 1. The top's full sign-off was not run again.
 Bench (17 of 17), gate simulation (24 of 24), coverage (99.39% lines, 97.23% branches),
 mutants (28 of 30, 18 of 20 control; survivors 26, 27, 91 and 107), equivalence, clocks
 (21 of 21), IR, antenna, routing, DRC (3 of 3) and LVS (26 of 26) passed. Power on the

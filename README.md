@@ -70,9 +70,10 @@ sign-off copied in (byte-equal to release 1.1). Then the sealing, the top's sign
 
 Results:
 
-- `search_slice`: **SIGNOFF PASS** (run `m`, 29 checks pass), setup +0.309 ns, hold +0.069 ns.
-  Its final database and GDS are byte-equal to release 1.1's (`make slice-release-check`: 88
-  of 88 record lines). Run `ac` uses that build.
+- `search_slice`: **SIGNOFF PASS** (run `m`'s build, signed off again on the head's RTL in
+  run `ac`'s folder: 29 checks pass, its recorded figures 19 of 19), setup +0.309 ns, hold
+  +0.069 ns. Its final database and GDS are byte-equal to release 1.1's (`make
+  slice-release-check`: 88 of 88 record lines). Run `ac` uses that build.
 - `peafowl_chip` (run `ac`): **SIGNOFF FAIL**, on `slack` and `levels` (below). `slack` fails on
   one endpoint: the aligner's path
   from `u_aligner.state[16]` to `u_aligner.zq[35]` at -0.062 ns at slow in func mode; every
@@ -111,9 +112,11 @@ Results:
     transition limits, ties and spare cells add 5.2 points to the flat figure on the fixed
     core.
   - `levels`: the slice's sign-off report from run `m` predates this RTL, and the slice's
-    bench runs the whole chip, so the mend in `search_seq.sv` and the new bench case make
-    it stale. The slice's layout is unchanged. Its sign-off was started again in run `ac`'s
-    folder and had not ended when this was written.
+    bench runs the whole chip, so the mend in `search_seq.sv` and the new bench case made
+    it stale. The slice's layout is unchanged. Its sign-off, run again on run `ac`'s build
+    after the top's, passed (**SIGNOFF PASS**, 29 checks, record 19 of 19), and `signoff run
+    --only levels` on the top then passed. The top's full sign-off has not been run again
+    since.
   - The 13 bidirectional pad pins (`smp_q`, `gpio`) see the board's 1.0 ns edge as 1.33 ns
     against the pad Liberty's default limit of 1.2 ns; no cell on the chip can change it.
     It stands in the pad slew row of `signoff/pending`.
@@ -160,7 +163,7 @@ cap, and the two register-probe benches compile at -O0.
 | 1.1 | 0x50460100 | 06195bc | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | `releases/release_1.1.record` | `g` (rebuilt in `i` and `j`) | slice PASS, top OPEN on the pad rows |
 | 1.2 | 0x50460101 | 87f7499 | the above and `signoff/peafowl_chip_eco1.toml` | `releases/release_1.2.record` | `i` (rebuilt in `j`) | slice PASS, tops OPEN on the pad rows |
 | 1.3 | 0x50460102 | 9e9de5d | the above and `signoff/peafowl_chip_eco2.toml` | `releases/release_1.3.record` | `j`, rebuilt from its commit in `k` | slice PASS, tops OPEN on the pad rows |
-| 2.0 base | 0x50460200 | head | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | none (not a release) | slice `m`; top `ac` | slice PASS (its report stale since the restart mend), top FAIL on one setup path and the stale slice report; own checks miss the test-mode clock skew and the placed utilization |
+| 2.0 base | 0x50460200 | head | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | none (not a release) | slice `m`; top `ac` | slice PASS (signed off again on the head's RTL), top FAIL on one setup path and on the slice report that was stale then; own checks miss the test-mode clock skew and the placed utilization |
 
 The configurations of releases 1.2 and 1.3, their patches, change scripts and pending rows
 are in those commits only. `releases/releases.tsv` gives each release's commit, thread count
