@@ -169,6 +169,8 @@ clone with run ``ac``'s build linked in, it read -0.06 ns as sign-off did, and t
 
 Detailed routing ended with no violation and no antenna violation. With its database in
 place of the ECO's, ``signoff run --only slack`` passed 63 of 63 items: setup +0.029 ns at
-slow in func mode, hold +0.055 ns. The sealing and a full sign-off of that database were
-started in the same clone; they had not ended when this record was written, and the stage
-is not yet a step of ``make signoff``.
+slow in func mode, hold +0.055 ns. The sealed database's full sign-off in the same clone
+(SIGNOFF FAIL, 27 checks passed) passed slack, DRC and LVS, left electrical open on the pad
+rows, and failed ``levels`` (the slice's stale report, which was replaced by the new one
+while it ran) and ``record`` (the clone's recorded figures were run ``ab``'s: setup
+0.029 ns against 0.233 ns). The stage is not yet a step of ``make signoff``.

@@ -87,9 +87,12 @@ Results:
   `eco_fix`, not yet read by sign-off): sizing and pin swaps on sign-off's extraction, then
   only the changed nets rerouted. On run `ac`'s ECO database (trial run `ai`) it resized two
   cells, swapped five pins and rerouted 23 nets, and `signoff run --only slack` on the result
-  passed 63 of 63 items: setup +0.029 ns, hold +0.055 ns. Its sealing and full sign-off were
-  started but had not ended when this was written, so the stage is not in `make signoff`
-  yet.
+  passed 63 of 63 items: setup +0.029 ns, hold +0.055 ns. Its sealed database's full
+  sign-off (in a clone at commit 11089db with run `ac`'s build linked in) passed 27 checks,
+  slack, DRC and LVS among them, left electrical open on the pad rows, and failed `levels`
+  (the stale slice report, replaced while it ran) and `record` (that clone's recorded
+  figures were run `ab`'s). The stage is not yet a step of `make signoff`, so no head
+  layout includes it.
 - Own checks of run `ac`: 16 of the 20 steps that ran pass (five were skipped: the slice's
   three steps and its sign-off, kept from run `m`, and `chip-finish`, built by the same run
   before the ECO's antenna loop changed): flat utilization (52.91%), scan-sim on the
