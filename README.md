@@ -153,9 +153,8 @@ The pin misses of releases 1.1 and 1.2 (`irq` and `pkt_det` at 158.9 ns) stay in
 releases' own pending lists, in their commits.
 
 CI (`scripts/ci.sh` in a fresh clone with an empty `HOME`) passed 23 of 23 steps at commit
-8038df4 in 1,651 s at a thread cap of 4, beside run `ac`'s flow; later commits change the
-ECO scripts, the fix stage, documents, run records and open items, and no CI step reads the
-ECO scripts. At release 1.3 CI took 41 minutes; the steps now run side by side under the
+8038df4 in 1,651 s and at 2fc0349 in 1,825 s, at a thread cap of 4 beside the layout runs;
+later commits change documents and run records only. At release 1.3 CI took 41 minutes; the steps now run side by side under the
 cap, and the two register-probe benches compile at -O0.
 
 ## Releases
