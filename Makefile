@@ -133,12 +133,12 @@ flat-utilization:
 ANTENNA_THREADS ?= 4
 .PHONY: strict-antenna
 strict-antenna:
-	python3 scripts/strict_antenna.py --gds $(CHIP_ECO_RESULTS)/6_final_sealed.gds --top peafowl_chip \
+	python3 scripts/strict_antenna.py --gds $(CHIP_FIX_RESULTS)/6_final_sealed.gds --top peafowl_chip \
 	  --out build/strict_antenna --threads $(ANTENNA_THREADS)
 
 # Hand-off views of both levels, from the final databases and sign-off runs, in build/handoff.
 # It builds nothing upstream: a view that is missing or older than its database fails it.
-HANDOFF_CHIP_RESULTS = $(CHIP_ECO_RESULTS)
+HANDOFF_CHIP_RESULTS = $(CHIP_FIX_RESULTS)
 HANDOFF_CHIP_RUN ?= build/signoff/peafowl_chip
 HANDOFF_SLICE_RUN ?= build/signoff/search_slice
 
@@ -152,4 +152,4 @@ handoff:
 # driver of every macro clock pin on the final top, and how far it stands from the pin
 .PHONY: macro-clock-drivers
 macro-clock-drivers:
-	DRIVERS_DB=$(CHIP_ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/macro_clock_drivers.tcl | grep '^DRIVER'
+	DRIVERS_DB=$(CHIP_FIX_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/macro_clock_drivers.tcl | grep '^DRIVER'

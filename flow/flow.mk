@@ -30,6 +30,9 @@ CHIP_RESULTS = $(PEAFOWL_ROOT)/build/flow/peafowl_chip/results/ihp-sg13g2/peafow
 # The ECO is a variant of its own; CHIP_ECO_VARIANT names another, to run one beside it.
 CHIP_ECO_VARIANT ?= eco
 CHIP_ECO_RESULTS = $(PEAFOWL_ROOT)/build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/$(CHIP_ECO_VARIANT)
+# The setup fix on the ECO's routed top (chip-eco-fix) writes the final top, which is sealed and
+# which sign-off, the flat checks, the scan check and the hand-off read.
+CHIP_FIX_RESULTS = $(PEAFOWL_ROOT)/build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco_fix
 CHECK_STAGE ?= 3_place
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -149,19 +152,19 @@ CHIP_DIE = 2694
 CHIP_FILL_OVER ?=
 kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
 
-# The sealed GDS is made from the ECO's result, which sign-off reads.
-chip-sealed: $(CHIP_ECO_RESULTS)/6_final_sealed.gds
+# The sealed GDS is made from the setup fix's result, the final top, which sign-off reads.
+chip-sealed: $(CHIP_FIX_RESULTS)/6_final_sealed.gds
 
-$(CHIP_ECO_RESULTS)/6_final_sealed.gds: $(CHIP_ECO_RESULTS)/6_final.gds $(PEAFOWL_ROOT)/scripts/chip_fill.py
+$(CHIP_FIX_RESULTS)/6_final_sealed.gds: $(CHIP_FIX_RESULTS)/6_final.gds $(PEAFOWL_ROOT)/scripts/chip_fill.py
 	$(kit_klayout) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$(CHIP_DIE) -rd height=$(CHIP_DIE) \
-	  -rd input=$< -rd output=$(CHIP_ECO_RESULTS)/6_final_ring.gds
+	  -rd input=$< -rd output=$(CHIP_FIX_RESULTS)/6_final_ring.gds
 	python3 $(PEAFOWL_ROOT)/scripts/chip_fill.py $(foreach cell,$(CHIP_FILL_OVER),--fill-over $(cell)) \
-	  $(CHIP_ECO_RESULTS)/6_final_ring.gds $(CHIP_ECO_RESULTS)/6_final_filled.gds
-	python3 $(PEAFOWL_ROOT)/scripts/check_sealed_gds.py $< $(CHIP_ECO_RESULTS)/6_final_filled.gds $(CHIP_DIE)
-	mv $(CHIP_ECO_RESULTS)/6_final_filled.gds $@
-	rm -f $(CHIP_ECO_RESULTS)/6_final_ring.gds
+	  $(CHIP_FIX_RESULTS)/6_final_ring.gds $(CHIP_FIX_RESULTS)/6_final_filled.gds
+	python3 $(PEAFOWL_ROOT)/scripts/check_sealed_gds.py $< $(CHIP_FIX_RESULTS)/6_final_filled.gds $(CHIP_DIE)
+	mv $(CHIP_FIX_RESULTS)/6_final_filled.gds $@
+	rm -f $(CHIP_FIX_RESULTS)/6_final_ring.gds
 
-# Timing ECO on the routed top, a variant of its own (eco) read by sign-off
+# Timing ECO on the routed top, a variant of its own (eco), which the setup fix reads
 .PHONY: chip-eco
 chip-eco: $(CHIP_ECO_RESULTS)/6_final.gds
 
@@ -177,8 +180,7 @@ $(CHIP_ECO_RESULTS)/6_final.gds: $(CHIP_RESULTS)/6_final.odb $(PEAFOWL_ROOT)/flo
 	test -f $(CHIP_ECO_RESULTS)/6_1_fill.odb
 	$(chip_flow) do-6_report do-gds FLOW_VARIANT=$(CHIP_ECO_VARIANT)
 
-# Setup fix on the ECO's routed top, a variant of its own (eco_fix), not yet read by sign-off
-CHIP_FIX_RESULTS = $(PEAFOWL_ROOT)/build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco_fix
+# Setup fix on the ECO's routed top, a variant of its own (eco_fix): the final top
 .PHONY: chip-eco-fix
 chip-eco-fix: $(CHIP_FIX_RESULTS)/6_final.gds
 

@@ -39,10 +39,14 @@ export FLAT_VIEWS=$out/views
 mkdir -p "$FLAT_VIEWS"
 
 # latest database of a level
-# The top's timing ECO, where it exists, is the final database.
+# The top's setup fix after its timing ECO, or else the ECO, where it exists, is the final
+# database.
 latest() {
-  local eco=build/flow/$1/results/ihp-sg13g2/$1/eco/6_final.odb
-  if [ -f "$eco" ]; then echo "$eco"; return; fi
+  local variant
+  for variant in eco_fix eco; do
+    local final=build/flow/$1/results/ihp-sg13g2/$1/$variant/6_final.odb
+    if [ -f "$final" ]; then echo "$final"; return; fi
+  done
   local results=build/flow/$1/results/ihp-sg13g2/$1/base
   for stage in 6_final 5_route 5_1_grt 4_cts 3_place; do
     if [ -f "$results/$stage.odb" ]; then echo "$results/$stage.odb"; return; fi

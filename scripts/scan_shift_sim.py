@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Shift a pattern through the eight scan chains of the chip's netlist with both slices.
 
-The top's netlist comes from its final database, the timing ECO's where one exists (the ECO
-puts hold buffers on chain hops and repairs the scan enable tree), else the latest stage of
-its flow run, and the slice's from the latest stage of its run. OpenROAD writes them out, and
+The top's netlist comes from its final database: the setup fix's where one exists, else the
+timing ECO's (the ECO puts hold buffers on chain hops and repairs the scan enable tree), else
+the latest stage of its flow run, and the slice's from the latest stage of its run. OpenROAD writes them out, and
 the cells are modelled from the kit's Liberty. Verilator runs
 tests/scan/scan_shift_tb.sv with test_mode and gpio[4] at 1, a different random pattern on
 every smp_i pad, and finds for each chain the delay after which smp_q repeats its input.
@@ -28,7 +28,8 @@ LEVELS = {
     "search_slice": "build/flow/search_slice/results/ihp-sg13g2/search_slice/base",
 }
 FINAL = {
-    "peafowl_chip": "build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco/6_final.odb",
+    "peafowl_chip": [("eco_fix", "build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco_fix/6_final.odb"),
+                     ("eco", "build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco/6_final.odb")],
 }
 LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 IO_LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
@@ -56,9 +57,10 @@ def run(command, log, env=None):
 def netlist_from_database(level, stage, work):
     results = os.path.join(ROOT, LEVELS[level])
     stages = [stage] if stage else STAGES
-    final = os.path.join(ROOT, FINAL.get(level, ""))
-    if not stage and level in FINAL and os.path.exists(final):
-        database, name = final, "eco_6_final"
+    finals = [(variant, os.path.join(ROOT, path)) for variant, path in FINAL.get(level, [])
+              if os.path.exists(os.path.join(ROOT, path))]
+    if not stage and finals:
+        database, name = finals[0][1], finals[0][0] + "_6_final"
     else:
         for name in stages:
             database = os.path.join(results, name + ".odb")

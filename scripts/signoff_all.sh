@@ -17,7 +17,7 @@ summary=()
 # before it. The slice's sign-off then stays as that run left it in build/signoff.
 from=${SIGNOFF_FROM:-}
 case "$from" in
-  ""|slice-finish|slice-abstract|slice-filled|chip-finish|chip-eco|chip-sealed) ;;
+  ""|slice-finish|slice-abstract|slice-filled|chip-finish|chip-eco|chip-eco-fix|chip-sealed) ;;
   *) echo "signoff_all.sh: SIGNOFF_FROM=$from is not a build step"; exit 2 ;;
 esac
 step() {
@@ -70,9 +70,10 @@ if [ -z "$from" ]; then
   slice_pid=$!
 fi
 
-# the top and its ECO
+# the top, its ECO and the setup fix on the ECO's result, the final top
 step chip-finish make chip-finish FLOW_THREADS=$threads
 step chip-eco make chip-eco FLOW_THREADS=$threads
+step chip-eco-fix make chip-eco-fix FLOW_THREADS=$threads
 step chip-sealed make chip-sealed
 
 echo "=== signoff-slice: verdict search_slice (started beside the top's flow)"
@@ -115,7 +116,7 @@ background() {
 step slice-floorplan make slice-check CHECK_STAGE=3_place
 step floorplan make chip-check CHECK_STAGE=3_place
 step pad-order python3 scripts/check_pad_order.py flow/peafowl_chip.pads \
-  build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco/6_final.odb
+  build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco_fix/6_final.odb
 step flat-utilization make flat-utilization
 step flat-timing make flat-timing
 step clock-tree make clock-tree

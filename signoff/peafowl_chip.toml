@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/base/1_2_yosys.v"
-odb = "build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco/6_final.odb"
-gds = "build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco/6_final_sealed.gds"
+odb = "build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco_fix/6_final.odb"
+gds = "build/flow/peafowl_chip/results/ihp-sg13g2/peafowl_chip/eco_fix/6_final_sealed.gds"
 
 # pad cells' timing views
 [[corner]]
