@@ -185,19 +185,12 @@ $(CHIP_ECO_RESULTS)/6_final.gds: $(CHIP_RESULTS)/6_final.odb $(PEAFOWL_ROOT)/flo
 chip-eco-fix: $(CHIP_FIX_RESULTS)/6_final.gds
 
 $(CHIP_FIX_RESULTS)/6_final.gds: $(CHIP_ECO_RESULTS)/6_final.odb $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_fix.tcl
-	rm -f $(CHIP_FIX_RESULTS)/6_1_fill.odb $(CHIP_FIX_RESULTS)/5_fix_round1.odb
+	rm -f $(CHIP_FIX_RESULTS)/6_1_fill.odb
 	mkdir -p $(CHIP_FIX_RESULTS)
 	EXTRACT_DB=$(CHIP_ECO_RESULTS)/6_final.odb EXTRACT_OUT=$(CHIP_FIX_RESULTS)/5_fix_in \
 	  EXTRACT_RULES=$(SLICE_RCX_RULES) openroad -no_splash -threads $(FLOW_THREADS) -exit \
 	  $(PEAFOWL_ROOT)/scripts/slice_extract.tcl
-	FIX_IN=$(CHIP_ECO_RESULTS)/6_final.odb $(chip_flow) run RUN_SCRIPT=$(PEAFOWL_ROOT)/flow/peafowl_chip/eco_fix.tcl FLOW_VARIANT=eco_fix
-	mv $(CHIP_FIX_RESULTS)/6_1_fill.odb $(CHIP_FIX_RESULTS)/5_fix_round1.odb
-	cp $(PEAFOWL_ROOT)/build/flow/peafowl_chip/logs/ihp-sg13g2/peafowl_chip/eco_fix/run.log \
-	  $(PEAFOWL_ROOT)/build/flow/peafowl_chip/logs/ihp-sg13g2/peafowl_chip/eco_fix/run_round1.log
-	EXTRACT_DB=$(CHIP_FIX_RESULTS)/5_fix_round1.odb EXTRACT_OUT=$(CHIP_FIX_RESULTS)/5_fix_in \
-	  EXTRACT_RULES=$(SLICE_RCX_RULES) openroad -no_splash -threads $(FLOW_THREADS) -exit \
-	  $(PEAFOWL_ROOT)/scripts/slice_extract.tcl
-	FIX_IN=$(CHIP_FIX_RESULTS)/5_fix_round1.odb $(chip_flow) run RUN_SCRIPT=$(PEAFOWL_ROOT)/flow/peafowl_chip/eco_fix.tcl FLOW_VARIANT=eco_fix
+	$(chip_flow) run RUN_SCRIPT=$(PEAFOWL_ROOT)/flow/peafowl_chip/eco_fix.tcl FLOW_VARIANT=eco_fix
 	test -f $(CHIP_FIX_RESULTS)/6_1_fill.odb
 	$(chip_flow) do-6_report do-gds FLOW_VARIANT=eco_fix
 

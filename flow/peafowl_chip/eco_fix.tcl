@@ -1,15 +1,10 @@
 # Setup fix on the ECO's routed top
 # Reads the eco variant's 6_final and writes this variant's 6_1_fill, for do-6_report and
 # do-gds (make chip-eco-fix). The last setup misses are sized up on sign-off's RC corners,
-# with no new cell, and only the nets of the resized cells are routed again. The new wires
-# can take back part of the margin (in run ak the aligner's path went from +0.109 ns in this
-# repair's view to -0.016 ns at sign-off's extraction), so flow.mk extracts the result and
-# runs a second round on it; a round with nothing to repair changes nothing.
-# env(FIX_IN) names the database of this round (flow.mk runs two: the ECO's 6_final, then
-# the first round's result), with its extraction in 5_fix_in_CORNER.spef.
+# with no new cell, and only the nets of the resized cells are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco [file dirname $::env(RESULTS_DIR)]/eco
-file copy -force $::env(FIX_IN) $::env(RESULTS_DIR)/5_fix_in.odb
+file copy -force $eco/6_final.odb $::env(RESULTS_DIR)/5_fix_in.odb
 file copy -force $eco/6_1_fill.sdc $::env(RESULTS_DIR)/5_fix_in.sdc
 load_design 5_fix_in.odb 5_fix_in.sdc
 set_propagated_clock [all_clocks]
