@@ -27,10 +27,15 @@ area-mapped top (commit 08069fb, global routing from e60c016), stopped after its
 ``(ab)`` run ``aa``'s routed top with the ECO of commit 1c6ce83, its sealing, sign-off and own
 checks; ``(ac)`` the run of the top from synthesis with the search-restart mend (commit
 e9777fe), placed at 977205e and built from its clock tree on at 8038df4 with the ECO of
-67a4866, its sealing, sign-off and own checks, which the README quotes; ``(ad)`` to ``(ah)``
+67a4866, its sealing, sign-off and own checks; ``(ad)`` to ``(ah)``
 the placement trials of that RTL for the placed utilization, and ``(ai)`` the setup fix
 stage of commit 11089db on run ``ac``'s ECO database, judged by ``signoff run --only slack``
-(run record Run ac); ``(t)`` the
+(run record Run ac); ``(aj)`` the setup fix stage as a step of ``make signoff`` (commit
+d8afac1) on run ``ac``'s ECO database, with its sealing, sign-off and own checks, which the
+README quotes; ``(ak)`` the trial of the shared clock-leaf copies (commit 5ac6b2d) from run
+``ac``'s routed top through its own ECO, fix stage, sign-off and own checks, and ``(al)`` the
+trial of the fix stage in two rounds (commit 043e687) on run ``ak``'s ECO, stopped after its
+flat checks (run record Run aj); ``(t)`` the
 working-tree trial of commit 5a3bf2d on run ``d``'s placement; ``(e)`` the clean run at commit
 60456d8; ``(u)`` the working-tree trial of the slice input buffers (commit af8b426) on run
 ``d``'s synthesis; ``(v)`` the trial of the ECO's antenna margin on run ``f``'s routed top; ``(b)`` the clean run at commit 3bddd94 and ``(w)`` the sign-off of the same
@@ -169,4 +174,8 @@ peafowl_chip, run (ac)             routed      -0.19     -0.66     n/a        0 
 peafowl_chip, run (ac)             final       -0.062    -0.062    +0.055     n/a       0         cells 566,975    2026-12-28_run_ac.rst
 peafowl_chip, trial (ai)           final       +0.029    0         +0.055     n/a       n/a       n/a              2026-12-28_run_ac.rst
                                    (slack)
+peafowl_chip, run (aj)             final       +0.029    0         +0.055     n/a       0         cells 566,982    2026-12-28_run_aj.rst
+peafowl_chip, trial (ak)           final       -0.016    -0.016    +0.055     n/a       0         cells 566,931    2026-12-28_run_aj.rst
+peafowl_chip, trial (al)           final       -0.064    -0.064    n/a        n/a       n/a       n/a              2026-12-28_run_aj.rst
+                                   (flat)
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================
