@@ -115,6 +115,7 @@ lappend ::eco_clock_nets {*}$eco_test_clock_nets
 set eco_leaf_reach 200
 set eco_leaf_slew 0.18
 set split_leaves 0
+set eco_far_copies {}
 foreach db_net [$block getNets] {
   if {[$db_net getSigType] ne "CLOCK"} continue
   set driver ""
@@ -161,7 +162,17 @@ foreach db_net [$block getNets] {
     if {!$placed} { lappend groups [list $iterm] }
   }
 
+  # A group joins a copy made for another leaf of the same tree where that copy stands within
+  # reach of every register of the group and keeps to the fanout limit of 8. Each copy is fed
+  # by a wire as long as the distance that made its registers far: in run ac the spi_sclk
+  # tree's far registers, 900 um north of the rest across slice1, got four copies, and the
+  # one that served a single register had 1,020 um of input wire for it, which came out
+  # 0.359 ns long and made that register the latest sink in shift and capture mode, 0.375 ns
+  # after its siblings and 145 um from another leaf's copy.
+  regexp {^clknet_(?:leaf_[0-9]+|[0-9]+_[0-9]+_[0-9]+)_(.+)$} [$db_net getName] -> tree
+  if {![info exists tree]} { set tree [$db_net getName] }
   set index 0
+  set shared 0
   foreach group $groups {
     set sum_x 0
     set sum_y 0
@@ -170,23 +181,50 @@ foreach db_net [$block getNets] {
       incr sum_x $lx
       incr sum_y $ly
     }
-    set suffix [expr {$index == 0 ? "_far" : "_far$index"}]
-    set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]$suffix]
-    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $copy setPlacementStatus PLACED
-    set far_net [odb::dbNet_create $block [$db_net getName]$suffix]
-    $far_net setSigType CLOCK
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-    [$copy findITerm X] connect $far_net
+    set far_net ""
+    set best ""
+    if {[dict exists $eco_far_copies $tree]} {
+      foreach entry [dict get $eco_far_copies $tree] {
+        lassign $entry other_net cx cy
+        if {[llength [$other_net getITerms]] - 1 + [llength $group] > 8} continue
+        set reach 0
+        set distance 0
+        foreach iterm $group {
+          lassign [[$iterm getInst] getLocation] lx ly
+          set reach [expr {max($reach, abs($lx - $cx) + abs($ly - $cy))}]
+          incr distance [expr {abs($lx - $cx) + abs($ly - $cy)}]
+        }
+        if {$reach > $eco_leaf_reach * $eco_dbu} continue
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $other_net $distance] }
+      }
+    }
+    if {$best ne ""} {
+      set far_net [lindex $best 0]
+      incr shared
+    } else {
+      set suffix [expr {$index == 0 ? "_far" : "_far$index"}]
+      set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]$suffix]
+      set cx [expr {$sum_x / [llength $group]}]
+      set cy [expr {$sum_y / [llength $group]}]
+      $copy setLocation $cx $cy
+      $copy setPlacementStatus PLACED
+      set far_net [odb::dbNet_create $block [$db_net getName]$suffix]
+      $far_net setSigType CLOCK
+      [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+      [$copy findITerm X] connect $far_net
+      dict lappend eco_far_copies $tree [list $far_net $cx $cy]
+      incr index
+    }
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $far_net
     }
-    incr index
+    lappend ::eco_clock_nets $far_net
   }
+  unset tree
   lappend ::eco_clock_nets $db_net
-  puts [format "clock leaf %s at %.3f ns: %d of its %d registers go to %d copies of %s" [$db_net getName] $worst \
-    [llength $far] [llength $loads] [llength $groups] [$buffer getName]]
+  puts [format "clock leaf %s at %.3f ns: %d of its %d registers go to %d new copies of %s and %d groups to copies of other leaves" \
+    [$db_net getName] $worst [llength $far] [llength $loads] $index [$buffer getName] $shared]
   incr split_leaves
 }
 global_connect
