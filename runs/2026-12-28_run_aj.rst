@@ -1,7 +1,8 @@
 Run aj: the setup fix stage in make signoff, and two trials on the test-mode skew
 ==================================================================================
 
-Run ``aj`` is the final layout of the release 2.0 base. It is run ``ac``'s routed top and
+Run ``aj`` was the layout that the README quoted at commit 9505a12; run ``am`` replaced it
+(run record Run am). It is run ``ac``'s routed top and
 ECO (run record Run ac) with the setup fix stage, ``make chip-eco-fix``, as a step of
 ``make signoff`` (commit d8afac1): a fresh clone of d8afac1, run ``ac``'s top build (base
 and ``eco`` variants) and its slice build and slice sign-off copied in, then
@@ -108,13 +109,16 @@ the flat check read -0.064 ns, worse than before; the sign-off was stopped. Test
 The wire capacitance of the path's nets in the three extractions (ECO, first round, second
 round) changes by under 4 fF on every net, so the reroute is not what takes the margin: the
 resizer's own estimate of the nets of the cells it changes is. Repeating the stage does not
-converge, and neither trial was taken. Both changes are kept as patches in
-``flow/peafowl_chip/trials`` (flow notes), and the head's ECO scripts are run ``aj``'s.
+converge, and neither trial was taken. Both changes were kept as patches in
+``flow/peafowl_chip/trials`` at commit 988f49d, whose ECO scripts are run ``aj``'s. The
+shared copies came back with the fix stage of run ``am``, and only the two-round patch stays
+there.
 
 A sizing loop on sign-off's extraction that judges each candidate by the timer's own slack,
-instead of the resizer's estimate, was tried in a flat ``sta`` session on trial ``al``'s
-views; ``replace_cell`` of an ``a21oi_1`` with an ``a21oi_2`` stopped ``sta`` on an
-assertion, before any size was chosen. It was not taken further.
+instead of the resizer's estimate, was first tried in a flat ``sta`` session on trial
+``al``'s views, where it stopped ``sta`` on an assertion: the loop read the worst path's pins
+one by one while it changed cells, which left the path's objects stale. Reading the path's
+cells before any change cured it; the loop became the fix stage of run ``am``.
 
 Where the layout stands
 -----------------------
