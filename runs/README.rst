@@ -31,11 +31,12 @@ e9777fe), placed at 977205e and built from its clock tree on at 8038df4 with the
 the placement trials of that RTL for the placed utilization, and ``(ai)`` the setup fix
 stage of commit 11089db on run ``ac``'s ECO database, judged by ``signoff run --only slack``
 (run record Run ac); ``(aj)`` the setup fix stage as a step of ``make signoff`` (commit
-d8afac1) on run ``ac``'s ECO database, with its sealing, sign-off and own checks, which the
-README quotes; ``(ak)`` the trial of the shared clock-leaf copies (commit 5ac6b2d) from run
+d8afac1) on run ``ac``'s ECO database, with its sealing, sign-off and own checks; ``(ak)`` the trial of the shared clock-leaf copies (commit 5ac6b2d) from run
 ``ac``'s routed top through its own ECO, fix stage, sign-off and own checks, and ``(al)`` the
 trial of the fix stage in two rounds (commit 043e687) on run ``ak``'s ECO, stopped after its
-flat checks (run record Run aj); ``(t)`` the
+flat checks (run record Run aj); ``(am)`` run ``ak``'s ECO with the fix stage that sizes on
+the extraction (commit 5ef0670), its sealing, sign-off and own checks, which the README
+quotes (run record Run am); ``(t)`` the
 working-tree trial of commit 5a3bf2d on run ``d``'s placement; ``(e)`` the clean run at commit
 60456d8; ``(u)`` the working-tree trial of the slice input buffers (commit af8b426) on run
 ``d``'s synthesis; ``(v)`` the trial of the ECO's antenna margin on run ``f``'s routed top; ``(b)`` the clean run at commit 3bddd94 and ``(w)`` the sign-off of the same
@@ -178,4 +179,5 @@ peafowl_chip, run (aj)             final       +0.029    0         +0.055     n/
 peafowl_chip, trial (ak)           final       -0.016    -0.016    +0.055     n/a       0         cells 566,931    2026-12-28_run_aj.rst
 peafowl_chip, trial (al)           final       -0.064    -0.064    n/a        n/a       n/a       n/a              2026-12-28_run_aj.rst
                                    (flat)
+peafowl_chip, run (am)             final       +0.021    0         +0.055     n/a       0         cells 566,956    2026-12-29_run_am.rst
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================
