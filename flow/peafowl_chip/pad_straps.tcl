@@ -285,11 +285,11 @@ foreach inst [$block getInsts] {
     lassign $box x0 y0 x1 y1
     set along [expr {$vertical ? $y1 - $y0 : $x1 - $x0}]
     set across [expr {$vertical ? $x1 - $x0 : $y1 - $y0}]
-    # A grid stripe that ends on the ring overlaps the strap only across the rings, 24 um at
+    # A grid stripe that ends on the ring overlaps the strap only across the rings, 25 um at
     # most: filling a gap between two stripes over that length leaves no 30 um square, which
     # is what the decks' Slt.c test finds. Longer overlaps block.
     set overlap [expr {$vertical ? min($y1, $span_high) - max($y0, $span_low) : min($x1, $span_high) - max($x0, $span_low)}]
-    if {$along > $across && $overlap >= 25 * $dbu} { lappend blocks $box }
+    if {$along > $across && $overlap > 25 * $dbu} { lappend blocks $box }
   }
   if {$vertical} {
     set low [expr {max([$pad xMin] + 5 * $dbu, $rx0)}]
@@ -323,9 +323,11 @@ foreach inst [$block getInsts] {
     lassign $stripe a b
     set strap [expr {$vertical ? [list $a $span_low $b $span_high] : [list $span_low $a $span_high $b]}]
     set bar [expr {$vertical ? [list $a $bar_low $b $bar_high] : [list $bar_low $a $bar_high $b]}]
-    # arrays to the ring where the stripe changes layer, and to the pad's TopMetal1 bar from
-    # TopMetal2 (a VDD pad's upright strap lands on its TopMetal2 bar); a stripe with no room
-    # for either is left out
+    # arrays to the ring where the stripe changes layer, and to a VSS pad's TopMetal1 bar from
+    # TopMetal2; a stripe with no room for either is left out. A VDD strap is on TopMetal2 on
+    # every side and lands on the pad's TopMetal2 bar, which the pad's own TopVia2 cuts (a
+    # 2 um grid over the whole bar) join to its TopMetal1 bar: an array of ours there would
+    # put its cuts beside the pad's, closer than TV2.b's 1.06 um.
     set ring_spots {}
     if {$layer ne $ring_layer} {
       set ring_spots [via_spots [intersect $strap $ring] $via_size]
@@ -335,7 +337,7 @@ foreach inst [$block getInsts] {
       }
     }
     set bar_spots {}
-    if {!($supply eq "VDD" && $vertical)} {
+    if {$supply eq "VSS"} {
       set bar_spots [via_spots $bar $via_size]
       if {[llength $bar_spots] == 0} {
         puts "pad straps: [$inst getName] stripe at $strap left out, no room for an array on the bar"
