@@ -123,9 +123,11 @@ run                 what it shows                                   sections (in
 ``tracking``        a chip rate offset that moves the tracked       Tracking
                     phase within the run
 ``spi``             back-to-back writes at eight core clock         SPI and Where requests meet (interface),
-                    phases, writes to read-only addresses, the      Resets, Window results
-                    ``gpio`` pads, ``rst_n`` inside a long read
-                    burst, and a burst across the end of a window
+                    phases, writes to read-only addresses, every    Registers (interface), Resets, Window
+                    ``SF_LOG2`` value 0 to 15 read back (0 stored   results
+                    as 1, 10 to 15 as 9), the ``gpio`` pads,
+                    ``rst_n`` inside a long read burst, and a
+                    burst across the end of a window
 ``fastclock``       ``smp_clk`` 2,500 ppm fast over five fragments  Rates and budgets, Ingest
                     without an overrun, after 1,536 samples with
                     ``DC_SHIFT = 8`` and then 1,024 with
@@ -411,6 +413,24 @@ reaches no pin and passes unseen. The ``resets`` and ``spi`` runs set
 ``GPIO_OE`` so that the chip drives every pad, and the check follows the pads
 there through writes and through ``rst_n``, which may clear them at any time.
 In the other runs it sees pulled pads that must stay low.
+
+One-line faults
+---------------
+
+``tests/faults/run.sh`` (a CI step, ``rtl-faults``) applies each one-line fault of
+``tests/cases/faults`` to a copy of the RTL, builds the bench over the copy with
+Verilator and runs the bench run that the fault names. The fault counts as caught only if
+the run prints the BENCH FAIL line that the fault file gives; the script exits 2 when the
+named line of the RTL no longer reads as the file says, or when the bench does not build.
+
+=================  =====================================  ===============================================
+fault              change                                 caught by
+=================  =====================================  ===============================================
+``sf_log2_clamp``  ``reg_file.sv``: the value above 9 is  the ``spi`` run, which writes every ``SF_LOG2``
+                   no longer stored as 9                  value and reads ``DSP_CTRL`` back:
+                                                          ``DSP_CTRL after SF_LOG2 = 10 is 0x00005a00,
+                                                          expected 0x00005a90``
+=================  =====================================  ===============================================
 
 Mutant survivors
 ----------------

@@ -1189,6 +1189,26 @@ module peafowl_tb;
     check_reset_values(RESULT, 6, "after rst_n inside a read burst");
   endtask
 
+  // Every SF_LOG2 value that the host can write, read back through DSP_CTRL:
+  // 0 is stored as 1 and 10 to 15 as 9 (interface, Registers). SYM_SHIFT and
+  // FRAGMENTS carry other values alongside so that the fields stay apart; ARM,
+  // AUTO and TRIAL stay 0, and the reset value goes back at the end.
+  task automatic sf_log2_limits();
+    logic [31:0] value;
+    logic [3:0] stored;
+
+    stage = "SF_LOG2 limits";
+    for (int v = 0; v < 16; v++) begin
+      stored = v == 0 ? 4'd1 : v > 9 ? 4'd9 : 4'(v);
+      spi.write(DSP_CTRL, {16'h0, 4'(15 - v), 4'(v), 4'(v), 4'h0});
+      spi.read(DSP_CTRL, value);
+      expect_word($sformatf("DSP_CTRL after SF_LOG2 = %0d", v), value,
+                  {16'h0, 4'(15 - v), 4'(v), stored, 4'h0});
+    end
+    spi.write(DSP_CTRL, reset_value(DSP_CTRL));
+    stop_on_errors();
+  endtask
+
   task automatic run_spi();
     logic [31:0] value;
     string later_cases [$];
@@ -1206,6 +1226,7 @@ module peafowl_tb;
 
     back_to_back_writes();
     read_only_writes();
+    sf_log2_limits();
     gpio_pins();
     reset_in_burst();
 
