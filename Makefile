@@ -25,7 +25,7 @@ slice-function:
 	$(SIGNOFF) run signoff/search_slice.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/search_slice_function
 
 chip-function:
-	$(SIGNOFF) run signoff/peafowl_chip.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/peafowl_chip_function
+	$(SIGNOFF) run signoff/peafowl_chip.toml --only lock,design,bench,coverage,mutants,faults -j $(JOBS) --out build/signoff/peafowl_chip_function
 
 function: slice-function chip-function
 

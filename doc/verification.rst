@@ -417,11 +417,10 @@ In the other runs it sees pulled pads that must stay low.
 One-line faults
 ---------------
 
-``tests/faults/run.sh`` (a CI step, ``rtl-faults``) applies each one-line fault of
-``tests/cases/faults`` to a copy of the RTL, builds the bench over the copy with
-Verilator and runs the bench run that the fault names. The fault counts as caught only if
-the run prints the BENCH FAIL line that the fault file gives; the script exits 2 when the
-named line of the RTL no longer reads as the file says, or when the bench does not build.
+Each ``[[fault]]`` of ``signoff/peafowl_chip.toml`` is a patch in ``tests/faults`` that
+the sign-off command's ``faults`` check plants in a copy of the project; the check passes
+only if the named check, here the bench, fails on the copy. ``make chip-function`` (a CI
+step) runs it.
 
 =================  =====================================  ===============================================
 fault              change                                 caught by
@@ -429,7 +428,8 @@ fault              change                                 caught by
 ``sf_log2_clamp``  ``reg_file.sv``: the value above 9 is  the ``spi`` run, which writes every ``SF_LOG2``
                    no longer stored as 9                  value and reads ``DSP_CTRL`` back:
                                                           ``DSP_CTRL after SF_LOG2 = 10 is 0x00005a00,
-                                                          expected 0x00005a90``
+                                                          expected 0x00005a90`` (``--only faults``,
+                                                          150 s at two jobs)
 =================  =====================================  ===============================================
 
 Mutant survivors

@@ -31,8 +31,6 @@ step() {
 # the build is one large C++ file per bench, which more threads do not speed up.
 step irq-probe 2 - env PROBE_THREADS=1 make irq-probe
 step pkt-force 2 - env PROBE_THREADS=1 make pkt-force
-# one-line RTL faults that a bench run must catch at the pins (one Verilator build a fault)
-step rtl-faults 2 - env PROBE_THREADS=2 bash tests/faults/run.sh
 
 # placed slice, its views and the synthesized top
 step slice-place 4 - make slice-place

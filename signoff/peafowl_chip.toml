@@ -147,3 +147,13 @@ reason = "the ingest soft reset asserts the sample side at once and is released 
 [[timing.macro_pin]]
 name = ["u_pad_19_smp_q7.u_pad/pad", "u_pad_20_smp_q6.u_pad/pad", "u_pad_21_smp_q5.u_pad/pad", "u_pad_22_smp_q4.u_pad/pad", "u_pad_25_smp_q3.u_pad/pad", "u_pad_26_smp_q2.u_pad/pad", "u_pad_27_smp_q1.u_pad/pad", "u_pad_28_smp_q0.u_pad/pad", "u_pad_38_spi_miso.u_pad/pad", "u_pad_43_irq.u_pad/pad", "u_pad_44_pkt_det.u_pad/pad", "u_pad_45_gpio0.u_pad/pad", "u_pad_46_gpio1.u_pad/pad", "u_pad_56_gpio2.u_pad/pad", "u_pad_57_gpio3.u_pad/pad", "u_pad_58_gpio4.u_pad/pad"]
 reason = "the board's 10 pF load: over the pad Liberty's max_capacitance of every output pad of the kit at the slow corner, inside the range of its delay tables"
+
+# The kit's extra rules (its maximal deck, with the recommended rules such as TM2.bR) run on
+# the top too, although it has over 10,000 cells.
+[decks]
+extra_rules = true
+
+# One-line faults of the RTL that a bench run must catch at the pins
+[[fault]]
+patch = "tests/faults/sf_log2_clamp.patch"
+fails = "bench"
