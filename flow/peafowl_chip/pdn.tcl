@@ -51,13 +51,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # layer up, and with Metal5 in the grid that is a horizontal one, so the repair fails
 # (PDN-0179). The only such rows lie in the gap between the slices, 60 um wide, and the
 # TopMetal1 offset puts a VDD strap at x = 1,325 um and a VSS strap at 1,363 um across them.
-# The rings are 10 um wide. TopMetal2 lines wider than 5 um that run side by side for more than
-# 50 um want 5 um between them (TM2.bR), so the two TopMetal2 rings stand 5 um apart;
-# TopMetal1 has no such rule, and its rings keep 4 um, which holds the outer one 0.4 um clear
-# of the west and east pads.
+# TopMetal2 lines wider than 5 um that run side by side for more than 50 um want 5 um between
+# them (TM2.bR), so the two TopMetal2 rings (south and north) stand 5 um apart, and the rings
+# start 5 um from the core, which keeps their outer edge 30 um outside it as before: the
+# TopMetal1 stripes end on it, 2.4 um clear of the north pads' TopMetal1 (TM1.b). TopMetal1 has
+# no such rule, and its rings (west and east) stay 4 um apart.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {4.0 5.0} \
-  -core_offsets 6.0 -connect_to_pads
+  -core_offsets 5.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 37.8 -offset 1.89 -extend_to_core_ring
