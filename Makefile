@@ -136,6 +136,15 @@ strict-antenna:
 	python3 scripts/strict_antenna.py --gds $(CHIP_FIX_RESULTS)/6_final_sealed.gds --top peafowl_chip \
 	  --out build/strict_antenna --threads $(ANTENNA_THREADS)
 
+# The kit's main deck and its extra rules on the frame of the sealed chip GDS (the pad ring,
+# the pad straps and the core rings), against the same frame with the top's own shapes taken
+# out: the sign-off command reads no marker inside a pad cell.
+FRAME_DRC_JOBS ?= 2
+.PHONY: frame-drc
+frame-drc:
+	$${PYTHON_EXE:-python3} scripts/frame_drc.py $(CHIP_FIX_RESULTS)/6_final_sealed.gds \
+	  --config flow/peafowl_chip/config.mk --top peafowl_chip --work build/frame_drc --mp $(FRAME_DRC_JOBS)
+
 # Hand-off views of both levels, from the final databases and sign-off runs, in build/handoff.
 # It builds nothing upstream: a view that is missing or older than its database fails it.
 HANDOFF_CHIP_RESULTS = $(CHIP_FIX_RESULTS)

@@ -987,7 +987,9 @@ Power grid
 ----------
 
 Core supply rings on TopMetal1 and TopMetal2 join the 10 core VDD/VSS pad
-pairs. Straps run on TopMetal1 (vertical) and TopMetal2 (horizontal), with
+pairs. They are 10 um wide and start 5 um from the core; the TopMetal2 rings
+(south and north) stand 5 um apart, as the kit's rule for TopMetal2 beside a
+line over 5 um wide asks, and the TopMetal1 rings (west and east) 4 um. Straps run on TopMetal1 (vertical) and TopMetal2 (horizontal), with
 Metal5 stripes over the SRAMs, whose supply pins run vertically on Metal4. The
 slice has its own grid up to TopMetal1 with its supply pins there, and the top
 joins it from TopMetal2. In the slice, TopMetal1 straps of 2.2 um repeat every
@@ -1007,8 +1009,10 @@ and gives each of the 20 core supply pads a strap from its supply bar to the
 core ring (TopMetal2, or TopMetal1 where it must cross the other ring), so the
 grid is fed at the pads, which are also its sources for the IR-drop analysis.
 A strap is drawn as parallel stripes of 22 to 28 um, 2.5 um apart, under the
-kit's 30 um width without slits, each with its own TopVia2 arrays and a block
-pin over the pad.
+kit's 30 um width without slits, each with a block pin over the pad. A VSS
+stripe has TopVia2 arrays on the pad's TopMetal1 bar; a VDD stripe lies on
+TopMetal2 and lands on the pad's TopMetal2 bar, which the pad's own TopVia2
+cuts join to its TopMetal1 bar, so no array of ours stands beside them.
 
 Density fill is drawn by the project's own script at both levels: the slice
 fills its own outline (every layer but TopMetal2, which the top crosses), and

@@ -90,14 +90,17 @@ else
 fi
 cat build/signoff/search_slice.step
 
-# The top's sign-off and the stricter antenna deck read only its final database and GDS, so
-# they run beside the own checks.
+# The top's sign-off, the stricter antenna deck and the frame's DRC read only its final database
+# and GDS, so they run beside the own checks.
 chip_start=$SECONDS
 verdict peafowl_chip > build/signoff/peafowl_chip.step 2>&1 &
 chip_pid=$!
 antenna_start=$SECONDS
 make strict-antenna > build/strict_antenna.step 2>&1 &
 antenna_pid=$!
+frame_start=$SECONDS
+make frame-drc > build/frame_drc.step 2>&1 &
+frame_pid=$!
 
 background() {
   local name=$1 pid=$2 start=$3 log=$4 lines=$5
@@ -134,6 +137,7 @@ step strap-em make strap-em
 step ir-sum make ir-sum
 step core-electrical make core-electrical
 background strict-antenna $antenna_pid $antenna_start build/strict_antenna.step 20
+background frame-drc $frame_pid $frame_start build/frame_drc.step 20
 
 printf '%s\n' "${summary[@]}"
 echo "signoff: $passed passed, $failed failed, $skipped skipped"
