@@ -11,7 +11,7 @@ The chip is built in IHP SG13G2 at 100 MHz on a 2,694 um square die with a
 64-pad ring, 8 SRAM macros and a hardened partition, `search_slice`, that is
 placed twice.
 
-![peafowl_chip, release 2.0 base with the function mends, final layout of run am](runs/images/peafowl_chip_2_0_run_am_final.png)
+![peafowl_chip, release 2.0 base with the function mends, final layout of run an](runs/images/peafowl_chip_2_0_run_an_final.png)
 
 ## Status
 
@@ -44,7 +44,7 @@ notes (Board) require of the board.
 The second step of release 2.0 gates the core clock to save power, against the plan in the
 specification (Clock gating plan) and the baseline in run record Power baseline (release
 1.3: 74.80 mW; release 2.0 base before the mends: 73.15 mW in run `l`). The mends raise the
-top's power on the sustained workload (to 80.41 mW in run `am`), mostly the trial metric's multiplier,
+top's power on the sustained workload (to 80.41 mW in run `an`), mostly the trial metric's multiplier,
 which runs on every despread pass.
 
 The top's synthesis keeps abc's delay mapping but drops abc's buffering and sizing after it
@@ -54,62 +54,66 @@ utilization; the top is now at 52.94% (run record Top synthesis, abc's buffering
 global routing keeps 0.5 of Metal2 in place of 0.65 (commit e60c016), since every net from
 south to north takes one of the three channels beside the slices.
 
-The layout is run `am` (run record Run am): run `ac`'s routed top (run record Run ac: built
-from synthesis in a fresh clone, placed at commit 977205e, its clock tree and routing at
-8038df4, eight flow threads), the ECO of commit 5ac6b2d (trial `ak`, run record Run aj) and
-the setup fix stage of commit 5ef0670, then the sealing, the top's sign-off with `--record`
-and the own checks (`SIGNOFF_FROM=chip-eco-fix SIGNOFF_RECORD=1 make signoff` in a fresh
-clone of 5ef0670 with those builds copied in). The ECO's scripts at 5ac6b2d are the head's.
-The slice is clean run `m`'s build (byte-equal to release 1.1) with its sign-off run again
-on the head's RTL. Later commits change documents, run records and the pending list's text
-only. Since run `ab`:
+The layout is run `an` (run record Run an): `make signoff` in a fresh clone with an empty
+build folder at eight flow threads, from synthesis to the sealed GDS, the sign-off command
+with `--record` and the own checks. The clone was moved from ce0d7cf to the commits below
+while the slice's first step ran and, after a first top flow was stopped at routing, to
+500c078 before the whole script ran again (make kept the slice's steps); the run record says
+what each move changed. Later commits add `make frame-drc` (run on run `an`'s sealed GDS after
+the script) and change documents, run records and the recorded figures only. Since run `am`:
 
-- the clock-tree step feeds each test-clock mux like an SRAM clock pin, at the register mean
-  less the delay below the mux, so in shift and capture mode the smp_clk and spi_sclk
-  registers are no longer a whole tree late;
-- neighbouring tied SRAM pins share a tie cell, eight at most (833 tie cells fewer);
-- the ECO's first antenna rounds may end with a net left for its diode step;
-- the ECO's clock-leaf split lets far registers share another leaf's copy of the same tree,
-  within reach and up to eight loads, so that fewer copies take a long wire across a slice
-  (in run `ac` a copy for a single spi_sclk register set the test-mode skew at 0.672 ns);
-- the setup fix stage, `make chip-eco-fix`, is a step of `make signoff`: on the ECO's routed
-  result, extracted as at sign-off, it tries each larger size of each cell on the worst
-  path with the extracted parasitics kept and keeps the best, then repairs hold in both
-  `test_mode` states and reroutes only the changed nets. The resizer's own `repair_timing`,
-  which reads its estimate for the nets it changes, had read 0.125 to 0.224 ns more slack
-  than sign-off found (trials `ak` and `al`). In run `am` the stage took the aligner's path
-  from -0.132 ns to +0.062 ns with seven resized cells, and sign-off reads +0.021 ns.
-  Sign-off, the flat checks, `scan-sim`, the stricter antenna deck and the hand-off read its
-  result (`eco_fix/6_final.odb` and its sealed GDS).
+- a VDD pad's strap, on TopMetal2 on every side, lands on the pad's TopMetal2 bar with no
+  TopVia2 array of ours. The west and east VDD pads had arrays over the pad's own TopVia2
+  cuts, closer than TV2.b's 1.06 um, inside the pads, where the sign-off command reads no
+  marker (commit 0f681a5);
+- the TopMetal2 core rings stand 5 um apart (TM2.bR, one of the kit's recommended rules,
+  which only its extra rules deck holds), and all rings start 5 um from the core, which keeps
+  their outer edge 30 um out, 2.4 um clear of the north pads' TopMetal1 (commit 500c078);
+- the top's sign-off runs the kit's extra rules too (`[decks] extra_rules = true`);
+- `make frame-drc` (`scripts/frame_drc.py`, a step of `make signoff`) runs the kit's main deck
+  and extra rules on the frame of the sealed top, the die less the core area, and counts
+  every marker that the frame's placed cells alone do not show and the cut did not make. On
+  a floorplan with ce0d7cf's pad straps it fails with 1,152 TV2.b markers; on run `an` it
+  passes. It did not show the two TM2.bR markers of ce0d7cf's rings on that floorplan (run
+  record Run an); sign-off's extra rules cover that rule over the whole die;
+- the bench's `spi` run writes every `SF_LOG2` value and reads `DSP_CTRL` back, and the
+  fault `tests/faults/sf_log2_clamp.patch` (the clamp to 9 removed) is a `[[fault]]` of the
+  top's configuration, which the `faults` check plants and the `spi` run catches
+  (doc/verification.rst, One-line faults).
+
+The ECO and the fix stage are those of run `am` (commits 5ac6b2d and 5ef0670); in run `an`
+the fix stage found setup met and rerouted three nets.
 
 Results:
 
-- `search_slice`: **SIGNOFF PASS** (run `m`'s build, signed off again on the head's RTL in
-  run `ac`'s folder: 29 checks pass, its recorded figures 19 of 19), setup +0.309 ns, hold
-  +0.069 ns. Its final database and GDS are byte-equal to release 1.1's (`make
-  slice-release-check`: 88 of 88 record lines).
-- `peafowl_chip` (run `am`): **SIGNOFF OPEN** on the two pad rows of `signoff/pending` alone.
-  28 checks pass: slack (63 of 63 items: setup +0.021 ns, hold +0.055 ns), the bench with
-  the new cases on RTL and both netlists (17 of 17, gate simulation 24 of 24), coverage,
-  mutants (28 of 30, 18 of 20 control), equivalence, clocks (21 of 21), IR, antenna,
-  routing, DRC (3 of 3 items) and LVS (26 of 26) of the sealed GDS, levels and goals. Its
+- `search_slice` (run `an`): **SIGNOFF PASS**, 29 checks pass, its recorded figures 19 of
+  19, setup +0.309 ns, hold +0.069 ns. Its final database and GDS are byte-equal to release
+  1.1's (`make slice-release-check` on run `an`'s build: 88 of 88 record lines).
+- `peafowl_chip` (run `an`): **SIGNOFF OPEN** on the two pad rows of `signoff/pending` alone.
+  29 checks pass: slack (63 of 63 items: setup +0.195 ns, hold +0.054 ns), the bench (17 of
+  17, gate simulation 24 of 24), coverage, mutants (28 of 30, 18 of 20 control), faults (1
+  of 1), equivalence, clocks (21 of 21), IR, antenna, routing, DRC with the kit's extra rules
+  (3 of 3 items; 960 Pad.fR markers where a bond pad meets its I/O cell, which the command
+  notes and does not count) and LVS (26 of 26) of the sealed GDS, levels and goals. Its
   figures are in runs/signoff.csv.
-- Own checks of run `am`: 18 of the 20 steps that ran pass (six were skipped: the slice's
-  three steps and its sign-off, and `chip-finish` and `chip-eco`, built in runs `ac` and
-  `ak`): flat timing (setup +0.021 ns), the clock tree (test-mode skew 0.581 ns at slow,
-  insertion 2.833 ns; func 0.496 ns and 2.747 ns), flat utilization (52.91%), scan-sim on
-  the final top (`eco_fix`, 8 of 8 chains), reset, IRQ hold, the pin check (`irq` 168.6 ns
-  at slow, 169.5 ns with `IRQ_LOW`; `pkt_det` 168.8 ns), the I/O budget (76 of 76 at the
-  1.0 ns board edge), macro clock drivers, flat-compare (23 ps at most over 120 boundary
-  paths), strap EM (635,167 segments, none over), the IR sum (0.771% on VDD with the slice),
-  core-electrical (no core pin over its limit) and the stricter antenna deck (0 markers),
-  pad order and the slice's floorplan. The failed ones are the placed utilization below and
-  the top's verdict (OPEN, which the step counts as a failure). The slice clock pins stand
-  2 ps apart at slow (3 ps at fast), and the slice input edges are 0.045 to 0.064 ns at slow
-  against the views' 0.060 ns.
+- Own checks of run `an` (`make signoff`: 23 passed, 3 failed, none skipped; `frame-drc`
+  run after it): flat timing (setup +0.195 ns, hold +0.273 ns in func at slow), the clock
+  tree (test-mode skew 0.553 ns at slow, insertion 2.811 ns; func 0.439 ns and 2.697 ns),
+  flat utilization (52.91%), scan-sim on the final top (8 of 8 chains), reset, IRQ hold, the
+  pin check (`irq` 168.659 ns at slow, 169.529 ns with `IRQ_LOW`; `pkt_det` 168.793 ns), the
+  I/O budget (76 of 76 met), macro clock drivers, flat-compare (23 ps at most over 120
+  boundary paths), strap EM (none over), the IR sum (0.770% on VDD with the slice), the
+  stricter antenna deck (0 markers), the frame's DRC (0 markers counted), pad order and the
+  slice's floorplan. The failed ones are the placed utilization and core-electrical below,
+  and the top's verdict (OPEN, which the step counts as a failure). The slice clock pins
+  stand 3 ps apart at slow, and the slice input edges are 0.045 to 0.068 ns at slow against
+  the views' 0.060 ns.
 - Misses, each with its cause in the run records:
-  - `chip-check`: the placed top's utilization is 58.1% against 52% +- 5 (run `ac`'s
-    placement). Five placements were tried (trials `ad` to `ah`); the nearest, 57.7%, came
+  - `core-electrical`: `u_core.u_soft_map.u_map0.u_macro/A_DIN[46]` has a 0.613 ns edge at
+    slow against the SRAM view's 0.595 ns, in every mode (run `an`). The sign-off command
+    does not show it, since the pad slew row holds every slew item open. Not mended.
+  - `chip-check`: the placed top's utilization is 58.1% against 52% +- 5 (runs `ac` and
+    `an`). Five placements were tried (trials `ad` to `ah`); the nearest, 57.7%, came
     with the slice's area mapping and missed setup by 0.573 ns at placement. Scan flops,
     buffers against the fanout and transition limits, ties and spare cells add 5.2 points
     to the flat figure on the fixed core.
@@ -117,10 +121,19 @@ Results:
     against the pad Liberty's default limit of 1.2 ns; no cell on the chip can change it.
     It stands in the pad slew row of `signoff/pending`.
 
-Run `aj` (commit d8afac1: run `ac`'s ECO with the fix stage on `repair_timing`) was the
-layout quoted before: OPEN on the pad rows at +0.029 ns, with the test-mode skew at
-0.672 ns. The fix stage's two-round variant of trial `al` is a patch in
+Run `am` (run `ac`'s routed top with the ECO of 5ac6b2d and the fix stage of 5ef0670) was the
+layout quoted before: OPEN on the pad rows at +0.021 ns, with the TV2.b and TM2.bR faults
+that its sign-off did not show. The fix stage's two-round variant of trial `al` is a patch in
 `flow/peafowl_chip/trials`, outside the build and CI (flow notes).
+
+Known issues (faults that break the kit's rules or the project's limits and that the sign-off
+command does not show):
+
+- `core-electrical`: `u_core.u_soft_map.u_map0.u_macro/A_DIN[46]`, 0.613 ns against
+  0.595 ns at slow (run `an`), above.
+- None of the faults found in a clean build of ce0d7cf remains in run `an`: TV2.b inside the
+  west and east VDD pads (commit 0f681a5; `frame-drc` 0 markers counted) and TM2.bR between
+  the TopMetal2 rings (commit 500c078; sign-off's DRC with the extra rules, 0 markers).
 
 Open, each in `signoff/pending`:
 
@@ -138,7 +151,7 @@ Open, each in `signoff/pending`:
   databases (`IO_BOND_u_pad_56_gpio2.u_pad/pad`, `--only electrical` on a scratch copy of the
   configuration): still refused, 'matches no macro or pad pin (INSTANCE/PIN)'. The row's
   own text names the earlier retry on run `q`'s databases; it was left as run `aj`'s
-  sign-off read it; runs `aj` and `am` read the same row. The I/O budget
+  sign-off read it; runs `aj`, `am` and `an` read the same row. It was not tried again on run `an`. The I/O budget
   sheet (`make io-budget`) stands in: it times every interface through the pads at the board
   load. The same row holds the bidirectional pads' input edge above.
 - `gold_polynomials`: the Gold code pair is this design's own; the standard's subclause was
@@ -162,7 +175,7 @@ cap, and the two register-probe benches compile at -O0.
 | 1.1 | 0x50460100 | 06195bc | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | `releases/release_1.1.record` | `g` (rebuilt in `i` and `j`) | slice PASS, top OPEN on the pad rows |
 | 1.2 | 0x50460101 | 87f7499 | the above and `signoff/peafowl_chip_eco1.toml` | `releases/release_1.2.record` | `i` (rebuilt in `j`) | slice PASS, tops OPEN on the pad rows |
 | 1.3 | 0x50460102 | 9e9de5d | the above and `signoff/peafowl_chip_eco2.toml` | `releases/release_1.3.record` | `j`, rebuilt from its commit in `k` | slice PASS, tops OPEN on the pad rows |
-| 2.0 base | 0x50460200 | head | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | none (not a release) | slice `m`; top `am` (run `ac`'s base) | slice PASS (signed off again on the head's RTL), top OPEN on the pad rows; own checks miss the placed utilization |
+| 2.0 base | 0x50460200 | head | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | none (not a release) | `an` | slice PASS, top OPEN on the pad rows; own checks miss the placed utilization and one SRAM pin's edge |
 
 The configurations of releases 1.2 and 1.3, their patches, change scripts and pending rows
 are in those commits only. `releases/releases.tsv` gives each release's commit, thread count
@@ -172,55 +185,54 @@ release changed and why is in the specification (Revisions) and the release note
 
 ## Targets
 
-Each target against the figure of the layout in run `am` (run record Run am; run `ac`'s placement,
-clock tree and routing, run record Run ac), or of clean
+Each target against the figure of the layout in run `an` (run record Run an), or of clean
 run `m` where the run column says so. The
 shipping release 1.3's figures are in run record Clean run j and in its commit's README.
 Table of runs: runs/README.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| passes per fragment (bench) | 24 | 24 | am, bench |
-| sample overruns (bench) | 0 | 0 | am, bench |
-| pass turnaround (bench) | 80 cycles | 70 | am, bench |
-| swap to pass 0 (bench) | 80 cycles | 69 | am, bench |
-| bench on RTL and netlists | all pass | 17 of 17 items, gate simulation 24 of 24, the new cases included | am |
-| RTL coverage, top | 90% lines and branches | 99.39% lines, 97.23% branches | am |
+| passes per fragment (bench) | 24 | 24 | an, bench |
+| sample overruns (bench) | 0 | 0 | an, bench |
+| pass turnaround (bench) | 80 cycles | 70 | an, bench |
+| swap to pass 0 (bench) | 80 cycles | 69 | an, bench |
+| bench on RTL and netlists | all pass | 17 of 17 items, gate simulation 24 of 24, the new cases included | an |
+| RTL coverage, top | 90% lines and branches | 99.61% lines, 97.47% branches | an |
 | RTL coverage, slice | 90% lines and branches | 100% lines, 100% branches | m |
-| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20; survivors 26, 27, 91 and 107, with the reasons in doc/verification.rst | am |
+| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20; survivors 26, 27, 91 and 107, with the reasons in doc/verification.rst | an |
 | mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | m |
-| top's own cells (flow synthesis) | 24,000 planned | 26,204 without buffers and ties | am, size |
+| top's own cells (flow synthesis) | 24,000 planned | 26,204 without buffers and ties | an, size |
 | slice cells (flow synthesis, area mapping) | 22,000 planned | 10,049 | m, size |
-| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 46,290 without buffers and ties, spare cells not counted | am, `all_levels_cells` |
-| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53, slice 12, every free point within 229 um | am, floorplan checks, `scan-sim` |
-| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | am |
-| flat starting utilization | 52% | 52.91% (placed 58.1%, **missed** against its band of 47 to 57%; five placements tried) | am, `make flat-utilization`, `make chip-check` |
-| pad order against the pinout | 0 mismatches | 0 of 64 | am |
-| slice sign-off | SIGNOFF PASS | PASS: setup +0.309 ns, hold +0.069 ns; database and GDS byte-equal to release 1.1's (88 of 88 record lines) | m, `make slice-release-check` |
-| top setup, slow corner | 0 ns | +0.021 ns (func, the aligner's path; -0.132 ns before the fix stage) | am |
-| top hold, all modes and corners | 0 ns | +0.055 ns | am |
-| top static IR drop | 2.0% (3% with the slice) | VDD 0.70%, VSS 0.49% (sum with the slice 0.77% on VDD, 0.56% on VSS) | am, `ir-sum` |
-| clock insertion, slow | 3.5 ns | 2.747 ns in func mode, 2.833 ns in shift and capture (flat over every sink) | am, `clock-tree` |
-| clock skew, every sink | 0.6 ns | 0.581 ns at slow and 0.360 ns at fast in shift and capture; func 0.496 ns (slow), 0.281 ns (fast); run `aj` read 0.672 ns in test modes | am, `clock-tree` |
-| macro clock drivers | a buffer beside every macro clock pin | beside every pin | am, `macro-clock-drivers` |
-| slice clock pins | within 20 ps at slow and fast, at the views' edge | 2 ps (slow), 3 ps (fast) | am, `clock-tree` |
-| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 0.045 to 0.064 ns at slow against 0.060 ns, all 66 | am, `clock-tree` |
-| clock pin slew, typical | 150 ps | within 150 ps at every clock pin (clocks 21 of 21) | am, clocks |
-| core pins' transition | Liberty's and 1.0 ns; input pad pins the pad Liberty's | no core pin over; the 16 input pad pins at 1.33 ns against the pad Liberty's 3.5 ns pass (run `ab`: two pins at 1.028 ns) | am, `core-electrical` |
-| core and SRAM pins' capacitance | Liberty's | no pin over | am, electrical, `core-electrical` |
-| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | am, electrical |
-| router DRC, antennas | 0 | 0 router violations; antenna 1 of 1 | am |
-| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 0 markers (12 in run `ab`) | am, `strict-antenna` |
-| DRC of the sealed GDS (density included) | 0 | 0 (3 of 3 items) | am |
-| LVS of the sealed GDS | clean | 26 of 26 items pass | am |
-| scan chains through the final netlists | 8 | 8 of 8 shift, on the final top (`eco_fix`) | am, `scan-sim` |
-| IRQ and detect hold | 16 cycles, 160 ns at the pin | 17 cycles at both registers. At the pin, `irq` 168.6 ns at slow (169.5 with `IRQ_LOW` set), `pkt_det` 168.8 ns at slow and 169.3 ns at fast, with no pending row | am, `irq-pin` |
-| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | am, `reset-x` |
-| I/O budgets, slow and fast, 1.0 ns board edge | all met | 76 of 76 met; pad figures at 10 pF | am, `io-budget` |
-| strap electromigration | DC limits of the technology LEF | 635,167 segments, none over | am, `strap-em` |
-| flat timing against sign-off at the slice boundary | a few tens of ps | up to 23 ps, 0 of 120 paths over 50 ps | am, `flat-compare` |
-| power, func, typical, sustained workload | none yet (goals come with the second step) | 80.41 mW (73.15 mW in run `l` before the mends); about 60.1 mW estimated for the base after gating (Power baseline), not yet estimated with the mends | am, power |
-| top sign-off | SIGNOFF PASS | **OPEN**: 28 checks pass; electrical open at the two pad rows alone | am |
+| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 46,290 without buffers and ties, spare cells not counted | an, `all_levels_cells` |
+| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53 (farthest free point 226 um), slice 12 (229 um) | an, floorplan checks, `scan-sim` |
+| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | an |
+| flat starting utilization | 52% | 52.91% (placed 58.1%, **missed** against its band of 47 to 57%; five placements tried) | an, `make flat-utilization`, `make chip-check` |
+| pad order against the pinout | 0 mismatches | 0 of 64 | an |
+| slice sign-off | SIGNOFF PASS | PASS: setup +0.309 ns, hold +0.069 ns; database and GDS byte-equal to release 1.1's (88 of 88 record lines) | an, `make slice-release-check` |
+| top setup, slow corner | 0 ns | +0.195 ns (func) | an |
+| top hold, all modes and corners | 0 ns | +0.054 ns (shift and capture, fast) | an |
+| top static IR drop | 2.0% (3% with the slice) | VDD 0.69% (sum with the slice 0.770% on VDD, 0.563% on VSS) | an, `ir-sum` |
+| clock insertion, slow | 3.5 ns | 2.697 ns in func mode, 2.811 ns in shift and capture (flat over every sink) | an, `clock-tree` |
+| clock skew, every sink | 0.6 ns | 0.553 ns at slow and 0.355 ns at fast in shift and capture; func 0.439 ns (slow), 0.263 ns (fast) | an, `clock-tree` |
+| macro clock drivers | a buffer beside every macro clock pin | beside every pin | an, `macro-clock-drivers` |
+| slice clock pins | within 20 ps at slow and fast, at the views' edge | 3 ps (slow) | an, `clock-tree` |
+| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 0.045 to 0.068 ns at slow against 0.060 ns, all 66 | an, `clock-tree` |
+| clock pin slew, typical | 150 ps | within 150 ps at every clock pin (clocks 21 of 21) | an, clocks |
+| core pins' transition | Liberty's and 1.0 ns; input pad pins the pad Liberty's | **missed**: `u_map0` SRAM pin `A_DIN[46]` at 0.613 ns against its view's 0.595 ns; the 16 input pad pins at 1.33 ns against the pad Liberty's 3.5 ns pass | an, `core-electrical` |
+| core and SRAM pins' capacitance | Liberty's | no pin over | an, electrical, `core-electrical` |
+| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | an, electrical |
+| router DRC, antennas | 0 | 0 router violations; antenna 1 of 1 | an |
+| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 0 markers | an, `strict-antenna` |
+| DRC of the sealed GDS (density and the kit's extra rules included) | 0 | 0 (3 of 3 items); on the frame, inside the pads too, 0 markers counted | an, drc, `frame-drc` |
+| LVS of the sealed GDS | clean | 26 of 26 items pass | an |
+| scan chains through the final netlists | 8 | 8 of 8 shift, on the final top (`eco_fix`) | an, `scan-sim` |
+| IRQ and detect hold | 16 cycles, 160 ns at the pin | 17 cycles at both registers. At the pin, `irq` 168.659 ns at slow (169.529 with `IRQ_LOW` set), `pkt_det` 168.793 ns at slow, with no pending row | an, `irq-pin` |
+| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | an, `reset-x` |
+| I/O budgets, slow and fast, 1.0 ns board edge | all met | 76 of 76 met; pad figures at 10 pF | an, `io-budget` |
+| strap electromigration | DC limits of the technology LEF | none over | an, `strap-em` |
+| flat timing against sign-off at the slice boundary | a few tens of ps | up to 23 ps, 0 of 120 paths over 50 ps | an, `flat-compare` |
+| power, func, typical, sustained workload | none yet (goals come with the second step) | 80.41 mW (73.15 mW in run `l` before the mends); about 60.1 mW estimated for the base after gating (Power baseline), not yet estimated with the mends | an, power |
+| top sign-off | SIGNOFF PASS | **OPEN**: 29 checks pass; electrical open at the two pad rows alone | an |
 
 Every timing figure through an output pad is taken at the 10 pF board load,
 which lies outside the pad Liberty's max_capacitance (2.10 pF for `Out16mA`,
