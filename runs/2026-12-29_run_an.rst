@@ -14,9 +14,8 @@ fresh clone with an empty build folder, from 14:30 to 18:27 UTC on 2026-12-29:
   north pads (TM1.b). The clone moved to 500c078 (rings 5 um from the core), and the whole
   script ran again: make kept the slice's built steps, redid its views and sign-off, and
   built the top from synthesis.
-- ``make frame-drc`` (commit aa54a14) came after the script; its decks' reports are those of
-  ``scripts/frame_drc.py`` run on the sealed GDS right after the script ended, with the
-  matching of classify() as committed.
+- ``make frame-drc`` came after the script, in the same clone moved to commit aa54a14 (the
+  check and its step; no built file changes), from 18:31 to 18:42.
 
 Changes
 -------
@@ -81,7 +80,7 @@ Own checks
     pass  clock-tree      skew 0.553 ns (shift and capture, slow), 0.439 ns (func, slow);
                           insertion 2.811 and 2.697 ns; slice clock pins 3 ps apart
     pass  strict-antenna  0 markers
-    pass  frame-drc       0 markers counted (run by hand after the script, see above)
+    pass  frame-drc       0 markers counted (make frame-drc after the script, see above)
 
 The ``core-electrical`` miss is one pin read in three modes:
 ``u_core.u_soft_map.u_map0.u_macro/A_DIN[46]`` has a 0.613 ns edge at slow against the SRAM
