@@ -161,9 +161,11 @@ Open, each in `signoff/pending`:
 The pin misses of releases 1.1 and 1.2 (`irq` and `pkt_det` at 158.9 ns) stay in those
 releases' own pending lists, in their commits.
 
-CI (`scripts/ci.sh` in a fresh clone with an empty `HOME`) passed 23 of 23 steps at commit
-988f49d in 1,422 s and at 0e684f1 in 1,504 s, at a thread cap of 4 beside the layout runs;
-later commits change documents, run records and the pending list only. At release 1.3 CI
+CI (`scripts/ci.sh` in a fresh clone with an empty `HOME`, at a thread cap of 6 beside
+`make frame-drc`) ran 23 steps at commit 3ffc553 in 1,572 s: 22 passed, and `model` stopped
+because that machine's Python had no pytest, which `.ci/run` installs; with pytest installed,
+`make model` passed in the same clone (50 tests). `chip-function` now plants the SF_LOG2
+fault too (738 s). Later commits change run records only. At release 1.3 CI
 took 41 minutes; the steps now run side by side under the
 cap, and the two register-probe benches compile at -O0.
 
