@@ -165,7 +165,7 @@ CI (`scripts/ci.sh` in a fresh clone with an empty `HOME`, at a thread cap of 6 
 `make frame-drc`) ran 23 steps at commit 3ffc553 in 1,572 s: 22 passed, and `model` stopped
 because that machine's Python had no pytest, which `.ci/run` installs; with pytest installed,
 `make model` passed in the same clone (50 tests). `chip-function` now plants the SF_LOG2
-fault too (738 s). Later commits change run records only. At release 1.3 CI
+fault too (738 s). Later commits change the run record and this README only. At release 1.3 CI
 took 41 minutes; the steps now run side by side under the
 cap, and the two register-probe benches compile at -O0.
 
