@@ -437,8 +437,8 @@ Mutant survivors
 
 The sign-off command's mutant draw at the top (``make chip-function``) leaves
 four survivors, 28 of 30 caught over all modules and 18 of 20 in control
-logic (run ``ac``, whose RTL moves the draw's numbering, so that the FIFO's
-``rd_valid`` without reset is number 107, where it was 108). The draw of the slice at
+logic (run ``ac``, in which the FIFO's ``rd_valid`` without reset is number
+107). The draw of the slice at
 commit 50aa926 (clean run ``c``) left five.
 Both are inside the bars. We looked for a pin-level stimulus for each survivor
 and found none within the specified operation. The reasons below come from
@@ -497,5 +497,5 @@ slice  109    ``lane_u`` loaded every cycle        While the combiner issues, it
 =====  =====  ===================================  ==========================================
 
 Mutants 18 and 24 in the slice are equivalent by the arithmetic above. The
-others show only outside the specified operation (26, 91, 108) or change reads
+others show only outside the specified operation (26, 91, 107) or change reads
 and writes that no output uses (27, 90, 109 and the slice's 27).
