@@ -170,7 +170,7 @@ chip-eco: $(CHIP_ECO_RESULTS)/6_final.gds
 
 $(CHIP_ECO_RESULTS)/6_final.gds: $(CHIP_RESULTS)/6_final.odb $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_timing.tcl \
   $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_clock.tcl $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_straps.tcl \
-  $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_slew.tcl
+  $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_slew.tcl $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_close.tcl
 	rm -f $(CHIP_ECO_RESULTS)/6_1_fill.odb
 	mkdir -p $(CHIP_ECO_RESULTS)
 	EXTRACT_DB=$(CHIP_RESULTS)/6_final.odb EXTRACT_OUT=$(CHIP_ECO_RESULTS)/5_eco_in \
@@ -184,7 +184,8 @@ $(CHIP_ECO_RESULTS)/6_final.gds: $(CHIP_RESULTS)/6_final.odb $(PEAFOWL_ROOT)/flo
 .PHONY: chip-eco-fix
 chip-eco-fix: $(CHIP_FIX_RESULTS)/6_final.gds
 
-$(CHIP_FIX_RESULTS)/6_final.gds: $(CHIP_ECO_RESULTS)/6_final.odb $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_fix.tcl
+$(CHIP_FIX_RESULTS)/6_final.gds: $(CHIP_ECO_RESULTS)/6_final.odb $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_fix.tcl \
+  $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_slew.tcl $(PEAFOWL_ROOT)/flow/peafowl_chip/eco_close.tcl
 	rm -f $(CHIP_FIX_RESULTS)/6_1_fill.odb
 	mkdir -p $(CHIP_FIX_RESULTS)
 	EXTRACT_DB=$(CHIP_ECO_RESULTS)/6_final.odb EXTRACT_OUT=$(CHIP_FIX_RESULTS)/5_fix_in \

@@ -2,8 +2,10 @@
 # Reads the eco variant's 6_final and writes this variant's 6_1_fill, for do-6_report and
 # do-gds (make chip-eco-fix). The last setup misses are sized up on sign-off's RC corners,
 # judged by the timer on the extraction, with no new cell, and only the nets of the resized
-# cells and of the hold repair are routed again.
+# cells and of the hold repair are routed again. Slew and hold are then judged on a fresh
+# extraction until a round changes nothing, and a pin over its limit stops the stage.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_close.tcl
 set eco [file dirname $::env(RESULTS_DIR)]/eco
 file copy -force $eco/6_final.odb $::env(RESULTS_DIR)/5_fix_in.odb
 file copy -force $eco/6_1_fill.sdc $::env(RESULTS_DIR)/5_fix_in.sdc
@@ -127,6 +129,13 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 if {[check_antennas -report_file $::env(REPORTS_DIR)/5_fix_antennas.log]} {
   error "antenna violations left after $round rounds of repair"
 }
+
+# slew and hold on the extraction of the rerouted final top, and every pin against its limit
+# The resized cells load their input nets more, and the reroute lays new wires beside nets
+# that this stage did not change (eco_close.tcl). A pin over its limit stops the stage. The
+# slew passes here count from 10, so that their buffers' names differ from the ECO's.
+set eco_slew_pass 9
+eco_close_run 5_fix 1 $route_args {-max_displacement {2500 500}}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,5 +1,6 @@
-# Slew repair on the extraction, sourced twice by eco_timing.tcl: ahead of the timing repair
-# on the SPEF of the routed input, and after the reroute on an extraction made in the session
+# Slew repair on the extraction: sourced by eco_timing.tcl ahead of the timing repair on the
+# SPEF of the routed input, and by eco_close.tcl in each round after a reroute, on an
+# extraction made in the session (in the ECO and in the setup fix).
 # The resizer's own wire estimates miss what the extraction at maximum RC sees on the top's
 # long nets: a net around the slice row read 0.18 pF on placement estimates and 0.40 pF in
 # sign-off's SPEF (net10558 of run f, 1.35 ns at its loads against the 1.0 ns limit), and
@@ -114,7 +115,8 @@ unset_case_analysis [get_ports test_mode]
 set eco_slew_block [ord::get_db_block]
 # one Liberty cell of the buffer, of whichever corner comes first
 set eco_slew_buffer [lindex [get_lib_cells */sg13g2_buf_8] 0]
-# the first pass, ahead of the timing repair, is 0; the one after the reroute is 1
+# the first pass, ahead of the timing repair, is 0; the rounds after the reroutes count on
+# from there (the setup fix starts them at 10)
 if {[info exists ::eco_slew_pass]} { incr ::eco_slew_pass } else { set ::eco_slew_pass 0 }
 set eco_slew_resized 0
 set eco_slew_buffered 0

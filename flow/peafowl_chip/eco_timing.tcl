@@ -3,6 +3,7 @@
 # do-gds (make chip-eco). We repair slew, setup and hold on the routed parasitics and then
 # reroute only the nets that changed.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_close.tcl
 set base [file dirname $::env(RESULTS_DIR)]/base
 file copy -force $base/6_final.odb $::env(RESULTS_DIR)/5_eco_in.odb
 file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/5_eco_in.sdc
@@ -435,65 +436,14 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]} {
 # repair_design above works on estimates: in run g nine core pins stayed over their limits
 # at sign-off (up to 1.16 ns against 1.0 ns, on nets that repair_design had buffered and on
 # nets with new antenna diodes, and an SRAM address pin 4 ps over its 0.5952 ns). The routed
-# result is extracted here as sign-off extracts it (the kit's rules, capacitance 12% up at
-# slow and down at fast), judged once more, and what changes is rerouted as above.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set round2_spef $::env(RESULTS_DIR)/5_eco_round2
-write_spef ${round2_spef}_typ.spef
-set handle [open ${round2_spef}_typ.spef]
-set nominal [read $handle]
-close $handle
-foreach corner {slow fast} unit {1.12 0.88} {
-  if {[regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $unit PF" scaled] != 1} {
-    error "no '*C_UNIT 1 PF' line in ${round2_spef}_typ.spef"
-  }
-  set handle [open ${round2_spef}_$corner.spef w]
-  puts -nonewline $handle $scaled
-  close $handle
-  read_spef -corner $corner ${round2_spef}_$corner.spef
-}
-unset nominal scaled
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [eco_signature $inst]
-}
-global_route -start_incremental
-source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_slew.tcl
-# Hold once more on the same extraction: an SRAM's hold time grows with the slew at its
-# clock pin, which the moved macro clock nets show only once routed (run eco6: a new
-# 189 fF clock net gave u_sym's A_CLK 0.29 ns of slew and A_DIN[19] missed hold by
-# 0.084 ns at slow), and the resized drivers above are faster.
-repair_timing_helper -hold
-set_case_analysis 1 [get_ports test_mode]
-repair_timing_helper -hold
-set_case_analysis 0 [get_ports test_mode]
-detailed_placement {*}$eco_dpl_args
-check_placement -verbose
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [eco_signature $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-  }
-}
-puts "rerouting [dict size $touched] nets after the second slew pass"
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_placement {*}$eco_dpl_args
-  detailed_route {*}$route_args
-}
-if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]} {
-  error "antenna violations left after $round rounds of repair"
-}
+# result is extracted as sign-off extracts it, judged once more, and what changes is rerouted,
+# until a pass on a fresh extraction changes nothing (eco_close.tcl). Hold is repaired after
+# each pass: an SRAM's hold time grows with the slew at its clock pin, which the moved macro
+# clock nets show only once routed (run eco6: a new 189 fF clock net gave u_sym's A_CLK
+# 0.29 ns of slew and A_DIN[19] missed hold by 0.084 ns at slow), and the resized drivers
+# are faster. Pins left over their limits are listed here; the setup fix, which writes the
+# final top, stops on them.
+eco_close_run 5_eco 0 $route_args $eco_dpl_args
 file delete $ratio_scratch
 
 

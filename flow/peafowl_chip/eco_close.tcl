@@ -1,0 +1,158 @@
+# Slew closing after an ECO stage's last reroute, and the check of every pin against its limit
+# Sourced by eco_timing.tcl and eco_fix.tcl, which then call eco_close_run.
+#
+# A reroute lays new wires beside nets that no pass changed, and the extraction counts their
+# coupling as load on both: a net that a slew pass judged under its aim on one extraction can
+# be over its Liberty limit on the next. The stage therefore extracts the rerouted layout as
+# sign-off does, judges it with eco_slew.tcl, repairs hold on the same extraction, reroutes
+# what changed, and repeats until a round on a fresh extraction changes nothing (at most
+# eco_close_rounds rounds). The
+# last extraction is then checked pin by pin against the timer's limits (the Liberty views'
+# max_transition and max_capacitance, and the SDC's), with test_mode free so that the scan
+# and test nets count too. The pad pins and the chip's ports are left to sign-off's pad rows.
+# In the final stage a pin over its limit stops the stage before it writes its database.
+#
+# The caller's session holds the routed design with its fillers removed, the slow and fast
+# corners, and its parasitics.
+
+set eco_close_rounds 3
+
+proc eco_close_extract {prefix} {
+  # The kit's rules, with the cut resistances that sign-off's extraction sets (the technology
+  # LEF gives Via3 none), and the capacitance 12% up at slow and down at fast through the
+  # SPEF's unit, as sign-off's max and min RC corners do.
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  if {![info exists ::eco_close_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_close_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef ${prefix}_typ.spef
+  set handle [open ${prefix}_typ.spef]
+  set nominal [read $handle]
+  close $handle
+  foreach corner {slow fast} unit {1.12 0.88} {
+    if {[regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $unit PF" scaled] != 1} {
+      error "eco_close: no '*C_UNIT 1 PF' line in ${prefix}_typ.spef"
+    }
+    set handle [open ${prefix}_$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+proc eco_close_signatures {} {
+  # master, place and nets of every instance, to find what a pass changed
+  set out {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets [lmap iterm [$inst getITerms] {
+      expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}
+    }]
+    dict set out [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] {*}$nets]
+  }
+  return $out
+}
+
+proc eco_close_reroute {before route_args dpl_args} {
+  # Every net with a pin on a new, resized, moved or reconnected cell loses its wires and is
+  # routed again, then antennas are repaired as in the ECO's other reroutes.
+  set after [eco_close_signatures]
+  set block [ord::get_db_block]
+  set touched {}
+  dict for {name signature} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  puts "eco_close: rerouting [dict size $touched] nets"
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_placement {*}$dpl_args
+    detailed_route {*}$route_args
+  }
+  if {[check_antennas]} {
+    error "eco_close: antenna violations left after $round rounds of repair"
+  }
+}
+
+proc eco_close_over {} {
+  # Pins over the timer's slew or capacitance limit at either corner, with test_mode free,
+  # as "kind pin limit value"; the pad pins and the ports are left out. A report line that is
+  # not understood stops the stage.
+  unset_case_analysis [get_ports test_mode]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports test_mode]
+  set over {}
+  set kind ""
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+} $line]} continue
+    if {[regexp {^max (slew|capacitance)$} $line -> kind]} continue
+    if {[regexp {^Corner:\s*(\S+)$} $line]} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> name limit value slack]} {
+      error "eco_close: unparsed line of the limit report: '$line'"
+    }
+    if {$kind eq ""} { error "eco_close: limit report row '$line' under no heading" }
+    if {[string first / $name] < 0} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "eco_close: no pin $name, read from the limit report" }
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {[string match PAD* [$master getType]] && [get_property $pin lib_pin_name] eq "pad"} continue
+    if {[string match bondpad_* [$master getName]]} continue
+    lappend over [list $kind $name $limit $value]
+  }
+  return $over
+}
+
+proc eco_close_run {name final route_args dpl_args} {
+  # Slew and hold passes on fresh extractions until one changes nothing, then the limit
+  # check. name: prefix of the extraction files in RESULTS_DIR; final: 1 stops the stage on a
+  # pin over its limit.
+  set clean 0
+  for {set round 0} {$round < $::eco_close_rounds} {incr round} {
+    eco_close_extract $::env(RESULTS_DIR)/${name}_close$round
+    set before [eco_close_signatures]
+    global_route -start_incremental
+    uplevel #0 [list source $::env(PEAFOWL_ROOT)/flow/peafowl_chip/eco_slew.tcl]
+    # Hold is repaired on the same extraction in both modes: resized drivers are faster, a
+    # buffer moves the wire's delay, and the reroute changes the clock nets' loads.
+    repair_timing -hold -hold_margin 0.05 -verbose
+    set_case_analysis 1 [get_ports test_mode]
+    repair_timing -hold -hold_margin 0.05 -verbose
+    set_case_analysis 0 [get_ports test_mode]
+    if {[eco_close_signatures] eq $before} {
+      global_route -end_incremental
+      set clean 1
+      puts "eco_close: round $round changed nothing"
+      break
+    }
+    detailed_placement {*}$dpl_args
+    check_placement -verbose
+    eco_close_reroute $before $route_args $dpl_args
+  }
+  if {!$clean} {
+    eco_close_extract $::env(RESULTS_DIR)/${name}_close$round
+  }
+  set over [eco_close_over]
+  foreach item $over {
+    lassign $item kind pin limit value
+    puts "eco_close: max $kind at $pin: $value against $limit"
+  }
+  puts "eco_close: [expr {$round + $clean}] rounds, [expr {$clean ? {the last changed nothing} : {the limit reached}}],\
+    [llength $over] pins over their limits"
+  if {$final && [llength $over] > 0} {
+    error "eco_close: [llength $over] pins of the final top over their limits"
+  }
+}
