@@ -18,28 +18,25 @@
 set eco_close_rounds 3
 
 proc eco_close_extract {prefix} {
-  # The kit's rules, with the cut resistances that sign-off's extraction sets (the technology
-  # LEF gives Via3 none), and the capacitance 12% up at slow and down at fast through the
-  # SPEF's unit, as sign-off's max and min RC corners do.
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  # The design is written out and extracted by scripts/slice_extract.tcl in a process of its
+  # own, as the ECO's input is: the kit's rules, the cut resistances that sign-off's extraction
+  # sets, and the capacitance 12% up at slow and down at fast through the SPEF's unit, as
+  # sign-off's max and min RC corners do. Extracting in the session reorders the wires of the
+  # database, and the detailed router then refuses some of them as non-orthogonal (DRT-1010
+  # on 27 segments of slice-input and pad nets, on run an's final top) when this session has
+  # not routed before.
+  file delete {*}[glob -nocomplain ${prefix}_*.spef]
+  write_db ${prefix}.odb
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  if {[catch {
+    exec env EXTRACT_DB=${prefix}.odb EXTRACT_OUT=$prefix EXTRACT_RULES=$::env(PLATFORM_DIR)/rcx_patterns.rules \
+      openroad -no_splash -threads $threads -exit $::env(PEAFOWL_ROOT)/scripts/slice_extract.tcl >& ${prefix}.log
+  } message]} {
+    error "eco_close: extraction of ${prefix}.odb failed ($message), see ${prefix}.log"
   }
-  if {![info exists ::eco_close_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_close_corner_defined 1
-  }
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef ${prefix}_typ.spef
-  set handle [open ${prefix}_typ.spef]
-  set nominal [read $handle]
-  close $handle
-  foreach corner {slow fast} unit {1.12 0.88} {
-    if {[regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $unit PF" scaled] != 1} {
-      error "eco_close: no '*C_UNIT 1 PF' line in ${prefix}_typ.spef"
-    }
-    set handle [open ${prefix}_$corner.spef w]
-    puts -nonewline $handle $scaled
-    close $handle
+  file delete ${prefix}.odb
+  foreach corner {slow fast} {
+    if {![file exists ${prefix}_$corner.spef]} { error "eco_close: no ${prefix}_$corner.spef after the extraction" }
     read_spef -corner $corner ${prefix}_$corner.spef
   }
 }
