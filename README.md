@@ -147,11 +147,11 @@ Open, each in `signoff/pending`:
   has no input capacitance and whose tables reach 15 pF, pass.
 - `peafowl_chip:electrical:slew/*`, a `tool:` row: sign-off judges the slew of the bond pad
   cells on the same nets (2.89 ns at slow against the SDC's 1.0 ns) and refuses their pin
-  under `[[timing.macro_pin]]`. Tried again with signoff 1.6d on 2026-12-29 on run `aj`'s
-  databases (`IO_BOND_u_pad_56_gpio2.u_pad/pad`, `--only electrical` on a scratch copy of the
-  configuration): still refused, 'matches no macro or pad pin (INSTANCE/PIN)'. The row's
-  own text names the earlier retry on run `q`'s databases; it was left as run `aj`'s
-  sign-off read it; runs `aj`, `am` and `an` read the same row. It was not tried again on run `an`. The I/O budget
+  under `[[timing.macro_pin]]`. Tried again with signoff 1.6d on 2026-12-30 on run `an`'s
+  databases (`IO_BOND_u_pad_56_gpio2.u_pad/pad` added to `[[timing.macro_pin]]` in a scratch
+  copy of the configuration, `--only electrical`): still refused, 'matches no macro or pad
+  pin (INSTANCE/PIN)'. The row's own text names an earlier retry on run `q`'s databases; it
+  was left unchanged so that the sign-off runs quoted here read the same row. The I/O budget
   sheet (`make io-budget`) stands in: it times every interface through the pads at the board
   load. The same row holds the bidirectional pads' input edge above.
 - `gold_polynomials`: the Gold code pair is this design's own; the standard's subclause was
