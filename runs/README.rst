@@ -37,7 +37,9 @@ trial of the fix stage in two rounds (commit 043e687) on run ``ak``'s ECO, stopp
 flat checks (run record Run aj); ``(am)`` run ``ak``'s ECO with the fix stage that sizes on
 the extraction (commit 5ef0670), its sealing, sign-off and own checks (run record Run am);
 ``(an)`` ``make signoff`` in a fresh clone with the pad straps and rings of commits 0f681a5
-and 500c078, which the README quotes (run record Run an); ``(t)`` the
+and 500c078 (run record Run an); ``(ao)`` run ``an``'s ECO database with the setup fix stage of
+commit 9528d0f, which judges slew again after its reroutes, its sealing, sign-off and own
+checks, which the README quotes (run record Run ao); ``(t)`` the
 working-tree trial of commit 5a3bf2d on run ``d``'s placement; ``(e)`` the clean run at commit
 60456d8; ``(u)`` the working-tree trial of the slice input buffers (commit af8b426) on run
 ``d``'s synthesis; ``(v)`` the trial of the ECO's antenna margin on run ``f``'s routed top; ``(b)`` the clean run at commit 3bddd94 and ``(w)`` the sign-off of the same
@@ -182,4 +184,5 @@ peafowl_chip, trial (al)           final       -0.064    -0.064    n/a        n/
                                    (flat)
 peafowl_chip, run (am)             final       +0.021    0         +0.055     n/a       0         cells 566,956    2026-12-29_run_am.rst
 peafowl_chip, run (an)             final       +0.195    0         +0.054     n/a       0         cells 566,804    2026-12-29_run_an.rst
+peafowl_chip, run (ao)             final       +0.196    0         +0.053     n/a       0         cells 566,926    2026-12-30_run_ao.rst
 =================================  ==========  ========  ========  =========  ========  ========  ===============  ==================================

@@ -11,7 +11,7 @@ The chip is built in IHP SG13G2 at 100 MHz on a 2,694 um square die with a
 64-pad ring, 8 SRAM macros and a hardened partition, `search_slice`, that is
 placed twice.
 
-![peafowl_chip, release 2.0 base with the function mends, final layout of run an](runs/images/peafowl_chip_2_0_run_an_final.png)
+![peafowl_chip, release 2.0 base with the function mends, final layout of run ao](runs/images/peafowl_chip_2_0_run_ao_final.png)
 
 ## Status
 
@@ -44,7 +44,7 @@ notes (Board) require of the board.
 The second step of release 2.0 gates the core clock to save power, against the plan in the
 specification (Clock gating plan) and the baseline in run record Power baseline (release
 1.3: 74.80 mW; release 2.0 base before the mends: 73.15 mW in run `l`). The mends raise the
-top's power on the sustained workload (to 80.41 mW in run `an`), mostly the trial metric's multiplier,
+top's power on the sustained workload (to 80.41 mW in runs `an` and `ao`), mostly the trial metric's multiplier,
 which runs on every despread pass.
 
 The top's synthesis keeps abc's delay mapping but drops abc's buffering and sizing after it
@@ -54,7 +54,27 @@ utilization; the top is now at 52.94% (run record Top synthesis, abc's buffering
 global routing keeps 0.5 of Metal2 in place of 0.65 (commit e60c016), since every net from
 south to north takes one of the three channels beside the slices.
 
-The layout is run `an` (run record Run an): `make signoff` in a fresh clone with an empty
+The layout is run `ao` (run record Run ao): run `an`'s layout with the setup fix stage of
+commit 9528d0f, which judges slew and hold again on a fresh extraction after its reroutes
+(`flow/peafowl_chip/eco_close.tcl`), then sealing, the top's sign-off with `--record` and the
+own checks of `make signoff` (`SIGNOFF_FROM=chip-eco-fix`, in a fresh clone of 9528d0f with a
+copy of run `an`'s build). Its slice, base and ECO variant are run `an`'s. The ECO script
+at 9528d0f runs the same closing rounds after its own reroutes; a full `make signoff` at that
+commit has not been run.
+
+Since run `an`: the reroute after the ECO's second slew pass laid new wires beside
+`u_core.u_soft_map.bank_wr_data[174]` (41.4 to 57.2 fF), and nothing judged slew after it, so
+the `u_map0` SRAM pin `A_DIN[46]` came out at 0.613 ns against its view's 0.595 ns. The
+ECO and the setup fix now extract the rerouted layout in a process of their own, judge slew
+and hold on it, reroute what changed and repeat until a round changes nothing (at most three);
+then every pin is checked against its slew and capacitance limit, and in the setup fix, which
+writes the final top, a pin over its limit stops the stage. `tests/eco_close/run.sh` runs
+that check alone on a routed top (not in CI): on run `an`'s final top it lists `A_DIN[46]`
+at 0.6126 ns and exits 1. In run `ao` the closing rounds buffered that net and two others,
+split one slice-input net and upsized one buffer, changed nothing in the third round, and
+left no pin over its limit.
+
+Run `an` (run record Run an) is `make signoff` in a fresh clone with an empty
 build folder at eight flow threads, from synthesis to the sealed GDS, the sign-off command
 with `--record` and the own checks. The clone was moved from ce0d7cf to the commits below
 while the slice's first step ran and, after a first top flow was stopped at routing, to
@@ -81,37 +101,36 @@ the script) and change documents, run records and the recorded figures only. Sin
   top's configuration, which the `faults` check plants and the `spi` run catches
   (doc/verification.rst, One-line faults).
 
-The ECO and the fix stage are those of run `am` (commits 5ac6b2d and 5ef0670); in run `an`
-the fix stage found setup met and rerouted three nets.
+The ECO is run `am`'s (commit 5ac6b2d), run in run `an`. In run `ao` the fix stage found
+setup met (+0.20 ns in the session), rerouted three nets after its hold repair, and then ran
+the closing rounds.
 
 Results:
 
-- `search_slice` (run `an`): **SIGNOFF PASS**, 29 checks pass, its recorded figures 19 of
-  19, setup +0.309 ns, hold +0.069 ns. Its final database and GDS are byte-equal to release
-  1.1's (`make slice-release-check` on run `an`'s build: 88 of 88 record lines).
-- `peafowl_chip` (run `an`): **SIGNOFF OPEN** on the two pad rows of `signoff/pending` alone.
-  29 checks pass: slack (63 of 63 items: setup +0.195 ns, hold +0.054 ns), the bench (17 of
+- `search_slice` (run `an`, kept in run `ao`): **SIGNOFF PASS**, 29 checks pass, its
+  recorded figures 19 of 19, setup +0.309 ns, hold +0.069 ns. Its final database and GDS are
+  byte-equal to release 1.1's (`make slice-release-check` on run `an`'s build: 88 of 88
+  record lines).
+- `peafowl_chip` (run `ao`): **SIGNOFF OPEN** on the two pad rows of `signoff/pending` alone.
+  29 checks pass: slack (63 of 63 items: setup +0.196 ns, hold +0.053 ns), the bench (17 of
   17, gate simulation 24 of 24), coverage, mutants (28 of 30, 18 of 20 control), faults (1
   of 1), equivalence, clocks (21 of 21), IR, antenna, routing, DRC with the kit's extra rules
   (3 of 3 items; 960 Pad.fR markers where a bond pad meets its I/O cell, which the command
-  notes and does not count) and LVS (26 of 26) of the sealed GDS, levels and goals. Its
-  figures are in runs/signoff.csv.
-- Own checks of run `an` (`make signoff`: 23 passed, 3 failed, none skipped; `frame-drc`
-  run after it): flat timing (setup +0.195 ns, hold +0.273 ns in func at slow), the clock
-  tree (test-mode skew 0.553 ns at slow, insertion 2.811 ns; func 0.439 ns and 2.697 ns),
-  flat utilization (52.91%), scan-sim on the final top (8 of 8 chains), reset, IRQ hold, the
-  pin check (`irq` 168.659 ns at slow, 169.529 ns with `IRQ_LOW`; `pkt_det` 168.793 ns), the
-  I/O budget (76 of 76 met), macro clock drivers, flat-compare (23 ps at most over 120
-  boundary paths), strap EM (none over), the IR sum (0.770% on VDD with the slice), the
-  stricter antenna deck (0 markers), the frame's DRC (0 markers counted), pad order and the
-  slice's floorplan. The failed ones are the placed utilization and core-electrical below,
-  and the top's verdict (OPEN, which the step counts as a failure). The slice clock pins
-  stand 3 ps apart at slow, and the slice input edges are 0.045 to 0.068 ns at slow against
-  the views' 0.060 ns.
+  notes and does not count) and LVS (26 of 26) of the sealed GDS, levels and goals. Electrical: 16 of 28 items
+  pass, the others are the pad rows'. Its figures are in runs/signoff.csv.
+- Own checks of run `ao` (`make signoff` from the fix stage: 19 passed, 2 failed, 6 skipped: the slice's
+  steps and sign-off, the top's base and ECO, all run `an`'s): flat timing (setup +0.196 ns, hold
+  +0.273 ns in func at slow), the clock tree (test-mode skew 0.549 ns at slow, insertion
+  2.808 ns; func 0.439 ns and 2.697 ns), flat utilization (52.91%), scan-sim on the final top
+  (8 of 8 chains), reset, IRQ hold, the pin check (`irq` 168.658 ns at slow, 169.529 ns with
+  `IRQ_LOW`; `pkt_det` 168.793 ns), the I/O budget (76 of 76 met), macro clock drivers,
+  flat-compare (23 ps at most over 120 boundary paths), strap EM (none over), the IR sum (0.770% on VDD with the slice), core-electrical (0 pins over a
+  limit), the stricter antenna deck (0 markers), the frame's DRC (5,923 markers, 0 counted),
+  pad order and the slice's floorplan. The failed ones are the placed utilization below and
+  the top's verdict (OPEN, which the step counts as a failure). The slice clock pins stand
+  8 ps apart at slow, and the slice input edges are 0.045 to 0.067 ns at slow against the
+  views' 0.060 ns.
 - Misses, each with its cause in the run records:
-  - `core-electrical`: `u_core.u_soft_map.u_map0.u_macro/A_DIN[46]` has a 0.613 ns edge at
-    slow against the SRAM view's 0.595 ns, in every mode (run `an`). The sign-off command
-    does not show it, since the pad slew row holds every slew item open. Not mended.
   - `chip-check`: the placed top's utilization is 58.1% against 52% +- 5 (runs `ac` and
     `an`). Five placements were tried (trials `ad` to `ah`); the nearest, 57.7%, came
     with the slice's area mapping and missed setup by 0.573 ns at placement. Scan flops,
@@ -129,9 +148,8 @@ that its sign-off did not show. The fix stage's two-round variant of trial `al` 
 Known issues (faults that break the kit's rules or the project's limits and that the sign-off
 command does not show):
 
-- `core-electrical`: `u_core.u_soft_map.u_map0.u_macro/A_DIN[46]`, 0.613 ns against
-  0.595 ns at slow (run `an`), above.
-- None of the faults found in a clean build of ce0d7cf remains in run `an`: TV2.b inside the
+- None: run `an`'s `A_DIN[46]` edge is mended in run `ao` (above), and none of the faults
+  found in a clean build of ce0d7cf remains in run `ao`: TV2.b inside the
   west and east VDD pads (commit 0f681a5; `frame-drc` 0 markers counted) and TM2.bR between
   the TopMetal2 rings (commit 500c078; sign-off's DRC with the extra rules, 0 markers).
 
@@ -165,7 +183,9 @@ CI (`scripts/ci.sh` in a fresh clone with an empty `HOME`, at a thread cap of 6 
 `make frame-drc`) ran 23 steps at commit 3ffc553 in 1,572 s: 22 passed, and `model` stopped
 because that machine's Python had no pytest, which `.ci/run` installs; with pytest installed,
 `make model` passed in the same clone (50 tests). `chip-function` now plants the SF_LOG2
-fault too (738 s). Later commits change the run record and this README only. At release 1.3 CI
+fault too (738 s). Later commits change documents, run records, the ECO scripts under
+`flow/peafowl_chip` and `flow/flow.mk`'s ECO rules (which CI does not run) and add
+`tests/eco_close` (not in CI); CI was not run again after them. At release 1.3 CI
 took 41 minutes; the steps now run side by side under the
 cap, and the two register-probe benches compile at -O0.
 
@@ -177,7 +197,7 @@ cap, and the two register-probe benches compile at -O0.
 | 1.1 | 0x50460100 | 06195bc | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | `releases/release_1.1.record` | `g` (rebuilt in `i` and `j`) | slice PASS, top OPEN on the pad rows |
 | 1.2 | 0x50460101 | 87f7499 | the above and `signoff/peafowl_chip_eco1.toml` | `releases/release_1.2.record` | `i` (rebuilt in `j`) | slice PASS, tops OPEN on the pad rows |
 | 1.3 | 0x50460102 | 9e9de5d | the above and `signoff/peafowl_chip_eco2.toml` | `releases/release_1.3.record` | `j`, rebuilt from its commit in `k` | slice PASS, tops OPEN on the pad rows |
-| 2.0 base | 0x50460200 | head | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | none (not a release) | `an` | slice PASS, top OPEN on the pad rows; own checks miss the placed utilization and one SRAM pin's edge |
+| 2.0 base | 0x50460200 | head | `signoff/search_slice.toml`, `signoff/peafowl_chip.toml` | none (not a release) | `ao` | slice PASS, top OPEN on the pad rows; own checks miss the placed utilization |
 
 The configurations of releases 1.2 and 1.3, their patches, change scripts and pending rows
 are in those commits only. `releases/releases.tsv` gives each release's commit, thread count
@@ -187,54 +207,54 @@ release changed and why is in the specification (Revisions) and the release note
 
 ## Targets
 
-Each target against the figure of the layout in run `an` (run record Run an), or of clean
+Each target against the figure of the layout in run `ao` (run record Run ao), or of clean
 run `m` where the run column says so. The
 shipping release 1.3's figures are in run record Clean run j and in its commit's README.
 Table of runs: runs/README.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| passes per fragment (bench) | 24 | 24 | an, bench |
-| sample overruns (bench) | 0 | 0 | an, bench |
-| pass turnaround (bench) | 80 cycles | 70 | an, bench |
-| swap to pass 0 (bench) | 80 cycles | 69 | an, bench |
-| bench on RTL and netlists | all pass | 17 of 17 items, gate simulation 24 of 24, the new cases included | an |
-| RTL coverage, top | 90% lines and branches | 99.61% lines, 97.47% branches | an |
+| passes per fragment (bench) | 24 | 24 | ao, bench |
+| sample overruns (bench) | 0 | 0 | ao, bench |
+| pass turnaround (bench) | 80 cycles | 70 | ao, bench |
+| swap to pass 0 (bench) | 80 cycles | 69 | ao, bench |
+| bench on RTL and netlists | all pass | 17 of 17 items, gate simulation 24 of 24, the new cases included | ao |
+| RTL coverage, top | 90% lines and branches | 99.61% lines, 97.47% branches | ao |
 | RTL coverage, slice | 90% lines and branches | 100% lines, 100% branches | m |
-| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20; survivors 26, 27, 91 and 107, with the reasons in doc/verification.rst | an |
+| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20; survivors 26, 27, 91 and 107, with the reasons in doc/verification.rst | ao |
 | mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | m |
-| top's own cells (flow synthesis) | 24,000 planned | 26,204 without buffers and ties | an, size |
+| top's own cells (flow synthesis) | 24,000 planned | 26,204 without buffers and ties | ao, size |
 | slice cells (flow synthesis, area mapping) | 22,000 planned | 10,049 | m, size |
-| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 46,290 without buffers and ties, spare cells not counted | an, `all_levels_cells` |
-| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53 (farthest free point 226 um), slice 12 (229 um) | an, floorplan checks, `scan-sim` |
-| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | an |
-| flat starting utilization | 52% | 52.91% (placed 58.1%, **missed** against its band of 47 to 57%; five placements tried) | an, `make flat-utilization`, `make chip-check` |
-| pad order against the pinout | 0 mismatches | 0 of 64 | an |
+| standard cells, all levels | about 30,000 (estimate); planned 41,463 | 46,290 without buffers and ties, spare cells not counted | ao, `all_levels_cells` |
+| spare-cell clusters | one per 1,000 logic cells, every free point within 250 um | top 53 (farthest free point 226 um), slice 12 (229 um) | ao, floorplan checks, `scan-sim` |
+| die outline | at most 7,260,000 um2 | 2,694 x 2,694 um, 7,257,636 um2 | ao |
+| flat starting utilization | 52% | 52.91% (placed 58.1%, **missed** against its band of 47 to 57%; five placements tried) | ao, `make flat-utilization`, `make chip-check` |
+| pad order against the pinout | 0 mismatches | 0 of 64 | ao |
 | slice sign-off | SIGNOFF PASS | PASS: setup +0.309 ns, hold +0.069 ns; database and GDS byte-equal to release 1.1's (88 of 88 record lines) | an, `make slice-release-check` |
-| top setup, slow corner | 0 ns | +0.195 ns (func) | an |
-| top hold, all modes and corners | 0 ns | +0.054 ns (shift and capture, fast) | an |
-| top static IR drop | 2.0% (3% with the slice) | VDD 0.69% (sum with the slice 0.770% on VDD, 0.563% on VSS) | an, `ir-sum` |
-| clock insertion, slow | 3.5 ns | 2.697 ns in func mode, 2.811 ns in shift and capture (flat over every sink) | an, `clock-tree` |
-| clock skew, every sink | 0.6 ns | 0.553 ns at slow and 0.355 ns at fast in shift and capture; func 0.439 ns (slow), 0.263 ns (fast) | an, `clock-tree` |
-| macro clock drivers | a buffer beside every macro clock pin | beside every pin | an, `macro-clock-drivers` |
-| slice clock pins | within 20 ps at slow and fast, at the views' edge | 3 ps (slow) | an, `clock-tree` |
-| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 0.045 to 0.068 ns at slow against 0.060 ns, all 66 | an, `clock-tree` |
-| clock pin slew, typical | 150 ps | within 150 ps at every clock pin (clocks 21 of 21) | an, clocks |
-| core pins' transition | Liberty's and 1.0 ns; input pad pins the pad Liberty's | **missed**: `u_map0` SRAM pin `A_DIN[46]` at 0.613 ns against its view's 0.595 ns; the 16 input pad pins at 1.33 ns against the pad Liberty's 3.5 ns pass | an, `core-electrical` |
-| core and SRAM pins' capacitance | Liberty's | no pin over | an, electrical, `core-electrical` |
-| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | an, electrical |
-| router DRC, antennas | 0 | 0 router violations; antenna 1 of 1 | an |
-| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 0 markers | an, `strict-antenna` |
-| DRC of the sealed GDS (density and the kit's extra rules included) | 0 | 0 (3 of 3 items); on the frame, inside the pads too, 0 markers counted | an, drc, `frame-drc` |
-| LVS of the sealed GDS | clean | 26 of 26 items pass | an |
-| scan chains through the final netlists | 8 | 8 of 8 shift, on the final top (`eco_fix`) | an, `scan-sim` |
-| IRQ and detect hold | 16 cycles, 160 ns at the pin | 17 cycles at both registers. At the pin, `irq` 168.659 ns at slow (169.529 with `IRQ_LOW` set), `pkt_det` 168.793 ns at slow, with no pending row | an, `irq-pin` |
-| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | an, `reset-x` |
-| I/O budgets, slow and fast, 1.0 ns board edge | all met | 76 of 76 met; pad figures at 10 pF | an, `io-budget` |
-| strap electromigration | DC limits of the technology LEF | none over | an, `strap-em` |
-| flat timing against sign-off at the slice boundary | a few tens of ps | up to 23 ps, 0 of 120 paths over 50 ps | an, `flat-compare` |
-| power, func, typical, sustained workload | none yet (goals come with the second step) | 80.41 mW (73.15 mW in run `l` before the mends); about 60.1 mW estimated for the base after gating (Power baseline), not yet estimated with the mends | an, power |
-| top sign-off | SIGNOFF PASS | **OPEN**: 29 checks pass; electrical open at the two pad rows alone | an |
+| top setup, slow corner | 0 ns | +0.196 ns (func) | ao |
+| top hold, all modes and corners | 0 ns | +0.053 ns | ao |
+| top static IR drop | 2.0% (3% with the slice) | VDD 0.69% (sum with the slice 0.770% on VDD, 0.563% on VSS) | ao, `ir-sum` |
+| clock insertion, slow | 3.5 ns | 2.697 ns in func mode, 2.808 ns in shift and capture (flat over every sink) | ao, `clock-tree` |
+| clock skew, every sink | 0.6 ns | 0.549 ns at slow and 0.353 ns at fast in shift and capture; func 0.439 ns (slow), 0.263 ns (fast) | ao, `clock-tree` |
+| macro clock drivers | a buffer beside every macro clock pin | beside every pin | ao, `macro-clock-drivers` |
+| slice clock pins | within 20 ps at slow and fast, at the views' edge | 8 ps (slow) | ao, `clock-tree` |
+| slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 0.045 to 0.067 ns at slow against 0.060 ns, all 66 | ao, `clock-tree` |
+| clock pin slew, typical | 150 ps | within 150 ps at every clock pin (clocks 21 of 21) | ao, clocks |
+| core pins' transition | Liberty's and 1.0 ns; input pad pins the pad Liberty's | no core or SRAM pin over (`A_DIN[46]` of `u_map0`, 0.613 ns in run `an`, mended); the 16 input pad pins at 1.33 ns against the pad Liberty's 3.5 ns pass | ao, `core-electrical` |
+| core and SRAM pins' capacitance | Liberty's | no pin over | ao, electrical, `core-electrical` |
+| pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | ao, electrical |
+| router DRC, antennas | 0 | 0 router violations; antenna 1 of 1 | ao |
+| antennas in the sealed GDS, diode counted from the layer that joins it | 0 markers | 0 markers | ao, `strict-antenna` |
+| DRC of the sealed GDS (density and the kit's extra rules included) | 0 | 0 (3 of 3 items); on the frame, inside the pads too, 0 of 5,923 markers counted | ao, drc, `frame-drc` |
+| LVS of the sealed GDS | clean | 26 of 26 items pass | ao |
+| scan chains through the final netlists | 8 | 8 of 8 shift, on the final top (`eco_fix`) | ao, `scan-sim` |
+| IRQ and detect hold | 16 cycles, 160 ns at the pin | 17 cycles at both registers. At the pin, `irq` 168.658 ns at slow (169.529 with `IRQ_LOW` set), `pkt_det` 168.793 ns at slow, with no pending row | ao, `irq-pin` |
+| no control output X after reset | none | none (Icarus, test_mode 0 and 1) | ao, `reset-x` |
+| I/O budgets, slow and fast, 1.0 ns board edge | all met | 76 of 76 met; pad figures at 10 pF | ao, `io-budget` |
+| strap electromigration | DC limits of the technology LEF | none over | ao, `strap-em` |
+| flat timing against sign-off at the slice boundary | a few tens of ps | up to 23 ps, 0 of 120 paths over 50 ps | ao, `flat-compare` |
+| power, func, typical, sustained workload | none yet (goals come with the second step) | 80.41 mW (73.15 mW in run `l` before the mends); about 60.1 mW estimated for the base after gating (Power baseline), not yet estimated with the mends | ao, power |
+| top sign-off | SIGNOFF PASS | **OPEN**: 29 checks pass; electrical open at the two pad rows alone | ao |
 
 Every timing figure through an output pad is taken at the 10 pF board load,
 which lies outside the pad Liberty's max_capacitance (2.10 pF for `Out16mA`,
