@@ -23,8 +23,8 @@ proc eco_close_extract {prefix} {
   # sets, and the capacitance 12% up at slow and down at fast through the SPEF's unit, as
   # sign-off's max and min RC corners do. Extracting in the session reorders the wires of the
   # database, and the detailed router then refuses some of them as non-orthogonal (DRT-1010
-  # on 27 segments of slice-input and pad nets, on run an's final top) when this session has
-  # not routed before.
+  # on slice-input, pad and other nets of run an's final top) when this session has not
+  # routed before.
   file delete {*}[glob -nocomplain ${prefix}_*.spef]
   write_db ${prefix}.odb
   set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]

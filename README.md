@@ -62,15 +62,12 @@ copy of run `an`'s build). Its slice, base and ECO variant are run `an`'s. The E
 at 9528d0f runs the same closing rounds after its own reroutes; a full `make signoff` at that
 commit has not been run.
 
-Since run `an`: the reroute after the ECO's second slew pass laid new wires beside
-`u_core.u_soft_map.bank_wr_data[174]` (41.4 to 57.2 fF), and nothing judged slew after it, so
-the `u_map0` SRAM pin `A_DIN[46]` came out at 0.613 ns against its view's 0.595 ns. The
-ECO and the setup fix now extract the rerouted layout in a process of their own, judge slew
+Since run `an`, the ECO and the setup fix extract the rerouted layout in a process of their own, judge slew
 and hold on it, reroute what changed and repeat until a round changes nothing (at most three);
 then every pin is checked against its slew and capacitance limit, and in the setup fix, which
 writes the final top, a pin over its limit stops the stage. `tests/eco_close/run.sh` runs
 that check alone on a routed top (not in CI): on run `an`'s final top it lists `A_DIN[46]`
-at 0.6126 ns and exits 1. In run `ao` the closing rounds buffered that net and two others,
+at 0.6126 ns and exits 1. In run `ao` the closing rounds buffered that pin's net and two others,
 split one slice-input net and upsized one buffer, changed nothing in the third round, and
 left no pin over its limit.
 
@@ -148,8 +145,7 @@ that its sign-off did not show. The fix stage's two-round variant of trial `al` 
 Known issues (faults that break the kit's rules or the project's limits and that the sign-off
 command does not show):
 
-- None: run `an`'s `A_DIN[46]` edge is mended in run `ao` (above), and none of the faults
-  found in a clean build of ce0d7cf remains in run `ao`: TV2.b inside the
+- None. No fault found in a clean build of ce0d7cf remains in run `ao`: TV2.b inside the
   west and east VDD pads (commit 0f681a5; `frame-drc` 0 markers counted) and TM2.bR between
   the TopMetal2 rings (commit 500c078; sign-off's DRC with the extra rules, 0 markers).
 
@@ -240,7 +236,7 @@ Table of runs: runs/README.rst.
 | slice clock pins | within 20 ps at slow and fast, at the views' edge | 8 ps (slow) | ao, `clock-tree` |
 | slice data inputs | a buffer beside each, its edge within 20 ps of the views' | 0.045 to 0.067 ns at slow against 0.060 ns, all 66 | ao, `clock-tree` |
 | clock pin slew, typical | 150 ps | within 150 ps at every clock pin (clocks 21 of 21) | ao, clocks |
-| core pins' transition | Liberty's and 1.0 ns; input pad pins the pad Liberty's | no core or SRAM pin over (`A_DIN[46]` of `u_map0`, 0.613 ns in run `an`, mended); the 16 input pad pins at 1.33 ns against the pad Liberty's 3.5 ns pass | ao, `core-electrical` |
+| core pins' transition | Liberty's and 1.0 ns; input pad pins the pad Liberty's | no core or SRAM pin over; the 16 input pad pins at 1.33 ns against the pad Liberty's 3.5 ns pass | ao, `core-electrical` |
 | core and SRAM pins' capacitance | Liberty's | no pin over | ao, electrical, `core-electrical` |
 | pad pins at the board load | pad tables' range (10 pF for InOut16mA) | 13 InOut16mA pins at 10.29 pF (open); the Out16mA pads pass | ao, electrical |
 | router DRC, antennas | 0 | 0 router violations; antenna 1 of 1 | ao |
